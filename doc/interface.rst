@@ -1,0 +1,630 @@
+===================================
+Kumara-SCC interface specification
+===================================
+
+From outside, Kumara-SCC has four front-end link inputs, one output link, an
+SPI port for tables and registers, and a clock, a reset and two test pins.
+Each front-end link delivers one event of 128 samples every 2.56 us. The
+chip answers every event that it opens with one frame on the output link,
+whose payload a receiver decodes with the same arithmetic coder and contexts
+as the chip. How the chip works inside, and the coding algorithms, are in the
+specification.
+
+
+Ports and pads
+==============
+
+Every signal port has its own pad. Pad instances are named ``u_pad_<port>``,
+with bus bits as ``u_pad_lnk0_data_3``.
+
+.. list-table:: Signal ports
+   :header-rows: 1
+   :widths: 34 7 9 22 28
+
+   * - Port
+     - Dir
+     - Edge
+     - Pad cell
+     - Function
+   * - ``lnk0_clk``, ``lnk0_frame``, ``lnk0_data[4:0]``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - front-end link 0
+   * - ``lnk1_clk``, ``lnk1_frame``, ``lnk1_data[4:0]``
+     - in
+     - west
+     - ``sg13g2_IOPadIn``
+     - front-end link 1
+   * - ``lnk2_clk``, ``lnk2_frame``, ``lnk2_data[4:0]``
+     - in
+     - south
+     - ``sg13g2_IOPadIn``
+     - front-end link 2
+   * - ``lnk3_clk``, ``lnk3_frame``, ``lnk3_data[4:0]``
+     - in
+     - south
+     - ``sg13g2_IOPadIn``
+     - front-end link 3
+   * - ``out_clk``, ``out_data[5:0]``
+     - out
+     - east
+     - ``sg13g2_IOPadOut30mA``
+     - output link
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - east
+     - ``sg13g2_IOPadIn``
+     - SPI
+   * - ``spi_miso``
+     - out
+     - east
+     - ``sg13g2_IOPadOut30mA``
+     - SPI
+   * - ``core_clk``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     - core clock
+   * - ``rst_n``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     - chip reset, active low, asynchronous
+   * - ``test_mode``, ``scan_en``
+     - in
+     - north
+     - ``sg13g2_IOPadIn``
+     - test controls, held at 0 in operation
+
+Every edge also has one pad of each supply: ``sg13g2_IOPadVdd``
+(``u_pad_vdd_<e>``), ``sg13g2_IOPadVss`` (``u_pad_vss_<e>``), ``sg13g2_IOPadIOVdd``
+(``u_pad_iovdd_<e>``) and ``sg13g2_IOPadIOVss`` (``u_pad_iovss_<e>``), with ``<e>``
+one of ``w``, ``s``, ``e`` and ``n``. That makes 43 signal and 16 supply pads, 59 in
+all. In the 64-lead QFN the core VSS and IOVSS pads are down-bonded to the
+exposed paddle, so the west, south, east and north sides use 16, 16, 13 and
+6 leads.
+
+Every output drives a board load of up to 10 pF.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 20 25 55
+
+   * - Clock
+     - Frequency
+     - Notes
+   * - ``core_clk``
+     - 133.3 MHz (7.5 ns)
+     - free-running
+   * - ``lnk0_clk`` to ``lnk3_clk``
+     - 50 MHz (20 ns) at most
+     - forwarded by each front-end chip, asynchronous to the core and to each
+       other. A lane abandons an event that takes longer than 400 core cycles
+       (3.0 us), so a link clock must not run slower than about 44 MHz.
+   * - ``spi_sclk``
+     - 10 MHz (100 ns) at most
+     - runs only during a transfer, idles low
+   * - ``out_clk``
+     - 66.7 MHz (15 ns)
+     - core clock divided by two, driven by the chip, runs from the end of
+       reset
+
+
+Front-end links
+===============
+
+Sample transfer
+---------------
+
+A link carries one 10-bit sample per ``lnkN_clk`` cycle as double data rate.
+At the rising edge ``lnkN_data[4:0]`` carries ``sample[9:5]`` and ``lnkN_frame``
+carries the frame bit. At the following falling edge ``lnkN_data[4:0]`` carries
+``sample[4:0]``, and ``lnkN_frame`` is ignored. Data and frame must be valid from
+3.5 ns before to 3.5 ns after each edge at the pins.
+
+Framing
+-------
+
+The receiver frames by count. A frame bit at a rising edge marks strip 0 of
+an event, and the next 127 samples are strips 1 to 127 in order. After strip
+127 the receiver waits for the next frame bit, which may come with the very
+next sample, so events can follow back to back every 128 link cycles.
+
+.. list-table:: Link cases
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - frame bit on strip 0, then 127 samples
+     - the event is received
+   * - frame bit on a sample 1 to 127 of an event
+     - The event in progress is dropped, counted in FRAME_ERRORS and marked
+       with status 2 in its frame. The misplaced bit starts nothing, and the
+       next frame bit starts an event.
+   * - no frame bit where an event should start
+     - The receiver ignores samples until the next frame bit, and the lane is
+       absent (status 3) from that chip event.
+   * - fewer than 128 samples within 400 core cycles of the start, for example
+       a link clock that stops
+     - The event is dropped, counted in FRAME_ERRORS and marked with status 2.
+   * - samples arriving while the lane is in reset
+     - ignored, nothing is written
+
+
+Output link
+===========
+
+Symbols and timing
+------------------
+
+The output link sends one 6-bit symbol on ``out_data[5:0]`` per ``out_clk``
+cycle. ``out_data`` changes 7.5 ns before each rising edge of ``out_clk`` at the
+pins, and the receiver samples it on the rising edge. At the receiver the data
+meet a setup of 6.0 ns and a hold of 2.0 ns about that edge.
+
+Between frames the link sends IDLE (``6'h00``). A frame is a sequence of
+30-bit words, each sent as five symbols with bits [29:24] first. A frame is
+sent only once the chip holds all of it, and it is sent without gaps, so IDLE
+never appears inside a frame. Frames may follow each other with no IDLE
+between them.
+
+Finding a frame
+---------------
+
+Every frame begins with W0, whose first symbol is the start symbol
+``6'h2D``. W0 also carries the frame length in words, once true and once
+inverted. A receiver in IDLE waits for a symbol that is not IDLE, which must
+be the start symbol, reads W0, checks that the two copies of the length agree,
+and then takes exactly that many words. The word after the frame is either
+IDLE or the next frame's W0. W0 is outside the CRC because its length is sent
+twice.
+
+Frame format
+------------
+
+.. list-table:: Frame words
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Word
+     - Contents
+   * - W0
+     - [29:24] start symbol ``6'h2D``, [23:16] length (words in the frame, W0 and
+       the CRC word included), [15:8] ``~length``, [7:0] 0
+   * - W1
+     - [29:14] event number, [13:12] engine index, [11:4] lane status (lane
+       ``l`` in bits [5+2l:4+2l]), [3:0] 0
+   * - W2
+     - [29:22] cluster count, [21:14] drop count, [13:0] 0
+   * - payload
+     - coded bits, most significant first (bit 29 first), the last word
+       padded with zeros. There is no payload when the cluster count is 0.
+   * - charges
+     - ``ceil(count/3)`` words, each with three charges at [29:22], [21:14] and
+       [13:6] in cluster order, [5:0] and unused slots 0
+   * - CRC
+     - [15:0] CRC-16, [29:16] 0
+
+The number of payload words is ``length - 4 - ceil(count/3)``. The CRC-16 uses
+the polynomial ``0x1021`` with initial value ``0xFFFF``, no reflection and no
+final XOR. It runs over W1 to the last charge word, 30 bits per word, most
+significant bit first.
+
+.. list-table:: Header fields
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Field
+     - Meaning
+   * - event number
+     - Chip events are numbered from 0 after reset in the order they open,
+       wrapping at 65,536. Every opened event gets a frame, so consecutive
+       frames carry consecutive numbers.
+   * - engine index
+     - The engine that coded the event. It starts at 0 after reset and
+       advances by one, modulo ``NUM_ENGINES``, with every frame, including
+       frames without clusters.
+   * - lane status
+     - one code per lane, see below
+   * - cluster count
+     - clusters coded in this frame, at most ``8 x NUM_ENGINES``
+   * - drop count
+     - clusters dropped from this event by the lanes' limit of 16 and the
+       engine's limit of ``8 x NUM_ENGINES``, saturating at 255
+
+.. list-table:: Lane status
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Code
+     - Name
+     - Meaning
+   * - 0
+     - joined
+     - the lane's clusters are in the frame
+   * - 1
+     - disabled
+     - the lane was outside the effective enable mask when the event opened
+   * - 2
+     - error
+     - the lane joined, but its event had a framing error, a timeout or an
+       overrun, and it contributes no clusters
+   * - 3
+     - absent
+     - the lane was enabled but did not start within the event's window
+
+Clusters appear in global strip order (lane 0 first). A cluster's global
+strip is ``lane x 128 + strip``.
+
+Decoding
+--------
+
+The receiver keeps one set of 256 context words per engine index, each set to
+``P`` = 128 with no counts when the chip is reset. For a frame with clusters it
+decodes ``count`` clusters from the payload with the decoder and binarization
+of the specification, section Coder engine, using the set of the frame's
+engine index. It then applies that section's update to the set, as the chip
+does. A frame without clusters leaves every set unchanged.
+
+Examples
+--------
+
+An event with no clusters, numbered 5, coded by engine 1, with lanes 0 and 1
+joined, lane 2 disabled and lane 3 absent (lane status ``0xD0``) and no drops,
+gives a frame of four words:
+
+::
+
+   W0   0x2D04FB00
+   W1   0x00015D00
+   W2   0x00000000
+   CRC  0x000044B2
+
+The first event after reset (number 0, engine 0, every lane joined) with one
+cluster at global strip 300, width 3 and charge 200, gives 20 bins at
+``P`` = 128 and 30 coded bits:
+
+::
+
+   W0       0x2D06F900
+   W1       0x00000000
+   W2       0x00400000
+   payload  0x1FD335A0
+   charges  0x32000000
+   CRC      0x00001CC1
+
+On the wire its symbols are ``2D 01 2F 24 00``, ``00 00 00 00 00``,
+``00 10 00 00 00``, ``1F 34 33 16 20``, ``32 00 00 00 00`` and
+``00 00 01 33 01`` (hexadecimal, in order).
+
+
+SPI
+===
+
+Transfers
+---------
+
+The SPI port is a mode-0 slave. ``spi_sclk`` idles low, ``spi_mosi`` is sampled on
+rising edges and ``spi_miso`` changes on falling edges, most significant bit
+first. A transfer is 56 bits with ``spi_cs_n`` low.
+
+.. list-table:: Transfer bits, first to last
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Bits
+     - ``spi_mosi``
+     - ``spi_miso``
+   * - [55]
+     - 1 for a read, 0 for a write
+     - 0
+   * - [54:40]
+     - address
+     - 0
+   * - [39:32]
+     - turnaround, ignored
+     - 0
+   * - [31:0]
+     - write data, ignored for a read
+     - read data for a read, 0 for a write
+
+The host changes ``spi_mosi`` and ``spi_cs_n`` no later than 40 ns after a
+falling edge of ``spi_sclk``, and ``spi_miso`` is valid 35 ns before the next
+rising edge at a 100 ns period. ``spi_cs_n`` stays high for at least 200 ns
+between transfers.
+
+A read is passed to the chip after address bit 40, and the chip answers
+within the turnaround. The read data are loaded at the falling edge before
+data bit 31. If the answer has not arrived by then, which the chip's timing
+excludes at 10 MHz or slower, the data are ``0xFFFFFFFF``.
+
+A write is passed to the chip after the 56th bit and takes effect within
+about six core cycles. A transfer that ends before its 56th bit writes
+nothing. A read that ends after bit 40 has still been performed, which
+matters for a refused context read (it is counted). Bits after the 56th are
+ignored, and ``spi_miso`` stays 0.
+
+Address map
+-----------
+
+.. list-table:: Address map (15-bit addresses)
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Address
+     - Contents
+   * - 0x0000 to 0x01FF
+     - calibration word of global strip = address
+   * - 0x0400 to 0x04FF
+     - context words of engine 0, word = address[7:0]
+   * - 0x0500 to 0x05FF
+     - context words of engine 1
+   * - 0x0600 to 0x06FF
+     - context words of engine 2
+   * - 0x0800 to 0x0808
+     - registers
+   * - all others
+     - unmapped, read 0, writes ignored
+
+Context addresses of an engine that is not built (engine index
+``NUM_ENGINES`` or more) are unmapped. The context word format and the context
+addresses used by coding are in the specification, section Coder engine.
+
+.. list-table:: Calibration word
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - [9:0]
+     - pedestal, unsigned
+   * - [19:10]
+     - seed threshold, unsigned
+   * - [29:20]
+     - neighbor threshold, unsigned
+   * - [30]
+     - mask, 1 for a bad strip
+   * - [31]
+     - unused, stored and read back
+
+Calibration and context words sit in SRAM and are not reset. The calibration
+tables keep their contents through ``rst_n`` and are undefined after power-up,
+so they must be loaded before the lanes are used. The contexts are
+initialized by the chip after every reset.
+
+Registers
+---------
+
+.. list-table:: Registers
+   :header-rows: 1
+   :widths: 10 20 8 12 50
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0800
+     - LANE_ENABLE
+     - RW
+     - 0xF
+     - [3:0] enable of lane ``l`` in bit ``l``
+   * - 0x0801
+     - CM_WINDOW
+     - RW
+     - 16
+     - [9:0] half-width of the common-mode window
+   * - 0x0802
+     - STATUS
+     - RO
+     - live
+     - [3:0] initialization done of engine ``e`` in bit ``e``, [7:4] engine
+       ``e`` idle in bit ``4+e``, [11:8] lane reset of lane ``l`` asserted in bit
+       ``8+l``, [15:12] link FIFO overflow of lane ``l`` in bit ``12+l`` (sticky
+       until that lane's link side is reset)
+   * - 0x0803
+     - EVENT_COUNT
+     - RO
+     - 0
+     - [15:0] chip events opened, wrapping at 65,536
+   * - 0x0804
+     - FRAME_ERRORS
+     - RO
+     - 0
+     - [8l+7:8l] framing errors, timeouts and overruns of lane ``l``, each
+       saturating at 255
+   * - 0x0805
+     - WINDOW_ERRORS
+     - RO
+     - 0
+     - [8l+7:8l] window errors of lane ``l``, each saturating at 255
+   * - 0x0806
+     - DROPPED_CLUSTERS
+     - RO
+     - 0
+     - [15:0] sum of the drop counts of all frames, saturating at 65,535
+   * - 0x0807
+     - SPI_REFUSED
+     - RO
+     - 0
+     - [15:0] refused context accesses, saturating at 65,535
+   * - 0x0808
+     - ID
+     - RO
+     - 0x4B53000N
+     - [31:16] ``0x4B53``, [15:0] ``NUM_ENGINES``
+
+Bits outside a register's fields read 0, and writes to them are ignored, as
+are writes to read-only registers. Every register is reset by ``rst_n``. Bits
+of STATUS for engines that are not built read 0.
+
+
+Resets
+======
+
+The chip has three resets that a user can apply: ``rst_n`` for the whole chip,
+``spi_cs_n`` high for the SPI shift logic, and a lane's enable bit for that
+lane. No port accepts a transfer while the logic behind it is in reset. A
+link input is ignored while its lane's link side is in reset, the SPI port
+ignores ``spi_sclk`` while ``spi_cs_n`` is high or ``rst_n`` is low, and the output
+link sends IDLE and stops ``out_clk`` while the chip is in reset.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 14 44 12 30
+
+   * - Reset
+     - Effect
+     - Minimum
+     - After release
+   * - ``rst_n`` low
+     - Clears the whole chip. Registers return to their reset values and
+       counters to 0. Events, records and frames in progress are lost,
+       including a frame being sent. ``out_data`` goes to IDLE and ``out_clk``
+       stops low. Event numbers and the engine index restart at 0. An SPI
+       transfer in progress is lost. Calibration words are kept.
+     - 60 ns
+     - The core runs from the second rising edge of ``core_clk`` after
+       ``rst_n`` rises, and ``out_clk`` starts with the next edge. A link
+       accepts a frame bit from the third rising edge of its clock after
+       ``rst_n`` rises. An SPI
+       transfer may start at once, with its first rising ``spi_sclk`` edge at
+       least 50 ns after ``rst_n`` rises. Each engine initializes its contexts
+       for 256 core cycles (1.92 us) and refuses context accesses meanwhile.
+   * - ``spi_cs_n`` high
+     - Clears the SPI shift logic only. A transfer cut short writes nothing,
+       and a cut read returns nothing. Registers and the core are not
+       affected.
+     - 200 ns
+     - The next transfer works from its first bit.
+   * - LANE_ENABLE bit ``l`` at 0
+     - Lane ``l`` leaves the effective enable mask at the next event opening
+       (at once if no event is in flight) and joins no later event (status
+       1). Once the records of every event it joined have been taken, its
+       link receiver, link FIFO and lane processor are held in reset and
+       STATUS bit ``8+l`` is set. Calibration, counters and the other lanes
+       are not affected.
+     - 16 core cycles, held by the chip
+     - The lane reset is released when the bit is 1 again and has entered the
+       effective mask, and not before 16 cycles. The link accepts a frame bit
+       from the third rising edge of its clock after the release, and the
+       lane joins the first event whose window its start falls in.
+
+The edge counts after a release assume that the release does not fall within
+the recovery time of a clock edge. Otherwise the count starts one edge later.
+``spi_cs_n`` must be high while ``rst_n`` is released.
+
+A lane enabled again while other lanes run is released at an event opening,
+so its own frame bit for that event has usually already passed, and it joins
+from the next event.
+
+
+Shared resources and ordering
+=============================
+
+Wherever two requests can meet on one address or resource, the outcome is
+defined below, or the order is free and either outcome is correct.
+
+.. list-table:: Shared resources
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - calibration SRAM ``k``
+     - lanes ``2k`` and ``2k+1`` and SPI
+     - Every request is served. The lanes alternate when both ask, and SPI
+       takes a free cycle, or the third cycle after it began waiting. The
+       order between requests is free.
+   * - calibration word
+     - SPI write and a lane read of the same strip
+     - Order free. The lane reads the old or the new word. To give an event
+       one consistent table, write calibration while the lane is disabled.
+   * - CM_WINDOW
+     - SPI write and a running lane
+     - A lane takes the register once per event, just before its pass A.
+       A write applies to every event whose pass A begins after the write
+       has reached the core. For the event that a lane is processing when
+       the write arrives, the order is free.
+   * - LANE_ENABLE
+     - SPI write and an event opening
+     - Order free. Either the old or the new mask applies to that event, and
+       the lane status in its header shows which.
+   * - context SRAM of engine ``e``
+     - SPI and the running engine
+     - SPI reaches the contexts only while the engine is idle (not
+       initializing, coding, updating or flushing, with its input FIFO empty).
+       Otherwise the access is refused. A refused write is dropped, a refused
+       read returns 0, and SPI_REFUSED counts it. An accepted access
+       completes before the engine reads a context for its next event.
+   * - two ports of one SRAM
+     - a read and a write of one address in the same cycle
+     - Undefined. The chip never does it. The lane store writes one buffer
+       while it reads the other, the contexts bypass a write-back in flight,
+       and the output queue is written only above the committed frames that
+       the serializer reads.
+   * - status counters
+     - SPI read and an increment in the same cycle
+     - Order free. The read returns the value before or after the increment.
+
+The dispatcher decides from the core cycle in which each lane's start
+reaches it. Cycle 0 is the cycle in which event ``n`` opens.
+
+.. list-table:: Lane starts
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Start
+     - Outcome
+   * - first start of an enabled lane, at least 277 cycles after the previous
+       opening, with fewer than four events in flight
+     - opens event ``n`` and joins it
+   * - two or more enabled lanes in the same cycle
+     - All of them join the event that opens (or the open window). The order
+       between them is free.
+   * - cycles 1 to 64, including the window's last cycle 64
+     - joins event ``n``
+   * - cycles 65 to 276 (the holdoff)
+     - Window error, counted in WINDOW_ERRORS. The lane's samples are
+       discarded, and the lane is absent (status 3) from event ``n``.
+   * - a second start of a lane inside the window
+     - Window error, samples discarded. The lane stays in event ``n`` with the
+       record of its first start. Only an aborted event lets a lane start
+       again so soon, so that record has status 2.
+   * - cycle 277 or later
+     - opens event ``n+1``
+   * - any start while four events are in flight
+     - No event opens. Each starting lane gets a window error.
+   * - a start of a lane outside the effective mask
+     - ignored and not counted
+
+
+Test mode
+=========
+
+``test_mode`` and ``scan_en`` must be held at 0 in operation. With ``test_mode``
+at 1, every internal clock is replaced by ``core_clk`` (``out_clk`` then shows
+``core_clk``), ``rst_n`` alone clears the chip, and the six scan chains connect to
+pins. ``scan_en`` at 1 shifts the chains, and at 0 the next ``core_clk`` edge
+captures.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Chain
+     - Scan in
+     - Scan out
+   * - 0 to 4
+     - ``lnk0_data[0]`` to ``lnk0_data[4]``
+     - ``out_data[0]`` to ``out_data[4]``
+   * - 5
+     - ``lnk1_data[0]``
+     - ``out_data[5]``
+
+Shift runs at up to 25 MHz. Scan inputs change 5 to 15 ns after the rising
+edge of ``core_clk`` at the pins, and scan outputs are sampled 10 ns before the
+next rising edge. ``rst_n`` is held at 1 while shifting.

@@ -1,0 +1,1377 @@
+=========================
+Kumara-SCC specification
+=========================
+
+Design
+======
+
+Kumara-SCC is the hub chip of one silicon-strip tracker module. Four
+front-end readout chips of 128 strips each send their samples to it over
+source-synchronous DDR links. For every triggered event the chip subtracts
+pedestals and common mode, finds clusters, codes their width and position
+with adaptive binary arithmetic coders and sends the event as one frame on a
+6-bit forwarded-clock output link. An SPI port loads the calibration tables
+and the registers.
+
+The chip is one flat IHP SG13G2 die with about 31,000 standard cells, nine
+SRAM macros and a ring of 59 pads. The core clock runs at 133.3 MHz (7.5 ns).
+A front-end link delivers one event every 2.56 us, which is 341 core cycles,
+and every rate in this document is measured against that figure.
+
+What the chip shows at its pins (ports, link and frame formats, the SPI
+protocol, registers and resets) is specified in the interface specification.
+This document describes how the chip does it and derives its sizes and
+margins.
+
+.. list-table:: Names
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Name
+   * - Sign-off level
+     - ``kumara``
+   * - Top module
+     - ``kumara_chip``, holding the pad cells and ``kumara_core``
+   * - Modes
+     - ``func`` and ``shift``
+   * - Size parameter
+     - ``NUM_ENGINES``, 1 to 3, default 2, on ``kumara_chip`` and ``kumara_core``
+   * - Clocks in ``func``
+     - ``core_clk`` (7.5 ns), ``lnk0_clk`` to ``lnk3_clk`` (20 ns), ``spi_sclk``
+       (100 ns), ``out_div_clk`` (core clock divided by 2, internal) and
+       ``out_clk`` (forwarded, generated on the ``out_clk`` port)
+   * - Clocks in ``shift``
+     - ``core_clk`` only, 40 ns, at the ``core_clk`` port
+
+The number of coder engines is the size parameter. Two engines give the nine
+macros and sixteen SRAM clock pins of the requirements. The first synthesis
+counts cells for one, two and three engines, and ``NUM_ENGINES`` is set to the
+value whose count is nearest 31,000, staying at 2 on a near tie.
+
+
+Data flow
+=========
+
+Samples enter at the four link receivers, cross into the core clock in small
+FIFOs and are corrected and clustered by one lane processor per link. The
+dispatcher groups the four lanes' results into chip events and hands each
+event to one coder engine. The framer wraps the engine's output into a frame
+in the output queue, and the serializer sends committed frames on the output
+link.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 14 46 18
+
+   * - Unit
+     - Clock
+     - Job
+     - Planned cells
+   * - Link receiver, x4
+     - ``lnkN_clk``
+     - DDR capture, sample assembly, framing by count, write side of the link FIFO
+     - 600 each
+   * - Lane processor, x4
+     - core
+     - FIFO read side, pedestal subtraction, common mode, clustering
+     - 2,200 each
+   * - Calibration arbiter, x2
+     - core
+     - shares one calibration SRAM between two lanes and SPI
+     - 300 each
+   * - Dispatcher
+     - core
+     - joins lanes into chip events, gathers clusters, chooses the engine
+     - 1,500
+   * - Coder engine, x2
+     - core
+     - binarizer, context read-modify-write with bypass, arithmetic coder,
+       probability update, output packer
+     - 5,000 each
+   * - Framer
+     - core
+     - header, payload, charges and CRC-16 into the output queue
+     - 1,500
+   * - Output serializer
+     - core and ``out_div_clk``
+     - reads committed frames, 6 bits per ``out_clk`` cycle, idle between frames
+     - 800
+   * - SPI and registers
+     - ``spi_sclk`` and core
+     - mode-0 slave, register bank, table access, status counters
+     - 2,000
+   * - Clock, reset and test
+     - all
+     - pads, reset synchronizers, clock muxes, clock gates
+     - 500
+
+The planned cells add up to about 28,100 before scan, which leaves about
+3,000 of the 31,000 for what the table does not list, such as the SRAM
+wrappers' read registers (512 flops), the clock tree and repair buffers.
+These are estimates, and the first synthesis replaces them.
+
+
+Link receiver and FIFO
+----------------------
+
+Each link carries one 10-bit sample per link clock cycle. The receiver takes
+the upper five bits and the frame bit on the rising edge of ``lnkN_clk`` and
+the lower five bits on the following falling edge, in flops placed beside the
+pads. A frame bit marks strip 0 of an event, and the receiver then counts
+exactly 128 samples. It writes each sample of an event into the link FIFO as
+a 12-bit entry ``{start, abort, sample[9:0]}``, with ``start`` set on strip 0.
+
+A frame bit at samples 1 to 127 is misplaced. The receiver writes an abort
+entry (``abort`` set, the rest 0), drops the event in progress and searches
+for the next frame bit. The misplaced bit itself starts nothing. Samples
+outside an event are never written. The exact rules seen at the pins are in
+the interface specification, section Front-end links.
+
+The link FIFO (``link_fifo``) holds eight entries in flops written in the
+link domain. Its Gray-coded pointers cross each way through two-flop
+synchronizers. There is no back-pressure, because the core drains faster than
+a link fills (see Buffer depths). A write into a full FIFO is dropped and sets
+a sticky overflow flag, which STATUS shows.
+
+
+Lane processor
+--------------
+
+A lane processor writes one event into its event store while it processes
+the previous one. Both live in the lane's two-port SRAM, in two buffers of
+128 words addressed ``{buffer, strip[6:0]}``.
+
+Arrival
+~~~~~~~
+
+On a start entry the lane asks the dispatcher whether to keep the event
+(``start``), and the dispatcher answers with ``join_valid`` and ``join`` one
+cycle later. If the event is joined and a buffer is free, the lane writes it.
+If it is joined but both buffers are still in use, the event overruns. Its
+samples are discarded, and the lane still delivers an empty record with
+status 2 for it. An event that is not joined is discarded up to the next
+start entry.
+
+For every sample of a joined event the lane reads the calibration word of
+that strip through the calibration arbiter and computes
+
+::
+
+   d = sample - pedestal                 11-bit signed, -1023 to 1023
+
+It writes ``{mask, nthr, sthr, d}`` to the store. For an unmasked strip it
+also adds ``d`` to ``sum1`` and 1 to ``count1``.
+
+An abort entry during an event, or a timeout (fewer than 128 samples within
+400 core cycles of the start entry), abandons the event. The lane then
+delivers an empty record with status 2 and counts the error. After strip 127
+the event is queued for processing.
+
+Common mode
+~~~~~~~~~~~
+
+All arithmetic is integer and bit exact. A division truncates toward zero,
+as in C.
+
+::
+
+   mean1 = count1 ? trunc(sum1 / count1) : 0
+
+   pass A, strips 0 to 127:
+     if unmasked and (mean1 - W) <= d <= (mean1 + W):
+       sumA += d
+       countA += 1
+
+   cm = countA ? trunc(sumA / countA) : mean1
+
+``W`` is the CM_WINDOW register, which the lane takes once per event just
+before pass A. Two cases bypass the divider. When pass A accepts no strip,
+the common mode is the first mean. When every strip is masked, ``count1`` and
+``countA`` are both 0 and the common mode is 0.
+
+For example, take a lane with 125 strips at ``d = 0`` and three at ``d = 740``,
+none masked, and ``W = 16``. Then ``sum1 = 2220`` and ``mean1 = 17``, so pass A
+accepts values of ``d`` from 1 to 33. No strip lies there, and ``cm = 17``.
+
+Clustering
+~~~~~~~~~~
+
+Pass B reads the event again and subtracts the common mode.
+
+::
+
+   c = d - cm                            12-bit signed
+   qualifies = unmasked and c > nthr     thresholds are unsigned 10 bits, compared as signed
+   seed      = qualifies and c > sthr
+
+A cluster is a maximal run of consecutive qualifying strips of this lane that
+contains at least one seed. Its record is the first strip (7 bits, within the
+lane), the width (1 to 128, carried as ``width - 1`` in 7 bits) and the charge,
+which is the sum of ``c`` over the run saturated to 255. Clusters come out in
+strip order. A lane keeps at most 16 clusters per event and counts the rest as
+dropped. In the example above, if the three strips at 740 are adjacent and
+above their thresholds, they form one cluster of width 3 whose charge
+``3 x 723`` saturates to 255.
+
+Record
+~~~~~~
+
+The lane's record for an event is its clusters followed by an end entry. It
+goes to the dispatcher as a valid and ready stream of 25-bit entries
+``{last, data[23:0]}``.
+
+.. list-table:: Record entries
+   :header-rows: 1
+   :widths: 15 10 75
+
+   * - Entry
+     - last
+     - data
+   * - cluster
+     - 0
+     - ``{first[6:0], width_m1[6:0], 2'b00, charge[7:0]}``
+   * - end
+     - 1
+     - ``{status[1:0], 14'b0, drops[7:0]}``, status 0 for ok and 2 for an error
+
+The lane holds a whole record (16 clusters and the end entry) in a flop FIFO
+of 17 entries, and pass B stalls when that FIFO is full.
+
+Memory words
+~~~~~~~~~~~~
+
+The two calibration SRAMs hold one 32-bit word per strip, in the format given
+in the interface specification, section Address map. SRAM ``k`` serves lanes
+``2k`` and ``2k+1``, and the word of strip ``s`` of lane ``l`` sits at address
+``{l[0], s[6:0]}``. The global strip is ``l x 128 + s``, which is also the
+word's SPI address, so SPI reaches SRAM ``s[8]`` at word ``s[7:0]``.
+
+The event store word holds [10:0] ``d`` (signed), [20:11] the seed threshold,
+[30:21] the neighbor threshold and [31] the mask.
+
+
+Calibration arbiter
+-------------------
+
+Each calibration SRAM has one arbiter with three clients: two lanes and SPI.
+A lane holds its request until it is granted. The lanes share the SRAM
+round-robin, and SPI takes any cycle they leave free. A lane asks at most
+every other cycle, but two lanes can still fill every cycle between them, so a
+SPI request that has waited two cycles takes the third. SPI is therefore
+served within four cycles. Read data returns a fixed three cycles after the
+grant.
+
+
+Dispatcher
+----------
+
+The dispatcher joins lanes by arrival, not by count. The first start from an
+enabled lane opens chip event ``n``, and another enabled lane joins it if its
+own start comes within 64 cycles of the opening. A lane that is disabled, in
+error, or outside the window gives an empty record for that event, which the
+header marks. The exact outcomes at the window's edges are listed in the
+interface specification, section Shared resources and ordering.
+
+Window and holdoff
+~~~~~~~~~~~~~~~~~~
+
+After an event opens, no new event can open for 277 cycles (the holdoff,
+341 - 64). A start that comes after the window but inside the holdoff is a
+window error. It is counted, the lane's samples are discarded (``join`` = 0),
+and the lane is absent (status 3) from event ``n``. A second start of the same
+lane inside the window is treated the same way. After the holdoff, the next
+start opens event ``n+1``.
+
+The holdoff keeps a late lane from opening a false event. For example, let
+lanes 0 to 2 start at cycle 0 and lane 3 at cycle 70, with events 341 cycles
+apart. Without a holdoff, lane 3 would open an event at cycle 70, and lanes 0
+to 2 at cycle 341 would open yet another, so every event number after it would
+be shifted. With the holdoff, lane 3 is a window error at cycle 70 and at every
+later event, and lanes 0 to 2 keep opening events every 341 cycles. The value
+277 is the largest that still lets a lane whose starts lead the opening lane's
+by up to 64 cycles open the next event.
+
+Events that are open and not yet gathered sit in a table of four entries.
+When it is full, no event opens and every start counts as a window error.
+
+Lane enable
+~~~~~~~~~~~
+
+The dispatcher keeps an effective enable mask. It takes LANE_ENABLE into the
+mask when an event opens, and at once while the event table is empty. A lane
+whose effective enable is 0 joins no new event (status 1, disabled). Its
+reset is asserted only after every event that it joined has had its record
+taken, so disabling a lane never destroys an event that it is still
+processing. The lane reset stays asserted for at least 16 cycles and is
+released once the effective enable is 1 again.
+
+Gathering and engine choice
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Events are gathered in order once their window has closed. For lanes 0 to 3
+in turn, the dispatcher takes the record of every lane that joined and
+forwards each cluster to the chosen engine as
+``{first_global[8:0], width_m1[6:0], charge[7:0]}``, with
+``first_global = lane x 128 + first``. The lane's status and drop count come
+from its end entry. A lane that did not join takes its status from the table
+(1 if disabled at the opening, 3 if absent).
+
+The engine is chosen by a rotating counter from 0 to ``NUM_ENGINES - 1`` that
+advances once per event, including events with no clusters. It does not
+depend on the event number, which wraps at 65,536 and would stop naming the
+engine after a wrap when ``NUM_ENGINES`` is 3. The engine index goes into
+every frame header.
+
+The dispatcher starts loading an event into engine ``e`` only when that
+engine's input FIFO is empty and its initialization is done. It loads at most
+``8 x NUM_ENGINES`` clusters and counts the rest as dropped, then pushes an end
+marker (``last`` = 1, data 0). An event with no clusters sends nothing to the
+engine. Finally it pushes a descriptor to the framer.
+
+.. list-table:: Descriptor, 42 bits, most significant field first
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Field
+     - Bits
+     - Meaning
+   * - engine
+     - 2
+     - engine index
+   * - event number
+     - 16
+     - count of opened events, from 0 after reset
+   * - lane status
+     - 8
+     - lane ``l`` in bits ``2l+1:2l``
+   * - cluster count
+     - 8
+     - clusters loaded into the engine
+   * - drop count
+     - 8
+     - lane drops plus engine drops, saturating at 255
+
+
+Coder engine
+------------
+
+Each engine codes whole events, one binary decision (bin) per clock. The
+context probabilities stay fixed for the length of an event and are updated
+from that event's counts before the engine starts its next event.
+
+Contexts
+~~~~~~~~
+
+The engine's two-port SRAM holds 256 context words, of which 28 are used.
+The initial word is ``0x00000080`` (``P`` = 128, no counts).
+
+.. list-table:: Context word and addresses
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Definition
+   * - Word
+     - [7:0] ``P``, the probability that the bin is 1, in units of 1/256.
+       [17:8] ``n0`` and [27:18] ``n1``, 10 bits each, saturating at 1023.
+       [31:28] 0
+   * - ``W_PREFIX[k]``
+     - ``k``, for ``k`` 0 to 3
+   * - ``W_SUFFIX[j]``
+     - ``4 + j``, for ``j`` 0 to 6
+   * - ``D_PREFIX[k]``
+     - ``11 + k``, for ``k`` 0 to 8
+   * - ``D_SUFFIX[j]``
+     - ``20 + j``, for ``j`` 0 to 7
+   * - 28 to 255
+     - unused, initialized and never read by coding
+
+Binarization
+~~~~~~~~~~~~
+
+Each cluster gives the bins of its position delta first, then those of its
+width.
+
+::
+
+   position delta
+     d = first_global - prev_end          prev_end = 0 at the start of each event,
+                                          then first_global + width after each cluster
+     nb = 0 if d == 0, else floor(log2 d) + 1
+     prefix: for k = 0 to 8, bin (nb > k) with context D_PREFIX[k],
+             stopping after the first 0 bin or after nine 1 bins
+     suffix: if nb >= 2, bits d[nb-2] down to d[0], bit j with context D_SUFFIX[j]
+
+   width
+     v = width - 1                        0 to 127
+     prefix: for k = 0 to 3, bin (v > k) with context W_PREFIX[k],
+             stopping after the first 0 bin
+     suffix: if v >= 4, u = v - 4 as bits u[6] down to u[0], bit j with context W_SUFFIX[j]
+
+The worst case is 17 delta bins and 11 width bins, 28 bins per cluster. For
+example, a first cluster at global strip 300 of width 3 gives ``d = 300`` and
+``nb = 9``. That is nine prefix 1 bins, then the suffix bits ``d[7]`` to ``d[0]``
+(``0, 0, 1, 0, 1, 1, 0, 0``) on ``D_SUFFIX[7]`` to ``D_SUFFIX[0]``, then the width
+bins 1, 1, 0 on ``W_PREFIX[0]`` to ``W_PREFIX[2]``, 20 bins in all.
+
+Arithmetic coder
+~~~~~~~~~~~~~~~~
+
+The coder starts fresh for every event and is flushed after the event's last
+bin. It must match this procedure bit for bit.
+
+::
+
+   init:
+     L = 0 (10 bits), R = 510 (9 bits), outstanding = 0
+
+   encode(b, P):
+     R1 = (R[8:4] * P[7:2]) >> 2
+     R0 = R - R1
+     if b == 1:
+       L = L + R0
+       R = R1
+     else:
+       R = R0
+     while R < 256:
+       if L < 256:
+         put_bit(0)
+       else if L >= 512:
+         L = L - 512
+         put_bit(1)
+       else:
+         L = L - 256
+         outstanding = outstanding + 1
+       R = 2 * R
+       L = 2 * L
+
+   put_bit(x):
+     emit x, then emit (1 - x) outstanding times, then outstanding = 0
+
+   flush:
+     put_bit(L[9]), then emit L[8], L[7], ..., L[0]
+
+``R1`` is a 5 by 6 bit product built from shifts and adds, never a full
+multiplier, because the range loop closes in one cycle. For ``P`` from 8 to
+248 both sub-ranges are at least 8, ``L + R`` never exceeds 1024, and a bin
+takes at most five renormalization steps. An event therefore codes into at
+most ``5 x bins + 10`` bits. An event with no clusters codes nothing and emits
+nothing.
+
+For example, the first bin of an event with ``P = 128`` gives
+``R1 = (31 x 32) >> 2 = 248`` and ``R0 = 262``. A 0 bin leaves ``L = 0`` and
+``R = 262``. A 1 bin gives ``L = 262`` and ``R = 248``, and one renormalization
+step takes them to ``L = 12``, ``R = 496`` with one outstanding bit.
+
+Decoder
+~~~~~~~
+
+The receiver, and the reference model, decode with the same sub-ranges.
+
+::
+
+   init:
+     R = 510, V = first 10 bits of the payload (bits past its end read as 0)
+
+   decode(P):
+     R1, R0 as in encode
+     if V >= R0:
+       b = 1
+       V = V - R0
+       R = R1
+     else:
+       b = 0
+       R = R0
+     while R < 256:
+       R = 2 * R
+       V = 2 * V + next bit
+
+The cluster count in the frame header tells the decoder how many clusters to
+read, and the binarization tells it which context each bin uses and when a
+prefix ends.
+
+Counts and bypass
+~~~~~~~~~~~~~~~~~
+
+Every coded bin increments ``n0`` or ``n1`` of its context, saturating at 1023,
+by a read on port B and a write back on port A. Two uses of one context within
+the read-modify-write latency take the bypassed value, and the SRAM read data
+of an address still in flight is discarded. The probability itself does not
+change during an event, so the range loop takes ``P`` from a register, never
+through the bypass logic.
+
+Update
+~~~~~~
+
+After the event's last bin, and after its last count write-back has retired
+or the bypass covers it, the engine updates addresses 0 to 31, one per clock
+(read on B, write on A), and clears their counts.
+
+::
+
+   n = n0 + n1
+   if n == 0:
+     P' = P
+   else:
+     d = 256 * n1 - P * n                 signed
+     k = floor(log2 n) + 2
+     delta = d >>> k                      arithmetic shift, rounds toward minus infinity
+     delta = min(max(delta, -32), 32)
+     P' = min(max(P + delta, 8), 248)
+   word' = {4'b0, 10'd0, 10'd0, P'}
+
+The step is bounded, a context with no counts keeps its probability, and the
+clamp keeps both sub-ranges at least 8. For example, an event whose only
+cluster has width 1 leaves ``W_PREFIX[0]`` with ``n0 = 1`` and ``n1 = 0``, which
+moves ``P`` from 128 to 96. Counts of ``n0 = 3`` and ``n1 = 5`` move ``P`` from 128
+to 136.
+
+The switch from coding to the update, and back to coding of the next event,
+is a hazard in both directions. The first update read can hit the context of
+the event's last bin, and the first bin of the next event can hit a context
+whose update write is still in flight. The engine's tests cover both.
+
+Initialization and SPI access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After every core reset the engine writes the initial word to all 256
+addresses through port A, which takes 256 cycles, and only then reports
+``init_done``. It accepts no event before that.
+
+SPI reaches the contexts only while the engine is idle, that is not
+initializing, coding, updating or flushing, and with its input FIFO empty.
+The access then goes through the port A arbiter and reads or writes one word,
+and the engine starts no event until it has completed. Otherwise it is
+refused, as the interface specification describes under Shared resources and
+ordering.
+
+Input and output
+~~~~~~~~~~~~~~~~
+
+The engine's input FIFO holds ``8 x NUM_ENGINES + 1`` entries of 25 bits, one
+event's clusters and its end marker.
+
+For an event with clusters the engine sends its words to the framer as a
+valid and ready stream of 30-bit words with a ``last`` flag. The payload words
+carry the coded bits most significant first (bit 29 first), and the last one
+is padded with zeros. The charge words follow, three charges per word at
+[29:22], [21:14] and [13:6] in cluster order, with [5:0] and unused slots at
+0. ``last`` marks the final charge word.
+
+
+Framer
+------
+
+The framer takes descriptors in order from a four-entry FIFO. For each one it
+reserves the W0 slot at the frame's base, writes W1 and W2, the engine's words
+and the CRC word, then fills W0 with the start symbol and the length, and
+finally moves the committed pointer past the frame. Because the whole frame is
+in the queue before it is committed, the serializer never waits inside a
+frame. The frame format itself is in the interface specification, section
+Frame format.
+
+The CRC runs over W1 to the last charge word, 30 bits per word, most
+significant bit first.
+
+::
+
+   crc = 0xFFFF
+   for each word w from W1 to the last charge word:
+     for i = 29 down to 0:
+       feedback = crc[15] xor w[i]
+       crc = (crc << 1) & 0xFFFF
+       if feedback:
+         crc = crc xor 0x1021
+
+The framer writes a word only when the queue has room. It stops at 253 words
+in use, so that equal read and write pointers always mean an empty queue.
+
+
+Output serializer
+-----------------
+
+The serializer reads the queue on port B only below the committed pointer and
+sends each word as five 6-bit symbols, bits [29:24] first, one symbol per
+``out_clk`` cycle (15 ns). It starts a frame only once the whole frame is
+committed, prefetches one word so that a frame goes out without gaps, and
+sends IDLE (``6'h00``) only while nothing is committed.
+
+The symbol register runs on the core clock and loads on the edge where the
+divider's phase rises. The output register, which is the only logic on
+``out_div_clk``, takes the symbol on the next falling edge of ``out_div_clk``,
+one core cycle later. ``out_clk`` is ``out_div_clk`` through a pad, so the data
+changes 7.5 ns before each rising edge of ``out_clk``. The read pointer returns
+to the framer to free queue space.
+
+
+SPI and registers
+-----------------
+
+The SPI slave shifts 56-bit transfers in mode 0. Its shift logic runs on
+``spi_sclk`` and has no clocked reset synchronizer, because ``spi_sclk`` runs only
+during a transfer. It is cleared while ``spi_cs_n`` is high or ``rst_n`` is low.
+A read request is passed to the core after the address, and a write after
+the last data bit, each by toggling a request over held words (address,
+data, direction). The core answers with an acknowledge toggle and a held read
+word. Both toggles cross through two-flop synchronizers, and the held words
+are stable while they are read. The toggles and held words are reset by
+``rst_n`` alone, because the core may still be reading them after ``spi_cs_n``
+rises.
+
+The register bank decodes the access into registers, calibration words (via
+the calibration arbiters) and context words (via the engines). Its access
+logic sits behind a clock gate that opens on a request, while its status
+counters run on the ungated clock. The address map, the register fields and
+the transfer format are in the interface specification, section SPI.
+
+
+Memories
+========
+
+.. list-table:: SRAM macros
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Macro and instances
+     - Count
+     - Use
+     - Ports
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, ``u_store0`` to ``u_store3``
+     - 4
+     - lane event store, two buffers of 128 words
+     - A writes arriving samples, B reads the passes
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``u_calram0``, ``u_calram1``
+     - 2
+     - calibration of two lanes each
+     - one port, shared by the calibration arbiter
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, ``gen_engine[e].u_ctxram``
+     - ``NUM_ENGINES``
+     - contexts of one engine
+     - B reads, A writes back, initializes and serves SPI
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, ``u_outq``
+     - 1
+     - output queue, one 30-bit word per entry ([31:30] = 0)
+     - A written by the framer, B read by the serializer
+
+Every macro sits behind a wrapper, ``sram_dp256x32`` or ``sram_sp256x32``. The
+wrapper ties the BIST pins to 0, DLY to 1 and BM to all ones, drives MEN from
+``en``, WEN from ``we`` and REN from ``en & ~we``, and clocks both ports of a
+two-port macro from the one ungated core clock.
+
+A read presents ``en = 1``, ``we = 0`` and the address in cycle ``k``, and the macro
+samples them at the edge that ends that cycle. The wrapper registers DOUT at
+the next edge in flops beside the macro's pins, so ``rdata`` is valid in cycle
+``k+2`` and holds until the next read on that port completes. Callers drive
+``en``, ``we``, the address and the write data straight from flops.
+
+The two ports have no collision logic. A read of an address that the other
+port writes in the same cycle returns undefined data, and the wrapper's
+simulation model returns X for it. Each design keeps clear of that case:
+
+- The lane store writes one buffer on port A and reads the other on port B.
+- The context SRAM discards the read of an address whose write-back is in
+  flight and takes the bypassed value instead. The update writes each
+  address after reading it, and initialization and SPI use port A while
+  port B is idle.
+- The output queue is written only at or above the committed pointer and read
+  only below it.
+
+
+Clocks, resets and test
+=======================
+
+Clocks
+------
+
+The core clock, the four link clocks and the SPI clock are asynchronous to
+each other. Every crossing is one of these structures:
+
+- the link FIFOs, with Gray pointers into two-flop synchronizers,
+- the SPI request and acknowledge toggles with their held words,
+- the reset synchronizers.
+
+Each crossing is constrained with a maximum delay of at most 7.5 ns.
+
+``out_div_clk`` is a synchronous divide by two of the core clock. A toggle flop
+on ``core_clk`` drives a kept buffer (``u_divider/u_out_div_buf``), where the
+constraints define the divided clock. The toggle flop's state also goes to
+the serializer as ``div_phase``. The output registers run on the falling edge of
+``out_div_clk``, and the same clock drives the ``out_clk`` pad.
+
+Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) sit at the root of each lane
+processor, each engine and the register bank. Every synchronizer, FIFO empty
+flag, wake-up detector and status counter runs on the ungated core clock, and
+each gate's enable is derived from them. A closed gate therefore never hides
+the event that must open it. Every SRAM clock pin is on the ungated core
+clock.
+
+Resets
+------
+
+``rst_n`` is asynchronous at its pad. The core and each link domain have their
+own reset synchronizer (``reset_sync``), which asserts at once and releases on
+the second rising edge of its clock.
+
+.. list-table:: Reset structure
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Logic
+     - Cleared by
+   * - core (``u_core_rst``)
+     - ``rst_n``, released by the core clock
+   * - link domain ``l`` (``u_lnk_rst0`` to ``u_lnk_rst3``)
+     - ``rst_n`` or ``lane_reset[l]``, released by ``lnk<l>_clk``
+   * - lane processor ``l``
+     - the core reset or ``lane_reset[l]``
+   * - SPI shift logic
+     - ``rst_n`` low or ``spi_cs_n`` high, released by ``spi_cs_n`` falling
+   * - SPI toggles and held words
+     - ``rst_n`` alone
+
+``lane_reset[l]`` comes from a dispatcher flop, so its release is synchronous
+to the core clock. The release of the SPI shift logic by ``spi_cs_n`` is timed as
+a recovery check against the first rising edge of ``spi_sclk``. ``spi_cs_n`` must
+be high while ``rst_n`` is released.
+
+No flop in the chip needs a clock edge to clear, since every clear is
+asynchronous and the FIFO storage is never read before it is written. The
+minimum lengths given in the interface specification, section Resets,
+follow from what each reset must cover:
+
+- ``rst_n`` low for 60 ns (three link clock periods) covers the pad, the
+  reset tree and the flops' minimum clear pulse (a few nanoseconds, an
+  estimate) with a wide margin. No handshake needs a clock edge while in
+  reset, so stopped link clocks do not lengthen it.
+- A lane reset of at least 16 core cycles (120 ns) is six link clock periods.
+  The link side's synchronizer asserts at once and needs two link edges to
+  release, so a lane that is disabled and enabled again always restarts both
+  sides of its FIFO from the same empty state.
+- ``spi_cs_n`` high for 200 ns between transfers is two SPI periods. The
+  shift logic needs only the flops' clear pulse, and the core takes a write
+  within about six core cycles (45 ns), so the figure keeps a margin of more
+  than four.
+
+Test
+----
+
+The design has full scan with six chains. In test mode every functional clock
+is replaced by ``core_clk`` through a clock mux per domain (``u_lnk_clkmux0`` to
+``u_lnk_clkmux3``, ``u_spi_clkmux``, ``u_out_clkmux``). The reset synchronizers
+pass ``rst_n`` straight through, and ``scan_en`` opens every clock gate. Every
+asynchronous clear comes from ``rst_n`` alone in test mode, so ``spi_cs_n`` and
+the lane resets are gated by ``test_mode`` ahead of the bypass. Otherwise an
+idle ``spi_cs_n`` would hold the SPI flops clear and the shift would fail.
+
+The chains enter on ``lnk0_data[4:0]`` and ``lnk1_data[0]`` and leave on
+``out_data[5:0]``. In the RTL each chain ends at a kept buffer
+(``u_scan_tail_<i>``, ``sg13g2_buf_1``) whose input is tied low, and the scan
+stitcher connects that input to the chain's last flop. In test mode
+``out_data[i]`` shows that buffer instead of the output register.
+
+Flops are swapped for scan flops after the floorplan and stitched by location
+after the first global placement, into six chains of about equal length. The
+chain rules are:
+
+- A falling-edge flop (the link receivers' low half and the output registers)
+  comes first in a chain or behind a lockup latch.
+- Each change of clock domain inside a chain has a lockup latch
+  (``sg13g2_dllrq_1`` with its reset tied high).
+- No chain ends on the first stage of a synchronizer.
+
+The ``func`` mode holds ``test_mode`` and ``scan_en`` at 0 by case analysis. The
+``shift`` mode holds ``test_mode`` and ``rst_n`` at 1 and times shifting at 25 MHz.
+In capture (``test_mode`` = 1, ``scan_en`` = 0) one ``core_clk`` edge clocks the
+link, SPI and core flops together, so paths between those domains exist only
+in test mode. The flow's constraints for the shift mode therefore leave
+``scan_en`` free. Both shift and capture paths between all domains are then timed
+at 25 MHz with ``test_mode`` at 1, and their hold is repaired. Sign-off's shift
+mode holds ``scan_en`` at 1 by case analysis.
+
+
+Sizes and budgets
+=================
+
+Every timing figure here is at the slow corner (1.08 V, 125 C) with 5% OCV,
+0.2 ns setup and 0.05 ns hold uncertainty. Hold is also checked at the fast
+corner. Figures marked as estimates rest on the planned cell counts, assumed
+slews or assumed coding rates, and the first synthesis and placement replace
+them.
+
+Lane cycle budget
+-----------------
+
+A lane must finish each event within the 341 cycles in which the next one
+arrives. The two passes read one word per cycle, and each division is a
+serial divider that retires one quotient bit per cycle. The dividend is at
+most ``128 x 1023 = 130,944`` in magnitude, which takes 17 bits and about 20
+cycles with its sign handling.
+
+.. list-table:: Lane cycles per event (estimate)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step
+     - Cycles
+   * - first mean division
+     - 20
+   * - pass A, 128 reads and 3 cycles of read latency and accumulation
+     - 131
+   * - common mode division
+     - 20
+   * - pass B, 128 reads and about 4 cycles of pipeline
+     - 132
+   * - total
+     - 303 of 341
+
+That leaves 38 cycles (11%). The lane's RTL measures the real count. If
+processing falls behind, the second buffer absorbs one event, and an event
+that finds both buffers busy overruns and is marked with status 2.
+
+Engine cycle budget
+-------------------
+
+With ``N`` engines, each engine receives one event in ``N``, so it has ``N x 341``
+cycles for an event of up to ``8N`` clusters. At the worst-case binarization of
+28 bins per cluster and one bin per clock:
+
+.. list-table:: Engine cycles per event (estimate)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``NUM_ENGINES``
+     - bins
+     - with update (32) and about 10 cycles of fill and flush
+     - budget
+   * - 1
+     - 224
+     - 266
+     - 341 (22% left)
+   * - 2
+     - 448
+     - 490
+     - 682 (28% left)
+   * - 3
+     - 672
+     - 714
+     - 1023 (30% left)
+
+Loading the next event overlaps coding, because the dispatcher needs only an
+empty input FIFO. The packer may stall the bin pipeline for a long run of
+outstanding bits. The engine's RTL states how rare that is, and the workload
+run measures the sustained rate (at least 8 clusters per engine per event).
+
+Initialization takes 256 cycles after reset. The first event can reach an
+engine only after a lane has received 128 samples (341 cycles) and processed
+them, so initialization never delays it.
+
+Output link capacity
+--------------------
+
+The output link sends one 30-bit word every 75 ns, which is 10 core cycles, so
+it carries 34.1 words per event period. A frame of ``k`` clusters has four
+fixed words (W0, W1, W2 and CRC) and ``ceil(k/3)`` charge words. The rest is
+left for payload.
+
+.. list-table:: Payload room per event
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ``NUM_ENGINES``
+     - clusters per event
+     - fixed and charge words
+     - payload room
+   * - 1
+     - 8
+     - 7
+     - 27 words, 101 bits per cluster
+   * - 2
+     - 16
+     - 10
+     - 24 words, 45 bits per cluster
+   * - 3
+     - 24
+     - 12
+     - 22 words, 27 bits per cluster
+
+At neutral probabilities a bin costs one bit, so 16 clusters at the
+worst-case binarization take ``16 x 28 + 10 = 458`` bits, 16 words, and the
+frame fills 26 of the 34 word slots. The adaptive contexts code the prefix
+bins well below one bit each, so typical events cost less. These coding rates
+are estimates. With three engines the worst-case binarization at neutral
+probabilities does not fit (``24 x 28 + 10 = 682`` bits, 23 words). If the
+output falls behind, the queue fills, the framer and then the engines and
+dispatcher wait, and the lanes finally overrun and mark their events with
+status 2. Overload is thus reported, never hidden.
+
+Buffer depths
+-------------
+
+.. list-table:: Buffers
+   :header-rows: 1
+   :widths: 22 12 66
+
+   * - Buffer
+     - Depth
+     - Reason
+   * - link FIFO
+     - 8
+     - An entry occupies the FIFO, as the write side sees it, for the write
+       pointer's crossing (3 core cycles, 22.5 ns), the lane's read (at most 2
+       core cycles, 15 ns) and the read pointer's crossing back (3 link cycles,
+       60 ns). That is 97.5 ns, or 5 entries at one entry per 20 ns, and 3
+       entries are left for the clock gate's wake-up and arbitration delays.
+       The lane drains one entry per 2 core cycles (15 ns) against one per
+       20 ns written.
+   * - lane store
+     - 2 x 128
+     - one event written while the previous one is processed
+   * - lane record FIFO
+     - 17
+     - a whole record, 16 clusters and the end entry
+   * - event table
+     - 4
+     - An event's records are ready about 341 + 64 + 303 = 708 cycles after
+       it opens, by which time two later events have opened. Three entries
+       are in use in steady state, and the fourth absorbs about one event
+       period of engine or output delay.
+   * - engine input FIFO
+     - ``8N + 1``
+     - one event's clusters and its end marker, since the dispatcher loads
+       only into an empty FIFO
+   * - framer descriptor FIFO
+     - 4
+     - up to ``N`` events being coded and one frame being written, ``N + 1``
+       at most 4
+   * - output queue
+     - 256
+     - the largest frame and one more, within the framer's limit of 253
+
+The largest frame carries ``8N`` clusters at 28 bins and 5 bits per bin, plus
+the flush.
+
+.. list-table:: Largest frame
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - ``NUM_ENGINES``
+     - payload bits
+     - payload words
+     - frame words
+     - two frames
+   * - 1
+     - 1,130
+     - 38
+     - 45
+     - 90
+   * - 2
+     - 2,250
+     - 75
+     - 85
+     - 170
+   * - 3
+     - 3,370
+     - 113
+     - 125
+     - 250
+
+The frame length field is 8 bits, and 125 words fit it.
+
+Range loop
+----------
+
+The range update closes in one cycle, register to register, inside one
+placement cluster. With scan flops (clock-to-Q 0.45 ns, setup 0.33 ns, both
+estimates from the flop's Liberty at typical slews), the logic ``t`` must meet
+
+::
+
+   1.05 x (0.45 + t) + 0.33 + 0.2 <= 7.5
+   t <= 6.19 ns
+
+The derate on the last clock buffers, which launch and capture do not share,
+takes about another 0.1 ns, so about 6.1 ns of logic fits. A loop of
+6.6 ns would fail by 0.43 ns. The probability enters the loop from a
+register, and the loop is checked on the first placed netlist.
+
+SRAM timing
+-----------
+
+Read data is registered at once beside the macro, and the macro's clock pin
+is clocked early by its internal delay (see Clock tree). Clock to DOUT is read
+from the slow Liberty at 0.19 ns clock slew and 10 fF. The capture flop has
+7.5 ns, less its setup (0.33 ns) and the uncertainty (0.2 ns).
+
+.. list-table:: Read path
+   :header-rows: 1
+   :widths: 22 16 16 16 15 15
+
+   * - Port
+     - Clock to DOUT
+     - with 5% OCV
+     - internal delay
+     - left for the wire
+     - at the skew edge
+   * - single-port
+     - 5.22
+     - 5.48
+     - 0.80
+     - 2.30
+     - 1.70
+   * - two-port B (read)
+     - 5.34
+     - 5.61
+     - 0.80
+     - 2.16
+     - 1.56
+   * - two-port A (context reads by SPI)
+     - 5.34
+     - 5.61
+     - 0.84
+     - 2.20
+     - 1.60
+
+All figures are in ns. "Left for the wire" is ``7.5 - 0.53 - (DOUT with OCV -
+internal delay)``, and the last column takes off the full 0.6 ns skew window.
+We keep each read-data flop within a short wire of its DOUT pin to stay inside
+that figure.
+
+The address and data pins need the data stable in a window that starts 0.68
+to 0.83 ns and ends 0.88 to 1.01 ns after the macro's clock pin. Because the
+pin is clocked earlier by its internal delay, hold relative to the launching
+register is only 0.07 to 0.17 ns, which the flop's clock-to-Q covers, so few
+hold buffers are needed. Setup at these pins leaves about 6.7 ns for logic and
+wire.
+
+The control pins (WEN, MEN, REN) sample near the pin's edge, in a window from
+0.36 ns before to 0.49 ns after it. With the pin clocked 0.80 to 0.84 ns early,
+they must settle about 1.2 ns before the register edge, which leaves about
+5.5 ns after clock-to-Q and uncertainty. REN passes through one AND gate in
+the wrapper, so its flop must sit near the macro.
+
+At the fast corner the windows shrink (the address window's middle is about
+0.29 ns), and the tree's early tap shrinks with it, so hold still needs only
+the clock-to-Q. This is an estimate that the placed timing at the fast corner
+checks.
+
+Link inputs
+-----------
+
+The link data are valid 3.5 ns before and after each forwarded edge at the
+pins. The constraints set an input delay of 6.5 ns maximum and 3.5 ns minimum
+on both edges of ``lnkN_clk``. At a capture flop beside the pad, the link clock
+arrives later than the data by ``dc = clock insertion - data path``, and
+
+::
+
+   setup: dc >= -3.5 + setup (0.33) + uncertainty (0.2)      dc >= -2.97 ns
+   hold:  dc <= 3.5 - hold (about 0.05) - uncertainty (0.05)  dc <= 3.40 ns
+
+The input pads add about 0.15 to 0.37 ns on both paths. A link clock tree of
+about 1 ns at the capture flops (estimate) puts ``dc`` near 1 ns, with about 4 ns
+of setup and 2.4 ns of hold margin. The capture flops therefore sit in the
+band beside their pads, and the link clock is buffered locally from its pad.
+The low half, captured on the falling edge, reaches the rising-edge flops that
+assemble the sample with half a period (10 ns) to spare.
+
+Output link
+-----------
+
+The receiver needs 6.0 ns of setup and 2.0 ns of hold about the rising edge of
+``out_clk``. The data leave the output register on the falling edge of
+``out_div_clk``, 7.5 ns before the next rising edge. Data and clock both pass
+through an ``sg13g2_IOPadOut30mA`` into 10 pF, about 4.1 ns rising and 3.9 ns
+falling at the slow corner, so the two pad delays largely cancel.
+
+::
+
+   setup: 7.5 - 6.0 - clock-to-Q (0.45) - pad mismatch with OCV (about 0.4)
+          - uncertainty (0.2)                                      about 0.45 ns
+   hold:  7.5 - 2.0 + clock-to-Q (0.45) - pad mismatch (0.4)
+          - uncertainty (0.05)                                     about 5.5 ns
+
+The data for one rising edge are held until the next falling edge of
+``out_div_clk``, 7.5 ns after it, which is where the hold margin comes from.
+The setup margin of about 0.45 ns (estimate) is the one to watch. The divider,
+the output registers and the ``out_clk`` pad driver sit beside the east pads,
+with ``out_clk`` among the ``out_data`` pads, so the clock and data paths from
+``out_div_clk`` to the pins stay of equal length. The pad's Liberty limits
+(2.6 pF, 1.2 ns) lie below the 10 pF board load although its tables reach
+30 pF, so sign-off holds the outside pins to the tables' range.
+
+SPI
+---
+
+The host changes ``spi_mosi`` and ``spi_cs_n`` up to 40 ns after a falling edge of
+``spi_sclk`` and samples ``spi_miso`` with a setup of 35 ns before its rising
+edge, on a 100 ns period.
+
+::
+
+   mosi setup: 50 - 40 - input pad (0.4) + clock insertion (about 1.5)
+               - setup (0.3) - uncertainty (0.2)                 about 10.6 ns
+   miso:       50 - 35 - clock pad and tree (about 1.9) - clock-to-Q (0.45)
+               - output pad into 10 pF (about 4.3 with OCV)        about 8.3 ns
+
+A read must be answered before the falling edge ahead of data bit 31. The
+request leaves at address bit 40, and the acknowledge must pass the two
+synchronizer flops on rising ``spi_sclk`` edges, so it must arrive within seven
+SPI periods (700 ns at 10 MHz). The core needs about 13 core cycles (100 ns)
+for the request's crossing, the register bank, the calibration arbiter's
+worst wait, the SRAM read and the acknowledge, which leaves about 600 ns.
+A context read of an idle engine takes a similar time.
+
+Scan shift
+----------
+
+Shift runs at 25 MHz (40 ns). Inputs change 5 to 15 ns after the rising edge
+of ``core_clk`` at the pins, and outputs are sampled 10 ns before the next
+rising edge, with 10 pF loads. An output path through the 30 mA pad (about
+4.3 ns) and a ``core_clk`` insertion of at most 3.5 ns leaves about 22 ns. With
+about 6,500 flops (estimate), a chain is about 1,100 flops long and one load
+takes about 44 us.
+
+
+Floorplan
+=========
+
+Die and core
+------------
+
+The die is square and core-limited. The core is sized so that standard cells
+and macros fill 56% of it at the floorplan.
+
+.. list-table:: Macro area
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 7
+     - 673,866
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 2
+     - 98,977
+   * - total
+     -
+     - 9
+     - 772,843
+
+The planned standard cell area is about 520,000 um2 with scan flops (an
+estimate). The core side is then
+
+::
+
+   core = sqrt((520,000 + 772,843) / 0.56) = sqrt(2,308,648) = 1,520 um
+
+Outside the core each side has 50 um for the power ring and its clearance,
+the 180 um pad row, a 70 um bond pad and a 70 um seal-ring margin, so
+
+::
+
+   die = 1,520 + 2 x (50 + 180 + 70 + 70) = 2,260 um
+
+The first synthesis's cell area sets the real figures, and the floorplan
+script computes them from the netlist. The cell area may well come out
+higher than planned, because about 6,500 scan flops (an estimate from the
+units' registers) at 63.5 um2 each (``sg13g2_sdfrbpq_1``) already take
+413,000 um2.
+
+.. list-table:: Core and die against cell area (56%)
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Cell area (um2)
+     - Core side (um)
+     - Die side (um)
+   * - 520,000
+     - 1,520
+     - 2,260
+   * - 650,000
+     - 1,594
+     - 2,334
+   * - 700,000
+     - 1,622
+     - 2,362
+
+Pads
+----
+
+Each pad cell is 80 x 180 um, and a corner cell is 180 x 180 um. On a die of
+2,260 um each pad row is ``2,260 - 2 x (70 + 70 + 180) = 1,620`` um long. The
+west and south edges carry 18 pads each (1,440 um), which leaves 180 um for
+fillers. A pad-limited die would be ``1,440 + 640 = 2,080`` um, smaller than
+the core-limited one.
+
+.. list-table:: Pads by edge
+   :header-rows: 1
+   :widths: 15 55 15 15
+
+   * - Edge
+     - Signals
+     - Pads
+     - Leads
+   * - west
+     - links 0 and 1
+     - 14 + 4 supply
+     - 16
+   * - south
+     - links 2 and 3
+     - 14 + 4 supply
+     - 16
+   * - east
+     - output link and SPI
+     - 11 + 4 supply
+     - 13
+   * - north
+     - ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - 4 + 4 supply
+     - 6
+
+The 64-lead QFN has 16 leads a side, so the core VSS and IOVSS pads of every
+edge are down-bonded to the exposed paddle. The pad list with cells and
+instance names is in the interface specification, section Ports and pads.
+
+Macro placement
+---------------
+
+A band of standard cells at least 80 um deep stays free of macros along the
+core edge in front of every signal pad group: links 0 and 1 on the west,
+links 2 and 3 on the south, and the output link and SPI on the east. It holds
+the link capture flops and FIFO write sides, the output registers and the SPI
+shift logic, so no signal pad faces a macro.
+
+Two two-port macros side by side take 1,406 um. With a band and two 40 um
+halos that would need 1,566 um, more than the core, so they sit side by side
+only along the north edge, where no band is needed. There the engine macros
+are flush with the edge on both sides of a clock entry channel of
+``1,520 - 1,406 = 114`` um. On a core of 1,520 um they also reach the west
+and east core edges, over the top 177 um of each (macro and halo). The supply
+pads of the west and east edges therefore go at their north ends, where they
+face the engine macros, and the signal pads lie below them. The north edge carries only its four signal pads,
+in the middle, in front of the channel.
+
+Elsewhere the lane macros are paired with their pin edges facing a shared
+logic band: L0 and L1 around the lane 0 and 1 logic with CAL0, L3 and L2
+around the lane 2 and 3 logic with CAL1. The output queue sits near the east
+band beside the serializer.
+
+::
+
+                    north: core_clk rst_n test_mode scan_en
+     +-----------------------------------------------------------------+
+     | ENG0 (R0, pins down)       clock entry       ENG1 (R0, pins down) |
+     |   engine 0 logic        dispatcher, framer      engine 1 logic    |
+     |                                                OUTQ (R0)          |
+   w |b  L0 (R0, pins down)                            serializer       b| e
+     |a    lanes 0 and 1 logic, CAL0                   SPI, registers   a| output link, SPI
+     |n  L1 (MX, pins up)                                               n|
+     |d              L3 (R0, pins down)                                 d|
+     |                 lanes 2 and 3 logic, CAL1                         |
+     |               L2 (MX, pins up)                                    |
+     |   band: link 2 and 3 capture                                      |
+     +-----------------------------------------------------------------+
+                    south: links 2 and 3
+
+Macros stay unrotated (R0 or MX), with their pin edge facing their logic and
+halos of at least 40 um. The floorplan is a script that finds macros and pads
+by query. It is judged at placement and global route, and a CI check holds
+the placed design to the utilization, bands, halos, pin sides, orientations
+and routing layers given here.
+
+Power grid
+----------
+
+The grid has Metal1 rails, Metal5 straps that also cross the SRAMs' Metal4
+supply pins (VDD, VDDARRAY and VSS), and TopMetal1 straps. A ring on TopMetal1
+and TopMetal2 is fed by the four core supply pads. Signals route on Metal1 to
+Metal5. Static IR drop must stay within 3% on each rail with the pads as the
+only sources.
+
+
+Clock tree
+==========
+
+``core_clk`` enters at the north pad and is driven down a trunk in the channel
+between the engine macros to the middle of the core, then out to each region.
+The tree must reach every register and the sixteen SRAM clock pins with an
+insertion delay of at most 3.5 ns from the pad and a skew of at most 0.6 ns at
+the slow corner. Clock gates sit at the root of each lane processor, each
+engine and the register bank, and the tree balances their gated branches
+against the ungated sinks.
+
+Skew rule
+---------
+
+An SRAM samples its address and data pins later than its clock pin, so the
+skew target counts each SRAM clock pin at its arrival plus its internal
+delay. The internal delay of a clock pin is the middle of the setup and hold
+window of the address and data pins that it clocks, read from the slow
+Liberty at the slews in the layout. The window opens at the earliest time at
+which any of those pins must be stable (the largest setup value, negated) and
+closes at the latest time at which any must still be stable (the largest hold
+value), over rising and falling data.
+
+A two-port read port (B) clocks only the address, because its data inputs are
+unused. A two-port write port (A) clocks the address and data. The single-port
+macro clocks both. At 0.19 ns clock slew and 0.10 ns data slew the slow
+Liberty gives:
+
+.. list-table:: Internal delays at the slow corner
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Clock pin
+     - Window start (ns)
+     - Window end (ns)
+     - Internal delay (ns)
+   * - single-port A (address and data)
+     - 0.68
+     - 0.93
+     - 0.80
+   * - two-port A (address and data)
+     - 0.68
+     - 1.01
+     - 0.84
+   * - two-port B (address)
+     - 0.68
+     - 0.93
+     - 0.80
+
+The figures move with slew. At 0.19 ns data slew they fall to 0.72, 0.76 and
+0.72 ns. The skew script therefore reads the windows at each pin's own slews
+from the routed design and reports every macro clock pin's arrival, internal
+delay and sum.
+
+The SRAM clock pins are tapped higher in the tree than the registers, so that
+each macro's arrival plus its internal delay lands within the registers' skew
+window. The flow builds the register tree first, joins the SRAM pins
+afterwards and trims them with buffers, one pin at a time.
+
+Hold buffers must stay under 8% of the standard cell area. The early SRAM
+clock keeps most hold repair away from the macro pins. The capture paths of
+test mode between domains are repaired too (see Test).
+
+
+Checks
+======
+
+The sign-off command checks the level ``kumara``. The project's own scripts
+measure what it does not:
+
+- insertion delay and skew with the macros' internal delays (the skew script),
+- the hold-buffer share of standard cell area,
+- the utilization and the floorplan rules at placement (the floorplan check in CI),
+- the pad list and bonding diagram against the package's leads,
+- a scan shift simulation through every chain,
+- a four-state simulation in which no control output is unknown after reset.
+
+The self-checking testbench is written from this document and the interface
+specification, and uses the reference model to decode every frame. The
+design review lists which run covers each finding.
