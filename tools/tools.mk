@@ -1,0 +1,32 @@
+# Tools of the Kumara-SCC flow and their options, included by the top Makefile
+
+# synthesis
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_THREADS := 4
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
+
+SYNTH_RUN = env TOP=$(TOP) NUM_ENGINES=$(NUM_ENGINES) SYN_DIR=$(SYN_DIR) SYN_SDC=$(FUNC_SDC) \
+	SYN_LIBS="$(SLOW_LIBS)" SYN_MACRO_LIBS="$(SLOW_MACRO_LIBS)" SYN_LEFS="$(KIT_LEFS)" \
+	RTL_FILES="$(RTL)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	$(SYNTH) $(SYNTH_SCRIPT)
+
+# RTL lint
+# The kit's pad models declare their supply pins inout, which the lint rules refuse, so the pads
+# are declared from their Liberty. The clock gate and the memories stay black boxes.
+LINT_DIR = $(BUILD)/lint
+LINT_MODELS = $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	$(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+	$(LINT_DIR)/pad_cells.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+LINT_PADS = $(SYNTH) models --lib $(IO_LIB_SLOW) -o $(LINT_DIR)/pad_cells.v
+RTL_LINT = $(SYNTH) lint --top $(TOP) --rules chip --threads $(SYNTH_THREADS) \
+	--gate sg13g2_slgcp_1 $(addprefix --blackbox ,$(MACROS)) \
+	$(addprefix --ours ,$(LINT_MODELS)) $(RTL)
+
+# place and route, simulation, equivalence
+PNR := laypnr
+SIM := poppy
+LEC := eqcheck
