@@ -28,5 +28,6 @@ RTL_LINT = $(SYNTH) lint --top $(TOP) --rules chip --threads $(SYNTH_THREADS) \
 
 # place and route, simulation, equivalence
 PNR := laypnr
+PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
 SIM := poppy
 LEC := eqcheck
