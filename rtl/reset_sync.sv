@@ -20,6 +20,12 @@ module reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : synced;
+  // kit mux, so that synthesis adds no glitch cover that lets the raw reset through in functional mode
+  sg13g2_mux2_1 u_bypass (
+    .A0(synced),
+    .A1(rst_in_n),
+    .S (test_mode),
+    .X (rst_out_n)
+  );
 
 endmodule

@@ -1,0 +1,324 @@
+// The dispatcher groups lane starts into chip events and hands each event to one engine.
+// The first start after the holdoff opens an event, starts from other enabled lanes
+// within the window join it, and later starts are window errors. Events wait in a
+// four-entry table and are gathered in order, lane 0 to 3, into the next engine in
+// rotation, then described to the framer. A disabled lane is held in reset once
+// every record it owes has been taken.
+module dispatcher #(
+  parameter int NUM_ENGINES = 2
+) (
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [3:0]             lane_enable,
+  output logic [3:0]             lane_reset,
+  input  logic [3:0]             start,
+  output logic [3:0]             join_valid,
+  output logic [3:0]             join_accept,
+  input  logic [3:0]             rec_valid,
+  input  logic [3:0]             rec_last,
+  input  logic [95:0]            rec_data,
+  output logic [3:0]             rec_ready,
+  output logic [NUM_ENGINES-1:0] eng_valid,
+  output logic                   eng_last,
+  output logic [23:0]            eng_data,
+  input  logic [NUM_ENGINES-1:0] eng_ready,
+  input  logic [NUM_ENGINES-1:0] eng_empty,
+  input  logic [NUM_ENGINES-1:0] eng_init_done,
+  output logic                   desc_valid,
+  output logic [41:0]            desc_data,
+  input  logic                   desc_ready,
+  output logic [15:0]            event_count,
+  output logic [3:0]             window_error,
+  output logic                   drop_valid,
+  output logic [7:0]             drop_count
+);
+
+  localparam int WINDOW       = 64;
+  localparam int HOLDOFF      = 277;
+  localparam int MAX_CLUSTERS = 8 * NUM_ENGINES;
+
+  typedef enum logic [2:0] {
+    G_IDLE,
+    G_ENGINE,
+    G_LANES,
+    G_END,
+    G_DESC,
+    G_PUSH
+  } gather_t;
+
+  // event table
+  logic [8:0] age;
+  logic [3:0] effective;
+  logic [3:0] entry_valid;
+  logic [3:0] entry_joined [4];
+  logic [3:0] entry_enabled [4];
+  logic [1:0] write_index;
+  logic [1:0] newest_index;
+  logic [1:0] head_index;
+  logic       window_open;
+  logic       can_open;
+  logic       open_event;
+  logic       retire;
+  logic [3:0] joins;
+  logic [3:0] errors;
+  logic [3:0] pending;
+
+  assign newest_index = write_index - 2'd1;
+  assign window_open  = (age <= 9'(WINDOW));
+  assign can_open     = (age >= 9'(HOLDOFF)) && !(&entry_valid);
+  assign open_event   = can_open && (|(start & lane_enable));
+
+  always_comb begin
+    joins  = '0;
+    errors = '0;
+    if (window_open) begin
+      joins  = start & effective & ~entry_joined[newest_index];
+      errors = start & effective & entry_joined[newest_index];
+    end else if (open_event) begin
+      joins = start & lane_enable;
+    end else if (!can_open) begin
+      errors = start & effective;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      join_valid   <= '0;
+      join_accept  <= '0;
+      window_error <= '0;
+    end else begin
+      join_valid   <= start;
+      join_accept  <= joins;
+      window_error <= errors;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      age         <= 9'(HOLDOFF);
+      effective   <= 4'hF;
+      entry_valid <= '0;
+      write_index <= '0;
+      head_index  <= '0;
+      event_count <= '0;
+      for (int i = 0; i < 4; i++) begin
+        entry_joined[i]  <= '0;
+        entry_enabled[i] <= '0;
+      end
+    end else begin
+      if (open_event) begin
+        age                        <= 9'd1;
+        effective                  <= lane_enable;
+        entry_valid[write_index]   <= 1'b1;
+        entry_joined[write_index]  <= joins;
+        entry_enabled[write_index] <= lane_enable;
+        write_index                <= write_index + 2'd1;
+        event_count                <= event_count + 16'd1;
+      end else begin
+        if (age < 9'(HOLDOFF)) begin
+          age <= age + 9'd1;
+        end
+        if (window_open) begin
+          entry_joined[newest_index] <= entry_joined[newest_index] | joins;
+        end
+        if (entry_valid == 4'h0) begin
+          effective <= lane_enable;
+        end
+      end
+      if (retire) begin
+        entry_valid[head_index] <= 1'b0;
+        head_index              <= head_index + 2'd1;
+      end
+    end
+  end
+
+  // lane resets
+  always_comb begin
+    pending = '0;
+    for (int i = 0; i < 4; i++) begin
+      if (entry_valid[i]) begin
+        pending = pending | entry_joined[i];
+      end
+    end
+  end
+
+  logic [3:0] reset_count [4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_reset <= '0;
+      for (int l = 0; l < 4; l++) begin
+        reset_count[l] <= '0;
+      end
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (!lane_reset[l]) begin
+          reset_count[l] <= '0;
+          if (!effective[l] && !pending[l]) begin
+            lane_reset[l] <= 1'b1;
+          end
+        end else if (reset_count[l] != 4'd15) begin
+          reset_count[l] <= reset_count[l] + 4'd1;
+        end else if (effective[l]) begin
+          lane_reset[l] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // gathering
+  gather_t     gather;
+  logic [1:0]  lane_index;
+  logic [1:0]  engine;
+  logic [15:0] gather_event;
+  logic [7:0]  clusters;
+  logic [7:0]  drops;
+  logic [7:0]  status;
+  logic        out_valid;
+  logic        out_ready;
+  logic        out_free;
+  logic        head_ready;
+  logic        head_joined;
+  logic        head_enabled;
+  logic        record_valid;
+  logic        record_last;
+  logic [23:0] record;
+  logic        record_take;
+  logic        engine_ready;
+  logic [8:0]  drops_sum;
+  logic [7:0]  drops_add;
+
+  assign head_ready   = entry_valid[head_index] && ((head_index != newest_index) || !window_open);
+  assign head_joined  = entry_joined[head_index][lane_index];
+  assign head_enabled = entry_enabled[head_index][lane_index];
+  assign record_valid = rec_valid[lane_index];
+  assign record_last  = rec_last[lane_index];
+  assign record       = rec_data[lane_index*24 +: 24];
+  assign out_free     = !out_valid || out_ready;
+  assign record_take  = (gather == G_LANES) && head_joined && record_valid && out_free;
+  assign retire       = (gather == G_PUSH) && desc_ready;
+
+  always_comb begin
+    rec_ready = '0;
+    rec_ready[lane_index] = (gather == G_LANES) && head_joined && out_free;
+  end
+
+  // engine select
+  always_comb begin
+    eng_valid    = '0;
+    out_ready    = 1'b0;
+    engine_ready = 1'b0;
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      if (engine == 2'(e)) begin
+        eng_valid[e] = out_valid;
+        out_ready    = eng_ready[e];
+        engine_ready = eng_empty[e] && eng_init_done[e] && !out_valid;
+      end
+    end
+  end
+
+  // saturating drop count
+  assign drops_add = (record_last) ? record[7:0] : 8'd1;
+  assign drops_sum = {1'b0, drops} + {1'b0, drops_add};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gather       <= G_IDLE;
+      lane_index   <= '0;
+      engine       <= '0;
+      gather_event <= '0;
+      clusters     <= '0;
+      drops        <= '0;
+      status       <= '0;
+      out_valid    <= 1'b0;
+      eng_last     <= 1'b0;
+      eng_data     <= '0;
+      desc_valid   <= 1'b0;
+      desc_data    <= '0;
+      drop_valid   <= 1'b0;
+      drop_count   <= '0;
+    end else begin
+      drop_valid <= 1'b0;
+      if (out_valid && out_ready) begin
+        out_valid <= 1'b0;
+      end
+
+      case (gather)
+        G_IDLE: begin
+          lane_index <= '0;
+          clusters   <= '0;
+          drops      <= '0;
+          status     <= '0;
+          if (head_ready) begin
+            gather <= G_ENGINE;
+          end
+        end
+
+        G_ENGINE: begin
+          if (engine_ready) begin
+            gather <= G_LANES;
+          end
+        end
+
+        G_LANES: begin
+          if (!head_joined) begin
+            status[lane_index*2 +: 2] <= head_enabled ? 2'd3 : 2'd1;
+            lane_index                <= lane_index + 2'd1;
+            if (lane_index == 2'd3) begin
+              gather <= G_END;
+            end
+          end else if (record_take) begin
+            if (!record_last) begin
+              if (clusters < 8'(MAX_CLUSTERS)) begin
+                out_valid <= 1'b1;
+                eng_last  <= 1'b0;
+                eng_data  <= {lane_index, record[23:17], record[16:10], record[7:0]};
+                clusters  <= clusters + 8'd1;
+              end else begin
+                drops <= drops_sum[8] ? 8'hFF : drops_sum[7:0];
+              end
+            end else begin
+              status[lane_index*2 +: 2] <= record[23:22];
+              drops                     <= drops_sum[8] ? 8'hFF : drops_sum[7:0];
+              lane_index                <= lane_index + 2'd1;
+              if (lane_index == 2'd3) begin
+                gather <= G_END;
+              end
+            end
+          end
+        end
+
+        G_END: begin
+          if (clusters == 8'd0) begin
+            gather <= G_DESC;
+          end else if (out_free) begin
+            out_valid <= 1'b1;
+            eng_last  <= 1'b1;
+            eng_data  <= '0;
+            gather    <= G_DESC;
+          end
+        end
+
+        G_DESC: begin
+          if (!out_valid) begin
+            desc_valid <= 1'b1;
+            desc_data  <= {engine, gather_event, status, clusters, drops};
+            gather     <= G_PUSH;
+          end
+        end
+
+        default: begin
+          if (desc_ready) begin
+            desc_valid   <= 1'b0;
+            drop_valid   <= 1'b1;
+            drop_count   <= drops;
+            gather_event <= gather_event + 16'd1;
+            engine       <= (engine == 2'(NUM_ENGINES - 1)) ? 2'd0 : engine + 2'd1;
+            gather       <= G_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
