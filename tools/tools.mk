@@ -28,6 +28,7 @@ RTL_LINT = $(SYNTH) lint --top $(TOP) --rules chip --threads $(SYNTH_THREADS) \
 
 # place and route, simulation, equivalence
 PNR := laypnr
+PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -n 1)
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
 SIM := poppy
 LEC := eqcheck
