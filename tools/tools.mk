@@ -26,9 +26,22 @@ RTL_LINT = $(SYNTH) lint --top $(TOP) --rules chip --threads $(SYNTH_THREADS) \
 	--gate sg13g2_slgcp_1 $(addprefix --blackbox ,$(MACROS)) \
 	$(addprefix --ours ,$(LINT_MODELS)) $(RTL)
 
+# gate-level simulation: four states from X, kit models without timing
+# $(call GATE_SIM_RUN,TOP,FILES,PLUSARGS)
+SIM_THREADS      := 4
+GATE_SIM_VERSION = $(shell $(SIM) --version 2>/dev/null | head -n 1)
+GATE_SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) --seed 1 $(2) $(3)
+
 # place and route, simulation, equivalence
 PNR := laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -n 1)
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
 SIM := poppy
 LEC := eqcheck
+
+# installed tools, checked before a build from a clean checkout
+TOOLS := signoff $(SYNTH) $(PNR) $(SIM) $(LEC) openroad verilator klayout
+.PHONY: tools-check
+tools-check:
+	@for tool in $(TOOLS); do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools found: $(TOOLS)"
