@@ -29,10 +29,11 @@ SYN_NETLIST := $(SYN_DIR)/$(TOP).v
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/scan.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth rtl-lint validate signoff-design signoff clean FORCE
+.PHONY: synth rtl-lint validate signoff-design signoff ci clean FORCE
 
 # The stamp of a stage is rewritten only when the hash of its inputs or its settings changes,
 # so a stage is redone on new content and never on a file date alone.
@@ -67,6 +68,16 @@ signoff-design:
 
 signoff: synth layout
 	$(SIGNOFF) run $(CONFIG)
+
+# continuous integration: the function checks on the RTL, the layout flow through placement with
+# its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placement
+FUNCTION_CHECKS ?= lock,design,bench
+
+ci:
+	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+	$(MAKE) layout check-floorplan check-layout-cases
+	$(MAKE) lec
+	$(MAKE) signoff-early
 
 clean:
 	rm -rf $(SYN_DIR) $(LINT_DIR)

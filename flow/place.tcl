@@ -19,6 +19,9 @@ source flow/output_link.tcl
 set start [clock seconds]
 global_placement -density $place_density -timing_driven -routability_driven
 set global_seconds [expr {[clock seconds] - $start}]
+
+# scan chains by location
+source flow/scan_stitch.tcl
 save_stage global
 
 # electrical and setup repair, then legal rows
@@ -50,6 +53,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 2 -digits 3 >> $report_dir/place_timing.txt
 report_checks -path_delay min_max -group_path_count 6 -path_group [lindex $forwarded_clocks end] \
   -format full_clock_expanded -digits 3 > $report_dir/place_timing_forwarded.txt
+report_checks -path_delay max -through [get_pins -of_objects [get_cells u_core.gen_engine*.u_engine.u_coder.range_q*] -filter "direction == output"] \
+  -to [get_cells {u_core.gen_engine*.u_engine.u_coder.range_q* u_core.gen_engine*.u_engine.u_coder.low_q*}] \
+  -fields {slew cap fanout} -digits 3 > $report_dir/place_range_loop.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
 report_design_area > $report_dir/place_area.txt
 puts [exec cat $report_dir/place_groups.txt]

@@ -118,3 +118,14 @@ reason = "Test pins, held by the tester for a whole pattern and never changed in
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
 reason = "Scan flops and chains are added by the layout flow after synthesis. Functional operation holds both test pins low."
+
+# scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "Scan flops, the six chains with their lockup latches and the scan_en buffer tree are added by the layout flow after synthesis. The chains enter on lnk0_data[4:0] and lnk1_data[0] and leave through the tail buffers that the RTL keeps for them, whose inputs the flow moves from a constant to the last flop of each chain. Functional operation holds both test pins low, so out_data follows the serializer as in the RTL."
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches of the scan chains, one at each change of clock domain along a chain. Each is clocked from the launching flop's clock and holds its bit for half a shift cycle, so skew between the link, SPI and core branches of core_clk in test mode cannot lose a bit."
