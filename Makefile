@@ -30,6 +30,7 @@ SYN_NETLIST := $(SYN_DIR)/$(TOP).v
 include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
+include flow/reports.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
