@@ -1,9 +1,8 @@
-// Lane processor: writes one event into the lane store while it clusters the previous one.
-// The writer asks the dispatcher to join each event, fetches each strip's calibration word,
-// subtracts the pedestal and keeps the sum and count of unmasked strips. The processor then finds
-// the first mean, the common mode over a window around it (pass A) and the clusters (pass B), and
-// queues the lane record for the dispatcher. Everything runs on a gated clock whose enable comes
-// from the link FIFO empty flag and our own activity flags, so an arriving entry always opens it.
+// Lane processor: one event is written into the lane store while the previous one is clustered.
+// The writer joins each event through the dispatcher, subtracts the pedestals and sums the unmasked strips.
+// The processor then finds the first mean, the common mode over a window around it (pass A) and the
+// clusters (pass B), and queues the lane record. All of it runs on a gated clock whose enable comes from
+// the link FIFO empty flag and our own activity flags, so an arriving entry always opens the gate.
 module lane_processor #(
   parameter int LANE = 0
 ) (
