@@ -31,6 +31,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
 include flow/reports.mk
+include tools/lec.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
