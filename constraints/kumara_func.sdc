@@ -31,15 +31,6 @@ set_timing_derate -late 1.05
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# scan data inputs
-# With scan_en held low, every scan flop's SCE pin is low and its Q follows D, so no path ends
-# at an SCD pin in this mode. The kit's SCD checks ignore SCE, so they are taken off here. The
-# shift mode times these pins. Before the flop swap the pattern matches no pin.
-set scan_data_pins [get_pins -quiet -hierarchical */SCD]
-if {[llength $scan_data_pins] > 0} {
-    set_false_path -to $scan_data_pins
-}
-
 # board
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]

@@ -137,6 +137,36 @@ foreach inst [$block getInsts] {
 }
 set followers [dict values $second_stage]
 
+# chain heads
+# Each chain starts on the falling-edge capture flop of its own scan-in pin. The scan path from
+# the pin then repeats that flop's functional path, in the same link clock, so the pin's link
+# input budget holds for it in every mode.
+proc capture_flop {port} {
+  set pending [list [[[signal_pad $port] findITerm p2c] getNet]]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } elseif {[is_scan_flop $inst] && [[$iterm getMTerm] getName] eq "D"
+                && [lindex [clock_root [[$inst findITerm CLK] getNet]] 1]} {
+        return $inst
+      }
+    }
+  }
+  error "no falling-edge capture flop on scan-in pin $port"
+}
+
+set heads {}
+foreach port $scan_in_ports {
+  lappend heads [capture_flop $port]
+}
+
 # chain units
 # A unit is a flop, or a synchronizer pair, with its place, domain and edge.
 set units {}
@@ -148,6 +178,13 @@ foreach inst [$block getInsts] {
     error "flop [$inst getName] was not swapped for a scan flop"
   }
   if {![is_scan_flop $inst] || [lsearch -exact $output_registers $inst] >= 0} {
+    continue
+  }
+  if {[lsearch -exact $heads $inst] >= 0} {
+    lassign [clock_root [[$inst findITerm CLK] getNet]] domain falling
+    dict set domain_of $inst $domain
+    dict set falling_of $inst $falling
+    incr flop_count
     continue
   }
   if {[lsearch -exact $followers $inst] >= 0} {
@@ -192,7 +229,7 @@ set taken 0
 foreach unit $ordered {
   lappend piece $unit
   incr taken [llength [lindex $unit 4]]
-  set boundary [expr {round(double($flop_count) * ([llength $pieces] + 1) / $chain_count)}]
+  set boundary [expr {round(double($flop_count - [llength $heads]) * ([llength $pieces] + 1) / $chain_count)}]
   if {$taken >= $boundary && [llength $pieces] < $chain_count - 1} {
     lappend pieces $piece
     set piece {}
@@ -322,7 +359,9 @@ proc add_lockup {chain index from_flop from_net to_flop} {
 set chain_flops [lrepeat $chain_count {}]
 foreach piece $pieces chain $chain_of_piece {
   lassign [point_of [[signal_pad [lindex $scan_in_ports $chain]] findITerm p2c]] x y
-  lset chain_flops $chain [chain_order $piece $x $y]
+  set head [lindex $heads $chain]
+  lassign [point_of [$head findITerm Q]] x y
+  lset chain_flops $chain [concat [list $head] [chain_order $piece $x $y]]
 }
 
 set chain_lines {}
