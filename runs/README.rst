@@ -1,0 +1,71 @@
+Runs
+====
+
+Each row is one run that decided something. Timing is at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.2 ns setup uncertainty; before the clock
+tree the core, link and SPI clocks are ideal and the forwarded clocks are
+propagated. Hold before the tree is listed for information only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - first synthesis, 1 to 3 engines
+     - 31815d0
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 568,348 (1 engine)
+     - first_synthesis.rst
+   * - placement, output link before the fix
+     - 31815d0
+     - detailed placement
+     - -0.445 (forwarded)
+     - -1.9
+     - -0.974
+     - 0.099
+     - n/a
+     - n/a
+     - placement_output_link.rst
+   * - placement, output link fixed
+     - 5d72f47
+     - detailed placement
+     - 0.252
+     - 0
+     - -0.534
+     - 0.099
+     - n/a
+     - n/a
+     - placement_output_link.rst
+   * - placement, scan false path
+     - 2693a89
+     - detailed placement
+     - 0.174 (recovery)
+     - 0
+     - -0.609
+     - 0.099
+     - n/a
+     - n/a
+     - scan_in_paths.rst
+   * - placement, chains from capture flops
+     - ef65e69
+     - detailed placement
+     - 0.246 (forwarded)
+     - 0
+     - -0.549
+     - 0.099
+     - n/a
+     - 625,540
+     - scan_in_paths.rst
