@@ -70,16 +70,25 @@
     "files": [
       "model/kumara_model_pkg.sv",
       "tb/kumara_tb_pkg.sv",
-      "tb/link_source.sv",
-      "tb/spi_master.sv",
-      "tb/frame_monitor.sv",
+      "tb/kumara_pins.sv",
+      "tb/kumara_link_pkg.sv",
+      "tb/kumara_spi_pkg.sv",
+      "tb/kumara_monitor_pkg.sv",
+      "tb/kumara_tests_pkg.sv",
       "tb/kumara_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=overload +seed=3",
+      "+test=resets +seed=4",
+      "+test=reset_sweep +seed=5",
+      "+test=review +seed=6",
+      "+test=review2 +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

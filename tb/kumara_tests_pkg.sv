@@ -1,0 +1,838 @@
+// Test sequences of the top-level testbench, chosen by +test= and +seed=
+`timescale 1ns / 1ps
+
+package kumara_tests_pkg;
+  import kumara_model_pkg::*;
+  import kumara_tb_pkg::*;
+  import kumara_link_pkg::*;
+  import kumara_spi_pkg::*;
+  import kumara_monitor_pkg::*;
+
+  // spi_cs_n falling to the last rising spi_sclk edge of a transfer
+  localparam real TRANSFER_NS = 5550.0;
+
+  class kumara_test;
+    virtual kumara_pins pins;
+    virtual kumara_outputs outputs;
+    link_driver         links;
+    spi_driver          spi;
+    frame_receiver      monitor;
+    traffic_maker       maker;
+    random_source       rng;
+    random_source       side;
+    real                core_period;
+    string              test_name;
+    int                 seed;
+    int                 num_engines;
+    real                trigger_ns;
+    real                next_trigger;
+    real                hold_until;
+    bit                 background;
+    bit                 background_running;
+    logic [3:0]         background_lanes;
+    bit                 after_reset;
+
+    function new(input virtual kumara_pins bench_pins, input virtual kumara_outputs chip_outputs, input real period);
+      pins = bench_pins;
+      outputs = chip_outputs;
+      core_period = period;
+      links = new(pins);
+      spi = new(pins, outputs);
+      monitor = new(outputs, period);
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("seed=%d", seed))
+        seed = 1;
+      // Traffic draws from one generator and everything that runs beside it from another, so that both
+      // simulators give the same sequence whatever order they run parallel branches in
+      maker = new(seed);
+      rng = maker.rng;
+      side = new(seed + 1000);
+      num_engines = 2;
+      trigger_ns = (EVENT_CYCLES * core_period + 2.5 > 2560.0) ? EVENT_CYCLES * core_period + 2.5 : 2560.0;
+      next_trigger = 0.0;
+      hold_until = 0.0;
+      background = 0;
+      background_running = 0;
+      background_lanes = 4'hF;
+      after_reset = 0;
+
+      // Scan stays off in every run. rst_n starts high and falls at 80 ns, so that every asynchronous
+      // reset, including those behind a reset synchronizer, sees an edge.
+      pins.rst_n = 1'b1;
+      pins.test_mode = 1'b0;
+      pins.scan_en = 1'b0;
+    endfunction
+
+    task run();
+      $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
+      links.start();
+      monitor.start();
+      spi.power_up();
+      case (test_name)
+        "workload": run_workload();
+        "random": run_random();
+        "overload": run_overload();
+        "resets": run_resets();
+        "reset_sweep": run_reset_sweep();
+        "review": run_review();
+        "review2": run_review2();
+        default: board.fail({"unknown test ", test_name});
+      endcase
+      $display("%0d frames (%0d back to back), %0d events checked, %0d errors", board.frames,
+               monitor.back_to_back, board.events_measured, board.errors);
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        $display("lane %0d statuses: joined %0d, disabled %0d, error %0d, absent %0d", lane,
+                 board.statuses_seen[lane][0], board.statuses_seen[lane][1], board.statuses_seen[lane][2],
+                 board.statuses_seen[lane][3]);
+    endtask
+
+    // Resets and SPI
+    task reset_chip(input real length);
+      pins.rst_n = 1'b0;
+      hold_until = FOREVER_NS;
+      board.reset_asserted($realtime);
+      monitor.reset();
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        links.flush(lane);
+      spi.abort_request = 1;
+      #(length);
+      while (spi.busy)
+        #1;
+      spi.abort_request = 0;
+
+      // spi_cs_n stays high across the release, and the first transfer may start 10 ns after it
+      spi.cs_rose_at = $realtime + 10.0 - spi.gap_ns;
+      pins.rst_n = 1'b1;
+      board.reset_released($realtime);
+      after_reset = 1;
+      hold_until = $realtime;
+    endtask
+
+    task spi_write(input logic [14:0] address, input logic [31:0] data, input int bits = 56);
+      logic [31:0] unused;
+      bit completed;
+
+      spi.transfer(1'b0, address, data, bits, unused, completed);
+    endtask
+
+    task check_register(input logic [14:0] address, input bit settled, input int bits = 56);
+      logic [31:0] value;
+      bit completed;
+
+      spi.transfer(1'b1, address, 32'd0, bits, value, completed);
+      if (completed)
+        board.check_read(address, value, settled && board.quiet());
+    endtask
+
+    // The write lands at the given fraction of a trigger interval, on the grid of next_trigger
+    task spi_write_landing(input logic [14:0] address, input logic [31:0] data, input real fraction);
+      real ready = (spi.ready_at() > $realtime) ? spi.ready_at() : $realtime;
+      real land = next_trigger + fraction * trigger_ns;
+
+      while (land < ready + TRANSFER_NS)
+        land += trigger_ns;
+      while (land - trigger_ns >= ready + TRANSFER_NS)
+        land -= trigger_ns;
+      #(land - TRANSFER_NS - $realtime);
+      spi_write(address, data);
+    endtask
+
+    task first_transfers();
+      spi_write(ADDR_CM_WINDOW, 32'(side.range(16, 63)));
+      check_register(ADDR_CM_WINDOW, 0);
+    endtask
+
+    task identify();
+      logic [31:0] value;
+      bit completed;
+
+      spi.transfer(1'b1, ADDR_ID, 32'd0, 56, value, completed);
+      if (value[31:2] != ID_BASE[31:2] || value[1:0] == 2'd0) begin
+        board.fail($sformatf("ID register reads 0x%08h", value));
+        return;
+      end
+      num_engines = int'(value[1:0]);
+      board.set_engines(num_engines);
+      $display("NUM_ENGINES %0d", num_engines);
+    endtask
+
+    // The link clocks stay stopped while the tables load, which only shortens the simulation
+    task bring_up(input int mask_percent, input logic [3:0] masked_lanes);
+      calibration_t table_words = make_calibration(rng, mask_percent, masked_lanes);
+
+      #(80.0 - $realtime);
+      pins.rst_n = 1'b0;
+      board.reset_asserted($realtime);
+      #100;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        links.running[lane] = 0;
+      pins.rst_n = 1'b1;
+      board.reset_released($realtime);
+      identify();
+      for (int strip = 0; strip < CHIP_STRIPS; strip++)
+        spi_write(15'(strip), table_words[strip]);
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        links.running[lane] = 1;
+      #300;
+      for (int i = 0; i < 3; i++)
+        check_register(15'(side.range(0, CHIP_STRIPS - 1)), 1);
+      check_register(ADDR_STATUS, 1);
+      next_trigger = $realtime;
+    endtask
+
+    // Settled checks
+    task check_counters();
+      check_register(ADDR_STATUS, 1);
+      check_register(ADDR_EVENT_COUNT, 1);
+      check_register(ADDR_FRAME_ERRORS, 1);
+      check_register(ADDR_WINDOW_ERRORS, 1);
+      check_register(ADDR_DROPPED, 1);
+      check_register(ADDR_REFUSED, 1);
+      check_register(ADDR_LANE_ENABLE, 1);
+    endtask
+
+    task check_contexts(input int count);
+      int pool [$] = '{0, 1, 3, 4, 7, 10, 11, 14, 19, 20, 24, 27, 28, 31, 32, 200};
+
+      for (int engine = 0; engine < num_engines; engine++)
+        for (int i = 0; i < count; i++)
+          check_register(ADDR_CONTEXT + 15'(256 * engine + pool[side.range(0, pool.size() - 1)]), 1);
+    endtask
+
+    // Waits for the links to run dry and for every opened event to be framed
+    task settle();
+      real give_up;
+
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        while (links.backlog(lane) > 0)
+          #100;
+      #300;
+      give_up = $realtime + 60000.0;
+      while (!board.quiet() && $realtime < give_up)
+        #200;
+      if (!board.quiet())
+        board.fail($sformatf("%0d events were never framed, the first opened at %0.1f ns", board.waiting.size(),
+                             board.waiting[0].opened_at));
+      #3000;
+    endtask
+
+    // Traffic
+    task at_trigger();
+      real start;
+
+      forever begin
+        start = (next_trigger > hold_until) ? next_trigger : hold_until;
+        if (pins.rst_n === 1'b1 && $realtime >= start)
+          break;
+        #((pins.rst_n !== 1'b1 || start - $realtime > 50.0) ? 50.0 : start - $realtime);
+      end
+      next_trigger = $realtime + trigger_ns;
+    endtask
+
+    // After a reset the first lanes start inside the wake-up allowance and the highest lane 60 ns after it,
+    // so the chip opens exactly one event whichever starts it sees. The next trigger then waits a whole
+    // interval from the late lane, so that no lane sends events faster than one every 2.56 us.
+    task send_after_reset(input lane_set_t set, input logic [3:0] lanes);
+      int last = 3;
+
+      while (last > 0 && !lanes[last])
+        last--;
+      for (int lane = 0; lane < last; lane++)
+        if (lanes[lane])
+          links.push_event(lane, set[lane]);
+      #(WAKE_NS + 60.0);
+      links.push_event(last, set[last]);
+    endtask
+
+    task traffic(input int count, input logic [3:0] lanes, input int per_lane, input int width_high);
+      lane_set_t set;
+
+      for (int k = 0; k < count; k++) begin
+        set = maker.build_even(per_lane, 1, width_high);
+        at_trigger();
+        links.send(set, lanes);
+      end
+    endtask
+
+    // Background traffic whose clusters do not depend on CM_WINDOW between 16 and 63
+    task background_run();
+      lane_set_t set;
+      int counts [NUM_LANES];
+
+      background_running = 1;
+      while (background) begin
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          counts[lane] = rng.range(0, 3);
+        set = maker.build(counts, 1, 2, 1);
+        at_trigger();
+        if (!background)
+          break;
+        if (after_reset) begin
+          after_reset = 0;
+          send_after_reset(set, background_lanes);
+          next_trigger = $realtime + trigger_ns;
+        end else begin
+          links.send(set, background_lanes);
+        end
+      end
+      background_running = 0;
+    endtask
+
+    task background_start(input logic [3:0] lanes);
+      background = 1;
+      background_lanes = lanes;
+      fork
+        background_run();
+      join_none
+      #1;
+    endtask
+
+    task background_stop();
+      background = 0;
+      while (background_running)
+        #100;
+    endtask
+
+    task wait_triggers(input int count);
+      #(count * trigger_ns);
+    endtask
+
+    // Workload: back-to-back events with 8 clusters per engine and event
+    task run_workload();
+      lane_set_t set;
+
+      real started;
+
+      bring_up(0, 4'h0);
+      started = $realtime;
+      for (int k = 0; k < 150; k++) begin
+        set = maker.build_exact(8 * num_engines, 1, 6);
+        at_trigger();
+        links.send(set, 4'hF);
+      end
+      settle();
+      $display("FIGURE traffic_from_ns %0.0f", started);
+      $display("FIGURE traffic_to_ns %0.0f", $realtime);
+      check_counters();
+      check_contexts(4);
+      $display("FIGURE sustained_clusters_per_engine %0.2f",
+               real'(board.clusters_clean) / real'(board.events_measured) / real'(num_engines));
+    endtask
+
+    // Random traffic: cluster counts, widths, gaps, lanes, noise on idle links and in the falling half
+    task random_traffic(input int count);
+      lane_set_t set;
+      int counts [NUM_LANES];
+      int width_low;
+      int width_high;
+      int pick;
+      logic [3:0] lanes;
+
+      for (int k = 0; k < count; k++) begin
+        pick = rng.range(0, 99);
+        width_low = (pick < 10) ? 5 : 1;
+        width_high = (pick < 10) ? 30 : (pick < 30) ? 10 : 4;
+        for (int lane = 0; lane < NUM_LANES; lane++) begin
+          pick = rng.range(0, 99);
+          counts[lane] = (pick < 4) ? rng.range(17, 20) : (pick < 15) ? 0 : rng.range(1, 5);
+        end
+        lanes = rng.chance(85) ? 4'hF : 4'(rng.range(1, 15));
+        set = maker.build(counts, width_low, width_high);
+        if (rng.chance(25))
+          next_trigger += real'(rng.range(200, 8000));
+        at_trigger();
+        links.send(set, lanes);
+      end
+    endtask
+
+    task run_random();
+      bring_up(3, 4'h0);
+      spi_write(ADDR_CM_WINDOW, 32'(side.range(6, 40)));
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        links.noisy[lane] = 1;
+
+      for (int block = 0; block < 3; block++) begin
+        next_trigger = $realtime + 500.0;
+        fork
+          random_traffic(18);
+          begin
+            #(real'(side.range(3000, 9000)));
+            check_register(ADDR_STATUS, 0);
+            check_register(ADDR_CONTEXT + 15'(256 * side.range(0, num_engines - 1) + side.range(0, 31)), 0);
+            check_register(ADDR_FRAME_ERRORS, 0);
+          end
+        join
+        settle();
+        check_counters();
+        check_contexts(3);
+
+        // Tables changed between bursts
+        for (int engine = 0; engine < num_engines; engine++)
+          spi_write(ADDR_CONTEXT + 15'(256 * engine + side.range(0, 27)), 32'(side.range(8, 248)));
+        for (int i = 0; i < 4; i++)
+          spi_write(15'(side.range(0, CHIP_STRIPS - 1)),
+                    calibration_word(10'(side.range(20, 280)), 10'(side.range(22, 34)), 10'(side.range(8, 14)),
+                                     side.chance(10)));
+        spi_write(ADDR_CM_WINDOW, 32'(side.range(6, 40)));
+      end
+      check_register(15'h0200 + 15'(side.range(0, 511)), 1);
+      check_register(15'h0809 + 15'(side.range(0, 100)), 1);
+      check_register(ADDR_CONTEXT + 15'h0200 + 15'(side.range(0, 255)), 1);
+    endtask
+
+    // Overload: lanes over 16 clusters, events over 8 per engine, worst-case binarization
+    task run_overload();
+      lane_set_t set;
+      int counts [NUM_LANES];
+      int crowded;
+
+      bring_up(0, 4'h0);
+
+      // 24 clusters of width 1 on lane 3, then single clusters on every lane
+      for (int k = 0; k < 4; k++) begin
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          counts[lane] = (k == 0 && lane == 3) ? 24 : 1;
+        set = maker.build(counts, 1, 1);
+        at_trigger();
+        links.send(set, 4'hF);
+      end
+
+      for (int k = 0; k < 32; k++) begin
+        case (k % 4)
+          0: begin
+            crowded = rng.range(0, 3);
+            for (int lane = 0; lane < NUM_LANES; lane++)
+              counts[lane] = (lane == crowded) ? rng.range(17, 24) : rng.range(2, 4);
+            set = maker.build(counts, 1, 1);
+          end
+          1: begin
+            for (int lane = 0; lane < NUM_LANES; lane++)
+              counts[lane] = rng.range(3 * num_engines, 4 * num_engines);
+            set = maker.build(counts, 1, 3);
+          end
+          2: begin
+            // Deltas of 256 and more need all nine prefix bins
+            set[0] = maker.lane(0, 1, 5, 12);
+            set[1] = maker.lane(1, 0, 1, 1);
+            set[2] = maker.lane(2, 1, 5, 20, 24);
+            set[3] = maker.lane(3, rng.range(1, 2), 5, 20);
+          end
+          default: begin
+            for (int lane = 0; lane < NUM_LANES; lane++)
+              counts[lane] = rng.range(1, 3);
+            set = maker.build(counts, 5, 40);
+          end
+        endcase
+        at_trigger();
+        links.send(set, 4'hF);
+      end
+      settle();
+      check_counters();
+      check_contexts(3);
+    endtask
+
+    // Resets, each alone in mid traffic and all together, with an access right after each
+    task run_resets();
+      bring_up(0, 4'h0);
+      background_start(4'hF);
+
+      // rst_n alone, at its minimum length, then a write and a read in the first transfers
+      wait_triggers(2);
+      #(real'(side.range(0, 2500)));
+      reset_chip(60.0);
+      first_transfers();
+      check_register(ADDR_ID, 0);
+      wait_triggers(2);
+
+      // Lane 0 disabled and enabled again in mid traffic
+      spi_write_landing(ADDR_LANE_ENABLE, 32'hE, 0.5);
+      wait_triggers(2);
+      spi_write_landing(ADDR_LANE_ENABLE, 32'hF, 0.5);
+      wait_triggers(3);
+
+      // spi_cs_n raised inside transfers, then a write and a read after the shortest gap
+      spi_write(ADDR_CM_WINDOW, 32'd40, 30);
+      check_register(ADDR_CM_WINDOW, 0);
+      spi_write(ADDR_CM_WINDOW, 32'd41, 55);
+      check_register(ADDR_CM_WINDOW, 0, 45);
+      first_transfers();
+      background_stop();
+      settle();
+      check_counters();
+
+      lane_wake_sweep();
+      random_state_reset();
+      settle();
+      check_counters();
+      check_contexts(2);
+    endtask
+
+    // Lane 1 starts at a growing delay after the write that enables it again. Lane 0 follows 250 ns later
+    // inside the window, so one event opens whether lane 1 is seen or not.
+    task lane_wake_sweep();
+      real offsets [$] = '{20.0, 60.0, 100.0, 140.0, 180.0, 220.0, 300.0};
+      lane_set_t set;
+      real landed;
+      real target;
+
+      foreach (offsets[i]) begin
+        spi_write(ADDR_LANE_ENABLE, 32'hD);
+        #2000;
+        set = maker.build_even(2, 1, 3);
+        landed = ((spi.ready_at() > $realtime) ? spi.ready_at() : $realtime) + TRANSFER_NS;
+        fork
+          spi_write(ADDR_LANE_ENABLE, 32'hF);
+          begin
+            target = landed + offsets[i];
+            #(target - links.period[1] / 4.0 - $realtime);
+            links.push_event(1, set[1]);
+            #250;
+            links.push_event(0, set[0]);
+          end
+        join
+        #10;
+        target = links.started_at[1] - landed;
+        settle();
+        $display("lane 1 starts %0.1f ns after the write that enables it: status %0d", target, board.last_status[1]);
+      end
+    endtask
+
+    // Junk on every input, then rst_n cuts a transfer short while lanes are held in reset
+    task random_state_reset();
+      logic [127:0] frames;
+      lane_set_t set;
+      logic [14:0] address;
+
+      board.matching = 0;
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        links.noisy[lane] = 1;
+        for (int k = 0; k < 4; k++) begin
+          frames = '0;
+          for (int strip = 0; strip < LANE_STRIPS; strip++)
+            frames[strip] = rng.chance(4);
+          set[lane] = make_samples(rng, lane, board.calibration, rng.range(0, 8), 1, 6, 0, 0);
+          links.push_framed(lane, set[lane], frames);
+        end
+      end
+      for (int k = 0; k < 3; k++) begin
+        address = side.chance(50) ? ADDR_LANE_ENABLE + 15'(side.range(0, 8)) : ADDR_CONTEXT + 15'(side.range(0, 767));
+        spi_write(address, side.next(), side.range(20, 56));
+      end
+      spi_write(ADDR_LANE_ENABLE, 32'(side.range(0, 14)));
+      fork
+        spi_write(ADDR_CONTEXT + 15'(side.range(0, 255)), side.next());
+        begin
+          #(real'(side.range(100, 5000)));
+          board.matching = 1;
+          reset_chip(60.0);
+        end
+      join
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        links.noisy[lane] = 0;
+      background_start(4'hF);
+      first_transfers();
+      wait_triggers(3);
+      background_stop();
+    endtask
+
+    // rst_n swept across the clock crossings: link FIFO, SPI request, SPI answer and the output registers
+    task run_reset_sweep();
+      real seen;
+      real edge_at;
+      int strip;
+      logic [31:0] old;
+      logic [31:0] value;
+      bit completed;
+
+      bring_up(0, 4'h0);
+      background_start(4'hF);
+      wait_triggers(1);
+
+      // Start entry of lane 0 crossing into the core
+      for (int k = 0; k < 12; k++) begin
+        seen = links.started_at[0];
+        while (links.started_at[0] == seen)
+          #1;
+        edge_at = links.started_at[0];
+        #(edge_at + 5.0 * k - 3.0 - $realtime);
+        reset_chip(60.0);
+        first_transfers();
+      end
+
+      // Calibration write crossing from SPI, with lane 3 idle so its table may change under the reset
+      background_stop();
+      settle();
+      background_start(4'h7);
+      for (int k = 0; k < 12; k++) begin
+        strip = 3 * LANE_STRIPS + side.range(0, LANE_STRIPS - 1);
+        old = board.calibration[strip];
+        while (spi.busy || $realtime < spi.ready_at())
+          #1;
+        fork
+          spi_write(15'(strip), calibration_word(10'(side.range(20, 280)), 10'(side.range(22, 34)),
+                                                10'(side.range(8, 14)), 1'b0));
+          begin
+            #(TRANSFER_NS + 5.0 * (k - 2));
+            reset_chip(60.0);
+          end
+        join
+        board.calibration_uncertain(strip, old);
+        check_register(15'(strip), 0);
+        first_transfers();
+      end
+      background_stop();
+      background_start(4'hF);
+
+      // Read answer crossing back into the SPI clock
+      for (int k = 0; k < 8; k++) begin
+        while (spi.busy || $realtime < spi.ready_at())
+          #1;
+        fork
+          spi.transfer(1'b1, ADDR_EVENT_COUNT, 32'd0, 56, value, completed);
+          begin
+            #(1550.0 + 37.0 + 100.0 * k);
+            reset_chip(60.0);
+          end
+        join
+        first_transfers();
+      end
+
+      // Output registers on the divided clock, in the middle of a frame
+      for (int k = 0; k < 4; k++) begin
+        while (!monitor.in_frame)
+          #5;
+        @(posedge outputs.out_clk);
+        #(core_period * k / 2.0);
+        reset_chip(60.0);
+        first_transfers();
+      end
+
+      background_stop();
+      settle();
+      check_counters();
+    endtask
+
+    // Design review cases R1 to R6
+    task run_review();
+      lane_set_t set;
+      logic [127:0] frames;
+      int counts [NUM_LANES];
+
+      bring_up(0, 4'h0);
+
+      // Lanes enabled one by one in mid traffic
+      spi_write(ADDR_LANE_ENABLE, 32'h0);
+      next_trigger = $realtime + 500.0;
+      fork
+        traffic(18, 4'hF, 3, 4);
+        begin
+          spi_write_landing(ADDR_LANE_ENABLE, 32'h1, 0.5);
+          spi_write_landing(ADDR_LANE_ENABLE, 32'h3, 0.5);
+          spi_write_landing(ADDR_LANE_ENABLE, 32'h7, 0.5);
+          spi_write_landing(ADDR_LANE_ENABLE, 32'hF, 0.5);
+        end
+      join
+      settle();
+
+      // A lane disabled in mid traffic and enabled again
+      next_trigger = $realtime + 500.0;
+      fork
+        traffic(10, 4'hF, 3, 4);
+        begin
+          spi_write_landing(ADDR_LANE_ENABLE, 32'hD, 0.5);
+          spi_write_landing(ADDR_LANE_ENABLE, 32'hF, 0.5);
+        end
+      join
+      settle();
+      check_counters();
+
+      // A link clock stopped 60 samples into an event, restarted three events later
+      next_trigger = $realtime + 500.0;
+      fork
+        traffic(9, 4'hF, 2, 4);
+        begin
+          #(2.0 * trigger_ns + 500.0 + 60.0 * 20.0);
+          links.running[2] = 0;
+          links.flush(2);
+          #(3.0 * trigger_ns);
+          links.running[2] = 1;
+        end
+      join
+      settle();
+
+      // Extra and missing frame bits
+      for (int k = 0; k < 6; k++) begin
+        set = maker.build_even(2, 1, 4);
+        at_trigger();
+        frames = 128'd1;
+        case (k)
+          0: frames[77] = 1'b1;
+          1: frames[0] = 1'b0;
+          2: frames[1] = 1'b1;
+          3: frames[127] = 1'b1;
+          default: ;
+        endcase
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          if (lane == k % NUM_LANES)
+            links.push_framed(lane, set[lane], frames);
+          else
+            links.push_event(lane, set[lane]);
+      end
+      settle();
+      check_counters();
+
+      // First event and first transfer after a reset in mid traffic
+      background_start(4'hF);
+      wait_triggers(2);
+      #(real'(side.range(0, 2500)));
+      reset_chip(60.0);
+      first_transfers();
+      wait_triggers(2);
+      background_stop();
+      settle();
+
+      // Sparse events (one cluster of width 1), then sparse and full events back to back
+      for (int k = 0; k < 22; k++) begin
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          counts[lane] = 0;
+        if (k < 10 || k % 2 == 0) begin
+          counts[rng.range(0, 3)] = 1;
+          set = maker.build(counts, 1, 1);
+        end else begin
+          set = maker.build_even(2 * num_engines, 1, 6);
+        end
+        at_trigger();
+        links.send(set, 4'hF);
+      end
+      settle();
+      for (int address = 0; address < 32; address++)
+        check_register(ADDR_CONTEXT + 15'(address), 1);
+
+      // Long idle gaps, then back-to-back events on every lane
+      #40000;
+      next_trigger = $realtime;
+      traffic(8, 4'hF, num_engines, 5);
+      #30000;
+      traffic(3, 4'h1, 2, 3);
+      settle();
+      check_counters();
+    endtask
+
+    // Second review cases
+    task run_review2();
+      lane_set_t set;
+      logic [127:0] frames;
+      int counts [NUM_LANES];
+      real saved;
+
+      bring_up(2, 4'b1000);
+
+      // Truncated mean with no strip in its window, and a fully masked lane
+      for (int k = 0; k < 2; k++) begin
+        set = maker.build_even(2, 1, 4);
+        set[k] = make_empty_window(k, board.calibration);
+        at_trigger();
+        links.send(set, 4'hF);
+      end
+      settle();
+
+      // Lane 3 starts at least 72 cycles after the others, with events 341 cycles apart
+      saved = trigger_ns;
+      trigger_ns = EVENT_CYCLES * core_period;
+      for (int k = 0; k < 10; k++) begin
+        set = maker.build_even(2, 1, 4);
+        at_trigger();
+        links.send(set, 4'h7);
+        fork
+          begin
+            #(70.0 * core_period + 40.0);
+            links.push_event(3, set[3]);
+          end
+        join_none
+      end
+      trigger_ns = saved;
+      settle();
+      check_counters();
+
+      // One false frame bit on a lane that searches after a misplaced one
+      for (int k = 0; k < 4; k++) begin
+        set = maker.build_even(2, 1, 4);
+        at_trigger();
+        links.send(set, 4'b1101);
+        frames = 128'd1;
+        if (k == 0) begin
+          frames[40] = 1'b1;
+          frames[90] = 1'b1;
+        end
+        links.push_framed(1, set[1], frames);
+      end
+      settle();
+      check_counters();
+
+      // Lane 2 disabled just after the last sample of an event it joined, while it still processes it
+      set = maker.build_even(3, 1, 4);
+      next_trigger = $realtime + TRANSFER_NS;
+      fork
+        begin
+          at_trigger();
+          links.send(set, 4'hF);
+        end
+        begin
+          #(next_trigger + 128.0 * 20.0 + 40.0 - TRANSFER_NS - $realtime);
+          spi_write(ADDR_LANE_ENABLE, 32'hB);
+        end
+      join
+      next_trigger = $realtime + 4000.0;
+      traffic(3, 4'hF, 2, 4);
+      settle();
+      spi_write(ADDR_LANE_ENABLE, 32'hF);
+      check_counters();
+
+      // Prefix contexts written to P = 8 make every one bin cost about five bits, so a heavy event on
+      // lanes 0 and 1 gives a long frame. A light event on lanes 2 and 3, opened just after the holdoff,
+      // is then framed before that frame has left the chip.
+      for (int engine = 0; engine < num_engines; engine++)
+        for (int address = 0; address < 20; address++)
+          if (address < W_SUFFIX || address >= D_PREFIX)
+            spi_write(ADDR_CONTEXT + 15'(256 * engine + address), 32'd8);
+      next_trigger = $realtime;
+      for (int k = 0; k < num_engines; k++) begin
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          counts[lane] = (lane < 2) ? 4 * num_engines : 0;
+        set = maker.build(counts, 5, 12);
+        at_trigger();
+        links.send(set, 4'b0011);
+        #((HOLDOFF_CYCLES + 16) * core_period);
+        for (int lane = 0; lane < NUM_LANES; lane++)
+          counts[lane] = int'(lane == 2);
+        set = maker.build(counts, 1, 1);
+        links.send(set, 4'b1100);
+        next_trigger = $realtime + 2.0 * trigger_ns;
+      end
+      settle();
+      if (monitor.back_to_back == 0)
+        board.fail("no two frames left the chip back to back");
+
+      // Engine choice through empty events and a reset, decoded with the engine named in each header
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int k = 0; k < 9; k++) begin
+          for (int lane = 0; lane < NUM_LANES; lane++)
+            counts[lane] = (k % 3 == 1) ? 0 : rng.range(1, 3);
+          set = maker.build(counts, 1, 6);
+          at_trigger();
+          links.send(set, 4'hF);
+        end
+        settle();
+        check_contexts(2);
+        if (pass == 0) begin
+          reset_chip(60.0);
+          first_transfers();
+          next_trigger = $realtime;
+        end
+      end
+      check_counters();
+    endtask
+  endclass
+
+endpackage
