@@ -413,10 +413,13 @@ module lane_processor #(
 
   // store reads
   // Pass B reads a strip only when the record FIFO has room for a cluster from every strip in
-  // flight, because the pipeline behind the SRAM cannot stall.
+  // flight, because the pipeline behind the SRAM cannot stall. Once the lane holds its 16
+  // clusters, later ones are only counted, so pass B then runs on at full rate.
   assign read_issue = ~read_strip[7]
                     & ((pstate == P_PASS_A)
-                     | ((pstate == P_PASS_B) & ({2'b0, rec_count} + {4'b0, pipe_count} < 7'(RECORD_DEPTH))));
+                     | ((pstate == P_PASS_B)
+                        & (({2'b0, rec_count} + {4'b0, pipe_count} < 7'(RECORD_DEPTH))
+                           | (cluster_count == MAX_CLUSTERS))));
   assign data_valid = read_pipe[1];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
