@@ -9,8 +9,10 @@ design's own hazards. Findings R1 to R12 came from that review and S1 to S6
 from a second reading of the plan. Each was shown with a failing case that
 held for the plan, and the plan was fixed before the RTL was written.
 
-Bench runs are named by their ``+test`` argument. The review cases run in
-``+test=review``, and the random runs take ``+seed=N``.
+Bench runs are named by their ``+test`` and ``+seed`` arguments. The bench
+cases of the first review run in ``+test=review +seed=6`` and those of the
+second review in ``+test=review2 +seed=7``. The other checks are named by
+their ``make`` target.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +34,7 @@ Bench runs are named by their ``+test`` argument. The review cases run in
        through the FIFO, lanes joined by arrival within a 64-cycle window,
        empty records marked in the header, a 400-cycle timeout, and lane
        enable changes at an event boundary with a lane reset.
-     - ``+test=review``: lanes enabled one by one, a lane disabled in
+     - ``+test=review +seed=6``: lanes enabled one by one, a lane disabled in
        traffic, a link clock stopped mid-event, extra and missing frame bits
    * - R2
      - Context SRAMs never initialized. After power-up or ``rst_n`` the first
@@ -41,8 +43,8 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - high
      - Each engine writes the initial word to all 256 contexts after every
        core reset and accepts no event until it is done.
-     - ``+test=resets``: the first event after each reset decoded, from a
-       random start state. Four-state simulation after reset.
+     - ``+test=resets +seed=4``: the first event after each reset decoded,
+       from a random start state. ``make xprop``.
    * - R3
      - SPI reset released by ``spi_sclk``. The clock idles low, so the SPI
        logic leaves reset on the first two edges of the first transfer and
@@ -51,8 +53,8 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - No clocked synchronizer in the SPI shift logic. It is cleared by
        ``spi_cs_n`` high or ``rst_n`` low and released by ``spi_cs_n`` falling.
        Toggles and held words are reset by ``rst_n`` alone.
-     - ``+test=resets``: an SPI write and read in the first transfer after
-       each reset
+     - ``+test=resets +seed=4``: an SPI write and read in the first
+       transfers after each reset
    * - R4
      - Probability update gives 0 or 0/0. A width-1 cluster leaves counts
        (1, 0), a frequency estimate sets ``P`` to 0, and a later LPS collapses
@@ -61,10 +63,10 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - high
      - Bounded step from the old probability, no change without counts, a
        clamp to 8 to 248 so that the LPS sub-range is at least 8. The update
-       starts after the last write-back has retired or is bypassed.
-     - ``+test=random``: one-cluster events, unused contexts, the last bin on
-       the context that the update reads first, every frame decoded with the
-       model
+       starts after the last write-back has retired.
+     - ``+test=random +seed=1`` and ``+seed=2``, every frame decoded with
+       the model. ``+test=review +seed=6``: events of one width-1 cluster,
+       contexts read back.
    * - R5
      - Serializer underrun inside a frame. An 8-cluster event sends its
        header in about 21 cycles while the next payload word comes 30 to 40
@@ -74,8 +76,8 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - A frame is committed after its CRC, late fields go in a slot reserved
        at the frame start, IDLE only between frames, and the queue holds the
        largest frame and one more.
-     - Every run rejects IDLE inside a frame. ``+test=review``: one-cluster
-       and full events back to back.
+     - Every run rejects IDLE inside a frame. ``+test=review +seed=6``:
+       one-cluster and full events back to back.
    * - R6
      - Clock gates above their wake-up logic. With a lane's gate closed
        between triggers, its FIFO synchronizer never sees the write pointer
@@ -83,15 +85,16 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - medium
      - Synchronizers, empty flags, wake-up detectors and status counters on
        the ungated clock, with the gate enables derived from them.
-     - ``+test=review``: long idle gaps on every lane, then back-to-back
-       events. ``+test=workload``.
+     - ``+test=review +seed=6``: long idle gaps on every lane, then
+       back-to-back events. ``+test=workload``.
    * - R7
      - Asynchronous clears free in test mode. ``spi_cs_n`` and the lane
        enables clear flops in shift mode, so an idle ``spi_cs_n`` holds the
        SPI flops clear and the flush fails.
      - medium
      - Every asynchronous clear comes from ``rst_n`` alone in test mode.
-     - scan shift simulation of every chain, with ``spi_cs_n`` at 1 and at 0
+     - ``make scan-flush``, every chain loaded and unloaded with
+       ``spi_cs_n`` at 1 and at 0
    * - R8
      - Output pads cannot drive 10 pF. ``sg13g2_IOPadOut16mA`` allows 2.1 pF
        and 1.2 ns at the slow corner. At 10 pF the edge is about 3.6 ns, so
@@ -99,16 +102,16 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - high
      - ``sg13g2_IOPadOut30mA``, with the pads' outside pins held to the
        tables' range (30 pF) for a written reason
-     - sign-off timing and electrical checks of ``out_clk``, ``out_data`` and
-       ``spi_miso`` at 10 pF
+     - ``make signoff``, timing and electrical checks of ``out_clk``,
+       ``out_data`` and ``spi_miso`` at 10 pF (not yet run)
    * - R9
      - Range loop budget overstated. With scan flops, 0.2 ns uncertainty and
        5% derate, 6.6 ns of logic gives -0.43 ns of slack.
      - high
      - Budget of about 6.1 ns of logic, checked on the first synthesized and
        placed netlist
-     - placed timing at the slow corner, with the loop's worst path in the
-       run record
+     - placed timing at the slow corner, the placement stage's report (worst
+       loop path +1.17 ns)
    * - R10
      - South and west pads face macros. L2 and L3 flush with the south edge
        cover 1,406 of 1,520 um, so 12 of 14 link pads face a macro and their
@@ -116,15 +119,14 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - medium
      - Bands of at least 80 um free of macros along the signal pad edges,
        lane macros paired around shared logic bands
-     - floorplan check in CI, placement picture and link timing at the first
-       placement
+     - ``make check-floorplan`` in CI, with the placement picture
    * - R11
      - 18 pads on a side with 16 leads. The 64-lead QFN has 16 leads per
        side, and the west and south edges carry 18 pads.
      - medium
      - Core VSS and IOVSS pads down-bonded to the exposed paddle, leaving 16,
        16, 13 and 6 leads
-     - pad list check
+     - pad list check (not yet written)
    * - R12
      - SRAM internal delays and read delay misread. The two-port read ports
        sample the address only (about 0.8 ns, not 1.0), WEN and MEN sample
@@ -133,8 +135,8 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - medium
      - Internal delay per clock pin from the pins it samples, at the
        layout's slews. Control-pin and read budgets restated.
-     - skew script, reporting each macro clock pin's arrival and internal
-       delay
+     - ``make clock-report``, with each macro clock pin's arrival and
+       internal delay (not yet run, it needs the clock tree)
    * - S1
      - A late lane opens a false event. Lane 3 starts 70 cycles after lanes 0
        to 2, with events 341 cycles apart and a 64-cycle window. Lane 3 opens
@@ -143,18 +145,18 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - high
      - A holdoff of 277 cycles after an event opens. A start in the holdoff
        is a counted window error, and its samples are discarded.
-     - ``+test=review``: lane 3 starting 70 cycles late, a single false frame
-       bit on a searching lane
+     - ``+test=review2 +seed=7``: lane 3 starting 72 or more cycles late,
+       a single false frame bit on a searching lane
    * - S2
      - Scan capture untimed. With ``test_mode`` at 1 and ``scan_en`` at 0, one
        ``core_clk`` edge clocks link, SPI and core flops together. No mode
        times these paths, so hold between domains is never checked.
      - medium
      - The shift mode's constraints leave ``scan_en`` free, so capture paths
-       between all domains are timed at 25 MHz with ``test_mode`` at 1 and
-       their hold is repaired.
-     - placed timing in the shift mode, setup at the slow corner and hold at
-       the fast corner
+       between domains are timed at 25 MHz with ``test_mode`` at 1. Hold
+       repair of those paths after the clock tree is still to be shown.
+     - timing in the shift mode after the clock tree, setup at the slow
+       corner and hold at the fast corner (not yet run)
    * - S3
      - Disabling a lane destroys its last event. A lane disabled at an event
        boundary is reset while it still processes the event it joined, and
@@ -163,16 +165,16 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - At the boundary the lane only stops joining new events. Its reset is
        asserted after it has delivered its record for the last event it
        joined.
-     - ``+test=review``: a lane disabled at an event boundary, its last record
-       checked complete
+     - ``+test=review2 +seed=7``: a lane disabled just after the last sample
+       of an event it joined, its record checked complete
    * - S4
      - Frame end not found. With the length in a trailer, the receiver
        cannot tell where a frame ends.
      - high
      - Length in the reserved slot at the frame start, after a start symbol
        that differs from IDLE, sent true and inverted. W0 is outside the CRC.
-     - Every run parses frames by length. ``+test=review``: two frames back
-       to back with no IDLE.
+     - Every run parses frames by length. ``+test=review2 +seed=7``: two
+       frames back to back with no IDLE.
    * - S5
      - Event number stops naming the engine. With three engines, event ``n``
        goes to engine ``n mod 3``. After the event number wraps at 65,536,
@@ -181,8 +183,9 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - medium
      - A rotating engine counter independent of the event number, and the
        engine index in every header
-     - ``+test=review``: the engine index taken from every header and checked
-       against the rotation
+     - ``+test=review2 +seed=7``: the engine index taken from every header
+       and checked against the rotation, across empty events and a reset.
+       With one engine built the index is always 0.
    * - S6
      - Truncated mean undefined. With 125 strips at 0, three at 740 and a
        window of 16, the first mean is 17 and no strip lies within 1 to 33,
@@ -190,9 +193,13 @@ Bench runs are named by their ``+test`` argument. The review cases run in
      - medium
      - Common mode equal to the first mean when pass A accepts no strip, 0
        when every strip is masked, the divider bypassed in both cases
-     - ``+test=review``: the case above and a fully masked lane
+     - ``+test=review2 +seed=7``: the case above and a fully masked lane
 
 One point was left to the specification rather than fixed in the plan. The
-context pipeline switches from coding to the update and back, and the
-engine's tests cover that switch in both directions (see the specification,
-section Coder engine).
+context pipeline switches from coding to the update and back. The engine
+drains its pipeline at each switch (see the specification, section Coder
+engine), and the random and review runs read the contexts back after it.
+
+The engine count of one, set by the first synthesis, changes the floorplan
+and the number of SRAM clock pins. That change has not yet had a review of
+its own.

@@ -99,9 +99,11 @@ Every output drives a board load of up to 10 pF.
      - free-running
    * - ``lnk0_clk`` to ``lnk3_clk``
      - 50 MHz (20 ns) at most
-     - forwarded by each front-end chip, asynchronous to the core and to each
-       other. A lane abandons an event that takes longer than 400 core cycles
-       (3.0 us), so a link clock must not run slower than about 44 MHz.
+     - Forwarded by each front-end chip, free-running and asynchronous to the
+       core and to each other. A link clock must run while ``rst_n`` is
+       released. A lane abandons an event that takes longer than 400 core
+       cycles (3.0 us), so a link clock must not run slower than about
+       44 MHz.
    * - ``spi_sclk``
      - 10 MHz (100 ns) at most
      - runs only during a transfer, idles low
@@ -129,7 +131,11 @@ Framing
 The receiver frames by count. A frame bit at a rising edge marks strip 0 of
 an event, and the next 127 samples are strips 1 to 127 in order. After strip
 127 the receiver waits for the next frame bit, which may come with the very
-next sample, so events can follow back to back every 128 link cycles.
+next sample. Events can thus follow back to back every 128 link cycles, but a
+link must not send them faster than one per 2.56 us. The lane stops reading
+its FIFO for about 15 core cycles at each event boundary, so even a slightly
+faster link overflows it. For example, a 19.88 ns link clock sending back to
+back overflows the FIFO after about five events.
 
 .. list-table:: Link cases
    :header-rows: 1
@@ -142,7 +148,8 @@ next sample, so events can follow back to back every 128 link cycles.
    * - frame bit on a sample 1 to 127 of an event
      - The event in progress is dropped, counted in FRAME_ERRORS and marked
        with status 2 in its frame. The misplaced bit starts nothing, and the
-       next frame bit starts an event.
+       next frame bit starts an event. A misplaced bit in an event that the
+       lane did not join is counted as well.
    * - no frame bit where an event should start
      - The receiver ignores samples until the next frame bit, and the lane is
        absent (status 3) from that chip event.
@@ -271,16 +278,16 @@ does. A frame without clusters leaves every set unchanged.
 Examples
 --------
 
-An event with no clusters, numbered 5, coded by engine 1, with lanes 0 and 1
+An event with no clusters, numbered 5, on engine 0, with lanes 0 and 1
 joined, lane 2 disabled and lane 3 absent (lane status ``0xD0``) and no drops,
 gives a frame of four words:
 
 ::
 
    W0   0x2D04FB00
-   W1   0x00015D00
+   W1   0x00014D00
    W2   0x00000000
-   CRC  0x000044B2
+   CRC  0x00004213
 
 The first event after reset (number 0, engine 0, every lane joined) with one
 cluster at global strip 300, width 3 and charge 200, gives 20 bins at
@@ -370,7 +377,9 @@ Address map
 
 Context addresses of an engine that is not built (engine index
 ``NUM_ENGINES`` or more) are unmapped. The context word format and the context
-addresses used by coding are in the specification, section Coder engine.
+addresses used by coding are in the specification, section Coder engine. A
+context word written over SPI must have ``P`` (bits [7:0]) from 8 to 248.
+Outside that range the coder output is undefined.
 
 .. list-table:: Calibration word
    :header-rows: 1
@@ -433,8 +442,9 @@ Registers
      - FRAME_ERRORS
      - RO
      - 0
-     - [8l+7:8l] framing errors, timeouts and overruns of lane ``l``, each
-       saturating at 255
+     - [8l+7:8l] errors of lane ``l``, each saturating at 255. They are
+       misplaced frame bits (abort entries), timeouts, overruns and starts
+       that arrive inside an event.
    * - 0x0805
      - WINDOW_ERRORS
      - RO
@@ -487,12 +497,15 @@ link sends IDLE and stops ``out_clk`` while the chip is in reset.
        transfer in progress is lost. Calibration words are kept.
      - 60 ns
      - The core runs from the second rising edge of ``core_clk`` after
-       ``rst_n`` rises, and ``out_clk`` starts with the next edge. A link
-       accepts a frame bit from the third rising edge of its clock after
-       ``rst_n`` rises. An SPI
-       transfer may start at once, with its first rising ``spi_sclk`` edge at
-       least 50 ns after ``rst_n`` rises. Each engine initializes its contexts
-       for 256 core cycles (1.92 us) and refuses context accesses meanwhile.
+       ``rst_n`` rises, and ``out_clk`` starts with the next edge. Each link
+       side leaves reset on the second rising edge of its own clock. A frame
+       bit within 200 ns after ``rst_n`` rises may be seen or missed, and a
+       later one is seen. An SPI transfer may start at once, with its first
+       rising ``spi_sclk`` edge at least 50 ns after ``rst_n`` rises. Each
+       engine initializes its contexts for 256 core cycles (1.92 us) and
+       refuses context accesses meanwhile. A context read in a transfer that
+       starts at once at 10 MHz reaches the core after about 1.6 us and is
+       therefore refused (it returns 0, and SPI_REFUSED counts it).
    * - ``spi_cs_n`` high
      - Clears the SPI shift logic only. A transfer cut short writes nothing,
        and a cut read returns nothing. Registers and the core are not
@@ -508,9 +521,10 @@ link sends IDLE and stops ``out_clk`` while the chip is in reset.
        are not affected.
      - 16 core cycles, held by the chip
      - The lane reset is released when the bit is 1 again and has entered the
-       effective mask, and not before 16 cycles. The link accepts a frame bit
-       from the third rising edge of its clock after the release, and the
-       lane joins the first event whose window its start falls in.
+       effective mask, and not before 16 cycles. When no event is in flight,
+       a frame bit within 200 ns after the end of the write that enables the
+       lane may be seen or missed, and a later one is seen. The lane joins
+       the first event whose window its start falls in.
 
 The edge counts after a release assume that the release does not fall within
 the recovery time of a clock edge. Otherwise the count starts one edge later.
@@ -545,10 +559,12 @@ defined below, or the order is free and either outcome is correct.
        one consistent table, write calibration while the lane is disabled.
    * - CM_WINDOW
      - SPI write and a running lane
-     - A lane takes the register once per event, just before its pass A.
-       A write applies to every event whose pass A begins after the write
-       has reached the core. For the event that a lane is processing when
-       the write arrives, the order is free.
+     - A lane reads the register at every strip of its pass A. A write
+       applies to every event whose pass A begins after the write has
+       reached the core. An event whose pass A is under way when the write
+       arrives can see both values, and its common mode is then undefined.
+       Change CM_WINDOW only between events or while the lanes are
+       disabled.
    * - LANE_ENABLE
      - SPI write and an event opening
      - Order free. Either the old or the new mask applies to that event, and
@@ -556,8 +572,8 @@ defined below, or the order is free and either outcome is correct.
    * - context SRAM of engine ``e``
      - SPI and the running engine
      - SPI reaches the contexts only while the engine is idle (not
-       initializing, coding, updating or flushing, with its input FIFO empty).
-       Otherwise the access is refused. A refused write is dropped, a refused
+       initializing, coding, draining, updating or flushing, with its input
+       FIFO empty). Otherwise the access is refused. A refused write is dropped, a refused
        read returns 0, and SPI_REFUSED counts it. An accepted access
        completes before the engine reads a context for its next event.
    * - two ports of one SRAM
@@ -613,18 +629,31 @@ captures.
 
 .. list-table:: Scan chains
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 14 30 30 13 13
 
    * - Chain
      - Scan in
      - Scan out
+     - Flops
+     - Latency
    * - 0 to 4
      - ``lnk0_data[0]`` to ``lnk0_data[4]``
      - ``out_data[0]`` to ``out_data[4]``
+     - 984 each
+     - 983
    * - 5
      - ``lnk1_data[0]``
      - ``out_data[5]``
+     - 984
+     - 983
 
 Shift runs at up to 25 MHz. Scan inputs change 5 to 15 ns after the rising
 edge of ``core_clk`` at the pins, and scan outputs are sampled 10 ns before the
 next rising edge. ``rst_n`` is held at 1 while shifting.
+
+Each chain starts on a flop that takes its scan input on the falling edge of
+``core_clk``, and the output register of its scan output takes the chain's
+last bit on a falling edge too, half a cycle after the last flop. A bit
+applied in shift cycle ``k`` therefore appears at the scan output in cycle
+``k`` plus the flop count less one, which is cycle ``k + 983``. One load takes
+984 shift cycles.

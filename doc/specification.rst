@@ -13,7 +13,7 @@ with adaptive binary arithmetic coders and sends the event as one frame on a
 6-bit forwarded-clock output link. An SPI port loads the calibration tables
 and the registers.
 
-The chip is one flat IHP SG13G2 die with about 31,000 standard cells, nine
+The chip is one flat IHP SG13G2 die with about 33,000 standard cells, eight
 SRAM macros and a ring of 59 pads. The core clock runs at 133.3 MHz (7.5 ns).
 A front-end link delivers one event every 2.56 us, which is 341 core cycles,
 and every rate in this document is measured against that figure.
@@ -36,7 +36,7 @@ margins.
    * - Modes
      - ``func`` and ``shift``
    * - Size parameter
-     - ``NUM_ENGINES``, 1 to 3, default 2, on ``kumara_chip`` and ``kumara_core``
+     - ``NUM_ENGINES``, 1 to 3, set to 1, on ``kumara_chip`` and ``kumara_core``
    * - Clocks in ``func``
      - ``core_clk`` (7.5 ns), ``lnk0_clk`` to ``lnk3_clk`` (20 ns), ``spi_sclk``
        (100 ns), ``out_div_clk`` (core clock divided by 2, internal) and
@@ -44,10 +44,14 @@ margins.
    * - Clocks in ``shift``
      - ``core_clk`` only, 40 ns, at the ``core_clk`` port
 
-The number of coder engines is the size parameter. Two engines give the nine
-macros and sixteen SRAM clock pins of the requirements. The first synthesis
-counts cells for one, two and three engines, and ``NUM_ENGINES`` is set to the
-value whose count is nearest 31,000, staying at 2 on a near tie.
+The number of coder engines is the size parameter. The requirements plan two
+engines, which would give nine macros and sixteen SRAM clock pins. The first
+synthesis counted 33,260, 43,720 and 57,415 standard cells for one, two and
+three engines. One engine comes nearest the planned 31,000 cells, so
+``NUM_ENGINES`` is 1 (the run record First synthesis and the engine count), and
+the chip has eight SRAM macros with fourteen clock pins. The RTL still accepts
+2 and 3, and wherever a rule depends on the engine count this document gives
+it for any value.
 
 
 Data flow
@@ -84,7 +88,7 @@ link.
      - core
      - joins lanes into chip events, gathers clusters, chooses the engine
      - 1,500
-   * - Coder engine, x2
+   * - Coder engine, x ``NUM_ENGINES``
      - core
      - binarizer, context read-modify-write with bypass, arithmetic coder,
        probability update, output packer
@@ -106,10 +110,11 @@ link.
      - pads, reset synchronizers, clock muxes, clock gates
      - 500
 
-The planned cells add up to about 28,100 before scan, which leaves about
-3,000 of the 31,000 for what the table does not list, such as the SRAM
-wrappers' read registers (512 flops), the clock tree and repair buffers.
-These are estimates, and the first synthesis replaces them.
+The cell figures in the table are the plan's estimates, which add up to about
+23,100 before scan with one engine. The first synthesis gave 33,260 standard
+cells, of which 31,236 are not buffers or ties. An engine alone takes about
+10,400 cells against the 5,000 planned, two thirds of them in its flop FIFOs
+and bit packer.
 
 
 Link receiver and FIFO
@@ -131,7 +136,8 @@ the interface specification, section Front-end links.
 The link FIFO (``link_fifo``) holds eight entries in flops written in the
 link domain. Its Gray-coded pointers cross each way through two-flop
 synchronizers. There is no back-pressure, because the core drains faster than
-a link fills (see Buffer depths). A write into a full FIFO is dropped and sets
+a link fills as long as the link sends no more than one event per 2.56 us
+(see Buffer depths). A write into a full FIFO is dropped and sets
 a sticky overflow flag, which STATUS shows.
 
 
@@ -146,12 +152,13 @@ Arrival
 ~~~~~~~
 
 On a start entry the lane asks the dispatcher whether to keep the event
-(``start``), and the dispatcher answers with ``join_valid`` and ``join`` one
-cycle later. If the event is joined and a buffer is free, the lane writes it.
-If it is joined but both buffers are still in use, the event overruns. Its
-samples are discarded, and the lane still delivers an empty record with
-status 2 for it. An event that is not joined is discarded up to the next
-start entry.
+(``start``), and the dispatcher answers from registers with ``join_valid`` and
+``join_accept`` in the next cycle. The start entry stays at the head of the
+link FIFO until the answer, because it carries strip 0. If the event is
+joined and a buffer is free, the lane writes it. If it is joined but both
+buffers are still in use, the event overruns. Its samples are discarded, and
+the lane still delivers an empty record with status 2 for it. An event that
+is not joined is discarded up to the next start entry.
 
 For every sample of a joined event the lane reads the calibration word of
 that strip through the calibration arbiter and computes
@@ -163,10 +170,12 @@ that strip through the calibration arbiter and computes
 It writes ``{mask, nthr, sthr, d}`` to the store. For an unmasked strip it
 also adds ``d`` to ``sum1`` and 1 to ``count1``.
 
-An abort entry during an event, or a timeout (fewer than 128 samples within
-400 core cycles of the start entry), abandons the event. The lane then
-delivers an empty record with status 2 and counts the error. After strip 127
-the event is queued for processing.
+An abort entry during an event, a timeout (fewer than 128 samples within
+400 core cycles of the start entry) or a start entry before strip 127 (which
+only a lost entry can cause) abandons the event. The lane then delivers an
+empty record with status 2 and counts the error. An abort entry outside a
+joined event is counted as well. After strip 127 the event goes into a
+four-entry event queue for processing.
 
 Common mode
 ~~~~~~~~~~~
@@ -185,10 +194,12 @@ as in C.
 
    cm = countA ? trunc(sumA / countA) : mean1
 
-``W`` is the CM_WINDOW register, which the lane takes once per event just
-before pass A. Two cases bypass the divider. When pass A accepts no strip,
-the common mode is the first mean. When every strip is masked, ``count1`` and
-``countA`` are both 0 and the common mode is 0.
+``W`` is the CM_WINDOW register, which pass A reads live at every strip. A
+write during pass A can therefore give that event a mix of two windows (see
+the interface specification, section Shared resources and ordering). Two
+cases bypass the divider. When pass A accepts no strip, the common mode is the
+first mean. When every strip is masked, ``count1`` and ``countA`` are both 0 and
+the common mode is 0.
 
 For example, take a lane with 125 strips at ``d = 0`` and three at ``d = 740``,
 none masked, and ``W = 16``. Then ``sum1 = 2220`` and ``mean1 = 17``, so pass A
@@ -236,7 +247,10 @@ goes to the dispatcher as a valid and ready stream of 25-bit entries
      - ``{status[1:0], 14'b0, drops[7:0]}``, status 0 for ok and 2 for an error
 
 The lane holds a whole record (16 clusters and the end entry) in a flop FIFO
-of 17 entries, and pass B stalls when that FIFO is full.
+of 17 entries. The pipeline behind the SRAM cannot stall, so pass B reads a
+strip only when that FIFO has room for a cluster from every strip in flight.
+Once the lane holds 16 clusters, later ones are only counted, and pass B runs
+on at full rate.
 
 Memory words
 ~~~~~~~~~~~~
@@ -278,10 +292,10 @@ Window and holdoff
 
 After an event opens, no new event can open for 277 cycles (the holdoff,
 341 - 64). A start that comes after the window but inside the holdoff is a
-window error. It is counted, the lane's samples are discarded (``join`` = 0),
-and the lane is absent (status 3) from event ``n``. A second start of the same
-lane inside the window is treated the same way. After the holdoff, the next
-start opens event ``n+1``.
+window error. It is counted, the lane's samples are discarded
+(``join_accept`` = 0), and the lane is absent (status 3) from event ``n``. A
+second start of the same lane inside the window is treated the same way.
+After the holdoff, the next start opens event ``n+1``.
 
 The holdoff keeps a late lane from opening a false event. For example, let
 lanes 0 to 2 start at cycle 0 and lane 3 at cycle 70, with events 341 cycles
@@ -494,19 +508,20 @@ prefix ends.
 Counts and bypass
 ~~~~~~~~~~~~~~~~~
 
-Every coded bin increments ``n0`` or ``n1`` of its context, saturating at 1023,
-by a read on port B and a write back on port A. Two uses of one context within
-the read-modify-write latency take the bypassed value, and the SRAM read data
-of an address still in flight is discarded. The probability itself does not
-change during an event, so the range loop takes ``P`` from a register, never
-through the bypass logic.
+Every coded bin increments ``n0`` or ``n1`` of its context, saturating at 1023.
+The bin reads its context on port B, and the new count is written back on
+port A three clocks after the read. A read of the same context two or three
+clocks later takes the bypassed count, and the SRAM read data of that address
+is discarded. Consecutive bins never share a context, so one clock apart
+cannot happen. The probability itself does not change during an event, so the
+range loop takes ``P`` from a register, never through the bypass logic.
 
 Update
 ~~~~~~
 
-After the event's last bin, and after its last count write-back has retired
-or the bypass covers it, the engine updates addresses 0 to 31, one per clock
-(read on B, write on A), and clears their counts.
+After the event's last bin the engine waits until the last count write has
+retired, then updates addresses 0 to 31, one per clock (read on B, write on
+A), and clears their counts.
 
 ::
 
@@ -528,9 +543,11 @@ moves ``P`` from 128 to 96. Counts of ``n0 = 3`` and ``n1 = 5`` move ``P`` from 
 to 136.
 
 The switch from coding to the update, and back to coding of the next event,
-is a hazard in both directions. The first update read can hit the context of
-the event's last bin, and the first bin of the next event can hit a context
-whose update write is still in flight. The engine's tests cover both.
+is a hazard in both directions, because the first read after the switch can
+hit a context whose write is still in flight. We drain instead of bypassing.
+The update's first read waits for the last count write, and the next event's
+first read waits for the last update write. The two drains cost about 8
+cycles per event.
 
 Initialization and SPI access
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -539,12 +556,12 @@ After every core reset the engine writes the initial word to all 256
 addresses through port A, which takes 256 cycles, and only then reports
 ``init_done``. It accepts no event before that.
 
-SPI reaches the contexts only while the engine is idle, that is not
-initializing, coding, updating or flushing, and with its input FIFO empty.
-The access then goes through the port A arbiter and reads or writes one word,
-and the engine starts no event until it has completed. Otherwise it is
-refused, as the interface specification describes under Shared resources and
-ordering.
+SPI reaches the contexts only while the engine is idle, which means that its
+controller is idle (not initializing, coding, draining, updating or flushing)
+and its input FIFO is empty. The access then goes through the port A arbiter
+and reads or writes one word, and the engine starts no event until it has
+completed. Otherwise it is refused, as the interface specification describes
+under Shared resources and ordering.
 
 Input and output
 ~~~~~~~~~~~~~~~~
@@ -552,12 +569,13 @@ Input and output
 The engine's input FIFO holds ``8 x NUM_ENGINES + 1`` entries of 25 bits, one
 event's clusters and its end marker.
 
-For an event with clusters the engine sends its words to the framer as a
-valid and ready stream of 30-bit words with a ``last`` flag. The payload words
-carry the coded bits most significant first (bit 29 first), and the last one
-is padded with zeros. The charge words follow, three charges per word at
-[29:22], [21:14] and [13:6] in cluster order, with [5:0] and unused slots at
-0. ``last`` marks the final charge word.
+For an event with clusters the engine sends its words to the framer through
+an output FIFO of ``4 x NUM_ENGINES`` words, as a valid and ready stream of
+30-bit words with a ``last`` flag. The payload words carry the coded bits most
+significant first (bit 29 first), and the last one is padded with zeros. The
+charge words follow, three charges per word at [29:22], [21:14] and [13:6] in
+cluster order, with [5:0] and unused slots at 0. ``last`` marks the final
+charge word.
 
 
 Framer
@@ -687,7 +705,9 @@ Clocks
 The core clock, the four link clocks and the SPI clock are asynchronous to
 each other. Every crossing is one of these structures:
 
-- the link FIFOs, with Gray pointers into two-flop synchronizers,
+- the link FIFOs, with Gray pointers into two-flop synchronizers and
+  entries that the lane reads straight from the link-domain flops once the
+  synchronized write pointer shows them,
 - the SPI request and acknowledge toggles with their held words,
 - the reset synchronizers.
 
@@ -744,10 +764,11 @@ follow from what each reset must cover:
   reset tree and the flops' minimum clear pulse (a few nanoseconds, an
   estimate) with a wide margin. No handshake needs a clock edge while in
   reset, so stopped link clocks do not lengthen it.
-- A lane reset of at least 16 core cycles (120 ns) is six link clock periods.
-  The link side's synchronizer asserts at once and needs two link edges to
-  release, so a lane that is disabled and enabled again always restarts both
-  sides of its FIFO from the same empty state.
+- A lane reset of at least 16 core cycles (120 ns) outlasts every
+  calibration read that the lane can still have in flight when it is reset.
+  It is also six link clock periods, and the link side's synchronizer asserts
+  at once and releases on two link edges, so a lane that is disabled and
+  enabled again restarts both sides of its FIFO from the same empty state.
 - ``spi_cs_n`` high for 200 ns between transfers is two SPI periods. The
   shift logic needs only the flops' clear pulse, and the core takes a write
   within about six core cycles (45 ns), so the figure keeps a margin of more
@@ -764,30 +785,43 @@ asynchronous clear comes from ``rst_n`` alone in test mode, so ``spi_cs_n`` and
 the lane resets are gated by ``test_mode`` ahead of the bypass. Otherwise an
 idle ``spi_cs_n`` would hold the SPI flops clear and the shift would fail.
 
-The chains enter on ``lnk0_data[4:0]`` and ``lnk1_data[0]`` and leave on
-``out_data[5:0]``. In the RTL each chain ends at a kept buffer
+Chain ``i`` enters on ``lnk0_data[i]`` (chain 5 on ``lnk1_data[0]``) and leaves
+on ``out_data[i]``. In the RTL each chain ends at a kept buffer
 (``u_scan_tail_<i>``, ``sg13g2_buf_1``) whose input is tied low, and the scan
-stitcher connects that input to the chain's last flop. In test mode
-``out_data[i]`` shows that buffer instead of the output register.
+stitcher connects that input to the chain's last flop. In test mode a mux
+ahead of the output register of ``out_data[i]`` takes that buffer instead of
+the symbol, so nothing stands between the register and its pad. The register
+runs on the falling edge and shows the chain's last bit half a cycle later. It
+is not counted as a chain flop.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
-after the first global placement, into six chains of about equal length. The
-chain rules are:
+after the first global placement, into six chains of 984 flops with 17 lockup
+latches in all. The chain rules are:
 
-- A falling-edge flop (the link receivers' low half and the output registers)
-  comes first in a chain or behind a lockup latch.
-- Each change of clock domain inside a chain has a lockup latch
-  (``sg13g2_dllrq_1`` with its reset tied high).
+- Each chain starts on the falling-edge capture flop of its own scan-in pin
+  (``u_core.u_linkN.low_bits[i]``). The scan path from the pin then repeats
+  that flop's functional path in the same link clock and keeps the link input
+  budget.
+- The other falling-edge flops follow at the head of a chain, so that no
+  rising-edge flop launches into a falling one.
+- Each change of clock domain inside a chain has a lockup latch on the
+  launching flop's clock, with its reset tied high. It is ``sg13g2_dllrq_1``
+  between flops of one edge and ``sg13g2_dlhrq_1`` from a falling-edge flop
+  into a rising one.
 - No chain ends on the first stage of a synchronizer.
+
+The kit's scan flops check their SCD pins whatever SCE holds, so the scan
+paths also appear in functional timing. The functional constraints time them
+with no false path, and the chain heads and lockup latches keep them within
+the link input budget and the 7.5 ns bound on crossings.
 
 The ``func`` mode holds ``test_mode`` and ``scan_en`` at 0 by case analysis. The
 ``shift`` mode holds ``test_mode`` and ``rst_n`` at 1 and times shifting at 25 MHz.
 In capture (``test_mode`` = 1, ``scan_en`` = 0) one ``core_clk`` edge clocks the
 link, SPI and core flops together, so paths between those domains exist only
-in test mode. The flow's constraints for the shift mode therefore leave
-``scan_en`` free. Both shift and capture paths between all domains are then timed
-at 25 MHz with ``test_mode`` at 1, and their hold is repaired. Sign-off's shift
-mode holds ``scan_en`` at 1 by case analysis.
+in test mode. The constraints of the shift mode therefore leave ``scan_en``
+free. Shift and capture paths between all domains are then timed at 25 MHz
+with ``test_mode`` at 1, and their hold is repaired after the clock tree.
 
 
 Sizes and budgets
@@ -795,9 +829,9 @@ Sizes and budgets
 
 Every timing figure here is at the slow corner (1.08 V, 125 C) with 5% OCV,
 0.2 ns setup and 0.05 ns hold uncertainty. Hold is also checked at the fast
-corner. Figures marked as estimates rest on the planned cell counts, assumed
-slews or assumed coding rates, and the first synthesis and placement replace
-them.
+corner. Figures marked as estimates rest on assumed slews, pad and clock
+tree delays or coding rates. The others come from the RTL, the first
+synthesis or the placed design, which is named with each.
 
 Lane cycle budget
 -----------------
@@ -808,7 +842,7 @@ serial divider that retires one quotient bit per cycle. The dividend is at
 most ``128 x 1023 = 130,944`` in magnitude, which takes 17 bits and about 20
 cycles with its sign handling.
 
-.. list-table:: Lane cycles per event (estimate)
+.. list-table:: Lane cycles per event (plan estimate)
    :header-rows: 1
    :widths: 60 40
 
@@ -825,42 +859,46 @@ cycles with its sign handling.
    * - total
      - 303 of 341
 
-That leaves 38 cycles (11%). The lane's RTL measures the real count. If
-processing falls behind, the second buffer absorbs one event, and an event
-that finds both buffers busy overruns and is marked with status 2.
+The RTL takes 270 to 292 cycles per event back to back, which leaves at
+least 49 cycles (14%). If processing falls behind, the second buffer absorbs
+one event, and an event that finds both buffers busy overruns and is marked
+with status 2.
 
 Engine cycle budget
 -------------------
 
 With ``N`` engines, each engine receives one event in ``N``, so it has ``N x 341``
 cycles for an event of up to ``8N`` clusters. At the worst-case binarization of
-28 bins per cluster and one bin per clock:
+28 bins per cluster and one bin per clock, one engine takes 267 cycles per
+event in the RTL. That is 224 bins and 43 cycles for the update of 32
+contexts, the two drains, the pipeline fill and the flush. The same 43
+cycles give the figures for more engines.
 
-.. list-table:: Engine cycles per event (estimate)
+.. list-table:: Engine cycles per event
    :header-rows: 1
    :widths: 25 25 25 25
 
    * - ``NUM_ENGINES``
      - bins
-     - with update (32) and about 10 cycles of fill and flush
+     - cycles
      - budget
    * - 1
      - 224
-     - 266
+     - 267 (RTL)
      - 341 (22% left)
    * - 2
      - 448
-     - 490
+     - 491 (estimate)
      - 682 (28% left)
    * - 3
      - 672
-     - 714
+     - 715 (estimate)
      - 1023 (30% left)
 
 Loading the next event overlaps coding, because the dispatcher needs only an
 empty input FIFO. The packer may stall the bin pipeline for a long run of
-outstanding bits. The engine's RTL states how rare that is, and the workload
-run measures the sustained rate (at least 8 clusters per engine per event).
+outstanding bits. The bench's workload run sustained 8.00 clusters per engine
+and event over 150 events (about 390 us of traffic).
 
 Initialization takes 256 cycles after reset. The first event can reach an
 engine only after a lane has received 128 samples (341 cycles) and processed
@@ -895,15 +933,16 @@ left for payload.
      - 12
      - 22 words, 27 bits per cluster
 
-At neutral probabilities a bin costs one bit, so 16 clusters at the
-worst-case binarization take ``16 x 28 + 10 = 458`` bits, 16 words, and the
-frame fills 26 of the 34 word slots. The adaptive contexts code the prefix
-bins well below one bit each, so typical events cost less. These coding rates
-are estimates. With three engines the worst-case binarization at neutral
-probabilities does not fit (``24 x 28 + 10 = 682`` bits, 23 words). If the
-output falls behind, the queue fills, the framer and then the engines and
-dispatcher wait, and the lanes finally overrun and mark their events with
-status 2. Overload is thus reported, never hidden.
+At neutral probabilities a bin costs one bit, so 8 clusters at the worst-case
+binarization take ``8 x 28 + 10 = 234`` bits, 8 words, and the frame fills 15
+of the 34 word slots. With two engines it would be 458 bits and 26 slots. The
+adaptive contexts code the prefix bins well below one bit each, so typical
+events cost less. These coding rates are estimates. With three engines the
+worst-case binarization at neutral probabilities does not fit
+(``24 x 28 + 10 = 682`` bits, 23 words). If the output falls behind, the queue
+fills, the framer and then the engines and dispatcher wait, and the lanes
+finally overrun and mark their events with status 2. Overload is thus
+reported, never hidden.
 
 Buffer depths
 -------------
@@ -922,31 +961,40 @@ Buffer depths
        core cycles, 15 ns) and the read pointer's crossing back (3 link cycles,
        60 ns). That is 97.5 ns, or 5 entries at one entry per 20 ns, and 3
        entries are left for the clock gate's wake-up and arbitration delays.
-       The lane drains one entry per 2 core cycles (15 ns) against one per
-       20 ns written.
+       The lane drains at most one entry per 2 core cycles (15 ns) against
+       one per 20 ns written, and stops for about 15 core cycles at each
+       event boundary.
    * - lane store
      - 2 x 128
      - one event written while the previous one is processed
+   * - lane event queue
+     - 4
+     - one entry per event that the dispatcher can hold open, since a lane
+       record leaves the queue before its event is gathered
    * - lane record FIFO
      - 17
      - a whole record, 16 clusters and the end entry
    * - event table
      - 4
-     - An event's records are ready about 341 + 64 + 303 = 708 cycles after
+     - An event's records are ready about 341 + 64 + 292 = 697 cycles after
        it opens, by which time two later events have opened. Three entries
        are in use in steady state, and the fourth absorbs about one event
        period of engine or output delay.
    * - engine input FIFO
-     - ``8N + 1``
+     - ``8N + 1``, 9
      - one event's clusters and its end marker, since the dispatcher loads
        only into an empty FIFO
+   * - engine output FIFO
+     - ``4N``, 4
+     - coded words waiting for the framer
    * - framer descriptor FIFO
      - 4
      - up to ``N`` events being coded and one frame being written, ``N + 1``
        at most 4
    * - output queue
      - 256
-     - the largest frame and one more, within the framer's limit of 253
+     - two of the largest frames for any ``NUM_ENGINES``, within the framer's
+       limit of 253 words, and five with one engine
 
 The largest frame carries ``8N`` clusters at 28 bins and 5 bits per bin, plus
 the flush.
@@ -993,7 +1041,9 @@ estimates from the flop's Liberty at typical slews), the logic ``t`` must meet
 The derate on the last clock buffers, which launch and capture do not share,
 takes about another 0.1 ns, so about 6.1 ns of logic fits. A loop of
 6.6 ns would fail by 0.43 ns. The probability enters the loop from a
-register, and the loop is checked on the first placed netlist.
+register. On the placed design, with an ideal clock, the loop's worst path
+runs from ``range_q[6]`` to ``low_q[9]`` and arrives at 5.77 ns with 1.17 ns of
+slack.
 
 SRAM timing
 -----------
@@ -1093,12 +1143,16 @@ falling at the slow corner, so the two pad delays largely cancel.
 
 The data for one rising edge are held until the next falling edge of
 ``out_div_clk``, 7.5 ns after it, which is where the hold margin comes from.
-The setup margin of about 0.45 ns (estimate) is the one to watch. The divider,
-the output registers and the ``out_clk`` pad driver sit beside the east pads,
-with ``out_clk`` among the ``out_data`` pads, so the clock and data paths from
-``out_div_clk`` to the pins stay of equal length. The pad's Liberty limits
-(2.6 pF, 1.2 ns) lie below the 10 pF board load although its tables reach
-30 pF, so sign-off holds the outside pins to the tables' range.
+The setup margin of about 0.45 ns (estimate) is the one to watch. Each output
+register is placed beside its own pad, and the divider with its kept buffer,
+the clock mux and the inverter for the falling edge beside the ``out_clk``
+pad, which stands among the ``out_data`` pads. The ``out_div_clk`` network (the
+mux, the inverter, sized to drive six clock pins, and the six registers) is
+kept without a clock tree, so the clock and data paths to the pins stay short
+and of equal length. The placed design, with both forwarded clocks
+propagated, meets setup here by 0.25 ns. The pad's Liberty limits (2.6 pF,
+1.2 ns) lie below the 10 pF board load although its tables reach 30 pF, so
+sign-off holds the outside pins to the tables' range.
 
 SPI
 ---
@@ -1127,10 +1181,14 @@ Scan shift
 
 Shift runs at 25 MHz (40 ns). Inputs change 5 to 15 ns after the rising edge
 of ``core_clk`` at the pins, and outputs are sampled 10 ns before the next
-rising edge, with 10 pF loads. An output path through the 30 mA pad (about
-4.3 ns) and a ``core_clk`` insertion of at most 3.5 ns leaves about 22 ns. With
-about 6,500 flops (estimate), a chain is about 1,100 flops long and one load
-takes about 44 us.
+rising edge, at 30 ns, with 10 pF loads. The output register launches on the
+falling edge at 20 ns. With about 1.6 ns of clock insertion on the output
+network, which has no tree, 0.45 ns of clock-to-Q and about 4.3 ns through
+the 30 mA pad, the output settles near 26.4 ns, which leaves about 3.6 ns
+(estimate). A scan input changes by 15 ns and is taken by its falling-edge
+capture flop at 20 ns plus the link clock's insertion, so about 4 ns remain
+after the input pad and the flop's setup (estimate). A chain of 984 flops
+loads in 984 shift cycles, 39.4 us.
 
 
 Floorplan
@@ -1139,10 +1197,12 @@ Floorplan
 Die and core
 ------------
 
-The die is square and core-limited. The core is sized so that standard cells
-and macros fill 56% of it at the floorplan.
+The core is sized so that standard cells and macros fill 56% of it at the
+floorplan. The floorplan script computes it from the netlist and counts every
+flop at the size of its scan equivalent, because the scan swap comes after
+the core is sized.
 
-.. list-table:: Macro area
+.. list-table:: Macro area with one engine
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1152,132 +1212,142 @@ and macros fill 56% of it at the floorplan.
      - Area (um2)
    * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
      - 702.83 x 136.97
-     - 7
-     - 673,866
+     - 6
+     - 577,600
    * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
      - 416.64 x 118.78
      - 2
      - 98,977
    * - total
      -
-     - 9
-     - 772,843
+     - 8
+     - 676,577
 
-The planned standard cell area is about 520,000 um2 with scan flops (an
-estimate). The core side is then
-
-::
-
-   core = sqrt((520,000 + 772,843) / 0.56) = sqrt(2,308,648) = 1,520 um
-
-Outside the core each side has 50 um for the power ring and its clearance,
-the 180 um pad row, a 70 um bond pad and a 70 um seal-ring margin, so
+The placed netlist has 586,726 um2 of standard cells with its 5,910 flops at
+scan size, so
 
 ::
 
-   die = 1,520 + 2 x (50 + 180 + 70 + 70) = 2,260 um
+   core = sqrt((586,726 + 676,577) / 0.56) = sqrt(2,255,898) = 1,502 um
 
-The first synthesis's cell area sets the real figures, and the floorplan
-script computes them from the netlist. The cell area may well come out
-higher than planned, because about 6,500 scan flops (an estimate from the
-units' registers) at 63.5 um2 each (``sg13g2_sdfrbpq_1``) already take
-413,000 um2.
+On the site grid (0.48 um sites and 3.78 um rows) the core is 1,501.92 x
+1,500.66 um, which the cells and macros fill to 56.05%.
 
-.. list-table:: Core and die against cell area (56%)
-   :header-rows: 1
-   :widths: 34 33 33
+Outside the core each side has 56 um for the power ring and its clearance,
+the 180 um pad row, a 70 um bond pad and a 70 um seal-ring margin. The core
+alone would then need
 
-   * - Cell area (um2)
-     - Core side (um)
-     - Die side (um)
-   * - 520,000
-     - 1,520
-     - 2,260
-   * - 650,000
-     - 1,594
-     - 2,334
-   * - 700,000
-     - 1,622
-     - 2,362
+::
+
+   die = 1,501.92 + 2 x (56 + 180 + 70 + 70) = 2,253.92 um
+
+The pads need more. Each pad cell is 80 x 180 um, and a corner cell is 180 x
+180 um. The west and south edges carry 18 pads each, with at least 10 um
+before, between and after them, so
+
+::
+
+   die = 18 x 80 + 19 x 10 + 2 x (70 + 70 + 180) = 2,270 um
+
+The die is therefore 2,270 um square and pad-limited by 16 um, against the
+core-limited die of the requirements. The core sits in its middle with about
+64 um to the pad row on each side.
 
 Pads
 ----
 
-Each pad cell is 80 x 180 um, and a corner cell is 180 x 180 um. On a die of
-2,260 um each pad row is ``2,260 - 2 x (70 + 70 + 180) = 1,620`` um long. The
-west and south edges carry 18 pads each (1,440 um), which leaves 180 um for
-fillers. A pad-limited die would be ``1,440 + 640 = 2,080`` um, smaller than
-the core-limited one.
+The pad row of each edge is 1,630 um long. The west, south and east pads are
+spread evenly along it, and the north pads sit at the smallest pitch (90 um)
+around the clock pad, which stands on the die's centre line.
 
 .. list-table:: Pads by edge
    :header-rows: 1
-   :widths: 15 55 15 15
+   :widths: 12 58 15 15
 
    * - Edge
-     - Signals
+     - Order
      - Pads
      - Leads
-   * - west
-     - links 0 and 1
+   * - west, from south
+     - link 1, link 0, VSS, VDD, IOVSS, IOVDD
      - 14 + 4 supply
      - 16
-   * - south
-     - links 2 and 3
+   * - south, from west
+     - IOVDD, link 2, VDD, VSS, link 3, IOVSS
      - 14 + 4 supply
      - 16
-   * - east
-     - output link and SPI
+   * - east, from south
+     - ``spi_miso``, ``spi_mosi``, ``spi_cs_n``, ``spi_sclk``, ``out_data[0]`` to
+       ``out_data[2]``, ``out_clk``, ``out_data[3]`` to ``out_data[5]``, VSS,
+       VDD, IOVSS, IOVDD
      - 11 + 4 supply
      - 13
-   * - north
-     - ``core_clk``, ``rst_n``, ``test_mode``, ``scan_en``
+   * - north, from west
+     - IOVDD, VDD, ``test_mode``, ``core_clk``, ``rst_n``, ``scan_en``, VSS,
+       IOVSS
      - 4 + 4 supply
      - 6
 
-The 64-lead QFN has 16 leads a side, so the core VSS and IOVSS pads of every
-edge are down-bonded to the exposed paddle. The pad list with cells and
-instance names is in the interface specification, section Ports and pads.
+The seven pads of a link go data 0 to 2, clock, frame, data 3 and 4, so the
+forwarded clock sits in the middle of its data. The 64-lead QFN has 16 leads
+a side, so the core VSS and IOVSS pads of every edge are down-bonded to the
+exposed paddle. The pad list with cells and instance names is in the
+interface specification, section Ports and pads.
 
 Macro placement
 ---------------
 
 A band of standard cells at least 80 um deep stays free of macros along the
 core edge in front of every signal pad group: links 0 and 1 on the west,
-links 2 and 3 on the south, and the output link and SPI on the east. It holds
-the link capture flops and FIFO write sides, the output registers and the SPI
-shift logic, so no signal pad faces a macro.
+links 2 and 3 on the south, and the output link and SPI on the east. With a
+macro's 40 um halo, no macro comes within 120 um of those edges. The band
+holds the link capture flops and FIFO write sides, the output registers and
+the SPI shift logic, so no signal pad faces a macro.
 
-Two two-port macros side by side take 1,406 um. With a band and two 40 um
-halos that would need 1,566 um, more than the core, so they sit side by side
-only along the north edge, where no band is needed. There the engine macros
-are flush with the edge on both sides of a clock entry channel of
-``1,520 - 1,406 = 114`` um. On a core of 1,520 um they also reach the west
-and east core edges, over the top 177 um of each (macro and halo). The supply
-pads of the west and east edges therefore go at their north ends, where they
-face the engine macros, and the signal pads lie below them. The north edge carries only its four signal pads,
-in the middle, in front of the channel.
+Two two-port macros side by side take 1,406 um, and with a band and two halos
+they would need 1,566 um, more than the core. The lane stores are therefore
+placed in two columns, 120 um in from the west and the east edge, and the
+macros form rows from south to north:
 
-Elsewhere the lane macros are paired with their pin edges facing a shared
-logic band: L0 and L1 around the lane 0 and 1 logic with CAL0, L3 and L2
-around the lane 2 and 3 logic with CAL1. The output queue sits near the east
-band beside the serializer.
+- L2 in the east column, the lane 2 and 3 logic band, then L3 with CAL1 west
+  of it.
+- A back-to-back channel between the two lane pairs.
+- L1 in the west column, the lane 0 and 1 logic band, then L0 with CAL0 east
+  of it.
+- The output band (serializer, SPI and registers), then OUTQ in the east
+  column, near the output pads.
+- The engine band (engine, dispatcher and framer), then the engine memory,
+  flush with the north-west corner of the core.
+
+Each memory faces its logic band with its pin edge. The channel and every
+band are at least two halos (80 um) high, and the bands share the rest of the
+core height in proportion to the cell area of the units that work in them.
+With the placed netlist each lane band is 131.9 um high, the output band
+92.9 um and the engine band 122.2 um.
+
+The engine memory is the only macro at the core edge. The north edge needs no
+band, and on the west edge the memory and its halo face only the four supply
+pads at the north end. The clock pad stands just east of the memory's halo.
 
 ::
 
-                    north: core_clk rst_n test_mode scan_en
-     +-----------------------------------------------------------------+
-     | ENG0 (R0, pins down)       clock entry       ENG1 (R0, pins down) |
-     |   engine 0 logic        dispatcher, framer      engine 1 logic    |
-     |                                                OUTQ (R0)          |
-   w |b  L0 (R0, pins down)                            serializer       b| e
-     |a    lanes 0 and 1 logic, CAL0                   SPI, registers   a| output link, SPI
-     |n  L1 (MX, pins up)                                               n|
-     |d              L3 (R0, pins down)                                 d|
-     |                 lanes 2 and 3 logic, CAL1                         |
-     |               L2 (MX, pins up)                                    |
-     |   band: link 2 and 3 capture                                      |
-     +-----------------------------------------------------------------+
-                    south: links 2 and 3
+               north: iovdd vdd test_mode core_clk rst_n scan_en vss iovss
+        +------------------------------------------------------------------+
+        |[ENG0 R0, pins down           ]  v core_clk                       |
+        |                                                                  |
+        |   engine, dispatcher, framer                                     |
+        |                              [OUTQ R0, pins down           ]     |
+        |   serializer, SPI, registers                                     |
+        |     [L0 R0, pins down             ]    [CAL0 R0, pins down]      |
+    west|       lanes 0 and 1 logic                                        |east
+        |     [L1 MX, pins up               ]                              |
+        |                    back-to-back channel                          |
+        |        [CAL1 R0, pins down]  [L3 R0, pins down             ]     |
+        |       lanes 2 and 3 logic                                        |
+        |                              [L2 MX, pins up               ]     |
+        |   band: link 2 and 3 capture                                     |
+        +------------------------------------------------------------------+
+                             south: links 2 and 3
 
 Macros stay unrotated (R0 or MX), with their pin edge facing their logic and
 halos of at least 40 um. The floorplan is a script that finds macros and pads
@@ -1298,13 +1368,17 @@ only sources.
 Clock tree
 ==========
 
-``core_clk`` enters at the north pad and is driven down a trunk in the channel
-between the engine macros to the middle of the core, then out to each region.
-The tree must reach every register and the sixteen SRAM clock pins with an
-insertion delay of at most 3.5 ns from the pad and a skew of at most 0.6 ns at
-the slow corner. Clock gates sit at the root of each lane processor, each
-engine and the register bank, and the tree balances their gated branches
-against the ungated sinks.
+``core_clk`` enters at the north pad, just east of the engine memory, and a
+trunk of strong buffers takes it south to the logic band nearest the middle
+of the core. The trunk buffers stand on the pad's centre line, in free rows
+between the memories, and the tree fans out from the trunk's end to each
+region. The tree must reach every register and the fourteen SRAM clock pins
+with an insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the
+slow corner. Insertion delay is measured from the outside pin of the
+``core_clk`` pad (``u_pad_core_clk/pad``). Clock gates sit at the root of each
+lane processor, each engine and the register bank, and the tree balances
+their gated branches against the ungated sinks. The ``out_div_clk`` network
+has no tree (see Output link).
 
 Skew rule
 ---------
@@ -1345,7 +1419,7 @@ Liberty gives:
      - 0.80
 
 The figures move with slew. At 0.19 ns data slew they fall to 0.72, 0.76 and
-0.72 ns. The skew script therefore reads the windows at each pin's own slews
+0.72 ns. The clock report therefore reads the windows at each pin's own slews
 from the routed design and reports every macro clock pin's arrival, internal
 delay and sum.
 
@@ -1362,16 +1436,75 @@ test mode between domains are repaired too (see Test).
 Checks
 ======
 
-The sign-off command checks the level ``kumara``. The project's own scripts
-measure what it does not:
+The sign-off command checks the level ``kumara``, including the testbench on
+the RTL and the netlists. The project's own scripts measure what it does not.
 
-- insertion delay and skew with the macros' internal delays (the skew script),
-- the hold-buffer share of standard cell area,
-- the utilization and the floorplan rules at placement (the floorplan check in CI),
-- the pad list and bonding diagram against the package's leads,
-- a scan shift simulation through every chain,
-- a four-state simulation in which no control output is unknown after reset.
+.. list-table:: Own checks
+   :header-rows: 1
+   :widths: 65 35
+
+   * - Check
+     - Command
+   * - insertion delay and skew with the macros' internal delays, and each
+       macro clock pin's arrival
+     - ``make clock-report``
+   * - hold-buffer share of the standard cell area
+     - ``make hold-share``
+   * - utilization at the floorplan
+     - ``make utilization``
+   * - floorplan rules on the placed design (in CI)
+     - ``make check-floorplan``
+   * - pad list and bonding diagram against the package's leads
+     - not yet written
+   * - scan shift simulation through every chain
+     - ``make scan-flush``
+   * - four-state simulation, no control output unknown after reset
+     - ``make xprop``
+   * - equivalence of the RTL and the placed netlist
+     - ``make lec``
+
+Equivalence is proved in two chained steps with ``scan_en`` and ``test_mode``
+held at 0. The RTL is proved against the synthesized netlist, with the
+synthesis stages' intermediate netlists as hints, and the synthesized netlist
+against the placed one, register by register.
 
 The self-checking testbench is written from this document and the interface
-specification, and uses the reference model to decode every frame. The
-design review lists which run covers each finding.
+specification, and uses the reference model to decode every frame. Its eight
+runs are the workload, two random runs, overload, resets, a reset sweep across
+the clock crossings and the two sets of review cases. The design review lists
+which run covers each finding.
+
+
+Status
+======
+
+The design is not yet signed off. The layout has reached detailed placement
+with the scan chains stitched. The clock tree, routing, the GDS with seal ring
+and fill, and a full sign-off run are still to come. Besides the synthesis,
+floorplan, range loop and workload figures given in their sections, these
+results stand so far:
+
+.. list-table:: Results before the clock tree
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Result
+   * - placed setup at the slow corner, with ideal core, link and SPI clocks
+       and propagated forwarded clocks
+     - core +0.79 ns, forwarded +0.25 ns, crossings +2.63 ns, recovery
+       +1.17 ns. The worst link and SPI paths borrow through lockup latches.
+   * - scan shift simulation
+     - pass, 6 chains of 984 flops
+   * - four-state simulation
+     - pass
+   * - equivalence, both steps
+     - equivalent
+
+Not yet run or not yet shown: insertion delay, skew and hold after the clock
+tree at both corners, the hold-buffer share, the hold repair of the shift
+mode's capture paths between domains, everything after routing (parasitics,
+IR drop, DRC, LVS and antennas), and the pad list check.
+The figures marked as estimates in Sizes and budgets, the plan's cell counts
+in Data flow and the fast-corner SRAM windows remain estimates until the
+routed design is timed.

@@ -1,0 +1,490 @@
+============================
+Kumara-SCC integration notes
+============================
+
+Kumara-SCC is handed over as a whole die. The top level ``kumara_chip``
+contains its own ring of 59 pads around the core, so the team that takes it
+over packages it and puts it on the module board rather than instantiating
+it. The die is 2,270 um square in IHP SG13G2, a size set by the pad ring as
+the specification derives it in section Floorplan, and goes into a 64-lead
+QFN with an exposed paddle. The four front-end links enter on the west and
+south edges, the output link and SPI sit on the east edge, and the clock,
+reset and test pins are in the middle of the north edge. What the chip does
+at its ports, with their timing, is in the interface specification. These
+notes cover what the chip needs from the package and the board.
+
+
+Hand-off
+========
+
+The views are built from a checkout by ``make`` targets into ``build/``,
+apart from the constraints, which are handed over as written. The layout flow
+currently ends at detailed placement, so the views that need a routed
+database are still to come.
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+   :widths: 26 20 30 24
+
+   * - View
+     - Target
+     - Output
+     - State
+   * - GDS with seal ring and fill
+     - ``make gds``
+     - ``build/pnr/kumara_chip.gds``
+     - to come, after routing
+   * - Pad list and bonding diagram
+     - ``make check-pads``, ``make bonding-diagram``
+     - this document, ``doc/bonding.csv``, ``build/pads/``
+     - available
+   * - Clock report with each macro's arrival
+     - ``make clock-report``
+     - ``build/pnr/reports/clock_report.txt``
+     - The target exists. Its figures mean something once the clock tree is
+       built.
+   * - Flat timing with extracted parasitics, ``func`` and ``shift`` modes
+     - ``make signoff``
+     - ``build/signoff/kumara/``
+     - to come, after routing
+   * - Netlist
+     - ``make synth``, ``make place``
+     - ``build/syn/kumara_chip.v``, ``build/pnr/placed.v``
+     - Synthesized and placed netlists are available (the placed one holds
+       the scan chains). The routed netlist is to come.
+   * - SDC
+     - none
+     - ``constraints/kumara_func.sdc``, ``constraints/kumara_shift.sdc``
+     - available as written for the chip
+   * - SPEF
+     - none
+     -
+     - to come, with extraction after routing
+   * - LEF and Liberty
+     - none
+     -
+     - no target yet
+
+The design is not signed off.
+
+
+Supplies
+========
+
+Each edge has one pad of each supply. The core VSS and IOVSS pads are
+down-bonded to the exposed paddle, and the VDD and IOVDD pads each have a
+lead.
+
+.. list-table:: Supplies
+   :header-rows: 1
+   :widths: 14 10 16 30 30
+
+   * - Supply
+     - Nominal
+     - Timed range
+     - Pads
+     - Bonding
+   * - ``VDD`` (core)
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - ``u_pad_vdd_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadVdd``)
+     - leads 2, 25, 45 and 58
+   * - ``VSS`` (core)
+     - 0 V
+     -
+     - ``u_pad_vss_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadVss``)
+     - paddle
+   * - ``IOVDD`` (pad ring)
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - ``u_pad_iovdd_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadIOVdd``)
+     - leads 1, 17, 46 and 59
+   * - ``IOVSS`` (pad ring)
+     - 0 V
+     -
+     - ``u_pad_iovss_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadIOVss``)
+     - paddle
+
+The timed range is that of the slow corner (1.08 V, 3.0 V, 125 C) and the
+fast corner (1.32 V, 3.6 V, -40 C). On the die VSS and IOVSS are separate
+nets, and they meet only at the paddle. The paddle is therefore the only
+ground of the chip and must be soldered to the board's ground.
+
+The four VDD pads feed the core ring, and the static IR drop of the
+specification is computed with all four as the only sources. Every VDD lead
+and every IOVDD lead must therefore be connected.
+
+Signals swing between IOVSS and IOVDD. The input pads (``sg13g2_IOPadIn``)
+contain only clamp diodes and a level shifter, with no pull resistor.
+
+
+Board
+=====
+
+The timing of the chip rests on these assumptions about the board.
+
+Output load
+   Every output (``out_clk``, ``out_data[5:0]`` and ``spi_miso``) is an
+   ``sg13g2_IOPadOut30mA`` timed into 10 pF. The kit's Liberty limits for
+   this pad lie below 10 pF, so sign-off holds the pads to the range of their
+   delay tables instead. A load above 10 pF is outside what was timed.
+
+Input drive
+   The constraints take an ``sg13g2_buf_4`` as the driver of every input,
+   which means sharp edges at the pins. A slow edge at a link pin eats into
+   the 3.5 ns window on each side of the forwarded edge.
+
+Matched traces
+   The link window and the output link budget are set at the chip's pins.
+   Each front-end's ``lnkN_clk`` must be routed with its frame and data lines,
+   and ``out_clk`` with ``out_data[5:0]``, at matched delays, because any skew
+   between them comes straight out of those margins.
+
+Undriven inputs
+   ``test_mode`` and ``scan_en`` must be tied to IOVSS. No input may float,
+   since the pads have no pull resistors. ``spi_cs_n`` needs a pull-up if the
+   SPI host can release it, because it must be high while ``rst_n`` rises.
+
+
+Reset and clocks
+================
+
+.. list-table:: Board requirements for reset and clocks
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Pin
+     - Requirement
+   * - ``rst_n``
+     - low for at least 60 ns, asynchronous at the pad
+   * - ``core_clk``
+     - 133.3 MHz, running before ``rst_n`` rises. The core leaves reset on
+       its second rising edge after ``rst_n`` rises.
+   * - ``lnk0_clk`` to ``lnk3_clk``
+     - free-running at 50 MHz at most and not below about 44 MHz, and
+       running while ``rst_n`` is released. Each front-end sends at most one
+       event per 2.56 us.
+   * - ``spi_cs_n``
+     - high while ``rst_n`` is released, and high for at least 200 ns between
+       transfers
+   * - ``spi_sclk``
+     - 10 MHz at most, with its first rising edge at least 50 ns after
+       ``rst_n`` rises
+   * - ``test_mode``, ``scan_en``
+     - 0
+
+Each link domain leaves reset on the second rising edge of its own clock
+after ``rst_n`` rises, and a frame bit more than 200 ns after ``rst_n`` rises
+is seen. A link whose clock is stopped at that moment stays in reset until
+its clock runs and misses the first events, so the front-end chips must be
+clocked before ``rst_n`` rises. A link clock that stops during
+an event makes the lane drop that event after 400 core cycles, with status 2
+in its frame.
+
+The SPI shift logic is cleared while ``spi_cs_n`` is high and released by its
+falling edge, which is the release that the constraints time against
+``spi_sclk``. With ``spi_cs_n`` low while ``rst_n`` rises, ``rst_n`` would
+release that logic untimed.
+
+The calibration SRAMs hold undefined words after power-up, while every lane
+is enabled from reset (LANE_ENABLE is 0xF). Frames sent before the tables are
+loaded therefore carry clusters found with undefined pedestals and
+thresholds. A host brings the chip up like this:
+
+#. Hold ``rst_n`` low for at least 60 ns with ``core_clk`` and the link
+   clocks running and ``spi_cs_n`` high, then release it.
+#. Write LANE_ENABLE (0x0800) to 0.
+#. Load the 512 calibration words (0x0000 to 0x01FF).
+#. Write LANE_ENABLE to 0xF. Each lane joins the events that its front-end
+   starts from 200 ns after the write on.
+
+The engines initialize their contexts for 1.92 us after every reset and
+refuse context accesses until then, which matters only to a host that reads
+or writes the contexts.
+
+
+Pad list
+========
+
+The order counts along each edge in the layout's direction, from the south
+on the west and east edges and from the west on the south and north edges.
+The lead numbering is explained under Bonding.
+
+The pad list and the bonding tables are written by
+``scripts/check_pads.py --tables`` (``make check-pads``, output
+``build/pads/pad_tables.rst``). The copies here come from the placement of
+the design at commit 68936fc, on which every item of the check passed. They
+must be written again after any change to the pad ring or to
+``doc/bonding.csv``.
+
+
+=====================  =====  =====  =======================  ======
+Pad                    Edge   Order  Cell                     Lead
+=====================  =====  =====  =======================  ======
+``u_pad_lnk1_data_0``  west   1      ``sg13g2_IOPadIn``       16
+``u_pad_lnk1_data_1``  west   2      ``sg13g2_IOPadIn``       15
+``u_pad_lnk1_data_2``  west   3      ``sg13g2_IOPadIn``       14
+``u_pad_lnk1_clk``     west   4      ``sg13g2_IOPadIn``       13
+``u_pad_lnk1_frame``   west   5      ``sg13g2_IOPadIn``       12
+``u_pad_lnk1_data_3``  west   6      ``sg13g2_IOPadIn``       11
+``u_pad_lnk1_data_4``  west   7      ``sg13g2_IOPadIn``       10
+``u_pad_lnk0_data_0``  west   8      ``sg13g2_IOPadIn``       9
+``u_pad_lnk0_data_1``  west   9      ``sg13g2_IOPadIn``       8
+``u_pad_lnk0_data_2``  west   10     ``sg13g2_IOPadIn``       7
+``u_pad_lnk0_clk``     west   11     ``sg13g2_IOPadIn``       6
+``u_pad_lnk0_frame``   west   12     ``sg13g2_IOPadIn``       5
+``u_pad_lnk0_data_3``  west   13     ``sg13g2_IOPadIn``       4
+``u_pad_lnk0_data_4``  west   14     ``sg13g2_IOPadIn``       3
+``u_pad_vss_w``        west   15     ``sg13g2_IOPadVss``      paddle
+``u_pad_vdd_w``        west   16     ``sg13g2_IOPadVdd``      2
+``u_pad_iovss_w``      west   17     ``sg13g2_IOPadIOVss``    paddle
+``u_pad_iovdd_w``      west   18     ``sg13g2_IOPadIOVdd``    1
+``u_pad_iovdd_s``      south  1      ``sg13g2_IOPadIOVdd``    17
+``u_pad_lnk2_data_0``  south  2      ``sg13g2_IOPadIn``       18
+``u_pad_lnk2_data_1``  south  3      ``sg13g2_IOPadIn``       19
+``u_pad_lnk2_data_2``  south  4      ``sg13g2_IOPadIn``       20
+``u_pad_lnk2_clk``     south  5      ``sg13g2_IOPadIn``       21
+``u_pad_lnk2_frame``   south  6      ``sg13g2_IOPadIn``       22
+``u_pad_lnk2_data_3``  south  7      ``sg13g2_IOPadIn``       23
+``u_pad_lnk2_data_4``  south  8      ``sg13g2_IOPadIn``       24
+``u_pad_vdd_s``        south  9      ``sg13g2_IOPadVdd``      25
+``u_pad_vss_s``        south  10     ``sg13g2_IOPadVss``      paddle
+``u_pad_lnk3_data_0``  south  11     ``sg13g2_IOPadIn``       26
+``u_pad_lnk3_data_1``  south  12     ``sg13g2_IOPadIn``       27
+``u_pad_lnk3_data_2``  south  13     ``sg13g2_IOPadIn``       28
+``u_pad_lnk3_clk``     south  14     ``sg13g2_IOPadIn``       29
+``u_pad_lnk3_frame``   south  15     ``sg13g2_IOPadIn``       30
+``u_pad_lnk3_data_3``  south  16     ``sg13g2_IOPadIn``       31
+``u_pad_lnk3_data_4``  south  17     ``sg13g2_IOPadIn``       32
+``u_pad_iovss_s``      south  18     ``sg13g2_IOPadIOVss``    paddle
+``u_pad_spi_miso``     east   1      ``sg13g2_IOPadOut30mA``  34
+``u_pad_spi_mosi``     east   2      ``sg13g2_IOPadIn``       35
+``u_pad_spi_cs_n``     east   3      ``sg13g2_IOPadIn``       36
+``u_pad_spi_sclk``     east   4      ``sg13g2_IOPadIn``       37
+``u_pad_out_data_0``   east   5      ``sg13g2_IOPadOut30mA``  38
+``u_pad_out_data_1``   east   6      ``sg13g2_IOPadOut30mA``  39
+``u_pad_out_data_2``   east   7      ``sg13g2_IOPadOut30mA``  40
+``u_pad_out_clk``      east   8      ``sg13g2_IOPadOut30mA``  41
+``u_pad_out_data_3``   east   9      ``sg13g2_IOPadOut30mA``  42
+``u_pad_out_data_4``   east   10     ``sg13g2_IOPadOut30mA``  43
+``u_pad_out_data_5``   east   11     ``sg13g2_IOPadOut30mA``  44
+``u_pad_vss_e``        east   12     ``sg13g2_IOPadVss``      paddle
+``u_pad_vdd_e``        east   13     ``sg13g2_IOPadVdd``      45
+``u_pad_iovss_e``      east   14     ``sg13g2_IOPadIOVss``    paddle
+``u_pad_iovdd_e``      east   15     ``sg13g2_IOPadIOVdd``    46
+``u_pad_iovdd_n``      north  1      ``sg13g2_IOPadIOVdd``    59
+``u_pad_vdd_n``        north  2      ``sg13g2_IOPadVdd``      58
+``u_pad_test_mode``    north  3      ``sg13g2_IOPadIn``       57
+``u_pad_core_clk``     north  4      ``sg13g2_IOPadIn``       56
+``u_pad_rst_n``        north  5      ``sg13g2_IOPadIn``       55
+``u_pad_scan_en``      north  6      ``sg13g2_IOPadIn``       54
+``u_pad_vss_n``        north  7      ``sg13g2_IOPadVss``      paddle
+``u_pad_iovss_n``      north  8      ``sg13g2_IOPadIOVss``    paddle
+=====================  =====  =====  =======================  ======
+
+
+Bonding
+=======
+
+The leads of the package are numbered counter-clockwise seen from the top,
+starting at the north end of the west side. The west side holds leads 1 to
+16, the south side 17 to 32, the east side 33 to 48 and the north side 49 to
+64. The die sits in the package unrotated, with its north edge towards
+leads 49 to 64. The bonding of every pad is kept in ``doc/bonding.csv``, one
+row per lead (with an empty pad for a free lead) and one row per
+down-bonded pad.
+
+A wire crosses no other wire when the lead numbers run the same way as the
+bond pads along each side, so along the west side, for example, the pads are
+bonded from north to south to leads 1, 2, 3 and on. The VSS and IOVSS pads
+are down-bonded to the paddle just outside the die edge, between the wires
+of their neighbours. That leaves 16, 16, 13 and 6 pads on the leads of the
+west, south, east and north sides. On the east and north sides the pads take
+consecutive leads in the middle of the side, and the free leads are left at
+the corners, where the wires would be longest. The east side has one free
+lead at its south end (33) and two at its north end (47 and 48), and the
+north side has five at each end (49 to 53 and 60 to 64). A free lead has no
+wire and can be left open or tied to ground on the board.
+
+``make bonding-diagram`` draws ``build/pads/bonding.png`` from the placed
+layout and ``doc/bonding.csv`` with ``scripts/bonding_diagram.py``. It shows
+the die, the pads and the bond pads to scale, and the lead frame as a
+schematic, because the package outline is not chosen yet.
+
+
+West side
+---------
+
+======  =====================  ================  ====================
+Lead    Pad                    Signal            Bond pad centre (um)
+======  =====================  ================  ====================
+1       ``u_pad_iovdd_w``      IOVDD             105.0, 1905.0
+paddle  ``u_pad_iovss_w``      IOVSS             105.0, 1814.0
+2       ``u_pad_vdd_w``        VDD               105.0, 1724.0
+paddle  ``u_pad_vss_w``        VSS               105.0, 1633.0
+3       ``u_pad_lnk0_data_4``  ``lnk0_data[4]``  105.0, 1543.0
+4       ``u_pad_lnk0_data_3``  ``lnk0_data[3]``  105.0, 1452.0
+5       ``u_pad_lnk0_frame``   ``lnk0_frame``    105.0, 1361.0
+6       ``u_pad_lnk0_clk``     ``lnk0_clk``      105.0, 1271.0
+7       ``u_pad_lnk0_data_2``  ``lnk0_data[2]``  105.0, 1180.0
+8       ``u_pad_lnk0_data_1``  ``lnk0_data[1]``  105.0, 1090.0
+9       ``u_pad_lnk0_data_0``  ``lnk0_data[0]``  105.0, 999.0
+10      ``u_pad_lnk1_data_4``  ``lnk1_data[4]``  105.0, 909.0
+11      ``u_pad_lnk1_data_3``  ``lnk1_data[3]``  105.0, 818.0
+12      ``u_pad_lnk1_frame``   ``lnk1_frame``    105.0, 728.0
+13      ``u_pad_lnk1_clk``     ``lnk1_clk``      105.0, 637.0
+14      ``u_pad_lnk1_data_2``  ``lnk1_data[2]``  105.0, 546.0
+15      ``u_pad_lnk1_data_1``  ``lnk1_data[1]``  105.0, 456.0
+16      ``u_pad_lnk1_data_0``  ``lnk1_data[0]``  105.0, 365.0
+======  =====================  ================  ====================
+
+South side
+----------
+
+======  =====================  ================  ====================
+Lead    Pad                    Signal            Bond pad centre (um)
+======  =====================  ================  ====================
+17      ``u_pad_iovdd_s``      IOVDD             365.0, 105.0
+18      ``u_pad_lnk2_data_0``  ``lnk2_data[0]``  456.0, 105.0
+19      ``u_pad_lnk2_data_1``  ``lnk2_data[1]``  546.0, 105.0
+20      ``u_pad_lnk2_data_2``  ``lnk2_data[2]``  637.0, 105.0
+21      ``u_pad_lnk2_clk``     ``lnk2_clk``      728.0, 105.0
+22      ``u_pad_lnk2_frame``   ``lnk2_frame``    818.0, 105.0
+23      ``u_pad_lnk2_data_3``  ``lnk2_data[3]``  909.0, 105.0
+24      ``u_pad_lnk2_data_4``  ``lnk2_data[4]``  999.0, 105.0
+25      ``u_pad_vdd_s``        VDD               1090.0, 105.0
+paddle  ``u_pad_vss_s``        VSS               1180.0, 105.0
+26      ``u_pad_lnk3_data_0``  ``lnk3_data[0]``  1271.0, 105.0
+27      ``u_pad_lnk3_data_1``  ``lnk3_data[1]``  1361.0, 105.0
+28      ``u_pad_lnk3_data_2``  ``lnk3_data[2]``  1452.0, 105.0
+29      ``u_pad_lnk3_clk``     ``lnk3_clk``      1543.0, 105.0
+30      ``u_pad_lnk3_frame``   ``lnk3_frame``    1633.0, 105.0
+31      ``u_pad_lnk3_data_3``  ``lnk3_data[3]``  1724.0, 105.0
+32      ``u_pad_lnk3_data_4``  ``lnk3_data[4]``  1814.0, 105.0
+paddle  ``u_pad_iovss_s``      IOVSS             1905.0, 105.0
+======  =====================  ================  ====================
+
+East side
+---------
+
+======  ====================  ===============  ====================
+Lead    Pad                   Signal           Bond pad centre (um)
+======  ====================  ===============  ====================
+33      not connected
+34      ``u_pad_spi_miso``    ``spi_miso``     2165.0, 374.0
+35      ``u_pad_spi_mosi``    ``spi_mosi``     2165.0, 483.0
+36      ``u_pad_spi_cs_n``    ``spi_cs_n``     2165.0, 592.0
+37      ``u_pad_spi_sclk``    ``spi_sclk``     2165.0, 700.0
+38      ``u_pad_out_data_0``  ``out_data[0]``  2165.0, 809.0
+39      ``u_pad_out_data_1``  ``out_data[1]``  2165.0, 918.0
+40      ``u_pad_out_data_2``  ``out_data[2]``  2165.0, 1026.0
+41      ``u_pad_out_clk``     ``out_clk``      2165.0, 1135.0
+42      ``u_pad_out_data_3``  ``out_data[3]``  2165.0, 1244.0
+43      ``u_pad_out_data_4``  ``out_data[4]``  2165.0, 1352.0
+44      ``u_pad_out_data_5``  ``out_data[5]``  2165.0, 1461.0
+paddle  ``u_pad_vss_e``       VSS              2165.0, 1570.0
+45      ``u_pad_vdd_e``       VDD              2165.0, 1678.0
+paddle  ``u_pad_iovss_e``     IOVSS            2165.0, 1787.0
+46      ``u_pad_iovdd_e``     IOVDD            2165.0, 1896.0
+47      not connected
+48      not connected
+======  ====================  ===============  ====================
+
+North side
+----------
+
+======  ===================  =============  ====================
+Lead    Pad                  Signal         Bond pad centre (um)
+======  ===================  =============  ====================
+49      not connected
+50      not connected
+51      not connected
+52      not connected
+53      not connected
+paddle  ``u_pad_iovss_n``    IOVSS          1495.0, 2165.0
+paddle  ``u_pad_vss_n``      VSS            1405.0, 2165.0
+54      ``u_pad_scan_en``    ``scan_en``    1315.0, 2165.0
+55      ``u_pad_rst_n``      ``rst_n``      1225.0, 2165.0
+56      ``u_pad_core_clk``   ``core_clk``   1135.0, 2165.0
+57      ``u_pad_test_mode``  ``test_mode``  1045.0, 2165.0
+58      ``u_pad_vdd_n``      VDD            955.0, 2165.0
+59      ``u_pad_iovdd_n``    IOVDD          865.0, 2165.0
+60      not connected
+61      not connected
+62      not connected
+63      not connected
+64      not connected
+======  ===================  =============  ====================
+
+
+Checks
+======
+
+``make check-pads`` runs ``scripts/check_pads.py`` on the placed layout
+(``build/pnr/placed.def``), with the pad order of ``flow/settings.tcl``, the
+table Signal ports of the interface specification (section Ports and pads)
+and ``doc/bonding.csv``. Each item prints PASS or FAIL, and the script exits
+non-zero on any failure or on an input that it cannot read.
+
+.. list-table:: Items of the pad check
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Rule
+   * - ``pad_count``
+     - The layout holds exactly the 59 pad cells of the interface
+       specification and the settings, 43 signal and 16 supply.
+   * - ``pad_cells``
+     - Each pad has the cell that the interface specification or the
+       settings give it.
+   * - ``pad_edges``
+     - Each pad is on the edge of the interface specification, is listed on
+       that edge in the settings, and its orientation faces it outwards.
+   * - ``pad_order``
+     - The pads of each edge lie in the settings' order.
+   * - ``supply_pads``
+     - Each edge has one VDD, VSS, IOVDD and IOVSS pad.
+   * - ``bond_pads``
+     - Each pad cell has one bond pad centred on its outer side.
+   * - ``lead_table``
+     - The table lists every lead from 1 to 64 once and every pad once.
+   * - ``leads_per_side``
+     - No side has more than 16 pads on leads, and every lead is on the side
+       of its pad.
+   * - ``down_bonds``
+     - The pads on the paddle are exactly the VSS and IOVSS pads.
+   * - ``wire_order``
+     - Along each side the lead numbers follow the bond pads, so no wires
+       cross.
+   * - ``signal_bonds``
+     - Every signal port has its pin on its pad's bond pad, is connected to
+       the pad, and is bonded to a lead.
+
+The target then runs the check on each faulty case in ``tests/cases`` and
+fails if a case passes, or fails without the item named on its Expected
+line. It also fails if the check passes without a layout. On the
+placement of commit 68936fc every item passed, and the cases failed as
+intended:
+
+::
+
+   PASS leads_per_side: west 16, south 16, east 13, north 6 of 16
+   PASS down_bonds: 8 pads on the paddle, every VSS and IOVSS pad
+   PASS wire_order: lead numbers follow the bond pads along every side
+   PASS signal_bonds: 43 signal ports, each from its bond pad to a lead
+   tests/cases/bonding_crossed_wire.csv: FAIL wire_order: lead numbers follow the bond pads along every side
+   tests/cases/bonding_west_17_leads.csv: FAIL leads_per_side: west 17, south 16, east 13, north 6 of 16
+   tests/cases/pads_rotated.sed: FAIL pad_edges: every pad on its edge and facing out
+
+These points are not checked yet:
+
+- The package's body, lead frame and paddle size are not chosen, so wire
+  lengths, wire angles and loop heights have not been checked against an
+  assembly house's rules.
+- The check has run on the placed layout. The pad ring is fixed at the
+  floorplan, but the check must run again on the final layout once routing
+  exists.
+- Whether the paddle, as the only ground, carries the current of both
+  grounds is part of the board and package design and has not been looked
+  at.
