@@ -1241,23 +1241,24 @@ alone would then need
 
    die = 1,501.92 + 2 x (56 + 180 + 70 + 70) = 2,253.92 um
 
-The pads need more. Each pad cell is 80 x 180 um, and a corner cell is 180 x
-180 um. The west and south edges carry 18 pads each, with at least 10 um
-before, between and after them, so
+The pads need less. Each pad cell is 80 x 180 um, and a corner cell is 180 x
+180 um. The west and south edges carry 18 pads each, with at least 5 um
+before, between and after them (signal pads need no filler between them, and
+a supply pad gets one in its gap), so
 
 ::
 
-   die = 18 x 80 + 19 x 10 + 2 x (70 + 70 + 180) = 2,270 um
+   die = 18 x 80 + 19 x 5 + 2 x (70 + 70 + 180) = 2,175 um
 
-The die is therefore 2,270 um square and pad-limited by 16 um, against the
-core-limited die of the requirements. The core sits in its middle with about
-64 um to the pad row on each side.
+The die is therefore 2,254 um square and core-limited, as the requirements
+ask. The core sits in its middle with 56 um to the pad row on each side.
 
 Pads
 ----
 
-The pad row of each edge is 1,630 um long. The west, south and east pads are
-spread evenly along it, and the north pads sit at the smallest pitch (90 um)
+The pad row of each edge is 1,614 um long. The west, south and east pads are
+spread evenly along it (about 90 um apart on the 18-pad edges), and the north
+pads sit at the smallest pitch (85 um)
 around the clock pad, which stands on the die's centre line.
 
 .. list-table:: Pads by edge
