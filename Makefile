@@ -31,6 +31,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
 include flow/reports.mk
+include flow/pads.mk
 include tools/lec.mk
 
 .DEFAULT_GOAL := synth
@@ -77,7 +78,7 @@ FUNCTION_CHECKS ?= lock,design,bench
 
 ci:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
-	$(MAKE) layout check-floorplan check-layout-cases
+	$(MAKE) layout check-floorplan check-layout-cases check-pads
 	$(MAKE) lec
 	$(MAKE) signoff-early
 

@@ -126,7 +126,7 @@ their ``make`` target.
      - medium
      - Core VSS and IOVSS pads down-bonded to the exposed paddle, leaving 16,
        16, 13 and 6 leads
-     - pad list check (not yet written)
+     - pad list and bonding check, ``make check-pads``
    * - R12
      - SRAM internal delays and read delay misread. The two-port read ports
        sample the address only (about 0.8 ns, not 1.0), WEN and MEN sample

@@ -5,9 +5,9 @@ Kumara-SCC integration notes
 Kumara-SCC is handed over as a whole die. The top level ``kumara_chip``
 contains its own ring of 59 pads around the core, so the team that takes it
 over packages it and puts it on the module board rather than instantiating
-it. The die is 2,270 um square in IHP SG13G2, a size set by the pad ring as
-the specification derives it in section Floorplan, and goes into a 64-lead
-QFN with an exposed paddle. The four front-end links enter on the west and
+it. The die is 2,254 um square in IHP SG13G2, a size set by the core as the
+specification derives it in section Floorplan, and goes into a 64-lead QFN
+with an exposed paddle. The four front-end links enter on the west and
 south edges, the output link and SPI sit on the east edge, and the clock,
 reset and test pins are in the middle of the north edge. What the chip does
 at its ports, with their timing, is in the interface specification. These
@@ -213,7 +213,7 @@ The lead numbering is explained under Bonding.
 The pad list and the bonding tables are written by
 ``scripts/check_pads.py --tables`` (``make check-pads``, output
 ``build/pads/pad_tables.rst``). The copies here come from the placement of
-the design at commit 68936fc, on which every item of the check passed. They
+the design at commit 4fe7270, on which every item of the check passed. They
 must be written again after any change to the pad ring or to
 ``doc/bonding.csv``.
 
@@ -318,23 +318,23 @@ West side
 ======  =====================  ================  ====================
 Lead    Pad                    Signal            Bond pad centre (um)
 ======  =====================  ================  ====================
-1       ``u_pad_iovdd_w``      IOVDD             105.0, 1905.0
-paddle  ``u_pad_iovss_w``      IOVSS             105.0, 1814.0
-2       ``u_pad_vdd_w``        VDD               105.0, 1724.0
-paddle  ``u_pad_vss_w``        VSS               105.0, 1633.0
-3       ``u_pad_lnk0_data_4``  ``lnk0_data[4]``  105.0, 1543.0
-4       ``u_pad_lnk0_data_3``  ``lnk0_data[3]``  105.0, 1452.0
-5       ``u_pad_lnk0_frame``   ``lnk0_frame``    105.0, 1361.0
-6       ``u_pad_lnk0_clk``     ``lnk0_clk``      105.0, 1271.0
-7       ``u_pad_lnk0_data_2``  ``lnk0_data[2]``  105.0, 1180.0
-8       ``u_pad_lnk0_data_1``  ``lnk0_data[1]``  105.0, 1090.0
-9       ``u_pad_lnk0_data_0``  ``lnk0_data[0]``  105.0, 999.0
-10      ``u_pad_lnk1_data_4``  ``lnk1_data[4]``  105.0, 909.0
-11      ``u_pad_lnk1_data_3``  ``lnk1_data[3]``  105.0, 818.0
-12      ``u_pad_lnk1_frame``   ``lnk1_frame``    105.0, 728.0
-13      ``u_pad_lnk1_clk``     ``lnk1_clk``      105.0, 637.0
-14      ``u_pad_lnk1_data_2``  ``lnk1_data[2]``  105.0, 546.0
-15      ``u_pad_lnk1_data_1``  ``lnk1_data[1]``  105.0, 456.0
+1       ``u_pad_iovdd_w``      IOVDD             105.0, 1889.0
+paddle  ``u_pad_iovss_w``      IOVSS             105.0, 1800.0
+2       ``u_pad_vdd_w``        VDD               105.0, 1710.0
+paddle  ``u_pad_vss_w``        VSS               105.0, 1620.0
+3       ``u_pad_lnk0_data_4``  ``lnk0_data[4]``  105.0, 1531.0
+4       ``u_pad_lnk0_data_3``  ``lnk0_data[3]``  105.0, 1441.0
+5       ``u_pad_lnk0_frame``   ``lnk0_frame``    105.0, 1351.0
+6       ``u_pad_lnk0_clk``     ``lnk0_clk``      105.0, 1262.0
+7       ``u_pad_lnk0_data_2``  ``lnk0_data[2]``  105.0, 1172.0
+8       ``u_pad_lnk0_data_1``  ``lnk0_data[1]``  105.0, 1082.0
+9       ``u_pad_lnk0_data_0``  ``lnk0_data[0]``  105.0, 993.0
+10      ``u_pad_lnk1_data_4``  ``lnk1_data[4]``  105.0, 903.0
+11      ``u_pad_lnk1_data_3``  ``lnk1_data[3]``  105.0, 813.0
+12      ``u_pad_lnk1_frame``   ``lnk1_frame``    105.0, 724.0
+13      ``u_pad_lnk1_clk``     ``lnk1_clk``      105.0, 634.0
+14      ``u_pad_lnk1_data_2``  ``lnk1_data[2]``  105.0, 544.0
+15      ``u_pad_lnk1_data_1``  ``lnk1_data[1]``  105.0, 455.0
 16      ``u_pad_lnk1_data_0``  ``lnk1_data[0]``  105.0, 365.0
 ======  =====================  ================  ====================
 
@@ -345,23 +345,23 @@ South side
 Lead    Pad                    Signal            Bond pad centre (um)
 ======  =====================  ================  ====================
 17      ``u_pad_iovdd_s``      IOVDD             365.0, 105.0
-18      ``u_pad_lnk2_data_0``  ``lnk2_data[0]``  456.0, 105.0
-19      ``u_pad_lnk2_data_1``  ``lnk2_data[1]``  546.0, 105.0
-20      ``u_pad_lnk2_data_2``  ``lnk2_data[2]``  637.0, 105.0
-21      ``u_pad_lnk2_clk``     ``lnk2_clk``      728.0, 105.0
-22      ``u_pad_lnk2_frame``   ``lnk2_frame``    818.0, 105.0
-23      ``u_pad_lnk2_data_3``  ``lnk2_data[3]``  909.0, 105.0
-24      ``u_pad_lnk2_data_4``  ``lnk2_data[4]``  999.0, 105.0
-25      ``u_pad_vdd_s``        VDD               1090.0, 105.0
-paddle  ``u_pad_vss_s``        VSS               1180.0, 105.0
-26      ``u_pad_lnk3_data_0``  ``lnk3_data[0]``  1271.0, 105.0
-27      ``u_pad_lnk3_data_1``  ``lnk3_data[1]``  1361.0, 105.0
-28      ``u_pad_lnk3_data_2``  ``lnk3_data[2]``  1452.0, 105.0
-29      ``u_pad_lnk3_clk``     ``lnk3_clk``      1543.0, 105.0
-30      ``u_pad_lnk3_frame``   ``lnk3_frame``    1633.0, 105.0
-31      ``u_pad_lnk3_data_3``  ``lnk3_data[3]``  1724.0, 105.0
-32      ``u_pad_lnk3_data_4``  ``lnk3_data[4]``  1814.0, 105.0
-paddle  ``u_pad_iovss_s``      IOVSS             1905.0, 105.0
+18      ``u_pad_lnk2_data_0``  ``lnk2_data[0]``  455.0, 105.0
+19      ``u_pad_lnk2_data_1``  ``lnk2_data[1]``  544.0, 105.0
+20      ``u_pad_lnk2_data_2``  ``lnk2_data[2]``  634.0, 105.0
+21      ``u_pad_lnk2_clk``     ``lnk2_clk``      724.0, 105.0
+22      ``u_pad_lnk2_frame``   ``lnk2_frame``    813.0, 105.0
+23      ``u_pad_lnk2_data_3``  ``lnk2_data[3]``  903.0, 105.0
+24      ``u_pad_lnk2_data_4``  ``lnk2_data[4]``  993.0, 105.0
+25      ``u_pad_vdd_s``        VDD               1082.0, 105.0
+paddle  ``u_pad_vss_s``        VSS               1172.0, 105.0
+26      ``u_pad_lnk3_data_0``  ``lnk3_data[0]``  1262.0, 105.0
+27      ``u_pad_lnk3_data_1``  ``lnk3_data[1]``  1351.0, 105.0
+28      ``u_pad_lnk3_data_2``  ``lnk3_data[2]``  1441.0, 105.0
+29      ``u_pad_lnk3_clk``     ``lnk3_clk``      1531.0, 105.0
+30      ``u_pad_lnk3_frame``   ``lnk3_frame``    1620.0, 105.0
+31      ``u_pad_lnk3_data_3``  ``lnk3_data[3]``  1710.0, 105.0
+32      ``u_pad_lnk3_data_4``  ``lnk3_data[4]``  1800.0, 105.0
+paddle  ``u_pad_iovss_s``      IOVSS             1889.0, 105.0
 ======  =====================  ================  ====================
 
 East side
@@ -371,21 +371,21 @@ East side
 Lead    Pad                   Signal           Bond pad centre (um)
 ======  ====================  ===============  ====================
 33      not connected
-34      ``u_pad_spi_miso``    ``spi_miso``     2165.0, 374.0
-35      ``u_pad_spi_mosi``    ``spi_mosi``     2165.0, 483.0
-36      ``u_pad_spi_cs_n``    ``spi_cs_n``     2165.0, 592.0
-37      ``u_pad_spi_sclk``    ``spi_sclk``     2165.0, 700.0
-38      ``u_pad_out_data_0``  ``out_data[0]``  2165.0, 809.0
-39      ``u_pad_out_data_1``  ``out_data[1]``  2165.0, 918.0
-40      ``u_pad_out_data_2``  ``out_data[2]``  2165.0, 1026.0
-41      ``u_pad_out_clk``     ``out_clk``      2165.0, 1135.0
-42      ``u_pad_out_data_3``  ``out_data[3]``  2165.0, 1244.0
-43      ``u_pad_out_data_4``  ``out_data[4]``  2165.0, 1352.0
-44      ``u_pad_out_data_5``  ``out_data[5]``  2165.0, 1461.0
-paddle  ``u_pad_vss_e``       VSS              2165.0, 1570.0
-45      ``u_pad_vdd_e``       VDD              2165.0, 1678.0
-paddle  ``u_pad_iovss_e``     IOVSS            2165.0, 1787.0
-46      ``u_pad_iovdd_e``     IOVDD            2165.0, 1896.0
+34      ``u_pad_spi_miso``    ``spi_miso``     2149.0, 374.0
+35      ``u_pad_spi_mosi``    ``spi_mosi``     2149.0, 481.0
+36      ``u_pad_spi_cs_n``    ``spi_cs_n``     2149.0, 589.0
+37      ``u_pad_spi_sclk``    ``spi_sclk``     2149.0, 697.0
+38      ``u_pad_out_data_0``  ``out_data[0]``  2149.0, 804.0
+39      ``u_pad_out_data_1``  ``out_data[1]``  2149.0, 912.0
+40      ``u_pad_out_data_2``  ``out_data[2]``  2149.0, 1019.0
+41      ``u_pad_out_clk``     ``out_clk``      2149.0, 1127.0
+42      ``u_pad_out_data_3``  ``out_data[3]``  2149.0, 1235.0
+43      ``u_pad_out_data_4``  ``out_data[4]``  2149.0, 1342.0
+44      ``u_pad_out_data_5``  ``out_data[5]``  2149.0, 1450.0
+paddle  ``u_pad_vss_e``       VSS              2149.0, 1557.0
+45      ``u_pad_vdd_e``       VDD              2149.0, 1665.0
+paddle  ``u_pad_iovss_e``     IOVSS            2149.0, 1773.0
+46      ``u_pad_iovdd_e``     IOVDD            2149.0, 1880.0
 47      not connected
 48      not connected
 ======  ====================  ===============  ====================
@@ -401,14 +401,14 @@ Lead    Pad                  Signal         Bond pad centre (um)
 51      not connected
 52      not connected
 53      not connected
-paddle  ``u_pad_iovss_n``    IOVSS          1495.0, 2165.0
-paddle  ``u_pad_vss_n``      VSS            1405.0, 2165.0
-54      ``u_pad_scan_en``    ``scan_en``    1315.0, 2165.0
-55      ``u_pad_rst_n``      ``rst_n``      1225.0, 2165.0
-56      ``u_pad_core_clk``   ``core_clk``   1135.0, 2165.0
-57      ``u_pad_test_mode``  ``test_mode``  1045.0, 2165.0
-58      ``u_pad_vdd_n``      VDD            955.0, 2165.0
-59      ``u_pad_iovdd_n``    IOVDD          865.0, 2165.0
+paddle  ``u_pad_iovss_n``    IOVSS          1467.0, 2149.0
+paddle  ``u_pad_vss_n``      VSS            1382.0, 2149.0
+54      ``u_pad_scan_en``    ``scan_en``    1297.0, 2149.0
+55      ``u_pad_rst_n``      ``rst_n``      1212.0, 2149.0
+56      ``u_pad_core_clk``   ``core_clk``   1127.0, 2149.0
+57      ``u_pad_test_mode``  ``test_mode``  1042.0, 2149.0
+58      ``u_pad_vdd_n``      VDD            957.0, 2149.0
+59      ``u_pad_iovdd_n``    IOVDD          872.0, 2149.0
 60      not connected
 61      not connected
 62      not connected
@@ -464,7 +464,7 @@ non-zero on any failure or on an input that it cannot read.
 The target then runs the check on each faulty case in ``tests/cases`` and
 fails if a case passes, or fails without the item named on its Expected
 line. It also fails if the check passes without a layout. On the
-placement of commit 68936fc every item passed, and the cases failed as
+placement of commit 4fe7270 every item passed, and the cases failed as
 intended:
 
 ::

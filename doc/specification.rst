@@ -1455,8 +1455,8 @@ the RTL and the netlists. The project's own scripts measure what it does not.
      - ``make utilization``
    * - floorplan rules on the placed design (in CI)
      - ``make check-floorplan``
-   * - pad list and bonding diagram against the package's leads
-     - not yet written
+   * - pad list and bonding diagram against the package's leads (in CI)
+     - ``make check-pads``
    * - scan shift simulation through every chain
      - ``make scan-flush``
    * - four-state simulation, no control output unknown after reset
