@@ -30,13 +30,14 @@ SYN_NETLIST := $(SYN_DIR)/$(TOP).v
 include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
+include flow/backend.mk
 include flow/reports.mk
 include flow/pads.mk
 include tools/lec.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
-.PHONY: synth rtl-lint validate signoff-design signoff ci clean FORCE
+.PHONY: synth rtl-lint validate signoff-design signoff signoff-record ci clean FORCE
 
 # The stamp of a stage is rewritten only when the hash of its inputs or its settings changes,
 # so a stage is redone on new content and never on a file date alone.
@@ -69,8 +70,19 @@ validate:
 signoff-design:
 	$(SIGNOFF) run $(CONFIG) --only lock,design
 
-signoff: synth layout
-	$(SIGNOFF) run $(CONFIG)
+# The sign-off command judges the final layout; the project's own scripts measure the targets
+# that it does not. Every one runs, and make fails if any of them fails.
+OWN_CHECKS := clock-report hold-share utilization scan-flush xprop check-pads
+
+signoff: synth layout backend
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	exit $$status
+
+# the same, writing the main figures into runs/signoff.csv
+signoff-record:
+	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 # continuous integration: the function checks on the RTL, the layout flow through placement with
 # its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placement

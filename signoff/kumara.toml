@@ -3,7 +3,7 @@ design = "design.json"
 
 [files]
 synth = "build/syn/kumara_chip.v"
-def = "build/pnr/placed.def"
+def = "build/pnr/final.def"
 gds = "build/pnr/kumara_chip.gds"
 
 # The pad ring needs the kit's pad and bond pad views beside the cells.

@@ -1,0 +1,285 @@
+# Clock trees, memory clock taps and the repair after the tree
+
+source flow/backend.tcl
+open_modes placed
+
+set block [ord::get_db_block]
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_dont_use $dont_use_cells
+estimate_parasitics -placement
+set start [clock seconds]
+
+# The memory pins' internal delays are read before their clock pins come off the net. Their
+# clock slew will be that of a tap or trim buffer driving one pin.
+set internal_delays [memory_internal_delays 0.06]
+
+# memory clock pins
+# The memories come off the core clock while the register tree is built, because the tree
+# builder would balance them with the registers. They are tapped higher up the tree afterwards.
+set memory_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]]} {
+      lappend memory_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+
+# trunk
+# The core clock runs from its pad down the channel beside the engine memory to the logic band
+# nearest the middle of the core, through buffers about trunk_step apart. Each buffer stands on
+# the pad's centre line at the free place nearest its share of the way.
+set trunk_step 400.0
+set trunk_buffer sg13g2_buf_16
+
+set blocked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend blocked [list \
+      [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
+      [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
+  }
+}
+
+proc free_y {x y} {
+  set candidates [list $y]
+  foreach box $::blocked {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1} {
+      lappend candidates [expr {$y0 - 5.0}] [expr {$y1 + 5.0}]
+    }
+  }
+  set best ""
+  foreach candidate $candidates {
+    set clear 1
+    foreach box $::blocked {
+      lassign $box x0 y0 x1 y1
+      if {$x > $x0 && $x < $x1 && $candidate > $y0 && $candidate < $y1} {
+        set clear 0
+      }
+    }
+    if {$clear && ($best eq "" || abs($candidate - $y) < abs($best - $y))} {
+      set best $candidate
+    }
+  }
+  return $best
+}
+
+set core [$block getCoreArea]
+set pad_box [[signal_pad core_clk] getBBox]
+set trunk_x [microns [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]]
+set trunk_top [expr {[microns [$core yMax]] - 10.0}]
+set trunk_bottom [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
+set steps [expr {int(ceil(($trunk_top - $trunk_bottom) / $trunk_step))}]
+set waypoints {}
+for {set i 0} {$i <= $steps} {incr i} {
+  set y [free_y $trunk_x [expr {$trunk_top - $i * ($trunk_top - $trunk_bottom) / $steps}]]
+  if {[llength $waypoints] == 0 || [lindex $waypoints end] - $y > $trunk_step / 2} {
+    lappend waypoints $y
+  } else {
+    lset waypoints end $y
+  }
+}
+
+# Each new buffer goes in after the one before it, so they are placed from the pad down. The
+# tree builder leaves the pad's own net alone.
+set clock_net [[[[signal_pad core_clk] findITerm p2c] getNet] getName]
+set trunk_buffers {}
+foreach y $waypoints {
+  set buffer [insert_buffer -buffer_cell $trunk_buffer -net $clock_net -location [list $trunk_x $y] \
+    -buffer_name clock_trunk -net_name clock_trunk]
+  lappend trunk_buffers [get_full_name $buffer]
+}
+set_dont_touch [get_cells $trunk_buffers]
+set_dont_touch [get_nets -of_objects [get_pins [lindex $trunk_buffers 0]/A]]
+puts "trunk of [llength $trunk_buffers] buffers at x $trunk_x, y [join $waypoints {, }]"
+
+# tree
+# The fanout limit of 8 binds the clock nets too, so clusters stay at 8 sinks.
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$tree_options
+propagate_clocks
+estimate_parasitics -placement
+
+# A clock of a few registers can be left on its source, and every register is to be clocked by a
+# buffer of a tree, so those get one buffer per net.
+set bare {}
+foreach inst [$block getInsts] {
+  set iterm [$inst findITerm CLK]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set driver ""
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [[[$other getInst] getMaster] getName]
+    }
+  }
+  if {![regexp {^sg13g2_(buf|inv)_} $driver]} {
+    dict lappend bare [[$iterm getNet] getName] [pin_of $iterm]
+  }
+}
+dict for {net pins} $bare {
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pins -buffer_name clock_leaf -net_name clock_leaf
+  puts "clock net $net: [llength $pins] register(s) given a buffer"
+}
+
+# free tree nets
+# Each net of the free core clock tree, with the arrival at its driver and the driver's place.
+proc free_tree_nets {} {
+  set found {}
+  set nets [list [[[signal_pad core_clk] findITerm p2c] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm X]
+      lassign [$inst getLocation] x y
+      set fanout [expr {[llength [[$output getNet] getITerms]] - 1}]
+      lappend found [list [$output getNet] [rise_arrival $output] [microns $x] [microns $y] $fanout]
+      lappend nets [$output getNet]
+    }
+  }
+  return $found
+}
+
+proc mean_register_arrival {} {
+  set total 0.0
+  set sinks [core_clock_sinks]
+  foreach iterm $sinks {
+    set total [expr {$total + [rise_arrival $iterm]}]
+  }
+  return [expr {$total / [llength $sinks]}]
+}
+
+# divider
+# The tree builder clocks the output clock divider near the root, which leaves it over a
+# nanosecond ahead of the registers that it talks to. It is moved to the nearest leaf net, one
+# whose driver is less than 0.6 ns ahead of the registers' mean arrival.
+set divider_buffer [get_full_name [get_cells -of_objects [get_property [get_clocks out_div_clk] sources]]]
+set driver [$block findInst $divider_buffer]
+while {[$driver findITerm CLK] eq "NULL"} {
+  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+}
+set divider_clock [$driver findITerm CLK]
+set leaf_arrival [expr {[mean_register_arrival] - 0.6}]
+lassign [[$divider_clock getInst] getLocation] divider_x divider_y
+set best ""
+foreach candidate [free_tree_nets] {
+  lassign $candidate net arrival x y fanout
+  set distance [expr {abs($x - [microns $divider_x]) + abs($y - [microns $divider_y])}]
+  if {$arrival > $leaf_arrival && $fanout < 8 && ($best eq "" || $distance < [lindex $best 1])} {
+    set best [list $net $distance]
+  }
+}
+set before [rise_arrival $divider_clock]
+$divider_clock disconnect
+$divider_clock connect [lindex $best 0]
+estimate_parasitics -placement
+puts [format "divider [[$divider_clock getInst] getName] moved from %.3f ns to %.3f ns" $before [rise_arrival $divider_clock]]
+
+# memory taps
+# Each memory clock pin gets a tap buffer on a free tree net that is early enough for its aim,
+# then trim buffers beside it, one at a time, until it lands within trim_tolerance.
+set tap_buffer sg13g2_buf_8
+set trim_buffer sg13g2_buf_2
+set trim_tolerance 0.05
+set trim_delay 0.12
+set tap_reach 400.0
+
+# The tap buffer and its wire cost about 0.13 ns and 0.2 ns for each 500 um. Of the nets within
+# reach that leave room for that, the latest needs the fewest trim buffers.
+proc best_tap {nets pin_x pin_y aim reach} {
+  set best ""
+  foreach candidate $nets {
+    lassign $candidate net arrival x y fanout
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    set landing [expr {$arrival + 0.13 + $distance * 0.0004}]
+    if {$landing <= $aim && $fanout < 8 && $distance <= $reach && ($best eq "" || $landing > [lindex $best 4])} {
+      set best [list $net $distance $x $y $landing]
+    }
+  }
+  return $best
+}
+
+set register_mean [mean_register_arrival]
+set tree_nets [free_tree_nets]
+foreach iterm $memory_pins {
+  set inst [$iterm getInst]
+  set pin_name [get_full_name [pin_of $iterm]]
+  set aim [expr {$register_mean - [dict get $internal_delays $pin_name]}]
+  lassign [$iterm getAvgXY] -> pin_x pin_y
+  set pin_x [microns $pin_x]
+  set pin_y [microns $pin_y]
+
+  # A pin far from every early enough net takes the best of them at any distance.
+  set best [best_tap $tree_nets $pin_x $pin_y $aim $tap_reach]
+  if {$best eq ""} {
+    set best [best_tap $tree_nets $pin_x $pin_y $aim 1e9]
+  }
+  if {$best eq ""} {
+    error "no tree net early enough for $pin_name"
+  }
+  lassign $best net distance tap_x tap_y
+  $iterm connect $net
+  set tap [insert_buffer -buffer_cell $tap_buffer -load_pins [list [pin_of $iterm]] \
+    -location [list $tap_x $tap_y] -buffer_name clock_tap -net_name clock_tap]
+  set_dont_touch $tap
+  estimate_parasitics -placement
+
+  set arrival [rise_arrival $iterm]
+  set trims 0
+  while {$aim - $arrival > $trim_tolerance && $aim - $arrival > $trim_delay / 2 && $trims < 20} {
+    set trim [insert_buffer -buffer_cell $trim_buffer -load_pins [list [pin_of $iterm]] \
+      -location [list $pin_x [expr {$pin_y - 5.0}]] -buffer_name clock_trim -net_name clock_trim]
+    set_dont_touch $trim
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [rise_arrival $iterm]
+    set trim_delay [expr {max(0.04, $arrival - $previous)}]
+    incr trims
+  }
+  puts [format "%-44s aim %.3f arrival %.3f after %d trim buffer(s), tap %.0f um away" \
+    $pin_name $aim $arrival $trims $distance]
+}
+
+detailed_placement
+estimate_parasitics -placement
+report_clock_arrivals cts_tree
+set tree_seconds [expr {[clock seconds] - $start}]
+
+# repair after the tree
+# Port delays follow the built tree, so the constraints are read again before the repair.
+set start [clock seconds]
+set ::clock_tree_built 1
+read_modes
+propagate_clocks
+estimate_parasitics -placement
+report_groups cts_before_repair
+
+# Hold is repaired to 0.1 ns above zero, because the sign-off extraction can take about that much
+# off the hold slack at the memories' address and data pins. The margin goes to every endpoint,
+# the scan shift paths included.
+repair_timing -setup -hold -setup_margin 0.0 -hold_margin 0.1
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+set repair_seconds [expr {[clock seconds] - $start}]
+
+save_stage cts
+report_groups cts
+report_clock_arrivals cts
+report_design_area > $report_dir/cts_area.txt
+puts "tree and taps ${tree_seconds} s, repair and detailed placement ${repair_seconds} s"
