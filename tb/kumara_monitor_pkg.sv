@@ -9,6 +9,7 @@ package kumara_monitor_pkg;
     virtual kumara_outputs pins;
     real         core_period;
     int          settle;
+    bit          reset_seen;
     bit          in_frame;
     bit          just_ended;
     int          symbol_count;
@@ -24,6 +25,7 @@ package kumara_monitor_pkg;
       pins = chip_outputs;
       core_period = period;
       settle = 0;
+      reset_seen = 0;
       in_frame = 0;
       just_ended = 0;
       symbol_count = 0;
@@ -54,7 +56,8 @@ package kumara_monitor_pkg;
         @(posedge pins.out_clk or negedge pins.rst_n);
         if (pins.rst_n !== 1'b1) begin
           reset();
-        end else begin
+          reset_seen = 1;
+        end else if (reset_seen) begin
           if (settle < 4)
             settle++;
           else
