@@ -81,4 +81,26 @@ foreach inst [$block getInsts] {
   }
 }
 place_bondpad -bond $bondpad_master -offset [list [expr {($pad_width - $bondpad_size) / 2.0}] [expr {-$bondpad_size}]] {*}$pad_cells
+
+# Signal ports move from the bond pad's TopMetal2 to its Metal5, so that no signal pin stands above
+# the top signal layer. The bond pad carries the whole metal stack, so the port stays on it.
+set port_layer [[$db getTech] findLayer $signal_port_layer]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set boxes {}
+    foreach box [$bpin getBoxes] {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set status [$bpin getPlacementStatus]
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach box $boxes {
+      odb::dbBox_create $bpin $port_layer {*}$box
+    }
+    $bpin setPlacementStatus $status
+  }
+}
 remove_io_rows

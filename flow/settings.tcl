@@ -50,6 +50,7 @@ set pad_corner_master sg13g2_Corner
 set signal_pad_master sg13g2_IOPadIn
 set pad_ring_gap 56
 set pad_min_gap 5
+set signal_port_layer Metal5
 
 # Flops are counted at their scan twins' size, because the swap comes after the core is sized.
 set scan_twins {
