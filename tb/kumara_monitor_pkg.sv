@@ -10,6 +10,7 @@ package kumara_monitor_pkg;
     real         core_period;
     int          settle;
     bit          reset_seen;
+    bit          paused;
     bit          in_frame;
     bit          just_ended;
     int          symbol_count;
@@ -26,6 +27,7 @@ package kumara_monitor_pkg;
       core_period = period;
       settle = 0;
       reset_seen = 0;
+      paused = 0;
       in_frame = 0;
       just_ended = 0;
       symbol_count = 0;
@@ -57,6 +59,8 @@ package kumara_monitor_pkg;
         if (pins.rst_n !== 1'b1) begin
           reset();
           reset_seen = 1;
+        end else if (paused) begin
+          reset();
         end else if (reset_seen) begin
           if (settle < 4)
             settle++;

@@ -78,7 +78,7 @@ package kumara_tb_pkg;
   function automatic lane_samples_t make_samples(input random_source rng, input int lane,
                                                  input calibration_t calibration, input int clusters,
                                                  input int width_low, input int width_high, input int first_low,
-                                                 input bit intense);
+                                                 input bit intense, input bit to_end = 0);
     lane_samples_t samples;
     int level [LANE_STRIPS];
     int widths [$];
@@ -110,6 +110,8 @@ package kumara_tb_pkg;
       int gap = rng.range(0, slack / (widths.size() - i));
       slack -= gap;
       position += gap;
+      if (to_end && i == widths.size() - 1)
+        position = LANE_STRIPS - widths[i];
       peak = position + rng.range(0, widths[i] - 1);
       for (int strip = position; strip < position + widths[i]; strip++) begin
         word = calibration[lane * LANE_STRIPS + strip];
@@ -136,15 +138,37 @@ package kumara_tb_pkg;
   function automatic lane_samples_t make_exact(input random_source rng, input int lane,
                                                input calibration_t calibration, input logic [9:0] cm_window,
                                                input int clusters, input int width_low, input int width_high,
-                                               input int first_low = 0, input bit intense = 0);
+                                               input int first_low = 0, input bit intense = 0,
+                                               input bit to_end = 0);
     lane_samples_t samples;
     lane_result_t result;
 
     for (int attempt = 0; attempt < 8; attempt++) begin
-      samples = make_samples(rng, lane, calibration, clusters, width_low, width_high, first_low, intense);
+      samples = make_samples(rng, lane, calibration, clusters, width_low, width_high, first_low, intense, to_end);
       result = lane_clusters(lane, samples, calibration, cm_window);
       if (result.clusters.size() + int'(result.drops) == clusters)
         break;
+    end
+    return samples;
+  endfunction
+
+  // Samples whose clusters sit exactly at the given strips of the lane. Every strip of a cluster is
+  // well above its seed threshold and far outside the common-mode window.
+  function automatic lane_samples_t make_placed(input random_source rng, input int lane,
+                                                input calibration_t calibration, input int firsts[$],
+                                                input int widths[$]);
+    lane_samples_t samples;
+    int level;
+    int offset = rng.range(-10, 10);
+    logic [31:0] word;
+
+    for (int strip = 0; strip < LANE_STRIPS; strip++) begin
+      word = calibration[lane * LANE_STRIPS + strip];
+      level = int'(word[9:0]) + offset + rng.range(-2, 2);
+      foreach (firsts[i])
+        if (strip >= firsts[i] && strip < firsts[i] + widths[i])
+          level += int'(word[19:10]) + rng.range(20, 40);
+      samples[strip] = 10'((level < 0) ? 0 : (level > 1023) ? 1023 : level);
     end
     return samples;
   endfunction
@@ -173,9 +197,11 @@ package kumara_tb_pkg;
   // Event builders on the current calibration and window
   class traffic_maker;
     random_source rng;
+    int           end_percent;
 
     function new(input int seed);
       rng = new(seed);
+      end_percent = 0;
     endfunction
 
     function lane_set_t build(input int counts [NUM_LANES], input int width_low, input int width_high,
@@ -184,7 +210,7 @@ package kumara_tb_pkg;
 
       for (int lane = 0; lane < NUM_LANES; lane++)
         set[lane] = make_exact(rng, lane, board.calibration, board.cm_window, counts[lane], width_low, width_high,
-                               0, intense);
+                               0, intense, end_percent > 0 && rng.chance(end_percent));
       return set;
     endfunction
 

@@ -348,6 +348,8 @@ package kumara_tests_pkg;
 
     task run_random();
       bring_up(3, 4'h0);
+      calibration_patterns();
+      maker.end_percent = 20;
       spi_write(ADDR_CM_WINDOW, 32'(side.range(6, 40)));
       for (int lane = 0; lane < NUM_LANES; lane++)
         links.noisy[lane] = 1;
@@ -379,6 +381,25 @@ package kumara_tests_pkg;
       check_register(15'h0200 + 15'(side.range(0, 511)), 1);
       check_register(15'h0809 + 15'(side.range(0, 100)), 1);
       check_register(ADDR_CONTEXT + 15'h0200 + 15'(side.range(0, 255)), 1);
+    endtask
+
+    // Two strips of each calibration memory take a random word and its complement, which are read back,
+    // and then get their table word again
+    task calibration_patterns();
+      int strip;
+      logic [31:0] word;
+      logic [31:0] kept;
+
+      for (int k = 0; k < 4; k++) begin
+        strip = (k / 2) * 2 * LANE_STRIPS + side.range(0, 2 * LANE_STRIPS - 1);
+        kept = board.calibration[strip];
+        word = side.next();
+        spi_write(15'(strip), word);
+        check_register(15'(strip), 1);
+        spi_write(15'(strip), ~word);
+        check_register(15'(strip), 1);
+        spi_write(15'(strip), kept);
+      end
     endtask
 
     // Overload: lanes over 16 clusters, events over 8 per engine, worst-case binarization
@@ -428,8 +449,62 @@ package kumara_tests_pkg;
         links.send(set, 4'hF);
       end
       settle();
+      long_outstanding_run();
+      settle();
       check_counters();
       check_contexts(3);
+    endtask
+
+    // With these probabilities, eight clusters of width 8 placed 38 strips apart keep the coder's interval
+    // around the middle of its range for over a hundred renormalizations up to the flush, so the packer
+    // holds one run of outstanding bits of that length.
+    task long_outstanding_run();
+      int probability [28] = '{244, 244, 248, 240, 128, 155, 197, 12, 12, 8, 8, 240, 244, 240, 240, 244, 12, 240,
+                               244, 240, 124, 64, 16, 65, 192, 219, 198, 240};
+      int firsts [NUM_LANES][$];
+      int widths [NUM_LANES][$];
+      int first;
+      int longest = 0;
+      lane_set_t set;
+      lane_result_t result;
+      cluster_t planned [$];
+      cluster_t placed;
+      bin_t decisions [$];
+      arith_encoder coder = new();
+
+      for (int engine = 0; engine < num_engines; engine++)
+        for (int address = 0; address < 28; address++)
+          spi_write(ADDR_CONTEXT + 15'(256 * engine + address), 32'(probability[address]));
+
+      for (int i = 0; i < 8; i++) begin
+        first = 30 + 38 * i;
+        firsts[first / LANE_STRIPS].push_back(first % LANE_STRIPS);
+        widths[first / LANE_STRIPS].push_back(8);
+      end
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        set[lane] = make_placed(rng, lane, board.calibration, firsts[lane], widths[lane]);
+        result = lane_clusters(lane, set[lane], board.calibration, board.cm_window);
+        foreach (result.clusters[i]) begin
+          placed = result.clusters[i];
+          placed.first += 9'(lane * LANE_STRIPS);
+          planned.push_back(placed);
+        end
+      end
+
+      // The case holds only while the model agrees
+      binarize(planned, decisions);
+      foreach (decisions[i]) begin
+        coder.encode(decisions[i].value, 8'(probability[decisions[i].address]));
+        if (coder.outstanding > longest)
+          longest = coder.outstanding;
+      end
+      if (planned.size() != 8 || longest < 60)
+        board.fail($sformatf("bench: %0d clusters and a run of %0d outstanding bits, expected 8 and at least 60",
+                             planned.size(), longest));
+
+      next_trigger = $realtime;
+      at_trigger();
+      links.send(set, 4'hF);
     endtask
 
     // Resets, each alone in mid traffic and all together, with an access right after each
@@ -462,10 +537,68 @@ package kumara_tests_pkg;
       check_counters();
 
       lane_wake_sweep();
+      reset_in_flight();
       random_state_reset();
       settle();
       check_counters();
       check_contexts(2);
+      test_mode_clock();
+      traffic(2, 4'hF, 2, 4);
+      settle();
+      check_counters();
+      check_contexts(1);
+    endtask
+
+    // rst_n at each stage of an event's way through the chip: lane processing, gathering, coding, framing
+    // and sending. Nothing follows the reset, so the engines must be idle with fresh contexts.
+    task reset_in_flight();
+      lane_set_t set;
+
+      for (int k = 0; k < 12; k++) begin
+        set = maker.build_even(2, 5, 12);
+        at_trigger();
+        links.send(set, 4'hF);
+        #(2700.0 + 450.0 * k);
+        reset_chip(60.0);
+        first_transfers();
+        check_register(ADDR_STATUS, 1);
+        for (int engine = 0; engine < num_engines; engine++)
+          check_register(ADDR_CONTEXT + 15'(256 * engine + side.range(0, 31)), 1);
+        next_trigger = $realtime;
+      end
+    endtask
+
+    // In test mode out_clk shows core_clk, and only rst_n clears the chip, so registers keep their values.
+    // The SPI shift logic runs on core_clk then as well, so test mode lasts less than the 56 bits of a
+    // command, and a reset follows it.
+    task test_mode_clock();
+      real step = core_period / 4.0;
+      logic previous;
+      int rises = 0;
+
+      // spi_cs_n clears the SPI shift logic only outside test mode, so its 200 ns lie on either side
+      spi_write(ADDR_CM_WINDOW, 32'(side.range(17, 63)));
+      #(spi.ready_at() - $realtime);
+      monitor.paused = 1;
+      pins.test_mode = 1'b1;
+      #(real'($rtoi($realtime / core_period) + 4) * core_period + core_period / 8.0 - $realtime);
+      previous = outputs.out_clk;
+      for (int i = 0; i < 96; i++) begin
+        #(step);
+        if (outputs.out_clk === 1'b1 && previous !== 1'b1)
+          rises++;
+        previous = outputs.out_clk;
+      end
+      if (rises != 24)
+        board.fail($sformatf("out_clk rose %0d times in 24 core clock cycles of test mode", rises));
+      pins.test_mode = 1'b0;
+      spi.cs_rose_at = $realtime;
+      check_register(ADDR_CM_WINDOW, 1);
+      check_register(ADDR_EVENT_COUNT, 1);
+      reset_chip(60.0);
+      monitor.paused = 0;
+      first_transfers();
+      next_trigger = $realtime;
     endtask
 
     // Lane 1 starts at a growing delay after the write that enables it again. Lane 0 follows 250 ns later
