@@ -262,8 +262,14 @@ module dispatcher #(
 
         G_LANES: begin
           if (!head_joined) begin
-            status[lane_index*2 +: 2] <= head_enabled ? 2'd3 : 2'd1;
-            lane_index                <= lane_index + 2'd1;
+            // Each lane's field is written at a constant index: a variable part-select here
+            // is simulated wrongly after the mutation tool's netlist rewrite.
+            for (int l = 0; l < 4; l++) begin
+              if (lane_index == 2'(l)) begin
+                status[2*l +: 2] <= head_enabled ? 2'd3 : 2'd1;
+              end
+            end
+            lane_index <= lane_index + 2'd1;
             if (lane_index == 2'd3) begin
               gather <= G_END;
             end
@@ -278,8 +284,12 @@ module dispatcher #(
                 drops <= drops_sum[8] ? 8'hFF : drops_sum[7:0];
               end
             end else begin
-              status[lane_index*2 +: 2] <= record[23:22];
-              drops                     <= drops_sum[8] ? 8'hFF : drops_sum[7:0];
+              for (int l = 0; l < 4; l++) begin
+                if (lane_index == 2'(l)) begin
+                  status[2*l +: 2] <= record[23:22];
+                end
+              end
+              drops <= drops_sum[8] ? 8'hFF : drops_sum[7:0];
               lane_index                <= lane_index + 2'd1;
               if (lane_index == 2'd3) begin
                 gather <= G_END;
