@@ -255,6 +255,200 @@ foreach iterm $memory_pins {
     $pin_name $aim $arrival $trims $distance]
 }
 
+# port register balance
+# A falling-edge port register sees the falling edge of its clock pad, about 0.7 ns slower than
+# the rising edge at the slow corner and 0.3 ns at the fast one, and then the inverter before it.
+# Port registers are held to the mean arrival of their clock, which the rising registers set.
+# The inverter of the late group is moved up its own tree, and buffers between it and the rest
+# of the tree then delay the rising registers by what is left, judged at both corners. The core
+# clock and its divided clocks are left alone.
+
+# Each register is paired with a port that it captures from or launches to. The reset pad has no
+# clock of its own, so its paths are left out.
+proc port_registers {clock} {
+  set clock_name [get_full_name $clock]
+  set clock_ports {}
+  foreach source_clock [all_clocks] {
+    foreach source [get_property $source_clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set registers {}
+  foreach port [get_ports *] {
+    set port_name [get_full_name $port]
+    if {$port_name in $clock_ports} {
+      continue
+    }
+    if {[get_property $port direction] eq "input"} {
+      foreach end [find_timing_paths -from $port -scenes func_slow -group_path_count 1000 -endpoint_path_count 1] {
+        set start_clock [get_property $end startpoint_clock]
+        set end_clock [get_property $end endpoint_clock]
+        set pin [get_full_name [get_property $end endpoint]]
+        if {$start_clock ne "" && $end_clock ne "" && [get_full_name $end_clock] eq $clock_name
+            && [regexp {^(.*)/(D|RESET_B|SET_B)$} $pin -> register]} {
+          dict set registers $register [list -from $port -to [get_pins $pin] -path_delay min]
+        }
+      }
+    } else {
+      foreach end [find_timing_paths -to $port -scenes func_slow -group_path_count 1000 -endpoint_path_count 1] {
+        set start_clock [get_property $end startpoint_clock]
+        set pin [get_full_name [get_property $end startpoint]]
+        if {$start_clock ne "" && [get_full_name $start_clock] eq $clock_name && [regexp {^(.*)/(CLK|Q)$} $pin -> register]} {
+          dict set registers $register [list -from [get_pins $register/CLK] -to $port -path_delay max]
+        }
+      }
+    }
+  }
+  return $registers
+}
+
+# A pin's own arrival is the latest over every mode, and the shift mode runs these registers on
+# the core clock. The arrival in one scene is read from the clock path of the port's timing
+# report instead, the hold check for a capture and the setup check for a launch, so that both
+# are late arrivals. It counts from the clock's rising edge, so a register behind an inverter
+# lands in the second half of the period.
+proc port_clock_arrival {register path scene} {
+  set report $::report_dir/cts_port_path.txt
+  report_checks {*}$path -scenes $scene -format full_clock_expanded -digits 4 > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  file delete $report
+  foreach line [split $text \n] {
+    if {[regexp {([-0-9.]+) [\^v] (\S+)/CLK \(} $line -> time name] && $name eq $register} {
+      set period [get_property [lindex [get_property [get_pins $register/CLK] clocks] 0] period]
+      return [expr {fmod($time, $period)}]
+    }
+  }
+  error "no clock path to $register/CLK in scene $scene"
+}
+
+proc mean_arrival {members registers scene half_period} {
+  set total 0.0
+  foreach register $members {
+    set arrival [port_clock_arrival $register [dict get $registers $register] $scene]
+    set total [expr {$total + fmod($arrival, $half_period)}]
+  }
+  return [expr {$total / [llength $members]}]
+}
+
+proc worst_offset {members registers slow_aim fast_aim half_period} {
+  set worst 0.0
+  foreach register $members {
+    set path [dict get $registers $register]
+    set slow [expr {fmod([port_clock_arrival $register $path func_slow], $half_period)}]
+    set fast [expr {fmod([port_clock_arrival $register $path func_fast], $half_period)}]
+    set worst [expr {max($worst, abs($slow - $slow_aim), abs($fast - $fast_aim))}]
+  }
+  return $worst
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+foreach clock [get_clocks *] {
+  set name [get_full_name $clock]
+  if {$name eq "core_clk" || [get_property $clock is_generated]} {
+    continue
+  }
+
+  set registers [port_registers $clock]
+  set groups [dict create rise {} fall {}]
+  set half_period [expr {[get_property $clock period] / 2.0}]
+  dict for {register path} $registers {
+    set arrival [port_clock_arrival $register $path func_slow]
+    dict lappend groups [expr {$arrival >= $half_period ? "fall" : "rise"}] $register
+  }
+  if {[llength [dict get $groups rise]] == 0 || [llength [dict get $groups fall]] == 0} {
+    puts "$name: port registers on one edge, left as built"
+    continue
+  }
+  set slow_aim [mean_arrival [dict get $groups rise] $registers func_slow $half_period]
+  set fast_aim [mean_arrival [dict get $groups rise] $registers func_fast $half_period]
+
+  # inverters of the falling group
+  set inverters {}
+  foreach register [dict get $groups fall] {
+    set driver [net_driver [[[$block findInst $register] findITerm CLK] getNet]]
+    while {$driver ne "" && [string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+      set driver [net_driver [[$driver findITerm A] getNet]]
+    }
+    if {$driver eq "" || ![string match sg13g2_inv_* [[$driver getMaster] getName]]} {
+      error "$register: no clock inverter found"
+    }
+    dict lappend inverters [$driver getName] $register
+  }
+
+  # Each net from the inverter's input up to the first driver that is not a buffer is tried.
+  dict for {inverter members} $inverters {
+    set input [[$block findInst $inverter] findITerm A]
+    set start_net [$input getNet]
+    set best [list $start_net [worst_offset $members $registers $slow_aim $fast_aim $half_period]]
+    set before [lindex $best 1]
+    set net $start_net
+    while {1} {
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+      $input disconnect
+      $input connect $net
+      estimate_parasitics -placement
+      set offset [worst_offset $members $registers $slow_aim $fast_aim $half_period]
+      if {$offset < [lindex $best 1]} {
+        set best [list $net $offset]
+      }
+    }
+    $input disconnect
+    $input connect [lindex $best 0]
+    estimate_parasitics -placement
+    puts [format "%s: inverter %s of %d port register(s) moved from %s to %s, worst offset %.3f to %.3f ns" \
+      $name $inverter [llength $members] [$start_net getName] [[lindex $best 0] getName] $before [lindex $best 1]]
+  }
+
+  # What the pad's falling edge still costs is taken up by buffers between the inverter's net
+  # and the rest of the tree, which delay every rising register of the clock alike.
+  set all [dict keys $registers]
+  set offset [worst_offset $all $registers $slow_aim $fast_aim $half_period]
+  set before $offset
+  set buffers 0
+  if {[dict size $inverters] == 1} {
+    set inverter_input [[$block findInst [lindex [dict keys $inverters] 0]] findITerm A]
+    set rising_pins {}
+    foreach iterm [[$inverter_input getNet] getITerms] {
+      if {[$iterm isInputSignal] && $iterm ne $inverter_input} {
+        lappend rising_pins [pin_of $iterm]
+      }
+    }
+    lassign [[$inverter_input getInst] getLocation] inverter_x inverter_y
+    while {$buffers < 10} {
+      set delay [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $rising_pins \
+        -location [list [microns $inverter_x] [microns $inverter_y]] -buffer_name clock_rise_delay -net_name clock_rise_delay]
+      estimate_parasitics -placement
+      set slow_aim [mean_arrival [dict get $groups rise] $registers func_slow $half_period]
+      set fast_aim [mean_arrival [dict get $groups rise] $registers func_fast $half_period]
+      set next [worst_offset $all $registers $slow_aim $fast_aim $half_period]
+      if {$next >= $offset} {
+        remove_buffers [list $delay]
+        estimate_parasitics -placement
+        break
+      }
+      set_dont_touch $delay
+      set offset $next
+      incr buffers
+    }
+  }
+  puts [format "%s: %d buffer(s) ahead of the rising registers, worst port register offset %.3f to %.3f ns" \
+    $name $buffers $before $offset]
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_arrivals cts_tree
