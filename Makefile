@@ -86,7 +86,7 @@ signoff-record:
 
 # continuous integration: the function checks on the RTL, the layout flow through placement with
 # its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placement
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,mutants
 
 ci:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
