@@ -84,9 +84,9 @@ signoff: synth layout backend
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
-# continuous integration: the function checks on the RTL, the layout flow through placement with
+# continuous integration: the function checks on the RTL (testbench, coverage, mutants), the layout flow through placement with
 # its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placement
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
