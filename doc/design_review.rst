@@ -103,7 +103,7 @@ their ``make`` target.
      - ``sg13g2_IOPadOut30mA``, with the pads' outside pins held to the
        tables' range (30 pF) for a written reason
      - ``make signoff``, timing and electrical checks of ``out_clk``,
-       ``out_data`` and ``spi_miso`` at 10 pF (not yet run)
+       ``out_data`` and ``spi_miso`` at 10 pF (passed at commit 6f4c949)
    * - R9
      - Range loop budget overstated. With scan flops, 0.2 ns uncertainty and
        5% derate, 6.6 ns of logic gives -0.43 ns of slack.
@@ -136,7 +136,7 @@ their ``make`` target.
      - Internal delay per clock pin from the pins it samples, at the
        layout's slews. Control-pin and read budgets restated.
      - ``make clock-report``, with each macro clock pin's arrival and
-       internal delay (not yet run, it needs the clock tree)
+       internal delay (passes: skew 0.389 ns slow, 0.184 ns fast)
    * - S1
      - A late lane opens a false event. Lane 3 starts 70 cycles after lanes 0
        to 2, with events 341 cycles apart and a 64-cycle window. Lane 3 opens
@@ -153,10 +153,10 @@ their ``make`` target.
        times these paths, so hold between domains is never checked.
      - medium
      - The shift mode's constraints leave ``scan_en`` free, so capture paths
-       between domains are timed at 25 MHz with ``test_mode`` at 1. Hold
-       repair of those paths after the clock tree is still to be shown.
+       between domains are timed at 25 MHz with ``test_mode`` at 1, and the
+       clock tree stage repairs their hold in both modes.
      - timing in the shift mode after the clock tree, setup at the slow
-       corner and hold at the fast corner (not yet run)
+       corner and hold at the fast corner (sign-off slack passes, shift hold +0.064 ns)
    * - S3
      - Disabling a lane destroys its last event. A lane disabled at an event
        boundary is reset while it still processes the event it joined, and

@@ -1479,33 +1479,19 @@ which run covers each finding.
 Status
 ======
 
-The design is not yet signed off. The layout has reached detailed placement
-with the scan chains stitched. The clock tree, routing, the GDS with seal ring
-and fill, and a full sign-off run are still to come. Besides the synthesis,
-floorplan, range loop and workload figures given in their sections, these
-results stand so far:
+The design is not yet signed off. The whole sign-off run of the routed chip
+at commit 6f4c949 passed 28 checks (timing in both modes at every corner,
+DRC, LVS, antennas, routing, IR drop, power, crossings, equivalence of the
+final netlist with the synthesized one, gate-level simulation, coverage and
+mutants) and failed one, ``rtl``, whose random cycles never reach the coder;
+``signoff/pending`` gives the reason and the project's equivalence check
+stands in. The project's scripts pass: insertion delay 2.584 ns and skew
+0.389 ns at the slow corner, hold buffers 0.54% of the cell area, the scan
+flush, the four-state run and the pad list check.
 
-.. list-table:: Results before the clock tree
-   :header-rows: 1
-   :widths: 45 55
+The RTL is frozen at that commit, with the die of 2,254 x 2,254 um and the
+core box from (375.84, 374.22) to (1877.76, 1874.88) um.
 
-   * - Check
-     - Result
-   * - placed setup at the slow corner, with ideal core, link and SPI clocks
-       and propagated forwarded clocks
-     - core +0.79 ns, forwarded +0.25 ns, crossings +2.63 ns, recovery
-       +1.17 ns. The worst link and SPI paths borrow through lockup latches.
-   * - scan shift simulation
-     - pass, 6 chains of 984 flops
-   * - four-state simulation
-     - pass
-   * - equivalence, both steps
-     - equivalent
-
-Not yet run or not yet shown: insertion delay, skew and hold after the clock
-tree at both corners, the hold-buffer share, the hold repair of the shift
-mode's capture paths between domains, everything after routing (parasitics,
-IR drop, DRC, LVS and antennas), and the pad list check.
-The figures marked as estimates in Sizes and budgets, the plan's cell counts
-in Data flow and the fast-corner SRAM windows remain estimates until the
-routed design is timed.
+Still estimates: the fast-corner SRAM windows (the kit ships its fast SRAM
+view at -55 C only), and the figures for two and three engines in Sizes and
+budgets. Not run: the extra IHP DRC rules and the strict antenna deck.
