@@ -69,3 +69,23 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - 625,540
      - scan_in_paths.rst
+   * - first whole sign-off
+     - 89ab6d5
+     - GDS, sign-off
+     - 0.000 (latch borrowing), +1.02 register paths
+     - 0
+     - +0.078
+     - 6 edges at capacity, with free tracks
+     - 0
+     - 652,128
+     - first_signoff.rst
+   * - whole sign-off after the fixes
+     - 6f4c949
+     - GDS, sign-off (28 of 29 checks pass)
+     - 0.000 (latch borrowing), +1.09 register paths
+     - 0
+     - +0.064
+     - 6 edges at capacity, with free tracks
+     - 0
+     - 648,790
+     - first_signoff.rst, signoff.csv
