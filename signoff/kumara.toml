@@ -117,12 +117,6 @@ reason = "Test pins, held by the tester for a whole pattern and never changed in
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 stage = "layout"
-reason = "Scan flops and chains are added by the layout flow after synthesis. Functional operation holds both test pins low."
-
-# scan
-[[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
-stage = "layout"
 reason = "Scan flops, the six chains with their lockup latches and the scan_en buffer tree are added by the layout flow after synthesis. The chains enter on lnk0_data[4:0] and lnk1_data[0] and leave through the tail buffers that the RTL keeps for them, whose inputs the flow moves from a constant to the last flop of each chain. Functional operation holds both test pins low, so out_data follows the serializer as in the RTL."
 
 [[allow]]
