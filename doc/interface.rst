@@ -202,9 +202,11 @@ Frame format
        the CRC word included), [15:8] ``~length``, [7:0] 0
    * - W1
      - [29:14] event number, [13:12] engine index, [11:4] lane status (lane
-       ``l`` in bits [5+2l:4+2l]), [3:0] 0
+       ``l`` in bits [5+2l:4+2l]), [3] reset mark, [2] restart mark, [1:0] 0
    * - W2
-     - [29:22] cluster count, [21:14] drop count, [13:0] 0
+     - [29:22] cluster count, [21:16] lane drop count, [15:10] engine drop
+       count, [9:6] lane cut flags (lane ``l`` in bit ``6+l``), [5:0] skipped
+       events
    * - payload
      - coded bits, most significant first (bit 29 first), the last word
        padded with zeros. There is no payload when the cluster count is 0.
@@ -226,20 +228,45 @@ significant bit first.
    * - Field
      - Meaning
    * - event number
-     - Chip events are numbered from 0 after reset in the order they open,
-       wrapping at 65,536. Every opened event gets a frame, so consecutive
-       frames carry consecutive numbers.
+     - Chip events are numbered from 0 after reset in the order of their
+       triggers, wrapping at 65,536. A trigger that finds four events in
+       flight is refused and gets no frame, but it still takes a number (see
+       Shared resources and ordering). Every opened event gets a frame.
    * - engine index
      - The engine that coded the event. It starts at 0 after reset and
        advances by one, modulo ``NUM_ENGINES``, with every frame, including
        frames without clusters.
    * - lane status
      - one code per lane, see below
+   * - reset mark
+     - 1 in the first frame after ``rst_n``, else 0
+   * - restart mark
+     - 1 when the frame has clusters and was coded from the initial context
+       words, which is the first coded frame of its engine after reset and
+       every 64th after it (see Decoding), else 0
    * - cluster count
      - clusters coded in this frame, at most ``8 x NUM_ENGINES``
-   * - drop count
-     - clusters dropped from this event by the lanes' limit of 16 and the
-       engine's limit of ``8 x NUM_ENGINES``, saturating at 255
+   * - lane drop count
+     - clusters that the lanes dropped from this event at their limit of 16
+       clusters, summed over the lanes and saturating at 63
+   * - engine drop count
+     - clusters of joined lanes that the engine's limit of ``8 x NUM_ENGINES``
+       cut from this event
+   * - lane cut flags
+     - 1 for a lane that joined and whose clusters are not all in the frame,
+       because the lane's limit or the engine's limit dropped some
+   * - skipped events
+     - refused events numbered since the previous frame, saturating at 63.
+       Without saturation it equals the step in event number from the
+       previous frame, less one.
+
+The engine's limit cuts in lane order. The clusters of lane 0 are taken
+first, then those of lane 1, and so on, each lane's in strip order, and the
+clusters beyond the first ``8 x NUM_ENGINES`` are dropped. For example, an
+event with 4, 4, 0 and 3 clusters on lanes 0 to 3 and one engine codes the
+eight clusters of lanes 0 and 1. Its W2 has cluster count 8, lane drop
+count 0, engine drop count 3 and the cut flag of lane 3 set, while lane 3
+keeps status 0 because it joined.
 
 .. list-table:: Lane status
    :header-rows: 1
@@ -250,7 +277,8 @@ significant bit first.
      - Meaning
    * - 0
      - joined
-     - the lane's clusters are in the frame
+     - the lane's clusters are in the frame, all of them unless its cut flag
+       is set
    * - 1
      - disabled
      - the lane was outside the effective enable mask when the event opened
@@ -275,6 +303,23 @@ of the specification, section Coder engine, using the set of the frame's
 engine index. It then applies that section's update to the set, as the chip
 does. A frame without clusters leaves every set unchanged.
 
+Each engine restarts its contexts on a fixed schedule. It counts its frames
+with clusters from 0 after reset, and frame 0 of every 64 is coded from the
+initial words (``P`` = 128, no counts) and carries the restart mark. Before
+decoding a frame with the restart mark, the receiver sets the frame's context
+set to the initial words.
+
+A receiver that loses a frame can no longer follow the contexts of that
+frame's engine. A frame is lost when its CRC fails, its length copies
+disagree, or the event number steps by more than the skipped events plus
+one. The receiver then drops the frames with clusters of every engine until
+each engine's next frame with the restart mark, and decodes normally from
+there. With one engine and one event every 2.56 us this takes at most 64
+frames, about 164 us. The headers of the dropped frames stay valid, since
+they are checked by the CRC. A context written over SPI has the same effect
+as a lost frame for the frames of its engine, until that engine's next
+restart.
+
 Examples
 --------
 
@@ -291,20 +336,20 @@ gives a frame of four words:
 
 The first event after reset (number 0, engine 0, every lane joined) with one
 cluster at global strip 300, width 3 and charge 200, gives 20 bins at
-``P`` = 128 and 30 coded bits:
+``P`` = 128 and 30 coded bits. It carries the reset and restart marks:
 
 ::
 
    W0       0x2D06F900
-   W1       0x00000000
+   W1       0x0000000C
    W2       0x00400000
    payload  0x1FD335A0
    charges  0x32000000
-   CRC      0x00001CC1
+   CRC      0x00004531
 
-On the wire its symbols are ``2D 01 2F 24 00``, ``00 00 00 00 00``,
+On the wire its symbols are ``2D 01 2F 24 00``, ``00 00 00 00 0C``,
 ``00 10 00 00 00``, ``1F 34 33 16 20``, ``32 00 00 00 00`` and
-``00 00 01 33 01`` (hexadecimal, in order).
+``00 00 04 14 31`` (hexadecimal, in order).
 
 
 SPI
@@ -437,7 +482,7 @@ Registers
      - EVENT_COUNT
      - RO
      - 0
-     - [15:0] chip events opened, wrapping at 65,536
+     - [15:0] chip events numbered, opened or refused, wrapping at 65,536
    * - 0x0804
      - FRAME_ERRORS
      - RO
@@ -454,7 +499,8 @@ Registers
      - DROPPED_CLUSTERS
      - RO
      - 0
-     - [15:0] sum of the drop counts of all frames, saturating at 65,535
+     - [15:0] sum of the lane and engine drop counts of all frames, saturating
+       at 65,535
    * - 0x0807
      - SPI_REFUSED
      - RO
@@ -493,8 +539,9 @@ link sends IDLE and stops ``out_clk`` while the chip is in reset.
      - Clears the whole chip. Registers return to their reset values and
        counters to 0. Events, records and frames in progress are lost,
        including a frame being sent. ``out_data`` goes to IDLE and ``out_clk``
-       stops low. Event numbers and the engine index restart at 0. An SPI
-       transfer in progress is lost. Calibration words are kept.
+       stops low. Event numbers, the engine index and each engine's count
+       of coded frames restart at 0. An SPI transfer in progress is lost.
+       Calibration words are kept.
      - 60 ns
      - The core runs from the second rising edge of ``core_clk`` after
        ``rst_n`` rises, and ``out_clk`` starts with the next edge. Each link
@@ -587,7 +634,7 @@ defined below, or the order is free and either outcome is correct.
      - Order free. The read returns the value before or after the increment.
 
 The dispatcher decides from the core cycle in which each lane's start
-reaches it. Cycle 0 is the cycle in which event ``n`` opens.
+reaches it. Cycle 0 is the cycle in which event ``n`` opens or is refused.
 
 .. list-table:: Lane starts
    :header-rows: 1
@@ -596,7 +643,7 @@ reaches it. Cycle 0 is the cycle in which event ``n`` opens.
    * - Start
      - Outcome
    * - first start of an enabled lane, at least 277 cycles after the previous
-       opening, with fewer than four events in flight
+       opening or refusal, with fewer than four events in flight
      - opens event ``n`` and joins it
    * - two or more enabled lanes in the same cycle
      - All of them join the event that opens (or the open window). The order
@@ -612,8 +659,13 @@ reaches it. Cycle 0 is the cycle in which event ``n`` opens.
        again so soon, so that record has status 2.
    * - cycle 277 or later
      - opens event ``n+1``
-   * - any start while four events are in flight
-     - No event opens. Each starting lane gets a window error.
+   * - first start of an enabled lane, at least 277 cycles after the previous
+       opening or refusal, with four events in flight
+     - Refuses event ``n``. The event takes its number but opens no frame,
+       and the lane gets a window error. Every start in the 64 cycles of the
+       refused event's window and in its holdoff is a window error too, and
+       its samples are discarded. The next opened event's frame counts the
+       refusal in its skipped events.
    * - a start of a lane outside the effective mask
      - ignored and not counted
 

@@ -307,7 +307,13 @@ later event, and lanes 0 to 2 keep opening events every 341 cycles. The value
 by up to 64 cycles open the next event.
 
 Events that are open and not yet gathered sit in a table of four entries.
-When it is full, no event opens and every start counts as a window error.
+When it is full, a start that would open an event refuses it instead. The
+refused event takes the next event number, so the numbers of later events
+stay true to their triggers, but it gets no table entry and no frame. Its
+window and holdoff run as for an opened event, and every start in them,
+the first included, is a window error. The dispatcher counts refusals since
+the last opened event, and that event's frame carries the count as its
+skipped events (saturating at 63), after which the count clears.
 
 Lane enable
 ~~~~~~~~~~~
@@ -331,6 +337,17 @@ forwards each cluster to the chosen engine as
 from its end entry. A lane that did not join takes its status from the table
 (1 if disabled at the opening, 3 if absent).
 
+Because the lanes are taken in order, the engine's limit cuts in lane order:
+the clusters beyond the first ``8 x NUM_ENGINES`` of an event are dropped,
+and they are always the last lanes' last clusters. Lane 3 therefore loses
+first at every overload. We accept that, because a fixed order keeps the
+clusters in global strip order, which the position deltas need, and because
+the frame says exactly which lanes are incomplete. The dispatcher keeps two
+drop counts. The lane drop count sums the drop counts of the end entries
+(the lanes' limit of 16), and the engine drop count counts the clusters cut
+here. A joined lane gets its cut flag when its own drop count is not 0 or
+when at least one of its clusters was cut here.
+
 The engine is chosen by a rotating counter from 0 to ``NUM_ENGINES - 1`` that
 advances once per event, including events with no clusters. It does not
 depend on the event number, which wraps at 65,536 and would stop naming the
@@ -340,10 +357,18 @@ every frame header.
 The dispatcher starts loading an event into engine ``e`` only when that
 engine's input FIFO is empty and its initialization is done. It loads at most
 ``8 x NUM_ENGINES`` clusters and counts the rest as dropped, then pushes an end
-marker (``last`` = 1, data 0). An event with no clusters sends nothing to the
-engine. Finally it pushes a descriptor to the framer.
+marker (``last`` = 1, data 0 but for the restart bit in data bit 0). An event
+with no clusters sends nothing to the engine. Finally it pushes a descriptor
+to the framer.
 
-.. list-table:: Descriptor, 42 bits, most significant field first
+The dispatcher also keeps the context restart schedule. For each engine it
+counts the events with clusters that it loads, from 0 after reset and modulo
+64. An event at count 0 is coded from the initial context words, so its
+descriptor has the restart bit set. An event at count 63 has the restart bit
+set in its end marker, which tells the engine to restart its contexts in the
+update pass after that event (see Coder engine, Restart).
+
+.. list-table:: Descriptor, 57 bits, most significant field first
    :header-rows: 1
    :widths: 25 15 60
 
@@ -355,16 +380,28 @@ engine. Finally it pushes a descriptor to the framer.
      - engine index
    * - event number
      - 16
-     - count of opened events, from 0 after reset
+     - count of numbered events, opened or refused, from 0 after reset
    * - lane status
      - 8
      - lane ``l`` in bits ``2l+1:2l``
+   * - restart
+     - 1
+     - the event is coded from the initial context words
    * - cluster count
      - 8
      - clusters loaded into the engine
-   * - drop count
-     - 8
-     - lane drops plus engine drops, saturating at 255
+   * - lane drop count
+     - 6
+     - drops of the end entries, summed and saturating at 63
+   * - engine drop count
+     - 6
+     - clusters cut by the engine's limit
+   * - lane cut flags
+     - 4
+     - lane ``l`` in bit ``l``
+   * - skipped events
+     - 6
+     - refused events since the last opened one, saturating at 63
 
 
 Coder engine
@@ -542,6 +579,27 @@ cluster has width 1 leaves ``W_PREFIX[0]`` with ``n0 = 1`` and ``n1 = 0``, which
 moves ``P`` from 128 to 96. Counts of ``n0 = 3`` and ``n1 = 5`` move ``P`` from 128
 to 136.
 
+Restart
+~~~~~~~
+
+An engine's contexts adapt from event to event, so a receiver that misses
+one frame would decode every later frame of that engine wrongly. The
+contexts are therefore restarted on a fixed schedule. When the end marker of
+an event has its restart bit set, the update pass after that event writes
+the initial word ``0x00000080`` to each of the addresses 0 to 31 in place of
+the updated word. It takes the same cycles as a normal update. The next
+event with clusters is then coded from the initial words, which the
+dispatcher marks in its descriptor, and the framer sets the restart mark of
+its frame. With the count of the dispatcher's schedule this happens for the
+first coded event after reset (coded from the words that initialization
+wrote) and every 64th coded event after it.
+
+The period of 64 is a trade between coding efficiency and recovery. Each
+restart costs coding efficiency in the few events that the contexts need to
+adapt again, and a receiver that has lost a frame decodes again after at
+most 64 frames of that engine. The initial word is fixed. A context
+written over SPI keeps its value only until the next restart.
+
 The switch from coding to the update, and back to coding of the next event,
 is a hazard in both directions, because the first read after the switch can
 hit a context whose write is still in flight. We drain instead of bypassing.
@@ -588,6 +646,11 @@ finally moves the committed pointer past the frame. Because the whole frame is
 in the queue before it is committed, the serializer never waits inside a
 frame. The frame format itself is in the interface specification, section
 Frame format.
+
+W1 and W2 come from the descriptor. W1 also carries the reset mark, which a
+flag set by reset puts into the first frame written after it, and the
+restart mark, which is the descriptor's restart bit when the cluster count
+is not 0.
 
 The CRC runs over W1 to the last charge word, 30 bits per word, most
 significant bit first.
@@ -940,8 +1003,11 @@ adaptive contexts code the prefix bins well below one bit each, so typical
 events cost less. These coding rates are estimates. With three engines the
 worst-case binarization at neutral probabilities does not fit
 (``24 x 28 + 10 = 682`` bits, 23 words). If the output falls behind, the queue
-fills, the framer and then the engines and dispatcher wait, and the lanes
-finally overrun and mark their events with status 2. Overload is thus
+fills, the framer and then the engines and dispatcher wait. The event table
+then fills, and the next triggers are refused. A refused trigger still takes
+its event number, and the next frame counts it in its skipped events, so
+every later frame keeps its true number. A lane whose event was joined but
+cannot be stored overruns and marks it with status 2. Overload is thus
 reported, never hidden.
 
 Buffer depths
