@@ -1549,11 +1549,12 @@ The design is not yet signed off. The whole sign-off run of the routed chip
 at commit 6f4c949 passed 28 checks (timing in both modes at every corner,
 DRC, LVS, antennas, routing, IR drop, power, crossings, equivalence of the
 final netlist with the synthesized one, gate-level simulation, coverage and
-mutants) and failed one, ``rtl``, whose random cycles never reach the coder;
-``signoff/pending`` gives the reason and the project's equivalence check
-stands in. The project's scripts pass: insertion delay 2.584 ns and skew
-0.389 ns at the slow corner, hold buffers 0.54% of the cell area, the scan
-flush, the four-state run and the pad list check.
+mutants) and failed one, ``rtl``, which could not pair the bit packer's
+charge slots by name. The register arrays are now packed, so that synthesis
+keeps every register under the name that the RTL reader gives it, and ``rtl``
+passes on its own run. The project's scripts pass: insertion delay
+2.584 ns and skew 0.389 ns at the slow corner, hold buffers 0.54% of the cell
+area, the scan flush, the four-state run and the pad list check.
 
 The RTL is frozen at that commit, with the die of 2,254 x 2,254 um and the
 core box from (375.84, 374.22) to (1877.76, 1874.88) um.

@@ -37,13 +37,13 @@ module bit_packer #(
     CHARGES
   } phase_t;
 
-  phase_t             phase;
-  logic               run_active;
-  logic [RUN_W-1:0]   carried;
-  logic [4:0]         fill;
-  logic [29:0]        acc;
-  logic [COUNT_W-1:0] charges_left;
-  logic [7:0]         slot [SLOTS];
+  phase_t                phase;
+  logic                  run_active;
+  logic [RUN_W-1:0]      carried;
+  logic [4:0]            fill;
+  logic [29:0]           acc;
+  logic [COUNT_W-1:0]    charges_left;
+  logic [SLOTS-1:0][7:0] slot;
 
   // symbol FIFO
   logic        sym_pop;
@@ -363,13 +363,9 @@ module bit_packer #(
   // follow the shift, so the slots are clear again when the next event starts.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        slot[i] <= 8'd0;
-      end
+      slot <= '0;
     end else if (phase == CHARGES && !out_full) begin
-      for (int i = 0; i < SLOTS; i++) begin
-        slot[i] <= (i + 3 < SLOTS) ? slot[i + 3] : 8'd0;
-      end
+      slot <= {24'd0, slot[SLOTS-1:3]};
     end else if (charge_we) begin
       for (int i = 0; i < SLOTS; i++) begin
         if (charge_index == COUNT_W'(i)) begin

@@ -47,21 +47,21 @@ module dispatcher #(
   } gather_t;
 
   // event table
-  logic [8:0] age;
-  logic [3:0] effective;
-  logic [3:0] entry_valid;
-  logic [3:0] entry_joined [4];
-  logic [3:0] entry_enabled [4];
-  logic [1:0] write_index;
-  logic [1:0] newest_index;
-  logic [1:0] head_index;
-  logic       window_open;
-  logic       can_open;
-  logic       open_event;
-  logic       retire;
-  logic [3:0] joins;
-  logic [3:0] errors;
-  logic [3:0] pending;
+  logic [8:0]      age;
+  logic [3:0]      effective;
+  logic [3:0]      entry_valid;
+  logic [3:0][3:0] entry_joined;
+  logic [3:0][3:0] entry_enabled;
+  logic [1:0]      write_index;
+  logic [1:0]      newest_index;
+  logic [1:0]      head_index;
+  logic            window_open;
+  logic            can_open;
+  logic            open_event;
+  logic            retire;
+  logic [3:0]      joins;
+  logic [3:0]      errors;
+  logic [3:0]      pending;
 
   assign newest_index = write_index - 2'd1;
   assign window_open  = (age <= 9'(WINDOW));
@@ -95,16 +95,14 @@ module dispatcher #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      age         <= 9'(HOLDOFF);
-      effective   <= 4'hF;
-      entry_valid <= '0;
-      write_index <= '0;
-      head_index  <= '0;
-      event_count <= '0;
-      for (int i = 0; i < 4; i++) begin
-        entry_joined[i]  <= '0;
-        entry_enabled[i] <= '0;
-      end
+      age           <= 9'(HOLDOFF);
+      effective     <= 4'hF;
+      entry_valid   <= '0;
+      entry_joined  <= '0;
+      entry_enabled <= '0;
+      write_index   <= '0;
+      head_index    <= '0;
+      event_count   <= '0;
     end else begin
       if (open_event) begin
         age                        <= 9'd1;
@@ -142,14 +140,12 @@ module dispatcher #(
     end
   end
 
-  logic [3:0] reset_count [4];
+  logic [3:0][3:0] reset_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      lane_reset <= '0;
-      for (int l = 0; l < 4; l++) begin
-        reset_count[l] <= '0;
-      end
+      lane_reset  <= '0;
+      reset_count <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         if (!lane_reset[l]) begin

@@ -88,16 +88,16 @@ module lane_processor #(
   logic [1:0]  buffer_full;
   logic [1:0]  in_flight;
 
-  logic [9:0]  held [3];
-  logic [1:0]  held_wr;
-  logic [1:0]  held_rd;
-  logic [1:0]  held_count;
-  logic [9:0]  held_head;
-  logic        store_sample;
-  logic [10:0] difference;
+  logic [2:0][9:0] held;
+  logic [1:0]      held_wr;
+  logic [1:0]      held_rd;
+  logic [1:0]      held_count;
+  logic [9:0]      held_head;
+  logic            store_sample;
+  logic [10:0]     difference;
 
-  logic signed [17:0] sum [2];
-  logic [7:0]         count [2];
+  logic [1:0][17:0]   sum;
+  logic [1:0][7:0]    count;
   logic signed [17:0] writer_sum;
   logic signed [17:0] pass_a_sum;
 
@@ -303,9 +303,7 @@ module lane_processor #(
       held_wr    <= '0;
       held_rd    <= '0;
       held_count <= '0;
-      for (int i = 0; i < 3; i++) begin
-        held[i] <= '0;
-      end
+      held       <= '0;
     end else if (joined) begin
       held_wr    <= '0;
       held_rd    <= '0;
@@ -353,10 +351,8 @@ module lane_processor #(
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int b = 0; b < 2; b++) begin
-        sum[b]   <= '0;
-        count[b] <= '0;
-      end
+      sum   <= '0;
+      count <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         if (write_buffer == 1'(b) && joined) begin

@@ -15,7 +15,7 @@ module link_fifo (
   output logic        rd_empty
 );
 
-  logic [11:0] storage [8];
+  logic [7:0][11:0] storage;
 
   logic [3:0] wr_bin;
   logic [3:0] wr_gray;
@@ -49,9 +49,7 @@ module link_fifo (
 
   always_ff @(posedge wr_clk or negedge wr_rst_n) begin
     if (!wr_rst_n) begin
-      for (int i = 0; i < 8; i++) begin
-        storage[i] <= '0;
-      end
+      storage <= '0;
     end else if (wr_en && !full) begin
       storage[wr_bin[2:0]] <= wr_data;
     end

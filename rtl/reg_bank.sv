@@ -52,22 +52,20 @@ module reg_bank #(
   localparam logic [14:0] ADDR_ID            = 15'h0808;
 
   // status counters
-  logic [7:0]  frame_errors [4];
-  logic [7:0]  window_errors [4];
-  logic [15:0] dropped;
-  logic [15:0] refused;
-  logic [16:0] dropped_sum;
+  logic [3:0][7:0] frame_errors;
+  logic [3:0][7:0] window_errors;
+  logic [15:0]     dropped;
+  logic [15:0]     refused;
+  logic [16:0]     dropped_sum;
 
   assign dropped_sum = {1'b0, dropped} + {9'd0, drop_count};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      dropped <= '0;
-      refused <= '0;
-      for (int l = 0; l < 4; l++) begin
-        frame_errors[l]  <= '0;
-        window_errors[l] <= '0;
-      end
+      dropped       <= '0;
+      refused       <= '0;
+      frame_errors  <= '0;
+      window_errors <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
         if (frame_error[l] && overrun[l] && frame_errors[l] < 8'hFE) begin
@@ -141,8 +139,8 @@ module reg_bank #(
       ADDR_CM_WINDOW:     register_value = {22'd0, cm_window};
       ADDR_STATUS:        register_value = status;
       ADDR_EVENT_COUNT:   register_value = {16'd0, event_count};
-      ADDR_FRAME_ERRORS:  register_value = {frame_errors[3], frame_errors[2], frame_errors[1], frame_errors[0]};
-      ADDR_WINDOW_ERRORS: register_value = {window_errors[3], window_errors[2], window_errors[1], window_errors[0]};
+      ADDR_FRAME_ERRORS:  register_value = frame_errors;
+      ADDR_WINDOW_ERRORS: register_value = window_errors;
       ADDR_DROPPED:       register_value = {16'd0, dropped};
       ADDR_SPI_REFUSED:   register_value = {16'd0, refused};
       ADDR_ID:            register_value = 32'h4B53_0000 | 32'(NUM_ENGINES);

@@ -16,9 +16,9 @@ module sync_fifo #(
 
   localparam int AW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
 
-  logic [WIDTH-1:0] storage [DEPTH];
-  logic [AW-1:0]    wr_ptr;
-  logic [AW-1:0]    rd_ptr;
+  logic [DEPTH-1:0][WIDTH-1:0] storage;
+  logic [AW-1:0]               wr_ptr;
+  logic [AW-1:0]               rd_ptr;
 
   assign empty    = (count == 0);
   assign full     = (count == DEPTH);

@@ -123,8 +123,3 @@ reason = "Scan flops, the six chains with their lockup latches and the scan_en b
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches of the scan chains, one at each change of clock domain along a chain. Each is clocked from the launching flop's clock and holds its bit for half a shift cycle, so skew between the link, SPI and core branches of core_clk in test mode cannot lose a bit."
-
-# register names
-[[retimed]]
-registers = ["u_core.gen_engine*.u_engine.u_packer.slot*"]
-reason = "The bit packer's charge slots are an unpacked array of bytes, which synthesis names slot[word][bit] and the RTL reader names by flat bit index, so the two cannot be paired by name. The project's equivalence check (make lec) proves the placed netlist equal to the RTL with these registers matched by behaviour."
