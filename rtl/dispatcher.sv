@@ -25,7 +25,7 @@ module dispatcher #(
   input  logic [NUM_ENGINES-1:0] eng_empty,
   input  logic [NUM_ENGINES-1:0] eng_init_done,
   output logic                   desc_valid,
-  output logic [41:0]            desc_data,
+  output logic [49:0]            desc_data,
   input  logic                   desc_ready,
   output logic [15:0]            event_count,
   output logic [3:0]             window_error,
@@ -168,7 +168,9 @@ module dispatcher #(
   logic [1:0]  engine;
   logic [15:0] gather_event;
   logic [7:0]  clusters;
-  logic [7:0]  drops;
+  logic [5:0]  lane_drops;
+  logic [5:0]  engine_drops;
+  logic [3:0]  cut;
   logic [7:0]  status;
   logic        out_valid;
   logic        out_ready;
@@ -181,8 +183,7 @@ module dispatcher #(
   logic [23:0] record;
   logic        record_take;
   logic        engine_ready;
-  logic [8:0]  drops_sum;
-  logic [7:0]  drops_add;
+  logic [8:0]  lane_drops_sum;
 
   assign head_ready   = entry_valid[head_index] && ((head_index != newest_index) || !window_open);
   assign head_joined  = entry_joined[head_index][lane_index];
@@ -213,9 +214,8 @@ module dispatcher #(
     end
   end
 
-  // saturating drop count
-  assign drops_add = (record_last) ? record[7:0] : 8'd1;
-  assign drops_sum = {1'b0, drops} + {1'b0, drops_add};
+  // lane drops, saturating at 63
+  assign lane_drops_sum = {3'd0, lane_drops} + {1'b0, record[7:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -224,7 +224,9 @@ module dispatcher #(
       engine       <= '0;
       gather_event <= '0;
       clusters     <= '0;
-      drops        <= '0;
+      lane_drops   <= '0;
+      engine_drops <= '0;
+      cut          <= '0;
       status       <= '0;
       out_valid    <= 1'b0;
       eng_last     <= 1'b0;
@@ -241,10 +243,12 @@ module dispatcher #(
 
       case (gather)
         G_IDLE: begin
-          lane_index <= '0;
-          clusters   <= '0;
-          drops      <= '0;
-          status     <= '0;
+          lane_index   <= '0;
+          clusters     <= '0;
+          lane_drops   <= '0;
+          engine_drops <= '0;
+          cut          <= '0;
+          status       <= '0;
           if (head_ready) begin
             gather <= G_ENGINE;
           end
@@ -277,16 +281,24 @@ module dispatcher #(
                 eng_data  <= {lane_index, record[23:17], record[16:10], record[7:0]};
                 clusters  <= clusters + 8'd1;
               end else begin
-                drops <= drops_sum[8] ? 8'hFF : drops_sum[7:0];
+                engine_drops <= engine_drops + 6'd1;
+                for (int l = 0; l < 4; l++) begin
+                  if (lane_index == 2'(l)) begin
+                    cut[l] <= 1'b1;
+                  end
+                end
               end
             end else begin
               for (int l = 0; l < 4; l++) begin
                 if (lane_index == 2'(l)) begin
                   status[2*l +: 2] <= record[23:22];
+                  if (record[7:0] != 8'd0) begin
+                    cut[l] <= 1'b1;
+                  end
                 end
               end
-              drops <= drops_sum[8] ? 8'hFF : drops_sum[7:0];
-              lane_index                <= lane_index + 2'd1;
+              lane_drops <= (lane_drops_sum > 9'd63) ? 6'd63 : lane_drops_sum[5:0];
+              lane_index <= lane_index + 2'd1;
               if (lane_index == 2'd3) begin
                 gather <= G_END;
               end
@@ -308,7 +320,7 @@ module dispatcher #(
         G_DESC: begin
           if (!out_valid) begin
             desc_valid <= 1'b1;
-            desc_data  <= {engine, gather_event, status, clusters, drops};
+            desc_data  <= {engine, gather_event, status, clusters, lane_drops, engine_drops, cut};
             gather     <= G_PUSH;
           end
         end
@@ -317,7 +329,7 @@ module dispatcher #(
           if (desc_ready) begin
             desc_valid   <= 1'b0;
             drop_valid   <= 1'b1;
-            drop_count   <= drops;
+            drop_count   <= {2'b00, lane_drops} + {2'b00, engine_drops};
             gather_event <= gather_event + 16'd1;
             engine       <= (engine == 2'(NUM_ENGINES - 1)) ? 2'd0 : engine + 2'd1;
             gather       <= G_IDLE;
