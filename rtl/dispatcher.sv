@@ -1,9 +1,8 @@
 // The dispatcher groups lane starts into chip events and hands each event to one engine.
-// The first start after the holdoff opens an event, starts from other enabled lanes
-// within the window join it, and later starts are window errors. Events wait in a
-// four-entry table and are gathered in order, lane 0 to 3, into the next engine in
-// rotation, then described to the framer. A disabled lane is held in reset once
-// every record it owes has been taken.
+// The first start after the holdoff opens an event, or refuses it while the four-entry event
+// table is full, and starts from other enabled lanes within an open event's window join it.
+// Events are gathered in order, lane 0 to 3, into the next engine in rotation, then described
+// to the framer. A disabled lane is held in reset once every record it owes has been taken.
 module dispatcher #(
   parameter int NUM_ENGINES = 2
 ) (
@@ -25,7 +24,7 @@ module dispatcher #(
   input  logic [NUM_ENGINES-1:0] eng_empty,
   input  logic [NUM_ENGINES-1:0] eng_init_done,
   output logic                   desc_valid,
-  output logic [49:0]            desc_data,
+  output logic [55:0]            desc_data,
   input  logic                   desc_ready,
   output logic [15:0]            event_count,
   output logic [3:0]             window_error,
@@ -47,36 +46,49 @@ module dispatcher #(
   } gather_t;
 
   // event table
-  logic [8:0]      age;
-  logic [3:0]      effective;
-  logic [3:0]      entry_valid;
-  logic [3:0][3:0] entry_joined;
-  logic [3:0][3:0] entry_enabled;
-  logic [1:0]      write_index;
-  logic [1:0]      newest_index;
-  logic [1:0]      head_index;
-  logic            window_open;
-  logic            can_open;
-  logic            open_event;
-  logic            retire;
-  logic [3:0]      joins;
-  logic [3:0]      errors;
-  logic [3:0]      pending;
+  logic [8:0]       age;
+  logic [3:0]       effective;
+  logic [3:0]       entry_valid;
+  logic [3:0][3:0]  entry_joined;
+  logic [3:0][3:0]  entry_enabled;
+  logic [3:0][15:0] entry_event;
+  logic [3:0][5:0]  entry_skipped;
+  logic [1:0]       write_index;
+  logic [1:0]       newest_index;
+  logic [1:0]       head_index;
+  logic             refused;
+  logic [5:0]       skipped;
+  logic             window_open;
+  logic             joining;
+  logic             holdoff_over;
+  logic             trigger;
+  logic             open_event;
+  logic             refuse_event;
+  logic             retire;
+  logic [3:0]       joins;
+  logic [3:0]       errors;
+  logic [3:0]       pending;
 
   assign newest_index = write_index - 2'd1;
   assign window_open  = (age <= 9'(WINDOW));
-  assign can_open     = (age >= 9'(HOLDOFF)) && !(&entry_valid);
-  assign open_event   = can_open && (|(start & lane_enable));
+  assign joining      = window_open && !refused;
+  assign holdoff_over = (age >= 9'(HOLDOFF));
+  assign trigger      = holdoff_over && (|(start & lane_enable));
+  assign open_event   = trigger && !(&entry_valid);
+  assign refuse_event = trigger && (&entry_valid);
 
+  // A refused event's window runs like an opened one's, but every start in it is an error.
   always_comb begin
     joins  = '0;
     errors = '0;
-    if (window_open) begin
+    if (joining) begin
       joins  = start & effective & ~entry_joined[newest_index];
       errors = start & effective & entry_joined[newest_index];
     end else if (open_event) begin
       joins = start & lane_enable;
-    end else if (!can_open) begin
+    end else if (refuse_event) begin
+      errors = start & lane_enable;
+    end else if (!holdoff_over) begin
       errors = start & effective;
     end
   end
@@ -93,6 +105,8 @@ module dispatcher #(
     end
   end
 
+  // Every trigger takes an event number. The refusals since the last opening go into the next
+  // opened event's entry, and the count clears in that cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       age           <= 9'(HOLDOFF);
@@ -100,8 +114,12 @@ module dispatcher #(
       entry_valid   <= '0;
       entry_joined  <= '0;
       entry_enabled <= '0;
+      entry_event   <= '0;
+      entry_skipped <= '0;
       write_index   <= '0;
       head_index    <= '0;
+      refused       <= 1'b0;
+      skipped       <= '0;
       event_count   <= '0;
     end else begin
       if (open_event) begin
@@ -110,13 +128,22 @@ module dispatcher #(
         entry_valid[write_index]   <= 1'b1;
         entry_joined[write_index]  <= joins;
         entry_enabled[write_index] <= lane_enable;
+        entry_event[write_index]   <= event_count;
+        entry_skipped[write_index] <= skipped;
         write_index                <= write_index + 2'd1;
+        refused                    <= 1'b0;
+        skipped                    <= '0;
         event_count                <= event_count + 16'd1;
       end else begin
-        if (age < 9'(HOLDOFF)) begin
+        if (refuse_event) begin
+          age         <= 9'd1;
+          refused     <= 1'b1;
+          skipped     <= (&skipped) ? skipped : skipped + 6'd1;
+          event_count <= event_count + 16'd1;
+        end else if (age < 9'(HOLDOFF)) begin
           age <= age + 9'd1;
         end
-        if (window_open) begin
+        if (joining) begin
           entry_joined[newest_index] <= entry_joined[newest_index] | joins;
         end
         if (entry_valid == 4'h0) begin
@@ -166,7 +193,6 @@ module dispatcher #(
   gather_t     gather;
   logic [1:0]  lane_index;
   logic [1:0]  engine;
-  logic [15:0] gather_event;
   logic [7:0]  clusters;
   logic [5:0]  lane_drops;
   logic [5:0]  engine_drops;
@@ -185,7 +211,7 @@ module dispatcher #(
   logic        engine_ready;
   logic [8:0]  lane_drops_sum;
 
-  assign head_ready   = entry_valid[head_index] && ((head_index != newest_index) || !window_open);
+  assign head_ready   = entry_valid[head_index] && ((head_index != newest_index) || !joining);
   assign head_joined  = entry_joined[head_index][lane_index];
   assign head_enabled = entry_enabled[head_index][lane_index];
   assign record_valid = rec_valid[lane_index];
@@ -222,7 +248,6 @@ module dispatcher #(
       gather       <= G_IDLE;
       lane_index   <= '0;
       engine       <= '0;
-      gather_event <= '0;
       clusters     <= '0;
       lane_drops   <= '0;
       engine_drops <= '0;
@@ -320,19 +345,19 @@ module dispatcher #(
         G_DESC: begin
           if (!out_valid) begin
             desc_valid <= 1'b1;
-            desc_data  <= {engine, gather_event, status, clusters, lane_drops, engine_drops, cut};
+            desc_data  <= {engine, entry_event[head_index], status, clusters, lane_drops, engine_drops, cut,
+                           entry_skipped[head_index]};
             gather     <= G_PUSH;
           end
         end
 
         default: begin
           if (desc_ready) begin
-            desc_valid   <= 1'b0;
-            drop_valid   <= 1'b1;
-            drop_count   <= {2'b00, lane_drops} + {2'b00, engine_drops};
-            gather_event <= gather_event + 16'd1;
-            engine       <= (engine == 2'(NUM_ENGINES - 1)) ? 2'd0 : engine + 2'd1;
-            gather       <= G_IDLE;
+            desc_valid <= 1'b0;
+            drop_valid <= 1'b1;
+            drop_count <= {2'b00, lane_drops} + {2'b00, engine_drops};
+            engine     <= (engine == 2'(NUM_ENGINES - 1)) ? 2'd0 : engine + 2'd1;
+            gather     <= G_IDLE;
           end
         end
       endcase

@@ -9,7 +9,7 @@ module framer #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      desc_valid,
-  input  logic [49:0]               desc_data,
+  input  logic [55:0]               desc_data,
   output logic                      desc_ready,
   input  logic [NUM_ENGINES-1:0]    eng_valid,
   input  logic [NUM_ENGINES-1:0]    eng_last,
@@ -36,7 +36,7 @@ module framer #(
   } state_t;
 
   state_t      state;
-  logic [49:0] desc;
+  logic [55:0] desc;
   logic        desc_empty;
   logic        desc_full;
   logic        desc_pop;
@@ -54,7 +54,7 @@ module framer #(
 
   // descriptor queue
   sync_fifo #(
-    .WIDTH(50),
+    .WIDTH(56),
     .DEPTH(4)
   ) u_desc_fifo (
     .clk      (clk),
@@ -118,8 +118,8 @@ module framer #(
       case (state)
         S_IDLE: begin
           if (!desc_empty && room) begin
-            engine      <= desc[49:48];
-            empty_event <= (desc[23:16] == 8'd0);
+            engine      <= desc[55:54];
+            empty_event <= (desc[29:22] == 8'd0);
             base        <= write_ptr;
             write_ptr   <= write_ptr + 8'd1;
             state       <= S_HEADER1;
@@ -129,7 +129,7 @@ module framer #(
           if (room) begin
             q_en      <= 1'b1;
             q_addr    <= write_ptr;
-            q_wdata   <= {2'b00, desc[47:32], engine, desc[31:24], 4'h0};
+            q_wdata   <= {2'b00, desc[53:38], engine, desc[37:30], 4'h0};
             crc_take  <= 1'b1;
             write_ptr <= write_ptr + 8'd1;
             state     <= S_HEADER2;
@@ -139,7 +139,7 @@ module framer #(
           if (room) begin
             q_en      <= 1'b1;
             q_addr    <= write_ptr;
-            q_wdata   <= {2'b00, desc[23:0], 6'd0};
+            q_wdata   <= {2'b00, desc[29:0]};
             crc_take  <= 1'b1;
             write_ptr <= write_ptr + 8'd1;
             state     <= empty_event ? S_CRC_WAIT : S_BODY;
