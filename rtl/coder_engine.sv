@@ -3,8 +3,9 @@
 // Each bin reads its context on port B, codes it three clocks later with the probability from the
 // read (or from a write still in flight) and writes the incremented count back on port A. After the
 // event's last count write the update pass reads contexts 0 to 31 and writes the new probabilities,
-// and the next event starts once those writes have retired. Port A also serves the initialization
-// after reset and SPI accesses while the engine is idle.
+// or the initial word where the event's end marker asks for a restart, and the next event starts
+// once those writes have retired. Port A also serves the initialization after reset and SPI accesses
+// while the engine is idle.
 module coder_engine #(
   parameter int ENGINE      = 0,
   parameter int NUM_ENGINES = 2
@@ -177,7 +178,8 @@ module coder_engine #(
 
   assign start_allowed = state == IDLE && !spi_busy && !packer_pending;
 
-  // update sequence
+  // update sequence, or the restart that the end marker's bit 0 asks for
+  logic       restart;
   logic [4:0] update_addr;
   logic       update_issue;
   logic       update_out_valid;
@@ -186,6 +188,14 @@ module coder_engine #(
   logic       update_busy;
 
   assign update_issue = state == UPDATE;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart <= 1'b0;
+    end else if (fifo_pop && fifo_last) begin
+      restart <= fifo_data[0];
+    end
+  end
 
   // controller
   logic [7:0] init_addr;
@@ -397,7 +407,7 @@ module coder_engine #(
         a_en_q    <= 1'b1;
         a_we_q    <= 1'b1;
         a_addr_q  <= update_out_addr;
-        a_wdata_q <= update_out_word;
+        a_wdata_q <= restart ? INITIAL_WORD : update_out_word;
       end else if (spi_take && spi_allowed) begin
         a_en_q    <= 1'b1;
         a_we_q    <= spi_we;

@@ -24,7 +24,7 @@ module dispatcher #(
   input  logic [NUM_ENGINES-1:0] eng_empty,
   input  logic [NUM_ENGINES-1:0] eng_init_done,
   output logic                   desc_valid,
-  output logic [55:0]            desc_data,
+  output logic [56:0]            desc_data,
   input  logic                   desc_ready,
   output logic [15:0]            event_count,
   output logic [3:0]             window_error,
@@ -35,6 +35,7 @@ module dispatcher #(
   localparam int WINDOW       = 64;
   localparam int HOLDOFF      = 277;
   localparam int MAX_CLUSTERS = 8 * NUM_ENGINES;
+  localparam int RESTART_LAST = 63;
 
   typedef enum logic [2:0] {
     G_IDLE,
@@ -210,6 +211,7 @@ module dispatcher #(
   logic        record_take;
   logic        engine_ready;
   logic [8:0]  lane_drops_sum;
+  logic [5:0]  restart_count;
 
   assign head_ready   = entry_valid[head_index] && ((head_index != newest_index) || !joining);
   assign head_joined  = entry_joined[head_index][lane_index];
@@ -226,16 +228,21 @@ module dispatcher #(
     rec_ready[lane_index] = (gather == G_LANES) && head_joined && out_free;
   end
 
+  // restart schedule: events with clusters loaded into each engine, modulo 64
+  logic [NUM_ENGINES-1:0][5:0] coded_events;
+
   // engine select
   always_comb begin
-    eng_valid    = '0;
-    out_ready    = 1'b0;
-    engine_ready = 1'b0;
+    eng_valid     = '0;
+    out_ready     = 1'b0;
+    engine_ready  = 1'b0;
+    restart_count = '0;
     for (int e = 0; e < NUM_ENGINES; e++) begin
       if (engine == 2'(e)) begin
-        eng_valid[e] = out_valid;
-        out_ready    = eng_ready[e];
-        engine_ready = eng_empty[e] && eng_init_done[e] && !out_valid;
+        eng_valid[e]  = out_valid;
+        out_ready     = eng_ready[e];
+        engine_ready  = eng_empty[e] && eng_init_done[e] && !out_valid;
+        restart_count = coded_events[e];
       end
     end
   end
@@ -253,6 +260,7 @@ module dispatcher #(
       engine_drops <= '0;
       cut          <= '0;
       status       <= '0;
+      coded_events <= '0;
       out_valid    <= 1'b0;
       eng_last     <= 1'b0;
       eng_data     <= '0;
@@ -331,13 +339,14 @@ module dispatcher #(
           end
         end
 
+        // Bit 0 of the end marker asks the engine to restart its contexts after this event.
         G_END: begin
           if (clusters == 8'd0) begin
             gather <= G_DESC;
           end else if (out_free) begin
             out_valid <= 1'b1;
             eng_last  <= 1'b1;
-            eng_data  <= '0;
+            eng_data  <= {23'd0, restart_count == 6'(RESTART_LAST)};
             gather    <= G_DESC;
           end
         end
@@ -345,8 +354,8 @@ module dispatcher #(
         G_DESC: begin
           if (!out_valid) begin
             desc_valid <= 1'b1;
-            desc_data  <= {engine, entry_event[head_index], status, clusters, lane_drops, engine_drops, cut,
-                           entry_skipped[head_index]};
+            desc_data  <= {engine, entry_event[head_index], status, restart_count == 6'd0, clusters,
+                           lane_drops, engine_drops, cut, entry_skipped[head_index]};
             gather     <= G_PUSH;
           end
         end
@@ -358,6 +367,11 @@ module dispatcher #(
             drop_count <= {2'b00, lane_drops} + {2'b00, engine_drops};
             engine     <= (engine == 2'(NUM_ENGINES - 1)) ? 2'd0 : engine + 2'd1;
             gather     <= G_IDLE;
+            for (int e = 0; e < NUM_ENGINES; e++) begin
+              if (engine == 2'(e) && clusters != 8'd0) begin
+                coded_events[e] <= coded_events[e] + 6'd1;
+              end
+            end
           end
         end
       endcase

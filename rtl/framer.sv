@@ -9,7 +9,7 @@ module framer #(
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      desc_valid,
-  input  logic [55:0]               desc_data,
+  input  logic [56:0]               desc_data,
   output logic                      desc_ready,
   input  logic [NUM_ENGINES-1:0]    eng_valid,
   input  logic [NUM_ENGINES-1:0]    eng_last,
@@ -36,12 +36,13 @@ module framer #(
   } state_t;
 
   state_t      state;
-  logic [55:0] desc;
+  logic [56:0] desc;
   logic        desc_empty;
   logic        desc_full;
   logic        desc_pop;
   logic [1:0]  engine;
   logic        empty_event;
+  logic        reset_mark;
   logic [7:0]  write_ptr;
   logic [7:0]  base;
   logic        room;
@@ -54,7 +55,7 @@ module framer #(
 
   // descriptor queue
   sync_fifo #(
-    .WIDTH(56),
+    .WIDTH(57),
     .DEPTH(4)
   ) u_desc_fifo (
     .clk      (clk),
@@ -105,6 +106,7 @@ module framer #(
       state       <= S_IDLE;
       engine      <= '0;
       empty_event <= 1'b0;
+      reset_mark  <= 1'b1;
       base        <= '0;
       write_ptr   <= '0;
       commit_ptr  <= '0;
@@ -118,7 +120,7 @@ module framer #(
       case (state)
         S_IDLE: begin
           if (!desc_empty && room) begin
-            engine      <= desc[55:54];
+            engine      <= desc[56:55];
             empty_event <= (desc[29:22] == 8'd0);
             base        <= write_ptr;
             write_ptr   <= write_ptr + 8'd1;
@@ -127,12 +129,13 @@ module framer #(
         end
         S_HEADER1: begin
           if (room) begin
-            q_en      <= 1'b1;
-            q_addr    <= write_ptr;
-            q_wdata   <= {2'b00, desc[53:38], engine, desc[37:30], 4'h0};
-            crc_take  <= 1'b1;
-            write_ptr <= write_ptr + 8'd1;
-            state     <= S_HEADER2;
+            q_en       <= 1'b1;
+            q_addr     <= write_ptr;
+            q_wdata    <= {2'b00, desc[54:39], engine, desc[38:31], reset_mark, desc[30] && !empty_event, 2'b00};
+            crc_take   <= 1'b1;
+            reset_mark <= 1'b0;
+            write_ptr  <= write_ptr + 8'd1;
+            state      <= S_HEADER2;
           end
         end
         S_HEADER2: begin

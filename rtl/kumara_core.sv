@@ -512,7 +512,7 @@ module kumara_core #(
   logic [NUM_ENGINES-1:0] eng_init_done;
   logic [NUM_ENGINES-1:0] eng_idle;
   logic                   desc_valid;
-  logic [55:0]            desc_data;
+  logic [56:0]            desc_data;
   logic                   desc_ready;
   logic [15:0]            event_count;
   logic [3:0]             window_error;
