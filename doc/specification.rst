@@ -313,7 +313,12 @@ stay true to their triggers, but it gets no table entry and no frame. Its
 window and holdoff run as for an opened event, and every start in them,
 the first included, is a window error. The dispatcher counts refusals since
 the last opened event, and that event's frame carries the count as its
-skipped events (saturating at 63), after which the count clears.
+skipped events (saturating at 63), after which the count clears. The count
+and the event number are written into the table entry in the cycle in which
+the event opens, and the count is 0 from the next cycle. A refusal takes the
+starting lanes from LANE_ENABLE, as an opening does, but it leaves the
+effective enable mask unchanged, so the starts in the refused window and
+holdoff are judged against that mask.
 
 Lane enable
 ~~~~~~~~~~~
@@ -386,7 +391,10 @@ update pass after that event (see Coder engine, Restart).
      - lane ``l`` in bits ``2l+1:2l``
    * - restart
      - 1
-     - the event is coded from the initial context words
+     - the engine's count of the restart schedule is 0, so an event with
+       clusters is coded from the initial context words. The bit is also
+       set for an event without clusters at count 0, and the framer ignores
+       it there.
    * - cluster count
      - 8
      - clusters loaded into the engine
