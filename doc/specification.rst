@@ -647,7 +647,7 @@ charge word.
 Framer
 ------
 
-The framer takes descriptors in order from a four-entry FIFO. For each one it
+The framer takes descriptors in order from a FIFO of ``NUM_ENGINES + 1`` entries. For each one it
 reserves the W0 slot at the frame's base, writes W1 and W2, the engine's words
 and the CRC word, then fills W0 with the start symbol and the length, and
 finally moves the committed pointer past the frame. Because the whole frame is
@@ -1062,9 +1062,9 @@ Buffer depths
      - ``4N``, 4
      - coded words waiting for the framer
    * - framer descriptor FIFO
-     - 4
-     - up to ``N`` events being coded and one frame being written, ``N + 1``
-       at most 4
+     - ``N + 1``, 2
+     - up to ``N`` events being coded and one frame being written. A full
+       FIFO only holds the dispatcher, which then waits with its descriptor.
    * - output queue
      - 256
      - two of the largest frames for any ``NUM_ENGINES``, within the framer's

@@ -56,7 +56,7 @@ module framer #(
   // descriptor queue
   sync_fifo #(
     .WIDTH(57),
-    .DEPTH(4)
+    .DEPTH(NUM_ENGINES + 1)
   ) u_desc_fifo (
     .clk      (clk),
     .rst_n    (rst_n),
