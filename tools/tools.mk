@@ -36,6 +36,7 @@ GATE_SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(
 PNR := laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -n 1)
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
+REPORT_RUN = $(PNR_RUN)
 SIM := poppy
 LEC := eqcheck
 
