@@ -33,6 +33,7 @@ include flow/scan.mk
 include flow/backend.mk
 include flow/reports.mk
 include flow/pads.mk
+include flow/handoff.mk
 include tools/lec.mk
 
 .DEFAULT_GOAL := synth

@@ -1,6 +1,5 @@
 # Layout measurements that sign-off does not make
 
-REPORT_RUN ?= openroad -no_init -exit
 REPORT_DIR := $(PNR_DIR)/reports
 REPORT_ENV := LAYOUT_DIR=$(PNR_DIR) LAYOUT_SDC=$(FUNC_SDC)
 

@@ -1,0 +1,124 @@
+# Hand-off views of the chip, built from the final routed database
+
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF_DIR)/work
+HANDOFF_CORNERS := slow typ fast
+VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEW_CHECK_RUN ?= openroad -no_init -threads $(PNR_THREADS) -exit
+
+# corner names of the sign-off configuration
+extraction_corner_slow := slow_1p08V_125C
+extraction_corner_typ := typ_1p20V_25C
+extraction_corner_fast := fast_1p32V_m40C
+
+HANDOFF_SDC := $(HANDOFF_DIR)/$(notdir $(FUNC_SDC)) $(HANDOFF_DIR)/$(notdir $(SHIFT_SDC))
+HANDOFF_LIBS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
+HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).spef)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
+	$(HANDOFF_DIR)/$(TOP)_power.v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDC)
+
+VIEW_ENV := LAYOUT_DIR=$(PNR_DIR) VIEW_DIR=$(HANDOFF_WORK)
+ABSTRACT_CASES := $(wildcard tests/cases/abstract_*.sed)
+
+.PHONY: handoff
+
+handoff: $(HANDOFF_DIR)/views.log
+
+# GDS as sign-off judges it
+$(HANDOFF_DIR)/$(TOP).gds: $(CHIP_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SDC of each mode, with the files that it sources
+$(HANDOFF_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+	@for file in $$(sed -n 's/^[[:space:]]*source[[:space:]]\+\([^[:space:];]*\).*/\1/p' $<); do \
+	  mkdir -p $(HANDOFF_DIR)/$$(dirname $$file) && cp $$file $(HANDOFF_DIR)/$$file || exit 1; \
+	done
+
+# The abstract and both netlists come from one session on the final database.
+$(HANDOFF_WORK)/views.sha256: $(PNR_DIR)/final.def FORCE
+	$(call stamp,$(PNR_DIR)/final.odb flow/chip_views.tcl flow/settings.tcl,$(PNR_VERSION))
+
+$(HANDOFF_WORK)/abstract.lef: $(HANDOFF_WORK)/views.sha256
+	env $(VIEW_ENV) $(PNR_RUN) flow/chip_views.tcl > $(HANDOFF_WORK)/chip_views.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_WORK)/chip_views.log; exit 1; }
+
+$(HANDOFF_WORK)/$(TOP).v $(HANDOFF_WORK)/$(TOP)_power.v: $(HANDOFF_WORK)/abstract.lef ;
+
+$(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v: $(HANDOFF_DIR)/%: $(HANDOFF_WORK)/%
+	cp $< $@
+
+# The pins are opened in the obstructions, and the abstract must then agree with the DEF's
+# ports. The check must fail on every faulty case of tests/cases, and without a LEF.
+CHECK_ABSTRACT = $(VIEW_PYTHON) scripts/check_abstract.py --def $(PNR_DIR)/final.def --top $(TOP)
+
+$(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef scripts/open_pins.py scripts/check_abstract.py $(ABSTRACT_CASES)
+	$(VIEW_PYTHON) scripts/open_pins.py $< --out $@.new
+	@$(CHECK_ABSTRACT) --lef $@.new > $(HANDOFF_WORK)/check_abstract.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_WORK)/check_abstract.log; exit $$status
+	@for case in $(ABSTRACT_CASES); do \
+	  sed -f $$case $@.new > $(HANDOFF_WORK)/case.lef; \
+	  if $(CHECK_ABSTRACT) --lef $(HANDOFF_WORK)/case.lef > $(HANDOFF_WORK)/case.log 2>&1; then \
+	    echo "the abstract check passed the faulty case $$case"; exit 1; \
+	  fi; \
+	  expected=$$(sed -n 's/^# Expected: //p' $$case); \
+	  if [ -z "$$expected" ] || ! grep -q -F -- "$$expected" $(HANDOFF_WORK)/case.log; then \
+	    echo "$$case failed, but not with '$$expected':"; grep '^FAIL' $(HANDOFF_WORK)/case.log; exit 1; \
+	  fi; \
+	  echo "$$case: $$(grep -m 1 -F -- "$$expected" $(HANDOFF_WORK)/case.log)"; \
+	done
+	@if $(CHECK_ABSTRACT) --lef $(HANDOFF_WORK)/missing.lef > $(HANDOFF_WORK)/case.log 2>&1; then \
+	  echo "the abstract check passed without a LEF"; exit 1; \
+	fi; echo "missing LEF: $$(grep -m 1 '^FAIL' $(HANDOFF_WORK)/case.log)"
+	mv $@.new $@
+
+# Parasitics are those that sign-off extracts and times, one file per corner. The nets from the
+# ports to their pads have no wire and no entry there, so the final stage's entries for them,
+# with their pins alone, are added.
+$(HANDOFF_WORK)/extraction.sha256: $(PNR_DIR)/final.def FORCE
+	$(call stamp,$(PNR_DIR)/final.def $(CONFIG),$(shell $(SIGNOFF) --version 2>/dev/null))
+
+$(HANDOFF_WORK)/extraction/report.json: $(HANDOFF_WORK)/extraction.sha256
+	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(HANDOFF_WORK)/extraction
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/extraction/report.json $(PNR_DIR)/port_nets.spef
+	cat $(HANDOFF_WORK)/extraction/parasitics/$(extraction_corner_$*).spef $(PNR_DIR)/port_nets.spef > $@
+
+# Timing models of the functional mode, each corner in a session of its own. Their constraints
+# leave out the board's driving cell, because the model writer would count it into every input
+# arc, and the chip's integrator times the ports with its own drivers.
+MODEL_SDC := $(HANDOFF_WORK)/timing_model.sdc
+
+$(MODEL_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	awk '/^[[:space:]]*set_driving_cell/ { dropping = 1 } dropping { dropping = /\\$$/; next } { print }' $< > $@
+	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
+
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(MODEL_SDC) flow/timing_model.tcl flow/settings.tcl
+	env $(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) VIEW_SPEF=$< VIEW_LIB=$@ \
+	  $(PNR_RUN) flow/timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1; }
+
+# Every view is read back by the open timer. The parasitics must also fail without the port
+# nets, so that a check that cannot see a missing net does not pass.
+view_check = env VIEW_CHECK=$(1) $(2) $(VIEW_CHECK_RUN) scripts/check_views.tcl
+
+$(HANDOFF_DIR)/views.log: $(HANDOFF_VIEWS) scripts/check_views.tcl
+	@$(call view_check,models,VIEW_LEF=$(HANDOFF_DIR)/$(TOP).lef VIEW_LIBS="$(HANDOFF_LIBS)") > $@.run 2>&1 \
+	  || { grep -E '^(PASS|FAIL|Error)' $@.run; exit 1; }
+	@$(call view_check,supplies,VIEW_NETLIST=$(HANDOFF_DIR)/$(TOP)_power.v) >> $@.run 2>&1 \
+	  || { grep -E '^(PASS|FAIL|Error)' $@.run; exit 1; }
+	@for spef in $(HANDOFF_SPEFS); do \
+	  $(call view_check,netlist,VIEW_NETLIST=$(HANDOFF_DIR)/$(TOP).v VIEW_SPEF=$$spef) >> $@.run 2>&1 \
+	    || { grep -E '^(PASS|FAIL|Error)' $@.run; exit 1; }; \
+	done
+	@if grep -E 'WARNING (STA|ODB|ORD)' $@.run | grep -v ORD-2011; then echo "warnings while reading the views"; exit 1; fi
+	@if $(call view_check,netlist,VIEW_NETLIST=$(HANDOFF_DIR)/$(TOP).v \
+	  VIEW_SPEF=$(HANDOFF_WORK)/extraction/parasitics/$(extraction_corner_slow).spef) > $(HANDOFF_WORK)/case.log 2>&1; then \
+	  echo "the read-back passed parasitics without the port nets"; exit 1; \
+	fi
+	@echo "without the port nets: $$(grep -m 1 '^FAIL' $(HANDOFF_WORK)/case.log)"
+	@grep -E '^(PASS|FAIL)' $@.run
+	@mv $@.run $@

@@ -1,0 +1,119 @@
+# Hand-off views read back by the open timer
+
+source flow/settings.tcl
+
+proc fail {message} {
+  puts "FAIL $message"
+  exit 1
+}
+
+# A bus is listed with its bits, and only the bits are compared.
+proc bit_names {objects} {
+  set names [lmap object $objects {get_name $object}]
+  return [lsort [lmap name $names {expr {[lsearch -glob $names "$name\\\[*"] >= 0 ? [continue] : $name}}]]
+}
+
+set check [setting_from_env VIEW_CHECK models]
+
+# abstract and timing models
+# The abstract must give the chip with every port, and each model the same signal pins.
+if {$check eq "models"} {
+  read_lef $tech_lef
+  read_lef $::env(VIEW_LEF)
+  set master [[ord::get_db] findMaster $top_module]
+  if {$master eq "NULL"} {
+    fail "$::env(VIEW_LEF) holds no $top_module"
+  }
+  set signal_pins {}
+  set supply_pins {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      lappend supply_pins [$mterm getName]
+    } else {
+      lappend signal_pins [$mterm getName]
+    }
+  }
+  set signal_pins [lsort $signal_pins]
+  puts [format "PASS abstract: %s, %.1f x %.1f um, %d signal and %d supply pins" $top_module \
+    [expr {[$master getWidth] / 1000.0}] [expr {[$master getHeight] / 1000.0}] \
+    [llength $signal_pins] [llength $supply_pins]]
+
+  foreach model $::env(VIEW_LIBS) {
+    read_liberty $model
+    set library [get_name [lindex [get_libs] end]]
+    set cell [get_lib_cells -quiet $library/$top_module]
+    if {[llength $cell] == 0} {
+      fail "$model holds no cell $top_module"
+    }
+    set pins [bit_names [get_lib_pins $library/$top_module/*]]
+    if {$pins ne $signal_pins} {
+      fail "$model has the pins {$pins}, the abstract {$signal_pins}"
+    }
+    puts "PASS model $library: [llength $pins] pins, as in the abstract"
+  }
+  exit 0
+}
+
+# netlists and parasitics
+# The netlist with supply pins is read against the cells' LEF alone, since Liberty gives the
+# supply pins no port.
+read_lef $tech_lef
+foreach lef $cell_lefs {
+  read_lef $lef
+}
+if {$check eq "netlist"} {
+  foreach lib $slow_libs {
+    read_liberty $lib
+  }
+}
+read_verilog $::env(VIEW_NETLIST)
+link_design $top_module
+set block [ord::get_db_block]
+puts "PASS netlist $::env(VIEW_NETLIST): [llength [$block getInsts]] instances, [llength [$block getNets]] nets"
+
+if {$check eq "supplies"} {
+  set open {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    fail "[llength $open] supply pins unconnected, the first [lindex $open 0]"
+  }
+  puts "PASS supply pins: every one connected"
+  exit 0
+}
+
+set lone_drivers 0
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  if {[llength $iterms] + [llength $bterms] != 1} {
+    continue
+  }
+  if {([llength $iterms] == 1 && [[lindex $iterms 0] isOutputSignal])
+      || ([llength $bterms] == 1 && [[lindex $bterms 0] getIoType] eq "INPUT")} {
+    incr lone_drivers
+  }
+}
+
+# The timer's report gives the counts, and lists the drivers only in the log. A later file
+# would keep the nets of an earlier one, so each file is read in a session of its own.
+set spef [setting_from_env VIEW_SPEF ""]
+if {$spef ne ""} {
+  read_spef $spef
+  with_output_to_variable report report_parasitic_annotation
+  if {![regexp {Found (\d+) unannotated drivers} $report -> unannotated]
+      || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+    fail "$spef: no annotation counts in the timer's report"
+  }
+  set missing [expr {$unannotated - $lone_drivers}]
+  if {$missing != 0 || $partial != 0} {
+    report_parasitic_annotation -report_unannotated
+    fail "$spef: $missing connected nets without parasitics and $partial in part"
+  }
+  puts "PASS parasitics $spef: every connected net annotated ($lone_drivers drivers of nets with one pin have none)"
+}
