@@ -68,6 +68,167 @@ database are still to come.
 The design is not signed off.
 
 
+Views
+=====
+
+``make handoff`` builds the hand-off views of the routed chip into
+``build/handoff/``. The target depends on the layout targets, so a clean
+checkout first runs synthesis and the whole layout flow. Every view is made
+from the final routed database (``build/pnr/final.odb`` and the DEF written
+with it), and ``tools/README.rst`` names the tool that makes each one. The
+views are build output and are not committed.
+
+.. list-table:: Hand-off views in ``build/handoff/``
+   :header-rows: 1
+   :widths: 16 22 34 28
+
+   * - View
+     - File
+     - How it is made
+     - Check
+   * - GDS with seal ring and fill
+     - ``kumara_chip.gds``
+     - A copy of ``build/pnr/kumara_chip.gds`` from ``make gds``, the file
+       that sign-off judges.
+     - None of its own. It was compared with that file by ``cmp`` in the
+       runs below.
+   * - LEF abstract
+     - ``kumara_chip.lef``
+     - The 2,254 um die is blocked on every layer that the layout uses, and
+       each port's shape is cut out of the blockage on its own layer. The 43
+       signal ports stand on Metal5 of their bond pads, and the four supplies
+       on TopMetal2 of theirs, with 16 shapes in all.
+     - ``scripts/check_abstract.py`` against the ports of the final DEF:
+       outline, names, shapes with their layer, direction and use, and no
+       blockage over a pin. It must fail on the three faulty cases in
+       ``tests/cases`` and without a LEF. Read back by OpenROAD.
+   * - Liberty models at the slow, typical and fast corners
+     - ``kumara_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - The functional mode, written in one layout session for each corner
+       from the routed database with that corner's SPEF. The constraints
+       are ``constraints/kumara_func.sdc`` with its ``set_driving_cell``
+       line taken out at build time (``build/handoff/work/timing_model.sdc``).
+     - Read back by OpenSTA. Each model has the 43 signal pins of the
+       abstract.
+   * - Netlists
+     - ``kumara_chip.v``, ``kumara_chip_power.v``
+     - Written from the final database with and without supply pins. Cells
+       without a signal pin (core fill, pad fillers and corners) are left
+       out of both.
+     - Read and linked by OpenROAD. In the netlist with supply pins every
+       supply pin is connected.
+   * - SPEF at the slow, typical and fast corners
+     - ``kumara_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - The extraction that sign-off times, from ``signoff run --only
+       parasitics`` on the final DEF, with the 43 port nets added.
+     - ``read_spef`` in OpenROAD on the netlist. Every net with more than
+       one pin must carry parasitics, and the same check must fail on
+       sign-off's file without the port nets.
+   * - SDC of the ``func`` and ``shift`` modes
+     - ``kumara_func.sdc``, ``kumara_shift.sdc``
+     - Copies of the constraints that sign-off reads. Neither sources
+       another file.
+     - None of their own. Sign-off checks the constraints.
+
+The models cover the functional mode only. Each link's inputs have setup
+and hold arcs against their own ``lnkN_clk`` pin, at both edges for the data
+bits, and ``spi_mosi``, ``spi_cs_n`` and ``spi_miso`` are timed against
+``spi_sclk``. The models are written without the board's driving cell,
+because the model writer would count it into every input arc. The
+integrator times the ports with its own drivers and loads.
+
+
+Port nets
+---------
+
+Each signal port stands on its bond pad, and the bond pad abuts the pad
+cell, so the net from a port to its pad cell has no wire. Sign-off's
+extraction prices routed wire only, so it has no entry for these 43 nets
+and times them with the pad pins' own capacitance. The SPEF files carry
+them with their pins joined and no capacitance, which gives the same
+timing and lets every connected net be annotated.
+
+The router's own extraction puts 1.62 pF on each of these nets, because it
+prices each of the bond pad's six 70 um plates (Metal2 to TopMetal2) as a
+separate wire. In the GDS the bond pad is one piece of metal. Its Metal2
+plate has about 0.09 pF over the substrate at the kit's area capacitance
+(18.2 aF/um2 over 4,900 um2). Neither extraction counts that, which is
+small beside the 10 pF board load of the constraints.
+
+
+Limits of the timing models
+---------------------------
+
+The output link is not modelled correctly, so it must be timed flat with
+the netlist and the SPEF:
+
+- ``out_clk`` has no arc, because the constraints define it as a generated
+  clock on its own port.
+- The ``out_data`` arcs are written against the falling edge of
+  ``core_clk``. In flat timing the ``out_data`` registers launch on the
+  rising edge (``out_div_clk`` falls with it). The slow model's delay at
+  10 pF is 8.35 ns, against 8.77 ns from the rising edge in flat timing, so
+  the model places ``out_data`` half a core period early.
+
+The model writer also leaves out the exceptions that have ``-to``. In the
+functional constraints these are the bounds of the clock-domain crossings,
+which lie inside the chip and on no port's path.
+
+
+Run
+---
+
+The target was run on commit 91130dd in a fresh clone with an empty build
+folder, and again there after its ``build/handoff/`` was removed. These
+runs and a working build that already held the layout gave the same LEF,
+netlists, models and SDC byte for byte. The GDS and SPEF files differed only
+in their date fields.
+
+.. list-table:: Runs of ``make handoff`` on commit 91130dd (4 layout threads)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Starting point
+     - Wall time
+     - Result
+   * - Clean checkout, synthesis and layout included
+     - 7 min 1 s
+     - every check passed
+   * - Layout built, views removed
+     - 1 min 22 s
+     - every check passed
+   * - Views built, nothing changed
+     - 1 s
+     - nothing rebuilt
+
+The sign-off extraction takes about 45 s of the views' time. The read-back
+of that run printed:
+
+::
+
+   PASS abstract: kumara_chip, 2254.0 x 2254.0 um, 43 signal and 4 supply pins
+   PASS model kumara_chip_slow: 43 pins, as in the abstract
+   PASS netlist build/handoff/kumara_chip_power.v: 37043 instances, 37453 nets
+   PASS supply pins: every one connected
+   PASS parasitics build/handoff/kumara_chip_slow.spef: every connected net annotated (167 drivers of nets with one pin have none)
+   without the port nets: FAIL build/handoff/work/extraction/parasitics/slow_1p08V_125C.spef: 43 connected nets without parasitics and 0 in part
+
+The 167 drivers without parasitics are 162 unused SRAM data outputs and
+five clock leaf buffers that drive nothing. Their nets have no other pin
+and no wire.
+
+These points were not checked:
+
+- The GDS was not run through DRC or LVS as a view of its own. It is the
+  file that sign-off judges, but no whole sign-off run was made on this
+  layout.
+- The models were compared with flat timing on one ``out_data`` path only.
+  The link and SPI arcs were not compared with flat timing.
+- The abstract was read by OpenROAD and compared with the DEF, but not
+  placed in a package or board tool.
+- The bond pads' own capacitance (about 0.09 pF each) is in none of the
+  views.
+
 Supplies
 ========
 
