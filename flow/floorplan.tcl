@@ -1,4 +1,4 @@
-# Floorplan: die and core from the netlist's area, pad ring, macro rows
+# Floorplan: the frozen die and core, pad ring, macro rows
 
 source flow/stage.tcl
 
@@ -46,8 +46,14 @@ foreach lib [$db getLibs] {
 set site_width [microns [$site getWidth]]
 set row_height [microns [$site getHeight]]
 set core_side [expr {sqrt(($cell_area + $macro_area) / $core_utilization)}]
-set core_width [expr {round($core_side / $site_width) * $site_width}]
-set core_height [expr {round($core_side / $row_height) * $row_height}]
+set sized_width [expr {round($core_side / $site_width) * $site_width}]
+set sized_height [expr {round($core_side / $row_height) * $row_height}]
+
+# The outline was fixed at RTL freeze, so the core box no longer follows the netlist. The size
+# that the netlist would ask for is still reported, and the utilization check judges the rest.
+lassign $frozen_core_box core_x core_y core_right core_top
+set core_width [expr {$core_right - $core_x}]
+set core_height [expr {$core_top - $core_y}]
 
 # die, from the core and from the pad count
 set corner_master [$db findMaster $pad_corner_master]
@@ -64,12 +70,19 @@ dict for {edge pads} $pad_edges {
 }
 set die_for_pads [expr {2 * ($ring_offset + $corner_size) + $most_pads * $pad_width + ($most_pads + 1) * $pad_min_gap}]
 set die_for_core [expr {max($core_width, $core_height) + 2 * ($ring_offset + $pad_depth + $pad_ring_gap)}]
-set die_side [expr {ceil(max($die_for_pads, $die_for_core))}]
+set die_side $frozen_die_side
+if {$die_for_pads > $die_side || $die_for_core > $die_side} {
+  error [format "frozen die of %.2f um is smaller than the pads (%.2f um) or the core (%.2f um) need" \
+    $die_side $die_for_pads $die_for_core]
+}
 
-# The core corner sits on the site grid counted from the die corner, which keeps cell pins on
-# the Metal1 to Metal5 tracks.
-set core_x [expr {floor(($die_side - $core_width) / 2 / $site_width) * $site_width}]
-set core_y [expr {floor(($die_side - $core_height) / 2 / $row_height) * $row_height}]
+# The frozen core corner sits on the site grid counted from the die corner, which keeps cell
+# pins on the Metal1 to Metal5 tracks.
+foreach {value step} [list $core_x $site_width $core_y $row_height $core_width $site_width $core_height $row_height] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "frozen core box $frozen_core_box is off the site grid"
+  }
+}
 initialize_floorplan -site $core_site \
   -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
@@ -97,6 +110,7 @@ puts $report [format "cell_area_um2 %.0f (%d flops at scan size)" $cell_area $fl
 puts $report [format "macro_area_um2 %.0f" $macro_area]
 puts $report [format "utilization %.4f" $utilization]
 puts $report [format "die_for_pads_um %.2f die_for_core_um %.2f" $die_for_pads $die_for_core]
+puts $report [format "core_for_utilization_um %.2f x %.2f (outline frozen)" $sized_width $sized_height]
 close $report
 puts [exec cat $report_dir/floorplan.txt]
 

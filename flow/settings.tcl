@@ -43,6 +43,10 @@ set constraint_allowed {-unconstrained_endpoints {out_clk}}
 # floorplan
 set core_utilization 0.56
 set utilization_tolerance 0.005
+
+# outline fixed at RTL freeze (die side, core box in um)
+set frozen_die_side 2254.0
+set frozen_core_box {375.84 374.22 1877.76 1874.88}
 set seal_ring_margin 70
 set bondpad_master bondpad_70x70
 set pad_site sg13g2_ioSite
