@@ -10,7 +10,7 @@ function pin_net(text) {
 
 # first pass: the latch outputs
 FNR == NR {
-  if ($1 == "sg13g2_dllrq_1" || $1 == "sg13g2_dlhrq_1") {
+  if ($1 == "sg13g2_dllrq_1") {
     inside = 1
   }
   if (inside && match($0, /\.Q\([^()]*\)/)) {
@@ -23,7 +23,7 @@ FNR == NR {
 }
 
 # second pass: the copy
-$1 == "sg13g2_dllrq_1" || $1 == "sg13g2_dlhrq_1" {
+$1 == "sg13g2_dllrq_1" {
   skipping = 1
   latches++
 }
