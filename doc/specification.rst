@@ -866,7 +866,7 @@ runs on the falling edge and shows the chain's last bit half a cycle later. It
 is not counted as a chain flop.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
-after the first global placement, into six chains of 984 flops with 17 lockup
+after the first global placement, into six chains of 984 flops with 15 lockup
 latches in all. The chain rules are:
 
 - Each chain starts on the falling-edge capture flop of its own scan-in pin
@@ -875,10 +875,14 @@ latches in all. The chain rules are:
   budget.
 - The other falling-edge flops follow at the head of a chain, so that no
   rising-edge flop launches into a falling one.
-- Each change of clock domain inside a chain has a lockup latch on the
-  launching flop's clock, with its reset tied high. It is ``sg13g2_dllrq_1``
-  between flops of one edge and ``sg13g2_dlhrq_1`` from a falling-edge flop
-  into a rising one.
+- A change of clock domain between two flops of one edge has a lockup latch
+  (``sg13g2_dllrq_1``, reset tied high) on the launching flop's clock pin. It
+  is open while that pin is low, so it holds the bit across the launching
+  edge and gives the next domain half a cycle against skew.
+- A falling-edge flop followed by a rising one needs no latch, whatever their
+  domains, because the change of edge already leaves half a cycle for setup
+  and for hold. A latch that opened on the launching edge would pass the bit
+  at once, and the timer would book the path as borrowing time at zero slack.
 - No chain ends on the first stage of a synchronizer.
 
 The kit's scan flops check their SCD pins whatever SCE holds, so the scan

@@ -326,33 +326,32 @@ proc chain_order {units x y} {
 }
 
 # lockup latches
-# A latch sits at every change of domain, on the launching flop's own clock pin. Between flops
-# of one edge it is open while that pin is low, so it holds the old bit across the launching
-# edge and gives the next domain half a cycle against skew. From a falling-edge flop into a
-# rising one the path is already half a cycle long, and the latch is open while the pin is
-# high instead, so it never closes on the capture edge.
+# A latch sits at every change of domain between flops of one edge, on the launching flop's own
+# clock pin. It is open while that pin is low, so it holds the old bit across the launching
+# edge and gives the next domain half a cycle against skew. A falling-edge flop into a rising
+# one gets no latch, because the change of edge already leaves half a cycle for setup and for
+# hold. A latch there would open on the launching edge and pass the bit at once, and the timer
+# books that path as time borrowed at zero slack.
 set tie_master [$db findMaster sg13g2_tiehi]
+set lockup_master [$db findMaster sg13g2_dllrq_1]
 
 proc add_lockup {chain index from_flop from_net to_flop} {
-  set same_edge [expr {[dict get $::falling_of $from_flop] == [dict get $::falling_of $to_flop]}]
-  set master [expr {$same_edge ? "sg13g2_dllrq_1" : "sg13g2_dlhrq_1"}]
-  set gate_pin [expr {$same_edge ? "GATE_N" : "GATE"}]
   set name scan_lockup_${chain}_$index
-  set latch [odb::dbInst_create $::block [$::db findMaster $master] $name]
+  set latch [odb::dbInst_create $::block $::lockup_master $name]
   set tie [odb::dbInst_create $::block $::tie_master scan_tie_${chain}_$index]
   set tie_net [odb::dbNet_create $::block ${name}_reset_b]
   set q_net [odb::dbNet_create $::block ${name}_q]
   [$tie findITerm L_HI] connect $tie_net
   [$latch findITerm RESET_B] connect $tie_net
   [$latch findITerm D] connect $from_net
-  [$latch findITerm $gate_pin] connect [[$from_flop findITerm CLK] getNet]
+  [$latch findITerm GATE_N] connect [[$from_flop findITerm CLK] getNet]
   [$latch findITerm Q] connect $q_net
 
   lassign [point_of [$from_flop findITerm Q]] x0 y0
   lassign [point_of [$to_flop findITerm SCD]] x1 y1
   place_at $latch [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
   place_at $tie [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]
-  return [list $q_net $master]
+  return $q_net
 }
 
 # stitching
@@ -383,9 +382,10 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   foreach flop [lindex $chain_flops $chain] {
     set domain [dict get $domain_of $flop]
     set falling [dict get $falling_of $flop]
-    if {$previous_flop ne {} && $domain ne [dict get $domain_of $previous_flop]} {
-      lassign [add_lockup $chain $lockups $previous_flop $previous_net $flop] previous_net master
-      lappend chain_lines "$chain - lockup scan_lockup_${chain}_$lockups [dict get $domain_of $previous_flop] $master"
+    if {$previous_flop ne {} && $domain ne [dict get $domain_of $previous_flop]
+        && $falling == [dict get $falling_of $previous_flop]} {
+      set previous_net [add_lockup $chain $lockups $previous_flop $previous_net $flop]
+      lappend chain_lines "$chain - lockup scan_lockup_${chain}_$lockups [dict get $domain_of $previous_flop] [$lockup_master getName]"
       incr lockups
     }
     if {$previous_flop ne {} && $falling && ![dict get $falling_of $previous_flop]} {

@@ -122,4 +122,4 @@ reason = "Scan flops, the six chains with their lockup latches and the scan_en b
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "Lockup latches of the scan chains, one at each change of clock domain along a chain. Each is clocked from the launching flop's clock and holds its bit for half a shift cycle, so skew between the link, SPI and core branches of core_clk in test mode cannot lose a bit."
+reason = "Lockup latches of the scan chains, one at each change of clock domain between two flops of one edge. Each is clocked from the launching flop's clock pin, open while it is low, and holds its bit for half a shift cycle, so skew between the link, SPI and core branches of core_clk in test mode cannot lose a bit. A falling-edge flop followed by a rising one has no latch, since the change of edge leaves half a cycle for setup and hold."
