@@ -30,60 +30,30 @@ foreach inst [$block getInsts] {
 }
 
 # trunk
-# The core clock runs from its pad down the channel beside the engine memory to the logic band
-# nearest the middle of the core, through buffers about trunk_step apart. Each buffer stands on
-# the pad's centre line at the free place nearest its share of the way.
-set trunk_step 400.0
-set trunk_buffer sg13g2_buf_16
-
-set blocked {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend blocked [list \
-      [expr {[microns [$box xMin]] - $macro_halo}] [expr {[microns [$box yMin]] - $macro_halo}] \
-      [expr {[microns [$box xMax]] + $macro_halo}] [expr {[microns [$box yMax]] + $macro_halo}]]
-  }
-}
-
-proc free_y {x y} {
-  set candidates [list $y]
-  foreach box $::blocked {
-    lassign $box x0 y0 x1 y1
-    if {$x > $x0 && $x < $x1} {
-      lappend candidates [expr {$y0 - 5.0}] [expr {$y1 + 5.0}]
-    }
-  }
-  set best ""
-  foreach candidate $candidates {
-    set clear 1
-    foreach box $::blocked {
-      lassign $box x0 y0 x1 y1
-      if {$x > $x0 && $x < $x1 && $candidate > $y0 && $candidate < $y1} {
-        set clear 0
-      }
-    }
-    if {$clear && ($best eq "" || abs($candidate - $y) < abs($best - $y))} {
-      set best $candidate
-    }
-  }
-  return $best
-}
-
+# The core clock runs from its pad straight down the trunk column to the middle of the core,
+# through buffers on the pad's centre line, evenly spaced and at most trunk_step apart. The
+# floorplan keeps that column free of memories and their halos, so each buffer has rows of its
+# own and each wire between them runs straight.
 set core [$block getCoreArea]
 set pad_box [[signal_pad core_clk] getBBox]
 set trunk_x [microns [expr {([$pad_box xMin] + [$pad_box xMax]) / 2}]]
 set trunk_top [expr {[microns [$core yMax]] - 10.0}]
 set trunk_bottom [expr {([microns [$core yMin]] + [microns [$core yMax]]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {$trunk_x + $trunk_width / 2 > [microns [$box xMin]] - $macro_halo
+      && $trunk_x - $trunk_width / 2 < [microns [$box xMax]] + $macro_halo
+      && [microns [$box yMax]] + $macro_halo > $trunk_bottom} {
+    error "[$inst getName] or its halo reaches into the trunk column at x $trunk_x"
+  }
+}
 set steps [expr {int(ceil(($trunk_top - $trunk_bottom) / $trunk_step))}]
 set waypoints {}
 for {set i 0} {$i <= $steps} {incr i} {
-  set y [free_y $trunk_x [expr {$trunk_top - $i * ($trunk_top - $trunk_bottom) / $steps}]]
-  if {[llength $waypoints] == 0 || [lindex $waypoints end] - $y > $trunk_step / 2} {
-    lappend waypoints $y
-  } else {
-    lset waypoints end $y
-  }
+  lappend waypoints [expr {$trunk_top - $i * ($trunk_top - $trunk_bottom) / $steps}]
 }
 
 # Each new buffer goes in after the one before it, so they are placed from the pad down. The

@@ -92,10 +92,10 @@ dict for {layer pitches} $track_pitches {
   make_tracks $layer -x_offset $offset -x_pitch [lindex $pitches 0] -y_offset $offset -y_pitch [lindex $pitches 1]
 }
 
-source flow/pads.tcl
 source flow/macros.tcl
 apply_case macros
 check_macros
+source flow/pads.tcl
 
 # Rows are cut inside the halos, so no cell, buffer or clock cell lands there later.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo

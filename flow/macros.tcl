@@ -54,20 +54,30 @@ lassign [macro_size lane0] store_width store_height
 lassign [macro_size cal0] cal_width cal_height
 
 # Memory rows, bottom to top: L2 and L3 with CAL1, a back-to-back channel, L1 and L0 with CAL0,
-# then OUTQ, and the engine memories against the north edge. Each pair faces its logic band.
+# then OUTQ, and the engine memory against the north edge. Each pair faces its logic band.
 # The channel and every band are at least two halos high, and the bands share the rest.
 set least_height [expr {$keep_out + 6 * $store_height + 2 * $macro_halo * (1 + [dict size $band_units])}]
 set spare_height [expr {($core_top - $core_bottom) - $least_height}]
 if {$spare_height < 0} {
   error [format "core is %.1f um short of the macro stack" [expr {-$spare_height}]]
 }
-set clock_channel [expr {($core_right - $core_left) - 2 * $store_width}]
-if {$clock_channel < 2 * $macro_halo} {
-  error [format "clock entry channel of %.1f um is narrower than two halos" $clock_channel]
+
+# trunk column
+# The core clock comes down from its pad to the middle of the core in a column that no memory
+# or halo reaches. The west and east memory columns overlap, so no column is free over the
+# whole height. This one runs through the upper half, east of the west column, which takes OUTQ
+# as well, and west of CAL0, which stands against the east band. The north pads are centred on it.
+set right_column [expr {$core_right - $keep_out - $store_width}]
+set left_column [expr {$core_left + $keep_out}]
+set cal0_x [expr {$core_right - $keep_out - $cal_width}]
+set trunk_left [expr {$left_column + $store_width + $macro_halo}]
+set trunk_right [expr {$cal0_x - $macro_halo}]
+set trunk_x [expr {($trunk_left + $trunk_right) / 2.0}]
+if {$trunk_right - $trunk_left < $trunk_width} {
+  error [format "trunk column of %.1f um between L0 and CAL0 is narrower than %.1f um" \
+    [expr {$trunk_right - $trunk_left}] $trunk_width]
 }
-if {$core_right - $core_left < 2 * $keep_out + $store_width + 2 * $macro_halo + $cal_width} {
-  error "core too narrow for a lane memory beside a calibration memory"
-}
+puts [format "trunk column x %.2f to %.2f, centre %.2f" $trunk_left $trunk_right $trunk_x]
 
 # band heights from the cell area of the units in each band
 set band_area {}
@@ -95,9 +105,6 @@ dict for {band area} $band_area {
   puts [format "band %-8s %.1f um (%.0f um2 of cells)" $band $band_height($band) $area]
 }
 
-set right_column [expr {$core_right - $keep_out - $store_width}]
-set left_column [expr {$core_left + $keep_out}]
-
 set y [expr {$core_bottom + $keep_out}]
 put_macro lane2 $right_column $y
 set y [expr {$y + $store_height + $band_height(lanes23)}]
@@ -108,10 +115,10 @@ set y [expr {$y + $store_height + 2 * $macro_halo}]
 put_macro lane1 $left_column $y
 set y [expr {$y + $store_height + $band_height(lanes01)}]
 put_macro lane0 $left_column $y
-put_macro cal0 [expr {$left_column + $store_width + 2 * $macro_halo}] $y
+put_macro cal0 $cal0_x $y
 
 set y [expr {$y + $store_height + $band_height(output)}]
-put_macro outq $right_column $y
+put_macro outq $left_column $y
 
 put_macro engine0 $core_left [expr {$core_top - $store_height}]
 if {[dict exists $macros engine1]} {

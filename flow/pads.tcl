@@ -32,7 +32,7 @@ make_io_sites -horizontal_site $pad_site -vertical_site $pad_site -corner_site i
   -offset $ring_offset
 
 # Pads on west, south and east are spread evenly along their row. The north pads sit at the
-# smallest pitch around the clock pad.
+# smallest pitch around the clock pad, which stands over the trunk column of the macro placement.
 set row_start [expr {$ring_offset + $corner_size}]
 set row_length [expr {$die_side - 2 * $row_start}]
 set row_names {west IO_WEST south IO_SOUTH east IO_EAST north IO_NORTH}
@@ -41,7 +41,7 @@ dict for {edge row} $row_names {
   if {$edge eq "north"} {
     set pitch [expr {$pad_width + $pad_min_gap}]
     set anchor [lsearch -exact [dict get $pad_edges north] $north_anchor]
-    set first_centre [expr {$die_side / 2.0 - $anchor * $pitch}]
+    set first_centre [expr {$trunk_x - $anchor * $pitch}]
   } else {
     set pitch [expr {$row_length / [llength $pads]}]
     set first_centre [expr {$row_start + $pitch / 2.0}]

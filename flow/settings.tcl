@@ -109,8 +109,8 @@ set supply_pad_masters {
 }
 set edge_suffix {west w south s east e north n}
 
-# The north pads sit together at a pitch, with the clock pad on the die's centre line, where the
-# clock entry channel between the engine memories starts.
+# The north pads sit together at a pitch, with the clock pad over the trunk column that the
+# macro placement keeps free.
 set north_anchor core_clk
 set io_fillers {
   sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000
@@ -153,6 +153,13 @@ set band_units {
   lanes01 {u_lane0 u_lane1 u_link0 u_link1 u_lfifo0 u_lfifo1 u_cal0 u_store0 u_store1}
   lanes23 {u_lane2 u_lane3 u_link2 u_link3 u_lfifo2 u_lfifo3 u_cal1 u_store2 u_store3}
 }
+
+# clock trunk
+# The core clock runs from its pad straight down to the middle of the core, through buffers at
+# most trunk_step apart, in a column at least trunk_width wide that no memory or halo reaches.
+set trunk_buffer sg13g2_buf_16
+set trunk_step 400.0
+set trunk_width 40.0
 
 # power grid
 set rail_width 0.44
