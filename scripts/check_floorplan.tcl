@@ -271,6 +271,38 @@ foreach inst $macros {
 }
 result halos $faults "$macro_halo um around every macro"
 
+# Clock trunk: below the core_clk pad, from the core's north edge down to its middle, a column
+# at least trunk_width wide is free of every memory and its halo.
+set faults {}
+lassign [box_of [signal_pad core_clk]] pad_left pad_bottom pad_right
+set trunk_x [expr {($pad_left + $pad_right) / 2.0}]
+set trunk_bottom [expr {($core_bottom + $core_top) / 2.0}]
+set free_left $core_left
+set free_right $core_right
+foreach inst $macros {
+  lassign [grow [box_of $inst] $macro_halo] x0 y0 x1 y1
+  if {$y1 <= $trunk_bottom || $y0 >= $core_top} {
+    continue
+  }
+  if {$x1 <= $trunk_x} {
+    set free_left [expr {max($free_left, $x1)}]
+  } elseif {$x0 >= $trunk_x} {
+    set free_right [expr {min($free_right, $x0)}]
+  } else {
+    lappend faults [format "%s or its halo (x %.2f to %.2f, y %.2f to %.2f) stands across the trunk" \
+      [$inst getName] $x0 $x1 $y0 $y1]
+  }
+}
+if {[llength $faults] > 0} {
+  set column "crossed by [llength $faults] macro(s)"
+} else {
+  set column [format "free of macros and halos from x %.2f to %.2f" $free_left $free_right]
+  if {$free_right - $free_left < $trunk_width} {
+    lappend faults [format "the column is narrower than %.1f um" $trunk_width]
+  }
+}
+result clock_trunk $faults [format "x %.2f from y %.2f down to %.2f, %s" $trunk_x $core_top $trunk_bottom $column]
+
 # routing layers of the flow
 set faults {}
 set lowest [[$tech findLayer Metal1] getRoutingLevel]

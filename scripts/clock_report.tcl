@@ -230,6 +230,64 @@ if {$pad_pin eq ""} {
 }
 set pad_arrival [get_property [get_pins $pad_pin] arrival_max_rise]
 
+# trunk
+# The trunk is the chain of buffers that the flow names clock_trunk, from the pad down. Each
+# wire is given routed and as the straight distance from its driver, so a detour shows.
+proc routed_length {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return ""
+  }
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set walk [odb::dbWirePathItr]
+  $walk begin $wire
+  set total 0
+  while {[$walk getNextPath $path]} {
+    set point [$path cget -point]
+    lassign [list [$point getX] [$point getY]] x y
+    while {[$walk getNextShape $shape]} {
+      set point [$shape cget -point]
+      set total [expr {$total + abs([$point getX] - $x) + abs([$point getY] - $y)}]
+      lassign [list [$point getX] [$point getY]] x y
+    }
+  }
+  return [expr {$total / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc pin_point {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  set scale [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {$x / double($scale)}] [expr {$y / double($scale)}]]
+}
+
+lassign [split $pad_pin /] pad_name
+set driver [[[ord::get_db_block] findInst $pad_name] findITerm p2c]
+set trunk_rows {}
+while {1} {
+  set next ""
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_trunk* [[$iterm getInst] getName]]} {
+      set next $iterm
+    }
+  }
+  if {$next eq ""} {
+    break
+  }
+  lassign [pin_point $driver] x0 y0
+  lassign [pin_point $next] x1 y1
+  set buffer [[$next getInst] getName]
+  lappend trunk_rows [list $buffer $x1 $y1 [routed_length [$next getNet]] [expr {abs($x1 - $x0) + abs($y1 - $y0)}] \
+    [get_property [get_pins $buffer/A] arrival_max_rise] [get_property [get_pins $buffer/X] arrival_max_rise]]
+  set driver [[$next getInst] findITerm X]
+}
+if {[llength $trunk_rows] == 0} {
+  give_up "no clock_trunk buffer on the $clock_name pad's net"
+}
+
 # sinks by arrival and by arrival plus internal delay
 set sinks {}
 dict for {name arrival} $arrivals {
@@ -271,6 +329,14 @@ say [format "earliest sink    %6.3f ns at %s" $early $early_name]
 say [format "registers        %6.3f to %6.3f ns" [lindex $registers 0 1] [lindex $registers end 1]]
 say [format "insertion delay  %6.3f ns from the pad to the latest sink" $insertion]
 say [format "skew             %6.3f ns, from %s (%.3f ns) to %s (%.3f ns)" $skew $first_name $first $last_name $last]
+say ""
+say "Trunk buffers from the pad, in um and ns. The wire is the one into the buffer's input."
+say [format "%-20s %8s %8s %8s %8s %8s %8s" buffer x y routed straight "at A" "at X"]
+foreach row $trunk_rows {
+  lassign $row buffer x y routed straight at_input at_output
+  set routed [expr {$routed eq "" ? "-" : [format %.1f $routed]}]
+  say [format "%-20s %8.1f %8.1f %8s %8.1f %8.3f %8.3f" $buffer $x $y $routed $straight $at_input $at_output]
+}
 say ""
 say "SRAM clock pins in ns. The internal delay is the middle of the address and data window."
 say "A * marks a slew beyond the Liberty tables, which is read at the table's edge."

@@ -1,11 +1,12 @@
-# Layout case: calibration memory CAL0 pushed 100 um to the left, onto lane store L0
+# Layout case: calibration memory CAL0 pushed left until it reaches 50 um into lane store L0
 # Expected: overlaps
 
 if {$::case_step ne "macros"} {
   return
 }
 set inst [dict get $::macros cal0]
-lassign [$inst getLocation] x y
+set lane [[dict get $::macros lane0] getBBox]
+set y [lindex [$inst getLocation] 1]
 $inst setPlacementStatus PLACED
-$inst setLocation [expr {$x - [dbu 100]}] $y
+$inst setLocation [expr {[$lane xMax] - [dbu 50]}] $y
 $inst setPlacementStatus FIRM
