@@ -24,6 +24,72 @@ set global_seconds [expr {[clock seconds] - $start}]
 source flow/scan_stitch.tcl
 save_stage global
 
+# tie cells
+# Synthesis holds the constant pins (the memories' BM and DLY pins and about 2,200 flop resets
+# among them) on a few tie nets, and global placement buffers them into trees across the core.
+# Their values never change, so no repair looks at their slew, yet sign-off holds the memory
+# pins to their 0.6 ns limit, and one branch reached 0.88 ns. The trees are taken apart again,
+# and every tie output then drives one pin from beside it.
+set tie_masters {sg13g2_tiehi sg13g2_tielo}
+set tree_cells 0
+foreach tie [instances_of $tie_masters] {
+  set root [[$tie getFirstOutput] getNet]
+  if {$root eq "NULL"} {
+    continue
+  }
+  set tree {}
+  set sinks {}
+  set pending [list [list $root 0]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending item]
+    lassign $item net inverted
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_} $master -> kind] && ![$inst isDoNotTouch]} {
+        lappend tree $inst
+        lappend pending [list [[$inst getFirstOutput] getNet] [expr {$inverted ^ ($kind eq "inv")}]]
+      } else {
+        lappend sinks [list $iterm $inverted]
+      }
+    }
+  }
+  if {[llength $tree] == 0} {
+    continue
+  }
+
+  # An inverted sink takes a tie of the other value beside the root.
+  set other_net ""
+  foreach sink $sinks {
+    lassign $sink iterm inverted
+    $iterm disconnect
+    if {!$inverted} {
+      $iterm connect $root
+      continue
+    }
+    if {$other_net eq ""} {
+      set other_master [lsearch -inline -exact -not $tie_masters [[$tie getMaster] getName]]
+      set other [odb::dbInst_create $block [[ord::get_db] findMaster $other_master] [$tie getName]_other]
+      set other_net [odb::dbNet_create $block [$tie getName]_other]
+      [$other getFirstOutput] connect $other_net
+      $other setLocation {*}[$tie getLocation]
+      $other setPlacementStatus PLACED
+    }
+    $iterm connect $other_net
+  }
+  foreach inst $tree {
+    set net [[$inst getFirstOutput] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+  incr tree_cells [llength $tree]
+}
+puts "tie trees: $tree_cells buffers and inverters removed"
+repair_tie_fanout -separation 1.0
+
 # electrical and setup repair, then legal rows
 set start [clock seconds]
 estimate_parasitics -placement
