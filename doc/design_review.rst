@@ -194,6 +194,24 @@ their ``make`` target.
      - Common mode equal to the first mean when pass A accepts no strip, 0
        when every strip is masked, the divider bypassed in both cases
      - ``+test=review2 +seed=7``: the case above and a fully masked lane
+   * - A4
+     - Clock trunk across two memories. The trunk ran down x = 1,127 um from
+       the clock pad on the die's centre line, across OUTQ (east column,
+       x 1,054.9 to 1,757.8 um) and L0 (west column, x 495.8 to
+       1,198.7 um). No vertical wire can cross a memory, so two unbuffered
+       trunk wires went round them (598 and 424 um routed for 439 and 277 um
+       straight at commit 5a73b01). The floorplan's clock channel test
+       measured the gap between two engine memories that the chip with one
+       engine does not have.
+     - medium
+     - A trunk column 62.45 um wide, free of memories and halos from the
+       north edge to the middle of the core: OUTQ in the west column, CAL0
+       against the east band, the north pads centred on the column (clock
+       pad 143 um east of the die's centre line). Three trunk buffers on the
+       pad's centre line, each wire straight.
+     - ``make check-floorplan``, item ``clock_trunk``, failing on
+       ``tests/cases/floorplan_trunk_blocked.tcl``. ``make clock-report``,
+       trunk buffers with routed and straight wire at both corners.
 
 One point was left to the specification rather than fixed in the plan. The
 context pipeline switches from coding to the update and back. The engine
@@ -201,5 +219,5 @@ drains its pipeline at each switch (see the specification, section Coder
 engine), and the random and review runs read the contexts back after it.
 
 The engine count of one, set by the first synthesis, changes the floorplan
-and the number of SRAM clock pins. That change has not yet had a review of
-its own.
+and the number of SRAM clock pins. Findings numbered A come from a review of
+the as-built design with one engine.

@@ -374,7 +374,7 @@ The lead numbering is explained under Bonding.
 The pad list and the bonding tables are written by
 ``scripts/check_pads.py --tables`` (``make check-pads``, output
 ``build/pads/pad_tables.rst``). The copies here come from the placement of
-the design at commit 4fe7270, on which every item of the check passed. They
+the design at commit dba0ccd, on which every item of the check passed. They
 must be written again after any change to the pad ring or to
 ``doc/bonding.csv``.
 
@@ -562,14 +562,14 @@ Lead    Pad                  Signal         Bond pad centre (um)
 51      not connected
 52      not connected
 53      not connected
-paddle  ``u_pad_iovss_n``    IOVSS          1467.0, 2149.0
-paddle  ``u_pad_vss_n``      VSS            1382.0, 2149.0
-54      ``u_pad_scan_en``    ``scan_en``    1297.0, 2149.0
-55      ``u_pad_rst_n``      ``rst_n``      1212.0, 2149.0
-56      ``u_pad_core_clk``   ``core_clk``   1127.0, 2149.0
-57      ``u_pad_test_mode``  ``test_mode``  1042.0, 2149.0
-58      ``u_pad_vdd_n``      VDD            957.0, 2149.0
-59      ``u_pad_iovdd_n``    IOVDD          872.0, 2149.0
+paddle  ``u_pad_iovss_n``    IOVSS          1610.0, 2149.0
+paddle  ``u_pad_vss_n``      VSS            1525.0, 2149.0
+54      ``u_pad_scan_en``    ``scan_en``    1440.0, 2149.0
+55      ``u_pad_rst_n``      ``rst_n``      1355.0, 2149.0
+56      ``u_pad_core_clk``   ``core_clk``   1270.0, 2149.0
+57      ``u_pad_test_mode``  ``test_mode``  1185.0, 2149.0
+58      ``u_pad_vdd_n``      VDD            1100.0, 2149.0
+59      ``u_pad_iovdd_n``    IOVDD          1015.0, 2149.0
 60      not connected
 61      not connected
 62      not connected
@@ -625,7 +625,7 @@ non-zero on any failure or on an input that it cannot read.
 The target then runs the check on each faulty case in ``tests/cases`` and
 fails if a case passes, or fails without the item named on its Expected
 line. It also fails if the check passes without a layout. On the
-placement of commit 4fe7270 every item passed, and the cases failed as
+placement of commit dba0ccd every item passed, and the cases failed as
 intended:
 
 ::

@@ -748,6 +748,11 @@ wrapper ties the BIST pins to 0, DLY to 1 and BM to all ones, drives MEN from
 ``en``, WEN from ``we`` and REN from ``en & ~we``, and clocks both ports of a
 two-port macro from the one ungated core clock.
 
+In the layout every tied pin gets a tie cell of its own beside it. A tie net
+shared by many pins would be buffered across the core, and no repair looks at
+the slew of a constant net, while the memory pins must still meet their
+Liberty limit.
+
 A read presents ``en = 1``, ``we = 0`` and the address in cycle ``k``, and the macro
 samples them at the edge that ends that cycle. The wrapper registers DOUT at
 the next edge in flops beside the macro's pins, so ``rdata`` is valid in cycle
@@ -866,7 +871,7 @@ runs on the falling edge and shows the chain's last bit half a cycle later. It
 is not counted as a chain flop.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
-after the first global placement, into six chains of 984 flops with 15 lockup
+after the first global placement, into six chains of 984 flops with 17 lockup
 latches in all. The chain rules are:
 
 - Each chain starts on the falling-edge capture flop of its own scan-in pin
@@ -1336,8 +1341,9 @@ Pads
 
 The pad row of each edge is 1,614 um long. The west, south and east pads are
 spread evenly along it (about 90 um apart on the 18-pad edges), and the north
-pads sit at the smallest pitch (85 um)
-around the clock pad, which stands on the die's centre line.
+pads sit at the smallest pitch (85 um) around the clock pad. That pad stands
+over the clock trunk column (see Macro placement) with its centre at
+x = 1,270 um, 143 um east of the die's centre line.
 
 .. list-table:: Pads by edge
    :header-rows: 1
@@ -1391,10 +1397,10 @@ macros form rows from south to north:
 - L2 in the east column, the lane 2 and 3 logic band, then L3 with CAL1 west
   of it.
 - A back-to-back channel between the two lane pairs.
-- L1 in the west column, the lane 0 and 1 logic band, then L0 with CAL0 east
-  of it.
-- The output band (serializer, SPI and registers), then OUTQ in the east
-  column, near the output pads.
+- L1 in the west column, the lane 0 and 1 logic band, then L0 in the west
+  column with CAL0 against the east band.
+- The output band (serializer, SPI and registers), then OUTQ in the west
+  column.
 - The engine band (engine, dispatcher and framer), then the engine memory,
   flush with the north-west corner of the core.
 
@@ -1406,19 +1412,36 @@ With the placed netlist each lane band is 131.9 um high, the output band
 
 The engine memory is the only macro at the core edge. The north edge needs no
 band, and on the west edge the memory and its halo face only the four supply
-pads at the north end. The clock pad stands just east of the memory's halo.
+pads at the north end.
+
+The clock trunk needs a column free of macros and halos from the core's north
+edge down to its middle (see Clock tree). The west column spans x = 495.84 to
+1,198.67 um and the east column 1,054.93 to 1,757.76 um, so the two overlap by
+144 um and no column is free over the whole core height. Above the middle of
+the core, however, every memory but CAL0 stands in the west column or further
+west, and CAL0 stands against the east band. The column between their halos
+is then
 
 ::
 
-               north: iovdd vdd test_mode core_clk rst_n scan_en vss iovss
+   1,501.92 - 2 x 120 - 702.83 - 416.64 - 2 x 40 = 62.45 um
+
+wide, from x = 1,238.67 to 1,301.12 um. It is kept for the trunk, whose own
+rule asks for at least 40 um. OUTQ thus sits in the west column, about 700 um
+from the output pads. Its read data are registered beside its pins, and the
+serializer has the whole output band to reach the east edge.
+
+::
+
+                 north: iovdd vdd test_mode core_clk rst_n scan_en vss iovss
         +------------------------------------------------------------------+
-        |[ENG0 R0, pins down           ]  v core_clk                       |
-        |                                                                  |
-        |   engine, dispatcher, framer                                     |
-        |                              [OUTQ R0, pins down           ]     |
-        |   serializer, SPI, registers                                     |
-        |     [L0 R0, pins down             ]    [CAL0 R0, pins down]      |
-    west|       lanes 0 and 1 logic                                        |east
+        |[ENG0 R0, pins down            ]       |                          |
+        |                                       | trunk                    |
+        |   engine, dispatcher, framer          |                          |
+        |     [OUTQ R0, pins down           ]   |                          |
+        |   serializer, SPI, registers          |                          |
+        |     [L0 R0, pins down             ]   |  [CAL0 R0, pins down]    |
+    west|       lanes 0 and 1 logic             v                          |east
         |     [L1 MX, pins up               ]                              |
         |                    back-to-back channel                          |
         |        [CAL1 R0, pins down]  [L3 R0, pins down             ]     |
@@ -1431,8 +1454,8 @@ pads at the north end. The clock pad stands just east of the memory's halo.
 Macros stay unrotated (R0 or MX), with their pin edge facing their logic and
 halos of at least 40 um. The floorplan is a script that finds macros and pads
 by query. It is judged at placement and global route, and a CI check holds
-the placed design to the utilization, bands, halos, pin sides, orientations
-and routing layers given here.
+the placed design to the utilization, bands, halos, trunk column, pin sides,
+orientations and routing layers given here.
 
 Power grid
 ----------
@@ -1447,17 +1470,61 @@ only sources.
 Clock tree
 ==========
 
-``core_clk`` enters at the north pad, just east of the engine memory, and a
-trunk of strong buffers takes it south to the logic band nearest the middle
-of the core. The trunk buffers stand on the pad's centre line, in free rows
-between the memories, and the tree fans out from the trunk's end to each
-region. The tree must reach every register and the fourteen SRAM clock pins
+``core_clk`` enters at the north pad and runs straight south down the trunk
+column (see Macro placement) to the middle of the core, where the tree fans
+out to each region. The tree must reach every register and the fourteen SRAM clock pins
 with an insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the
 slow corner. Insertion delay is measured from the outside pin of the
 ``core_clk`` pad (``u_pad_core_clk/pad``). Clock gates sit at the root of each
 lane processor, each engine and the register bank, and the tree balances
 their gated branches against the ungated sinks. The ``out_div_clk`` network
 has no tree (see Output link).
+
+Trunk
+-----
+
+The trunk is three ``sg13g2_buf_16`` on the clock pad's centre line
+(x = 1,270 um), evenly spaced from just inside the core's north edge down to
+the middle of the core (y = 1,124.55 um), at most 400 um apart. The pad
+drives the first buffer, each buffer drives the next over a straight wire of
+about 370 um, and the tree builder starts from the last one. No macro or halo
+reaches into the column, so every trunk buffer has rows of its own and no
+wire has to go round a memory. The clock tree stage stops if a memory or its
+halo stands in the column, and the floorplan check (``clock_trunk``) holds
+the placed design to it.
+
+The clock report lists each trunk buffer with its place, the routed and the
+straight length of the wire into it, and its arrivals. At commit dba0ccd,
+with parasitics from the layout flow's extraction:
+
+.. list-table:: Trunk buffers
+   :header-rows: 1
+   :widths: 16 16 24 22 22
+
+   * - Buffer
+     - y (um)
+     - Wire in, routed / straight (um)
+     - Output arrival, slow (ns)
+     - Output arrival, fast (ns)
+   * - first
+     - 1,869.4
+     - 75.2 / 81.2
+     - 0.569
+     - 0.232
+   * - second
+     - 1,494.8
+     - 381.9 / 378.1
+     - 0.695
+     - 0.290
+   * - third
+     - 1,128.5
+     - 373.0 / 367.6
+     - 0.836
+     - 0.353
+
+Arrivals count from the ``core_clk`` port, and the wire into the first buffer
+comes from the pad. The tree below the trunk brings the insertion delay to
+2.532 ns from the pad at the slow corner and 1.093 ns at the fast one.
 
 Skew rule
 ---------
