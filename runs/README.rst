@@ -89,3 +89,23 @@ propagated. Hold before the tree is listed for information only.
      - 0
      - 648,790
      - first_signoff.rst, signoff.csv
+   * - no lockup latch from falling into rising flops, old floorplan
+     - cf4bd1e
+     - final views, sign-off slack
+     - 0.113 (out_data[1]), +1.049 register paths
+     - 0
+     - +0.066
+     - 6 edges at capacity
+     - 0 router violations (sign-off DRC not run)
+     - 650,150
+     - trunk_and_lockups.rst
+   * - trunk column and one tie per constant pin
+     - dba0ccd
+     - GDS, sign-off slack, clocks and electrical
+     - 0.139 (out_data[5]), +1.047 register paths
+     - 0
+     - +0.048
+     - 1 edge at capacity
+     - 0 router violations (sign-off DRC not run)
+     - 664,856
+     - trunk_and_lockups.rst
