@@ -16,9 +16,23 @@ check_macros
 source flow/output_link.tcl
 
 # global placement
+# Timing-driven placement may buffer the net between a synchronizer's two stages when they land
+# apart, and the scan stitcher then finds no second stage. Those nets are held through global
+# placement.
+set synchronizer_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {\.meta(\W|$)} [$inst getName]]} {
+    set net [[$inst findITerm Q] getNet]
+    $net setDoNotTouch 1
+    lappend synchronizer_nets $net
+  }
+}
 set start [clock seconds]
 global_placement -density $place_density -timing_driven -routability_driven
 set global_seconds [expr {[clock seconds] - $start}]
+foreach net $synchronizer_nets {
+  $net setDoNotTouch 0
+}
 
 # scan chains by location
 source flow/scan_stitch.tcl
