@@ -1280,10 +1280,12 @@ Floorplan
 Die and core
 ------------
 
-The core is sized so that standard cells and macros fill 56% of it at the
-floorplan. The floorplan script computes it from the netlist and counts every
-flop at the size of its scan equivalent, because the scan swap comes after
-the core is sized.
+The core was sized so that standard cells and macros fill 56% of it at the
+floorplan, counting every flop at the size of its scan equivalent, because
+the scan swap comes after the floorplan. The outline was fixed at RTL freeze
+from the netlist of that time, and the floorplan script now takes the die
+and core box from its settings and checks them against the pad row and the
+site grid.
 
 .. list-table:: Macro area with one engine
    :header-rows: 1
@@ -1314,7 +1316,11 @@ scan size, so
    core = sqrt((586,726 + 676,577) / 0.56) = sqrt(2,255,898) = 1,502 um
 
 On the site grid (0.48 um sites and 3.78 um rows) the core is 1,501.92 x
-1,500.66 um, which the cells and macros fill to 56.05%.
+1,500.66 um, which the cells and macros of that netlist filled to 56.05%.
+The changes after the freeze for the review of the one-engine design (the
+split drop counts, refused events and the context restart) add 6,296 um2 of
+cells, so the netlist of the closing run fills the same core to 56.33%,
+within the 0.5 points that the utilization check allows.
 
 Outside the core each side has 56 um for the power ring and its clearance,
 the 180 um pad row, a 70 um bond pad and a 70 um seal-ring margin. The core
