@@ -30,6 +30,10 @@ package kumara_model_pkg;
   localparam logic [5:0] IDLE_SYMBOL = 6'h00;
   localparam logic [24:0] ENGINE_END_ENTRY = 25'h100_0000;
 
+  // Header limits and the context restart schedule
+  localparam int HEADER_COUNT_MAX = 63;
+  localparam int RESTART_PERIOD = 64;
+
   // Frame check results
   localparam int FRAME_OK = 0;
   localparam int FRAME_BAD_START = 1;
@@ -39,6 +43,13 @@ package kumara_model_pkg;
   localparam int FRAME_BAD_COUNT = 5;
   localparam int FRAME_BAD_RESERVED = 6;
   localparam int FRAME_BAD_ENGINE = 7;
+  localparam int FRAME_BAD_MARK = 8;
+
+  // Receiver outcomes for one frame
+  localparam int RECEIVED_DECODED = 0;
+  localparam int RECEIVED_HEADER = 1;
+  localparam int RECEIVED_DROPPED = 2;
+  localparam int RECEIVED_BAD = 3;
 
   typedef struct packed {
     logic [8:0] first;
@@ -68,9 +79,14 @@ package kumara_model_pkg;
     logic [15:0] number;
     logic [1:0]  engine;
     logic [7:0]  lane_status;
-    logic [7:0]  drops;
-    int          lane_drops;
-    int          engine_drops;
+    bit          reset_mark;
+    bit          restart_mark;
+    bit          restart_count;
+    bit          restart_after;
+    logic [5:0]  lane_drops;
+    logic [5:0]  engine_drops;
+    logic [3:0]  cut_flags;
+    logic [5:0]  skipped;
     cluster_t    clusters[$];
   } event_t;
 
@@ -85,8 +101,13 @@ package kumara_model_pkg;
     logic [15:0] number;
     logic [1:0]  engine;
     logic [7:0]  lane_status;
+    bit          reset_mark;
+    bit          restart_mark;
     logic [7:0]  count;
-    logic [7:0]  drops;
+    logic [5:0]  lane_drops;
+    logic [5:0]  engine_drops;
+    logic [3:0]  cut_flags;
+    logic [5:0]  skipped;
     logic [29:0] payload[$];
     logic [7:0]  charges[$];
     logic [15:0] crc;
@@ -116,9 +137,14 @@ package kumara_model_pkg;
     return {1'b0, cluster.first, 7'(cluster.width - 8'd1), cluster.charge};
   endfunction
 
-  function automatic logic [41:0] descriptor(input event_t event_data);
-    return {event_data.engine, event_data.number, event_data.lane_status,
-            8'(event_data.clusters.size()), event_data.drops};
+  function automatic logic [24:0] engine_end_entry(input bit restart);
+    return ENGINE_END_ENTRY | 25'(restart);
+  endfunction
+
+  function automatic logic [56:0] descriptor(input event_t event_data);
+    return {event_data.engine, event_data.number, event_data.lane_status, event_data.restart_count,
+            8'(event_data.clusters.size()), event_data.lane_drops, event_data.engine_drops, event_data.cut_flags,
+            event_data.skipped};
   endfunction
 
   function automatic int bit_length(input int value);
@@ -132,6 +158,10 @@ package kumara_model_pkg;
 
   function automatic logic [7:0] saturate8(input int value);
     return (value > 255) ? 8'd255 : 8'(value);
+  endfunction
+
+  function automatic logic [5:0] saturate6(input int value);
+    return (value > HEADER_COUNT_MAX) ? 6'(HEADER_COUNT_MAX) : 6'(value);
   endfunction
 
   // Link framing
@@ -279,11 +309,16 @@ package kumara_model_pkg;
     return result;
   endfunction
 
-  // Event assembly
+  // Event assembly. A refused trigger takes a number and is counted in the next frame. Each engine counts its
+  // events with clusters modulo 64; the event at count 0 is coded from the initial contexts, and the one at
+  // count 63 restarts them in its update.
   class event_assembler;
     int          num_engines;
     logic [15:0] next_number;
     int          next_engine;
+    int          refused;
+    int          coded [3];
+    bit          after_reset;
 
     function new(int engines_fitted = 2);
       num_engines = engines_fitted;
@@ -293,36 +328,66 @@ package kumara_model_pkg;
     function void reset();
       next_number = 16'd0;
       next_engine = 0;
+      refused = 0;
+      after_reset = 1;
+      foreach (coded[e])
+        coded[e] = 0;
+    endfunction
+
+    function void refuse();
+      next_number++;
+      refused++;
     endfunction
 
     function event_t assemble(input logic [1:0] status [NUM_LANES], input lane_result_t results [NUM_LANES]);
       event_t event_data;
       cluster_t cluster;
       int limit = 8 * num_engines;
+      int lane_drops = 0;
+      int engine_drops = 0;
 
       event_data.number = next_number;
       event_data.engine = 2'(next_engine);
       event_data.lane_status = '0;
-      event_data.lane_drops = 0;
-      event_data.engine_drops = 0;
+      event_data.cut_flags = '0;
       event_data.clusters = {};
 
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         event_data.lane_status[2 * lane +: 2] = status[lane];
         if (status[lane] == LANE_JOINED) begin
-          event_data.lane_drops += int'(results[lane].drops);
+          lane_drops += int'(results[lane].drops);
+          if (results[lane].drops != 0)
+            event_data.cut_flags[lane] = 1'b1;
           foreach (results[lane].clusters[i]) begin
             cluster = results[lane].clusters[i];
             cluster.first = 9'(lane * LANE_STRIPS) + cluster.first;
-            if (event_data.clusters.size() < limit)
+            if (event_data.clusters.size() < limit) begin
               event_data.clusters.push_back(cluster);
-            else
-              event_data.engine_drops++;
+            end else begin
+              engine_drops++;
+              event_data.cut_flags[lane] = 1'b1;
+            end
           end
         end
       end
-      event_data.drops = saturate8(event_data.lane_drops + event_data.engine_drops);
+      event_data.lane_drops = saturate6(lane_drops);
+      event_data.engine_drops = 6'(engine_drops);
+      event_data.skipped = saturate6(refused);
+      event_data.reset_mark = after_reset;
 
+      // Restart schedule of the chosen engine. The descriptor's restart bit stands for count 0 with or
+      // without clusters, and only a frame with clusters shows it.
+      event_data.restart_count = coded[next_engine] == 0;
+      event_data.restart_mark = 0;
+      event_data.restart_after = 0;
+      if (event_data.clusters.size() > 0) begin
+        event_data.restart_mark = coded[next_engine] == 0;
+        event_data.restart_after = coded[next_engine] == RESTART_PERIOD - 1;
+        coded[next_engine] = (coded[next_engine] + 1) % RESTART_PERIOD;
+      end
+
+      refused = 0;
+      after_reset = 0;
       next_number++;
       next_engine = (next_engine + 1) % num_engines;
       return event_data;
@@ -330,7 +395,11 @@ package kumara_model_pkg;
   endclass
 
   function automatic bit same_event(input event_t a, input event_t b);
-    if (a.number != b.number || a.engine != b.engine || a.lane_status != b.lane_status || a.drops != b.drops)
+    if (a.number != b.number || a.engine != b.engine || a.lane_status != b.lane_status)
+      return 0;
+    if (a.reset_mark != b.reset_mark || a.restart_mark != b.restart_mark || a.skipped != b.skipped)
+      return 0;
+    if (a.lane_drops != b.lane_drops || a.engine_drops != b.engine_drops || a.cut_flags != b.cut_flags)
       return 0;
     if (a.clusters.size() != b.clusters.size())
       return 0;
@@ -564,6 +633,12 @@ package kumara_model_pkg;
       end
     endfunction
 
+    // The update pass that restarts writes the initial word in place of every updated one
+    function void restart();
+      for (int address = 0; address < UPDATE_WORDS; address++)
+        contexts[address] = CONTEXT_INIT;
+    endfunction
+
     function void encode_event(input cluster_t clusters[$], output bit bits[$]);
       arith_encoder coder = new();
       bin_t decisions[$];
@@ -708,8 +783,10 @@ package kumara_model_pkg;
     logic [29:0] engine_words[$];
     logic [7:0] length;
 
-    body.push_back({event_data.number, event_data.engine, event_data.lane_status, 4'b0});
-    body.push_back({8'(event_data.clusters.size()), event_data.drops, 14'b0});
+    body.push_back({event_data.number, event_data.engine, event_data.lane_status, event_data.reset_mark,
+                    event_data.restart_mark, 2'b0});
+    body.push_back({8'(event_data.clusters.size()), event_data.lane_drops, event_data.engine_drops,
+                    event_data.cut_flags, event_data.skipped});
     engine_output(payload, event_data.clusters, engine_words);
     foreach (engine_words[i])
       body.push_back(engine_words[i]);
@@ -769,8 +846,8 @@ package kumara_model_pkg;
     end
 
     // Fields
-    {frame.number, frame.engine, frame.lane_status} = words[1][29:4];
-    {frame.count, frame.drops} = words[2][29:14];
+    {frame.number, frame.engine, frame.lane_status, frame.reset_mark, frame.restart_mark} = words[1][29:2];
+    {frame.count, frame.lane_drops, frame.engine_drops, frame.cut_flags, frame.skipped} = words[2];
     charge_words = (int'(frame.count) + 2) / 3;
     payload_words = frame.length - 4 - charge_words;
     if (payload_words < 0 || (frame.count == 0) != (payload_words == 0)) begin
@@ -783,8 +860,7 @@ package kumara_model_pkg;
       frame.charges.push_back(words[3 + payload_words + i / 3][29 - 8 * (i % 3) -: 8]);
 
     // Reserved bits
-    reserved_clear = words[0][7:0] == 0 && words[1][3:0] == 0 && words[2][13:0] == 0
-                     && words[frame.length - 1][29:16] == 0;
+    reserved_clear = words[0][7:0] == 0 && words[1][1:0] == 0 && words[frame.length - 1][29:16] == 0;
     for (int i = 0; i < charge_words; i++) begin
       word = words[3 + payload_words + i];
       used = int'(frame.count) - 3 * i;
@@ -793,6 +869,8 @@ package kumara_model_pkg;
     end
     if (!reserved_clear)
       frame.check = FRAME_BAD_RESERVED;
+    else if (frame.restart_mark && frame.count == 0)
+      frame.check = FRAME_BAD_MARK;
     return frame;
   endfunction
 
@@ -804,9 +882,14 @@ package kumara_model_pkg;
     event_data.number = frame.number;
     event_data.engine = frame.engine;
     event_data.lane_status = frame.lane_status;
-    event_data.drops = frame.drops;
-    event_data.lane_drops = 0;
-    event_data.engine_drops = 0;
+    event_data.reset_mark = frame.reset_mark;
+    event_data.restart_mark = frame.restart_mark;
+    event_data.restart_count = frame.restart_mark;
+    event_data.restart_after = 0;
+    event_data.lane_drops = frame.lane_drops;
+    event_data.engine_drops = frame.engine_drops;
+    event_data.cut_flags = frame.cut_flags;
+    event_data.skipped = frame.skipped;
 
     unpack_payload(frame.payload, bits);
     engine.decode_event(bits, int'(frame.count), clusters);
@@ -902,45 +985,125 @@ package kumara_model_pkg;
         engines[e].reset();
     endfunction
 
+    function void refuse_event();
+      assembler.refuse();
+    endfunction
+
     function void frame_event(input logic [1:0] status [NUM_LANES], input lane_result_t results [NUM_LANES],
                               output event_t event_data, output logic [29:0] words[$]);
       bit bits[$];
 
       event_data = assembler.assemble(status, results);
       engines[event_data.engine].encode_event(event_data.clusters, bits);
+      if (event_data.restart_after)
+        engines[event_data.engine].restart();
       build_frame(event_data, bits, words);
     endfunction
   endclass
 
-  // Output stream to events, with mirror contexts
-  class output_decoder;
-    int             num_engines;
-    stream_receiver receiver;
-    engine_model    engines [3];
-    int unsigned    frames;
-    int unsigned    bad_frames;
+  // Receiver of parsed frames, as the interface specification describes it. It keeps one context set per
+  // engine. After a lost frame it drops the frames with clusters of every engine until that engine's next
+  // frame with the restart mark, and after a frame with the reset mark it does the same, because every
+  // engine's count has started again.
+  class frame_decoder;
+    int          num_engines;
+    engine_model engines [3];
+    bit          in_step [3];
+    bit          numbered;
+    logic [15:0] last_number;
+    int unsigned decoded;
+    int unsigned dropped;
+    int unsigned losses;
 
     function new(int engines_fitted = 2);
       num_engines = engines_fitted;
-      receiver = new();
       foreach (engines[e])
         engines[e] = new();
       reset();
     endfunction
 
     function void reset();
-      receiver.reset();
-      foreach (engines[e])
+      foreach (engines[e]) begin
         engines[e].reset();
+        in_step[e] = 1;
+      end
+      numbered = 0;
+      last_number = '0;
+      decoded = 0;
+      dropped = 0;
+      losses = 0;
+    endfunction
+
+    function void lose();
+      losses++;
+      foreach (in_step[e])
+        in_step[e] = 0;
+    endfunction
+
+    function int receive(input frame_t frame, output event_t event_data);
+      event_data.clusters = {};
+      if (frame.check != FRAME_OK || int'(frame.engine) >= num_engines) begin
+        lose();
+        return RECEIVED_BAD;
+      end
+
+      // Numbering
+      if (frame.reset_mark) begin
+        foreach (in_step[e])
+          in_step[e] = 0;
+      end else if (numbered && frame.number != last_number + 16'(frame.skipped) + 16'd1) begin
+        lose();
+      end
+      numbered = 1;
+      last_number = frame.number;
+
+      // Contexts
+      if (frame.count == 0) begin
+        event_data = decode_frame(frame, engines[frame.engine]);
+        return RECEIVED_HEADER;
+      end
+      if (frame.restart_mark) begin
+        engines[frame.engine].reset();
+        in_step[frame.engine] = 1;
+      end
+      if (!in_step[frame.engine]) begin
+        dropped++;
+        return RECEIVED_DROPPED;
+      end
+      event_data = decode_frame(frame, engines[frame.engine]);
+      decoded++;
+      return RECEIVED_DECODED;
+    endfunction
+  endclass
+
+  // Output stream to events
+  class output_decoder;
+    int             num_engines;
+    stream_receiver receiver;
+    frame_decoder   decoder;
+    int unsigned    frames;
+    int unsigned    bad_frames;
+
+    function new(int engines_fitted = 2);
+      num_engines = engines_fitted;
+      receiver = new();
+      decoder = new(engines_fitted);
+      reset();
+    endfunction
+
+    function void reset();
+      receiver.reset();
+      decoder.reset();
       frames = 0;
       bad_frames = 0;
     endfunction
 
-    function bit push(input logic [5:0] symbol, output frame_t frame, output event_t event_data);
+    function bit push(input logic [5:0] symbol, output frame_t frame, output event_t event_data, output int outcome);
       logic [29:0] words[$];
 
       event_data.clusters = {};
       frame.check = FRAME_OK;
+      outcome = RECEIVED_HEADER;
       if (!receiver.push(symbol, words))
         return 0;
 
@@ -948,13 +1111,63 @@ package kumara_model_pkg;
       frame = parse_frame(words);
       if (frame.check == FRAME_OK && int'(frame.engine) >= num_engines)
         frame.check = FRAME_BAD_ENGINE;
-      if (frame.check != FRAME_OK) begin
+      if (frame.check != FRAME_OK)
         bad_frames++;
-        return 1;
-      end
-      event_data = decode_frame(frame, engines[frame.engine]);
+      outcome = decoder.receive(frame, event_data);
       return 1;
     endfunction
   endclass
+
+  // The two frames given as examples in the interface specification, section Examples
+  function automatic int example_mismatches();
+    logic [29:0] expected [2][$];
+    logic [5:0]  expected_symbols[$];
+    logic [29:0] words[$];
+    logic [5:0]  symbols[$];
+    bit          no_bits[$];
+    event_t      event_data;
+    logic [1:0]  status [NUM_LANES];
+    lane_result_t results [NUM_LANES];
+    chip_model   chip = new(1);
+    int          mismatches = 0;
+
+    expected[0] = '{30'h2D04FB00, 30'h00014D00, 30'h00000000, 30'h00004213};
+    expected[1] = '{30'h2D06F900, 30'h0000000C, 30'h00400000, 30'h1FD335A0, 30'h32000000, 30'h00004531};
+    expected_symbols = '{6'h2D, 6'h01, 6'h2F, 6'h24, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h0C,
+                         6'h00, 6'h10, 6'h00, 6'h00, 6'h00, 6'h1F, 6'h34, 6'h33, 6'h16, 6'h20,
+                         6'h32, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h00, 6'h04, 6'h14, 6'h31};
+
+    // Event 5 without clusters: lanes 0 and 1 joined, lane 2 disabled, lane 3 absent
+    event_data.number = 16'd5;
+    event_data.engine = 2'd0;
+    event_data.lane_status = 8'hD0;
+    event_data.reset_mark = 0;
+    event_data.restart_mark = 0;
+    event_data.restart_count = 0;
+    event_data.restart_after = 0;
+    event_data.lane_drops = '0;
+    event_data.engine_drops = '0;
+    event_data.cut_flags = '0;
+    event_data.skipped = '0;
+    event_data.clusters = {};
+    build_frame(event_data, no_bits, words);
+    if (words != expected[0])
+      mismatches++;
+
+    // The first event after reset: one cluster at global strip 300, width 3, charge 200
+    for (int lane = 0; lane < NUM_LANES; lane++) begin
+      status[lane] = LANE_JOINED;
+      results[lane].clusters = {};
+      results[lane].drops = 8'd0;
+    end
+    results[2].clusters.push_back('{first: 9'd44, width: 8'd3, charge: 8'd200});
+    chip.frame_event(status, results, event_data, words);
+    if (words != expected[1])
+      mismatches++;
+    frame_symbols(words, symbols);
+    if (symbols != expected_symbols)
+      mismatches++;
+    return mismatches;
+  endfunction
 
 endpackage
