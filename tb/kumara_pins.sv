@@ -1,5 +1,6 @@
 // Chip-side signals of the testbench
 interface kumara_pins;
+  logic        core_hold;
   logic        rst_n;
   logic        test_mode;
   logic        scan_en;

@@ -41,14 +41,15 @@ package kumara_spi_pkg;
       return cs_rose_at + gap_ns;
     endfunction
 
-    // Waits, but gives up soon after a reset cuts the transfer short
+    // Waits, but gives up within 50 ns after a reset cuts the transfer short. Every reset lasts at least
+    // 60 ns, so the transfer has ended before rst_n rises, and each bit needs only one or two wake-ups.
     task pause(input real length);
       real deadline = $realtime + length;
       real step;
 
       while (!abort_request && $realtime < deadline - 0.0005) begin
         step = deadline - $realtime;
-        #((step > 10.0) ? 10.0 : step);
+        #((step > 50.0) ? 50.0 : step);
       end
     endtask
 

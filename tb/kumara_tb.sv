@@ -73,7 +73,10 @@ module kumara_tb;
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 7.5;
     core_clk = 1'b0;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      core_clk = (pins.core_hold === 1'b1) ? 1'b0 : ~core_clk;
+    end
   end
 
   initial begin

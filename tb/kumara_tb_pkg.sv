@@ -258,19 +258,23 @@ package kumara_tb_pkg;
     bit           pending [NUM_LANES];
     bit           unsure [NUM_LANES];
     bit           maybe_disabled [NUM_LANES];
+    bit           timed_out [NUM_LANES];
     real          started_at [NUM_LANES];
     lane_result_t results [NUM_LANES];
+    bit           overload;
 
-    function new(input int number, input real now, input logic [3:0] enables);
+    function new(input int number, input real now, input logic [3:0] enables, input bit congested);
       serial = number;
       opened_at = now;
       mask = enables;
+      overload = congested;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         allowed[lane] = enables[lane] ? 4'(1 << LANE_ABSENT) : 4'(1 << LANE_DISABLED);
         started[lane] = 0;
         pending[lane] = 0;
         unsure[lane] = 0;
         maybe_disabled[lane] = 0;
+        timed_out[lane] = 0;
         started_at[lane] = 0.0;
         results[lane].clusters = {};
         results[lane].drops = 8'd0;
@@ -298,10 +302,16 @@ package kumara_tb_pkg;
     logic [3:0]   lane_enable_before;
     real          lane_enable_at;
 
-    // Models
+    // Models. The engines mirror the chip's contexts, SPI writes included. The receiver decodes as the
+    // interface specification tells a receiver to, and the stale contexts are those it held when it lost a
+    // frame, kept to show what a receiver without the restart rule would decode.
     engine_model    engines [3];
     event_assembler assembler;
     link_framer     framers [NUM_LANES];
+    frame_decoder   receiver;
+    engine_model    stale [3];
+    bit             stale_active [3];
+    int             withhold;
 
     // Lanes
     bit            live [NUM_LANES];
@@ -328,8 +338,18 @@ package kumara_tb_pkg;
     int refused;
     int refused_extra;
 
+    // Overload: a trigger may be refused and a joined lane may overrun
+    bit overload;
+
     // Statistics
     int frames;
+    int refusals;
+    int reset_marks;
+    int restart_marks;
+    int longest_frame;
+    real longest_latency;
+    int stale_wrong;
+    frame_t last_frame;
     int events_measured;
     int clusters_clean;
     int statuses_seen [NUM_LANES][4];
@@ -340,11 +360,23 @@ package kumara_tb_pkg;
       errors = 0;
       matching = 1;
       num_engines = 2;
+      overload = 0;
+      withhold = 0;
       frames = 0;
+      refusals = 0;
+      reset_marks = 0;
+      restart_marks = 0;
+      longest_frame = 0;
+      longest_latency = 0.0;
+      stale_wrong = 0;
+      receiver = new(num_engines);
       events_measured = 0;
       clusters_clean = 0;
-      for (int e = 0; e < 3; e++)
+      for (int e = 0; e < 3; e++) begin
         engines[e] = new();
+        stale[e] = new();
+        stale_active[e] = 0;
+      end
       assembler = new(num_engines);
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         framers[lane] = new();
@@ -367,6 +399,7 @@ package kumara_tb_pkg;
     function void set_engines(input int count);
       num_engines = count;
       assembler = new(count);
+      receiver = new(count);
     endfunction
 
     function real window_ns();
@@ -446,6 +479,8 @@ package kumara_tb_pkg;
           if (!quiet() && matching)
             fail("bench: context written while events are in flight");
           engines[engine].write_context(int'(address[7:0]), data);
+          receiver.in_step[engine] = 0;
+          stale_active[engine] = 0;
         end
       end else if (address == ADDR_LANE_ENABLE) begin
         lane_enable_written(data[3:0], now);
@@ -507,7 +542,7 @@ package kumara_tb_pkg;
     endfunction
 
     function void open_new_event(input int lane, input real now, input bit unseen);
-      chip_event created = new(opened, now, lane_enable);
+      chip_event created = new(opened, now, lane_enable, overload);
       logic [3:0] turned_on = 4'd0;
 
       // The core may still hold the previous LANE_ENABLE while the write crosses
@@ -539,6 +574,8 @@ package kumara_tb_pkg;
       target.unsure[lane] = unsure || target.maybe_disabled[lane];
       target.started_at[lane] = now;
       target.allowed[lane] = 4'(1 << LANE_JOINED) | target.doubt(lane);
+      if (target.overload)
+        target.allowed[lane] |= 4'(1 << LANE_ERROR);
       lane_event[lane] = target;
     endfunction
 
@@ -651,9 +688,32 @@ package kumara_tb_pkg;
 
     function void timed_out(input chip_event target, input int lane);
       target.allowed[lane] = 4'(1 << LANE_ERROR) | target.doubt(lane);
+      target.timed_out[lane] = 1;
       if (!target.unsure[lane])
         frame_errors_min[lane]++;
       frame_errors_max[lane]++;
+    endfunction
+
+    // A refused trigger: every lane that started in its window got a window error instead, and a lane
+    // that timed out in it was never joined, so the timeout is not counted
+    function void refused_event(input chip_event target, input string where);
+      if (!target.overload)
+        fail($sformatf("%s: event %0d refused without overload", where, target.serial));
+      refusals++;
+      assembler.refuse();
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        target.pending[lane] = 0;
+        if (lane_event[lane] == target)
+          lane_event[lane] = null;
+        if (!target.started[lane])
+          continue;
+        window_error(lane, target.unsure[lane]);
+        if (target.timed_out[lane]) begin
+          if (!target.unsure[lane])
+            frame_errors_min[lane]--;
+          frame_errors_max[lane]--;
+        end
+      end
     endfunction
 
     // Frames from the output link
@@ -663,6 +723,7 @@ package kumara_tb_pkg;
       event_t expected;
       event_t decoded;
       logic [1:0] status [NUM_LANES];
+      int ahead;
       string where;
 
       frames++;
@@ -671,15 +732,30 @@ package kumara_tb_pkg;
                        frame.length, words.size()));
         return;
       end
+      last_frame = frame;
+      if (words.size() > longest_frame)
+        longest_frame = words.size();
+      if (frame.reset_mark)
+        reset_marks++;
+      if (frame.restart_mark)
+        restart_marks++;
       if (!matching)
         return;
       if (waiting.size() == 0) begin
         fail($sformatf("frame at %0.1f ns: event %0d was never opened", now, frame.number));
         return;
       end
+
+      // Triggers that the chip refused carry numbers that no frame shows
+      ahead = int'(frame.number - 16'(waiting[0].serial));
+      if (ahead > 0 && ahead < waiting.size())
+        repeat (ahead)
+          refused_event(waiting.pop_front(), $sformatf("frame at %0.1f ns", now));
       expected_event = waiting.pop_front();
       where = $sformatf("frame at %0.1f ns, event %0d opened at %0.1f ns", now, expected_event.serial,
                         expected_event.opened_at);
+      if (now - expected_event.opened_at > longest_latency)
+        longest_latency = now - expected_event.opened_at;
 
       // Lanes still waiting for samples
       for (int lane = 0; lane < NUM_LANES; lane++) begin
@@ -703,15 +779,30 @@ package kumara_tb_pkg;
         if (!expected_event.allowed[lane][status[lane]])
           fail($sformatf("%s: lane %0d status %0d, expected one of %b (codes 3..0)", where, lane, status[lane],
                          expected_event.allowed[lane]));
+
+        // An overrun under overload is known only from the frame
+        if (status[lane] == LANE_ERROR && expected_event.overload && expected_event.started[lane]
+            && !expected_event.timed_out[lane]) begin
+          frame_errors_min[lane]++;
+          frame_errors_max[lane]++;
+        end
       end
       expected = assembler.assemble(status, expected_event.results);
       if (frame.engine != expected.engine)
         fail($sformatf("%s: engine %0d, expected %0d", where, frame.engine, expected.engine));
       if (int'(frame.count) != expected.clusters.size())
         fail($sformatf("%s: %0d clusters, expected %0d", where, frame.count, expected.clusters.size()));
-      if (frame.drops != expected.drops)
-        fail($sformatf("%s: drop count %0d, expected %0d (lanes %0d, engine %0d)", where, frame.drops,
-                       expected.drops, expected.lane_drops, expected.engine_drops));
+      if (frame.lane_drops != expected.lane_drops || frame.engine_drops != expected.engine_drops)
+        fail($sformatf("%s: lane drop count %0d and engine drop count %0d, expected %0d and %0d", where,
+                       frame.lane_drops, frame.engine_drops, expected.lane_drops, expected.engine_drops));
+      if (frame.cut_flags != expected.cut_flags)
+        fail($sformatf("%s: lane cut flags %b, expected %b", where, frame.cut_flags, expected.cut_flags));
+      if (frame.skipped != expected.skipped)
+        fail($sformatf("%s: %0d skipped events, expected %0d", where, frame.skipped, expected.skipped));
+      if (frame.reset_mark != expected.reset_mark)
+        fail($sformatf("%s: reset mark %0d, expected %0d", where, frame.reset_mark, expected.reset_mark));
+      if (frame.restart_mark != expected.restart_mark)
+        fail($sformatf("%s: restart mark %0d, expected %0d", where, frame.restart_mark, expected.restart_mark));
 
       // Payload, decoded with the contexts of the engine named in the header
       if (int'(frame.engine) >= num_engines) begin
@@ -720,11 +811,62 @@ package kumara_tb_pkg;
       end
       decoded = decode_frame(frame, engines[frame.engine]);
       compare_clusters(where, decoded.clusters, expected.clusters);
+      if (expected.restart_after)
+        engines[frame.engine].restart();
+      receive(frame, expected, where);
 
-      dropped = (dropped + int'(frame.drops) > 65535) ? 65535 : dropped + int'(frame.drops);
+      dropped += int'(frame.lane_drops) + int'(frame.engine_drops);
+      if (dropped > 65535)
+        dropped = 65535;
       events_measured++;
-      if (frame.drops == 0)
+      if (frame.lane_drops == 0 && frame.engine_drops == 0)
         clusters_clean += int'(frame.count);
+    endfunction
+
+    // The receiver of the interface specification, which the tests may make lose frames
+    function void receive(input frame_t frame, input event_t expected, input string where);
+      event_t received;
+      cluster_t clusters[$];
+      bit bits[$];
+      int engine = int'(frame.engine);
+
+      if (withhold > 0) begin
+        withhold--;
+        foreach (stale[e]) begin
+          stale[e].contexts = receiver.engines[e].contexts;
+          stale_active[e] = receiver.in_step[e];
+        end
+        return;
+      end
+
+      case (receiver.receive(frame, received))
+        RECEIVED_DECODED: begin
+          stale_active[engine] = 0;
+          compare_clusters({where, ", at the receiver"}, received.clusters, expected.clusters);
+        end
+        RECEIVED_DROPPED: begin
+          if (stale_active[engine]) begin
+            unpack_payload(frame.payload, bits);
+            stale[engine].decode_event(bits, int'(frame.count), clusters);
+            foreach (clusters[i])
+              clusters[i].charge = frame.charges[i];
+            if (!same_clusters(clusters, expected.clusters))
+              stale_wrong++;
+          end
+        end
+        RECEIVED_BAD:
+          fail($sformatf("%s: the receiver rejects the frame", where));
+        default: ;
+      endcase
+    endfunction
+
+    function bit same_clusters(input cluster_t seen[$], input cluster_t expected[$]);
+      if (seen.size() != expected.size())
+        return 0;
+      foreach (seen[i])
+        if (seen[i] != expected[i])
+          return 0;
+      return 1;
     endfunction
 
     function void compare_clusters(input string where, input cluster_t seen[$], input cluster_t expected[$]);
@@ -783,6 +925,9 @@ package kumara_tb_pkg;
         ADDR_CM_WINDOW: expect_value(what, value, {22'd0, cm_window});
         ADDR_ID: expect_value(what, value, ID_BASE | 32'(num_engines));
         ADDR_STATUS: begin
+          for (int lane = 0; lane < NUM_LANES; lane++)
+            if (value[12 + lane])
+              fail($sformatf("%s: the link FIFO of lane %0d overflowed", what, lane));
           expected = {20'd0, settled ? ~lane_enable : value[11:8], 4'((1 << num_engines) - 1),
                       4'((1 << num_engines) - 1)};
           if (!settled)

@@ -59,6 +59,7 @@ package kumara_tests_pkg;
 
       // Scan stays off in every run. rst_n starts high and falls at 80 ns, so that every asynchronous
       // reset, including those behind a reset synchronizer, sees an edge.
+      pins.core_hold = 1'b0;
       pins.rst_n = 1'b1;
       pins.test_mode = 1'b0;
       pins.scan_en = 1'b0;
@@ -66,6 +67,8 @@ package kumara_tests_pkg;
 
     task run();
       $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, core_period);
+      if (example_mismatches() != 0)
+        board.fail("the model does not give the frames of the interface specification's examples");
       links.start();
       monitor.start();
       spi.power_up();
@@ -79,8 +82,9 @@ package kumara_tests_pkg;
         "review2": run_review2();
         default: board.fail({"unknown test ", test_name});
       endcase
-      $display("%0d frames (%0d back to back), %0d events checked, %0d errors", board.frames,
-               monitor.back_to_back, board.events_measured, board.errors);
+      $display("%0d frames (%0d back to back, %0d with the reset mark, %0d with the restart mark), %0d events checked, %0d refused, %0d errors",
+               board.frames, monitor.back_to_back, board.reset_marks, board.restart_marks, board.events_measured,
+               board.refusals, board.errors);
       for (int lane = 0; lane < NUM_LANES; lane++)
         $display("lane %0d statuses: joined %0d, disabled %0d, error %0d, absent %0d", lane,
                  board.statuses_seen[lane][0], board.statuses_seen[lane][1], board.statuses_seen[lane][2],
@@ -88,7 +92,13 @@ package kumara_tests_pkg;
     endtask
 
     // Resets and SPI
-    task reset_chip(input real length);
+    // With clock_stopped, core_clk stops low before rst_n falls and runs again 2 ns after rst_n rises,
+    // as at power-up
+    task reset_chip(input real length, input bit clock_stopped = 0);
+      if (clock_stopped) begin
+        pins.core_hold = 1'b1;
+        #(core_period);
+      end
       pins.rst_n = 1'b0;
       hold_until = FOREVER_NS;
       board.reset_asserted($realtime);
@@ -107,6 +117,10 @@ package kumara_tests_pkg;
       board.reset_released($realtime);
       after_reset = 1;
       hold_until = $realtime;
+      if (clock_stopped) begin
+        #2;
+        pins.core_hold = 1'b0;
+      end
     endtask
 
     task spi_write(input logic [14:0] address, input logic [31:0] data, input int bits = 56);
@@ -310,14 +324,40 @@ package kumara_tests_pkg;
         set = maker.build_exact(8 * num_engines, 1, 6);
         at_trigger();
         links.send(set, 4'hF);
+
+        // The receiver misses the next frame, about 66 frames in
+        if (k == 70)
+          board.withhold = 1;
       end
       settle();
       $display("FIGURE traffic_from_ns %0.0f", started);
       $display("FIGURE traffic_to_ns %0.0f", $realtime);
       check_counters();
       check_contexts(4);
+      check_recovery(150);
       $display("FIGURE sustained_clusters_per_engine %0.2f",
                real'(board.clusters_clean) / real'(board.events_measured) / real'(num_engines));
+    endtask
+
+    // The receiver lost one frame of the workload. It must drop the frames up to the next restart mark, which
+    // stale contexts decode wrongly, and decode every frame from the mark on. With one engine the marks fall
+    // on frames 0, 64 and 128.
+    task check_recovery(input int events);
+      int marks = 0;
+
+      for (int e = 0; e < num_engines; e++)
+        marks += (events / num_engines + ((e < events % num_engines) ? 1 : 0) + 63) / 64;
+      $display("receiver: %0d frames decoded, %0d dropped after the lost frame, %0d of them decoded wrongly without the restart rule",
+               board.receiver.decoded, board.receiver.dropped, board.stale_wrong);
+      if (board.restart_marks != marks || board.reset_marks != 1)
+        board.fail($sformatf("%0d frames with the restart mark and %0d with the reset mark, expected %0d and 1",
+                             board.restart_marks, board.reset_marks, marks));
+      if (board.receiver.losses != 1 || board.receiver.dropped == 0 || board.stale_wrong == 0)
+        board.fail($sformatf("receiver: %0d losses, %0d frames dropped, %0d decoded wrongly by stale contexts",
+                             board.receiver.losses, board.receiver.dropped, board.stale_wrong));
+      if (board.receiver.decoded + board.receiver.dropped != events - 1)
+        board.fail($sformatf("receiver: %0d frames decoded and %0d dropped of %0d received", board.receiver.decoded,
+                             board.receiver.dropped, events - 1));
     endtask
 
     // Random traffic: cluster counts, widths, gaps, lanes, noise on idle links and in the falling half
@@ -405,6 +445,7 @@ package kumara_tests_pkg;
     // Overload: lanes over 16 clusters, events over 8 per engine, worst-case binarization
     task run_overload();
       lane_set_t set;
+      lane_result_t result;
       int counts [NUM_LANES];
       int crowded;
 
@@ -418,6 +459,19 @@ package kumara_tests_pkg;
         at_trigger();
         links.send(set, 4'hF);
       end
+
+      // 40 clusters on every lane: the lanes drop 96, which the header saturates at 63. The strips stand
+      // far above their pedestals, so that the first mean lies between them and the quiet strips.
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        counts[lane] = 40;
+      set = maker.build(counts, 1, 1, 1);
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        result = lane_clusters(lane, set[lane], board.calibration, board.cm_window);
+        if (int'(result.drops) < 16)
+          board.fail($sformatf("bench: lane %0d drops %0d clusters, expected at least 16", lane, result.drops));
+      end
+      at_trigger();
+      links.send(set, 4'hF);
 
       for (int k = 0; k < 32; k++) begin
         case (k % 4)
@@ -453,6 +507,67 @@ package kumara_tests_pkg;
       settle();
       check_counters();
       check_contexts(3);
+      longest_frames();
+    endtask
+
+    // Eight clusters of width 5, 59 strips apart, give 184 bins, and each context starts at the probability
+    // that its bins do not take (8 or 248), so the first frame is about as long as legal traffic makes it.
+    // The update moves each probability by at most 32 per event, so later frames shrink. A trigger may be
+    // refused while the output is behind.
+    task longest_frames();
+      int firsts [NUM_LANES][$];
+      int widths [NUM_LANES][$];
+      lane_set_t set;
+      cluster_t planned [$];
+      cluster_t placed;
+      lane_result_t result;
+      bin_t decisions [$];
+      int ones [28];
+      int zeros [28];
+
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        firsts[lane] = '{59, 123};
+        widths[lane] = '{5, 5};
+      end
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        set[lane] = make_placed(rng, lane, board.calibration, firsts[lane], widths[lane]);
+        result = lane_clusters(lane, set[lane], board.calibration, board.cm_window);
+        foreach (result.clusters[i]) begin
+          placed = result.clusters[i];
+          placed.first += 9'(lane * LANE_STRIPS);
+          planned.push_back(placed);
+        end
+      end
+
+      // Probabilities against the bins
+      binarize(planned, decisions);
+      foreach (ones[i]) begin
+        ones[i] = 0;
+        zeros[i] = 0;
+      end
+      foreach (decisions[i])
+        if (decisions[i].value)
+          ones[decisions[i].address]++;
+        else
+          zeros[decisions[i].address]++;
+      if (planned.size() != 8 || decisions.size() != 184)
+        board.fail($sformatf("bench: %0d clusters and %0d bins, expected 8 and 184", planned.size(), decisions.size()));
+      for (int engine = 0; engine < num_engines; engine++)
+        for (int address = 0; address < 28; address++)
+          if (ones[address] + zeros[address] > 0)
+            spi_write(ADDR_CONTEXT + 15'(256 * engine + address), (ones[address] > zeros[address]) ? 32'd8 : 32'd248);
+
+      board.overload = 1;
+      next_trigger = $realtime;
+      for (int k = 0; k < 8 * num_engines; k++) begin
+        at_trigger();
+        links.send(set, 4'hF);
+      end
+      board.overload = 0;
+      settle();
+      $display("longest frame %0d words, longest time from an opening to its frame %0.0f ns, %0d triggers refused",
+               board.longest_frame, board.longest_latency, board.refusals);
+      check_counters();
     endtask
 
     // With these probabilities, eight clusters of width 8 placed 38 strips apart keep the coder's interval
@@ -509,6 +624,8 @@ package kumara_tests_pkg;
 
     // Resets, each alone in mid traffic and all together, with an access right after each
     task run_resets();
+      real seen;
+
       bring_up(0, 4'h0);
       background_start(4'hF);
 
@@ -518,6 +635,16 @@ package kumara_tests_pkg;
       reset_chip(60.0);
       first_transfers();
       check_register(ADDR_ID, 0);
+      wait_triggers(2);
+
+      // rst_n with core_clk stopped, 50 samples into an event of lane 3, so that the core side of its link
+      // FIFO last saw a write pointer other than 0
+      seen = links.started_at[3];
+      while (links.started_at[3] == seen)
+        #10;
+      #(links.started_at[3] + 50.0 * links.period[3] - $realtime);
+      reset_chip(60.0, 1);
+      first_transfers();
       wait_triggers(2);
 
       // Lane 0 disabled and enabled again in mid traffic
@@ -850,6 +977,36 @@ package kumara_tests_pkg;
       traffic(3, 4'h1, 2, 3);
       settle();
       check_counters();
+      cut_in_lane_order();
+    endtask
+
+    // 4, 4, 0 and 3 clusters on lanes 0 to 3. The engine's limit keeps the first clusters in lane order, so
+    // with one engine lane 3 loses its three, keeps status 0 and gets its cut flag.
+    task cut_in_lane_order();
+      int counts [NUM_LANES] = '{4, 4, 0, 3};
+      int limit = 8 * num_engines;
+      int kept = (limit < 11) ? limit : 11;
+      lane_set_t set;
+      lane_result_t result;
+      frame_t frame;
+
+      set = maker.build(counts, 1, 4);
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        result = lane_clusters(lane, set[lane], board.calibration, board.cm_window);
+        if (result.clusters.size() != counts[lane] || result.drops != 0)
+          board.fail($sformatf("bench: lane %0d has %0d clusters, expected %0d", lane, result.clusters.size(),
+                               counts[lane]));
+      end
+      next_trigger = $realtime;
+      at_trigger();
+      links.send(set, 4'hF);
+      settle();
+      frame = board.last_frame;
+      if (frame.count != 8'(kept) || frame.lane_drops != 0 || frame.engine_drops != 6'(11 - kept)
+          || frame.cut_flags != ((kept < 11) ? 4'b1000 : 4'b0000) || frame.lane_status != 8'h00)
+        board.fail($sformatf("4, 4, 0 and 3 clusters: count %0d, lane drops %0d, engine drops %0d, cut flags %b, lane status 0x%02h",
+                             frame.count, frame.lane_drops, frame.engine_drops, frame.cut_flags, frame.lane_status));
+      check_register(ADDR_DROPPED, 1);
     endtask
 
     // Second review cases
