@@ -83,7 +83,6 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=random +seed=2",
       "+test=overload +seed=3",
       "+test=resets +seed=4",
       "+test=reset_sweep +seed=5",

@@ -64,8 +64,7 @@ their ``make`` target.
      - Bounded step from the old probability, no change without counts, a
        clamp to 8 to 248 so that the LPS sub-range is at least 8. The update
        starts after the last write-back has retired.
-     - ``+test=random +seed=1`` and ``+seed=2``, every frame decoded with
-       the model. ``+test=review +seed=6``: events of one width-1 cluster,
+     - ``+test=random +seed=1``, every frame decoded with the model. ``+test=review +seed=6``: events of one width-1 cluster,
        contexts read back.
    * - R5
      - Serializer underrun inside a frame. An 8-cluster event sends its

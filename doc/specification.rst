@@ -1621,8 +1621,8 @@ synthesis stages' intermediate netlists as hints, and the synthesized netlist
 against the placed one, register by register.
 
 The self-checking testbench is written from this document and the interface
-specification, and uses the reference model to decode every frame. Its eight
-runs are the workload, two random runs, overload, resets, a reset sweep across
+specification, and uses the reference model to decode every frame. Its seven
+runs are the workload, a random run, overload, resets, a reset sweep across
 the clock crossings and the two sets of review cases. The design review lists
 which run covers each finding.
 

@@ -394,7 +394,8 @@ package kumara_tests_pkg;
       for (int lane = 0; lane < NUM_LANES; lane++)
         links.noisy[lane] = 1;
 
-      for (int block = 0; block < 3; block++) begin
+      // Six bursts of 18 events, so that each engine also passes a context restart after SPI writes
+      for (int block = 0; block < 6; block++) begin
         next_trigger = $realtime + 500.0;
         fork
           random_traffic(18);
