@@ -558,14 +558,24 @@ package kumara_tests_pkg;
           if (ones[address] + zeros[address] > 0)
             spi_write(ADDR_CONTEXT + 15'(256 * engine + address), (ones[address] > zeros[address]) ? 32'd8 : 32'd248);
 
+      // Context reads while the engine codes, which it must refuse
       board.overload = 1;
       next_trigger = $realtime;
-      for (int k = 0; k < 8 * num_engines; k++) begin
-        at_trigger();
-        links.send(set, 4'hF);
-      end
+      fork
+        for (int k = 0; k < 8 * num_engines; k++) begin
+          at_trigger();
+          links.send(set, 4'hF);
+        end
+        begin
+          #(2.0 * trigger_ns);
+          for (int k = 0; k < 3; k++)
+            check_register(ADDR_CONTEXT + 15'(side.range(0, 27)), 0);
+        end
+      join
       board.overload = 0;
       settle();
+      if (board.refused == 0)
+        board.fail("bench: no context read was refused while the engine coded");
       $display("longest frame %0d words, longest time from an opening to its frame %0.0f ns, %0d triggers refused",
                board.longest_frame, board.longest_latency, board.refusals);
       check_counters();
