@@ -1003,8 +1003,8 @@ package kumara_model_pkg;
 
   // Receiver of parsed frames, as the interface specification describes it. It keeps one context set per
   // engine. After a lost frame it drops the frames with clusters of every engine until that engine's next
-  // frame with the restart mark, and after a frame with the reset mark it does the same, because every
-  // engine's count has started again.
+  // frame with the restart mark. It starts the same way, because it cannot tell whether it has seen the
+  // first frame after reset, and a frame with the reset mark puts it there again.
   class frame_decoder;
     int          num_engines;
     engine_model engines [3];
@@ -1025,7 +1025,7 @@ package kumara_model_pkg;
     function void reset();
       foreach (engines[e]) begin
         engines[e].reset();
-        in_step[e] = 1;
+        in_step[e] = 0;
       end
       numbered = 0;
       last_number = '0;
