@@ -193,6 +193,70 @@ their ``make`` target.
      - Common mode equal to the first mean when pass A accepts no strip, 0
        when every strip is masked, the divider bypassed in both cases
      - ``+test=review2 +seed=7``: the case above and a fully masked lane
+One point was left to the specification rather than fixed in the plan. The
+context pipeline switches from coding to the update and back. The engine
+drains its pipeline at each switch (see the specification, section Coder
+engine), and the random and review runs read the contexts back after it.
+
+Review of the one-engine design
+-------------------------------
+
+The engine count of one, set by the first synthesis, changes the floorplan
+and the number of SRAM clock pins. The as-built design with one engine was
+reviewed in the same way. The rows below are the findings that the
+review found, numbered as in that review, and the last row is a point that
+it left to the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The engine's limit cuts clusters in lane order, and the header says
+       they are there. An event has 4, 4, 0 and 3 clusters on lanes 0 to 3.
+       The dispatcher fills the 8 slots from lanes 0 and 1, lane 3's three
+       clusters only raise the drop count, and lane 3 keeps status 0, which
+       claims that its clusters are in the frame.
+     - high
+     - W2 carries a lane drop count, an engine drop count and a cut flag per
+       lane. The limit cuts in lane order, and a joined lane whose clusters
+       are not all in the frame gets its cut flag (interface specification,
+       section Frame format).
+     - ``+test=review +seed=6``: the 4, 4, 0, 3 event, with cluster count 8,
+       engine drop count 3, lane 3's cut flag and status 0 checked, and its
+       clusters decoded. Every frame of every run is checked against the
+       model for both drop counts and the cut flags.
+   * - A2
+     - A refused event opening loses the trigger. With the output queue
+       full, the event table fills and a trigger is refused without a
+       number, so after the queue drains frame ``k`` carries trigger
+       ``k+1`` until the next reset.
+     - medium
+     - Every trigger takes an event number, opened or refused. The next
+       frame counts the refusals in its skipped events (saturating at 63),
+       and EVENT_COUNT counts every numbered trigger (specification,
+       section Dispatcher).
+     - Every frame's number and skipped events are checked against the
+       model, and EVENT_COUNT is read at the end of each phase.
+       ``+test=overload +seed=3`` sends the longest frames that the links
+       can cause. With one engine they cannot hold the queue full (see the
+       note below), so no run of the testbench refuses a trigger.
+   * - A3
+     - The integration notes describe an older flow. They say that the flow
+       ends at detailed placement and that GDS, SPEF and flat timing are to
+       come, and the pad and bonding tables predate the move of the signal
+       ports to the bond pads' Metal5.
+     - medium
+     - ``make handoff`` builds the GDS, LEF, Liberty, netlists, SPEF and SDC
+       from the final database (integration notes, section Views). The rest
+       of the integration notes is to be rewritten from the release run.
+     - ``make handoff`` and its view checks. ``make check-pads`` on the
+       final DEF. Open: the rewrite of the integration notes.
    * - A4
      - Clock trunk across two memories. The trunk ran down x = 1,127 um from
        the clock pad on the die's centre line, across OUTQ (east column,
@@ -211,12 +275,36 @@ their ``make`` target.
      - ``make check-floorplan``, item ``clock_trunk``, failing on
        ``tests/cases/floorplan_trunk_blocked.tcl``. ``make clock-report``,
        trunk buffers with routed and straight wire at both corners.
+   * - A5
+     - A receiver that misses one frame decodes every later frame of that
+       engine wrongly, and the CRC still passes.
+     - high
+     - Each engine restarts its contexts every 64 coded frames. W1 marks
+       the restarted frame and the first frame after reset, and a receiver
+       that has lost a frame drops the coded frames until the next restart
+       mark (interface specification, section Decoding).
+     - ``+test=workload``: the testbench's receiver loses one frame, drops
+       the 59 frames up to the next restart mark, which stale contexts
+       decode wrongly, and decodes the rest. Every run checks both marks
+       of every frame against the model's schedule.
+   * - note
+     - The link FIFO paragraph gives a stop of about 15 core cycles at each
+       event boundary, which with 8 entries would overflow.
+     - low
+     - The figure must match the RTL. The lane stops reading for at most 9
+       core cycles, and the write side sees at most 7 of the 8 entries in
+       use. The specification (Buffer depths) and the interface
+       specification (Framing) still give 15 cycles.
+     - Each run reads STATUS after every traffic phase and fails on a link
+       FIFO overflow bit, among them ``+test=workload``,
+       ``+test=overload +seed=3`` and the back-to-back events of
+       ``+test=review +seed=6``.
 
-One point was left to the specification rather than fixed in the plan. The
-context pipeline switches from coding to the update and back. The engine
-drains its pipeline at each switch (see the specification, section Coder
-engine), and the random and review runs read the contexts back after it.
-
-The engine count of one, set by the first synthesis, changes the floorplan
-and the number of SRAM clock pins. Findings numbered A come from a review of
-the as-built design with one engine.
+The queue-full case of A2 cannot be reached from the pins with one engine.
+The first frame after contexts that work against the data is 38 words long,
+above the link's 34.1 words per event, but the update moves every
+probability by up to 32 per event, and the frames after it shrink to well
+below 34 words. The refusal was therefore exercised only in a separate run
+that held the serializer's committed pointer, which the testbench may not
+do. The run records Link FIFO occupancy and output overload, and Mutation
+run on the one-engine design, give the figures.

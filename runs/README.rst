@@ -109,3 +109,23 @@ propagated. Hold before the tree is listed for information only.
      - 0 router violations (sign-off DRC not run)
      - 664,856
      - trunk_and_lockups.rst
+   * - function checks with the new header fields
+     - ce59e9d (RTL)
+     - testbench, coverage and mutants on the RTL (27 of 30 and 19 of 20 mutants caught)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst
+   * - link FIFO occupancy and output overload
+     - ce59e9d (RTL)
+     - RTL simulation, outside the testbench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - link_fifo_overload.rst
