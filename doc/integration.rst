@@ -178,13 +178,13 @@ which lie inside the chip and on no port's path.
 Run
 ---
 
-The target was run on commit 91130dd in a fresh clone with an empty build
+The target was run on commit 45bff3f in a fresh clone with an empty build
 folder, and again there after its ``build/handoff/`` was removed. These
 runs and a working build that already held the layout gave the same LEF,
 netlists, models and SDC byte for byte. The GDS and SPEF files differed only
 in their date fields.
 
-.. list-table:: Runs of ``make handoff`` on commit 91130dd (4 layout threads)
+.. list-table:: Runs of ``make handoff`` on commit 45bff3f (4 layout threads)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -374,7 +374,7 @@ The lead numbering is explained under Bonding.
 The pad list and the bonding tables are written by
 ``scripts/check_pads.py --tables`` (``make check-pads``, output
 ``build/pads/pad_tables.rst``). The copies here come from the placement of
-the design at commit dba0ccd, on which every item of the check passed. They
+the design at commit 91047c7, on which every item of the check passed. They
 must be written again after any change to the pad ring or to
 ``doc/bonding.csv``.
 
@@ -625,7 +625,7 @@ non-zero on any failure or on an input that it cannot read.
 The target then runs the check on each faulty case in ``tests/cases`` and
 fails if a case passes, or fails without the item named on its Expected
 line. It also fails if the check passes without a layout. On the
-placement of commit dba0ccd every item passed, and the cases failed as
+placement of commit 91047c7 every item passed, and the cases failed as
 intended:
 
 ::

@@ -1500,7 +1500,7 @@ halo stands in the column, and the floorplan check (``clock_trunk``) holds
 the placed design to it.
 
 The clock report lists each trunk buffer with its place, the routed and the
-straight length of the wire into it, and its arrivals. At commit dba0ccd,
+straight length of the wire into it, and its arrivals. At commit 91047c7,
 with parasitics from the layout flow's extraction:
 
 .. list-table:: Trunk buffers

@@ -90,7 +90,7 @@ propagated. Hold before the tree is listed for information only.
      - 648,790
      - first_signoff.rst, signoff.csv
    * - no lockup latch from falling into rising flops, old floorplan
-     - cf4bd1e
+     - d36471f
      - final views, sign-off slack
      - 0.113 (out_data[1]), +1.049 register paths
      - 0
@@ -100,7 +100,7 @@ propagated. Hold before the tree is listed for information only.
      - 650,150
      - trunk_and_lockups.rst
    * - trunk column and one tie per constant pin
-     - dba0ccd
+     - 91047c7
      - GDS, sign-off slack, clocks and electrical
      - 0.139 (out_data[5]), +1.047 register paths
      - 0
@@ -110,7 +110,7 @@ propagated. Hold before the tree is listed for information only.
      - 664,856
      - trunk_and_lockups.rst
    * - function checks with the new header fields
-     - ce59e9d (RTL)
+     - 3bef36d (RTL)
      - testbench, coverage and mutants on the RTL (27 of 30 and 19 of 20 mutants caught)
      - n/a
      - n/a
@@ -120,7 +120,7 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - mutants.rst
    * - link FIFO occupancy and output overload
-     - ce59e9d (RTL)
+     - 3bef36d (RTL)
      - RTL simulation, outside the testbench
      - n/a
      - n/a

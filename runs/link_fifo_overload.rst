@@ -4,7 +4,7 @@ Link FIFO occupancy and output overload
 The review of the one-engine design asked for two figures that the pins do
 not show: how full the link FIFOs get, and what the dispatcher does when the
 output queue is full. Both were measured on the RTL with the new header
-fields (commit ce59e9d) with the testbench of this commit, plus two
+fields (commit 3bef36d) with the testbench of this commit, plus two
 additions that stayed outside the project because they reach inside the
 design: a monitor bound to every ``link_fifo``, and a force on the
 serializer's committed pointer.
@@ -90,12 +90,12 @@ released.
      - 254
      - not numbered
      - fails: frame 29 carries the clusters of trigger 30
-   * - commit ce59e9d
+   * - commit 3bef36d
      - 30
      - 254
      - 1
      - passes
-   * - commit ce59e9d
+   * - commit 3bef36d
      - 100
      - 254
      - 71

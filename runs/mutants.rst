@@ -3,8 +3,8 @@ Mutation run on the one-engine design
 
 The function checks (``signoff run signoff/kumara.toml --only
 design,bench,coverage,mutants``) were run with the testbench of commit
-b12a55e on two versions of the RTL: commit 70b9f0b, which predates the new
-header fields, and commit ce59e9d, which has them.
+c565bad on two versions of the RTL: commit 70b9f0b, which predates the new
+header fields, and commit 3bef36d, which has them.
 
 On 70b9f0b every run fails at its first frame, so coverage and mutants do
 not run. That is the expected outcome, since that RTL has neither marks nor
@@ -19,7 +19,7 @@ as well (the 4, 4, 0, 3 event and the lost frame of the workload)::
    4, 4, 0 and 3 clusters: count 8, lane drops 0, engine drops 48, cut flags 0000, lane status 0x00
    receiver: 1 losses, 149 frames dropped, 0 decoded wrongly by stale contexts
 
-On ce59e9d every run passes::
+On 3bef36d every run passes::
 
    PASS  bench        15 of 15 items passed
    mutants all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
@@ -40,13 +40,13 @@ On ce59e9d every run passes::
      - 19 of 20
      - 98.56%
      - 95.04%
-   * - 70b9f0b, testbench of b12a55e
+   * - 70b9f0b, testbench of c565bad
      - 0 of 7
      - not run
      - not run
      - not run
      - not run
-   * - ce59e9d, testbench of b12a55e
+   * - 3bef36d, testbench of c565bad
      - 7 of 7
      - 27 of 30
      - 19 of 20
@@ -63,7 +63,7 @@ Survivors
 ---------
 
 The draw changed with the RTL. The survivor numbered 4 on 70b9f0b is number
-5 on ce59e9d, and the framer mutant 31 is no longer drawn.
+5 on 3bef36d, and the framer mutant 31 is no longer drawn.
 
 .. list-table::
    :header-rows: 1
@@ -147,5 +147,5 @@ runs took 31.4 s together.
 The machine's speed varied by half during this work, so the totals are
 compared only side by side. Run one after the other with four runs at a
 time, the previous testbench on 70b9f0b took 44.8 and 46.4 s, and this one
-on ce59e9d 38.1 and 39.8 s. Under such load the total comes close to the
+on 3bef36d 38.1 and 39.8 s. Under such load the total comes close to the
 40 s that the testbench must stay under.

@@ -31,7 +31,7 @@ of 0.000 ns.
 
 The change of edge already leaves half a cycle for setup and for hold, so
 the stitcher now puts no latch between a falling-edge flop and a rising one
-(commit cf4bd1e). The chains lost those three latches, the scan flush and
+(commit d36471f). The chains lost those three latches, the scan flush and
 the equivalence check still pass, and on the same floorplan sign-off slack
 read 0.113 ns (the ``out_data[1]`` output) and +1.049 ns on register paths at
 the slow corner.
@@ -52,7 +52,7 @@ commit 5a73b01 shows it (slow corner, lengths in um)::
 The floorplan now keeps a column 62.45 um wide free of memories and halos
 from the north edge to the middle of the core, with OUTQ in the west column
 and CAL0 against the east band, and centres the north pads on it (commit
-31cbac9). The trunk's three buffers stand evenly on its centre line, and the
+7775782). The trunk's three buffers stand evenly on its centre line, and the
 wires run straight::
 
    clock_trunk13905       1280.9   1869.4     75.2     81.2    0.433    0.569
@@ -79,7 +79,7 @@ constant net, so a branch on which one ``sg13g2_buf_2`` drove loads over a
 590 by 440 um box was left alone. The whole sign-off of commit 6f4c949 had
 passed electrical on the old floorplan. The placement stage now
 takes those trees apart after global placement and gives every constant pin
-its own tie cell beside it (commit dba0ccd, 3,951 ties).
+its own tie cell beside it (commit 91047c7, 3,951 ties).
 
 Figures
 -------
@@ -92,9 +92,9 @@ clock-report``, slack from sign-off.
 
    * - figure
      - 5a73b01 (before)
-     - cf4bd1e (latches)
-     - 32c5729 (trunk column)
-     - dba0ccd (ties)
+     - d36471f (latches)
+     - 327bd37 (trunk column)
+     - 91047c7 (ties)
    * - sign-off setup slack
      - 0.000 (earlier layout)
      - 0.113
@@ -141,7 +141,7 @@ clock-report``, slack from sign-off.
      - not recorded
      - 664,856
 
-On dba0ccd sign-off passed slack (36 items), clocks (25) and electrical
+On 91047c7 sign-off passed slack (36 items), clocks (25) and electrical
 (19), and ``make clock-report``, ``hold-share`` (0.72%), ``utilization``
 (56.05%), ``check-floorplan``, ``check-layout-cases``, ``check-pads``,
 ``scan-flush``, ``xprop`` and ``lec`` passed. Global routing left 1 edge at
@@ -150,13 +150,13 @@ capacity and the router 0 violations.
 What failed or was not checked
 ------------------------------
 
-- On cf4bd1e the skew failed at 0.644 ns. The clock tree stage had moved the
+- On d36471f the skew failed at 0.644 ns. The clock tree stage had moved the
   output clock divider (``u_divider.div_phase``) to a leaf net 0.47 ns ahead
   of the registers' mean, which its rule allows up to 0.6 ns. The later
   layouts passed, but the rule is unchanged and can fail again.
 - The tie cells add about 16,000 um2 of standard cells (2.5%).
 - Of sign-off only slack, clocks, electrical, the early run on the placed
-  DEF and crossings were run on dba0ccd, and all passed. Crossings holds
+  DEF and crossings were run on 91047c7, and all passed. Crossings holds
   ``scan_en`` at 0 and so does not search the scan paths, which shift timing
   covers instead. DRC, LVS, antennas and IR drop wait for the next whole
   sign-off.
