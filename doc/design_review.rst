@@ -294,7 +294,7 @@ it left to the specification.
      - The figure must match the RTL. The lane stops reading for at most 9
        core cycles, and the write side sees at most 7 of the 8 entries in
        use. The specification (Buffer depths) and the interface
-       specification (Framing) still give 15 cycles.
+       specification (Framing) now give these figures.
      - Each run reads STATUS after every traffic phase and fails on a link
        FIFO overflow bit, among them ``+test=workload``,
        ``+test=overload +seed=3`` and the back-to-back events of

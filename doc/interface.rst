@@ -133,7 +133,7 @@ an event, and the next 127 samples are strips 1 to 127 in order. After strip
 127 the receiver waits for the next frame bit, which may come with the very
 next sample. Events can thus follow back to back every 128 link cycles, but a
 link must not send them faster than one per 2.56 us. The lane stops reading
-its FIFO for about 15 core cycles at each event boundary, so even a slightly
+its FIFO for up to 9 core cycles at each event boundary, so even a slightly
 faster link overflows it. For example, a 19.88 ns link clock sending back to
 back overflows the FIFO after about five events.
 

@@ -1045,8 +1045,11 @@ Buffer depths
        60 ns). That is 97.5 ns, or 5 entries at one entry per 20 ns, and 3
        entries are left for the clock gate's wake-up and arbitration delays.
        The lane drains at most one entry per 2 core cycles (15 ns) against
-       one per 20 ns written, and stops for about 15 core cycles at each
-       event boundary.
+       one per 20 ns written, and stops for up to 9 core cycles (67.5 ns)
+       at each event boundary, so about 4 entries build up there. The most
+       that the testbench's runs reached at commit 3bef36d was 7 entries
+       as the write side counts them and 6 as the read side does (run
+       record Link FIFO occupancy and output overload).
    * - lane store
      - 2 x 128
      - one event written while the previous one is processed
