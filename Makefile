@@ -30,6 +30,7 @@ SYN_NETLIST := $(SYN_DIR)/$(TOP).v
 include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
+include flow/overload.mk
 include flow/backend.mk
 include flow/reports.mk
 include flow/pads.mk

@@ -3,11 +3,15 @@ Link FIFO occupancy and output overload
 
 The review of the one-engine design asked for two figures that the pins do
 not show: how full the link FIFOs get, and what the dispatcher does when the
-output queue is full. Both were measured on the RTL with the new header
-fields (commit 3bef36d) with the testbench of this commit, plus two
-additions that stayed outside the project because they reach inside the
-design: a monitor bound to every ``link_fifo``, and a force on the
-serializer's committed pointer.
+output queue is full. Both were first measured on the RTL with the new
+header fields (commit 3bef36d) with two additions that reach inside the
+design, which the sign-off testbench may not do: a monitor bound to every
+``link_fifo``, and a force on the serializer's committed pointer. Both are
+now committed as ``make overload`` (tests/overload and flow/overload.mk),
+which runs the seven testbench runs with the monitor and two stalled runs
+in the four-state simulator, and fails on a run that does not pass or a
+FIFO that overflows. Its run at commit 6adb454 gave the same figures as
+below (1 minute 24 seconds).
 
 Link FIFOs
 ----------
@@ -111,5 +115,6 @@ After 71 refusals the event number steps by 72 while the skipped events say
 63, so the testbench's receiver treats the frame as lost and waits for the
 next restart mark, as the interface specification requires.
 
-Not checked: the occupancy and the refusal are not part of the testbench,
-and a lane overrun under a held queue did not occur in these runs.
+Not checked: the occupancy and the refusal are not part of the sign-off
+testbench, only of ``make overload``, which CI does not run. A lane overrun
+under a held queue did not occur in these runs.
