@@ -241,8 +241,10 @@ it left to the specification.
        frame counts the refusals in its skipped events (saturating at 63),
        and EVENT_COUNT counts every numbered trigger (specification,
        section Dispatcher).
-     - Every frame's number and skipped events are checked against the
-       model, and EVENT_COUNT is read at the end of each phase.
+     - ``make overload``: the output held for 30 and 100 triggers, every
+       frame's number and skipped events checked against the model, and
+       EVENT_COUNT read at the end. In the testbench every frame's number
+       and skipped events are checked as well.
        ``+test=overload +seed=3`` sends the longest frames that the links
        can cause. With one engine they cannot hold the queue full (see the
        note below), so no run of the testbench refuses a trigger.
@@ -304,7 +306,8 @@ The queue-full case of A2 cannot be reached from the pins with one engine.
 The first frame after contexts that work against the data is 38 words long,
 above the link's 34.1 words per event, but the update moves every
 probability by up to 32 per event, and the frames after it shrink to well
-below 34 words. The refusal was therefore exercised only in a separate run
-that held the serializer's committed pointer, which the testbench may not
-do. The run records Link FIFO occupancy and output overload, and Mutation
+below 34 words. The refusal is therefore exercised by ``make overload``,
+which holds the serializer's committed pointer for 30 and for 100 triggers
+(1 and 71 refusals) and checks every frame against the model. The sign-off
+testbench may not do this, and CI does not run it. The run records Link FIFO occupancy and output overload, and Mutation
 run on the one-engine design, give the figures.
