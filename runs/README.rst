@@ -121,7 +121,7 @@ propagated. Hold before the tree is listed for information only.
      - mutants.rst
    * - link FIFO occupancy and output overload
      - 3bef36d (RTL)
-     - RTL simulation, outside the testbench
+     - RTL simulation with a bound monitor and a held output (``make overload``)
      - n/a
      - n/a
      - n/a
@@ -129,3 +129,23 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - n/a
      - link_fifo_overload.rst
+   * - review changes integrated, sign-off without the function checks
+     - a5130ea
+     - GDS, sign-off (power and ir stopped on the older testbench)
+     - 0.069 (out_data[3]), +1.087 register paths
+     - 0
+     - +0.063
+     - 4 edges at capacity
+     - 0
+     - 676,314
+     - closing_signoff.rst
+   * - closing run from a clean checkout
+     - 6adb454
+     - SIGNOFF PASS, every project script passing
+     - 0.069 (out_data[3]), +1.087 register paths
+     - 0
+     - +0.063
+     - 4 edges at capacity
+     - 0
+     - 676,314
+     - closing_signoff.rst, signoff.csv
