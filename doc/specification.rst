@@ -1322,7 +1322,7 @@ On the site grid (0.48 um sites and 3.78 um rows) the core is 1,501.92 x
 1,500.66 um, which the cells and macros of that netlist filled to 56.05%.
 The changes after the freeze for the review of the one-engine design (the
 split drop counts, refused events and the context restart) add 6,296 um2 of
-cells, so the netlist of the closing run fills the same core to 56.33%,
+cells, so the netlist of commit 6adb454 fills the same core to 56.33%,
 within the 0.5 points that the utilization check allows.
 
 Outside the core each side has 56 um for the power ring and its clearance,
@@ -1633,20 +1633,21 @@ which run covers each finding.
 Status
 ======
 
-The design is not yet signed off. The whole sign-off run of the routed chip
-at commit 6f4c949 passed 28 checks (timing in both modes at every corner,
-DRC, LVS, antennas, routing, IR drop, power, crossings, equivalence of the
-final netlist with the synthesized one, gate-level simulation, coverage and
-mutants) and failed one, ``rtl``, which could not pair the bit packer's
-charge slots by name. The register arrays are now packed, so that synthesis
-keeps every register under the name that the RTL reader gives it, and ``rtl``
-passes on its own run. The project's scripts pass: insertion delay
-2.584 ns and skew 0.389 ns at the slow corner, hold buffers 0.54% of the cell
-area, the scan flush, the four-state run and the pad list check.
+The design is signed off. The whole sign-off run of commit 6adb454, made from
+a clean checkout by ``make signoff-record``, ended with SIGNOFF PASS for the
+level ``kumara`` (29 checks passed, among them ``rtl``, which pairs every
+register by name since the register arrays are packed), and every project
+script passed: insertion delay 3.072 ns and skew 0.278 ns at the slow corner,
+hold buffers 0.79% of the cell area, utilization 56.33% on the frozen core,
+the scan flush, the four-state run and the pad list check. The worst setup
+slack is +0.069 ns on ``out_data`` and the worst register path +1.087 ns, at
+the slow corner. The run record Closing sign-off from a clean checkout has
+the figures.
 
-The RTL is frozen at that commit, with the die of 2,254 x 2,254 um and the
-core box from (375.84, 374.22) to (1877.76, 1874.88) um.
+The RTL was frozen at commit 6f4c949, with the die of 2,254 x 2,254 um and the
+core box from (375.84, 374.22) to (1877.76, 1874.88) um. It was changed after
+the freeze, within that outline, for the review of the one-engine design.
 
 Still estimates: the fast-corner SRAM windows (the kit ships its fast SRAM
 view at -55 C only), and the figures for two and three engines in Sizes and
-budgets. Not run: the extra IHP DRC rules and the strict antenna deck.
+budgets. Not run: a release run of the sign-off command.
