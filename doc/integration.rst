@@ -7,65 +7,420 @@ contains its own ring of 59 pads around the core, so the team that takes it
 over packages it and puts it on the module board rather than instantiating
 it. The die is 2,254 um square in IHP SG13G2, a size set by the core as the
 specification derives it in section Floorplan, and goes into a 64-lead QFN
-with an exposed paddle. The four front-end links enter on the west and
-south edges, the output link and SPI sit on the east edge, and the clock,
-reset and test pins are in the middle of the north edge. What the chip does
-at its ports, with their timing, is in the interface specification. These
-notes cover what the chip needs from the package and the board.
+with an exposed paddle. The four front-end links enter on the west and south
+edges, the output link and SPI sit on the east edge, and the clock, reset and
+test pins are in the middle of the north edge. What the chip does at its
+ports is in the interface specification. These notes cover what the chip
+needs from the package and the board, its timing at the pins, reset and test,
+and the views that we hand over.
+
+Figures in these notes come from the sign-off run of commit 6adb454 (``make
+signoff`` from a clean checkout), unless a paragraph names another run. That
+run ended with SIGNOFF PASS (29 checks passed), and every project script of
+``make signoff`` passed. The run record Closing sign-off from a clean
+checkout has its figures. The full flat timing is in Kumara-SCC flat timing
+and the clock tree in Kumara-SCC clock report, both generated from that run
+by ``make handoff-docs``.
 
 
-Hand-off
+Package and bonding
+===================
+
+The leads of the package are numbered counter-clockwise seen from the top,
+starting at the north end of the west side. The west side holds leads 1 to
+16, the south side 17 to 32, the east side 33 to 48 and the north side 49 to
+64. The die sits in the package unrotated, with its north edge towards leads
+49 to 64. The bonding of every pad is kept in ``doc/bonding.csv``, one row
+per lead (with an empty pad for a free lead) and one row per down-bonded pad.
+
+The 64-lead QFN has 16 leads a side, while the west and south edges carry 18
+pads each. The core VSS and IOVSS pads of every edge (eight pads) are
+therefore down-bonded to the exposed paddle just outside the die edge,
+between the wires of their neighbours. That leaves 16, 16, 13 and 6 pads on
+the leads of the west, south, east and north sides.
+
+A wire crosses no other wire when the lead numbers run the same way as the
+bond pads along each side. Along the west side, for example, the pads are
+bonded from north to south to leads 1, 2, 3 and on. On the east and north
+sides the pads take consecutive leads in the middle of the side, and the free
+leads are left at the corners, where the wires would be longest. The east
+side has one free lead at its south end (33) and two at its north end (47 and
+48), and the north side has five at each end (49 to 53 and 60 to 64). A free
+lead has no wire and can be left open or tied to ground on the board.
+
+The pad list and the bonding tables of each side are at the end of these
+notes. ``make handoff-docs`` also draws the bonding diagram
+(``build/handoff/docs/pads/bonding.png``) from the final DEF and
+``doc/bonding.csv`` with ``scripts/bonding_diagram.py``. It shows the die,
+the pads and the bond pads to scale, and the lead frame as a schematic,
+because the package outline is not chosen yet.
+
+
+Supplies
 ========
 
-The views are built from a checkout by ``make`` targets into ``build/``,
-apart from the constraints, which are handed over as written. The layout flow
-currently ends at detailed placement, so the views that need a routed
-database are still to come.
+Each edge has one pad of each supply. The core VSS and IOVSS pads are
+down-bonded to the paddle, and the VDD and IOVDD pads each have a lead.
 
-.. list-table:: Hand-off views
+.. list-table:: Supplies
    :header-rows: 1
-   :widths: 26 20 30 24
+   :widths: 14 10 16 30 30
 
-   * - View
-     - Target
-     - Output
-     - State
-   * - GDS with seal ring and fill
-     - ``make gds``
-     - ``build/pnr/kumara_chip.gds``
-     - to come, after routing
-   * - Pad list and bonding diagram
-     - ``make check-pads``, ``make bonding-diagram``
-     - this document, ``doc/bonding.csv``, ``build/pads/``
-     - available
-   * - Clock report with each macro's arrival
-     - ``make clock-report``
-     - ``build/pnr/reports/clock_report.txt``
-     - The target exists. Its figures mean something once the clock tree is
-       built.
-   * - Flat timing with extracted parasitics, ``func`` and ``shift`` modes
-     - ``make signoff``
-     - ``build/signoff/kumara/``
-     - to come, after routing
-   * - Netlist
-     - ``make synth``, ``make place``
-     - ``build/syn/kumara_chip.v``, ``build/pnr/placed.v``
-     - Synthesized and placed netlists are available (the placed one holds
-       the scan chains). The routed netlist is to come.
-   * - SDC
-     - none
-     - ``constraints/kumara_func.sdc``, ``constraints/kumara_shift.sdc``
-     - available as written for the chip
-   * - SPEF
-     - none
+   * - Supply
+     - Nominal
+     - Timed range
+     - Pads
+     - Bonding
+   * - ``VDD`` (core)
+     - 1.2 V
+     - 1.08 to 1.32 V
+     - ``u_pad_vdd_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadVdd``)
+     - leads 2, 25, 45 and 58
+   * - ``VSS`` (core)
+     - 0 V
      -
-     - to come, with extraction after routing
-   * - LEF and Liberty
-     - none
+     - ``u_pad_vss_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadVss``)
+     - paddle
+   * - ``IOVDD`` (pad ring)
+     - 3.3 V
+     - 3.0 to 3.6 V
+     - ``u_pad_iovdd_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadIOVdd``)
+     - leads 1, 17, 46 and 59
+   * - ``IOVSS`` (pad ring)
+     - 0 V
      -
-     - no target yet
+     - ``u_pad_iovss_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadIOVss``)
+     - paddle
 
-The design is not signed off.
+The timed range is that of the slow corner (1.08 V, 3.0 V, 125 C) and the
+fast corner (1.32 V, 3.6 V, -40 C). On the die VSS and IOVSS are separate
+nets, and they meet only at the paddle. The paddle is therefore the only
+ground of the chip and must be soldered to the board's ground.
+
+All eight supply leads must be connected: VDD on leads 2, 25, 45 and 58, and
+IOVDD on leads 1, 17, 46 and 59. The four VDD pads feed the core ring, and
+the static IR drop of the specification was computed with all four as the
+only sources (0.22% on VDD and 0.20% on VSS in this run). The four IOVDD
+pads feed the pad ring from every edge.
+
+Signals swing between IOVSS and IOVDD. The input pads (``sg13g2_IOPadIn``)
+contain only clamp diodes and a level shifter, with no pull resistor.
+
+
+Board
+=====
+
+The timing of the chip rests on these assumptions about the board.
+
+Output load
+   Every output (``out_clk``, ``out_data[5:0]`` and ``spi_miso``) is an
+   ``sg13g2_IOPadOut30mA`` timed into 10 pF. The pad's slow Liberty limits
+   (2.6 pF and 1.2 ns) lie below that load, while its delay tables reach
+   30 pF, so sign-off holds the pads' outside pins to the range of the
+   tables and does not judge their slew. A load above 10 pF is outside what
+   was timed.
+
+Input drive
+   The constraints take an ``sg13g2_buf_4`` as the driver of every input,
+   which means sharp edges at the pins. A slow edge at a link pin eats into
+   the link margins given below.
+
+Matched traces
+   The link and output link budgets are set at the chip's pins. Each
+   front-end's ``lnkN_clk`` must be routed with its frame and data lines,
+   and ``out_clk`` with ``out_data[5:0]``, because any skew between them
+   comes straight out of the margins below. The output link has the least
+   to spare (see Timing at the pins).
+
+Undriven inputs
+   ``test_mode`` and ``scan_en`` must be tied to IOVSS. No input may float,
+   since the pads have no pull resistors. ``spi_cs_n`` needs a pull-up if the
+   SPI host can release it, because it must be high while ``rst_n`` rises.
+
+
+Timing at the pins
+==================
+
+The constraints describe each interface at the chip's pins, with the board
+driver and load above. The flat timing of the routed chip with sign-off's
+extraction (Kumara-SCC flat timing) gives the slack of every port at the slow,
+typical and fast corners, and its worst figures agree with sign-off's to
+within 3.4 ps. The table takes the worst slack over the three corners, with
+the corner where it occurs, and turns it into the window that the chip needs,
+or gives, at its pins. For an input, the chip needs the data stable from the
+budget's setup less the setup slack before the capturing edge to the budget's
+hold less the hold slack after it. ``spi_mosi``, for example, changes 0 to
+40 ns after a falling edge at 10 MHz, which gives it 10 ns of setup and 50 ns
+of hold about the next rising edge. For an output, the far side gets the
+budget plus the slack.
+
+.. list-table:: Port timing at the pins, worst over the corners (ns)
+   :header-rows: 1
+   :widths: 22 26 13 13 26
+
+   * - Ports
+     - Budget of the constraints
+     - Setup slack
+     - Hold slack
+     - At the pins
+   * - link 0 (``lnk0_frame``, ``lnk0_data[4:0]``)
+     - valid 3.5 before and after each ``lnk0_clk`` edge
+     - 2.661 (slow)
+     - 2.708 (slow)
+     - stable from 0.84 before to 0.79 after each edge
+   * - link 1 (``lnk1_frame``, ``lnk1_data[4:0]``)
+     - valid 3.5 before and after each ``lnk1_clk`` edge
+     - 2.594 (slow)
+     - 2.855 (slow)
+     - stable from 0.91 before to 0.65 after each edge
+   * - link 2 (``lnk2_frame``, ``lnk2_data[4:0]``)
+     - valid 3.5 before and after each ``lnk2_clk`` edge
+     - 2.568 (slow)
+     - 2.851 (slow)
+     - stable from 0.93 before to 0.65 after each edge
+   * - link 3 (``lnk3_frame``, ``lnk3_data[4:0]``)
+     - valid 3.5 before and after each ``lnk3_clk`` edge
+     - 2.807 (slow)
+     - 2.483 (slow)
+     - stable from 0.69 before to 1.02 after each edge
+   * - ``out_data[5:0]``
+     - receiver setup 6.0 and hold 2.0 about rising ``out_clk``
+     - 0.068 (slow)
+     - 5.220 (fast)
+     - valid from 6.07 before to 7.22 after each rising edge
+   * - ``spi_mosi``
+     - changes 0 to 40 after falling ``spi_sclk``
+     - 9.166 (slow)
+     - 49.229 (slow)
+     - stable from 0.83 before to 0.77 after each rising edge
+   * - ``spi_cs_n``
+     - as ``spi_mosi``, as recovery and removal
+     - 6.461 (slow)
+     - 0.351 (fast)
+     - falls at least 3.54 before the first rising edge
+   * - ``spi_miso``
+     - valid 35 before rising ``spi_sclk``
+     - 7.810 (slow)
+     - 52.345 (fast)
+     - valid from 42.81 before to 52.34 after each rising edge
+   * - scan inputs (``lnk0_data[4:0]``, ``lnk1_data[0]``), shift
+     - change 5 to 15 after rising ``core_clk``
+     - 5.261 (fast)
+     - 2.526 (slow)
+     - may change from 2.47 to 20.26 after the edge
+   * - ``scan_en``, shift
+     - change 5 to 15 after rising ``core_clk``
+     - 3.059 (slow)
+     - 2.891 (slow)
+     - may change from 2.11 to 18.06 after the edge
+   * - scan outputs (``out_data[5:0]``), shift
+     - sampled 10 before the next rising ``core_clk``
+     - 1.164 (slow)
+     - 22.975 (fast)
+     - valid from 11.16 before to 22.98 after the next rising edge
+
+For example, lane 2's data may become valid up to 2.57 ns later than the
+link promises, and lane 3's may change up to 2.48 ns sooner after an edge.
+That is what the skew between a link clock and its data may take, on the
+board and in the front-end driver together.
+
+The output link has 0.068 ns of setup to spare at the slow corner and
+5.22 ns of hold at the fast one. Trace skew that delays ``out_data``
+against ``out_clk`` comes straight out of the setup margin. Because hold has
+several nanoseconds to spare, a board may route ``out_clk`` longer than the
+data lines to move margin from hold to setup. With 1 ns more on ``out_clk``
+the receiver gets about 1.07 ns of setup and 4.22 ns of hold.
+
+The SPI figures are at 10 MHz. ``spi_cs_n`` ends the clear of the SPI shift
+logic and is timed as recovery and removal against ``spi_sclk``, so its fall
+must come at least 3.5 ns before the first rising ``spi_sclk`` edge (the
+constraints ask for 10 ns). ``rst_n`` is asynchronous and bounded to one
+core period inside the chip, with no budget at the pin.
+
+In scan shift (25 MHz) the tester's inputs may change from 2.5 to 20.3 ns
+after the rising ``core_clk`` edge (``scan_en`` from 2.1 to 18.1 ns), and
+the scan outputs settle 28.8 ns after it, 1.16 ns before they are sampled.
+
+
+Reset and clocks
+================
+
+The chip has three resets that a user can apply: ``rst_n`` for the whole
+chip, ``spi_cs_n`` high for the SPI shift logic, and a lane's bit of
+LANE_ENABLE for that lane. The interface specification (section Resets) gives
+what each one clears, and the specification (section Clocks, resets and test)
+derives the minimum lengths.
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 24 18 58
+
+   * - Reset
+     - Minimum length
+     - Release
+   * - ``rst_n`` low
+     - 60 ns
+     - The core runs from the second rising edge of ``core_clk`` after
+       ``rst_n`` rises, and ``out_clk`` starts with the next edge. Each link
+       side leaves reset on the second rising edge of its own clock. Each
+       engine then initializes its contexts for 256 core cycles (1.92 us).
+   * - ``spi_cs_n`` high
+     - 200 ns
+     - The next transfer works from its first bit.
+   * - LANE_ENABLE bit ``l`` at 0
+     - 16 core cycles, held by the chip
+     - The lane reset is released when the bit is 1 again and has entered
+       the effective mask. The lane joins the first event whose window its
+       start falls in.
+
+.. list-table:: Board requirements for reset and clocks
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Pin
+     - Requirement
+   * - ``rst_n``
+     - low for at least 60 ns, asynchronous at the pad
+   * - ``core_clk``
+     - 133.3 MHz, running before ``rst_n`` rises
+   * - ``lnk0_clk`` to ``lnk3_clk``
+     - free-running at 50 MHz at most and not below about 44 MHz, and
+       running while ``rst_n`` is released. Each front-end sends at most one
+       event per 2.56 us.
+   * - ``spi_cs_n``
+     - high while ``rst_n`` is released, and high for at least 200 ns between
+       transfers
+   * - ``spi_sclk``
+     - 10 MHz at most, with its first rising edge at least 50 ns after
+       ``rst_n`` rises
+   * - ``test_mode``, ``scan_en``
+     - 0
+
+A link whose clock is stopped while ``rst_n`` rises stays in reset until its
+clock runs and misses the first events, so the front-end chips must be
+clocked before ``rst_n`` rises. A frame bit more than 200 ns after ``rst_n``
+rises is seen. A link clock that stops during an event makes the lane drop
+that event after 400 core cycles, with status 2 in its frame.
+
+With ``spi_cs_n`` low while ``rst_n`` rises, ``rst_n`` would release the SPI
+shift logic untimed, which is why ``spi_cs_n`` must be high then.
+
+The calibration SRAMs hold undefined words after power-up, while every lane
+is enabled from reset (LANE_ENABLE is 0xF). Frames sent before the tables are
+loaded therefore carry clusters found with undefined pedestals and
+thresholds. A host brings the chip up like this:
+
+#. Hold ``rst_n`` low for at least 60 ns with ``core_clk`` and the link
+   clocks running and ``spi_cs_n`` high, then release it.
+#. Write LANE_ENABLE (0x0800) to 0.
+#. Load the 512 calibration words (0x0000 to 0x01FF).
+#. Write LANE_ENABLE to 0xF. Each lane joins the events that its front-end
+   starts from 200 ns after the write on.
+
+The engines refuse context accesses for the first 1.92 us after every reset,
+which matters only to a host that reads or writes the contexts.
+
+
+Test mode and scan
+==================
+
+With ``test_mode`` at 1, every internal clock is replaced by ``core_clk``
+through a clock mux per domain (``out_clk`` then shows ``core_clk``), the
+reset synchronizers pass ``rst_n`` straight through, ``rst_n`` alone clears
+the chip, and ``scan_en`` opens every clock gate. The six scan chains then
+connect to pins. ``scan_en`` at 1 shifts the chains, and at 0 the next
+``core_clk`` edge captures, clocking the link, SPI and core flops together.
+
+The chains of the final layout (``build/pnr/scan_chains.txt``) are:
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 12 22 22 12 12 20
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+     - Latency
+     - Lockup latches
+   * - 0
+     - ``lnk0_data[0]``
+     - ``out_data[0]``
+     - 993
+     - 992
+     - 4
+   * - 1
+     - ``lnk0_data[1]``
+     - ``out_data[1]``
+     - 993
+     - 992
+     - 2
+   * - 2
+     - ``lnk0_data[2]``
+     - ``out_data[2]``
+     - 992
+     - 991
+     - 2
+   * - 3
+     - ``lnk0_data[3]``
+     - ``out_data[3]``
+     - 993
+     - 992
+     - 0
+   * - 4
+     - ``lnk0_data[4]``
+     - ``out_data[4]``
+     - 993
+     - 992
+     - 0
+   * - 5
+     - ``lnk1_data[0]``
+     - ``out_data[5]``
+     - 993
+     - 992
+     - 5
+
+Each chain starts on the falling-edge capture flop of its own scan-in pin,
+and the output register of its scan output takes the chain's last bit on a
+falling edge too, half a cycle after the last flop. A bit applied in shift
+cycle ``k`` therefore appears at the scan output in cycle ``k`` plus the flop
+count less one, which is the latency above. The output register is not
+counted as a chain flop. A lockup latch (``sg13g2_dllrq_1``) sits at each
+change of clock domain between two flops of one edge, 13 in all. It is
+open while the launching flop's clock pin is low, so it holds the bit for half
+a shift cycle against the skew between the link, SPI and core branches of
+``core_clk``. A falling-edge flop followed by a rising one needs none.
+
+Note that the interface specification (section Test mode) still gives 984
+flops and a latency of 983 for every chain, the figures of an earlier
+netlist. The table above is the final layout's.
+
+A pattern must hold these conditions:
+
+- ``test_mode`` at 1 and ``rst_n`` at 1 for the whole pattern.
+- ``scan_en`` at 1 while shifting and 0 for the capture cycles. One load
+  takes 993 shift cycles, set by the longest chain.
+- ``core_clk`` at 25 MHz at most. Inputs change 5 to 15 ns after its rising
+  edge at the pins, and outputs are sampled 10 ns before the next rising
+  edge, into 10 pF.
+- The link clocks and ``spi_sclk`` held still. Test mode takes every clock
+  from ``core_clk`` and every clear from ``rst_n``, so their levels should
+  not matter, but the shift simulation only held them at 0, with
+  ``spi_cs_n`` at 1 and at 0.
+
+The SRAMs are not in the chains. A capture loads their read-data registers
+with whatever the macros put out, which no shift can set, so a pattern must
+treat those registers as unknown after a capture unless it has written and
+read the macros itself.
+
+``make scan-flush`` simulates shifting through every chain on the placed
+netlist and must fail in exactly one chain on a copy in which that chain is
+cut. In the run of commit 6adb454 it passed on all six chains over 5,000
+shift cycles, and the cut copy failed in chain 2 alone. The shift mode
+(``constraints/kumara_shift.sdc``) times shift and capture paths between
+all domains at 25 MHz, and sign-off and the flat timing pass it at every
+corner. No test patterns have been generated, and no capture cycle has been
+simulated.
 
 
 Views
@@ -90,8 +445,8 @@ views are build output and are not committed.
      - ``kumara_chip.gds``
      - A copy of ``build/pnr/kumara_chip.gds`` from ``make gds``, the file
        that sign-off judges.
-     - None of its own. It was compared with that file by ``cmp`` in the
-       runs below.
+     - Sign-off's DRC and LVS in the run of commit 6adb454. The copy was
+       compared with that file by ``cmp``.
    * - LEF abstract
      - ``kumara_chip.lef``
      - The 2,254 um die is blocked on every layer that the layout uses, and
@@ -166,9 +521,11 @@ the netlist and the SPEF:
   clock on its own port.
 - The ``out_data`` arcs are written against the falling edge of
   ``core_clk``. In flat timing the ``out_data`` registers launch on the
-  rising edge (``out_div_clk`` falls with it). The slow model's delay at
-  10 pF is 8.35 ns, against 8.77 ns from the rising edge in flat timing, so
-  the model places ``out_data`` half a core period early.
+  rising edge (``out_div_clk`` falls with it). The slow model gives 9.97 ns
+  from the falling edge to ``out_data[3]`` into 10 pF, at the 0.40 ns edge
+  of the constraints' driver, against 10.49 ns from the rising edge at the
+  pin in flat timing, so the models place ``out_data`` half a core period
+  from the edge that launches it.
 
 The model writer also leaves out the exceptions that have ``-to``. In the
 functional constraints these are the bounds of the clock-domain crossings,
@@ -178,190 +535,115 @@ which lie inside the chip and on no port's path.
 Run
 ---
 
-The target was run on commit 45bff3f in a fresh clone with an empty build
-folder, and again there after its ``build/handoff/`` was removed. These
-runs and a working build that already held the layout gave the same LEF,
-netlists, models and SDC byte for byte. The GDS and SPEF files differed only
-in their date fields.
-
-.. list-table:: Runs of ``make handoff`` on commit 45bff3f (4 layout threads)
-   :header-rows: 1
-   :widths: 50 25 25
-
-   * - Starting point
-     - Wall time
-     - Result
-   * - Clean checkout, synthesis and layout included
-     - 7 min 1 s
-     - every check passed
-   * - Layout built, views removed
-     - 1 min 22 s
-     - every check passed
-   * - Views built, nothing changed
-     - 1 s
-     - nothing rebuilt
-
-The sign-off extraction takes about 45 s of the views' time. The read-back
-of that run printed:
+The views of the final layout were made by ``make handoff`` at commit
+67754ce, whose flow and design are those of commit 6adb454, in a scratch
+checkout whose build folder held the final database, DEF, GDS and port nets
+of the sign-off run of commit 6adb454. The target then made every view from
+them and ran every check, without rebuilding the layout. It took 1 min 29 s
+with 4 layout threads, of which the sign-off extraction took 42 s. The GDS
+copy has the SHA-256 that sign-off's report gives for the file it judged,
+and the SDC copies are identical to the constraints. The read-back printed:
 
 ::
 
    PASS abstract: kumara_chip, 2254.0 x 2254.0 um, 43 signal and 4 supply pins
    PASS model kumara_chip_slow: 43 pins, as in the abstract
-   PASS netlist build/handoff/kumara_chip_power.v: 37043 instances, 37453 nets
+   PASS model kumara_chip_typ: 43 pins, as in the abstract
+   PASS model kumara_chip_fast: 43 pins, as in the abstract
+   PASS netlist build/handoff/kumara_chip_power.v: 39897 instances, 40311 nets
    PASS supply pins: every one connected
-   PASS parasitics build/handoff/kumara_chip_slow.spef: every connected net annotated (167 drivers of nets with one pin have none)
+   PASS parasitics build/handoff/kumara_chip_slow.spef: every connected net annotated (166 drivers of nets with one pin have none)
    without the port nets: FAIL build/handoff/work/extraction/parasitics/slow_1p08V_125C.spef: 43 connected nets without parasitics and 0 in part
 
-The 167 drivers without parasitics are 162 unused SRAM data outputs and
-five clock leaf buffers that drive nothing. Their nets have no other pin
-and no wire.
+The drivers without parasitics are unused SRAM data outputs and clock leaf
+buffers that drive nothing. Their nets have no other pin and no wire. The
+abstract check failed on each of its three faulty cases and without a LEF,
+as it must.
 
-These points were not checked:
+Runs on commit 45bff3f, on an earlier layout, showed that a clean checkout
+builds the views in about 7 minutes with synthesis and layout, and that a
+second run with nothing changed rebuilds nothing.
 
-- The GDS was not run through DRC or LVS as a view of its own. It is the
-  file that sign-off judges, but no whole sign-off run was made on this
-  layout.
-- The models were compared with flat timing on one ``out_data`` path only.
-  The link and SPI arcs were not compared with flat timing.
-- The abstract was read by OpenROAD and compared with the DEF, but not
-  placed in a package or board tool.
+
+Documents from the run
+----------------------
+
+``make handoff-docs`` makes the documents of the hand-off from a finished
+layout and sign-off run, which it reads as they stand and never rebuilds
+(``BUILD`` and ``SIGNOFF_OUT`` name them, and ``RUN_COMMIT`` the commit that
+built them). It fails if any report that it reads is missing.
+
+.. list-table:: Hand-off documents
+   :header-rows: 1
+   :widths: 18 22 34 26
+
+   * - Document
+     - File
+     - How it is made
+     - Check
+   * - Flat timing of both modes at three corners
+     - ``doc/timing.rst``
+     - ``scripts/flat_timing.tcl`` in the router, one session for each mode
+       and corner, on the final database with sign-off's extraction, then
+       ``scripts/timing_doc.py``
+     - The generator stops on a missing report, path group or port group,
+       and when a worst slack differs from sign-off's by more than 5 ps.
+   * - Clock report with each macro's arrival
+     - ``doc/clock_report.rst``
+     - ``scripts/clock_doc.py`` from ``make clock-report`` of the run
+     - The report's own verdicts against 3.5 ns and 0.6 ns. The generator
+       stops on a missing report or section.
+   * - Pad list and bonding
+     - this document, ``doc/bonding.csv``
+     - ``make check-pads`` on the final DEF
+     - Every item of the pad check, and every table it writes must stand in
+       this document as written.
+   * - Bonding diagram
+     - ``build/handoff/docs/pads/bonding.png``
+     - ``scripts/bonding_diagram.py`` from the final DEF and
+       ``doc/bonding.csv``
+     - Drawn only from a pad ring and table that pass the pad check.
+
+
+Not checked
+===========
+
+These points were not checked, and the integrating team should know them:
+
+- The package's body, lead frame and paddle size are not chosen, so wire
+  lengths, wire angles and loop heights have not been checked against an
+  assembly house's rules. The bonding diagram draws the lead frame as a
+  schematic only.
+- Whether the paddle, as the only ground, carries the current of both
+  grounds is part of the board and package design and has not been looked
+  at.
+- The Liberty models time ``out_data`` from the wrong edge of ``core_clk``
+  and have no arc to ``out_clk`` (section Limits of the timing models). The
+  fault is not fixed, so the output link must be timed flat with the
+  netlist and the SPEF. The models' link and SPI arcs were not compared with
+  flat timing.
+- The package, bond wires and board traces are in no timing figure, and no
+  crosstalk was computed. The output pads' slew into 10 pF is not judged,
+  because the load lies beyond their Liberty limits.
 - The bond pads' own capacitance (about 0.09 pF each) is in none of the
   views.
-
-Supplies
-========
-
-Each edge has one pad of each supply. The core VSS and IOVSS pads are
-down-bonded to the exposed paddle, and the VDD and IOVDD pads each have a
-lead.
-
-.. list-table:: Supplies
-   :header-rows: 1
-   :widths: 14 10 16 30 30
-
-   * - Supply
-     - Nominal
-     - Timed range
-     - Pads
-     - Bonding
-   * - ``VDD`` (core)
-     - 1.2 V
-     - 1.08 to 1.32 V
-     - ``u_pad_vdd_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadVdd``)
-     - leads 2, 25, 45 and 58
-   * - ``VSS`` (core)
-     - 0 V
-     -
-     - ``u_pad_vss_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadVss``)
-     - paddle
-   * - ``IOVDD`` (pad ring)
-     - 3.3 V
-     - 3.0 to 3.6 V
-     - ``u_pad_iovdd_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadIOVdd``)
-     - leads 1, 17, 46 and 59
-   * - ``IOVSS`` (pad ring)
-     - 0 V
-     -
-     - ``u_pad_iovss_w``, ``_s``, ``_e``, ``_n`` (``sg13g2_IOPadIOVss``)
-     - paddle
-
-The timed range is that of the slow corner (1.08 V, 3.0 V, 125 C) and the
-fast corner (1.32 V, 3.6 V, -40 C). On the die VSS and IOVSS are separate
-nets, and they meet only at the paddle. The paddle is therefore the only
-ground of the chip and must be soldered to the board's ground.
-
-The four VDD pads feed the core ring, and the static IR drop of the
-specification is computed with all four as the only sources. Every VDD lead
-and every IOVDD lead must therefore be connected.
-
-Signals swing between IOVSS and IOVDD. The input pads (``sg13g2_IOPadIn``)
-contain only clamp diodes and a level shifter, with no pull resistor.
-
-
-Board
-=====
-
-The timing of the chip rests on these assumptions about the board.
-
-Output load
-   Every output (``out_clk``, ``out_data[5:0]`` and ``spi_miso``) is an
-   ``sg13g2_IOPadOut30mA`` timed into 10 pF. The kit's Liberty limits for
-   this pad lie below 10 pF, so sign-off holds the pads to the range of their
-   delay tables instead. A load above 10 pF is outside what was timed.
-
-Input drive
-   The constraints take an ``sg13g2_buf_4`` as the driver of every input,
-   which means sharp edges at the pins. A slow edge at a link pin eats into
-   the 3.5 ns window on each side of the forwarded edge.
-
-Matched traces
-   The link window and the output link budget are set at the chip's pins.
-   Each front-end's ``lnkN_clk`` must be routed with its frame and data lines,
-   and ``out_clk`` with ``out_data[5:0]``, at matched delays, because any skew
-   between them comes straight out of those margins.
-
-Undriven inputs
-   ``test_mode`` and ``scan_en`` must be tied to IOVSS. No input may float,
-   since the pads have no pull resistors. ``spi_cs_n`` needs a pull-up if the
-   SPI host can release it, because it must be high while ``rst_n`` rises.
-
-
-Reset and clocks
-================
-
-.. list-table:: Board requirements for reset and clocks
-   :header-rows: 1
-   :widths: 28 72
-
-   * - Pin
-     - Requirement
-   * - ``rst_n``
-     - low for at least 60 ns, asynchronous at the pad
-   * - ``core_clk``
-     - 133.3 MHz, running before ``rst_n`` rises. The core leaves reset on
-       its second rising edge after ``rst_n`` rises.
-   * - ``lnk0_clk`` to ``lnk3_clk``
-     - free-running at 50 MHz at most and not below about 44 MHz, and
-       running while ``rst_n`` is released. Each front-end sends at most one
-       event per 2.56 us.
-   * - ``spi_cs_n``
-     - high while ``rst_n`` is released, and high for at least 200 ns between
-       transfers
-   * - ``spi_sclk``
-     - 10 MHz at most, with its first rising edge at least 50 ns after
-       ``rst_n`` rises
-   * - ``test_mode``, ``scan_en``
-     - 0
-
-Each link domain leaves reset on the second rising edge of its own clock
-after ``rst_n`` rises, and a frame bit more than 200 ns after ``rst_n`` rises
-is seen. A link whose clock is stopped at that moment stays in reset until
-its clock runs and misses the first events, so the front-end chips must be
-clocked before ``rst_n`` rises. A link clock that stops during
-an event makes the lane drop that event after 400 core cycles, with status 2
-in its frame.
-
-The SPI shift logic is cleared while ``spi_cs_n`` is high and released by its
-falling edge, which is the release that the constraints time against
-``spi_sclk``. With ``spi_cs_n`` low while ``rst_n`` rises, ``rst_n`` would
-release that logic untimed.
-
-The calibration SRAMs hold undefined words after power-up, while every lane
-is enabled from reset (LANE_ENABLE is 0xF). Frames sent before the tables are
-loaded therefore carry clusters found with undefined pedestals and
-thresholds. A host brings the chip up like this:
-
-#. Hold ``rst_n`` low for at least 60 ns with ``core_clk`` and the link
-   clocks running and ``spi_cs_n`` high, then release it.
-#. Write LANE_ENABLE (0x0800) to 0.
-#. Load the 512 calibration words (0x0000 to 0x01FF).
-#. Write LANE_ENABLE to 0xF. Each lane joins the events that its front-end
-   starts from 200 ns after the write on.
-
-The engines initialize their contexts for 1.92 us after every reset and
-refuse context accesses until then, which matters only to a host that reads
-or writes the contexts.
+- The fast-corner figures use the SRAMs' view at -55 C for the cells'
+  -40 C, so the SRAM part of them is an estimate.
+- No test patterns were generated or simulated, and the scan flush ran on
+  the placed netlist, not the routed one.
+- No IBIS or other board-level model of the pads is handed over.
+- The abstract was read by OpenROAD and compared with the DEF, but not
+  placed in a package or board tool.
+- DRC and LVS take the SRAMs, pad cells, corners, pad fillers and bond
+  pads as the kit's black boxes. Sign-off's DRC did not count the 720
+  markers inside them where a bond pad meets its pad cell (rules
+  ``Pad.fR_M2`` to ``Pad.fR_TM2``), and its antenna check skips the inputs
+  of the bond pads and output pads, whose LEF has no gate area.
+- The static IR drop covers VDD and VSS only. The pad ring supplies
+  (IOVDD, IOVSS) feed no core logic and were not analysed, nor was the
+  pads' own current.
+- The sign-off run of commit 6adb454 was not a release run of the sign-off
+  command.
 
 
 Pad list
@@ -369,15 +651,13 @@ Pad list
 
 The order counts along each edge in the layout's direction, from the south
 on the west and east edges and from the west on the south and north edges.
-The lead numbering is explained under Bonding.
+The lead numbering is explained under Package and bonding.
 
-The pad list and the bonding tables are written by
-``scripts/check_pads.py --tables`` (``make check-pads``, output
-``build/pads/pad_tables.rst``). The copies here come from the placement of
-the design at commit 91047c7, on which every item of the check passed. They
-must be written again after any change to the pad ring or to
-``doc/bonding.csv``.
-
+The pad list and the bonding tables are written by ``scripts/check_pads.py
+--tables``. ``make handoff-docs`` runs the pad check on the final DEF and
+fails unless every one of its tables stands here as it writes them. The
+copies here are those of the final layout of commit 6adb454, on which every
+item of the check passed.
 
 =====================  =====  =====  =======================  ======
 Pad                    Edge   Order  Cell                     Lead
@@ -443,35 +723,8 @@ Pad                    Edge   Order  Cell                     Lead
 ``u_pad_iovss_n``      north  8      ``sg13g2_IOPadIOVss``    paddle
 =====================  =====  =====  =======================  ======
 
-
 Bonding
 =======
-
-The leads of the package are numbered counter-clockwise seen from the top,
-starting at the north end of the west side. The west side holds leads 1 to
-16, the south side 17 to 32, the east side 33 to 48 and the north side 49 to
-64. The die sits in the package unrotated, with its north edge towards
-leads 49 to 64. The bonding of every pad is kept in ``doc/bonding.csv``, one
-row per lead (with an empty pad for a free lead) and one row per
-down-bonded pad.
-
-A wire crosses no other wire when the lead numbers run the same way as the
-bond pads along each side, so along the west side, for example, the pads are
-bonded from north to south to leads 1, 2, 3 and on. The VSS and IOVSS pads
-are down-bonded to the paddle just outside the die edge, between the wires
-of their neighbours. That leaves 16, 16, 13 and 6 pads on the leads of the
-west, south, east and north sides. On the east and north sides the pads take
-consecutive leads in the middle of the side, and the free leads are left at
-the corners, where the wires would be longest. The east side has one free
-lead at its south end (33) and two at its north end (47 and 48), and the
-north side has five at each end (49 to 53 and 60 to 64). A free lead has no
-wire and can be left open or tied to ground on the board.
-
-``make bonding-diagram`` draws ``build/pads/bonding.png`` from the placed
-layout and ``doc/bonding.csv`` with ``scripts/bonding_diagram.py``. It shows
-the die, the pads and the bond pads to scale, and the lead frame as a
-schematic, because the package outline is not chosen yet.
-
 
 West side
 ---------
@@ -577,15 +830,15 @@ paddle  ``u_pad_vss_n``      VSS            1525.0, 2149.0
 64      not connected
 ======  ===================  =============  ====================
 
+Pad check
+=========
 
-Checks
-======
-
-``make check-pads`` runs ``scripts/check_pads.py`` on the placed layout
-(``build/pnr/placed.def``), with the pad order of ``flow/settings.tcl``, the
-table Signal ports of the interface specification (section Ports and pads)
-and ``doc/bonding.csv``. Each item prints PASS or FAIL, and the script exits
-non-zero on any failure or on an input that it cannot read.
+``scripts/check_pads.py`` reads the pad order of ``flow/settings.tcl``, the
+table Signal ports of the interface specification (section Ports and pads),
+``doc/bonding.csv`` and a layout. ``make check-pads`` runs it on the placed
+layout in CI, and ``make handoff-docs`` on the final one. Each item prints
+PASS or FAIL, and the script exits non-zero on any failure or on an input
+that it cannot read.
 
 .. list-table:: Items of the pad check
    :header-rows: 1
@@ -624,28 +877,24 @@ non-zero on any failure or on an input that it cannot read.
 
 The target then runs the check on each faulty case in ``tests/cases`` and
 fails if a case passes, or fails without the item named on its Expected
-line. It also fails if the check passes without a layout. On the
-placement of commit 91047c7 every item passed, and the cases failed as
-intended:
+line. It also fails if the check passes without a layout. On the final DEF
+of commit 6adb454 every item passed, the tables came out as they stand here,
+and the cases failed as intended:
 
 ::
 
+   PASS pad_count: 59 pad cells, 43 signal and 16 supply expected
+   PASS pad_cells: cells as the interface specification and the settings give them
+   PASS pad_edges: every pad on its edge and facing out
+   PASS pad_order: pads in the settings' order along every edge
+   PASS supply_pads: one VDD, VSS, IOVDD and IOVSS pad on every edge
+   PASS bond_pads: 59 bond pads, one in front of every pad cell
+   PASS lead_table: 72 rows
    PASS leads_per_side: west 16, south 16, east 13, north 6 of 16
    PASS down_bonds: 8 pads on the paddle, every VSS and IOVSS pad
    PASS wire_order: lead numbers follow the bond pads along every side
    PASS signal_bonds: 43 signal ports, each from its bond pad to a lead
+   pad check of build/pnr/final.def with doc/bonding.csv: 0 failed
    tests/cases/bonding_crossed_wire.csv: FAIL wire_order: lead numbers follow the bond pads along every side
    tests/cases/bonding_west_17_leads.csv: FAIL leads_per_side: west 17, south 16, east 13, north 6 of 16
    tests/cases/pads_rotated.sed: FAIL pad_edges: every pad on its edge and facing out
-
-These points are not checked yet:
-
-- The package's body, lead frame and paddle size are not chosen, so wire
-  lengths, wire angles and loop heights have not been checked against an
-  assembly house's rules.
-- The check has run on the placed layout. The pad ring is fixed at the
-  floorplan, but the check must run again on the final layout once routing
-  exists.
-- Whether the paddle, as the only ground, carries the current of both
-  grounds is part of the board and package design and has not been looked
-  at.

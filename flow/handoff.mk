@@ -122,3 +122,51 @@ $(HANDOFF_DIR)/views.log: $(HANDOFF_VIEWS) scripts/check_views.tcl
 	@echo "without the port nets: $$(grep -m 1 '^FAIL' $(HANDOFF_WORK)/case.log)"
 	@grep -E '^(PASS|FAIL)' $@.run
 	@mv $@.run $@
+
+# Hand-off documents
+# They are made from a finished layout and sign-off run, which this target never rebuilds. Each
+# input is read as it stands, and a missing one fails the target. RUN_COMMIT names the commit that
+# the run was built from, and must be given when BUILD comes from another checkout.
+SIGNOFF_OUT ?= $(BUILD)/signoff/kumara
+RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
+DOCS_DIR ?= $(HANDOFF_DIR)/docs
+TIMING_DIR := $(DOCS_DIR)/timing
+TIMING_MODES := func shift
+timing_sdc_func := $(FUNC_SDC)
+timing_sdc_shift := $(SHIFT_SDC)
+TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_DIR)/$(mode)_$(corner).txt))
+CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(corner).txt)
+DOC_PADS_DIR := $(DOCS_DIR)/pads
+timing_mode = $(word 1,$(subst _, ,$*))
+timing_corner = $(word 2,$(subst _, ,$*))
+
+.PHONY: handoff-docs flat-timing
+
+flat-timing: $(TIMING_REPORTS)
+
+# one session for each mode and corner, on the final database with sign-off's extraction
+$(TIMING_DIR)/%.txt: FORCE
+	@mkdir -p $(@D)
+	env LAYOUT_DIR=$(PNR_DIR) TIMING_MODE=$(timing_mode) TIMING_CORNER=$(timing_corner) TIMING_SDC=$(timing_sdc_$(timing_mode)) \
+	  TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(extraction_corner_$(timing_corner)).spef TIMING_REPORT=$@ \
+	  $(PNR_RUN) scripts/flat_timing.tcl > $(TIMING_DIR)/$*.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(TIMING_DIR)/$*.log; exit 1; }
+	@grep -E '^worst' $@ | sed 's|^|$*: |'
+
+# The pad check runs on the final layout, and every table that it writes must stand in the
+# integration notes as written. The final DEF is marked old for the check, because the stamps of
+# a build made from another checkout name other paths, and the layout would otherwise be rebuilt.
+PAD_TABLES_DOC ?= doc/integration.rst
+PAD_TABLES_IN_DOC = $(VIEW_PYTHON) -c 'import sys; doc = open(sys.argv[2]).read(); \
+	missing = [block for block in open(sys.argv[1]).read().split("\n\n") if block.strip() not in doc]; \
+	print(*missing[:1]); sys.exit(bool(missing))'
+
+handoff-docs: flat-timing
+	$(VIEW_PYTHON) scripts/timing_doc.py --reports $(TIMING_DIR) --signoff $(SIGNOFF_OUT)/report.json \
+	  --commit $(RUN_COMMIT) --out doc/timing.rst
+	$(VIEW_PYTHON) scripts/clock_doc.py --reports $(CLOCK_REPORTS) --commit $(RUN_COMMIT) --out doc/clock_report.rst
+	$(MAKE) --no-print-directory check-pads bonding-diagram PADS_DEF=$(PNR_DIR)/final.def PADS_DIR=$(DOC_PADS_DIR) \
+	  -o $(PNR_DIR)/final.def
+	@$(PAD_TABLES_IN_DOC) $(DOC_PADS_DIR)/pad_tables.rst $(PAD_TABLES_DOC) > $(DOC_PADS_DIR)/tables.log \
+	  || { echo "$(PAD_TABLES_DOC) lacks this table of $(PNR_DIR)/final.def:"; cat $(DOC_PADS_DIR)/tables.log; exit 1; }
+	@echo "pad tables of $(PNR_DIR)/final.def: each one as in $(PAD_TABLES_DOC)"
