@@ -255,10 +255,11 @@ it left to the specification.
        ports to the bond pads' Metal5.
      - medium
      - ``make handoff`` builds the GDS, LEF, Liberty, netlists, SPEF and SDC
-       from the final database (integration notes, section Views). The rest
-       of the integration notes is to be rewritten from the release run.
-     - ``make handoff`` and its view checks. ``make check-pads`` on the
-       final DEF. Open: the rewrite of the integration notes.
+       from the final database (integration notes, section Views), and the
+       integration notes are rewritten from the closing sign-off run.
+     - ``make handoff`` and its view checks. ``make handoff-docs``, which
+       reruns the pad check on the final DEF and fails unless the notes
+       carry its pad tables.
    * - A4
      - Clock trunk across two memories. The trunk ran down x = 1,127 um from
        the clock pad on the die's centre line, across OUTQ (east column,

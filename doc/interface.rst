@@ -688,16 +688,21 @@ captures.
      - Scan out
      - Flops
      - Latency
-   * - 0 to 4
-     - ``lnk0_data[0]`` to ``lnk0_data[4]``
-     - ``out_data[0]`` to ``out_data[4]``
-     - 984 each
-     - 983
+   * - 0, 1, 3 and 4
+     - ``lnk0_data[0]``, ``[1]``, ``[3]`` and ``[4]``
+     - ``out_data[0]``, ``[1]``, ``[3]`` and ``[4]``
+     - 993 each
+     - 992
+   * - 2
+     - ``lnk0_data[2]``
+     - ``out_data[2]``
+     - 992
+     - 991
    * - 5
      - ``lnk1_data[0]``
      - ``out_data[5]``
-     - 984
-     - 983
+     - 993
+     - 992
 
 Shift runs at up to 25 MHz. Scan inputs change 5 to 15 ns after the rising
 edge of ``core_clk`` at the pins, and scan outputs are sampled 10 ns before the
@@ -707,5 +712,8 @@ Each chain starts on a flop that takes its scan input on the falling edge of
 ``core_clk``, and the output register of its scan output takes the chain's
 last bit on a falling edge too, half a cycle after the last flop. A bit
 applied in shift cycle ``k`` therefore appears at the scan output in cycle
-``k`` plus the flop count less one, which is cycle ``k + 983``. One load takes
-984 shift cycles.
+``k`` plus the flop count less one, which is cycle ``k + 992`` on a chain of
+993 flops. One load takes 993 shift cycles. The chains are stitched by
+location, so their lengths are those of the layout of commit 6adb454, and
+the scan chain list of the build (``scan_chains.txt``) gives them for each
+layout.

@@ -871,8 +871,8 @@ runs on the falling edge and shows the chain's last bit half a cycle later. It
 is not counted as a chain flop.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
-after the first global placement, into six chains of 984 flops with 17 lockup
-latches in all. The chain rules are:
+after the first global placement, into six chains of 992 or 993 flops with
+13 lockup latches in all (layout of commit 6adb454). The chain rules are:
 
 - Each chain starts on the falling-edge capture flop of its own scan-in pin
   (``u_core.u_linkN.low_bits[i]``). The scan path from the pin then repeats
@@ -1273,8 +1273,8 @@ network, which has no tree, 0.45 ns of clock-to-Q and about 4.3 ns through
 the 30 mA pad, the output settles near 26.4 ns, which leaves about 3.6 ns
 (estimate). A scan input changes by 15 ns and is taken by its falling-edge
 capture flop at 20 ns plus the link clock's insertion, so about 4 ns remain
-after the input pad and the flop's setup (estimate). A chain of 984 flops
-loads in 984 shift cycles, 39.4 us.
+after the input pad and the flop's setup (estimate). A chain of 993 flops
+loads in 993 shift cycles, 39.7 us.
 
 
 Floorplan
