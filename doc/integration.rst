@@ -391,9 +391,9 @@ open while the launching flop's clock pin is low, so it holds the bit for half
 a shift cycle against the skew between the link, SPI and core branches of
 ``core_clk``. A falling-edge flop followed by a rising one needs none.
 
-Note that the interface specification (section Test mode) still gives 984
-flops and a latency of 983 for every chain, the figures of an earlier
-netlist. The table above is the final layout's.
+The chains are stitched by location, so their lengths follow the layout.
+The table above is the final layout's, as is the interface specification's
+(section Test mode).
 
 A pattern must hold these conditions:
 
