@@ -1650,4 +1650,7 @@ the freeze, within that outline, for the review of the one-engine design.
 
 Still estimates: the fast-corner SRAM windows (the kit ships its fast SRAM
 view at -55 C only), and the figures for two and three engines in Sizes and
-budgets. Not run: a release run of the sign-off command.
+budgets.
+
+Release 1.0 is commit a6a832d, whose release run of the sign-off command
+passed with the same figures (run record Release 1.0).

@@ -149,3 +149,13 @@ propagated. Hold before the tree is listed for information only.
      - 0
      - 676,314
      - closing_signoff.rst, signoff.csv
+   * - release 1.0 from a clean checkout, with the release bars
+     - a6a832d
+     - SIGNOFF PASS in make signoff and in the release run, make handoff
+     - 0.069 (out_data[3]), +1.087 register paths
+     - 0
+     - +0.063
+     - 4 edges at capacity
+     - 0 (main rules and density; extra rules in the closing run)
+     - 676,314
+     - release_1_0.rst

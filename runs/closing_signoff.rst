@@ -273,5 +273,6 @@ a planted fault, so a vacuous run is not ruled out.
 Not checked
 -----------
 
-A release run (``signoff run --release``) was not made. The hand-off views
-were built by ``make handoff`` on an earlier layout, not on this one.
+This run was not a release run. The release run of commit a6a832d, with
+the same design and flow, followed (run record Release 1.0), and the
+hand-off views were built there by ``make handoff``.
