@@ -242,8 +242,9 @@ significant bit first.
      - 1 in the first frame after ``rst_n``, else 0
    * - restart mark
      - 1 when the frame has clusters and was coded from the initial context
-       words, which is the first coded frame of its engine after reset and
-       every 64th after it (see Decoding), else 0
+       words, which is the first coded frame of its engine after reset,
+       every ``N``-th after it and the first after a restart request (see
+       Decoding), else 0
    * - cluster count
      - clusters coded in this frame, at most ``8 x NUM_ENGINES``
    * - lane drop count
@@ -303,22 +304,28 @@ of the specification, section Coder engine, using the set of the frame's
 engine index. It then applies that section's update to the set, as the chip
 does. A frame without clusters leaves every set unchanged.
 
-Each engine restarts its contexts on a fixed schedule. It counts its frames
-with clusters from 0 after reset, and frame 0 of every 64 is coded from the
-initial words (``P`` = 128, no counts) and carries the restart mark. Before
-decoding a frame with the restart mark, the receiver sets the frame's context
-set to the initial words.
+Each engine restarts its contexts at an interval ``N`` of its frames with
+clusters, which the INTERVAL field of the RESTART register sets to 16, 64,
+256 or 1,024 (64 after reset), and once more after each write of 1 to NOW.
+The first frame with clusters after reset and the first after each restart
+are coded from the initial words (``P`` = 128, no counts) and carry the
+restart mark. Before decoding a frame with the restart mark, the receiver
+sets the frame's context set to the initial words. The receiver needs the
+mark only, never the interval, since a change of interval or a request
+moves the marks and nothing else.
 
 A receiver that loses a frame can no longer follow the contexts of that
 frame's engine. A frame is lost when its CRC fails, its length copies
 disagree, or the event number steps by more than the skipped events plus
 one. The receiver then drops the frames with clusters of every engine until
 each engine's next frame with the restart mark, and decodes normally from
-there. With one engine and one event every 2.56 us this takes at most 64
-frames, about 164 us. The headers of the dropped frames stay valid, since
-they are checked by the CRC. A context written over SPI has the same effect
-as a lost frame for the frames of its engine, until that engine's next
-restart.
+there. With one engine, one event every 2.56 us and the interval of 64
+this takes at most 64 frames, about 164 us. The headers of the dropped
+frames stay valid, since they are checked by the CRC. A context written over
+SPI has the same effect as a lost frame for the frames of its engine, until
+that engine's next restart. A host that writes contexts should therefore
+write NOW afterwards, which makes the next frame with clusters of every
+engine a restart frame, so the receiver follows again from that frame.
 
 Examples
 --------
@@ -415,7 +422,7 @@ Address map
      - context words of engine 1
    * - 0x0600 to 0x06FF
      - context words of engine 2
-   * - 0x0800 to 0x0808
+   * - 0x0800 to 0x0809
      - registers
    * - all others
      - unmapped, read 0, writes ignored
@@ -509,8 +516,19 @@ Registers
    * - 0x0808
      - ID
      - RO
-     - 0x4B53000N
-     - [31:16] ``0x4B53``, [15:0] ``NUM_ENGINES``
+     - 0x4B5301NN
+     - [31:16] ``0x4B53``, [15:8] revision, [7:0] ``NUM_ENGINES``. The
+       revision is 1 for this chip and was 0 in release 1.0, whose ID read
+       ``NUM_ENGINES`` in [15:0].
+   * - 0x0809
+     - RESTART
+     - RW
+     - 0x1
+     - [1:0] INTERVAL, coded frames of an engine from one restart to the
+       next: 0 for 16, 1 for 64, 2 for 256, 3 for 1,024. [8] NOW, write 1 to
+       make the next coded frame of every engine a restart frame. NOW reads
+       0 and a write of 0 to it does nothing. The register is new in
+       revision 1.
 
 Bits outside a register's fields read 0, and writes to them are ignored, as
 are writes to read-only registers. Every register is reset by ``rst_n``. Bits
@@ -540,7 +558,8 @@ link sends IDLE and stops ``out_clk`` while the chip is in reset.
        counters to 0. Events, records and frames in progress are lost,
        including a frame being sent. ``out_data`` goes to IDLE and ``out_clk``
        stops low. Event numbers, the engine index and each engine's count
-       of coded frames restart at 0. An SPI transfer in progress is lost.
+       of coded frames restart at 0, and a restart request that has not
+       been taken is lost. An SPI transfer in progress is lost.
        Calibration words are kept.
      - 60 ns
      - The core runs from the second rising edge of ``core_clk`` after

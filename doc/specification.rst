@@ -367,11 +367,66 @@ with no clusters sends nothing to the engine. Finally it pushes a descriptor
 to the framer.
 
 The dispatcher also keeps the context restart schedule. For each engine it
-counts the events with clusters that it loads, from 0 after reset and modulo
-64. An event at count 0 is coded from the initial context words, so its
-descriptor has the restart bit set. An event at count 63 has the restart bit
-set in its end marker, which tells the engine to restart its contexts in the
-update pass after that event (see Coder engine, Restart).
+holds a position, the number of events with clusters loaded into the engine
+since its last restart, and a restart request flag. The position is 0 after
+reset and counts up to at most 1,023. The interval ``N`` is 16, 64, 256 or
+1,024, from the INTERVAL field of the RESTART register (64 after reset).
+
+* An event loaded at position 0 is coded from the initial context words, so
+  its descriptor has the restart bit set.
+* When the dispatcher sends an event's end marker and the position is
+  ``N - 1`` or more, with ``N`` as the register holds it in that cycle, the end
+  marker has the restart bit set. The engine then restarts its contexts in
+  the update pass after that event, and the position returns to 0 once the
+  event is described. Otherwise the position goes up by one after an event
+  with clusters.
+* A write of 1 to the NOW bit of the RESTART register sets the request flag
+  of every engine. The dispatcher takes an engine's flag when it starts
+  loading the next event into that engine (when it leaves the wait for the
+  engine). It then clears the flag, sets the position to 0 and sends the
+  engine a restart command, which makes the engine run a restart pass before
+  it codes that event. The event is therefore coded from the initial words
+  and marked. If it has no clusters, the position stays 0 and the next event
+  with clusters is the marked one.
+* An event without clusters leaves the position as it is.
+
+The same rules cover every order of writes and engine states, with one
+engine:
+
+.. list-table:: Writes to RESTART and their effect
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Effect
+   * - no write
+     - a restart every 64 coded events, the first event after reset
+       included, exactly as in revision 0 of the chip
+   * - a shorter interval, written when the position is already at or past
+       its ``N - 1``
+     - the next event with clusters ends with a restart, so the event after
+       it is marked, then every ``N`` events
+   * - a longer interval
+     - the position keeps counting up to the new ``N - 1``, so the next
+       restart comes ``N`` events after the last one
+   * - NOW while the engine codes an event or runs its update pass
+     - the event in the engine and its update pass are not affected. The
+       flag is taken with the next event, which is preceded by a restart
+       pass and marked
+   * - NOW in the cycle in which an end marker with the restart bit is sent
+     - the update pass restarts the contexts as scheduled, and the flag is
+       taken with the next event, which gets a restart pass as well. Only
+       that one event is marked, and the count starts from it
+   * - NOW during the initialization after reset
+     - the flag waits for the first event, which gets a restart pass after
+       the initialization and is marked as it would be anyway
+   * - NOW while no event is in flight
+     - the next event with clusters is marked
+   * - NOW written again before the flag is taken
+     - one request, since the flag is already set
+
+A write to RESTART always writes INTERVAL, so a host that only wants a
+restart writes the interval again with NOW set.
 
 .. list-table:: Descriptor, 57 bits, most significant field first
    :header-rows: 1
@@ -391,10 +446,10 @@ update pass after that event (see Coder engine, Restart).
      - lane ``l`` in bits ``2l+1:2l``
    * - restart
      - 1
-     - the engine's count of the restart schedule is 0, so an event with
+     - the engine's position in the restart schedule is 0, so an event with
        clusters is coded from the initial context words. The bit is also
-       set for an event without clusters at count 0, and the framer ignores
-       it there.
+       set for an event without clusters at position 0, and the framer
+       ignores it there.
    * - cluster count
      - 8
      - clusters loaded into the engine
@@ -592,21 +647,37 @@ Restart
 
 An engine's contexts adapt from event to event, so a receiver that misses
 one frame would decode every later frame of that engine wrongly. The
-contexts are therefore restarted on a fixed schedule. When the end marker of
+contexts are therefore restarted on a schedule. When the end marker of
 an event has its restart bit set, the update pass after that event writes
 the initial word ``0x00000080`` to each of the addresses 0 to 31 in place of
 the updated word. It takes the same cycles as a normal update. The next
 event with clusters is then coded from the initial words, which the
 dispatcher marks in its descriptor, and the framer sets the restart mark of
-its frame. With the count of the dispatcher's schedule this happens for the
-first coded event after reset (coded from the words that initialization
-wrote) and every 64th coded event after it.
+its frame. With the dispatcher's schedule this happens for the first coded
+event after reset (coded from the words that initialization wrote) and
+every ``N``-th coded event after it, with ``N`` from the RESTART register.
 
-The period of 64 is a trade between coding efficiency and recovery. Each
+A restart command from the dispatcher (a request taken with the next event,
+see Dispatcher) sets a pending flag in the engine. An engine with the flag
+set runs a restart pass as soon as it is idle and before it starts its next
+event: the same sequence as an update pass, with the initial word written to
+addresses 0 to 31, which clears the flag. The pass never shortens or
+changes a pass already running, so a command that arrives while the engine
+codes or updates takes effect after that pass. While the restart pass runs
+the engine is not idle, refuses context accesses over SPI, and the event
+waits about 40 core cycles (0.3 us) longer.
+
+The interval is a trade between coding efficiency and recovery. Each
 restart costs coding efficiency in the few events that the contexts need to
 adapt again, and a receiver that has lost a frame decodes again after at
-most 64 frames of that engine. The initial word is fixed. A context
-written over SPI keeps its value only until the next restart.
+most ``N`` frames of that engine. The reset value of 64 keeps the behaviour of
+revision 0. A clean link can use 256 or 1,024 and keep more of the coding
+gain, while 16 bounds the loss after a bad frame more tightly. The initial
+word is fixed. A context written over SPI keeps its value only until the
+next restart, and the receiver cannot follow it (interface specification,
+section Decoding). After writing contexts, the host writes NOW, so that the
+next coded frame of every engine is a restart frame and the receiver is in
+step again at once instead of after up to ``N`` frames.
 
 The switch from coding to the update, and back to coding of the next event,
 is a hazard in both directions, because the first read after the switch can
