@@ -308,7 +308,8 @@ Each engine restarts its contexts at an interval ``N`` of its frames with
 clusters, which the INTERVAL field of the RESTART register sets to 16, 64,
 256 or 1,024 (64 after reset), and once more after each write of 1 to NOW.
 The first frame with clusters after reset and the first after each restart
-are coded from the initial words (``P`` = 128, no counts) and carry the
+(after a request, the first whose loading starts after the request has
+reached the core) are coded from the initial words (``P`` = 128, no counts) and carry the
 restart mark. Before decoding a frame with the restart mark, the receiver
 sets the frame's context set to the initial words. The receiver needs the
 mark only, never the interval, since a change of interval or a request
@@ -324,8 +325,11 @@ this takes at most 64 frames, about 164 us. The headers of the dropped
 frames stay valid, since they are checked by the CRC. A context written over
 SPI has the same effect as a lost frame for the frames of its engine, until
 that engine's next restart. A host that writes contexts should therefore
-write NOW afterwards, which makes the next frame with clusters of every
-engine a restart frame, so the receiver follows again from that frame.
+write NOW afterwards, which discards the written words at the next restart
+pass and puts the restart mark on the next frame with clusters of every
+engine whose loading starts after the request. The receiver follows again
+from that frame. Frames coded with the written words before it carry no mark
+and decode wrongly (specification, section Coder engine, Restart).
 
 Examples
 --------
@@ -519,16 +523,18 @@ Registers
      - 0x4B5301NN
      - [31:16] ``0x4B53``, [15:8] revision, [7:0] ``NUM_ENGINES``. The
        revision is 1 for this chip and was 0 in release 1.0, whose ID read
-       ``NUM_ENGINES`` in [15:0].
+       ``NUM_ENGINES`` in [15:0]. Host software written for release 1.0 must
+       mask [15:8].
    * - 0x0809
      - RESTART
      - RW
      - 0x1
      - [1:0] INTERVAL, coded frames of an engine from one restart to the
        next: 0 for 16, 1 for 64, 2 for 256, 3 for 1,024. [8] NOW, write 1 to
-       make the next coded frame of every engine a restart frame. NOW reads
-       0 and a write of 0 to it does nothing. The register is new in
-       revision 1.
+       request a restart of every engine, reads 0. [19:16] PENDING, read
+       only, a request not yet taken by engine ``e`` in bit ``16+e``. A write
+       with NOW set requests a restart and leaves INTERVAL as it is. A write
+       with NOW clear writes INTERVAL. The register is new in revision 1.
 
 Bits outside a register's fields read 0, and writes to them are ignored, as
 are writes to read-only registers. Every register is reset by ``rst_n``. Bits
@@ -638,10 +644,23 @@ defined below, or the order is free and either outcome is correct.
    * - context SRAM of engine ``e``
      - SPI and the running engine
      - SPI reaches the contexts only while the engine is idle (not
-       initializing, coding, draining, updating or flushing, with its input
-       FIFO empty). Otherwise the access is refused. A refused write is dropped, a refused
+       initializing, coding, draining, updating, restarting or flushing,
+       with its input FIFO empty and no restart pending). Otherwise the access is refused. A refused write is dropped, a refused
        read returns 0, and SPI_REFUSED counts it. An accepted access
        completes before the engine reads a context for its next event.
+   * - context SRAM of engine ``e``
+     - SPI and a restart pass
+     - The engine counts as busy from the restart command until the pass's
+       last write has retired, so an access in that time is refused as
+       above. An access accepted before the command completes first, and
+       the pass then overwrites contexts 0 to 31.
+   * - RESTART
+     - SPI write and the dispatcher taking a request or sending an end
+       marker
+     - A request that arrives in the cycle in which the flag is taken stays
+       pending for the following event. An INTERVAL write applies to every
+       end marker sent after it has reached the core, and never to an event
+       whose end marker was already sent.
    * - two ports of one SRAM
      - a read and a write of one address in the same cycle
      - Undefined. The chip never does it. The lane store writes one buffer

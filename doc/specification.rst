@@ -377,18 +377,27 @@ reset and counts up to at most 1,023. The interval ``N`` is 16, 64, 256 or
 * When the dispatcher sends an event's end marker and the position is
   ``N - 1`` or more, with ``N`` as the register holds it in that cycle, the end
   marker has the restart bit set. The engine then restarts its contexts in
-  the update pass after that event, and the position returns to 0 once the
-  event is described. Otherwise the position goes up by one after an event
-  with clusters.
+  the update pass after that event. The dispatcher keeps that bit with the
+  event, and once the event is described the position returns to 0 if the
+  bit was set and goes up by one if it was not. A write of INTERVAL between
+  the end marker and the description changes neither.
 * A write of 1 to the NOW bit of the RESTART register sets the request flag
   of every engine. The dispatcher takes an engine's flag when it starts
   loading the next event into that engine (when it leaves the wait for the
   engine). It then clears the flag, sets the position to 0 and sends the
   engine a restart command, which makes the engine run a restart pass before
   it codes that event. The event is therefore coded from the initial words
-  and marked. If it has no clusters, the position stays 0 and the next event
-  with clusters is the marked one.
+  and marked, or, if it has no clusters, the position stays 0 and the next
+  event with clusters is the marked one. A flag that is set in the cycle in
+  which it is taken stays set for the following event, so a request is
+  never lost.
 * An event without clusters leaves the position as it is.
+
+Loading overlaps coding, so one event can already sit in the engine's input
+FIFO when a request arrives. That event is not affected, and the mark goes
+to the first event with clusters whose loading starts after the write has
+reached the core. The host can see a request that has not been taken yet in
+the PENDING field of RESTART.
 
 The same rules cover every order of writes and engine states, with one
 engine:
@@ -399,9 +408,10 @@ engine:
 
    * - Case
      - Effect
-   * - no write
+   * - no write, or writes of INTERVAL 1 with NOW 0
      - a restart every 64 coded events, the first event after reset
-       included, exactly as in revision 0 of the chip
+       included. The frames and their cycles on ``out_data`` are exactly those
+       of revision 0 of the chip. Only ID and RESTART read differently
    * - a shorter interval, written when the position is already at or past
        its ``N - 1``
      - the next event with clusters ends with a restart, so the event after
@@ -409,24 +419,36 @@ engine:
    * - a longer interval
      - the position keeps counting up to the new ``N - 1``, so the next
        restart comes ``N`` events after the last one
+   * - INTERVAL written between an end marker and its description
+     - the restart bit already sent decides, as above
    * - NOW while the engine codes an event or runs its update pass
      - the event in the engine and its update pass are not affected. The
-       flag is taken with the next event, which is preceded by a restart
-       pass and marked
+       flag is taken with the next event loaded, which waits for a restart
+       pass after the running pass. The next event with clusters is marked
    * - NOW in the cycle in which an end marker with the restart bit is sent
      - the update pass restarts the contexts as scheduled, and the flag is
        taken with the next event, which gets a restart pass as well. Only
-       that one event is marked, and the count starts from it
+       one event is marked, and the count starts from it
+   * - NOW in the cycle in which the dispatcher takes the flag
+     - the flag stays set and is taken with the following event, which gets
+       a second restart pass and the mark
    * - NOW during the initialization after reset
-     - the flag waits for the first event, which gets a restart pass after
-       the initialization and is marked as it would be anyway
+     - the flag waits for the first event, whose restart pass follows the
+       initialization. The first event with clusters is marked, as it is
+       anyway
    * - NOW while no event is in flight
      - the next event with clusters is marked
+   * - NOW taken with an event without clusters
+     - the engine runs the restart pass on its own (its STATUS idle bit is 0
+       for about 40 cycles), and the next event with clusters is marked and
+       gets no second pass
    * - NOW written again before the flag is taken
      - one request, since the flag is already set
 
-A write to RESTART always writes INTERVAL, so a host that only wants a
-restart writes the interval again with NOW set.
+A write with NOW set leaves INTERVAL as it is, and a write with NOW clear
+writes INTERVAL, so a restart request never changes the interval.
+
+
 
 .. list-table:: Descriptor, 57 bits, most significant field first
    :header-rows: 1
@@ -658,14 +680,19 @@ event after reset (coded from the words that initialization wrote) and
 every ``N``-th coded event after it, with ``N`` from the RESTART register.
 
 A restart command from the dispatcher (a request taken with the next event,
-see Dispatcher) sets a pending flag in the engine. An engine with the flag
-set runs a restart pass as soon as it is idle and before it starts its next
-event: the same sequence as an update pass, with the initial word written to
-addresses 0 to 31, which clears the flag. The pass never shortens or
-changes a pass already running, so a command that arrives while the engine
-codes or updates takes effect after that pass. While the restart pass runs
-the engine is not idle, refuses context accesses over SPI, and the event
-waits about 40 core cycles (0.3 us) longer.
+see Dispatcher) sets a pending flag in the engine. The flag is held on the
+free clock, like the input FIFO, and keeps the engine's clock gate open, so
+a command is never missed while the engine sleeps. An engine with the flag
+set runs a restart pass once its controller is back in the idle state and
+no SPI access is in flight, whatever its input FIFO holds: the same sequence
+as an update pass, with the initial word written to addresses 0 to 31, which
+clears the flag. The flag blocks the start of the next event, so the pass
+always comes first. It never shortens or changes a pass already running, so
+a command that arrives while the engine codes or updates takes effect after
+that pass. From the command until the pass's last write has retired, the
+engine is not idle: its STATUS idle bit reads 0, and context accesses over
+SPI are refused and counted. The next event waits about 40 core cycles
+(0.3 us) longer.
 
 The interval is a trade between coding efficiency and recovery. Each
 restart costs coding efficiency in the few events that the contexts need to
@@ -675,9 +702,15 @@ revision 0. A clean link can use 256 or 1,024 and keep more of the coding
 gain, while 16 bounds the loss after a bad frame more tightly. The initial
 word is fixed. A context written over SPI keeps its value only until the
 next restart, and the receiver cannot follow it (interface specification,
-section Decoding). After writing contexts, the host writes NOW, so that the
-next coded frame of every engine is a restart frame and the receiver is in
-step again at once instead of after up to ``N`` frames.
+section Decoding). A restart discards such words, since it rewrites every
+context that coding uses. After writing contexts, the host writes NOW, so
+that the first frame with clusters of every engine whose loading starts
+after the request carries the restart mark, and the receiver is in step
+again from that frame instead of after up to ``N`` frames. Frames coded with
+the written words before it carry no mark and decode wrongly, and the
+receiver cannot tell them apart. A host that wants no such frame disables
+the lanes, waits until STATUS shows every engine idle, writes the contexts
+and NOW, and enables the lanes again.
 
 The switch from coding to the update, and back to coding of the next event,
 is a hazard in both directions, because the first read after the switch can
@@ -1023,7 +1056,9 @@ cycles for an event of up to ``8N`` clusters. At the worst-case binarization of
 28 bins per cluster and one bin per clock, one engine takes 267 cycles per
 event in the RTL. That is 224 bins and 43 cycles for the update of 32
 contexts, the two drains, the pipeline fill and the flush. The same 43
-cycles give the figures for more engines.
+cycles give the figures for more engines. A restart request adds one pass
+of about 40 cycles to one event of each engine, 307 of 341 cycles with one
+engine, so a request never costs an event.
 
 .. list-table:: Engine cycles per event
    :header-rows: 1
