@@ -159,3 +159,58 @@ propagated. Hold before the tree is listed for information only.
      - 0 (main rules and density; extra rules in the closing run)
      - 676,314
      - release_1_0.rst
+   * - 91047c7 rebuilt as committed, to trace the insertion delay
+     - 91047c7
+     - placement (the scan stitcher stops on a synchronizer split by the
+       review's RTL)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - clock_root_detour.rst
+   * - the 2.532 ns layout again, insertion delay 2.532 ns
+     - 91047c7 flow, RTL of 5a73b01
+     - GDS, clock report
+     - 0.150 (``out_clk``), +1.070 ``core_clk`` (layout flow)
+     - 0
+     - +0.050 (layout flow)
+     - 1 edge at capacity
+     - 0 router violations (sign-off not run)
+     - 664,856
+     - clock_root_detour.rst
+   * - which RTL change moved the tree's root, insertion delay 2.335 and
+       2.537 ns
+     - 6adb454 flow, RTL of eec8990 and of f70be97
+     - GDS and final views, clock report
+     - 0.100 and 0.140 (``out_clk``), +0.980 and +0.840 ``core_clk``
+       (layout flow)
+     - 0
+     - +0.050 and +0.060 (layout flow)
+     - 7 and 3 edges at capacity
+     - 0 router violations (sign-off not run)
+     - 682,746 and 682,573
+     - clock_root_detour.rst
+   * - 1.0 layout rebuilt, insertion delay 3.072 ns, seven clock buffers
+       without a load
+     - 6adb454
+     - GDS, clock report (final DEF equal to the release run's)
+     - 0.080 (``out_clk``), +1.100 ``core_clk`` (layout flow)
+     - 0
+     - +0.060 (layout flow)
+     - 4 edges at capacity
+     - 0 router violations (sign-off not run)
+     - 676,314
+     - clock_root_detour.rst, unloaded_clock_leaves.rst
+   * - trial: divider flop off the core clock while the tree is built,
+       insertion delay 2.248 ns
+     - 6adb454 with a scratch change to the clock tree stage, not committed
+     - GDS, clock report
+     - 0.210 (``out_clk``), +1.100 ``core_clk`` (layout flow)
+     - 0
+     - +0.090 (layout flow)
+     - 1 edge at capacity
+     - 0 router violations (sign-off not run)
+     - 667,256
+     - clock_root_detour.rst
