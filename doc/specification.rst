@@ -1338,13 +1338,77 @@ The data for one rising edge are held until the next falling edge of
 The setup margin of about 0.45 ns (estimate) is the one to watch. Each output
 register is placed beside its own pad, and the divider with its kept buffer,
 the clock mux and the inverter for the falling edge beside the ``out_clk``
-pad, which stands among the ``out_data`` pads. The ``out_div_clk`` network (the
-mux, the inverter, sized to drive six clock pins, and the six registers) is
-kept without a clock tree, so the clock and data paths to the pins stay short
-and of equal length. The placed design, with both forwarded clocks
-propagated, meets setup here by 0.25 ns. The pad's Liberty limits (2.6 pF,
-1.2 ns) lie below the 10 pF board load although its tables reach 30 pF, so
-sign-off holds the outside pins to the tables' range.
+pad, which stands among the ``out_data`` pads. The pad's Liberty limits
+(2.6 pF, 1.2 ns) lie below the 10 pF board load although its tables reach
+30 pF, so sign-off holds the outside pins to the tables' range.
+
+The ``out_div_clk`` network is buffered like any other clock. The clock tree
+stage treats every net from the divider flop to the output registers and the
+``out_clk`` pad as part of that clock and builds a tree on each, and it
+clocks the divider flop itself from a leaf of the core clock tree (see Clock
+tree). Synthesis drives the kept buffer and four gates of the serializer's
+phase logic (near x = 1,240 um, y = 1,620 um) from one buffer on
+``div_phase``. Placement repair replaces that buffer by an inverter behind the
+toggle inverter, so the kept buffer sees ``div_phase`` through two inverters.
+As built (layout of commit 6adb454, which release 1.0 carries unchanged), the
+network is:
+
+.. list-table:: ``out_div_clk`` network as built
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Segment
+     - Cells
+   * - divider flop to the kept buffer
+     - 7 tree buffers (six ``sg13g2_buf_16``, one ``sg13g2_buf_4``) around
+       the toggle inverter (``sg13g2_inv_1``) and the repair inverter
+       (``sg13g2_inv_8``), with three side buffers from these trees to the
+       serializer's phase logic and to one scan data pin
+   * - kept buffer to the mux
+     - ``u_divider/u_out_div_buf`` (``sg13g2_buf_4``), then
+       ``u_out_clkmux`` (``sg13g2_mux2_1``)
+   * - mux to the ``out_clk`` pad
+     - 2 tree buffers (``sg13g2_buf_16``, ``sg13g2_buf_8``)
+   * - mux to the six output registers
+     - 2 tree buffers (``sg13g2_buf_16``) to the falling-edge inverter
+       (``sg13g2_inv_8``), one ``sg13g2_buf_16`` with a fanout of 6, then one
+       leaf buffer per register (five ``sg13g2_buf_8``, one ``sg13g2_buf_16``)
+
+The output registers stand along the east edge from y = 801 to 1,448 um,
+each beside its pad, and each has a leaf buffer of its own. The arrivals
+below are late arrivals with 5% OCV from the sign-off timing reports of the
+release run of commit a6a832d, counted from the ``core_clk`` edge at the
+port. The output registers count from the falling edge of ``out_div_clk``,
+half a divided period after its rising edge.
+
+.. list-table:: ``out_div_clk`` arrivals in ns
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Pin
+     - Slow
+     - Typical
+     - Fast
+   * - divider flop clock pin
+     - 3.416
+     - 2.170
+     - 1.466
+   * - kept buffer output, where ``out_div_clk`` is defined
+     - 5.150
+     - 3.265
+     - 2.204
+   * - ``out_clk`` port, through the pad into 10 pF
+     - 9.982
+     - 6.247
+     - 4.328
+   * - output register clock pins, from the falling edge
+     - 5.98
+     - 3.81
+     - 2.56
+
+The receiver sees the difference between the registers' launch and the
+``out_clk`` pad, and sign-off gives ``out_data`` a setup slack of +0.070,
++0.519 and +0.769 ns at the slow, typical and fast corners.
 
 SPI
 ---
@@ -1374,12 +1438,15 @@ Scan shift
 Shift runs at 25 MHz (40 ns). Inputs change 5 to 15 ns after the rising edge
 of ``core_clk`` at the pins, and outputs are sampled 10 ns before the next
 rising edge, at 30 ns, with 10 pF loads. The output register launches on the
-falling edge at 20 ns. With about 1.6 ns of clock insertion on the output
-network, which has no tree, 0.45 ns of clock-to-Q and about 4.3 ns through
-the 30 mA pad, the output settles near 26.4 ns, which leaves about 3.6 ns
-(estimate). A scan input changes by 15 ns and is taken by its falling-edge
-capture flop at 20 ns plus the link clock's insertion, so about 4 ns remain
-after the input pad and the flop's setup (estimate). A chain of 993 flops
+falling edge at 20 ns. In test mode the mux passes ``core_clk`` to the output
+network, and in the release run the clock reaches the output registers
+3.84 ns after the falling edge at the slow corner, through the core clock
+tree, the mux and the output network's buffers. With 0.33 ns of clock-to-Q
+and 4.33 ns through the 30 mA pad, the output settles at 28.64 ns, and
+sign-off leaves 1.16 ns of setup slack after the 0.2 ns uncertainty. A scan
+input changes by 15 ns and is taken by its falling-edge capture flop at
+20 ns plus the link clock's insertion, so about 4 ns remain after the input
+pad and the flop's setup (estimate). A chain of 993 flops
 loads in 993 shift cycles, 39.7 us.
 
 
@@ -1592,8 +1659,9 @@ with an insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the
 slow corner. Insertion delay is measured from the outside pin of the
 ``core_clk`` pad (``u_pad_core_clk/pad``). Clock gates sit at the root of each
 lane processor, each engine and the register bank, and the tree balances
-their gated branches against the ungated sinks. The ``out_div_clk`` network
-has no tree (see Output link).
+their gated branches against the ungated sinks. The divider flop is clocked
+from a leaf net of the core clock, and the ``out_div_clk`` network below it
+has trees of its own (see Output link).
 
 Trunk
 -----
