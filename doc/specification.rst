@@ -1677,8 +1677,9 @@ halo stands in the column, and the floorplan check (``clock_trunk``) holds
 the placed design to it.
 
 The clock report lists each trunk buffer with its place, the routed and the
-straight length of the wire into it, and its arrivals. At commit 91047c7,
-with parasitics from the layout flow's extraction:
+straight length of the wire into it, and its arrivals. In a layout made by
+the flow of commit 91047c7 from the RTL of commit 5a73b01, before the review
+changes, with parasitics from the layout flow's extraction:
 
 .. list-table:: Trunk buffers
    :header-rows: 1
@@ -1706,8 +1707,13 @@ with parasitics from the layout flow's extraction:
      - 0.353
 
 Arrivals count from the ``core_clk`` port, and the wire into the first buffer
-comes from the pad. The tree below the trunk brings the insertion delay to
-2.532 ns from the pad at the slow corner and 1.093 ns at the fast one.
+comes from the pad. The tree below the trunk brought the insertion delay to
+2.532 ns from the pad at the slow corner and 1.093 ns at the fast one in that
+layout. Release 1.0 has 3.072 ns and 1.344 ns, because the tree builder
+there hangs its root on the output clock divider beside the ``out_clk`` pad,
+578 um east of the trunk's end, and walks back through four buffers before
+the first branch (run record Core clock insertion delay of the 1.0
+layout).
 
 Skew rule
 ---------

@@ -85,7 +85,10 @@ Figures
 -------
 
 Slow corner unless named. Insertion delay and skew are from ``make
-clock-report``, slack from sign-off.
+clock-report``, slack from sign-off. The layout of the 91047c7 column was
+made from the RTL of 5a73b01, before the review changes. The flow of 91047c7
+on the later RTL gives the 3.072 ns of release 1.0 (run record Core clock
+insertion delay of the 1.0 layout).
 
 .. list-table::
    :header-rows: 1
