@@ -19,6 +19,7 @@ HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_D
 
 VIEW_ENV := LAYOUT_DIR=$(PNR_DIR) VIEW_DIR=$(HANDOFF_WORK)
 ABSTRACT_CASES := $(wildcard tests/cases/abstract_*.sed)
+MODEL_CASES := $(wildcard tests/cases/model_*.sed)
 
 .PHONY: handoff
 
@@ -98,16 +99,42 @@ $(MODEL_SDC): $(FUNC_SDC)
 
 $(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(MODEL_SDC) flow/timing_model.tcl flow/settings.tcl
 	env $(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) VIEW_SPEF=$< VIEW_LIB=$@ \
+	  VIEW_FLAT=$(HANDOFF_WORK)/timing_model_$*.flat \
 	  $(PNR_RUN) flow/timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(HANDOFF_WORK)/timing_model_$*.log; exit 1; }
 
-# Every view is read back by the open timer. The parasitics must also fail without the port
-# nets, so that a check that cannot see a missing net does not pass.
-view_check = env VIEW_CHECK=$(1) $(2) $(VIEW_CHECK_RUN) scripts/check_views.tcl
+# flat arrivals at the output link's pins, from the same session
+$(HANDOFF_WORK)/timing_model_%.flat: $(HANDOFF_DIR)/$(TOP)_%.lib ;
 
-$(HANDOFF_DIR)/views.log: $(HANDOFF_VIEWS) scripts/check_views.tcl
+# Every view is read back by the open timer. The parasitics must also fail without the port
+# nets, so that a check that cannot see a missing net does not pass. The output link of each
+# model must match the flat arrivals of its session, and that check must fail on every faulty
+# case of tests/cases and without the arrivals.
+view_check = env VIEW_CHECK=$(1) $(2) $(VIEW_CHECK_RUN) scripts/check_views.tcl
+arcs_check = $(call view_check,arcs,VIEW_LEF=$(HANDOFF_DIR)/$(TOP).lef VIEW_LIB=$(1) VIEW_FLAT=$(2))
+HANDOFF_FLATS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_model_$(corner).flat)
+
+$(HANDOFF_DIR)/views.log: $(HANDOFF_VIEWS) $(HANDOFF_FLATS) scripts/check_views.tcl $(MODEL_CASES)
 	@$(call view_check,models,VIEW_LEF=$(HANDOFF_DIR)/$(TOP).lef VIEW_LIBS="$(HANDOFF_LIBS)") > $@.run 2>&1 \
 	  || { grep -E '^(PASS|FAIL|Error)' $@.run; exit 1; }
+	@for corner in $(HANDOFF_CORNERS); do \
+	  $(call arcs_check,$(HANDOFF_DIR)/$(TOP)_$$corner.lib,$(HANDOFF_WORK)/timing_model_$$corner.flat) >> $@.run 2>&1 \
+	    || { grep -E '^(PASS|FAIL|Error)' $@.run; exit 1; }; \
+	done
+	@for case in $(MODEL_CASES); do \
+	  sed -f $$case $(HANDOFF_DIR)/$(TOP)_slow.lib > $(HANDOFF_WORK)/case.lib; \
+	  if $(call arcs_check,$(HANDOFF_WORK)/case.lib,$(HANDOFF_WORK)/timing_model_slow.flat) > $(HANDOFF_WORK)/case.log 2>&1; then \
+	    echo "the model check passed the faulty case $$case"; exit 1; \
+	  fi; \
+	  expected=$$(sed -n 's/^# Expected: //p' $$case); \
+	  if [ -z "$$expected" ] || ! grep -q -F -- "$$expected" $(HANDOFF_WORK)/case.log; then \
+	    echo "$$case failed, but not with '$$expected':"; grep -E '^(FAIL|Error)' $(HANDOFF_WORK)/case.log; exit 1; \
+	  fi; \
+	  echo "$$case: $$(grep -m 1 -F -- "$$expected" $(HANDOFF_WORK)/case.log)"; \
+	done
+	@if $(call arcs_check,$(HANDOFF_DIR)/$(TOP)_slow.lib,$(HANDOFF_WORK)/missing.flat) > $(HANDOFF_WORK)/case.log 2>&1; then \
+	  echo "the model check passed without flat arrivals"; exit 1; \
+	fi; echo "missing flat arrivals: $$(grep -m 1 '^FAIL' $(HANDOFF_WORK)/case.log)"
 	@$(call view_check,supplies,VIEW_NETLIST=$(HANDOFF_DIR)/$(TOP)_power.v) >> $@.run 2>&1 \
 	  || { grep -E '^(PASS|FAIL|Error)' $@.run; exit 1; }
 	@for spef in $(HANDOFF_SPEFS); do \

@@ -19,7 +19,40 @@ foreach macro [list $calibration_master $lane_store_master] {
 
 read_db $layout_dir/final.odb
 read_sdc $::env(VIEW_SDC)
+
+# divided clock at its registers
+# The model writer ignores a generated clock's edges. It takes a register's edge from the
+# inversions between the generated clock's pin and the register, and a port that carries a
+# clock gets no arc. With the functional constraints out_data came out on the falling core_clk
+# edge and out_clk had no arc. The divided clock is therefore moved onto the clock pins of the
+# registers that it reaches, so their edge is the rising core_clk edge, and the forwarded clock
+# is timed as data from the divider to out_clk. The flat arrivals at the output link's pins,
+# counted from the edge that launches them, are those of the functional constraints.
+lassign $forwarded_clocks divided_clock
+set divided_pins [all_registers -clock $divided_clock -clock_pins]
+if {[llength $divided_pins] == 0} {
+  error "$divided_clock reaches no register"
+}
+delete_generated_clock [get_clocks $forwarded_clocks]
+create_generated_clock -name $divided_clock -source [get_ports core_clk] -divide_by 2 $divided_pins
+
 set_propagated_clock [all_clocks]
 read_spef $::env(VIEW_SPEF)
 
 write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $::env(VIEW_LIB)
+
+# flat arrivals for the model check
+# Arrivals at the output link's pins after the rising core_clk edge at time 0, without the
+# derates, which the model does not carry. Each line gives the port, its load (pF) and the
+# late rise, late fall, early rise and early fall arrivals (ns).
+unset_timing_derate
+set reference [open $::env(VIEW_FLAT) w]
+puts $reference "clock core_clk [get_property [get_clocks core_clk] period]"
+foreach port [concat $output_data_ports [list $forwarded_clock_port]] {
+  set arrivals [lmap property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    get_property [get_ports $port] $property
+  }]
+  set load [format %.4f [expr {[sta::port_ext_pin_cap [get_ports $port] max] * 1e12}]]
+  puts $reference [list $port $load {*}$arrivals]
+}
+close $reference

@@ -54,6 +54,100 @@ if {$check eq "models"} {
   exit 0
 }
 
+# output link of one timing model against flat timing
+# The model is placed in a top of its own, with the load of the flat session on each port, and
+# the open timer's arrivals after the rising core_clk edge must match the flat ones. The late
+# arcs of release 1.0's layout read up to 13 ps above the flat arrivals, and the tolerance
+# leaves room for that. An arc on the wrong edge is off by half a period.
+if {$check eq "arcs"} {
+  set tolerance 0.03
+  set model $::env(VIEW_LIB)
+  set flat_file $::env(VIEW_FLAT)
+  foreach file [list $model $flat_file] {
+    if {![file readable $file]} {
+      fail "cannot read $file"
+    }
+  }
+  read_lef $tech_lef
+  read_lef $::env(VIEW_LEF)
+  read_liberty $model
+  set library [get_name [lindex [get_libs] end]]
+
+  # top with one instance of the model
+  set buses {}
+  set directions {}
+  foreach pin [get_lib_pins $library/$top_module/*] {
+    dict set directions [get_name $pin] [get_property $pin direction]
+  }
+  foreach name [bit_names [get_lib_pins $library/$top_module/*]] {
+    if {[regexp {^(\w+)\[(\d+)\]$} $name -> bus bit]} {
+      dict lappend buses $bus $bit
+    } else {
+      dict set buses $name {}
+    }
+  }
+  set declarations {}
+  set connections {}
+  foreach name [dict keys $buses] {
+    set bits [dict get $buses $name]
+    set range ""
+    if {[llength $bits] > 0} {
+      set range "\[[tcl::mathfunc::max {*}$bits]:[tcl::mathfunc::min {*}$bits]\] "
+    }
+    set direction [dict get $directions [expr {[llength $bits] > 0 ? "$name\[[lindex $bits 0]\]" : $name}]]
+    lappend declarations "  [dict get {input input output output bidirect inout} $direction] $range$name;"
+    lappend connections ".$name\($name\)"
+  }
+  set wrapper [file rootname $flat_file]_top.v
+  set channel [open $wrapper w]
+  puts $channel "module model_top ([join [dict keys $buses] {, }]);"
+  puts $channel [join $declarations \n]
+  puts $channel "  $top_module u_chip ([join $connections {, }]);"
+  puts $channel "endmodule"
+  close $channel
+  read_verilog $wrapper
+  link_design model_top
+
+  # flat arrivals and loads
+  set channel [open $flat_file]
+  set flat_lines [split [string trim [read $channel]] \n]
+  close $channel
+  set flat_lines [lassign $flat_lines clock_line]
+  if {![regexp {^clock core_clk ([0-9.]+)$} $clock_line -> period] || [llength $flat_lines] == 0} {
+    fail "$flat_file gives no clock and no ports"
+  }
+  # With an ideal clock the timer takes the model's clock tree path off its clock arcs.
+  create_clock -name core_clk -period $period [get_ports core_clk]
+  set_propagated_clock [all_clocks]
+  foreach line $flat_lines {
+    set_load [lindex $line 1] [get_ports [lindex $line 0]]
+  }
+
+  # The pins' timing properties are read only after a report has built the timing graph.
+  with_output_to_variable ignored report_checks -unconstrained -to [get_pins u_chip/out_clk]
+
+  set worst 0.0
+  foreach line $flat_lines {
+    set arrivals [lassign $line port load]
+    foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} flat $arrivals {
+      set value [get_property [get_pins u_chip/$port] $property]
+      if {![string is double -strict $value] || abs($value) > 1e6} {
+        fail "arc $port: the model gives no $property after core_clk"
+      }
+      set difference [expr {$value - $flat}]
+      if {abs($difference) > $tolerance} {
+        fail [format "arc %s %s: model %.3f ns, flat %.3f ns" $port $property $value $flat]
+      }
+      if {abs($difference) > abs($worst)} {
+        set worst $difference
+      }
+    }
+  }
+  puts [format "PASS arcs %s: %d output link pins within %.3f ns of flat timing, worst %+.3f ns" \
+    $library [llength $flat_lines] $tolerance $worst]
+  exit 0
+}
+
 # netlists and parasitics
 # The netlist with supply pins is read against the cells' LEF alone, since Liberty gives the
 # supply pins no port.
