@@ -1,6 +1,12 @@
 # Hand-off views of the chip, built from the final routed database
 
-HANDOFF_DIR := $(BUILD)/handoff
+# layout and views
+# Each set of views comes from one layout folder, with the sign-off configuration that judges
+# it. The defaults are release 1.0's layout. Target handoff-eco runs this file again for the
+# ECO layout, with folders of its own.
+HANDOFF_LAYOUT ?= $(PNR_DIR)
+HANDOFF_CONFIG ?= $(CONFIG)
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_WORK := $(HANDOFF_DIR)/work
 HANDOFF_CORNERS := slow typ fast
 VIEW_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -17,16 +23,24 @@ HANDOFF_SPEFS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(cor
 HANDOFF_VIEWS := $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).v \
 	$(HANDOFF_DIR)/$(TOP)_power.v $(HANDOFF_LIBS) $(HANDOFF_SPEFS) $(HANDOFF_SDC)
 
-VIEW_ENV := LAYOUT_DIR=$(PNR_DIR) VIEW_DIR=$(HANDOFF_WORK)
+VIEW_ENV := LAYOUT_DIR=$(HANDOFF_LAYOUT) VIEW_DIR=$(HANDOFF_WORK)
 ABSTRACT_CASES := $(wildcard tests/cases/abstract_*.sed)
 MODEL_CASES := $(wildcard tests/cases/model_*.sed)
 
-.PHONY: handoff
+ECO_LAYOUT ?= $(BUILD)/eco/pnr
+ECO_CONFIG ?= signoff/kumara_eco.toml
+
+.PHONY: handoff handoff-eco
 
 handoff: $(HANDOFF_DIR)/views.log
 
+# The ECO layout is read as it stands, and a missing file of it fails the target.
+handoff-eco:
+	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_CONFIG=$(ECO_CONFIG) \
+	  HANDOFF_DIR=$(BUILD)/handoff_eco
+
 # GDS as sign-off judges it
-$(HANDOFF_DIR)/$(TOP).gds: $(CHIP_GDS)
+$(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/$(TOP).gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -39,8 +53,8 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 	done
 
 # The abstract and both netlists come from one session on the final database.
-$(HANDOFF_WORK)/views.sha256: $(PNR_DIR)/final.def FORCE
-	$(call stamp,$(PNR_DIR)/final.odb flow/chip_views.tcl flow/settings.tcl,$(PNR_VERSION))
+$(HANDOFF_WORK)/views.sha256: $(HANDOFF_LAYOUT)/final.def FORCE
+	$(call stamp,$(HANDOFF_LAYOUT)/final.odb flow/chip_views.tcl flow/settings.tcl,$(PNR_VERSION))
 
 $(HANDOFF_WORK)/abstract.lef: $(HANDOFF_WORK)/views.sha256
 	env $(VIEW_ENV) $(PNR_RUN) flow/chip_views.tcl > $(HANDOFF_WORK)/chip_views.log 2>&1 \
@@ -53,7 +67,7 @@ $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP)_power.v: $(HANDOFF_DIR)/%: $(HANDO
 
 # The pins are opened in the obstructions, and the abstract must then agree with the DEF's
 # ports. The check must fail on every faulty case of tests/cases, and without a LEF.
-CHECK_ABSTRACT = $(VIEW_PYTHON) scripts/check_abstract.py --def $(PNR_DIR)/final.def --top $(TOP)
+CHECK_ABSTRACT = $(VIEW_PYTHON) scripts/check_abstract.py --def $(HANDOFF_LAYOUT)/final.def --top $(TOP)
 
 $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef scripts/open_pins.py scripts/check_abstract.py $(ABSTRACT_CASES)
 	$(VIEW_PYTHON) scripts/open_pins.py $< --out $@.new
@@ -77,15 +91,27 @@ $(HANDOFF_DIR)/$(TOP).lef: $(HANDOFF_WORK)/abstract.lef scripts/open_pins.py scr
 
 # Parasitics are those that sign-off extracts and times, one file per corner. The nets from the
 # ports to their pads have no wire and no entry there, so the final stage's entries for them,
-# with their pins alone, are added.
-$(HANDOFF_WORK)/extraction.sha256: $(PNR_DIR)/final.def FORCE
-	$(call stamp,$(PNR_DIR)/final.def $(CONFIG),$(shell $(SIGNOFF) --version 2>/dev/null))
+# with their pins alone, are added. They are the entries of the final SPEF that name a port.
+# Sign-off takes the DEF from its configuration, which must therefore name this set's layout.
+$(HANDOFF_WORK)/extraction.sha256: $(HANDOFF_LAYOUT)/final.def FORCE
+	$(call stamp,$(HANDOFF_LAYOUT)/final.def $(HANDOFF_CONFIG),$(shell $(SIGNOFF) --version 2>/dev/null))
 
 $(HANDOFF_WORK)/extraction/report.json: $(HANDOFF_WORK)/extraction.sha256
-	$(SIGNOFF) run $(CONFIG) --only parasitics --out $(HANDOFF_WORK)/extraction
+	@config_def=$$(sed -n 's/^def *= *"\(.*\)"/\1/p' $(HANDOFF_CONFIG)); \
+	  if [ "$$config_def" != "$(HANDOFF_LAYOUT)/final.def" ]; then \
+	    echo "$(HANDOFF_CONFIG) names the DEF '$$config_def', not $(HANDOFF_LAYOUT)/final.def"; exit 1; \
+	  fi
+	$(SIGNOFF) run $(HANDOFF_CONFIG) --only parasitics --out $(HANDOFF_WORK)/extraction
 
-$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/extraction/report.json $(PNR_DIR)/port_nets.spef
-	cat $(HANDOFF_WORK)/extraction/parasitics/$(extraction_corner_$*).spef $(PNR_DIR)/port_nets.spef > $@
+$(HANDOFF_WORK)/port_nets.spef: $(HANDOFF_LAYOUT)/final.spef
+	@mkdir -p $(@D)
+	awk '/^\*D_NET / { section = $$0; port = 0; next } \
+	  section != "" { section = section "\n" $$0; port = port || /^\*P /; \
+	    if ($$0 == "*END") { if (port) print "\n" section; section = "" } }' $< > $@
+	@test -s $@ || { echo "$< has no port nets"; exit 1; }
+
+$(HANDOFF_DIR)/$(TOP)_%.spef: $(HANDOFF_WORK)/extraction/report.json $(HANDOFF_WORK)/port_nets.spef
+	cat $(HANDOFF_WORK)/extraction/parasitics/$(extraction_corner_$*).spef $(HANDOFF_WORK)/port_nets.spef > $@
 
 # Timing models of the functional mode, each corner in a session of its own. Their constraints
 # leave out the board's driving cell, because the model writer would count it into every input
