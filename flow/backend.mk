@@ -58,7 +58,7 @@ $(PNR_DIR)/final.def: $(PNR_DIR)/final.sha256
 	@cat $(PNR_DIR)/reports/final_timing.txt
 	@tail -n 1 $(PNR_DIR)/reports/final_clock.txt
 
-$(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/final.spef $(PNR_DIR)/port_nets.spef: $(PNR_DIR)/final.def ;
+$(PNR_DIR)/final.odb $(PNR_DIR)/final.v $(PNR_DIR)/port_nets.spef: $(PNR_DIR)/final.def ;
 
 # The merged layout gets its seal ring and our own Activ, GatPoly and Metal2 to Metal5 fill, then
 # the kit's fill of Metal1 to TopMetal2 in what is left.

@@ -30,14 +30,19 @@ MODEL_CASES := $(wildcard tests/cases/model_*.sed)
 ECO_LAYOUT ?= $(BUILD)/eco/pnr
 ECO_CONFIG ?= signoff/kumara_eco.toml
 
-.PHONY: handoff handoff-eco
+.PHONY: handoff handoff-views handoff-eco
 
-handoff: $(HANDOFF_DIR)/views.log
+handoff: handoff-views handoff-eco
+
+handoff-views: $(HANDOFF_DIR)/views.log
 
 # The ECO layout is read as it stands, and a missing file of it fails the target.
 handoff-eco:
-	$(MAKE) --no-print-directory handoff HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_CONFIG=$(ECO_CONFIG) \
+	$(MAKE) --no-print-directory handoff-views HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_CONFIG=$(ECO_CONFIG) \
 	  HANDOFF_DIR=$(BUILD)/handoff_eco
+
+# extraction of the final stage
+$(PNR_DIR)/final.spef: $(PNR_DIR)/final.def ;
 
 # GDS as sign-off judges it
 $(HANDOFF_DIR)/$(TOP).gds: $(HANDOFF_LAYOUT)/$(TOP).gds

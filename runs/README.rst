@@ -203,6 +203,16 @@ propagated. Hold before the tree is listed for information only.
      - 0 router violations (sign-off not run)
      - 676,314
      - clock_root_detour.rst, unloaded_clock_leaves.rst
+   * - hand-off timing models, and the views of a second layout folder
+     - f3232ef
+     - make handoff and make handoff-eco on the release layout
+     - n/a (layout of a6a832d)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - timing_models.rst
    * - trial: divider flop off the core clock while the tree is built,
        insertion delay 2.248 ns
      - 6adb454 with a scratch change to the clock tree stage, not committed
