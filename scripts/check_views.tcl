@@ -123,8 +123,8 @@ if {$check eq "arcs"} {
     set_load [lindex $line 1] [get_ports [lindex $line 0]]
   }
 
-  # The pins' timing properties are read only after a report has built the timing graph.
-  with_output_to_variable ignored report_checks -unconstrained -to [get_pins u_chip/out_clk]
+  # Reading a pin's arrival before any report crashed the timer, so a report comes first.
+  with_output_to_variable ignored report_checks -unconstrained -to [get_pins u_chip/[lindex $flat_lines 0 0]]
 
   set worst 0.0
   foreach line $flat_lines {
