@@ -35,6 +35,7 @@ include flow/backend.mk
 include flow/reports.mk
 include flow/pads.mk
 include flow/handoff.mk
+include flow/antenna.mk
 include tools/lec.mk
 
 .DEFAULT_GOAL := synth
