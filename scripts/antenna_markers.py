@@ -73,4 +73,7 @@ highest = max(worst.values(), default=0.0)
 if over_limit or other_rules:
     fail(f"{over_limit} antenna markers above ratio {args.ratio_limit:g} (highest {highest:.1f}), "
          f"{other_rules} on rules that allow none")
-print(f"PASS {markers} antenna markers, highest ratio {highest:.1f}, limit {args.ratio_limit:g}")
+if markers:
+    print(f"PASS {markers} antenna markers, highest ratio {highest:.1f}, limit {args.ratio_limit:g}")
+else:
+    print(f"PASS no antenna marker, limit {args.ratio_limit:g}")
