@@ -213,6 +213,16 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - n/a
      - timing_models.rst
+   * - stricter antenna check on the release layout
+     - 6cd9be0 (layout of a6a832d)
+     - ``make antenna-strict`` on the release GDS, ``make antenna-strict-case``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 antenna markers above ratio 220
+     - n/a
+     - antenna_strict.rst
    * - trial: divider flop off the core clock while the tree is built,
        insertion delay 2.248 ns
      - 6adb454 with a scratch change to the clock tree stage, not committed
