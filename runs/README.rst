@@ -214,7 +214,7 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - timing_models.rst
    * - stricter antenna check on the release layout
-     - 6cd9be0 (layout of a6a832d)
+     - c80d3bb (layout of a6a832d)
      - ``make antenna-strict`` on the release GDS, ``make antenna-strict-case``
      - n/a
      - n/a

@@ -16,7 +16,7 @@ Planted faults
 
 ``make antenna-strict-case`` writes three small layouts with
 ``tests/cases/antenna_wires.py``, each an ``sg13g2_inv_1`` with 600 um of
-0.4 um Metal2 on its input. At commit 6cd9be0 it printed::
+0.4 um Metal2 on its input. At commit c80d3bb it printed::
 
    antenna_floating_gate: FAIL 12 antenna markers above ratio 220 (highest 993.5), 0 on rules that allow none
    antenna_late_driver: FAIL 12 antenna markers above ratio 220 (highest 993.5), 0 on rules that allow none
@@ -40,8 +40,8 @@ the release build folder, not rebuilt), with 4 threads::
 
    make antenna-strict ANTENNA_GDS=<release build>/pnr/kumara_chip.gds
 
-The deck ran from the working tree that became commit 80f8b8e, and ``make
-antenna-strict`` at commit 6cd9be0 judged the same report again (its inputs
+The deck ran from the working tree that became commit e2d1cbf, and ``make
+antenna-strict`` at commit c80d3bb judged the same report again (its inputs
 were unchanged, so the deck did not rerun). The deck read 29,137,885
 polygons, 1,881,174 of them GatPoly, and wrote::
 
@@ -72,7 +72,7 @@ count, with little to spare, and the allowance of 220 was not needed.
      - 20 minutes
      - 0
      - no
-   * - release layout of a6a832d, check at 6cd9be0
+   * - release layout of a6a832d, check at c80d3bb
      - ``make antenna-strict``
      - 1,033 s, 2.1 GB
      - 0

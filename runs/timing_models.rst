@@ -59,7 +59,7 @@ the tables were right throughout; only the edge was wrong. OpenROAD's own
 model writer gave ``out_clk`` arcs from itself and no ``out_data`` arc.
 
 We now define ``out_div_clk`` on the clock pins of the registers that it
-reaches, found by query, in every model session (commit 366605b). The
+reaches, found by query, in every model session (commit 4b3ce3d). The
 session writes the flat arrivals at the seven pins as well, and ``make
 handoff`` compares each model against them in OpenROAD. In flat timing the
 arrivals, counted from the launching edge, are the same under both
