@@ -32,6 +32,16 @@ SIM_THREADS      := 4
 GATE_SIM_VERSION = $(shell $(SIM) --version 2>/dev/null | head -n 1)
 GATE_SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) --seed 1 $(2) $(3)
 
+# unit and core benches of the mutant tests: four states, kit cell models without timing
+# $(call UNIT_SIM_RUN,TOP,FILES)
+UNIT_SIM_RUN = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	--top $(1) --seed 1 $(2)
+
+# Cell models from Liberty for Verilator, which cannot run the kit's models with their timing
+# checks. Clock gates get no model here.
+# $(call CELL_MODELS_RUN,FILE)
+CELL_MODELS_RUN = $(SYNTH) models --lib $(STD_LIB_SLOW) -o $(1)
+
 # place and route, simulation, equivalence
 PNR := laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -n 1)
