@@ -31,6 +31,7 @@ include tools/tools.mk
 include flow/flow.mk
 include flow/scan.mk
 include flow/overload.mk
+include flow/mutants.mk
 include flow/backend.mk
 include flow/reports.mk
 include flow/pads.mk

@@ -1,0 +1,82 @@
+# Tests of the mutants that survived the sign-off draw on release 1.0
+
+# Each case is TEST:MUTANT. The test runs in the simulator and in Verilator on the RTL, where it
+# must pass, and on a copy of rtl/ with tests/mutants/mutant_MUTANT.patch applied, where both
+# runs must fail with an error of the bench.
+MUTANT_CASES := serializer:5 clock_gates:14 link_fifo:23 clock_gates:113
+
+MUTANT_DIR     := $(BUILD)/mutants
+MUTANT_CELLS   := $(MUTANT_DIR)/cells/stdcell_models.v
+SRAM_MODELS    := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	$(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/verilog/$(macro).v)
+KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# sources of each test, from the folder of the RTL
+serializer_rtl  := output_serializer.sv
+link_fifo_rtl   := sync_2ff.sv link_fifo.sv
+clock_gates_rtl := $(notdir $(filter-out rtl/kumara_chip.sv,$(DESIGN_FILES)))
+
+clock_gates_sim_models      := $(KIT_CELL_MODELS) $(SRAM_MODELS)
+clock_gates_verilator_models = $(MUTANT_CELLS) tests/mutants/clock_gate_cell.sv $(SRAM_MODELS)
+
+# $(call mutant_sources,TEST,RTL folder,simulator)
+mutant_sources = $($(1)_$(3)_models) $(addprefix $(2)/,$($(1)_rtl)) tests/mutants/$(1)_tb.sv
+
+VERILATOR_RUN = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	-j $(SIM_THREADS)
+
+# $(call mutant_bench,TEST,RTL folder,LOG) runs both simulators, each log ending in its exit code.
+define mutant_bench
+$(call UNIT_SIM_RUN,$(1)_tb,$(call mutant_sources,$(1),$(2),sim)) > $(3).sim.log 2>&1; \
+	echo "exit $$?" >> $(3).sim.log; \
+	rm -rf $(3).obj; \
+	if $(VERILATOR_RUN) --top-module $(1)_tb -Mdir $(3).obj $(call mutant_sources,$(1),$(2),verilator) \
+	  > $(3).build.log 2>&1; then \
+	  $(3).obj/V$(1)_tb > $(3).verilator.log 2>&1; echo "exit $$?" >> $(3).verilator.log; \
+	else echo "build failed, see $(3).build.log" > $(3).verilator.log; fi
+endef
+
+# A pass ends in exit 0 after TEST PASS. A kill needs an error that the bench reported, so a
+# mutant copy that does not build or crashes counts as neither.
+passed = grep -q '^TEST PASS' $(1) && grep -q '^exit 0$$' $(1)
+killed = ! grep -q '^TEST PASS' $(1) && grep -Eq '^TEST FAIL|Assertion failed in|^ERROR: .*_tb\.sv' $(1)
+
+# $(call original_case,TEST)
+define original_case
+$(call mutant_bench,$(1),rtl,$(MUTANT_DIR)/$(1)_rtl); \
+for sim in sim verilator; do \
+  log=$(MUTANT_DIR)/$(1)_rtl.$$sim.log; \
+  if $(call passed,$$log); then echo "pass    $(1) on the RTL ($$sim)"; \
+  else echo "FAIL    $(1) on the RTL ($$sim), see $$log"; status=1; fi; \
+done;
+endef
+
+# $(call mutant_case,TEST,MUTANT)
+define mutant_case
+rm -rf $(MUTANT_DIR)/mutant_$(2) && mkdir -p $(MUTANT_DIR)/mutant_$(2) && cp -r rtl $(MUTANT_DIR)/mutant_$(2)/; \
+if patch -s -d $(MUTANT_DIR)/mutant_$(2) -p1 < tests/mutants/mutant_$(2).patch; then \
+  $(call mutant_bench,$(1),$(MUTANT_DIR)/mutant_$(2)/rtl,$(MUTANT_DIR)/mutant_$(2)/$(1)); \
+else echo "patch failed" > $(MUTANT_DIR)/mutant_$(2)/$(1).sim.log; fi; \
+for sim in sim verilator; do \
+  log=$(MUTANT_DIR)/mutant_$(2)/$(1).$$sim.log; \
+  if $(call killed,$$log); then \
+    echo "killed  mutant $(2) by $(1) ($$sim): $$(grep -m 1 -E 'Assertion failed in|^ERROR: ' $$log | sed -e 's/.*Assertion failed in [^:]*: //' -e 's/.*_tb\.sv:[0-9]*: //')"; \
+  else echo "FAIL    mutant $(2) survives $(1) ($$sim), see $$log"; status=1; fi; \
+done;
+endef
+
+MUTANT_TESTS = $(sort $(foreach case,$(MUTANT_CASES),$(firstword $(subst :, ,$(case)))))
+
+.PHONY: mutant-tests
+
+$(MUTANT_CELLS):
+	@mkdir -p $(@D)
+	$(call CELL_MODELS_RUN,$@) > $(@D)/models.log 2>&1 || { tail -n 5 $(@D)/models.log; exit 1; }
+
+mutant-tests: $(MUTANT_CELLS)
+	@mkdir -p $(MUTANT_DIR)
+	@status=0; \
+	$(foreach test,$(MUTANT_TESTS),$(call original_case,$(test))) \
+	$(foreach case,$(MUTANT_CASES),$(call mutant_case,$(firstword $(subst :, ,$(case))),$(lastword $(subst :, ,$(case))))) \
+	exit $$status
