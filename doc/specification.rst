@@ -1797,6 +1797,9 @@ the RTL and the netlists. The project's own scripts measure what it does not.
      - ``make xprop``
    * - equivalence of the RTL and the placed netlist
      - ``make lec``
+   * - unit and core benches for the mutants that the testbench leaves
+       alive, each on the RTL and on its mutant
+     - ``make mutant-tests``
 
 Equivalence is proved in two chained steps with ``scan_en`` and ``test_mode``
 held at 0. The RTL is proved against the synthesized netlist, with the

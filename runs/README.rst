@@ -223,6 +223,16 @@ propagated. Hold before the tree is listed for information only.
      - 0 antenna markers above ratio 220
      - n/a
      - antenna_strict.rst
+   * - mutant tests for the survivors of release 1.0
+     - a6b57ba (RTL)
+     - unit and core benches on the RTL and on each mutant (``make mutant-tests``), 4 of 4 survivors killed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - mutants.rst
    * - trial: divider flop off the core clock while the tree is built,
        insertion delay 2.248 ns
      - 6adb454 with a scratch change to the clock tree stage, not committed

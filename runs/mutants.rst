@@ -63,7 +63,23 @@ Survivors
 ---------
 
 The draw changed with the RTL. The survivor numbered 4 on 70b9f0b is number
-5 on 3bef36d, and the framer mutant 31 is no longer drawn.
+5 on 3bef36d, and the framer mutant 31 is no longer drawn. The same four
+survive on release 1.0 (commit a219c13, run ``--only
+design,bench,coverage,mutants``)::
+
+   mutants all 90 % (at least 85), 27 of 30 caught (1 others proved equivalent, 1 set aside)
+   mutants control 95 % (at least 70), 19 of 20 caught (4 others proved equivalent)
+   survivor 5 (all): rtl/output_serializer.sv:81: bit 1 of 'remaining - 3'd1' inverted, in the logic of u_core.u_serializer.remaining
+   survivor 14 (all): rtl/clock_gate.sv:9: u_core.gen_engine[0].u_engine.u_cg.scan_en stuck at 0 at pin SCE of u_core.u_lane3.u_cg.u_icg
+   survivor 23 (all): rtl/sync_2ff.sv:13: u_core.u_lfifo3.u_sync_wr_ptr.q is never reset
+   survivor 113 (control): rtl/coder_engine.sv:530: 'state != IDLE || !in_empty || event_busy || spi_req || spi_busy' stuck at 1
+
+The RTL and testbench of 1.0 stay as they are. Each survivor now has a test
+of its own in ``tests/mutants/``, which ``make mutant-tests`` runs in the
+simulator and in Verilator, first on the RTL and then on a copy of ``rtl/``
+with the mutant's patch (``tests/mutants/mutant_<n>.patch``). A run on the
+RTL passes when it ends in TEST PASS with exit 0, and a mutant counts as
+killed only when the bench itself reports the error.
 
 .. list-table::
    :header-rows: 1
@@ -71,47 +87,108 @@ The draw changed with the RTL. The survivor numbered 4 on 70b9f0b is number
    * - mutant
      - change
      - verdict
+     - test
    * - 5
      - ``output_serializer.sv`` line 81, bit 1 of ``remaining - 3'd1``
        inverted
-     - Equivalent with one engine. The count runs 4, 1, 2, 3, 0, so each
-       word still gives five symbols, but the read pointer advances two
-       symbol slots early, when the word is already in the shift register.
-       Only the framer's room flag reads the pointer, and it changes only at
-       253 words in use. The queue never held more than 38 words in any
-       run, and one engine cannot keep it fuller. With a held queue or more
-       engines the mutant would move the back-pressure by four core cycles.
+     - Harmless in operation with one engine. The count runs 4, 1, 2, 3, 0,
+       so each word still gives five symbols, but the read pointer advances
+       when the third symbol is loaded instead of the fifth. The word is
+       already in the shift register then, so the framer gets its slot four
+       core cycles early and nothing is overwritten. Only the framer's room
+       flag reads the pointer, and the queue never held more than 38 words
+       in the chip's runs.
+     - ``serializer_tb``: the serializer alone, with a framer model that
+       commits each word as it is written and keeps the queue at 253 words
+       for 700 words. In the core cycle in which ``out_data`` changes, the
+       read pointer must count the words whose five symbols have all gone
+       out. Killed at the third symbol of the first word.
    * - 14
      - ``clock_gate.sv`` line 9, SCE of lane 3's clock gate stuck at 0
-     - Equivalent in operation. SCE opens the gate only while ``scan_en``
-       is 1, which operation never applies, and the RTL has no chains. In
-       shift mode it would stop lane 3's flops, which the scan flush on the
-       netlist can see. That flush was not run here.
+     - Not seen in operation, where ``scan_en`` is 0. In shift it stops lane
+       3's flops. The RTL has no chains and ``out_data`` shows the tied scan
+       tails in test mode, so no pin of the RTL shows it. The scan flush on
+       a netlist with this change would, and was not run.
+     - ``clock_gates_tb``: the core in test mode at 25 MHz, reset by
+       ``rst_n`` alone, then 40 cycles with ``scan_en`` at 1, as the
+       specification's section Test allows. Every one of the six gated
+       clocks must give 40 pulses. Lane 3's gave none.
    * - 23
      - ``sync_2ff.sv`` line 13, lane 3's core-side copy of the write pointer
        never reset
-     - Equivalent in operation. The flop takes its cleared first stage at
-       every core edge, and both resets of the read side (the core reset
-       synchronizer and the lane reset of at least 16 cycles) last at least
-       two core edges, so it is 0 when the reset ends. Only test mode
-       releases the read side without a core edge. The new reset with
-       ``core_clk`` stopped, 50 samples into a lane 3 event
-       (``+test=resets +seed=4``), passes with this mutant.
+     - Not seen at the chip's pins. The flop takes its cleared first stage
+       at every core edge, and both resets of the read side last at least
+       two core edges. At the FIFO the read side shows the old pointer
+       until the first core edge of the reset, and after a reset with the
+       core clock stopped it reads entries that the reset should have
+       dropped.
+     - ``link_fifo_tb``: the FIFO alone, with both sides reset together
+       in mid-traffic, once with the core clock running and once with it
+       stopped from before the reset until after it. ``rd_empty`` must be 1
+       from 0.5 ns into the reset, the FIFO must stay empty until a new
+       write, and every read must match the scoreboard. Killed at the first
+       reset. Run on in the simulator, the mutant also gave twelve reads
+       after the stopped-clock reset with nothing written, and then seven
+       words out of order.
    * - 113
-     - ``coder_engine.sv`` line 530, the engine's gate enable stuck at 1
-     - Equivalent, power only. When the whole enable is 0 the engine is
-       idle and drained (state IDLE, input FIFO empty, no SPI access, no
-       port A write or history, packer quiet), and every flop behind the
-       gate would load its own value again.
-   * - 31 (70b9f0b)
-     - ``framer.sv`` line 129, the state constant of the W1 step inverted
-     - Equivalent with one engine. W1 is loaded one cycle early, in the
-       idle state, with the engine index of the previous frame, which is
-       always 0 with one engine.
+     - ``coder_engine.sv`` line 530, ``state != IDLE || !in_empty ||
+       event_busy || spi_req || spi_busy`` stuck at 1, so the engine's gate
+       enable is always 1
+     - Power only. When the whole enable is 0 the engine is idle and
+       drained, and every flop behind the gate would load its own value
+       again.
+     - ``clock_gates_tb``: after reset and the engine's initialization the
+       core is left idle for 40 cycles, in which no gated clock may pulse.
+       The engine's pulsed 40 times.
 
-None of these was proved. The tool's own proof did not finish for any of
-them, and the verdicts rest on the reasoning above and on every run passing
-with each mutant.
+Every case ran on commit 67ada5e::
+
+   killed  mutant 5 by serializer (sim): after 3 symbols the read pointer is 1, expected 0
+   killed  mutant 14 by clock_gates (sim): u_lane3 gate gave 0 pulses in 40 shift cycles
+   killed  mutant 23 by link_fifo (sim): rd_empty is 0 0.5 ns into a read-side reset
+   killed  mutant 113 by clock_gates (sim): gen_engine[0].u_engine gate pulsed 40 times while idle
+
+.. list-table::
+   :header-rows: 1
+
+   * - bench
+     - RTL, simulator
+     - RTL, Verilator
+     - mutants killed, simulator
+     - mutants killed, Verilator
+   * - ``serializer_tb``
+     - pass
+     - pass
+     - 5
+     - 5
+   * - ``clock_gates_tb``
+     - pass
+     - pass
+     - 14, 113
+     - 14, 113
+   * - ``link_fifo_tb``
+     - pass
+     - pass
+     - 23
+     - 23
+
+The whole target took 51 s. The sign-off command still lists the four as
+survivors, because it counts only benches of the chip's top and these are
+unit and core benches. The function checks' bars are met without them.
+
+Tests 5 and 23 hold the units to behaviour that the chip does not show at
+its pins, namely the read pointer's exact cycle and the FIFO's empty flag
+during a read-side reset. Tests 14 and 113 read the gated clocks inside the
+core. In test mode the link, SPI and output clocks are replaced by
+``core_clk``, so the bench ties those clock inputs low.
+
+A proof of 113 by the equivalence checker was tried as well and gave no
+answer. The engine with both clock pins on ``core_clk`` (one engine) was
+taken as the original RTL's reference and as the mutant's synthesized
+netlist, and compared after a reset of two cycles with the registers free.
+The run ended with exit 2 after 952 s, with the clock gate as its undecided
+point and 437 registers left without a relation. An RTL reference on both
+sides is refused, because the candidate must hold library registers.
 
 Run time
 --------
