@@ -172,9 +172,14 @@ Every case ran on commit 67ada5e::
      - 23
      - 23
 
-The whole target took 51 s. The sign-off command still lists the four as
-survivors, because it counts only benches of the chip's top and these are
-unit and core benches. The function checks' bars are met without them.
+The whole target took 51 s. Given a case that cannot kill its mutant
+(``MUTANT_CASES=serializer:23``), it reports the survivor in both simulators
+and fails::
+
+   FAIL    mutant 23 survives serializer (sim), see build/mutants/mutant_23/serializer.sim.log
+
+The sign-off command still lists the four as survivors, because it counts
+only benches of the chip's top and these are unit and core benches. The function checks' bars are met without them.
 
 Tests 5 and 23 hold the units to behaviour that the chip does not show at
 its pins, namely the read pointer's exact cycle and the FIFO's empty flag
