@@ -141,7 +141,7 @@ killed only when the bench itself reports the error.
        core is left idle for 40 cycles, in which no gated clock may pulse.
        The engine's pulsed 40 times.
 
-Every case ran on commit 67ada5e::
+Every case ran on commit a6b57ba::
 
    killed  mutant 5 by serializer (sim): after 3 symbols the read pointer is 1, expected 0
    killed  mutant 14 by clock_gates (sim): u_lane3 gate gave 0 pulses in 40 shift cycles
