@@ -38,6 +38,7 @@ include flow/pads.mk
 include flow/handoff.mk
 include flow/antenna.mk
 include tools/lec.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
