@@ -79,10 +79,13 @@ signoff-design:
 # that it does not. Every one runs, and make fails if any of them fails.
 OWN_CHECKS := clock-report hold-share utilization scan-flush xprop check-pads
 
-signoff: synth layout backend
+# Both layouts are judged: the released one, and the ECO on it with its own configuration.
+signoff: synth layout backend eco
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # the same, writing the main figures into runs/signoff.csv

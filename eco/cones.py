@@ -325,6 +325,26 @@ def main():
                 if directions[master].get(input_pin) == "INPUT":
                     pending.append(input_net)
 
+    # The released cells in the cones that the copies replace are the most that the sweep can
+    # take out, before the released layout's repair buffers on those nets.
+    released_cone = set()
+    pending = [old.cells[name][1][pin] for name, pin in sorted(changed)
+               if name in old.cells and pin in old.cells[name][1]]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen or net.startswith("const:"):
+            continue
+        seen.add(net)
+        driver = old.driver.get(net)
+        if driver is None or driver[0] == "port" or old.is_leaf_cell(driver[0]):
+            continue
+        released_cone.add(driver[0])
+        master, pins = old.cells[driver[0]]
+        for input_pin, input_net in pins.items():
+            if directions[master].get(input_pin) == "INPUT":
+                pending.append(input_net)
+
     def reference(net):
         if net.startswith("const:"):
             return ["const", net[6:]]
@@ -366,6 +386,7 @@ def main():
     print(f"changed endpoints {len(changed)}, of them {len([1 for c in changed if c[0] in added])} on new registers")
     print(f"registers added {len(added)}, removed {len(removed)}")
     print(f"cells copied {len(copied)}, nets {sum(1 for s in sources.values() if s[0] == 'net')}")
+    print(f"released cells in the changed cones {len(released_cone)}")
     for name in added:
         print(f"added {name}")
     for name in removed:

@@ -104,3 +104,44 @@ $(ECO_GDS): $(ECO_PNR_DIR)/gds.sha256
 	$(KLAYOUT_RUN) -r $(FILLER) -rd output_file=$@ -rd no_activ $(ECO_PNR_DIR)/merged.gds \
 		> $(ECO_PNR_DIR)/logs/fill.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/logs/fill.log; exit 1; }
 	@grep -E '^(top|Activ|metal|wrote)' $(ECO_PNR_DIR)/logs/gds.log
+
+# removed cells of the sign-off configuration
+# The [frozen] except list names exactly the cells that the stage swept. eco-except writes it,
+# and eco-except-check fails when the committed list differs from the stage's log, or when it
+# passes a copy with one name taken out.
+ECO_SWEPT := $(ECO_PNR_DIR)/reports/eco_edits.txt
+ECO_EXCEPT = python3 eco/frozen_except.py --log $(ECO_SWEPT)
+
+.PHONY: eco-except eco-except-check eco-checks
+
+$(ECO_SWEPT): $(ECO_PNR_DIR)/routed.odb ;
+
+eco-except: $(ECO_SWEPT)
+	$(ECO_EXCEPT) --config $(ECO_CONFIG)
+
+eco-except-check: $(ECO_SWEPT)
+	@$(ECO_EXCEPT) --config $(ECO_CONFIG) --check
+	@mkdir -p $(ECO_DIR)/cases
+	@awk '/^    "_/ && !done { done = 1; next } { print }' $(ECO_CONFIG) > $(ECO_DIR)/cases/except_short.toml
+	@if $(ECO_EXCEPT) --config $(ECO_DIR)/cases/except_short.toml --check > $(ECO_DIR)/cases/except_short.log 2>&1; then \
+	  echo "the except list check passed a list with one swept gate left out"; exit 1; fi
+	@echo "list with one gate left out: $$(cat $(ECO_DIR)/cases/except_short.log)"
+
+# The project's own measurements on the ECO layout. The clock, hold and pad checks read its final
+# layout, and the scan flush and four-state runs its final netlist with the released chains,
+# which the ECO leaves as they are. The floorplan is the released one (the frozen outline and
+# placement hold it), so utilization reads the released floorplan, and the ECO's added area is
+# in the run record.
+ECO_CHECK_VARS := REPORT_DEF=$(ECO_PNR_DIR)/final.def REPORT_DIR=$(ECO_PNR_DIR)/reports \
+	REPORT_ENV="LAYOUT_DIR=$(ECO_PNR_DIR) LAYOUT_SDC=$(FUNC_SDC)" \
+	GATE_DIR=$(ECO_DIR)/gate PLACED_NETLIST=$(ECO_PNR_DIR)/final.v \
+	PADS_DEF=$(ECO_PNR_DIR)/final.def PADS_DIR=$(ECO_DIR)/pads
+
+eco-checks: $(ECO_GDS)
+	@status=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "ECO layout: $$check"; \
+	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
+	done; \
+	$(MAKE) --no-print-directory eco-except-check || status=1; \
+	exit $$status

@@ -460,7 +460,10 @@ foreach clock $clocks {
 }
 
 # legal placement
-# Every start cell is locked, so the placer moves only the new cells.
+# Every start cell is locked, so the placer moves only the new cells. Centroids alone left
+# chains of new cells stacked where the released rows are full, and legalizing them moved 236
+# cells by up to 277 um, so an incremental global placement first spreads the new cells into
+# the free sites around their nets.
 proc lock_start_cells {status} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
@@ -470,6 +473,7 @@ proc lock_start_cells {status} {
   }
 }
 lock_start_cells LOCKED
+global_placement -incremental -density 0.75 -skip_io
 detailed_placement
 check_placement -verbose
 save_stage place
