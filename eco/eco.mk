@@ -112,7 +112,7 @@ $(ECO_GDS): $(ECO_PNR_DIR)/gds.sha256
 ECO_SWEPT := $(ECO_PNR_DIR)/reports/eco_edits.txt
 ECO_EXCEPT = python3 eco/frozen_except.py --log $(ECO_SWEPT)
 
-.PHONY: eco-except eco-except-check eco-checks
+.PHONY: eco-except eco-except-check eco-checks eco-new-clocks
 
 $(ECO_SWEPT): $(ECO_PNR_DIR)/routed.odb ;
 
@@ -144,4 +144,15 @@ eco-checks: $(ECO_GDS)
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory eco-except-check || status=1; \
+	$(MAKE) --no-print-directory eco-new-clocks || status=1; \
+	exit $$status
+
+# clock arrivals of the new registers at both corners
+eco-new-clocks: $(ECO_PNR_DIR)/final.def
+	@status=0; \
+	$(foreach corner,slow fast, \
+	  env LAYOUT_DIR=$(ECO_PNR_DIR) LAYOUT_SDC=$(FUNC_SDC) CLOCK_CORNER=$(corner) \
+	    CLOCK_REPORT=$(ECO_PNR_DIR)/reports/new_clocks_$(corner).txt $(REPORT_RUN) eco/new_clocks.tcl \
+	    > $(ECO_PNR_DIR)/logs/new_clocks_$(corner).log 2>&1 || status=1; \
+	  cat $(ECO_PNR_DIR)/reports/new_clocks_$(corner).txt || status=1;) \
 	exit $$status
