@@ -201,7 +201,9 @@ foreach kind {remove register cell net connect endpoint share clock} {
       }
       connect {
         set rest [lassign $args name pin]
-        [find_iterm [find_inst $name] $pin] connect [resolve {*}$rest]
+        set net [resolve {*}$rest]
+        [find_iterm [find_inst $name] $pin] connect $net
+        dict set gained_loads [$net getName] 1
       }
       endpoint {
         set rest [lassign $args name pin]
@@ -308,8 +310,63 @@ foreach item $swept {
 }
 set dead_clock_buffers [lrange $swept $logic_swept end]
 
+# fanout of the nets that gained loads
+# A copied gate reads a released register or gate where the patched netlist does, so a
+# released net can pass the fanout limit of 8, and repair leaves the released driver as it is.
+# The fewest loads that bring the net back within the limit move behind new buffers of eight
+# loads at most, the new cells' pins first. Antenna diodes count as loads and stay in place.
+set fanout_buffer_count 0
+proc split_fanout {net} {
+  set loads {}
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+      if {[[[$iterm getInst] getMaster] getType] ne "CORE_ANTENNACELL"} {
+        lappend loads $iterm
+      }
+    }
+  }
+  if {$count <= $::leaf_fanout_limit} {
+    return
+  }
+  set new {}
+  set old {}
+  foreach iterm $loads {
+    if {[dict exists $::start_insts [[$iterm getInst] getName]]} {
+      lappend old $iterm
+    } else {
+      lappend new $iterm
+    }
+  }
+  set moved 0
+  while {$count - $moved + ($moved + $::leaf_fanout_limit - 1) / $::leaf_fanout_limit > $::leaf_fanout_limit} {
+    incr moved
+  }
+  set moving [lrange [concat $new $old] 0 [expr {$moved - 1}]]
+  set master [$::db findMaster sg13g2_buf_2]
+  for {set first 0} {$first < $moved} {incr first $::leaf_fanout_limit} {
+    set name eco_fanout_[incr ::fanout_buffer_count]
+    set buffer [odb::dbInst_create $::block $master $name]
+    set branch [odb::dbNet_create $::block ${name}_net]
+    [find_iterm $buffer A] connect $net
+    [find_iterm $buffer X] connect $branch
+    foreach iterm [lrange $moving $first [expr {$first + $::leaf_fanout_limit - 1}]] {
+      reconnect $iterm $branch
+    }
+    lappend ::new_insts $buffer
+    note fanout [$net getName] $name [llength [$branch getITerms]]
+  }
+}
+foreach name [dict keys $gained_loads] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+    split_fanout $net
+  }
+}
+
 puts "edits: [llength $new_insts] cells added, [llength $new_registers] of them registers,\
-  [llength $swept] swept, [llength $dead_clock_buffers] clock buffers without load removed"
+  $fanout_buffer_count fanout buffers, [llength $swept] swept, [llength $dead_clock_buffers] clock buffers without load removed"
 save_stage edit
 
 # start locations
@@ -589,6 +646,7 @@ puts $report "cells_removed $removed_count"
 puts $report "registers_added [llength $new_registers]"
 puts $report "registers_removed [llength $removed]"
 puts $report "clock_buffers_added $clock_buffer_count"
+puts $report "fanout_buffers_added $fanout_buffer_count"
 puts $report "nets_rerouted [dict size $touched]"
 puts $report "router_violations $drc_count"
 puts $report "antenna_violations $antenna_count"
