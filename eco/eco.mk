@@ -14,6 +14,7 @@ ECO_RTL         = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 ECO_CONFIG      := signoff/kumara_eco.toml
 
 include tools/eco.mk
+include eco/bench.mk
 
 .PHONY: eco eco-sources eco-synth eco-edits eco-layout
 
