@@ -217,7 +217,7 @@ diff -ruN a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
      endtask
  
      task check_contexts(input int count);
-@@ -315,16 +319,28 @@
+@@ -315,6 +319,7 @@
      // Workload: back-to-back events with 8 clusters per engine and event
      task run_workload();
        lane_set_t set;
@@ -225,15 +225,19 @@ diff -ruN a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
  
        real started;
  
-       bring_up(0, 4'h0);
-+      if ($value$plusargs("restart_interval=%d", code))
-+        spi_write(ADDR_RESTART, 32'(code));
-       started = $realtime;
-       for (int k = 0; k < 150; k++) begin
-         set = maker.build_exact(8 * num_engines, 1, 6);
+@@ -325,6 +330,24 @@
          at_trigger();
          links.send(set, 4'hF);
  
++        // An INTERVAL written in mid traffic, which moves the restart marks from event 16 on when it is 16
++        if (k == 10 && $value$plusargs("restart_interval=%d", code))
++          fork
++            begin
++              board.restart_from = k + 2;
++              spi_write(ADDR_RESTART, 32'(code));
++            end
++          join_none
++
 +        // Writes of INTERVAL 1 with NOW 0 in mid traffic, which must leave every frame as it is
 +        if ($test$plusargs("interval_writes") && k % 20 == 10)
 +          fork
@@ -246,7 +250,7 @@ diff -ruN a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
          // The receiver misses the next frame, about 66 frames in
          if (k == 70)
            board.withhold = 1;
-@@ -344,9 +360,10 @@
+@@ -344,9 +367,10 @@
      // on frames 0, 64 and 128.
      task check_recovery(input int events);
        int marks = 0;
@@ -258,7 +262,7 @@ diff -ruN a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        $display("receiver: %0d frames decoded, %0d dropped after the lost frame, %0d of them decoded wrongly without the restart rule",
                 board.receiver.decoded, board.receiver.dropped, board.stale_wrong);
        if (board.restart_marks != marks || board.reset_marks != 1)
-@@ -420,7 +437,7 @@
+@@ -420,7 +444,7 @@
          spi_write(ADDR_CM_WINDOW, 32'(side.range(6, 40)));
        end
        check_register(15'h0200 + 15'(side.range(0, 511)), 1);
@@ -267,7 +271,7 @@ diff -ruN a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        check_register(ADDR_CONTEXT + 15'h0200 + 15'(side.range(0, 255)), 1);
      endtask
  
-@@ -646,6 +663,7 @@
+@@ -646,6 +670,7 @@
        reset_chip(60.0);
        first_transfers();
        check_register(ADDR_ID, 0);
@@ -275,7 +279,7 @@ diff -ruN a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        wait_triggers(2);
  
        // rst_n with core_clk stopped, 50 samples into an event of lane 3, so that the core side of its link
-@@ -1134,6 +1152,241 @@
+@@ -1134,6 +1159,241 @@
        end
        check_counters();
      endtask

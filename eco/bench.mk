@@ -29,7 +29,7 @@ eco-bench-compare: $(ECO_SRC)/applied
 	cmp $(IDENTITY_DIR)/release.frames $(IDENTITY_DIR)/patched_writes.frames
 	@echo "frame words identical to release 1.0"
 
-# The compare must fail on a run that moves the restart marks (INTERVAL 16 written before the traffic)
+# The compare must fail on a run that moves the restart marks (INTERVAL 16 written in mid traffic)
 eco-bench-compare-case: $(ECO_SRC)/applied
 	$(call identity_run,release,$(RELEASE_BENCH),+test=workload)
 	$(call identity_run,patched_interval16,$(PATCHED_BENCH),+test=workload +restart_interval=0)
