@@ -1,0 +1,195 @@
+Testbench of revision 1: context restart
+========================================
+
+Revision 1 adds the RESTART register (INTERVAL, NOW and PENDING), puts the
+revision into ID and moves the first unmapped address to 0x080A. The
+reference model and the testbench follow it through the patches
+``eco/02-model.patch`` and ``eco/03-tb.patch``, which make applies to a copy
+of the released sources with the RTL patch. The model and the new cases were
+written from the specification (section Dispatcher, with its table of writes
+to RESTART, and section Coder engine, Restart) and from the interface
+specification (register map, section Decoding and the table of shared
+resources).
+
+With no RESTART write the model keeps each engine's position modulo 64, as
+release 1.0 did, so it gives the release's frames. The receiver model also
+loses step on an engine whose contexts were written over SPI, until that
+engine's next frame with the restart mark.
+
+Cases
+-----
+
+The sign-off bench allows twelve runs and about 40 s for all of them, so the
+new cases share three runs. Each restart case enables and calibrates lane 0
+alone and keeps the other link clocks stopped, which shortens the runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Run
+     - What it checks
+   * - ``workload`` (unchanged) and ``make eco-bench-compare``
+     - Without a RESTART write, and with writes of INTERVAL 1 and NOW 0 in
+       mid traffic, every frame word leaves ``out_data`` in the same core
+       cycle as on release 1.0.
+   * - ``restart_intervals +seed=8``
+     - INTERVAL 1, then 16 written with the position at 20 (past 15), so
+       event 20 ends with a restart and events 21, 37 and 53 are marked.
+       Then 256 written at position 7, so the position keeps counting and
+       event 309 is marked. Readback of each value. With
+       ``+interval_long`` (``make eco-bench-long``) INTERVAL 1,024 follows
+       and event 1,333 is marked.
+   * - ``restart_requests +seed=9``
+     - NOW while idle and written twice (one mark), NOW taken with an event
+       without clusters (the next event with clusters is marked once), and
+       three sweeps of a request's arrival, listed below. Last, contexts
+       written over SPI, three frames that the receiver drops, then NOW,
+       after which the receiver decodes all four frames from the mark on.
+   * - ``restart_register +seed=10``
+     - ID reads 0x4B530101, RESTART reads 0x1 after reset, each INTERVAL
+       reads back with the other bits written as 1, NOW reads 0, a write with
+       NOW set leaves INTERVAL and shows PENDING until the next event, writes
+       to 0x080A are ignored and unmapped addresses read 0. Then a request
+       that lands 20 cycles into the initialization after reset (core_clk is
+       held low for the length of the transfer, which a 10 MHz transfer
+       cannot do otherwise): PENDING reads 1, and the first event is marked
+       once.
+
+The existing runs now expect ID 0x4B530101, unmapped reads from 0x080A, and
+RESTART in every settled register check and in the first transfers after
+each reset of the ``resets`` run.
+
+Request sweeps
+--------------
+
+The sign-off bench may not reach inside the chip, so the sweeps time the
+last ``spi_sclk`` edge from the pins. Identical events of eight clusters on
+lane 0 run on a 2,580 ns grid, which the core and link 0 clocks divide, so
+every step sees the same phase. The times in the bench were taken once, in a
+run of the same bench with a probe of the dispatcher and engine states that
+is not part of the project. Relative to the event's trigger, the dispatcher
+leaves its wait for the engine at about 2,340 ns, the end marker is sent at
+4,901.2 ns, the update pass runs from 4,991 to 5,231 ns, and a write lands
+28.8 ns after its last rising ``spi_sclk`` edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Sweep
+     - Steps
+     - Outcome on the pins
+   * - event at position 15, end marker with the restart bit
+     - 9, one cycle apart, the fifth in the end marker's cycle
+     - every request is taken with the next event, which is the only one
+       marked, and the count starts from it
+   * - event at position 7, take of the flag
+     - 9, one cycle apart
+     - steps 0 to 4 are taken with the event itself, steps 5 to 8 with the
+       next one, so a request is never lost at the take
+   * - event at position 7, update pass
+     - 6, four cycles apart
+     - every request is taken two events later, because the next event left
+       the wait before the update pass began
+
+The checker accepts a swept request at its event or one of the next two,
+decides from the marks which one took it, and the bench requires the
+outcome to move only forward along the sweep.
+
+Runs
+----
+
+All runs are at commit fbf0074 unless noted. Coverage, mutants and the long
+run used the sources of commit 2e00b61, whose bench differs from fbf0074
+only in where ``+restart_interval`` writes during the workload.
+
+``signoff run signoff/kumara_eco.toml --only lock,design,bench --out
+build/signoff/eco_bench``::
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        18 of 18 items passed, 38 s
+   SIGNOFF PARTIAL kumara_eco (not signed off): 2 passed; not applicable: lock
+
+The ten runs took 34.4 s of simulation in all (``rtl_simulation_s``) on a
+loaded machine, and 22.6 s in the same check at commit 2e00b61. The seven
+release runs took 24.0 s in the first release run below.
+
+``signoff run signoff/kumara.toml --only lock,design,bench --out
+build/signoff/bench_10``, the release bench on the release sources, run at
+commit dd6d393 (24.0 s of simulation) and again at fbf0074::
+
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        15 of 15 items passed, 41 s
+   SIGNOFF PARTIAL kumara (not signed off): 2 passed; not applicable: lock
+
+``signoff run signoff/kumara_eco.toml -j 3 --only coverage,mutants --out
+build/signoff/eco_cov``::
+
+   PASS  coverage     3 of 3 items passed, 77 s
+   PASS  mutants      2 of 2 items passed, 434 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (commit 3bef36d)
+     - Revision 1
+   * - lines
+     - 98.11 %
+     - 98.17 %
+   * - branches
+     - 94.95 %
+     - 95.15 %
+   * - mutants caught (all)
+     - 27 of 30
+     - 27 of 30 (90 %)
+   * - control mutants caught
+     - 19 of 20
+     - 19 of 20 (95 %)
+
+``make eco-bench-compare`` gives 1,583 frame words in each of the three
+runs and ``frame words identical to release 1.0``. ``make
+eco-bench-compare-case`` writes INTERVAL 16 in mid traffic, and the compare
+fails at the frame of event 16, whose restart mark moved::
+
+   175,176c175,176
+   < FRAME_WORD 407455 2d0af500
+   < FRAME_WORD 407465 00040000
+   ---
+   > FRAME_WORD 407455 2d0cf300
+   > FRAME_WORD 407465 00040004
+   the compare fails on the moved restart marks, as it must
+
+``make eco-bench-long`` passes with the marks on events 0, 21, 37, 53, 309
+and 1,333 in 1,335 events.
+
+Survivors
+---------
+
+Survivors 5, 14 and 23 are those of release 1.0, each killed by its own test
+under ``tests/mutants``. Survivor 97 is new::
+
+   survivor 97 (control): dispatcher.sv:282: '!out_valid' stuck at 1, in the logic of u_core.u_dispatch.engine_ready
+
+The dispatcher reaches its wait for the engine only through its idle state,
+and it leaves the description step only once ``out_valid`` has fallen, while
+neither the idle state nor the wait sets it. The term is therefore always 1
+where ``engine_ready`` is read (the wait and the take of a restart request,
+both in the wait state), and no input can kill the mutant. The term is
+redundant in the RTL, and harmless. The proof
+ran out of time, so the command still counts it.
+
+What was not checked
+--------------------
+
+* No case disagreed with the specification on the patched RTL.
+* INTERVAL written between an end marker and its description, and a shorter
+  interval written while the position is still below the new ``N - 1``.
+* The 40-cycle STATUS idle gap of a restart pass taken with an event without
+  clusters. The bench checks only the marks and the decoded frames there.
+* A restart command that reaches an engine while it runs its update pass.
+  In this traffic the next event leaves the wait before the pass begins, so
+  the command always finds the engine coding or idle.
+* The restart cases are written for one engine and fail on another count.
+* INTERVAL 1,024 stays out of the sign-off bench for its run time.
