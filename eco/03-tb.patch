@@ -279,7 +279,7 @@ diff -ruN a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        wait_triggers(2);
  
        // rst_n with core_clk stopped, 50 samples into an event of lane 3, so that the core side of its link
-@@ -1134,6 +1159,241 @@
+@@ -1134,6 +1159,244 @@
        end
        check_counters();
      endtask
@@ -334,7 +334,8 @@ diff -ruN a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
 +    endtask
 +
 +    // Every interval, each written while the chip is idle. 64 to 16 comes with the position past 15, so the
-+    // next event ends with a restart. 16 to 256 and 256 to 1,024 keep the position counting.
++    // next event ends with a restart. 16 to 256, 256 to 16 below position 15, and 16 to 1,024 keep the
++    // position counting.
 +    task run_restart_intervals();
 +      restart_bring_up();
 +      if (num_engines != 1) begin
@@ -347,12 +348,14 @@ diff -ruN a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
 +      restart_traffic(40);
 +      restart_write(32'h2);
 +      restart_traffic(262);
++      restart_write(32'h0);
++      restart_traffic(6);
 +      if ($test$plusargs("interval_long")) begin
 +        restart_write(32'hFFFF_FE03);
-+        restart_traffic(1013);
-+        expect_marks('{0, 21, 37, 53, 309, 1333});
++        restart_traffic(1024);
++        expect_marks('{0, 21, 37, 53, 309, 325, 1349});
 +      end else begin
-+        expect_marks('{0, 21, 37, 53, 309});
++        expect_marks('{0, 21, 37, 53, 309, 325});
 +      end
 +      check_counters();
 +      $display("restart marks on events %s", serial_list(board.mark_serials));
