@@ -37,9 +37,9 @@ alone and keeps the other link clocks stopped, which shortens the runs.
      - INTERVAL 1, then 16 written with the position at 20 (past 15), so
        event 20 ends with a restart and events 21, 37 and 53 are marked.
        Then 256 written at position 7, so the position keeps counting and
-       event 309 is marked. Readback of each value. With
-       ``+interval_long`` (``make eco-bench-long``) INTERVAL 1,024 follows
-       and event 1,333 is marked.
+       event 309 is marked, and 16 written at position 13, which marks
+       event 325. Readback of each value. With ``+interval_long`` (``make
+       eco-bench-long``) INTERVAL 1,024 follows and event 1,349 is marked.
    * - ``restart_requests +seed=9``
      - NOW while idle and written twice (one mark), NOW taken with an event
        without clusters (the next event with clusters is marked once), and
@@ -100,20 +100,20 @@ outcome to move only forward along the sweep.
 Runs
 ----
 
-All runs are at commit fbf0074 unless noted. Coverage, mutants and the long
-run used the sources of commit 2e00b61, whose bench differs from fbf0074
-only in where ``+restart_interval`` writes during the workload.
+The sign-off runs, coverage, mutants and the long run are at commit
+f442b57. The frame compare and its failing case ran at commit fbf0074, whose
+workload is the same as that of f442b57.
 
 ``signoff run signoff/kumara_eco.toml --only lock,design,bench --out
 build/signoff/eco_bench``::
 
    PASS  design       14 of 14 items passed, 1 s
-   PASS  bench        18 of 18 items passed, 38 s
+   PASS  bench        18 of 18 items passed, 35 s
    SIGNOFF PARTIAL kumara_eco (not signed off): 2 passed; not applicable: lock
 
-The ten runs took 34.4 s of simulation in all (``rtl_simulation_s``) on a
-loaded machine, and 22.6 s in the same check at commit 2e00b61. The seven
-release runs took 24.0 s in the first release run below.
+The ten runs took 29.5 s of simulation in all (``rtl_simulation_s``) on a
+loaded machine, between 22.6 s and 34.4 s in earlier runs of the same check.
+The seven release runs took 24.0 s in the first release run below.
 
 ``signoff run signoff/kumara.toml --only lock,design,bench --out
 build/signoff/bench_10``, the release bench on the release sources, run at
@@ -126,8 +126,8 @@ commit dd6d393 (24.0 s of simulation) and again at fbf0074::
 ``signoff run signoff/kumara_eco.toml -j 3 --only coverage,mutants --out
 build/signoff/eco_cov``::
 
-   PASS  coverage     3 of 3 items passed, 77 s
-   PASS  mutants      2 of 2 items passed, 434 s
+   PASS  coverage     3 of 3 items passed, 76 s
+   PASS  mutants      2 of 2 items passed, 450 s
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,11 @@ build/signoff/eco_cov``::
      - 19 of 20
      - 19 of 20 (95 %)
 
+Of the mutants of revision 1, one of the 30 was proved equivalent and one set
+aside by rule in the first draw, and two of the 20 in control logic were
+proved equivalent. The run that first caught 23 of the 46 caught mutants is
+one of the three new ones.
+
 ``make eco-bench-compare`` gives 1,583 frame words in each of the three
 runs and ``frame words identical to release 1.0``. ``make
 eco-bench-compare-case`` writes INTERVAL 16 in mid traffic, and the compare
@@ -161,8 +166,8 @@ fails at the frame of event 16, whose restart mark moved::
    > FRAME_WORD 407465 00040004
    the compare fails on the moved restart marks, as it must
 
-``make eco-bench-long`` passes with the marks on events 0, 21, 37, 53, 309
-and 1,333 in 1,335 events.
+``make eco-bench-long`` passes with the marks on events 0, 21, 37, 53, 309,
+325 and 1,349 in 1,352 events, in 10.6 s with one simulator thread.
 
 Survivors
 ---------
@@ -184,8 +189,7 @@ What was not checked
 --------------------
 
 * No case disagreed with the specification on the patched RTL.
-* INTERVAL written between an end marker and its description, and a shorter
-  interval written while the position is still below the new ``N - 1``.
+* INTERVAL written between an end marker and its description.
 * The 40-cycle STATUS idle gap of a restart pass taken with an event without
   clusters. The bench checks only the marks and the decoded frames there.
 * A restart command that reaches an engine while it runs its update pass.
