@@ -148,10 +148,14 @@ build/signoff/eco_cov``::
      - 19 of 20
      - 19 of 20 (95 %)
 
-Of the mutants of revision 1, one of the 30 was proved equivalent and one set
-aside by rule in the first draw, and two of the 20 in control logic were
-proved equivalent. The run that first caught 23 of the 46 caught mutants is
-one of the three new ones.
+In the mutant list of revision 1, one of the 30 is proved equivalent and one
+is set aside, and two of the 20 in control logic are proved equivalent. The
+command also redrew 26 mutants that it set aside by rule::
+
+   note: all: set aside by rule, without proof, and redrawn: 26. Each changes only a RAM's idle pins, unused reads or order of words, or scan mode
+
+The run that first caught 23 of the 46 caught mutants is one of the three
+new ones.
 
 ``make eco-bench-compare`` gives 1,583 frame words in each of the three
 runs and ``frame words identical to release 1.0``. ``make
