@@ -101,8 +101,8 @@ Runs
 ----
 
 The sign-off runs, coverage, mutants and the long run are at commit
-f442b57. The frame compare and its failing case ran at commit fbf0074, whose
-workload is the same as that of f442b57.
+89f1346. The frame compare and its failing case ran at commit 52eb4d1, whose
+workload is the same as that of 89f1346.
 
 ``signoff run signoff/kumara_eco.toml --only lock,design,bench --out
 build/signoff/eco_bench``::
@@ -117,7 +117,7 @@ The seven release runs took 24.0 s in the first release run below.
 
 ``signoff run signoff/kumara.toml --only lock,design,bench --out
 build/signoff/bench_10``, the release bench on the release sources, run at
-commit dd6d393 (24.0 s of simulation) and again at fbf0074::
+commit dd6d393 (24.0 s of simulation) and again at 52eb4d1::
 
    PASS  design       14 of 14 items passed, 1 s
    PASS  bench        15 of 15 items passed, 41 s
