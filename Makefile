@@ -92,12 +92,16 @@ signoff: synth layout backend eco
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
-# continuous integration: the function checks on the RTL (testbench, coverage, mutants), the layout flow through placement with
+# continuous integration: the function checks on the RTL (testbench, coverage, mutants), the bench on the ECO's patched copy,
+# the tests of the released survivors, the layout flow through placement with
 # its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placement
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+	$(MAKE) eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_function
+	$(MAKE) mutant-tests
 	$(MAKE) layout check-floorplan check-layout-cases check-pads
 	$(MAKE) lec
 	$(MAKE) signoff-early
