@@ -312,3 +312,125 @@ which holds the serializer's committed pointer for 30 and for 100 triggers
 (1 and 71 refusals) and checks every frame against the model. The sign-off
 testbench may not do this, and CI does not run it. The run records Link FIFO occupancy and output overload, and Mutation
 run on the one-engine design, give the figures.
+
+Review of the restart change
+----------------------------
+
+Revision 1 adds the RESTART register: a programmable restart interval and a
+restart request (NOW), with a revision field in ID. Before the RTL patch was
+written, the change's specification was read against the interface
+specification and the engine's update pass, working each order of writes and
+engine states through it. The rows below are that reading's findings. Each
+was fixed in the specification before the RTL patch, and the bench cases of
+revision 1 run on the patched copy (run record Testbench of revision 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - An INTERVAL write lands between an end marker and the description of
+       its event. With ``N`` = 64 the marker at position 63 carries the
+       restart bit, and a write of 256 before the description would let the
+       position count on to 64 while the engine restarts, so the next marks
+       fall 64 events late against the contexts.
+     - high
+     - The dispatcher keeps the restart bit with the event, and the
+       position returns to 0 exactly when that bit was set. A later INTERVAL
+       write changes neither (specification, section Dispatcher).
+     - Not covered. No bench case writes INTERVAL between an end marker and
+       its description (run record Testbench of revision 1, section What
+       was not checked).
+   * - C2
+     - Loading overlaps coding, so an event can already sit in the engine's
+       input FIFO when NOW arrives. "The next coded frame" is then
+       ambiguous, and a receiver that expects the mark on the frame after the
+       write finds it one frame later.
+     - medium
+     - The mark goes to the first event with clusters whose loading starts
+       after the write has reached the core. The interface specification
+       (section Decoding) says the same, and that frames coded before it
+       decode wrongly after a context write.
+     - ``+test=restart_requests +seed=9``: the sweep over the take of the
+       flag and the sweep over the update pass, which find each request
+       taken with the first event loaded after it, and the context write
+       followed by NOW, decoded from the marked frame on.
+   * - C3
+     - NOW arrives in the cycle in which the dispatcher takes the request
+       flag. A clear that wins over the set loses the request, and the host
+       waits for a mark that never comes.
+     - high
+     - The set wins. A flag set in the cycle in which it is taken stays set
+       for the following event, which gets a second restart pass and the
+       mark.
+     - ``+test=restart_requests +seed=9``: the sweep of nine single-cycle
+       steps over the take of the flag, whose outcome moves once from this
+       event to the next and never loses the request.
+   * - C4
+     - The host cannot tell whether a request has been taken, so it cannot
+       order a context write after it.
+     - low
+     - RESTART[19:16] PENDING shows each engine's request until the
+       dispatcher takes it.
+     - ``+test=restart_register +seed=10``: PENDING reads 1 after a write
+       with NOW set and 0 once the next event has taken it.
+   * - C5
+     - An SPI context access meets a restart pass. A write accepted during
+       the pass is overwritten or lost, and a read returns a word that the
+       pass is about to replace.
+     - medium
+     - The engine counts as busy from the restart command until the pass's
+       last write has retired, so such an access is refused and counted in
+       SPI_REFUSED. An access accepted before the command completes first
+       (interface specification, section Shared resources).
+     - Not covered. No bench case makes an SPI context access meet a restart
+       pass.
+   * - C6
+     - The engine's gated clock is off while it is idle, so a restart command
+       that reaches a sleeping engine would set no flag.
+     - high
+     - The engine's pending flag is held on the free clock, like its input
+       FIFO, and keeps the clock gate open until the pass has run.
+     - ``+test=restart_requests +seed=9``: NOW written twice to an idle
+       engine, whose clock gate is closed, gives one restart and one mark.
+   * - C7
+     - A restart request that reaches an engine during its initialization
+       after reset, or with an event that has no clusters, has no event to
+       mark.
+     - low
+     - The pass follows the initialization, or runs on its own with an empty
+       event (the STATUS idle bit reads 0 for about 40 cycles), and the next
+       event with clusters is marked and gets no second pass.
+     - ``+test=restart_register +seed=10``: a request that lands 20 cycles
+       into the initialization, with the first event marked once, and
+       ``+test=restart_requests +seed=9``: a request taken with an event
+       without clusters. The 40-cycle STATUS idle gap is not checked.
+   * - C8
+     - A write of NOW also wrote INTERVAL, so a host that only wanted a
+       restart could change the schedule by accident.
+     - low
+     - A write with NOW set leaves INTERVAL as it is, and a write with NOW
+       clear writes INTERVAL.
+     - ``+test=restart_register +seed=10``: a write with NOW set, after which
+       INTERVAL reads as before.
+   * - C9
+     - Host software of release 1.0 that compares ID[15:0] with
+       ``NUM_ENGINES`` reads 0x0101 with one engine and stops.
+     - low
+     - The interface specification tells such software to mask [15:8], and
+       the integration notes repeat it.
+     - ``+test=restart_register +seed=10``: ID reads 0x4B530101.
+   * - C10
+     - Frames with no RESTART write must stay exactly those of revision 0,
+       cycle for cycle, or a receiver qualified on revision 0 can fail.
+     - high
+     - No write, or writes of INTERVAL 1 with NOW clear, keep the revision 0
+       schedule and timing. Only ID and RESTART read differently.
+     - ``+test=workload`` and ``make eco-bench-compare``: 1,583 frame words
+       in the same core cycles as release 1.0, with no write and with
+       writes of INTERVAL 1 and NOW clear in mid traffic.
