@@ -755,3 +755,12 @@ applied in shift cycle ``k`` therefore appears at the scan output in cycle
 location, so their lengths are those of the layout of commit 6adb454, and
 the scan chain list of the build (``scan_chains.txt``) gives them for each
 layout.
+
+Revision 1 keeps these chains as they are, since its layout is an ECO on
+the routed layout of release 1.0. The eleven registers that the ECO adds are
+plain flops outside every chain: INTERVAL and the NOW request pulse of RESTART,
+bits 6 to 9 of the dispatcher's restart position, its request flag, the
+restart bit kept with an event and the restart command, and the engine's
+pending flag. A pattern can neither load nor observe them, so the stuck-at
+faults on them, and on logic seen only through them, are not covered by
+scan.
