@@ -186,8 +186,44 @@ and it leaves the description step only once ``out_valid`` has fallen, while
 neither the idle state nor the wait sets it. The term is therefore always 1
 where ``engine_ready`` is read (the wait and the take of a restart request,
 both in the wait state), and no input can kill the mutant. The term is
-redundant in the RTL, and harmless. The proof
-ran out of time, so the command still counts it.
+redundant in the RTL, and harmless. The proof ran out of time, so the command
+still counts it.
+
+We prove it equivalent instead with ``make mutant-proof``. The target makes
+the patched copy, takes its ``dispatcher`` with one engine as the original,
+and applies ``tests/mutants/mutant_97.patch`` to a second copy of that file.
+The equivalence checker then compares the two from a reset with their
+registers free, so every output must agree in every cycle for any input
+sequence. The checker does not take a second RTL design as it stands, so the
+mutant is lowered to single-bit gates by Yosys first (Tools, section
+Files). To show that the proof can fail, the same target ties the term low
+(``tests/cases/mutant_proof_stuck_at_0.patch``), which keeps the dispatcher
+waiting for its engine, and fails unless a difference is found there.
+
+At commit a37e081 the target passed in 10 s of wall time, with a budget of
+300 s for each proof::
+
+   mutant_97: exit 0, 131 outputs compared, 341 and 341 registers, 2.923060564 s
+   stuck_at_0: exit 1, 131 outputs compared, 341 and 341 registers, 4.670168566 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Term in ``engine_ready``
+     - Verdict
+     - Proof time
+   * - mutant 97
+     - tied high
+     - equivalent (exit 0)
+     - 2.9 s
+   * - failing case
+     - tied low
+     - not equivalent (exit 1), first suspect ``restart_take``
+     - 4.7 s
+
+The proof covers the dispatcher alone, with one engine. The sign-off command
+was not rerun, and the mutant draw stays as it is.
 
 What was not checked
 --------------------

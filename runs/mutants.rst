@@ -193,7 +193,9 @@ taken as the original RTL's reference and as the mutant's synthesized
 netlist, and compared after a reset of two cycles with the registers free.
 The run ended with exit 2 after 952 s, with the clock gate as its undecided
 point and 437 registers left without a relation. An RTL reference on both
-sides is refused, because the candidate must hold library registers.
+sides is refused, because the candidate must hold library registers. A
+candidate lowered to Yosys's single-bit gates is taken, and survivor 97 of
+revision 1 was proved that way (Testbench of revision 1, section Survivors).
 
 Run time
 --------
