@@ -222,6 +222,11 @@ At commit a37e081 the target passed in 10 s of wall time, with a budget of
      - not equivalent (exit 1), first suspect ``restart_take``
      - 4.7 s
 
+The target was also seen to fail both ways, with each patch swapped in turn
+in the work tree. With the tied-low term in place of mutant 97 it stops at
+the first proof, which ends in exit 1. With mutant 97 in place of the
+failing case it stops with ``the proof passed engine_ready tied low``.
+
 The proof covers the dispatcher alone, with one engine. The sign-off command
 was not rerun, and the mutant draw stays as it is.
 
