@@ -200,7 +200,7 @@ Files). To show that the proof can fail, the same target ties the term low
 (``tests/cases/mutant_proof_stuck_at_0.patch``), which keeps the dispatcher
 waiting for its engine, and fails unless a difference is found there.
 
-At commit a37e081 the target passed in 10 s of wall time, with a budget of
+At commit e5313a6 the target passed in 10 s of wall time, with a budget of
 300 s for each proof::
 
    mutant_97: exit 0, 131 outputs compared, 341 and 341 registers, 2.923060564 s
