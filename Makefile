@@ -93,7 +93,7 @@ signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 # continuous integration: the function checks on the RTL (testbench, coverage, mutants), the bench on the ECO's patched copy,
-# the tests of the released survivors, the layout flow through placement with
+# the tests of the released survivors and the proof of the revision 1 survivor, the layout flow through placement with
 # its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placement
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
@@ -101,7 +101,7 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_function
-	$(MAKE) mutant-tests
+	$(MAKE) mutant-tests mutant-proof
 	$(MAKE) layout check-floorplan check-layout-cases check-pads
 	$(MAKE) lec
 	$(MAKE) signoff-early
