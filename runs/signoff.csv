@@ -15,3 +15,19 @@ kumara,setup_slack_ns,0.069461
 kumara,synth_cells,30043
 kumara,timed_endpoints,34503
 kumara,wire_length_um,2.28105e+06
+kumara_eco,bench_sustained_clusters_per_engine,8
+kumara_eco,bench_traffic_from_ns,3.00906e+06
+kumara_eco,bench_traffic_to_ns,3.4002e+06
+kumara_eco,cell_area_um2,681973
+kumara_eco,core_area_um2,2.25387e+06
+kumara_eco,die_area_um2,5.08052e+06
+kumara_eco,excepted_endpoints,1202
+kumara_eco,exceptions,14
+kumara_eco,hold_slack_ns,0.067738
+kumara_eco,max_delays_ns,7.5
+kumara_eco,period_ns,7.5
+kumara_eco,power_mw,29.0012
+kumara_eco,setup_slack_ns,0.068255
+kumara_eco,synth_cells,29784
+kumara_eco,timed_endpoints,34536
+kumara_eco,wire_length_um,2.38199e+06
