@@ -244,3 +244,43 @@ propagated. Hold before the tree is listed for information only.
      - 0 router violations (sign-off not run)
      - 667,256
      - clock_root_detour.rst
+   * - ECO of revision 1, new cells placed at centroids and legalized
+     - 9a7bff5 before its placement change
+     - GDS, sign-off frozen, equiv and slack
+     - -0.424 (a_wdata_q[5], sign-off)
+     - n/a
+     - +0.063
+     - n/a
+     - 0 router violations
+     - n/a
+     - eco_1_1.rst
+   * - ECO of revision 1, incremental placement of the new cells
+     - 9a7bff5
+     - GDS, sign-off (electrical failed: 25 outputs over fanout 8)
+     - +0.065
+     - 0
+     - +0.068
+     - n/a
+     - 0 markers
+     - n/a
+     - eco_1_1.rst
+   * - ECO of revision 1 with fanout buffers, sign-off record
+     - c16d46e, recorded at 0c6e195
+     - SIGNOFF PASS kumara_eco (30 passed) and every project script
+     - +0.068
+     - 0
+     - +0.068
+     - n/a
+     - 0 markers
+     - 681,973
+     - eco_1_1.rst
+   * - testbench of revision 1 on the patched copy
+     - 89f1346
+     - bench 18 of 18, coverage, mutants 27 of 30 (survivor 97 proved equivalent by ``make mutant-proof``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_1_1.rst
