@@ -245,7 +245,7 @@ propagated. Hold before the tree is listed for information only.
      - 667,256
      - clock_root_detour.rst
    * - ECO of revision 1, new cells placed at centroids and legalized
-     - 9a7bff5 before its placement change
+     - dd6d393
      - GDS, sign-off frozen, equiv and slack
      - -0.424 (a_wdata_q[5], sign-off)
      - n/a
