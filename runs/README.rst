@@ -284,3 +284,13 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - n/a
      - bench_1_1.rst
+   * - release 1.1 from a clean checkout
+     - 0c6e195
+     - ``make signoff`` (both layouts), ``make handoff``, ``signoff run signoff/kumara_eco.toml --release``: SIGNOFF PASS for both
+     - +0.068
+     - 0
+     - +0.068
+     - n/a
+     - 0 markers
+     - 681,973
+     - eco_1_1.rst

@@ -243,3 +243,32 @@ Not checked
 - The stage's router report gave no violation, and its detailed route took
   2 s on the touched nets. Sign-off's DRC, LVS and antenna checks judged
   the result.
+
+Release run
+-----------
+
+Release 1.1 is commit 0c6e195. It was made from a clean clone of that commit
+with an empty build folder and an empty HOME, in one script: ``make
+signoff``, then ``make handoff`` beside ``signoff run
+signoff/kumara_eco.toml --release``. ``make signoff`` took 4,459 s and the
+whole script 5,790 s::
+
+   make signoff        SIGNOFF PASS kumara: 30 passed; not applicable: frozen, rebuilt, levels, faults
+                       SIGNOFF PASS kumara_eco: 31 passed; not applicable: rebuilt, levels, faults
+                       make signoff exit 0
+   make handoff        exit 0, every view check passed on both layouts
+   signoff run signoff/kumara_eco.toml --release
+                       SIGNOFF PASS kumara_eco: 31 passed; not applicable: rebuilt, levels, faults
+
+``record`` passed in every sign-off run of the script, 18 of 18 items for
+each configuration, so both layouts rebuilt exactly, with the figures above
+and in ``runs/signoff.csv``. Every project script passed on both layouts,
+with the figures of the sections above. The release run leaves out the
+kit's extra DRC rules for a design of over 10,000 cells::
+
+   note: the kit's extra rules were not run: this is a release of over 10,000 cells
+
+They ran with no marker in ``make signoff`` of the same script, whose ECO
+sign-off is not a release run. The ECO models' output link arcs came within
+14 ps of flat timing (``+0.014``, ``+0.005`` and ``+0.002`` ns at the slow,
+typical and fast corners).
