@@ -167,9 +167,12 @@ Symbols and timing
 ------------------
 
 The output link sends one 6-bit symbol on ``out_data[5:0]`` per ``out_clk``
-cycle. ``out_data`` changes 7.5 ns before each rising edge of ``out_clk`` at the
-pins, and the receiver samples it on the rising edge. At the receiver the data
-meet a setup of 6.0 ns and a hold of 2.0 ns about that edge.
+cycle, and the receiver samples it on the rising edge of ``out_clk``. With
+ideal clocks ``out_data`` changes 11.25 ns before the rising edge that samples
+it and 3.75 ns after the one before, so each symbol is centred in the
+receiver's window. At the receiver the data meet a setup of 6.0 ns and a hold
+of 2.0 ns about that edge, with at least 1.0 ns to spare on each at every
+corner. Release 1.0 and 1.1 changed ``out_data`` 7.5 ns before the rising edge.
 
 Between frames the link sends IDLE (``6'h00``). A frame is a sequence of
 30-bit words, each sent as five symbols with bits [29:24] first. A frame is
@@ -520,11 +523,11 @@ Registers
    * - 0x0808
      - ID
      - RO
-     - 0x4B5301NN
+     - 0x4B5302NN
      - [31:16] ``0x4B53``, [15:8] revision, [7:0] ``NUM_ENGINES``. The
-       revision is 1 for this chip and was 0 in release 1.0, whose ID read
-       ``NUM_ENGINES`` in [15:0]. Host software written for release 1.0 must
-       mask [15:8].
+       revision is 2 for this chip. It was 1 in release 1.1 and 0 in release
+       1.0, whose ID read ``NUM_ENGINES`` in [15:0]. Host software written for
+       release 1.0 must mask [15:8].
    * - 0x0809
      - RESTART
      - RW

@@ -793,9 +793,11 @@ sends IDLE (``6'h00``) only while nothing is committed.
 The symbol register runs on the core clock and loads on the edge where the
 divider's phase rises. The output register, which is the only logic on
 ``out_div_clk``, takes the symbol on the next falling edge of ``out_div_clk``,
-one core cycle later. ``out_clk`` is ``out_div_clk`` through a pad, so the data
-changes 7.5 ns before each rising edge of ``out_clk``. The read pointer returns
-to the framer to free queue space.
+one core cycle later. ``out_clk`` comes from its own flop, which takes the
+divider's phase on the falling edge of the core clock, so the forwarded clock
+trails ``out_div_clk`` by half a core cycle and the data change 11.25 ns before
+each rising edge of ``out_clk`` (see Output link). The read pointer returns to
+the framer to free queue space.
 
 
 SPI and registers
@@ -897,7 +899,15 @@ Each crossing is constrained with a maximum delay of at most 7.5 ns.
 on ``core_clk`` drives a kept buffer (``u_divider/u_out_div_buf``), where the
 constraints define the divided clock. The toggle flop's state also goes to
 the serializer as ``div_phase``. The output registers run on the falling edge of
-``out_div_clk``, and the same clock drives the ``out_clk`` pad.
+``out_div_clk``.
+
+``out_clk`` is driven by a second flop of the divider (``u_divider.fwd_phase``),
+which takes ``div_phase`` on the falling edge of ``core_clk``, through a clock
+mux (``u_fwd_clkmux``) to its pad. Its waveform is ``out_div_clk`` delayed by
+3.75 ns, rising on the second, fourth and sixth core clock edges. The
+constraints define ``out_clk`` on the port with ``core_clk`` as its master, and no
+other clock is added. The flop's data input is a half-cycle path from the
+divider flop, which the Output link section budgets.
 
 Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) sit at the root of each lane
 processor, each engine and the register bank. Every synchronizer, FIFO empty
@@ -959,7 +969,8 @@ Test
 
 The design has full scan with six chains. In test mode every functional clock
 is replaced by ``core_clk`` through a clock mux per domain (``u_lnk_clkmux0`` to
-``u_lnk_clkmux3``, ``u_spi_clkmux``, ``u_out_clkmux``). The reset synchronizers
+``u_lnk_clkmux3``, ``u_spi_clkmux``, ``u_out_clkmux``), and the ``out_clk`` pad
+takes ``core_clk`` through ``u_fwd_clkmux``. The reset synchronizers
 pass ``rst_n`` straight through, and ``scan_en`` opens every clock gate. Every
 asynchronous clear comes from ``rst_n`` alone in test mode, so ``spi_cs_n`` and
 the lane resets are gated by ``test_mode`` ahead of the bypass. Otherwise an
@@ -975,8 +986,15 @@ runs on the falling edge and shows the chain's last bit half a cycle later. It
 is not counted as a chain flop.
 
 Flops are swapped for scan flops after the floorplan and stitched by location
-after the first global placement, into six chains of 992 or 993 flops with
-13 lockup latches in all (layout of commit 6adb454). The chain rules are:
+after the first global placement. Every register of the function is in a
+chain, the eleven registers of the context restart included, except the six
+output registers and the forwarded clock flop. Those seven sit between a chain
+end or the divider and their own pad, and in test mode ``u_fwd_clkmux`` passes
+``core_clk`` to the ``out_clk`` pad, so the forwarded clock flop is observed
+only in functional operation. Release 1.0 had six chains of 992 or 993 flops
+with 13 lockup latches. Revision 2 adds the restart registers, so the chains
+hold about 995 flops each, and the interface specification gives the lengths
+as built. The chain rules are:
 
 - Each chain starts on the falling-edge capture flop of its own scan-in pin
   (``u_core.u_linkN.low_bits[i]``). The scan path from the pin then repeats
@@ -1321,39 +1339,125 @@ Output link
 -----------
 
 The receiver needs 6.0 ns of setup and 2.0 ns of hold about the rising edge of
-``out_clk``. The data leave the output register on the falling edge of
-``out_div_clk``, 7.5 ns before the next rising edge. Data and clock both pass
-through an ``sg13g2_IOPadOut30mA`` into 10 pF, about 4.1 ns rising and 3.9 ns
-falling at the slow corner, so the two pad delays largely cancel.
+``out_clk``, and the divided period is 15 ns, so 7 ns of the window are left
+for the chip. Data and clock both pass through an ``sg13g2_IOPadOut30mA`` into
+10 pF, about 4.1 ns rising and 3.9 ns falling at the slow corner, so the two
+pad delays largely cancel.
+
+Release 1.0 forwarded ``out_div_clk`` itself. Its data left the output
+register on the falling edge, 7.5 ns before the next rising edge of
+``out_clk``, which gave +0.068 ns of setup and +5.22 ns or more of hold at sign-off.
+Revision 2 forwards the clock from the flop ``u_divider.fwd_phase`` on the
+falling edge of ``core_clk``, 3.75 ns after the divider's edge. The data still
+leave on the falling edge of ``out_div_clk``, in the same core cycles as
+before, but now 11.25 ns before the rising edge of ``out_clk`` that samples
+them and 3.75 ns after the rising edge before it. Over one divided period,
+from a rising ``core_clk`` edge at 0 ns:
+
+.. list-table:: Output link edges, ideal clocks
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Time (ns)
+     - Event
+   * - 0
+     - ``core_clk`` rises, ``out_div_clk`` rises
+   * - 3.75
+     - ``core_clk`` falls, ``out_clk`` rises and the receiver samples
+   * - 7.5
+     - ``core_clk`` rises, ``out_div_clk`` falls and the output registers
+       launch the next symbol
+   * - 11.25
+     - ``core_clk`` falls, ``out_clk`` falls
+   * - 18.75
+     - ``out_clk`` rises and the receiver samples the symbol launched at 7.5 ns
+
+With arrivals counted from the ``core_clk`` edge at its port, the setup and
+hold slacks at the receiver are
 
 ::
 
-   setup: 7.5 - 6.0 - clock-to-Q (0.45) - pad mismatch with OCV (about 0.4)
-          - uncertainty (0.2)                                      about 0.45 ns
-   hold:  7.5 - 2.0 + clock-to-Q (0.45) - pad mismatch (0.4)
-          - uncertainty (0.05)                                     about 5.5 ns
+   setup = 11.25 + C - D - 6.0 - 0.2       hold = 3.75 + D - C - 2.0 - 0.05
 
-The data for one rising edge are held until the next falling edge of
-``out_div_clk``, 7.5 ns after it, which is where the hold margin comes from.
-The setup margin of about 0.45 ns (estimate) is the one to watch. Each output
-register is placed beside its own pad, and the divider with its kept buffer,
-the clock mux and the inverter for the falling edge beside the ``out_clk``
-pad, which stands among the ``out_data`` pads. The pad's Liberty limits
-(2.6 pF, 1.2 ns) lie below the 10 pF board load although its tables reach
-30 pF, so sign-off holds the outside pins to the tables' range.
+where ``D`` is the delay from the launching edge to the ``out_data`` pins (the
+divider flop's clock, the ``out_div_clk`` network, the output register and its
+pad) and ``C`` the delay from the forwarding edge to the ``out_clk`` pin (the
+forwarded clock flop's clock, its clock-to-Q, ``u_fwd_clkmux`` and the pad).
+Both start from the same core clock leaf, since the clock tree stage puts the
+divider flop and the forwarded clock flop on one leaf net (see Clock tree),
+so common-path credit covers the tree above it. ``D`` is the longer path by
+the ``out_div_clk`` network, which the data path has and the clock path has
+not. The table takes ``D`` and ``C`` from the arrivals of the 1.0 layout (see
+below), with the late derate on the late path and the early derate on the
+early one. It is an estimate until the revision 2 layout is signed off.
+
+.. list-table:: Output link budget, revision 2 (estimate, ns)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Slow
+     - Typical
+     - Fast
+   * - ``D``, launching edge to ``out_data`` pin (late)
+     - 10.8
+     - 6.8
+     - 4.7
+   * - ``C``, forwarding edge to ``out_clk`` pin (late)
+     - 8.7
+     - 5.4
+     - 3.8
+   * - common path credit, tree above the shared leaf
+     - 0.3
+     - 0.2
+     - 0.1
+   * - receiver setup slack
+     - 2.5
+     - 3.4
+     - 4.0
+   * - receiver hold slack
+     - 3.1
+     - 2.6
+     - 2.3
+
+The aim is at least 1.0 ns of setup and of hold at every corner in flat
+sign-off timing, and the timing models of the hand-off must meet the link
+too. They carry no common-path credit, which costs up to 0.6 ns at the slow
+corner. The smallest margins are setup at the slow corner and hold at the
+fast one. The second comes from the data path being the longer one, so it
+shortens most at the fast corner.
+
+The forwarded clock flop takes ``div_phase`` half a core cycle after the
+divider launches it, a half-cycle path of 3.75 ns in functional mode and 20 ns
+in shift::
+
+   3.75 - clock-to-Q (0.45) - divider network up to the flop (at most 2.0)
+        - setup (0.15) - uncertainty (0.2)                        at least 0.95 ns
+
+The divider network from the divider flop to the kept buffer had 1.73 ns at
+the slow corner in 1.0 (7 tree buffers), so the forwarded clock flop stands
+beside the divider flop and must take its input ahead of that network's
+longest branch. The flow places both, the kept buffer, both clock muxes and
+the repeaters of the forwarded clock beside the ``out_clk`` pad, which stands
+among the ``out_data`` pads, and each output register beside its own pad.
+Hold on the half-cycle path has a whole half cycle of margin. No
+quarter-cycle path exists, since every ``out_div_clk`` and ``out_clk`` edge falls
+on a core clock edge.
+
+The pad's Liberty limits (2.6 pF, 1.2 ns) lie below the 10 pF board load
+although its tables reach 30 pF, so sign-off holds the outside pins to the
+tables' range.
 
 The ``out_div_clk`` network is buffered like any other clock. The clock tree
-stage treats every net from the divider flop to the output registers and the
-``out_clk`` pad as part of that clock and builds a tree on each, and it
-clocks the divider flop itself from a leaf of the core clock tree (see Clock
-tree). Synthesis drives the kept buffer and four gates of the serializer's
-phase logic (near x = 1,240 um, y = 1,620 um) from one buffer on
-``div_phase``. Placement repair replaces that buffer by an inverter behind the
-toggle inverter, so the kept buffer sees ``div_phase`` through two inverters.
-As built (layout of commit 6adb454, which release 1.0 carries unchanged), the
-network is:
+stage treats every net from the divider flop to the output registers as part
+of that clock and builds a tree on each, and it clocks the divider flop
+itself from a leaf of the core clock tree (see Clock tree). The net from the
+forwarded clock flop to the ``out_clk`` pad is not a tree. It holds
+``u_fwd_clkmux`` and the repeaters that repair gives it. The 1.0 layout
+(commit 6adb454, which releases 1.0 and 1.1 carry unchanged) had this
+``out_div_clk`` network:
 
-.. list-table:: ``out_div_clk`` network as built
+.. list-table:: ``out_div_clk`` network of release 1.0
    :header-rows: 1
    :widths: 34 66
 
@@ -1374,14 +1478,13 @@ network is:
        (``sg13g2_inv_8``), one ``sg13g2_buf_16`` with a fanout of 6, then one
        leaf buffer per register (five ``sg13g2_buf_8``, one ``sg13g2_buf_16``)
 
-The output registers stand along the east edge from y = 801 to 1,448 um,
-each beside its pad, and each has a leaf buffer of its own. The arrivals
-below are late arrivals with 5% OCV from the sign-off timing reports of the
-release run of commit a6a832d, counted from the ``core_clk`` edge at the
-port. The output registers count from the falling edge of ``out_div_clk``,
-half a divided period after its rising edge.
+Its arrivals below are late arrivals with 5% OCV from the sign-off timing
+reports of the release run of commit a6a832d, counted from the ``core_clk``
+edge at the port. The output registers count from the falling edge of
+``out_div_clk``, half a divided period after its rising edge. They are the
+source of the estimate above.
 
-.. list-table:: ``out_div_clk`` arrivals in ns
+.. list-table:: ``out_div_clk`` arrivals of release 1.0 in ns
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -1406,9 +1509,8 @@ half a divided period after its rising edge.
      - 3.81
      - 2.56
 
-The receiver sees the difference between the registers' launch and the
-``out_clk`` pad, and sign-off gives ``out_data`` a setup slack of +0.070,
-+0.519 and +0.769 ns at the slow, typical and fast corners.
+The arrivals of revision 2 as built are in the integration notes, section
+Output link.
 
 SPI
 ---
@@ -1439,15 +1541,16 @@ Shift runs at 25 MHz (40 ns). Inputs change 5 to 15 ns after the rising edge
 of ``core_clk`` at the pins, and outputs are sampled 10 ns before the next
 rising edge, at 30 ns, with 10 pF loads. The output register launches on the
 falling edge at 20 ns. In test mode the mux passes ``core_clk`` to the output
-network, and in the release run the clock reaches the output registers
-3.84 ns after the falling edge at the slow corner, through the core clock
-tree, the mux and the output network's buffers. With 0.33 ns of clock-to-Q
-and 4.33 ns through the 30 mA pad, the output settles at 28.64 ns, and
-sign-off leaves 1.16 ns of setup slack after the 0.2 ns uncertainty. A scan
-input changes by 15 ns and is taken by its falling-edge capture flop at
-20 ns plus the link clock's insertion, so about 4 ns remain after the input
-pad and the flop's setup (estimate). A chain of 993 flops
-loads in 993 shift cycles, 39.7 us.
+network, and ``u_fwd_clkmux`` passes it to the ``out_clk`` pad, so revision 2
+changes nothing on these paths. In the 1.0 release run the clock reached the
+output registers 3.84 ns after the falling edge at the slow corner, through
+the core clock tree, the mux and the output network's buffers. With 0.33 ns
+of clock-to-Q and 4.33 ns through the 30 mA pad, the output settles at
+28.64 ns, and sign-off left 1.16 ns of setup slack after the 0.2 ns
+uncertainty. A scan input changes by 15 ns and is taken by its falling-edge
+capture flop at 20 ns plus the link clock's insertion, so about 4 ns remain
+after the input pad and the flop's setup (estimate). A chain of about 995
+flops loads in as many shift cycles, about 40 us.
 
 
 Floorplan
@@ -1648,6 +1751,113 @@ and TopMetal2 is fed by the four core supply pads. Signals route on Metal1 to
 Metal5. Static IR drop must stay within 3% on each rail with the pads as the
 only sources.
 
+Decoupling
+----------
+
+Release 1.0 had no decoupling cells. The static drop is small (0.22% on VDD),
+but the grid is fed only at four pads through bond wires, and each core clock
+edge draws a burst of charge that the package cannot deliver within the edge.
+The 1.0 power figure of 28.9 mW at the typical corner, of which about 11 mW is
+in the pads, leaves about 18 mW in the core. At 1.2 V and 133.3 MHz that is a
+switched capacitance of
+
+::
+
+   C_sw = 18 mW / (1.2 V ^ 2 x 133.3 MHz) = 94 pF per cycle
+
+We aim for decoupling of at least ten times that, 1 nF between VDD and VSS.
+A whole cycle's charge (113 pC) drawn from 1 nF alone would drop the rail by
+0.11 V, and the logic that does not switch, the SRAM arrays and the pads share
+the load, so the real droop is well below that. The figure is for the single
+core supply. VDD and VSS carry the same decoupling, since every decap cell
+sits between them.
+
+The kit has two decap cells, ``sg13g2_decap_8`` (3.36 x 3.78 um) and
+``sg13g2_decap_4`` (1.92 x 3.78 um), both MOS gates of 1 um length. Their gate
+areas in the kit's netlist are 2.84 and 1.42 um2. The flow counts each cell at
+its capacitance from a simulation of the kit's model at 1.2 V and 25 C, and the
+integration notes give those values with the totals as built.
+
+The decaps are placed after the last timing repair and before detailed
+routing, so that the router sees their Metal1 and IHP's Metal1 spacing rule
+(M1.b) stays clean. Filler cells placed after routing cannot be decaps for
+that reason. They go in this order, each step into the gaps that the earlier
+ones left:
+
+1. the rows along each SRAM's pin edge, just outside its halo, where the
+   macro's own supply pins and the register rows of its logic band draw
+   current on the same edge,
+2. the rows beside the clock trunk column and its first tree buffers, which
+   switch on every edge with the largest drivers in the chip,
+3. the engine band (coder engine, dispatcher and framer), which has the
+   highest cell density and activity of the core,
+4. every remaining gap of four sites or more, across the whole core.
+
+Gaps under four sites take fill cells after routing. Decap and fill cells are
+physical cells with no function. They are left out of the utilization figure,
+and the integration notes say so wherever that figure is given. The flow
+reports the decap count and capacitance of each step and the total per rail.
+
+Spare cells
+-----------
+
+A later fix should need only a few metal masks, not a full mask set. The core
+therefore holds spare cells from global placement on, which a metal-only ECO
+rewires. They are not part of the function and have no path to a port or a
+register.
+
+Spares come in groups, one at each point of a grid with a 200 um pitch over
+the core, starting 100 um in from its lower left corner. A point inside a
+macro or its halo takes no group, and the flow puts each group into the
+nearest free rows of its point. Each group holds one of each:
+
+.. list-table:: Spare group
+   :header-rows: 1
+   :widths: 32 28 40
+
+   * - Cell
+     - Suffix
+     - Tie-off
+   * - ``sg13g2_nand2_2``
+     - ``nand2``
+     - inputs low
+   * - ``sg13g2_nor2_2``
+     - ``nor2``
+     - inputs low
+   * - ``sg13g2_inv_4``
+     - ``inv``
+     - input low
+   * - ``sg13g2_buf_4``
+     - ``buf``
+     - input low
+   * - ``sg13g2_mux2_2``
+     - ``mux2``
+     - inputs and select low
+   * - ``sg13g2_a21o_2``
+     - ``a21o``
+     - inputs low
+   * - ``sg13g2_sdfrbp_1``
+     - ``flop``
+     - D, SCD and SCE low, RESET_B high, clock on ``core_clk``
+   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - ``tielo``, ``tiehi``
+     - the group's own tie cells
+
+Every spare is named ``spare_<column>_<row>_<suffix>``, with the grid column
+and row counted from the lower left, so ``get_cells spare_*`` finds them all and
+an ECO can pick the group nearest its change. The inputs are tied through the
+group's tie cells, never straight to a rail. The logic spares and the tie
+cells are marked dont_touch, so that repair neither removes nor resizes them.
+The spare flop is a scan flop on the ungated core clock and is not marked, so
+that the clock tree builder can give it a leaf like any register (the builder
+stops on a dont_touch register). Its data inputs are tied, so it has no timing
+path and stays out of the scan chains.
+
+With the 1.0 floorplan about 45 of the 64 grid points fall outside the macros
+and halos, which gives about 315 logic spares, about 1% of the function's
+cells, and about 7,400 um2 with the tie cells. The README counts the spares apart from the
+function's cells and gives the utilization with and without them.
+
 
 Clock tree
 ==========
@@ -1659,9 +1869,33 @@ with an insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the
 slow corner. Insertion delay is measured from the outside pin of the
 ``core_clk`` pad (``u_pad_core_clk/pad``). Clock gates sit at the root of each
 lane processor, each engine and the register bank, and the tree balances
-their gated branches against the ungated sinks. The divider flop is clocked
-from a leaf net of the core clock, and the ``out_div_clk`` network below it
-has trees of its own (see Output link).
+their gated branches against the ungated sinks. The divider flop and the
+forwarded clock flop are clocked from one leaf net of the core clock, and the
+``out_div_clk`` network below the divider has trees of its own (see Output
+link).
+
+Revision 2 changes the clock tree stage in three ways:
+
+- The divider flop's clock pin and the forwarded clock flop's clock inverter
+  are held off the core clock while the tree is built, as the memory clock
+  pins are. In 1.0 the builder hung the divider on its root net and put the
+  root buffer beside it, 580 um east of the trunk, which added 0.54 ns to the
+  insertion delay (run record Core clock insertion delay of the 1.0 layout).
+  Once the tree is built, both join the last trunk buffer's net, and the
+  divider step then moves both to the same leaf net, the nearest one whose
+  driver is less than 0.6 ns ahead of the registers' mean arrival.
+- The port register balance step, which moves the inverter of each late
+  falling-edge port register group up its clock's tree, deletes a buffer that
+  it leaves without a load, with its net, and then the buffer that drove it
+  if that has no load left either, up to the first one that still has a
+  load. In 1.0 it left seven clock buffers that drove nothing (run record
+  Clock buffers without a load in the 1.0 layout).
+- The clock report fails on any clock buffer or inverter whose output drives
+  nothing.
+
+The spare flops are registers of the ungated core clock and get leaves like
+any other register. The clock report gives the insertion delay and skew
+before and after these changes in the run record of revision 2.
 
 Trunk
 -----
@@ -1713,7 +1947,8 @@ layout. Release 1.0 has 3.072 ns and 1.344 ns, because the tree builder
 there hangs its root on the output clock divider beside the ``out_clk`` pad,
 578 um east of the trunk's end, and walks back through four buffers before
 the first branch (run record Core clock insertion delay of the 1.0
-layout).
+layout). Revision 2 holds the divider off the tree while it is built, which
+in a trial on the 1.0 netlist gave 2.248 ns and 0.950 ns.
 
 Skew rule
 ---------
@@ -1780,8 +2015,9 @@ the RTL and the netlists. The project's own scripts measure what it does not.
 
    * - Check
      - Command
-   * - insertion delay and skew with the macros' internal delays, and each
-       macro clock pin's arrival
+   * - insertion delay and skew with the macros' internal delays, each
+       macro clock pin's arrival, and no clock buffer or inverter without a
+       load
      - ``make clock-report``
    * - hold-buffer share of the standard cell area
      - ``make hold-share``
@@ -1816,7 +2052,13 @@ which run covers each finding.
 Status
 ======
 
-The design is signed off. The whole sign-off run of commit 6adb454, made from
+This document describes revision 2 of the chip (ID revision field 2), a new
+base layout with the function of revision 1, the forwarded clock flop, every
+function register in scan, the clock tree stage changes, decoupling and spare
+cells. Its sign-off status is given in the README. Releases 1.0 and 1.1 were
+signed off as described below.
+
+Release 1.0 is signed off. The whole sign-off run of commit 6adb454, made from
 a clean checkout by ``make signoff-record``, ended with SIGNOFF PASS for the
 level ``kumara`` (29 checks passed, among them ``rtl``, which pairs every
 register by name since the register arrays are packed), and every project
