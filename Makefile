@@ -79,28 +79,23 @@ signoff-design:
 # that it does not. Every one runs, and make fails if any of them fails.
 OWN_CHECKS := clock-report hold-share utilization scan-flush xprop check-pads
 
-# Both layouts are judged: the released one, and the ECO on it with its own configuration.
-signoff: synth layout backend eco
+signoff: synth layout backend
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # the same, writing the main figures into runs/signoff.csv
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
-# continuous integration: the function checks on the RTL (testbench, coverage, mutants), the bench on the ECO's patched copy,
-# the tests of the released survivors and the proof of the revision 1 survivor, the layout flow through placement with
-# its checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placement
+# continuous integration: the function checks on the RTL (testbench, coverage, mutants), the tests of the
+# released survivors and the proof of the dispatcher survivor, the layout flow through placement with its
+# checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placement
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
-	$(MAKE) eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/eco_function
 	$(MAKE) mutant-tests mutant-proof
 	$(MAKE) layout check-floorplan check-layout-cases check-pads
 	$(MAKE) lec

@@ -87,7 +87,10 @@
       "+test=resets +seed=4",
       "+test=reset_sweep +seed=5",
       "+test=review +seed=6",
-      "+test=review2 +seed=7"
+      "+test=review2 +seed=7",
+      "+test=restart_intervals +seed=8",
+      "+test=restart_requests +seed=9",
+      "+test=restart_register +seed=10"
     ]
   },
   "spec": "doc/specification.rst",

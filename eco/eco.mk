@@ -1,4 +1,6 @@
 # ECO on the released layout: patched sources, their synthesis, the edits, layout and GDS
+# A change goes in as patches eco/*.patch against rtl/, tb/ and model/, with its own sign-off
+# configuration (ECO_CONFIG). Release 2.0 carries none.
 
 ECO_DIR         := $(BUILD)/eco
 ECO_SRC         := $(ECO_DIR)/src
@@ -11,10 +13,9 @@ ECO_GDS         := $(ECO_PNR_DIR)/$(TOP).gds
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES     := $(sort $(wildcard rtl/* tb/* model/*))
 ECO_RTL         = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
-ECO_CONFIG      := signoff/kumara_eco.toml
+ECO_CONFIG      ?= signoff/kumara_eco.toml
 
 include tools/eco.mk
-include eco/bench.mk
 
 .PHONY: eco eco-sources eco-synth eco-edits eco-layout
 

@@ -2,8 +2,8 @@
 
 # layout and views
 # Each set of views comes from one layout folder, with the sign-off configuration that judges
-# it. The defaults are release 1.0's layout. Target handoff-eco runs this file again for the
-# ECO layout, with folders of its own.
+# it. The defaults are the base layout. An ECO layout gets its views by running handoff-views
+# with HANDOFF_LAYOUT, HANDOFF_CONFIG and HANDOFF_DIR of its own.
 HANDOFF_LAYOUT ?= $(PNR_DIR)
 HANDOFF_CONFIG ?= $(CONFIG)
 HANDOFF_DIR ?= $(BUILD)/handoff
@@ -27,19 +27,11 @@ VIEW_ENV := LAYOUT_DIR=$(HANDOFF_LAYOUT) VIEW_DIR=$(HANDOFF_WORK)
 ABSTRACT_CASES := $(wildcard tests/cases/abstract_*.sed)
 MODEL_CASES := $(wildcard tests/cases/model_*.sed)
 
-ECO_LAYOUT ?= $(BUILD)/eco/pnr
-ECO_CONFIG ?= signoff/kumara_eco.toml
+.PHONY: handoff handoff-views
 
-.PHONY: handoff handoff-views handoff-eco
-
-handoff: handoff-views handoff-eco
+handoff: handoff-views
 
 handoff-views: $(HANDOFF_DIR)/views.log
-
-# The ECO layout is read as it stands, and a missing file of it fails the target.
-handoff-eco:
-	$(MAKE) --no-print-directory handoff-views HANDOFF_LAYOUT=$(ECO_LAYOUT) HANDOFF_CONFIG=$(ECO_CONFIG) \
-	  HANDOFF_DIR=$(BUILD)/handoff_eco
 
 # extraction of the final stage
 $(PNR_DIR)/final.spef: $(PNR_DIR)/final.def ;

@@ -81,11 +81,11 @@ mutant-tests: $(MUTANT_CELLS)
 	$(foreach case,$(MUTANT_CASES),$(call mutant_case,$(firstword $(subst :, ,$(case))),$(lastword $(subst :, ,$(case))))) \
 	exit $$status
 
-# Proof of the survivor of the revision 1 draw
+# Proof of the dispatcher survivor
 
 # Mutant 97 ties the last term of engine_ready high. engine_ready is read only while gathering
 # waits for an engine, and out_valid is always low then, so no test can kill the mutant. It is
-# proved equivalent to the patched dispatcher instead. The same term tied low must be found to
+# proved equivalent to the dispatcher instead. The same term tied low must be found to
 # differ, or the proof says nothing.
 PROOF_DIR    := $(BUILD)/mutant_proof
 PROOF_MODULE := dispatcher
@@ -95,7 +95,7 @@ include tools/mutant_proof.mk
 # $(call proof_mutant,NAME,PATCH) patches a copy of the module and lowers it to gates.
 define proof_mutant
 mkdir -p $(PROOF_DIR)/$(1)/rtl
-cp $(ECO_SRC)/rtl/$(PROOF_MODULE).sv $(PROOF_DIR)/$(1)/rtl/
+cp rtl/$(PROOF_MODULE).sv $(PROOF_DIR)/$(1)/rtl/
 patch -s -d $(PROOF_DIR)/$(1) -p1 < $(2)
 $(call proof_lower,$(PROOF_DIR)/$(1)/rtl/$(PROOF_MODULE).sv,$(PROOF_DIR)/in/$(1).v) || { tail -n 20 $(PROOF_DIR)/in/$(1).v.log; exit 1; }
 $(call proof_job,$(1))
@@ -103,10 +103,10 @@ endef
 
 .PHONY: mutant-proof
 
-mutant-proof: eco-sources
+mutant-proof:
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)/in
-	$(call proof_ref,$(ECO_SRC)/rtl/$(PROOF_MODULE).sv,$(PROOF_DIR)/in/original.v) > $(PROOF_DIR)/ref.log 2>&1 || { tail -n 20 $(PROOF_DIR)/ref.log; exit 1; }
+	$(call proof_ref,rtl/$(PROOF_MODULE).sv,$(PROOF_DIR)/in/original.v) > $(PROOF_DIR)/ref.log 2>&1 || { tail -n 20 $(PROOF_DIR)/ref.log; exit 1; }
 	$(call proof_mutant,mutant_97,tests/mutants/mutant_97.patch)
 	$(call proof_mutant,stuck_at_0,tests/cases/mutant_proof_stuck_at_0.patch)
 

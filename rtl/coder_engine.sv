@@ -4,7 +4,8 @@
 // read (or from a write still in flight) and writes the incremented count back on port A. After the
 // event's last count write the update pass reads contexts 0 to 31 and writes the new probabilities,
 // or the initial word where the event's end marker asks for a restart, and the next event starts
-// once those writes have retired. Port A also serves the initialization after reset and SPI accesses
+// once those writes have retired. A restart command from the dispatcher runs the same pass with the
+// initial word before the next event. Port A also serves the initialization after reset and SPI accesses
 // while the engine is idle.
 module coder_engine #(
   parameter int ENGINE      = 0,
@@ -14,6 +15,7 @@ module coder_engine #(
   input  logic        clk_free,
   input  logic        rst_n,
   input  logic        scan_en,
+  input  logic        restart_cmd,
   input  logic        in_valid,
   input  logic        in_last,
   input  logic [23:0] in_data,
@@ -62,6 +64,8 @@ module coder_engine #(
   state_t state;
   logic   gclk;
   logic   gate_enable;
+  logic   restart_pending;
+  logic   restart_start;
 
   clock_gate u_cg (
     .clk    (clk),
@@ -162,7 +166,7 @@ module coder_engine #(
 
   assign in_flight = 3'(s0_bin_op || s0_end_op) + 3'(s1_bin_op || s1_end_op)
                    + 3'(s2_bin_op || s2_end_op) + 3'(s3_bin_op || s3_end_op) + 3'(sym_push);
-  assign issue_allowed = state == CODE || state == IDLE
+  assign issue_allowed = state == CODE || (state == IDLE && !restart_pending)
                        ? 4'(sym_count) + 4'(in_flight) < 4'(SYM_DEPTH)
                        : 1'b0;
 
@@ -174,11 +178,24 @@ module coder_engine #(
   logic       spi_allowed;
 
   assign spi_take    = spi_req && !spi_busy && !spi_done;
-  assign spi_allowed = state == IDLE && in_empty && !event_busy;
+  assign spi_allowed = state == IDLE && in_empty && !event_busy && !restart_pending;
 
-  assign start_allowed = state == IDLE && !spi_busy && !packer_pending;
+  // A pending restart pass goes ahead of the next event, whatever the input FIFO holds.
+  assign start_allowed = state == IDLE && !spi_busy && !packer_pending && !restart_pending;
+  assign restart_start = state == IDLE && restart_pending && !spi_busy && !event_busy;
 
-  // update sequence, or the restart that the end marker's bit 0 asks for
+  // restart command, on the free clock so that it opens the gate
+  always_ff @(posedge clk_free or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_pending <= 1'b0;
+    end else if (restart_cmd) begin
+      restart_pending <= 1'b1;
+    end else if (restart_start) begin
+      restart_pending <= 1'b0;
+    end
+  end
+
+  // update sequence, or the restart that the end marker's bit 0 or a command asks for
   logic       restart;
   logic [4:0] update_addr;
   logic       update_issue;
@@ -192,6 +209,8 @@ module coder_engine #(
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       restart <= 1'b0;
+    end else if (restart_start) begin
+      restart <= 1'b1;
     end else if (fifo_pop && fifo_last) begin
       restart <= fifo_data[0];
     end
@@ -219,7 +238,10 @@ module coder_engine #(
           end
         end
         IDLE: begin
-          if (event_busy) begin
+          if (restart_start) begin
+            state       <= UPDATE;
+            update_addr <= 5'd0;
+          end else if (event_busy) begin
             state <= CODE;
           end
         end
@@ -523,11 +545,12 @@ module coder_engine #(
     end
   end
 
-  assign idle = state == IDLE && in_empty && !event_busy;
+  assign idle = state == IDLE && in_empty && !event_busy && !restart_pending;
 
   // The gate opens for anything that can start work and stays open until all work has drained,
   // so the ports see the same as with a free clock.
   assign gate_enable = state != IDLE || !in_empty || event_busy || spi_req || spi_busy
-                    || spi_done || a_en_q || h1_valid || h2_valid || !packer_quiet;
+                    || spi_done || a_en_q || h1_valid || h2_valid || !packer_quiet
+                    || restart_pending;
 
 endmodule

@@ -29,13 +29,16 @@ module dispatcher #(
   output logic [15:0]            event_count,
   output logic [3:0]             window_error,
   output logic                   drop_valid,
-  output logic [7:0]             drop_count
+  output logic [7:0]             drop_count,
+  input  logic [1:0]             restart_interval,
+  input  logic                   restart_request,
+  output logic [NUM_ENGINES-1:0] restart_pending,
+  output logic [NUM_ENGINES-1:0] eng_restart
 );
 
   localparam int WINDOW       = 64;
   localparam int HOLDOFF      = 277;
   localparam int MAX_CLUSTERS = 8 * NUM_ENGINES;
-  localparam int RESTART_LAST = 63;
 
   typedef enum logic [2:0] {
     G_IDLE,
@@ -211,7 +214,10 @@ module dispatcher #(
   logic        record_take;
   logic        engine_ready;
   logic [8:0]  lane_drops_sum;
-  logic [5:0]  restart_count;
+  logic [9:0]  restart_count;
+  logic [9:0]  restart_last;
+  logic        restart_sent;
+  logic        restart_take;
 
   assign head_ready   = entry_valid[head_index] && ((head_index != newest_index) || !joining);
   assign head_joined  = entry_joined[head_index][lane_index];
@@ -228,8 +234,40 @@ module dispatcher #(
     rec_ready[lane_index] = (gather == G_LANES) && head_joined && out_free;
   end
 
-  // restart schedule: events with clusters loaded into each engine, modulo 64
-  logic [NUM_ENGINES-1:0][5:0] coded_events;
+  // restart schedule: events with clusters loaded into each engine since its last restart
+  logic [NUM_ENGINES-1:0][9:0] coded_events;
+
+  always_comb begin
+    case (restart_interval)
+      2'd0:    restart_last = 10'd15;
+      2'd1:    restart_last = 10'd63;
+      2'd2:    restart_last = 10'd255;
+      default: restart_last = 10'd1023;
+    endcase
+  end
+
+  // restart requests
+  // A request that arrives in the cycle its flag is taken stays for the following event.
+  assign restart_take = (gather == G_ENGINE) && engine_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_pending <= '0;
+      eng_restart     <= '0;
+    end else begin
+      eng_restart <= '0;
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (restart_request) begin
+          restart_pending[e] <= 1'b1;
+        end else if (restart_take && engine == 2'(e)) begin
+          restart_pending[e] <= 1'b0;
+        end
+        if (restart_take && engine == 2'(e) && restart_pending[e]) begin
+          eng_restart[e] <= 1'b1;
+        end
+      end
+    end
+  end
 
   // engine select
   always_comb begin
@@ -261,6 +299,7 @@ module dispatcher #(
       cut          <= '0;
       status       <= '0;
       coded_events <= '0;
+      restart_sent <= 1'b0;
       out_valid    <= 1'b0;
       eng_last     <= 1'b0;
       eng_data     <= '0;
@@ -290,6 +329,11 @@ module dispatcher #(
         G_ENGINE: begin
           if (engine_ready) begin
             gather <= G_LANES;
+            for (int e = 0; e < NUM_ENGINES; e++) begin
+              if (engine == 2'(e) && restart_pending[e]) begin
+                coded_events[e] <= '0;
+              end
+            end
           end
         end
 
@@ -346,15 +390,16 @@ module dispatcher #(
           end else if (out_free) begin
             out_valid <= 1'b1;
             eng_last  <= 1'b1;
-            eng_data  <= {23'd0, restart_count == 6'(RESTART_LAST)};
-            gather    <= G_DESC;
+            eng_data     <= {23'd0, restart_count >= restart_last};
+            restart_sent <= restart_count >= restart_last;
+            gather       <= G_DESC;
           end
         end
 
         G_DESC: begin
           if (!out_valid) begin
             desc_valid <= 1'b1;
-            desc_data  <= {engine, entry_event[head_index], status, restart_count == 6'd0, clusters,
+            desc_data  <= {engine, entry_event[head_index], status, restart_count == 10'd0, clusters,
                            lane_drops, engine_drops, cut, entry_skipped[head_index]};
             gather     <= G_PUSH;
           end
@@ -369,7 +414,7 @@ module dispatcher #(
             gather     <= G_IDLE;
             for (int e = 0; e < NUM_ENGINES; e++) begin
               if (engine == 2'(e) && clusters != 8'd0) begin
-                coded_events[e] <= coded_events[e] + 6'd1;
+                coded_events[e] <= restart_sent ? 10'd0 : coded_events[e] + 10'd1;
               end
             end
           end

@@ -38,7 +38,10 @@ module reg_bank #(
   input  logic [3:0]                overrun,
   input  logic [3:0]                window_error,
   input  logic                      drop_valid,
-  input  logic [7:0]                drop_count
+  input  logic [7:0]                drop_count,
+  output logic [1:0]                restart_interval,
+  output logic                      restart_request,
+  input  logic [NUM_ENGINES-1:0]    restart_pending
 );
 
   localparam logic [14:0] ADDR_LANE_ENABLE   = 15'h0800;
@@ -50,6 +53,8 @@ module reg_bank #(
   localparam logic [14:0] ADDR_DROPPED       = 15'h0806;
   localparam logic [14:0] ADDR_SPI_REFUSED   = 15'h0807;
   localparam logic [14:0] ADDR_ID            = 15'h0808;
+  localparam logic [14:0] ADDR_RESTART       = 15'h0809;
+  localparam logic [7:0]  REVISION           = 8'd2;
 
   // status counters
   logic [3:0][7:0] frame_errors;
@@ -133,6 +138,13 @@ module reg_bank #(
     status[15:12]             = fifo_overflow;
   end
 
+  logic [3:0] pending_bits;
+
+  always_comb begin
+    pending_bits = '0;
+    pending_bits[NUM_ENGINES-1:0] = restart_pending;
+  end
+
   always_comb begin
     case (addr)
       ADDR_LANE_ENABLE:   register_value = {28'd0, lane_enable};
@@ -143,7 +155,8 @@ module reg_bank #(
       ADDR_WINDOW_ERRORS: register_value = window_errors;
       ADDR_DROPPED:       register_value = {16'd0, dropped};
       ADDR_SPI_REFUSED:   register_value = {16'd0, refused};
-      ADDR_ID:            register_value = 32'h4B53_0000 | 32'(NUM_ENGINES);
+      ADDR_ID:            register_value = {16'h4B53, REVISION, 8'(NUM_ENGINES)};
+      ADDR_RESTART:       register_value = {12'd0, pending_bits, 14'd0, restart_interval};
       default:            register_value = '0;
     endcase
   end
@@ -163,8 +176,11 @@ module reg_bank #(
       rdata       <= '0;
       lane_enable <= 4'hF;
       cm_window   <= 10'd16;
+      restart_interval <= 2'd1;
+      restart_request  <= 1'b0;
     end else begin
       done <= 1'b0;
+      restart_request <= 1'b0;
       if (req) begin
         if (is_cal) begin
           cal_pending[addr[8]] <= 1'b1;
@@ -178,6 +194,14 @@ module reg_bank #(
           end
           if (we && addr == ADDR_CM_WINDOW) begin
             cm_window <= wdata[9:0];
+          end
+          // A request leaves the interval alone, so a restart never changes the schedule.
+          if (we && addr == ADDR_RESTART) begin
+            if (wdata[8]) begin
+              restart_request <= 1'b1;
+            end else begin
+              restart_interval <= wdata[1:0];
+            end
           end
         end
       end

@@ -18,7 +18,9 @@ package kumara_tb_pkg;
   localparam logic [14:0] ADDR_DROPPED = 15'h0806;
   localparam logic [14:0] ADDR_REFUSED = 15'h0807;
   localparam logic [14:0] ADDR_ID = 15'h0808;
-  localparam logic [31:0] ID_BASE = 32'h4B53_0000;
+  localparam logic [14:0] ADDR_RESTART = 15'h0809;
+  localparam logic [14:0] ADDR_UNMAPPED = 15'h080A;
+  localparam logic [31:0] RESTART_NOW = 32'h0000_0100;
 
   // Reset and crossing allowances in ns. A lane start inside WAKE_NS after a reset ends may be seen or
   // missed. A register write reaches the core within CROSSING_NS of its last SPI clock edge.
@@ -30,6 +32,16 @@ package kumara_tb_pkg;
   localparam real GATHER_MIN_NS = 4000.0;
 
   typedef logic [9:0] lane_set_t [NUM_LANES][LANE_STRIPS];
+
+  // A RESTART write and the first event that it reaches. A request written with either set may be taken
+  // with that event or one of the next two, and the frames tell which.
+  typedef struct {
+    int          serial;
+    int          first;
+    int          hidden;
+    logic [31:0] data;
+    bit          either;
+  } restart_write_t;
 
   // Own generator, so that every simulator and every start state gives the same traffic
   class random_source;
@@ -341,6 +353,14 @@ package kumara_tb_pkg;
     // Overload: a trigger may be refused and a joined lane may overrun
     bit overload;
 
+    // RESTART writes not yet reached by a framed event. A test that writes RESTART while events are in
+    // flight names the first event that the write reaches in restart_from.
+    restart_write_t restart_writes [$];
+    int             restart_from;
+    bit             restart_either;
+    int             requests_taken [$];
+    int             mark_serials [$];
+
     // Statistics
     int frames;
     int refusals;
@@ -361,6 +381,8 @@ package kumara_tb_pkg;
       matching = 1;
       num_engines = 2;
       overload = 0;
+      restart_from = -1;
+      restart_either = 0;
       withhold = 0;
       frames = 0;
       refusals = 0;
@@ -445,6 +467,9 @@ package kumara_tb_pkg;
       dropped = 0;
       refused = 0;
       refused_extra = 0;
+      restart_writes.delete();
+      restart_from = -1;
+      restart_either = 0;
       assembler.reset();
       for (int e = 0; e < 3; e++)
         engines[e].reset();
@@ -479,14 +504,72 @@ package kumara_tb_pkg;
           if (!quiet() && matching)
             fail("bench: context written while events are in flight");
           engines[engine].write_context(int'(address[7:0]), data);
-          receiver.in_step[engine] = 0;
+          receiver.context_written(engine);
           stale_active[engine] = 0;
         end
       end else if (address == ADDR_LANE_ENABLE) begin
         lane_enable_written(data[3:0], now);
       end else if (address == ADDR_CM_WINDOW) begin
         cm_window = data[9:0];
+      end else if (address == ADDR_RESTART) begin
+        restart_written(data);
       end
+    endfunction
+
+    function void restart_written(input logic [31:0] data);
+      restart_write_t entry;
+
+      if (restart_from < 0 && !quiet() && matching)
+        fail("bench: RESTART written while events are in flight, with no event named");
+      entry.serial = (restart_from < 0) ? opened : restart_from;
+      entry.first = entry.serial;
+      entry.hidden = -1;
+      entry.data = data;
+      entry.either = restart_either;
+      restart_writes.push_back(entry);
+      restart_from = -1;
+      restart_either = 0;
+    endfunction
+
+    // Writes that reach the event about to be assembled. A request whose event is open is taken with the
+    // first frame that is marked where the schedule alone would not mark it. A frame that the schedule marks
+    // anyway can hide it, which the next frame, unmarked, then shows.
+    function void apply_restart_writes(input int serial, input frame_t frame);
+      int engine = assembler.next_engine;
+      bit marked = frame.restart_mark && frame.count != 0;
+
+      while (restart_writes.size() > 0 && restart_writes[0].serial <= serial) begin
+        if (restart_writes[0].either && restart_writes[0].serial == serial) begin
+          if (!marked && restart_writes[0].hidden >= 0) begin
+            requests_taken.push_back(restart_writes[0].hidden);
+            void'(restart_writes.pop_front());
+            continue;
+          end
+          if (!(marked && assembler.position[engine] != 0) && serial < restart_writes[0].first + 2) begin
+            if (marked)
+              restart_writes[0].hidden = serial;
+            restart_writes[0].serial++;
+            break;
+          end
+        end
+        if (restart_writes[0].data[8])
+          requests_taken.push_back(serial);
+        assembler.write_restart(restart_writes[0].data);
+        void'(restart_writes.pop_front());
+      end
+    endfunction
+
+    // RESTART as the chip holds it once every write has reached the core and every loaded event is framed
+    function logic [31:0] restart_expected();
+      logic [31:0] value = assembler.restart_word();
+
+      foreach (restart_writes[i]) begin
+        if (restart_writes[i].data[8])
+          value[19:16] = 4'((1 << num_engines) - 1);
+        else
+          value[1:0] = restart_writes[i].data[1:0];
+      end
+      return value;
     endfunction
 
     // A write that a reset may have cut off: the next read settles it
@@ -787,7 +870,10 @@ package kumara_tb_pkg;
           frame_errors_max[lane]++;
         end
       end
+      apply_restart_writes(expected_event.serial, frame);
       expected = assembler.assemble(status, expected_event.results);
+      if (frame.restart_mark)
+        mark_serials.push_back(expected_event.serial);
       if (frame.engine != expected.engine)
         fail($sformatf("%s: engine %0d, expected %0d", where, frame.engine, expected.engine));
       if (int'(frame.count) != expected.clusters.size())
@@ -809,6 +895,8 @@ package kumara_tb_pkg;
         fail($sformatf("%s: engine index %0d with %0d engines", where, frame.engine, num_engines));
         return;
       end
+      if (expected.restart_before)
+        engines[frame.engine].restart();
       decoded = decode_frame(frame, engines[frame.engine]);
       compare_clusters(where, decoded.clusters, expected.clusters);
       if (expected.restart_after)
@@ -923,7 +1011,21 @@ package kumara_tb_pkg;
       case (address)
         ADDR_LANE_ENABLE: expect_value(what, value, {28'd0, lane_enable});
         ADDR_CM_WINDOW: expect_value(what, value, {22'd0, cm_window});
-        ADDR_ID: expect_value(what, value, ID_BASE | 32'(num_engines));
+        ADDR_ID: expect_value(what, value, id_word(num_engines));
+        ADDR_RESTART: begin
+          expected = restart_expected();
+          if (settled) begin
+            expect_value(what, value, expected);
+          end else begin
+            expected[19:16] = value[19:16] & 4'((1 << num_engines) - 1);
+            if (value[1:0] == assembler.interval_code)
+              expected[1:0] = value[1:0];
+            foreach (restart_writes[i])
+              if (!restart_writes[i].data[8] && value[1:0] == restart_writes[i].data[1:0])
+                expected[1:0] = value[1:0];
+            expect_value(what, value, expected);
+          end
+        end
         ADDR_STATUS: begin
           for (int lane = 0; lane < NUM_LANES; lane++)
             if (value[12 + lane])

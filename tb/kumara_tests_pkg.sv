@@ -80,6 +80,9 @@ package kumara_tests_pkg;
         "reset_sweep": run_reset_sweep();
         "review": run_review();
         "review2": run_review2();
+        "restart_intervals": run_restart_intervals();
+        "restart_requests": run_restart_requests();
+        "restart_register": run_restart_register();
         default: board.fail({"unknown test ", test_name});
       endcase
       $display("%0d frames (%0d back to back, %0d with the reset mark, %0d with the restart mark), %0d events checked, %0d refused, %0d errors",
@@ -162,11 +165,11 @@ package kumara_tests_pkg;
       bit completed;
 
       spi.transfer(1'b1, ADDR_ID, 32'd0, 56, value, completed);
-      if (value[31:2] != ID_BASE[31:2] || value[1:0] == 2'd0) begin
+      if (value[31:8] != id_word(0)[31:8] || value[7:0] == 8'd0 || value[7:0] > 8'd3) begin
         board.fail($sformatf("ID register reads 0x%08h", value));
         return;
       end
-      num_engines = int'(value[1:0]);
+      num_engines = int'(value[7:0]);
       board.set_engines(num_engines);
       $display("NUM_ENGINES %0d", num_engines);
     endtask
@@ -204,6 +207,7 @@ package kumara_tests_pkg;
       check_register(ADDR_DROPPED, 1);
       check_register(ADDR_REFUSED, 1);
       check_register(ADDR_LANE_ENABLE, 1);
+      check_register(ADDR_RESTART, 1);
     endtask
 
     task check_contexts(input int count);
@@ -315,6 +319,7 @@ package kumara_tests_pkg;
     // Workload: back-to-back events with 8 clusters per engine and event
     task run_workload();
       lane_set_t set;
+      int code;
 
       real started;
 
@@ -324,6 +329,24 @@ package kumara_tests_pkg;
         set = maker.build_exact(8 * num_engines, 1, 6);
         at_trigger();
         links.send(set, 4'hF);
+
+        // An INTERVAL written in mid traffic, which moves the restart marks from event 16 on when it is 16
+        if (k == 10 && $value$plusargs("restart_interval=%d", code))
+          fork
+            begin
+              board.restart_from = k + 2;
+              spi_write(ADDR_RESTART, 32'(code));
+            end
+          join_none
+
+        // Writes of INTERVAL 1 with NOW 0 in mid traffic, which must leave every frame as it is
+        if ($test$plusargs("interval_writes") && k % 20 == 10)
+          fork
+            begin
+              board.restart_from = board.opened;
+              spi_write(ADDR_RESTART, 32'h1);
+            end
+          join_none
 
         // The receiver misses the next frame, about 66 frames in
         if (k == 70)
@@ -344,9 +367,10 @@ package kumara_tests_pkg;
     // on frames 0, 64 and 128.
     task check_recovery(input int events);
       int marks = 0;
+      int interval = restart_interval(board.assembler.interval_code);
 
       for (int e = 0; e < num_engines; e++)
-        marks += (events / num_engines + ((e < events % num_engines) ? 1 : 0) + 63) / 64;
+        marks += (events / num_engines + ((e < events % num_engines) ? 1 : 0) + interval - 1) / interval;
       $display("receiver: %0d frames decoded, %0d dropped after the lost frame, %0d of them decoded wrongly without the restart rule",
                board.receiver.decoded, board.receiver.dropped, board.stale_wrong);
       if (board.restart_marks != marks || board.reset_marks != 1)
@@ -420,7 +444,7 @@ package kumara_tests_pkg;
         spi_write(ADDR_CM_WINDOW, 32'(side.range(6, 40)));
       end
       check_register(15'h0200 + 15'(side.range(0, 511)), 1);
-      check_register(15'h0809 + 15'(side.range(0, 100)), 1);
+      check_register(ADDR_UNMAPPED + 15'(side.range(0, 100)), 1);
       check_register(ADDR_CONTEXT + 15'h0200 + 15'(side.range(0, 255)), 1);
     endtask
 
@@ -646,6 +670,7 @@ package kumara_tests_pkg;
       reset_chip(60.0);
       first_transfers();
       check_register(ADDR_ID, 0);
+      check_register(ADDR_RESTART, 0);
       wait_triggers(2);
 
       // rst_n with core_clk stopped, 50 samples into an event of lane 3, so that the core side of its link
@@ -1132,6 +1157,244 @@ package kumara_tests_pkg;
           next_trigger = $realtime;
         end
       end
+      check_counters();
+    endtask
+
+    // Context restart schedule and requests
+    function string serial_list(input int serials[$]);
+      string text = "";
+
+      foreach (serials[i])
+        text = {text, (i == 0) ? "" : " ", $sformatf("%0d", serials[i])};
+      return text;
+    endfunction
+
+    task expect_marks(input int expected[$]);
+      if (board.mark_serials != expected)
+        board.fail($sformatf("restart marks on events %s, expected %s", serial_list(board.mark_serials),
+                             serial_list(expected)));
+    endtask
+
+    // Lane 0 alone carries the restart cases' events, which keeps their runs short
+    task restart_traffic(input int count);
+      traffic(count, 4'h1, 2, 3);
+      settle();
+    endtask
+
+    // Only lane 0 is enabled and calibrated, and the other link clocks stay stopped
+    task restart_bring_up();
+      calibration_t table_words = make_calibration(rng, 0, 4'h0);
+
+      #(80.0 - $realtime);
+      pins.rst_n = 1'b0;
+      board.reset_asserted($realtime);
+      #100;
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        links.running[lane] = 0;
+      pins.rst_n = 1'b1;
+      board.reset_released($realtime);
+      identify();
+      spi_write(ADDR_LANE_ENABLE, 32'h1);
+      for (int strip = 0; strip < LANE_STRIPS; strip++)
+        spi_write(15'(strip), table_words[strip]);
+      links.running[0] = 1;
+      #300;
+      check_register(15'(side.range(0, LANE_STRIPS - 1)), 1);
+      check_register(ADDR_STATUS, 1);
+      next_trigger = $realtime;
+    endtask
+
+    task restart_write(input logic [31:0] data);
+      spi_write(ADDR_RESTART, data);
+      check_register(ADDR_RESTART, 1);
+    endtask
+
+    // Every interval, each written while the chip is idle. 64 to 16 comes with the position past 15, so the
+    // next event ends with a restart. 16 to 256, 256 to 16 below position 15, and 16 to 1,024 keep the
+    // position counting.
+    task run_restart_intervals();
+      restart_bring_up();
+      if (num_engines != 1) begin
+        board.fail($sformatf("the restart interval case is written for one engine, the chip has %0d", num_engines));
+        return;
+      end
+      restart_write(32'h1);
+      restart_traffic(20);
+      restart_write(32'h0);
+      restart_traffic(40);
+      restart_write(32'h2);
+      restart_traffic(262);
+      restart_write(32'h0);
+      restart_traffic(6);
+      if ($test$plusargs("interval_long")) begin
+        restart_write(32'hFFFF_FE03);
+        restart_traffic(1024);
+        expect_marks('{0, 21, 37, 53, 309, 325, 1349});
+      end else begin
+        expect_marks('{0, 21, 37, 53, 309, 325});
+      end
+      check_counters();
+      $display("restart marks on events %s", serial_list(board.mark_serials));
+    endtask
+
+    // Requests: NOW while idle and written twice, NOW taken with an event without clusters, then sweeps of
+    // the request's arrival over one event. Last, contexts written over SPI and then NOW.
+    //
+    // With lane 0 alone on a 2,580 ns grid, the dispatcher leaves its wait for the engine about 2,340 ns after
+    // the event's trigger, sends its end marker at 4,901 ns and the engine runs the update pass from 4,991 to
+    // 5,231 ns. A write lands 28.8 ns after the last rising spi_sclk edge. These times were taken once from
+    // the dispatcher and engine states. The sweeps span four cycles either side of the take and of the end
+    // marker, and six points of the update pass.
+    localparam real SWEEP_TRIGGER_NS = 2580.0;
+    localparam real SWEEP_TAKE_NS = 2311.2;
+    localparam real SWEEP_END_MARKER_NS = 4872.4;
+    localparam real SWEEP_UPDATE_NS = 4962.4;
+
+    task run_restart_requests();
+      lane_set_t set;
+      int empty [NUM_LANES] = '{0, 0, 0, 0};
+      int decoded;
+      int dropped;
+
+      restart_bring_up();
+      if (num_engines != 1) begin
+        board.fail($sformatf("the restart request case is written for one engine, the chip has %0d", num_engines));
+        return;
+      end
+      restart_traffic(5);
+      restart_write(RESTART_NOW | 32'h2);
+      restart_write(RESTART_NOW);
+      restart_traffic(3);
+      restart_write(RESTART_NOW);
+      set = maker.build(empty, 1, 1);
+      at_trigger();
+      links.send(set, 4'h1);
+      settle();
+      restart_traffic(2);
+      expect_marks('{0, 5, 9});
+
+      // The end marker with the scheduled restart bit, the take of the flag, and the update pass
+      restart_write(32'h0);
+      request_sweep(15, SWEEP_END_MARKER_NS - 4.0 * core_period, core_period, 9, 1, 0);
+      request_sweep(7, SWEEP_TAKE_NS - 4.0 * core_period, core_period, 9, 0, 1);
+      request_sweep(7, SWEEP_UPDATE_NS, 4.0 * core_period, 6, 1, 0);
+      check_counters();
+
+      // Contexts written, frames coded with them, then the request
+      restart_write(32'h3);
+      decoded = board.receiver.decoded;
+      dropped = board.receiver.dropped;
+      for (int address = 0; address < 32; address += 5)
+        spi_write(ADDR_CONTEXT + 15'(address), 32'(side.range(8, 248)));
+      restart_traffic(3);
+      restart_write(RESTART_NOW);
+      restart_traffic(4);
+      if (board.receiver.dropped - dropped != 3 || board.receiver.decoded - decoded != 4)
+        board.fail($sformatf("receiver: %0d frames dropped after the context writes and %0d decoded from the mark, expected 3 and 4",
+                             board.receiver.dropped - dropped, board.receiver.decoded - decoded));
+      check_counters();
+      check_contexts(2);
+      $display("restart marks on events %s", serial_list(board.mark_serials));
+    endtask
+
+    // One request per step, with its last spi_sclk edge offset + step x pitch after the trigger of the event
+    // at the given position. Identical events on a 2,580 ns grid, which the core and link 0 clocks divide,
+    // keep every step in the same phase. The grid starts on a multiple of 60 ns, as the times above do. Each
+    // request must be taken with the event `lowest` or one later, and no step may take it earlier than the
+    // step before. With spanned, the steps must go from `lowest` to the event after it.
+    task request_sweep(input int position, input real offset, input real pitch, input int steps, input int lowest,
+                       input bit spanned);
+      int counts [NUM_LANES] = '{8, 0, 0, 0};
+      lane_set_t set = maker.build(counts, 1, 4);
+      real grid;
+      int serial;
+      int target;
+      int late [$];
+      bit sweeping = 1;
+
+      settle();
+      trigger_ns = SWEEP_TRIGGER_NS;
+      next_trigger = 60.0 * $ceil(($realtime + 500.0) / 60.0);
+      grid = next_trigger;
+      serial = board.opened;
+      target = serial + (position - board.assembler.position[0] + 16) % 16;
+      if (target - serial < 4)
+        target += 16;
+      $display("request sweep at position %0d from %0.1f ns, event %0d", position, grid, serial);
+      fork
+        while (sweeping) begin
+          at_trigger();
+          links.send(set, 4'h1);
+        end
+        begin
+          for (int step = 0; step < steps; step++) begin
+            board.restart_from = target;
+            board.restart_either = 1;
+            if (grid + real'(target - serial) * SWEEP_TRIGGER_NS + offset - TRANSFER_NS < $realtime) begin
+              board.fail($sformatf("bench: request sweep step %0d comes too late for event %0d", step, target));
+              break;
+            end
+            #(grid + real'(target - serial) * SWEEP_TRIGGER_NS + offset + real'(step) * pitch - TRANSFER_NS
+              - $realtime);
+            spi_write(ADDR_RESTART, RESTART_NOW);
+            while (board.requests_taken.size() == 0 || board.requests_taken[$] < target)
+              #500;
+            late.push_back(board.requests_taken[$] - target);
+            $display("request sweep step %0d: event %0d, taken with %0d", step, target, board.requests_taken[$]);
+            target = board.requests_taken[$] + position;
+          end
+          sweeping = 0;
+        end
+      join
+      foreach (late[i])
+        if (late[i] < lowest || late[i] > lowest + 1 || (i > 0 && late[i] < late[i - 1]))
+          board.fail($sformatf("request sweep at position %0d, step %0d: taken %0d events after its target",
+                               position, i, late[i]));
+      if (spanned && (late[0] != lowest || late[$] != lowest + 1))
+        board.fail($sformatf("request sweep at position %0d: the steps do not span the take of the flag", position));
+      settle();
+      trigger_ns = (EVENT_CYCLES * core_period + 2.5 > 2560.0) ? EVENT_CYCLES * core_period + 2.5 : 2560.0;
+    endtask
+
+    // ID and RESTART after reset, INTERVAL readback, NOW and PENDING, unmapped addresses, and a request
+    // that reaches the core while the engines initialize after reset
+    task run_restart_register();
+      restart_bring_up();
+      check_register(ADDR_ID, 1);
+      check_register(ADDR_RESTART, 1);
+      for (int code = 0; code < 4; code++)
+        restart_write(32'hFFFF_FE00 | 32'(code));
+      restart_write(32'h1);
+      restart_traffic(3);
+      restart_write(RESTART_NOW | 32'h3);
+      spi_write(ADDR_UNMAPPED, 32'hFFFF_FFFF);
+      check_register(ADDR_UNMAPPED, 1);
+      check_register(ADDR_UNMAPPED + 15'(side.range(1, 100)), 1);
+      check_register(ADDR_RESTART, 1);
+      restart_traffic(3);
+      check_register(ADDR_RESTART, 1);
+      expect_marks('{0, 3});
+
+      // core_clk is held low for the length of the transfer, 20 cycles into the initialization, so that the
+      // write lands while it runs. A transfer at 10 MHz is too slow to do so otherwise.
+      reset_chip(60.0);
+      board.mark_serials.delete();
+      fork
+        spi_write(ADDR_RESTART, RESTART_NOW);
+        begin
+          #(20.0 * core_period);
+          monitor.paused = 1;
+          pins.core_hold = 1'b1;
+          #(TRANSFER_NS + 300.0);
+          pins.core_hold = 1'b0;
+          #(20.0 * core_period);
+          monitor.paused = 0;
+        end
+      join
+      check_register(ADDR_RESTART, 1);
+      restart_traffic(3);
+      check_register(ADDR_RESTART, 1);
+      expect_marks('{0});
       check_counters();
     endtask
   endclass
