@@ -3,13 +3,16 @@
 # core clock
 create_clock -name core_clk -period 7.5 [get_ports core_clk]
 
-# output clock
+# output clocks
 # The divided clock is defined on the kept buffer after the divider flop, because a generated
 # clock on the flop's own output stops the clock tree builder.
 create_generated_clock -name out_div_clk -source [get_ports core_clk] -divide_by 2 \
     [get_pins u_core.u_divider.u_out_div_buf/X]
-create_generated_clock -name out_clk -source [get_pins u_core.u_divider.u_out_div_buf/X] \
-    -master_clock out_div_clk -divide_by 1 [get_ports out_clk]
+
+# The forwarded clock comes from a flop on the falling core clock edge that follows the divided
+# clock, so it rises on the second, fourth and sixth core clock edges.
+create_generated_clock -name out_clk -source [get_ports core_clk] -master_clock core_clk \
+    -edges {2 4 6} [get_ports out_clk]
 
 # link clocks
 foreach lane {0 1 2 3} {

@@ -572,7 +572,8 @@ link sends IDLE and stops ``out_clk`` while the chip is in reset.
        Calibration words are kept.
      - 60 ns
      - The core runs from the second rising edge of ``core_clk`` after
-       ``rst_n`` rises, and ``out_clk`` starts with the next edge. Each link
+       ``rst_n`` rises, and ``out_clk`` first rises half a core clock cycle after
+       the next rising edge of ``core_clk``. Each link
        side leaves reset on the second rising edge of its own clock. A frame
        bit within 200 ns after ``rst_n`` rises may be seen or missed, and a
        later one is seen. An SPI transfer may start at once, with its first

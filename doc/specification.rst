@@ -904,9 +904,16 @@ the serializer as ``div_phase``. The output registers run on the falling edge of
 ``out_clk`` is driven by a second flop of the divider (``u_divider.fwd_phase``),
 which takes ``div_phase`` on the falling edge of ``core_clk``, through a clock
 mux (``u_fwd_clkmux``) to its pad. Its waveform is ``out_div_clk`` delayed by
-3.75 ns, rising on the second, fourth and sixth core clock edges. The
-constraints define ``out_clk`` on the port with ``core_clk`` as its master, and no
-other clock is added. The flop's data input is a half-cycle path from the
+3.75 ns. The constraints define ``out_clk`` on the port with ``core_clk`` as
+its master and the master's edges 2, 4 and 6 (``-edges {2 4 6}``), so it rises
+on the first falling core clock edge, falls on the second and rises again on
+the third, and no other clock is added. The flop is cleared by the core reset
+(reset value 0), so ``out_clk`` stops low in reset. After the core reset ends,
+``div_phase`` first rises on the next rising core clock edge, and ``out_clk``
+first rises on the falling edge half a cycle after that. The clear's release
+reaches the flop half a cycle after the rising edge that launches it, and the
+flop takes 0 at that falling edge whether the release has arrived or not,
+since ``div_phase`` is still 0 there. The flop's data input is a half-cycle path from the
 divider flop, which the Output link section budgets.
 
 Clock gates (``clock_gate`` on ``sg13g2_slgcp_1``) sit at the root of each lane
@@ -1780,8 +1787,7 @@ integration notes give those values with the totals as built.
 
 The decaps are placed after the last timing repair and before detailed
 routing, so that the router sees their Metal1 and IHP's Metal1 spacing rule
-(M1.b) stays clean. Filler cells placed after routing cannot be decaps for
-that reason. They go in this order, each step into the gaps that the earlier
+(M1.b) stays clean. The flow checks that rule on the GDS with the kit's deck. They go in this order, each step into the gaps that the earlier
 ones left:
 
 1. the rows along each SRAM's pin edge, just outside its halo, where the
@@ -1793,7 +1799,7 @@ ones left:
    highest cell density and activity of the core,
 4. every remaining gap of four sites or more, across the whole core.
 
-Gaps under four sites take fill cells after routing. Decap and fill cells are
+Gaps under four sites take plain fill cells, also before detailed routing. Decap and fill cells are
 physical cells with no function. They are left out of the utilization figure,
 and the integration notes say so wherever that figure is given. The flow
 reports the decap count and capacitance of each step and the total per rail.

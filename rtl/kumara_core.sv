@@ -519,6 +519,10 @@ module kumara_core #(
   logic                   drop_valid;
   logic [7:0]             drop_count;
   logic [3:0]             lane_enable;
+  logic [1:0]             restart_interval;
+  logic                   restart_request;
+  logic [NUM_ENGINES-1:0] restart_pending;
+  logic [NUM_ENGINES-1:0] eng_restart;
 
   dispatcher #(
     .NUM_ENGINES(NUM_ENGINES)
@@ -546,7 +550,11 @@ module kumara_core #(
     .event_count  (event_count),
     .window_error (window_error),
     .drop_valid   (drop_valid),
-    .drop_count   (drop_count)
+    .drop_count   (drop_count),
+    .restart_interval(restart_interval),
+    .restart_request (restart_request),
+    .restart_pending (restart_pending),
+    .eng_restart     (eng_restart)
   );
 
   // coder engines and their context memories
@@ -580,6 +588,7 @@ module kumara_core #(
       .clk_free   (core_clk),
       .rst_n      (core_rst_n),
       .scan_en    (scan_en),
+      .restart_cmd(eng_restart[e]),
       .in_valid   (eng_in_valid[e]),
       .in_last    (eng_in_last),
       .in_data    (eng_in_data),
@@ -672,12 +681,14 @@ module kumara_core #(
   logic       div_phase;
   logic       out_div_clk;
   logic       out_clk_muxed;
+  logic       fwd_clk;
 
   clock_divider u_divider (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .div_phase  (div_phase),
-    .out_div_clk(out_div_clk)
+    .out_div_clk(out_div_clk),
+    .fwd_clk    (fwd_clk)
   );
 
   clock_mux u_out_clkmux (
@@ -742,7 +753,12 @@ module kumara_core #(
     .out_data  (out_data)
   );
 
-  assign out_clk = out_clk_muxed;
+  clock_mux u_fwd_clkmux (
+    .clk0   (fwd_clk),
+    .clk1   (core_clk),
+    .select (test_mode),
+    .clk_out(out_clk)
+  );
 
 
   // SPI and registers
@@ -824,7 +840,10 @@ module kumara_core #(
     .overrun      (overrun),
     .window_error (window_error),
     .drop_valid   (drop_valid),
-    .drop_count   (drop_count)
+    .drop_count   (drop_count),
+    .restart_interval(restart_interval),
+    .restart_request (restart_request),
+    .restart_pending (restart_pending)
   );
 
 endmodule
