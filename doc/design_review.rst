@@ -434,3 +434,142 @@ revision 1 run on the patched copy (run record Testbench of revision 1).
      - ``+test=workload`` and ``make eco-bench-compare``: 1,583 frame words
        in the same core cycles as release 1.0, with no write and with
        writes of INTERVAL 1 and NOW clear in mid traffic.
+
+Review of revision 2
+--------------------
+
+Revision 2 is a new base layout with the function of revision 1. The
+findings V1 to V5 on release 1.1 are the reasons for its changes. The plan
+for revision 2 (specification sections Output link, Decoupling, Spare cells,
+Clock tree and Test) was then read against the requirements and the
+interface specification before any RTL or flow change, working the output
+link at every corner and in shift, the new half-cycle paths, the clock names
+of the limits, the spares' effect on utilization, equivalence and LVS, and
+the decaps against the Metal1 spacing rule. Its findings are R2-1 to R2-9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Release 1.1 changes ``out_data`` 7.5 ns before the rising ``out_clk``
+       edge. The receiver's setup is met by +0.068 ns at the slow corner and
+       its hold by more than +5.2 ns, and the hand-off timing models miss
+       the link by 0.444 ns for want of common-path credit.
+     - high
+     - ``out_clk`` is forwarded from a flop on the falling core clock edge
+       after ``out_div_clk``, so the data change 11.25 ns before the
+       sampling edge. The aim is 1.0 ns of setup and of hold at every
+       corner.
+     - sign-off slack of the revision 2 layout, and the model check of
+       ``make handoff``
+   * - V2
+     - The eleven registers that revision 1 added stand outside the scan
+       chains, so their stuck-at faults are not covered.
+     - medium
+     - Revision 2 is a new layout, so the scan swap and stitching take them
+       in like every other register.
+     - ``make scan-flush`` on the revision 2 netlist, and the chain table
+       of the interface specification
+   * - V3
+     - The clock tree builder hangs the divider on the root net (slow
+       insertion 3.07 ns against 2.53 ns), and the port register balance
+       leaves clock buffers that drive nothing.
+     - medium
+     - The divider is held off the core clock while the tree is built, the
+       balance step deletes the buffers that it leaves without a load, and
+       the clock report fails on any such buffer.
+     - ``make clock-report``, and its case with a buffer added without a
+       load
+   * - V4
+     - The core has no decap cells and no spare cells, so any later fix
+       needs a full mask set.
+     - medium
+     - Decaps by the plan of the specification before detailed routing,
+       and spare groups on a 200 um grid after global placement.
+     - sign-off drc, lvs and ir on the revision 2 layout, and the decap and
+       spare reports of the layout stages
+   * - V5
+     - Bench gaps of revision 1: C1, C5, the STATUS idle gap of a restart
+       pass with an empty event, a restart command during an update pass,
+       and INTERVAL 1,024 only in a long run.
+     - medium
+     - Bench cases written from the specification.
+     - see C1 and C5 above, and the bench runs listed in the testbench
+       record of revision 2
+   * - R2-1
+     - A timing model gives ``out_data`` arcs from every rising ``core_clk``
+       edge. Against ``out_clk`` on edges 2, 4 and 6 the timer pairs launch
+       0 with capture 3.75 ns, so a top-level check reads about -5.4 ns of
+       setup at the slow corner.
+     - high
+     - The model's receiver check names the edges with a multicycle path
+       from ``core_clk`` to ``out_clk``, with its reason, and the model
+       read-back takes ``out_clk`` from the falling edge.
+     - the model check of ``make handoff`` at three corners
+   * - R2-2
+     - The release of the core reset reaches ``u_divider.fwd_phase`` half a
+       core cycle after its launch. If it is as late as the worst 1.0
+       recovery path (6.5 ns), the check misses by about 2.8 ns.
+     - medium
+     - The flop takes 0 at that falling edge whether the release has
+       arrived or not, since ``div_phase`` is still 0 there. The slack is
+       read first, and an exception only follows with that reason and a
+       bench assertion.
+     - recovery slack on ``fwd_phase`` in sign-off, and the bench's check
+       of ``out_clk`` after reset
+   * - R2-3
+     - One tie cell for a spare group's 15 tied inputs breaks the fanout
+       limit of 8.
+     - medium
+     - Each spare group has enough tie cells to stay within 8 pins each.
+     - sign-off electrical
+   * - R2-4
+     - The divider's leaf net may hold 7 loads, and the divider and the
+       forwarded clock flop on it make 9.
+     - medium
+     - The leaf is chosen so that it stays within 8 loads after the move.
+     - sign-off electrical, and the clock tree stage's log
+   * - R2-5
+     - The flow's own note says decap cells break Metal1 spacing next to
+       some neighbours, while no abutment of a decap with any kit cell
+       showed an M1.b marker, so the cause was not known.
+     - medium
+     - A DRC trial of the routed layout with decaps decides it before the
+       plan relies on them.
+     - sign-off drc of the revision 2 layout, no waiver
+   * - R2-6
+     - The interface still gave the chains of release 1.0 and said that the
+       restart registers are outside every chain.
+     - medium
+     - The chain table is rebuilt from the revision 2 layout, and the
+       forwarded clock flop is listed as the one function register outside
+       scan besides the output registers.
+     - ``make scan-flush`` with the lengths of the table
+   * - R2-7
+     - Spare gates have constant outputs and the spare flops have no RTL
+       counterpart, which the structure and equivalence checks could flag.
+     - medium
+     - Spares are checked at the first placement in CI, and the placed
+       netlist's proof leaves them out with a reason.
+     - ``make lec`` and ``make signoff-early`` in CI, sign-off structure
+   * - R2-8
+     - 7,400 um2 of spares would read as 56.66% utilization, outside the
+       56% target's band of 0.5 points.
+     - low
+     - The target is judged at the floorplan, before spares, decaps and
+       fill, and the spares' share is given apart.
+     - ``make utilization``
+   * - R2-9
+     - The plan said that ``out_clk`` rises on edges 2, 4 and 6 (it rises on
+       2 and 6 and falls on 4), and the interface said that ``out_clk``
+       starts with the next edge after reset.
+     - low
+     - Wording corrected, with the first rise after reset given in core
+       clock edges.
+     - the bench's receiver check of ``out_clk`` after reset
