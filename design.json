@@ -90,7 +90,8 @@
       "+test=review2 +seed=7",
       "+test=restart_intervals +seed=8",
       "+test=restart_requests +seed=9",
-      "+test=restart_register +seed=10"
+      "+test=restart_register +seed=10",
+      "+test=restart_passes +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -343,9 +343,11 @@ revision 1 run on the patched copy (run record Testbench of revision 1).
      - The dispatcher keeps the restart bit with the event, and the
        position returns to 0 exactly when that bit was set. A later INTERVAL
        write changes neither (specification, section Dispatcher).
-     - Not covered. No bench case writes INTERVAL between an end marker and
-       its description (run record Testbench of revision 1, section What
-       was not checked).
+     - ``+test=restart_passes +seed=11``: with ``N`` = 16, INTERVAL 64 written
+       in nine single-cycle steps around the end marker of the event at
+       position 15. The steps go over once from no restart to a restart,
+       and the frame after the event is marked and decoded from the initial
+       words in every step that reaches the marker.
    * - C2
      - Loading overlaps coding, so an event can already sit in the engine's
        input FIFO when NOW arrives. "The next coded frame" is then
@@ -360,6 +362,10 @@ revision 1 run on the patched copy (run record Testbench of revision 1).
        flag and the sweep over the update pass, which find each request
        taken with the first event loaded after it, and the context write
        followed by NOW, decoded from the marked frame on.
+       ``+test=restart_passes +seed=11``: a request taken in eight steps
+       from the end of coding across the update pass of the event before,
+       which is updated as usual while the next event is marked and coded
+       from the initial words.
    * - C3
      - NOW arrives in the cycle in which the dispatcher takes the request
        flag. A clear that wins over the set loses the request, and the host
@@ -388,8 +394,11 @@ revision 1 run on the patched copy (run record Testbench of revision 1).
        last write has retired, so such an access is refused and counted in
        SPI_REFUSED. An access accepted before the command completes first
        (interface specification, section Shared resources).
-     - Not covered. No bench case makes an SPI context access meet a restart
-       pass.
+     - ``+test=restart_passes +seed=11``: a context read in 26 steps of two
+       cycles across the restart pass of an event without clusters. It
+       returns the word written before the request, then 0 (counted in
+       SPI_REFUSED) while the engine is busy, then the initial word, in
+       the same steps as STATUS shows the engine busy.
    * - C6
      - The engine's gated clock is off while it is idle, so a restart command
        that reaches a sleeping engine would set no flag.
@@ -409,7 +418,9 @@ revision 1 run on the patched copy (run record Testbench of revision 1).
      - ``+test=restart_register +seed=10``: a request that lands 20 cycles
        into the initialization, with the first event marked once, and
        ``+test=restart_requests +seed=9``: a request taken with an event
-       without clusters. The 40-cycle STATUS idle gap is not checked.
+       without clusters. ``+test=restart_passes +seed=11``: STATUS read in
+       26 steps of two cycles across that pass, with the idle bit at 0 for
+       32 to 48 cycles and at 1 on either side.
    * - C8
      - A write of NOW also wrote INTERVAL, so a host that only wanted a
        restart could change the schedule by accident.
@@ -424,7 +435,7 @@ revision 1 run on the patched copy (run record Testbench of revision 1).
      - low
      - The interface specification tells such software to mask [15:8], and
        the integration notes repeat it.
-     - ``+test=restart_register +seed=10``: ID reads 0x4B530101.
+     - ``+test=restart_register +seed=10``: ID reads 0x4B530201.
    * - C10
      - Frames with no RESTART write must stay exactly those of revision 0,
        cycle for cycle, or a receiver qualified on revision 0 can fail.

@@ -1,9 +1,9 @@
-# Tests of the mutants that survived the sign-off draw on release 1.0
+# Tests of the mutants that survived the sign-off draws of releases 1.0 and 2.0
 
 # Each case is TEST:MUTANT. The test runs in the simulator and in Verilator on the RTL, where it
 # must pass, and on a copy of rtl/ with tests/mutants/mutant_MUTANT.patch applied, where both
 # runs must fail with an error of the bench.
-MUTANT_CASES := serializer:5 clock_gates:14 link_fifo:23 clock_gates:113
+MUTANT_CASES := serializer:5 clock_gates:14 link_fifo:23 clock_gates:113 link_clocks:24
 
 MUTANT_DIR     := $(BUILD)/mutants
 MUTANT_CELLS   := $(MUTANT_DIR)/cells/stdcell_models.v
@@ -16,9 +16,12 @@ KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdc
 serializer_rtl  := output_serializer.sv
 link_fifo_rtl   := sync_2ff.sv link_fifo.sv
 clock_gates_rtl := $(notdir $(filter-out rtl/kumara_chip.sv,$(DESIGN_FILES)))
+link_clocks_rtl := $(clock_gates_rtl)
 
 clock_gates_sim_models      := $(KIT_CELL_MODELS) $(SRAM_MODELS)
 clock_gates_verilator_models = $(MUTANT_CELLS) tests/mutants/clock_gate_cell.sv $(SRAM_MODELS)
+link_clocks_sim_models      := $(clock_gates_sim_models)
+link_clocks_verilator_models = $(clock_gates_verilator_models)
 
 # $(call mutant_sources,TEST,RTL folder,simulator)
 mutant_sources = $($(1)_$(3)_models) $(addprefix $(2)/,$($(1)_rtl)) tests/mutants/$(1)_tb.sv

@@ -5,6 +5,8 @@ package kumara_monitor_pkg;
   import kumara_model_pkg::*;
   import kumara_tb_pkg::*;
 
+  localparam real EDGE_TOLERANCE_NS = 0.01;
+
   class frame_receiver;
     virtual kumara_outputs pins;
     real         core_period;
@@ -21,6 +23,11 @@ package kumara_monitor_pkg;
     real         rose_at;
     int          back_to_back;
     int          idle_symbols;
+    bit          was_low;
+    bit          first_rise_due;
+    real         released_at;
+    int          release_edges;
+    real         third_edge_at;
 
     function new(input virtual kumara_outputs chip_outputs, input real period);
       pins = chip_outputs;
@@ -37,21 +44,80 @@ package kumara_monitor_pkg;
       rose_at = 0.0;
       back_to_back = 0;
       idle_symbols = 0;
+      was_low = 0;
+      first_rise_due = 0;
+      released_at = 0.0;
+      release_edges = 0;
+      third_edge_at = 0.0;
     endfunction
 
     task start();
       fork
         watch_data();
         watch_clock();
+        watch_reset();
+        count_core_edges();
       join_none
     endtask
 
+    // The data change half a core cycle after each rising out_clk edge, so they hold for 0.5 and set up
+    // for 1.5 core cycles
     task watch_data();
       forever begin
         @(pins.out_data);
+        if (pins.rst_n === 1'b1 && !paused && settle == 4 && $realtime - rose_at < 0.5 * core_period - EDGE_TOLERANCE_NS)
+          board.fail($sformatf("out_data changed %0.3f ns after the out_clk edge at %0.3f ns", $realtime - rose_at,
+                               rose_at));
         data_changed_at = $realtime;
       end
     endtask
+
+    // out_clk stops low in reset
+    task watch_reset();
+      forever begin
+        @(pins.rst_n);
+        if (pins.rst_n !== 1'b0)
+          continue;
+        was_low = 1;
+        first_rise_due = 0;
+        #(EDGE_TOLERANCE_NS);
+        while (pins.rst_n === 1'b0) begin
+          if (pins.out_clk !== 1'b0)
+            board.fail($sformatf("out_clk is %b in reset at %0.3f ns", pins.out_clk, $realtime));
+          @(pins.out_clk or pins.rst_n);
+        end
+        if (pins.rst_n === 1'b1) begin
+          first_rise_due = 1;
+          released_at = $realtime;
+          release_edges = 0;
+        end
+      end
+    endtask
+
+    // A core_clk edge in the same time step as the release comes too early for the reset synchronizer, so
+    // only later edges count
+    task count_core_edges();
+      forever begin
+        @(posedge pins.core_clk);
+        if (first_rise_due && $realtime > released_at) begin
+          release_edges++;
+          if (release_edges == 3)
+            third_edge_at = $realtime;
+        end
+      end
+    endtask
+
+    // The core leaves reset on the second rising core_clk edge after the release, and out_clk first rises
+    // on the falling edge after the third
+    function void first_rise();
+      first_rise_due = 0;
+      if (paused)
+        return;
+      if (release_edges != 3 || $realtime - third_edge_at < 0.5 * core_period - EDGE_TOLERANCE_NS
+          || $realtime - third_edge_at > 0.5 * core_period + EDGE_TOLERANCE_NS)
+        board.fail($sformatf("out_clk first rose at %0.3f ns, after %0d rising core_clk edges from the reset release at %0.3f ns, expected %0.3f ns after the third",
+                             $realtime, release_edges, released_at, 0.5 * core_period));
+    endfunction
 
     task watch_clock();
       forever begin
@@ -59,6 +125,9 @@ package kumara_monitor_pkg;
         if (pins.rst_n !== 1'b1) begin
           reset();
           reset_seen = 1;
+        end else if (first_rise_due) begin
+          first_rise();
+          rose_at = $realtime;
         end else if (paused) begin
           reset();
         end else if (reset_seen) begin
@@ -82,8 +151,8 @@ package kumara_monitor_pkg;
       // Forwarded clock and data placement
       if ($realtime - rose_at < 2.0 * core_period - 0.01 || $realtime - rose_at > 2.0 * core_period + 0.01)
         board.fail($sformatf("out_clk period %0.3f ns at %0.1f ns", $realtime - rose_at, $realtime));
-      if ($realtime - data_changed_at < 0.5 * core_period)
-        board.fail($sformatf("out_data changed %0.3f ns before the out_clk edge at %0.1f ns",
+      if ($realtime - data_changed_at < 1.5 * core_period - EDGE_TOLERANCE_NS)
+        board.fail($sformatf("out_data changed %0.3f ns before the out_clk edge at %0.3f ns",
                              $realtime - data_changed_at, $realtime));
       if ($isunknown(pins.out_data)) begin
         board.fail($sformatf("out_data is %b at %0.1f ns", pins.out_data, $realtime));

@@ -15,6 +15,7 @@ endinterface
 // Chip outputs, apart from the driven signals. One interface for both made the two-state simulator loop
 // at time zero.
 interface kumara_outputs;
+  logic        core_clk;
   logic        rst_n;
   logic        spi_miso;
   logic        out_clk;

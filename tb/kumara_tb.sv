@@ -39,6 +39,7 @@ module kumara_tb;
     spi_mosi <= pins.spi_mosi;
   end
 
+  assign outputs.core_clk = core_clk;
   assign outputs.rst_n = rst_n;
   assign outputs.spi_miso = spi_miso;
   assign outputs.out_clk = out_clk;

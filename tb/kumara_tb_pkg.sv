@@ -361,6 +361,17 @@ package kumara_tb_pkg;
     int             requests_taken [$];
     int             mark_serials [$];
 
+    // An INTERVAL write that lands next to an event's end marker reaches that event or the next one, and
+    // only the next frame's restart mark tells which. The event is first assembled as if the write came
+    // after its end marker, and the other outcome is kept until then.
+    int             interval_event;
+    int             interval_engine;
+    int             interval_position;
+    logic [1:0]     interval_code;
+    bit             interval_restarted;
+    logic [31:0]    interval_contexts [CONTEXT_WORDS];
+    int             interval_outcomes [$];
+
     // Statistics
     int frames;
     int refusals;
@@ -383,6 +394,7 @@ package kumara_tb_pkg;
       overload = 0;
       restart_from = -1;
       restart_either = 0;
+      interval_event = -1;
       withhold = 0;
       frames = 0;
       refusals = 0;
@@ -470,6 +482,7 @@ package kumara_tb_pkg;
       restart_writes.delete();
       restart_from = -1;
       restart_either = 0;
+      interval_event = -1;
       assembler.reset();
       for (int e = 0; e < 3; e++)
         engines[e].reset();
@@ -538,7 +551,19 @@ package kumara_tb_pkg;
       int engine = assembler.next_engine;
       bit marked = frame.restart_mark && frame.count != 0;
 
+      if (interval_event >= 0 && serial == interval_event + 1)
+        settle_interval_write(marked);
+
       while (restart_writes.size() > 0 && restart_writes[0].serial <= serial) begin
+        if (restart_writes[0].either && !restart_writes[0].data[8] && restart_writes[0].serial == serial) begin
+          interval_event = serial;
+          interval_engine = engine;
+          interval_position = assembler.position[engine];
+          interval_code = restart_writes[0].data[1:0];
+          restart_writes[0].serial++;
+          restart_writes[0].either = 0;
+          break;
+        end
         if (restart_writes[0].either && restart_writes[0].serial == serial) begin
           if (!marked && restart_writes[0].hidden >= 0) begin
             requests_taken.push_back(restart_writes[0].hidden);
@@ -557,6 +582,25 @@ package kumara_tb_pkg;
         assembler.write_restart(restart_writes[0].data);
         void'(restart_writes.pop_front());
       end
+    endfunction
+
+    // The frame after the event shows whether the write reached the event's end marker. If it did, the
+    // event ends with the restart that the written interval gives, not the one assembled.
+    function void settle_interval_write(input bit marked);
+      int position = interval_position;
+      bit restarted = position >= restart_interval(interval_code) - 1;
+
+      if (marked == (assembler.position[interval_engine] == 0)) begin
+        interval_outcomes.push_back(1);
+      end else begin
+        interval_outcomes.push_back(0);
+        assembler.position[interval_engine] = restarted ? 0 : (position < POSITION_MAX) ? position + 1 : position;
+        if (restarted && !interval_restarted)
+          engines[interval_engine].restart();
+        else if (!restarted && interval_restarted)
+          engines[interval_engine].contexts = interval_contexts;
+      end
+      interval_event = -1;
     endfunction
 
     // RESTART as the chip holds it once every write has reached the core and every loaded event is framed
@@ -899,6 +943,10 @@ package kumara_tb_pkg;
         engines[frame.engine].restart();
       decoded = decode_frame(frame, engines[frame.engine]);
       compare_clusters(where, decoded.clusters, expected.clusters);
+      if (expected_event.serial == interval_event) begin
+        interval_contexts = engines[frame.engine].contexts;
+        interval_restarted = expected.restart_after;
+      end
       if (expected.restart_after)
         engines[frame.engine].restart();
       receive(frame, expected, where);

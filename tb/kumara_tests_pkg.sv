@@ -8,8 +8,10 @@ package kumara_tests_pkg;
   import kumara_spi_pkg::*;
   import kumara_monitor_pkg::*;
 
-  // spi_cs_n falling to the last rising spi_sclk edge of a transfer
+  // spi_cs_n falling to the last rising spi_sclk edge of a transfer, and to the edge that takes the last
+  // address bit, after which a read goes to the core
   localparam real TRANSFER_NS = 5550.0;
+  localparam real READ_REQUEST_NS = 1550.0;
 
   class kumara_test;
     virtual kumara_pins pins;
@@ -83,6 +85,7 @@ package kumara_tests_pkg;
         "restart_intervals": run_restart_intervals();
         "restart_requests": run_restart_requests();
         "restart_register": run_restart_register();
+        "restart_passes": run_restart_passes();
         default: board.fail({"unknown test ", test_name});
       endcase
       $display("%0d frames (%0d back to back, %0d with the reset mark, %0d with the restart mark), %0d events checked, %0d refused, %0d errors",
@@ -1226,13 +1229,9 @@ package kumara_tests_pkg;
       restart_traffic(262);
       restart_write(32'h0);
       restart_traffic(6);
-      if ($test$plusargs("interval_long")) begin
-        restart_write(32'hFFFF_FE03);
-        restart_traffic(1024);
-        expect_marks('{0, 21, 37, 53, 309, 325, 1349});
-      end else begin
-        expect_marks('{0, 21, 37, 53, 309, 325});
-      end
+      restart_write(32'hFFFF_FE03);
+      restart_traffic(1024);
+      expect_marks('{0, 21, 37, 53, 309, 325, 1349});
       check_counters();
       $display("restart marks on events %s", serial_list(board.mark_serials));
     endtask
@@ -1397,6 +1396,216 @@ package kumara_tests_pkg;
       expect_marks('{0});
       check_counters();
     endtask
+
+    // Restart passes: INTERVAL written next to an end marker, a context read and STATUS swept over the
+    // restart pass of an event without clusters, and the restart command taken during an update pass
+    task run_restart_passes();
+      int refused_span [2];
+      int busy_span [2];
+
+      restart_bring_up();
+      if (num_engines != 1) begin
+        board.fail($sformatf("the restart pass case is written for one engine, the chip has %0d", num_engines));
+        return;
+      end
+      restart_traffic(3);
+      interval_marker_sweep();
+      empty_pass_sweep(ADDR_CONTEXT + 15'(PASS_CONTEXT), refused_span);
+      empty_pass_sweep(ADDR_STATUS, busy_span);
+      if (refused_span[0] < busy_span[0] - 1 || refused_span[0] > busy_span[0] + 1
+          || refused_span[1] < busy_span[1] - 1 || refused_span[1] > busy_span[1] + 1)
+        board.fail($sformatf("pass sweep: context reads refused in steps %0d to %0d, STATUS busy in steps %0d to %0d",
+                             refused_span[0], refused_span[1], busy_span[0], busy_span[1]));
+      update_command_sweep();
+      restart_traffic(2);
+      check_counters();
+      check_contexts(2);
+      $display("restart marks on events %s", serial_list(board.mark_serials));
+    endtask
+
+    // The event at position 15 of an interval of 16, with INTERVAL 64 written in single-cycle steps around
+    // its end marker. Before the marker the event does not restart, from the marker on it does, and the
+    // steps must go over once from the one to the other. A step that lands between the end marker and the
+    // description must keep the restart that the marker carries, so the next frame is marked and decoded
+    // from the initial words.
+    task interval_marker_sweep();
+      int counts [NUM_LANES] = '{8, 0, 0, 0};
+      lane_set_t set = maker.build(counts, 1, 4);
+      int serial;
+      int target;
+      int position;
+      real grid;
+      bit sweeping;
+
+      board.interval_outcomes.delete();
+      for (int step = 0; step < 9; step++) begin
+        settle();
+        restart_write(32'h0);
+        trigger_ns = SWEEP_TRIGGER_NS;
+        next_trigger = 60.0 * $ceil(($realtime + 500.0) / 60.0);
+        grid = next_trigger;
+        serial = board.opened;
+        position = board.assembler.position[0];
+        target = serial + ((position >= 15) ? 16 : 15 - position);
+        if (target - serial < 4)
+          target += 16;
+        sweeping = 1;
+        fork
+          while (sweeping) begin
+            at_trigger();
+            links.send(set, 4'h1);
+          end
+          begin
+            board.restart_from = target;
+            board.restart_either = 1;
+            #(grid + real'(target - serial) * SWEEP_TRIGGER_NS + SWEEP_END_MARKER_NS + real'(step - 4) * core_period
+              - TRANSFER_NS - $realtime);
+            spi_write(ADDR_RESTART, 32'h1);
+            while (board.opened < target + 2)
+              #500;
+            sweeping = 0;
+          end
+        join
+        settle();
+        trigger_ns = (EVENT_CYCLES * core_period + 2.5 > 2560.0) ? EVENT_CYCLES * core_period + 2.5 : 2560.0;
+        $display("interval sweep step %0d: event %0d %s", step, target,
+                 (board.interval_outcomes.size() > step && board.interval_outcomes[step] == 1)
+                 ? "restarts as the old interval gives" : "takes the new interval");
+      end
+      if (board.interval_outcomes.size() != 9) begin
+        board.fail($sformatf("interval sweep: %0d of 9 steps decided", board.interval_outcomes.size()));
+        return;
+      end
+      foreach (board.interval_outcomes[i])
+        if (i > 0 && board.interval_outcomes[i] < board.interval_outcomes[i - 1])
+          board.fail($sformatf("interval sweep: step %0d reaches the end marker, which step %0d missed", i, i - 1));
+      if (board.interval_outcomes[0] != 0 || board.interval_outcomes[8] != 1)
+        board.fail("interval sweep: the steps do not span the end marker");
+    endtask
+
+    // One event without clusters per step, which takes a request written while the chip is idle, so that
+    // the engine runs the restart pass on its own. The read reaches the core PASS_OFFSET_NS + step x 2
+    // cycles after the trigger, which spans the pass with some steps to spare on either side. A context
+    // read gives the written word before the restart command, 0 while the engine is busy and the initial
+    // word after the pass. STATUS shows the engine busy for the same steps.
+    localparam int          PASS_CONTEXT = 3;
+    localparam logic [31:0] PASS_WORD = 32'h0000_0042;
+    localparam real         PASS_OFFSET_NS = 510.0;
+    localparam int          PASS_STEPS = 26;
+
+    // A pass writes 32 contexts, one per cycle, and waits for the drains on either side
+    localparam int PASS_CYCLES_MIN = 32;
+    localparam int PASS_CYCLES_MAX = 48;
+
+    task empty_pass_sweep(input logic [14:0] address, output int span [2]);
+      int empty [NUM_LANES] = '{0, 0, 0, 0};
+      lane_set_t set = maker.build(empty, 1, 1);
+      bit context_read = address != ADDR_STATUS;
+      string what = context_read ? "context read" : "STATUS";
+      int outcomes [$];
+      int last;
+      logic [31:0] value;
+      bit completed;
+      real grid;
+
+      settle();
+      for (int step = 0; step < PASS_STEPS; step++) begin
+        while (links.backlog(0) > 0 || !board.quiet())
+          #100;
+        if (context_read)
+          spi_write(address, PASS_WORD);
+        spi_write(ADDR_RESTART, RESTART_NOW);
+        next_trigger = 60.0 * $ceil((spi.ready_at() + READ_REQUEST_NS - PASS_OFFSET_NS + 100.0) / 60.0);
+        grid = next_trigger;
+        fork
+          begin
+            at_trigger();
+            links.send(set, 4'h1);
+          end
+          begin
+            #(grid + PASS_OFFSET_NS + real'(2 * step) * core_period - READ_REQUEST_NS - $realtime);
+            spi.transfer(1'b1, address, 32'd0, 56, value, completed);
+          end
+        join
+
+        // 0 before the restart command, 1 while the engine is busy, 2 after the pass
+        if (context_read) begin
+          if (value == 32'd0)
+            board.refused++;
+          if (value != PASS_WORD && value != 32'd0 && value != CONTEXT_INIT)
+            board.fail($sformatf("pass sweep step %0d: context read gave 0x%08h, expected 0x%08h, 0 or 0x%08h", step,
+                                 value, PASS_WORD, CONTEXT_INIT));
+          outcomes.push_back((value == PASS_WORD) ? 0 : (value == 32'd0) ? 1 : 2);
+        end else begin
+          outcomes.push_back(value[4] ? ((outcomes.size() > 0 && outcomes[$] != 0) ? 2 : 0) : 1);
+        end
+      end
+      settle();
+      $display("pass sweep, %s from %0.1f ns in steps of 2 cycles: %s", what, PASS_OFFSET_NS, serial_list(outcomes));
+
+      span = '{-1, -1};
+      last = 0;
+      foreach (outcomes[i]) begin
+        if (outcomes[i] < last)
+          board.fail($sformatf("pass sweep, %s: step %0d goes back to %0d", what, i, outcomes[i]));
+        last = outcomes[i];
+        if (outcomes[i] == 1) begin
+          if (span[0] < 0)
+            span[0] = i;
+          span[1] = i;
+        end
+      end
+      if (outcomes[0] != 0 || outcomes[$] != 2 || span[0] < 0) begin
+        board.fail($sformatf("pass sweep, %s: the steps do not span the restart pass", what));
+        return;
+      end
+      if (2 * (span[1] - span[0] + 1) < PASS_CYCLES_MIN || 2 * (span[1] - span[0] - 1) > PASS_CYCLES_MAX)
+        board.fail($sformatf("pass sweep, %s: the engine is busy for %0d to %0d cycles, expected %0d to %0d", what,
+                             2 * (span[1] - span[0] - 1), 2 * (span[1] - span[0] + 1), PASS_CYCLES_MIN,
+                             PASS_CYCLES_MAX));
+    endtask
+
+    // A request that reaches the core while the engine codes event k, taken with event k + 1, whose
+    // trigger steps by 60 ns from 2,580 ns after event k's. Its take, about 2,340 ns after its trigger,
+    // then moves from the end of coding across the update pass of event k (4,991 to 5,231 ns). Event k
+    // must be coded and updated as usual, and event k + 1 marked and coded from the initial words.
+    localparam real UPDATE_REQUEST_NS = 3000.0;
+
+    task update_command_sweep();
+      int counts [NUM_LANES] = '{8, 0, 0, 0};
+      lane_set_t set = maker.build(counts, 1, 4);
+      int serial;
+      real grid;
+
+      restart_write(32'h3);
+      for (int step = 0; step < 8; step++) begin
+        settle();
+        grid = 60.0 * $ceil(($realtime + TRANSFER_NS - UPDATE_REQUEST_NS + 500.0) / 60.0);
+        serial = board.opened;
+        fork
+          begin
+            next_trigger = grid;
+            at_trigger();
+            links.send(set, 4'h1);
+            next_trigger = grid + SWEEP_TRIGGER_NS + real'(step) * 60.0;
+            at_trigger();
+            links.send(set, 4'h1);
+            next_trigger = grid + 2.0 * SWEEP_TRIGGER_NS + real'(step) * 60.0;
+            at_trigger();
+            links.send(set, 4'h1);
+          end
+          begin
+            board.restart_from = serial + 1;
+            #(grid + UPDATE_REQUEST_NS - TRANSFER_NS - $realtime);
+            spi_write(ADDR_RESTART, RESTART_NOW);
+          end
+        join
+        settle();
+        if (board.mark_serials.size() == 0 || board.mark_serials[$] != serial + 1)
+          board.fail($sformatf("update sweep step %0d: the last restart mark is not on event %0d", step, serial + 1));
+      end
+    endtask
+
   endclass
 
 endpackage
