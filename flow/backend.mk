@@ -36,7 +36,7 @@ gds: $(CHIP_GDS)
 final-image: $(PNR_DIR)/final.png
 
 $(PNR_DIR)/cts.sha256: $(PNR_DIR)/placed.def FORCE
-	$(call stamp,$(PNR_DIR)/placed.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl $(BACKEND_COMMON) $(BACKEND_KIT),$(PNR_VERSION) PNR_THREADS=$(PNR_THREADS))
+	$(call stamp,$(PNR_DIR)/placed.odb $(FUNC_SDC) $(SHIFT_SDC) flow/cts.tcl flow/output_link_balance.tcl $(BACKEND_COMMON) $(BACKEND_KIT),$(PNR_VERSION) PNR_THREADS=$(PNR_THREADS))
 
 $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sha256
 	$(call layout_stage,flow/cts.tcl,cts)

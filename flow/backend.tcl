@@ -111,12 +111,15 @@ proc summarize_groups {detail summary} {
   puts [exec cat $summary]
 }
 
-# Flops that the core clock reaches through buffers, inverters and clock gates
-proc core_clock_sinks {} {
+# Flops that the core clock reaches through buffers, inverters and clock gates, on its rising
+# edge or, with edge fall, on its falling edge. The forwarded clock flop is the one falling-edge
+# sink, and its clock pin also carries out_clk, whose later edge would be read as its arrival.
+proc core_clock_sinks {{edge rise}} {
   set sinks {}
-  set nets [list [[[signal_pad core_clk] findITerm p2c] getNet]]
+  set nets [list [list [[[signal_pad core_clk] findITerm p2c] getNet] 0]]
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net inverted
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -124,14 +127,18 @@ proc core_clock_sinks {} {
       set inst [$iterm getInst]
       set master [$inst getMaster]
       set master_name [$master getName]
-      if {[regexp {^sg13g2_(buf|inv)_} $master_name]} {
-        lappend nets [[$inst findITerm [expr {[string match *inv* $master_name] ? "Y" : "X"}]] getNet]
+      if {[regexp {^sg13g2_buf_} $master_name]} {
+        lappend nets [list [[$inst findITerm X] getNet] $inverted]
+      } elseif {[regexp {^sg13g2_inv_} $master_name]} {
+        lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
       } elseif {[regexp {^sg13g2_(s?lgcp)_} $master_name]} {
         if {[[$iterm getMTerm] getName] eq "CLK"} {
-          lappend nets [[$inst findITerm GCLK] getNet]
+          lappend nets [list [[$inst findITerm GCLK] getNet] $inverted]
         }
       } elseif {![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend sinks $iterm
+        if {$inverted == ($edge eq "fall")} {
+          lappend sinks $iterm
+        }
       }
     }
   }

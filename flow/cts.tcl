@@ -432,6 +432,7 @@ read_modes
 propagate_clocks
 estimate_parasitics -placement
 report_groups cts_before_repair
+source flow/output_link_balance.tcl
 
 # Hold is repaired to 0.1 ns above zero, because the sign-off extraction can take about that much
 # off the hold slack at the memories' address and data pins. The margin goes to every endpoint,

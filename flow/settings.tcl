@@ -202,6 +202,11 @@ set output_cell_gap 5.0
 set forwarded_clock_drive 8
 set repeater_pattern {^sg13g2_(buf|inv)_}
 
+# Delay cells that move the output data later until the receiver's setup and hold margins are
+# even at the slow corner. One sg13g2_dlygate4sd3_1 is about 0.6 ns there.
+set output_link_delay_cell sg13g2_dlygate4sd3_1
+set output_link_delay_limit 6
+
 # timing report groups
 set timing_groups {
   core core_clk
