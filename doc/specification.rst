@@ -1875,10 +1875,10 @@ with an insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the
 slow corner. Insertion delay is measured from the outside pin of the
 ``core_clk`` pad (``u_pad_core_clk/pad``). Clock gates sit at the root of each
 lane processor, each engine and the register bank, and the tree balances
-their gated branches against the ungated sinks. The divider flop and the
-forwarded clock flop are clocked from one leaf net of the core clock, and the
-``out_div_clk`` network below the divider has trees of its own (see Output
-link).
+their gated branches against the ungated sinks. The divider flop is clocked
+from a leaf net of the core clock, the forwarded clock flop from a net higher
+up the same branch, and the ``out_div_clk`` network below the divider has
+trees of its own (see Output link).
 
 Revision 2 changes the clock tree stage in three ways:
 
@@ -1889,7 +1889,13 @@ Revision 2 changes the clock tree stage in three ways:
   insertion delay (run record Core clock insertion delay of the 1.0 layout).
   Once the tree is built, both join the last trunk buffer's net, and the
   divider step then moves both to the same leaf net, the nearest one whose
-  driver is less than 0.6 ns ahead of the registers' mean arrival.
+  driver is less than 0.6 ns ahead of the registers' mean arrival and which
+  stays within 8 loads. The clock pad passes the falling edge about 0.6 ns
+  later than the rising one at the slow corner, so on that leaf the
+  forwarded clock flop lands about 0.6 ns after the divider, outside the
+  registers' skew window. It therefore moves up the divider's branch, one net
+  at a time, to the net that brings its falling-edge arrival nearest the
+  registers' mean.
 - The port register balance step, which moves the inverter of each late
   falling-edge port register group up its clock's tree, deletes a buffer that
   it leaves without a load, with its net, and then the buffer that drove it

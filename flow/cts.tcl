@@ -69,6 +69,57 @@ set_dont_touch [get_cells $trunk_buffers]
 set_dont_touch [get_nets -of_objects [get_pins [lindex $trunk_buffers 0]/A]]
 puts "trunk of [llength $trunk_buffers] buffers at x $trunk_x, y [join $waypoints {, }]"
 
+# divider and forwarded clock flop
+# Both come off the core clock while the tree is built, like the memory pins. Left on, the
+# builder can hang the divider on its root net and put the root buffer beside it at the east
+# edge, as it did in release 1.0 at a cost of 0.54 ns of insertion delay. Both go back on after
+# the tree.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set divider_buffer [get_full_name [get_cells -of_objects [get_property [get_clocks out_div_clk] sources]]]
+set driver [$block findInst $divider_buffer]
+while {[$driver findITerm CLK] eq "NULL"} {
+  set driver [net_driver [[$driver findITerm A] getNet]]
+}
+set divider_clock [$driver findITerm CLK]
+
+# The forwarded clock flop is found from the out_clk pad, through repeaters and the mux input
+# that the functional mode selects (A0, with test_mode low on S).
+set net [[[signal_pad $forwarded_clock_port] findITerm c2p] getNet]
+set forwarded_flop [net_driver $net]
+while {[$forwarded_flop findITerm CLK] eq "NULL"} {
+  set master [[$forwarded_flop getMaster] getName]
+  if {[string match sg13g2_mux2_* $master]} {
+    set net [[$forwarded_flop findITerm A0] getNet]
+  } elseif {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    set net [[$forwarded_flop findITerm A] getNet]
+  } else {
+    error "the $forwarded_clock_port pad is driven through [$forwarded_flop getName], not by a register"
+  }
+  set forwarded_flop [net_driver $net]
+}
+
+# The flop takes the falling edge through an inverter of its own, whose input is held off.
+# Without one, its clock pin is.
+set forwarded_clock [$forwarded_flop findITerm CLK]
+set inverter [net_driver [$forwarded_clock getNet]]
+if {$inverter ne "" && [string match sg13g2_inv_* [[$inverter getMaster] getName]]
+    && [llength [[$forwarded_clock getNet] getITerms]] == 2} {
+  set forwarded_clock [$inverter findITerm A]
+}
+set held_clock_pins [list $divider_clock $forwarded_clock]
+foreach iterm $held_clock_pins {
+  puts "held off the core clock during the tree: [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  $iterm disconnect
+}
+
 # tree
 # The fanout limit of 8 binds the clock nets too, so clusters stay at 8 sinks.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
@@ -121,44 +172,122 @@ proc free_tree_nets {} {
   return $found
 }
 
+# The forwarded clock flop is left out of the mean. Its clock pin rises on the falling edge, at
+# 3.75 ns in the functional mode and 20 ns in shift.
 proc mean_register_arrival {} {
   set total 0.0
-  set sinks [core_clock_sinks]
-  foreach iterm $sinks {
-    set total [expr {$total + [rise_arrival $iterm]}]
+  set count 0
+  set skipped [$::forwarded_flop findITerm CLK]
+  foreach iterm [core_clock_sinks] {
+    if {$iterm ne $skipped} {
+      set total [expr {$total + [rise_arrival $iterm]}]
+      incr count
+    }
   }
-  return [expr {$total / [llength $sinks]}]
+  return [expr {$total / $count}]
 }
 
 # divider
-# The tree builder clocks the output clock divider near the root, which leaves it over a
-# nanosecond ahead of the registers that it talks to. It is moved to the nearest leaf net, one
-# whose driver is less than 0.6 ns ahead of the registers' mean arrival.
-set divider_buffer [get_full_name [get_cells -of_objects [get_property [get_clocks out_div_clk] sources]]]
-set driver [$block findInst $divider_buffer]
-while {[$driver findITerm CLK] eq "NULL"} {
-  foreach iterm [[[$driver findITerm A] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
+# Both flops join the last trunk buffer's net, then move together to a leaf net whose driver is
+# less than 0.6 ns ahead of the registers' mean arrival. Sharing one leaf keeps the output link's
+# data and forwarded clock on a common clock path. The leaf must keep a fanout of 8 or less with
+# both on it, because the fanout limit binds clock nets too.
+set trunk_net [[[$block findInst [lindex $trunk_buffers end]] findITerm X] getNet]
+foreach iterm $held_clock_pins {
+  $iterm connect $trunk_net
+}
+estimate_parasitics -placement
+
+# The forwarded clock flop takes the falling edge, which leaves the clock pad about 0.6 ns later
+# than the rising one at the slow corner, so it lands that much after the divider on their shared
+# leaf. Its arrival, counted from the falling edge in the functional mode at the slow corner, is
+# logged beside the latest rising register.
+proc falling_clock_arrival {register} {
+  set name [get_full_name [get_cells -of_objects [pin_of [$register findITerm CLK]]]]
+  sta::redirect_string_begin
+  report_checks -to [get_pins $name/D] -path_delay min -scenes func_slow -format full_clock_expanded -digits 4
+  set text [sta::redirect_string_end]
+  set edge ""
+  foreach line [split $text \n] {
+    if {[regexp {^\s*\S+\s+(-?[0-9.]+)\s+clock \S+' \(rise edge\)} $line -> time]} {
+      set edge $time
+    } elseif {$edge ne "" && [regexp {(-?[0-9.]+) \^ (\S+)/CLK \(} $line -> time pin_owner] && $pin_owner eq $name} {
+      return [expr {$time - $edge}]
     }
   }
+  error "no falling clock edge reaches $name"
 }
-set divider_clock [$driver findITerm CLK]
+
 set leaf_arrival [expr {[mean_register_arrival] - 0.6}]
 lassign [[$divider_clock getInst] getLocation] divider_x divider_y
 set best ""
 foreach candidate [free_tree_nets] {
   lassign $candidate net arrival x y fanout
   set distance [expr {abs($x - [microns $divider_x]) + abs($y - [microns $divider_y])}]
-  if {$arrival > $leaf_arrival && $fanout < 8 && ($best eq "" || $distance < [lindex $best 1])} {
-    set best [list $net $distance]
+  if {$net ne $trunk_net && $arrival > $leaf_arrival && $fanout + [llength $held_clock_pins] <= 8
+      && ($best eq "" || $distance < [lindex $best 1])} {
+    set best [list $net $distance $fanout]
   }
 }
+if {$best eq ""} {
+  error "no leaf net of the core clock is late enough and has room for the divider and the forwarded clock flop"
+}
 set before [rise_arrival $divider_clock]
-$divider_clock disconnect
-$divider_clock connect [lindex $best 0]
+foreach iterm $held_clock_pins {
+  $iterm disconnect
+  $iterm connect [lindex $best 0]
+}
 estimate_parasitics -placement
-puts [format "divider [[$divider_clock getInst] getName] moved from %.3f ns to %.3f ns" $before [rise_arrival $divider_clock]]
+
+set latest_register 0.0
+foreach iterm [core_clock_sinks] {
+  if {$iterm ne [$forwarded_flop findITerm CLK]} {
+    set latest_register [expr {max($latest_register, [rise_arrival $iterm])}]
+  }
+}
+lassign $best net distance fanout
+puts [format "divider step: both flops on %s, fanout %d, %.0f um away" \
+  [$net getName] [expr {$fanout + [llength $held_clock_pins]}] $distance]
+puts [format "divider step: divider clock from %.3f ns on the trunk to %.3f ns, forwarded clock flop %.3f ns after the falling edge, latest rising register %.3f ns" \
+  $before [rise_arrival $divider_clock] [falling_clock_arrival $forwarded_flop] $latest_register]
+
+# forwarded clock flop
+# On the divider's leaf the forwarded clock flop lands about 0.6 ns after the divider, since the
+# clock pad passes the falling edge that much later, which puts it outside the registers' skew
+# window. It moves up the divider's branch of the tree, one net at a time, to the net that brings
+# its falling-edge arrival nearest the registers' mean. Each of those nets passes the leaf buffers
+# beside the divider, so the wire stays short. The move also takes the same amount off the
+# forwarded clock's delay, which the output link balance then gives back to the receiver's hold.
+set mean_arrival [mean_register_arrival]
+set fall_before [falling_clock_arrival $forwarded_flop]
+set leaf_net [$forwarded_clock getNet]
+set best [list $leaf_net [expr {abs($fall_before - $mean_arrival)}] $fall_before]
+set net $leaf_net
+while {1} {
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+    break
+  }
+  set net [[$driver findITerm A] getNet]
+  if {$net eq $trunk_net || [$net isDoNotTouch]} {
+    break
+  }
+  if {[llength [$net getITerms]] > 8} {
+    continue
+  }
+  $forwarded_clock disconnect
+  $forwarded_clock connect $net
+  estimate_parasitics -placement
+  set arrival [falling_clock_arrival $forwarded_flop]
+  if {abs($arrival - $mean_arrival) < [lindex $best 1]} {
+    set best [list $net [expr {abs($arrival - $mean_arrival)}] $arrival]
+  }
+}
+$forwarded_clock disconnect
+$forwarded_clock connect [lindex $best 0]
+estimate_parasitics -placement
+puts [format "forwarded clock step: flop on %s, %.3f ns after the falling edge (%.3f ns on the divider's leaf), registers' mean %.3f ns" \
+  [[lindex $best 0] getName] [lindex $best 2] $fall_before $mean_arrival]
 
 # memory taps
 # Each memory clock pin gets a tap buffer on a free tree net that is early enough for its aim,
@@ -313,13 +442,29 @@ proc worst_offset {members registers slow_aim fast_aim half_period} {
   return $worst
 }
 
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# A buffer that the move leaves without a load is deleted with its net, and so is each buffer
+# above it that then drives nothing, up to the first that still has a load. The trunk and other
+# kept buffers stay.
+proc remove_unloaded_buffers {net clock_name} {
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
     }
+    if {[llength [$net getBTerms]] > 0} {
+      return
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} {
+      return
+    }
+    set input_net [[$driver findITerm A] getNet]
+    puts "$clock_name: buffer [$driver getName] ([[$driver getMaster] getName]) drives nothing, deleted with net [$net getName]"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $input_net
   }
-  return ""
 }
 
 foreach clock [get_clocks *] {
@@ -378,9 +523,10 @@ foreach clock [get_clocks *] {
     }
     $input disconnect
     $input connect [lindex $best 0]
-    estimate_parasitics -placement
     puts [format "%s: inverter %s of %d port register(s) moved from %s to %s, worst offset %.3f to %.3f ns" \
       $name $inverter [llength $members] [$start_net getName] [[lindex $best 0] getName] $before [lindex $best 1]]
+    remove_unloaded_buffers $start_net $name
+    estimate_parasitics -placement
   }
 
   # What the pad's falling edge still costs is taken up by buffers between the inverter's net

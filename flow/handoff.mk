@@ -131,8 +131,8 @@ $(HANDOFF_WORK)/timing_model_%.flat: $(HANDOFF_DIR)/$(TOP)_%.lib ;
 
 # Every view is read back by the open timer. The parasitics must also fail without the port
 # nets, so that a check that cannot see a missing net does not pass. The output link of each
-# model must match the flat arrivals of its session, and that check must fail on every faulty
-# case of tests/cases and without the arrivals.
+# model must match the flat arrivals of its session and meet the receiver's window, and that
+# check must fail on every faulty case of tests/cases and without the arrivals.
 view_check = env VIEW_CHECK=$(1) $(2) $(VIEW_CHECK_RUN) scripts/check_views.tcl
 arcs_check = $(call view_check,arcs,VIEW_LEF=$(HANDOFF_DIR)/$(TOP).lef VIEW_LIB=$(1) VIEW_FLAT=$(2))
 HANDOFF_FLATS := $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/timing_model_$(corner).flat)

@@ -97,20 +97,84 @@ foreach port $output_data_ports {
   place_at_east_edge [list [register_behind [$c2p getNet] $port]] [pin_height $c2p]
 }
 
-# divider and forwarded clock beside the out_clk pad
+# forwarded clock flop
+# The walk goes back from the out_clk pad through repeaters and the data inputs of clock muxes,
+# never a select. The branch that the test mode selects ends at the core clock pad, so exactly
+# one register must remain, with the cells between it and the pad.
+proc forwarded_clock_path {net} {
+  set inst [driving_cell $net]
+  set master [$inst getMaster]
+  if {[$master isPad]} {
+    return {}
+  }
+  if {[$master isSequential]} {
+    return [list $inst {}]
+  }
+  if {[regexp -- $::repeater_pattern [$master getName]]} {
+    set inputs [list [net_of $inst Input]]
+  } elseif {[string match sg13g2_mux* [$master getName]]} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && ![regexp {^S[0-9]*$} [[$iterm getMTerm] getName]]} {
+        lappend inputs [$iterm getNet]
+      }
+    }
+  } else {
+    error "the forwarded clock passes [$inst getName], which is neither a repeater nor a clock mux"
+  }
+  set found {}
+  foreach input $inputs {
+    set branch [forwarded_clock_path $input]
+    if {[llength $branch] > 0} {
+      if {[llength $found] > 0} {
+        error "the forwarded clock reaches more than one register through [$inst getName]"
+      }
+      set found [list [lindex $branch 0] [concat [list $inst] [lindex $branch 1]]]
+    }
+  }
+  return $found
+}
+
+# The clock inverter and any buffers that serve the forwarded clock flop alone go with it.
+proc private_clock_cells {register} {
+  set cells {}
+  set net [[$register findITerm CLK] getNet]
+  while {[llength [$net getITerms]] == 2} {
+    set inst [driving_cell $net]
+    if {![regexp -- $::repeater_pattern [[$inst getMaster] getName]]} {
+      break
+    }
+    lappend cells $inst
+    set net [net_of $inst Input]
+  }
+  return $cells
+}
+
+set clock_pad [signal_pad $forwarded_clock_port]
+lassign [forwarded_clock_path [[$clock_pad findITerm c2p] getNet]] forwarded_flop forwarded_cells
+if {$forwarded_flop eq ""} {
+  error "no register drives the $forwarded_clock_port pad"
+}
+set forwarded_clock_inverters [private_clock_cells $forwarded_flop]
+
+# divider and its network
 set source_pin [get_property [get_clocks [lindex $forwarded_clocks 0]] sources]
 set source [$block findInst [get_full_name [get_cells -of_objects $source_pin]]]
 set divider [register_behind [net_of $source Input] [$source getName]]
 set clock_cells [clock_network $source]
 
 # The registers' clock inverter from synthesis is the smallest one, yet it drives six clock pins
-# spread over the length of the pad group. Repair never sizes clock cells, so it is sized here.
-foreach inst $clock_cells {
+# spread over the length of the pad group. Repair never sizes clock cells, so it is sized here,
+# and so is any repeater between the forwarded clock flop and its pad.
+foreach inst [concat $clock_cells $forwarded_cells] {
   set master [[$inst getMaster] getName]
   if {[regexp -- $repeater_pattern $master]} {
     replace_cell [$inst getName] [regsub {_[0-9]+$} $master _$forwarded_clock_drive]
   }
 }
 
-set clock_pad [signal_pad $forwarded_clock_port]
-place_at_east_edge [concat $clock_cells [list $source $divider]] [pin_height [$clock_pad findITerm c2p]]
+# The forwarded clock's mux takes the row nearest the pad's pin and the two flops the rows on
+# either side of it, so that the half-cycle path between the flops stays short.
+set link_cells [concat $forwarded_cells [list $forwarded_flop $divider] $forwarded_clock_inverters \
+  [list $source] $clock_cells]
+place_at_east_edge $link_cells [pin_height [$clock_pad findITerm c2p]]

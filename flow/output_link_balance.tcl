@@ -29,9 +29,19 @@ proc output_link_slack {check} {
 
 set divided_buffer [$block findInst [get_full_name [get_cells -of_objects [get_property [get_clocks out_div_clk] sources]]]]
 set mux_input ""
-foreach iterm [[[$divided_buffer findITerm X] getNet] getITerms] {
-  if {[$iterm isInputSignal] && [string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} {
-    set mux_input $iterm
+set nets [list [[$divided_buffer findITerm X] getNet]]
+while {$mux_input eq "" && [llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[string match sg13g2_mux2_* $master]} {
+      set mux_input $iterm
+    } elseif {[string match sg13g2_buf_* $master]} {
+      lappend nets [[[$iterm getInst] findITerm X] getNet]
+    }
   }
 }
 if {$mux_input eq ""} {

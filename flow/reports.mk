@@ -47,9 +47,19 @@ if $(1) > $(REPORT_DIR)/case.log 2>&1; then echo "passed a faulty case: $(2)"; e
 grep -E '^(FAIL|error)' $(REPORT_DIR)/case.log | sed "s|^|$(2): |";
 endef
 
+# A case with an Expected line must also fail with that line, since the layout's own misses would
+# fail it anyway.
+define expect_named_failure
+$(call expect_failure,$(1),$(2)) \
+expected=$$(sed -n 's/^# Expected: //p' $(2)); \
+if [ -n "$$expected" ] && ! grep -q -F -- "$$expected" $(REPORT_DIR)/case.log; then \
+  echo "$(2) failed, but not with '$$expected'"; exit 1; \
+fi;
+endef
+
 report-cases: $(REPORT_DEF) $(PNR_DIR)/scan.odb
 	@mkdir -p $(REPORT_DIR)
-	@$(foreach case,$(wildcard tests/cases/clock_*.tcl),$(call expect_failure,$(call clock_run,REPORT_CASE=$(case)),$(case)))
+	@$(foreach case,$(wildcard tests/cases/clock_*.tcl),$(call expect_named_failure,$(call clock_run,REPORT_CASE=$(case)),$(case)))
 	@$(call expect_failure,$(call clock_run,CLOCK_CORNER=typical),corner typical)
 	@$(call expect_failure,$(call clock_run,CLOCK_DEF=$(REPORT_DIR)/missing.def),missing layout)
 	@$(foreach case,$(wildcard tests/cases/sram_*.txt),$(call expect_failure,python3 scripts/sram_internal_delay.py $(SLOW_MACRO_LIBS) < $(case),$(case)))

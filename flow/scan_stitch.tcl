@@ -114,6 +114,29 @@ foreach port $scan_out_ports {
   lappend output_registers $inst
 }
 
+# forwarded clock flop
+# The flop behind the out_clk pad drives the forwarded clock through its mux, and in test mode the
+# pad carries the core clock instead, so the flop stays out of the chains like the output
+# registers. The walk takes the mux input that the functional mode selects (A0, with test_mode
+# low on S).
+set net [[[signal_pad $forwarded_clock_port] findITerm c2p] getNet]
+while {1} {
+  set inst [[driver_of $net] getInst]
+  set master [[$inst getMaster] getName]
+  if {[is_scan_flop $inst]} {
+    break
+  }
+  if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+    set net [[$inst findITerm A] getNet]
+  } elseif {[string match sg13g2_mux2_* $master]} {
+    set net [[$inst findITerm A0] getNet]
+  } else {
+    error "the $forwarded_clock_port pad is driven through [$inst getName], not by a register"
+  }
+}
+set forwarded_flop $inst
+set unchained [concat $output_registers [list $forwarded_flop]]
+
 # synchronizer pairs
 # A first stage is followed by its own second stage in the chain, so that its output never
 # reaches any other flop and no chain ends on it.
@@ -177,7 +200,7 @@ foreach inst [$block getInsts] {
   if {[string match sg13g2_df* [[$inst getMaster] getName]]} {
     error "flop [$inst getName] was not swapped for a scan flop"
   }
-  if {![is_scan_flop $inst] || [lsearch -exact $output_registers $inst] >= 0} {
+  if {![is_scan_flop $inst] || [lsearch -exact $unchained $inst] >= 0} {
     continue
   }
   if {[lsearch -exact $heads $inst] >= 0} {
@@ -547,6 +570,7 @@ foreach item $summary {
   puts $report [format "%-5d %-13s %-11s %6d %7d %7d %9.0f  %s" $chain $in_port $out_port $flops $falling $lockups $wire $domains]
 }
 puts $report "flops $flop_count, lockup latches $lockup_count, synchronizer pairs [dict size $second_stage]"
+puts $report "left out: [llength $output_registers] output registers and the forwarded clock flop [$forwarded_flop getName]"
 puts $report "scan_en tree: [llength $enable_sinks] pins, $enable_buffers buffers in [expr {$level + 1}] levels, [llength $old_tree] repair cells removed"
 puts $report "serpentine stripe [format %.1f [microns $stripe]] um, [expr {([clock milliseconds] - $started) / 1000.0}] s"
 close $report

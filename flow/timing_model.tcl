@@ -26,8 +26,9 @@ read_sdc $::env(VIEW_SDC)
 # clock gets no arc. With the functional constraints out_data came out on the falling core_clk
 # edge and out_clk had no arc. The divided clock is therefore moved onto the clock pins of the
 # registers that it reaches, so their edge is the rising core_clk edge, and the forwarded clock
-# is timed as data from the divider to out_clk. The flat arrivals at the output link's pins,
-# counted from the edge that launches them, are those of the functional constraints.
+# is timed as data from its flop, which takes the falling core_clk edge, to out_clk. The flat
+# arrivals at the output link's pins, counted from the edge that launches them, are those of
+# the functional constraints.
 lassign $forwarded_clocks divided_clock
 set divided_pins [all_registers -clock $divided_clock -clock_pins]
 if {[llength $divided_pins] == 0} {
@@ -43,8 +44,9 @@ write_timing_model -library_name ${top_module}_$corner -cell_name $top_module $:
 
 # flat arrivals for the model check
 # Arrivals at the output link's pins after the rising core_clk edge at time 0, without the
-# derates, which the model does not carry. Each line gives the port, its load (pF) and the
-# late rise, late fall, early rise and early fall arrivals (ns).
+# derates, which the model does not carry. out_clk is launched by the falling edge, so its
+# arrivals include the half period. Each line gives the port, its load (pF) and the late rise,
+# late fall, early rise and early fall arrivals (ns).
 unset_timing_derate
 set reference [open $::env(VIEW_FLAT) w]
 puts $reference "clock core_clk [get_property [get_clocks core_clk] period]"

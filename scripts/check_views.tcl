@@ -145,6 +145,48 @@ if {$check eq "arcs"} {
   }
   puts [format "PASS arcs %s: %d output link pins within %.3f ns of flat timing, worst %+.3f ns" \
     $library [llength $flat_lines] $tolerance $worst]
+
+  # receiver at the model's pins
+  # out_clk is generated on its port from the falling core_clk edges, as in the functional
+  # constraints, and the receiver's window is applied with the chip's margins.
+  create_generated_clock -name out_clk -source [get_ports core_clk] -master_clock core_clk \
+    -edges {2 4 6} [get_ports out_clk]
+  set_propagated_clock [all_clocks]
+  set_clock_uncertainty -setup 0.2 [all_clocks]
+  set_clock_uncertainty -hold 0.05 [all_clocks]
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  set_output_delay -clock out_clk -max 6.0 [get_ports out_data*]
+  set_output_delay -clock out_clk -min -2.0 [get_ports out_data*]
+
+  # The model launches out_data at every rising core_clk edge, but the chip changes it only at
+  # every second one, 11.25 ns before the rising out_clk edge that samples it. Without the
+  # exception the timer pairs the launch at 0 with the capture at 3.75 ns. Setup is moved back
+  # one core period to the real launch, and hold forward again to the next real launch, which
+  # follows the capture edge by 3.75 ns.
+  set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to [get_clocks out_clk]
+  set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks out_clk]
+
+  set figures {}
+  foreach delay {max min} check {setup hold} {
+    set paths [find_timing_paths -to [get_ports out_data*] -path_delay $delay -group_path_count 100 \
+      -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      fail "receiver $library: no $check path to out_data"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    set end_clock [get_property $path endpoint_clock]
+    if {$end_clock eq "" || [get_name $end_clock] ne "out_clk" || ![string is double -strict $slack]} {
+      fail "receiver $library: out_data $check is not timed against out_clk"
+    }
+    if {$slack < 0} {
+      fail [format "receiver %s: out_data %s slack %.3f ns at %s" $library $check $slack \
+        [get_full_name [get_property $path endpoint]]]
+    }
+    lappend figures [format "%s %+.3f ns" $check $slack]
+  }
+  puts "PASS receiver $library: out_data against out_clk from the falling core_clk edge, [join $figures {, }]"
   exit 0
 }
 

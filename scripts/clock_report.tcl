@@ -147,6 +147,8 @@ if {$spef_file ne ""} {
 
 # register clock pins
 # A falling-edge register is timed from the clock's falling edge, half a period after the rising one.
+# Every flop of the kit takes the rising edge at its own clock pin, so such a register's pin rises
+# on the falling clock edge, behind an inverter.
 # Latches are only counted, because the design has none but the scan chains' lockup latches, which
 # work against the opposite clock edge.
 set half_period [expr {[get_property [get_clocks $clock_name] period] / 2.0}]
@@ -165,7 +167,7 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
   }
   set name [get_full_name $pin]
   if {[dict exists $falling $name]} {
-    set arrival [expr {[get_property $pin arrival_max_fall] - $half_period}]
+    set arrival [expr {[get_property $pin arrival_max_rise] - $half_period}]
   } else {
     set arrival [get_property $pin arrival_max_rise]
   }
@@ -288,6 +290,71 @@ if {[llength $trunk_rows] == 0} {
   give_up "no clock_trunk buffer on the $clock_name pad's net"
 }
 
+# clock buffers and inverters without a load
+# Every clock is walked from its source through pads, buffers, inverters, clock gates and muxes
+# to the registers and memories. A buffer or inverter on the way whose output reaches no pin or
+# port is dead, however it came there.
+set block [ord::get_db_block]
+set pending {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set bterm [$block findBTerm [get_full_name $source]]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $source]]]
+      set net [[$inst findITerm [get_property $source lib_pin_name]] getNet]
+    }
+    if {$net ne "NULL"} {
+      lappend pending $net
+    }
+  }
+}
+set seen {}
+set clock_cells 0
+set unloaded {}
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  if {[dict exists $seen $net]} {
+    continue
+  }
+  dict set seen $net 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {![$iterm isInputSignal] || [$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential]} {
+      # A clock gate passes its clock on, and every other sequential cell ends the walk.
+      if {[[$iterm getMTerm] getName] ne "CLK" || [$inst findITerm GCLK] eq "NULL"} {
+        continue
+      }
+      set output [$inst findITerm GCLK]
+    } elseif {[$master isPad]} {
+      set output [$inst findITerm p2c]
+    } else {
+      set output [$inst getFirstOutput]
+    }
+    set loads 0
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      foreach other [[$output getNet] getITerms] {
+        incr loads [$other isInputSignal]
+      }
+      incr loads [llength [[$output getNet] getBTerms]]
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+      incr clock_cells
+      if {$loads == 0} {
+        lappend unloaded "[$inst getName] ([$master getName])"
+      }
+    }
+    if {$loads > 0} {
+      lappend pending [$output getNet]
+    }
+  }
+}
+
 # sinks by arrival and by arrival plus internal delay
 set sinks {}
 dict for {name arrival} $arrivals {
@@ -357,6 +424,12 @@ judge [expr {$insertion <= $insertion_limit}] \
   [format "insertion delay %.3f ns from the pad at the %s corner, target at most %.1f ns" $insertion $corner $insertion_limit]
 judge [expr {$skew <= $skew_limit}] \
   [format "skew %.3f ns at the %s corner with internal delays, target at most %.1f ns" $skew $corner $skew_limit]
+if {[llength $unloaded] == 0} {
+  judge 1 "clock buffers and inverters: $clock_cells on the clock nets, each with a load"
+}
+foreach cell $unloaded {
+  judge 0 "clock buffer or inverter $cell drives nothing"
+}
 judge [expr {$outside == 0}] \
   "internal delays read inside the Liberty tables at [expr {[llength $memory_rows] - $outside}] of [llength $memory_rows] SRAM clock pins"
 finish
