@@ -1790,11 +1790,12 @@ routing, so that the router sees their Metal1 and IHP's Metal1 spacing rule
 (M1.b) stays clean. The flow checks that rule on the GDS with the kit's deck. They go in this order, each step into the gaps that the earlier
 ones left:
 
-1. the rows along each SRAM's pin edge, just outside its halo, where the
+1. the two rows along each SRAM's pin edge, just outside its halo, where the
    macro's own supply pins and the register rows of its logic band draw
    current on the same edge,
-2. the rows beside the clock trunk column and its first tree buffers, which
-   switch on every edge with the largest drivers in the chip,
+2. the rows within 20 um of the clock trunk column, its buffers and its first
+   tree buffers, which switch on every edge with the largest drivers in the
+   chip,
 3. the engine band (coder engine, dispatcher and framer), which has the
    highest cell density and activity of the core,
 4. every remaining gap of four sites or more, across the whole core.
@@ -1845,24 +1846,31 @@ nearest free rows of its point. Each group holds one of each:
    * - ``sg13g2_sdfrbp_1``
      - ``flop``
      - D, SCD and SCE low, RESET_B high, clock on ``core_clk``
-   * - ``sg13g2_tielo``, ``sg13g2_tiehi``
-     - ``tielo``, ``tiehi``
+   * - ``sg13g2_tielo`` (two), ``sg13g2_tiehi``
+     - ``tielo0``, ``tielo1``, ``tiehi``
      - the group's own tie cells
 
 Every spare is named ``spare_<column>_<row>_<suffix>``, with the grid column
 and row counted from the lower left, so ``get_cells spare_*`` finds them all and
 an ECO can pick the group nearest its change. The inputs are tied through the
-group's tie cells, never straight to a rail. The logic spares and the tie
+group's tie cells, never straight to a rail. A group has fifteen inputs tied
+low and one tied high, and the kit's fanout limit of 8 holds for a tie cell
+too, so ``tielo0`` drives the eight inputs of the NAND, NOR, inverter, buffer
+and the mux data pins, and ``tielo1`` the mux select, the AND-OR inputs and
+the flop's D, SCD and SCE. The logic spares and the tie
 cells are marked dont_touch, so that repair neither removes nor resizes them.
 The spare flop is a scan flop on the ungated core clock and is not marked, so
 that the clock tree builder can give it a leaf like any register (the builder
 stops on a dont_touch register). Its data inputs are tied, so it has no timing
 path and stays out of the scan chains.
 
-With the 1.0 floorplan about 45 of the 64 grid points fall outside the macros
-and halos, which gives about 315 logic spares, about 1% of the function's
-cells, and about 7,400 um2 with the tie cells. The README counts the spares apart from the
-function's cells and gives the utilization with and without them.
+The spares are added after the scan chains are stitched, so the spare flops
+stay out of them, and after the tie cells are split, so that each group keeps
+its own ties. With the revision 2 floorplan 36 of the 64 grid points fall
+outside the macros and halos. That gives 252 spare gates and flops (about 1%
+of the function's cells) and 108 tie cells, 6,205 um2 in all. The utilization
+report and the integration notes count the spares apart from the function's
+cells and give the placed utilization with and without them.
 
 
 Clock tree

@@ -21,7 +21,7 @@ GDS_CELLS := $(addprefix $(LAYOUT_PLATFORM)/gds/,sg13g2_stdcell.gds sg13g2_io.gd
 GDS_MAP := $(LAYOUT_PLATFORM)/sg13g2.map
 CHIP_GDS := $(PNR_DIR)/$(TOP).gds
 
-.PHONY: backend cts route final gds final-image
+.PHONY: backend cts route final gds final-image decap-capacitance
 
 backend: gds final-image
 
@@ -44,7 +44,7 @@ $(PNR_DIR)/cts.odb: $(PNR_DIR)/cts.sha256
 	@tail -n 1 $(PNR_DIR)/reports/cts_clock.txt
 
 $(PNR_DIR)/routed.sha256: $(PNR_DIR)/cts.odb FORCE
-	$(call stamp,$(PNR_DIR)/cts.odb $(FUNC_SDC) flow/route.tcl $(BACKEND_COMMON) $(BACKEND_KIT),$(PNR_VERSION) PNR_THREADS=$(PNR_THREADS))
+	$(call stamp,$(PNR_DIR)/cts.odb $(FUNC_SDC) flow/route.tcl flow/decap.tcl $(BACKEND_COMMON) $(BACKEND_KIT),$(PNR_VERSION) PNR_THREADS=$(PNR_THREADS))
 
 $(PNR_DIR)/routed.odb: $(PNR_DIR)/routed.sha256
 	$(call layout_stage,flow/route.tcl,route)
@@ -76,6 +76,10 @@ $(CHIP_GDS): $(PNR_DIR)/gds.sha256
 
 $(PNR_DIR)/final_image.sha256: $(PNR_DIR)/final.def FORCE
 	$(call stamp,$(PNR_DIR)/final.def flow/image.tcl flow/settings.tcl,)
+
+# The decap capacitance in flow/settings.tcl comes from this simulation.
+decap-capacitance:
+	scripts/decap_capacitance.sh $(BUILD)/decap
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/final_image.sha256
 	env IMAGE_DEF=$(PNR_DIR)/final.def IMAGE_PNG=$@ $(IMAGE_RUN) flow/image.tcl > $(PNR_DIR)/logs/final_image.log 2>&1 || { tail -n 20 $(PNR_DIR)/logs/final_image.log; exit 1; }

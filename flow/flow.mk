@@ -49,7 +49,7 @@ $(PNR_DIR)/grid.odb: $(PNR_DIR)/grid.sha256
 	$(call layout_stage,flow/pdn.tcl,pdn)
 
 $(PNR_DIR)/placed.sha256: $(PNR_DIR)/grid.odb FORCE
-	$(call stamp,$(PNR_DIR)/grid.odb $(FUNC_SDC) flow/place.tcl flow/output_link.tcl flow/scan_stitch.tcl $(LAYOUT_COMMON) $(LAYOUT_KIT),$(PNR_VERSION) PNR_THREADS=$(PNR_THREADS))
+	$(call stamp,$(PNR_DIR)/grid.odb $(FUNC_SDC) flow/place.tcl flow/output_link.tcl flow/scan_stitch.tcl flow/spares.tcl $(LAYOUT_COMMON) $(LAYOUT_KIT),$(PNR_VERSION) PNR_THREADS=$(PNR_THREADS))
 
 $(PNR_DIR)/placed.def: $(PNR_DIR)/placed.sha256
 	$(call layout_stage,flow/place.tcl,place)

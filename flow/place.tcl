@@ -104,6 +104,10 @@ foreach tie [instances_of $tie_masters] {
 puts "tie trees: $tree_cells buffers and inverters removed"
 repair_tie_fanout -separation 1.0
 
+# Spares come after the chains are stitched, so their flops stay out of them, and after the ties
+# are split, so each group keeps its own tie cells.
+source flow/spares.tcl
+
 # electrical and setup repair, then legal rows
 set start [clock seconds]
 estimate_parasitics -placement

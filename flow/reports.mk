@@ -36,7 +36,7 @@ hold-share: $(REPORT_DEF)
 	@$(call hold_run,HOLD_REPORT=$(REPORT_DIR)/hold_share.txt) > $(REPORT_DIR)/hold_share.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(REPORT_DIR)/hold_share.log; exit $$status
 
-utilization: $(PNR_DIR)/scan.odb
+utilization: $(PNR_DIR)/scan.odb $(PNR_DIR)/placed.def
 	@mkdir -p $(REPORT_DIR)
 	@$(call utilization_run,UTILIZATION_REPORT=$(REPORT_DIR)/utilization.txt) > $(REPORT_DIR)/utilization.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(REPORT_DIR)/utilization.log; exit $$status

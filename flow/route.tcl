@@ -59,9 +59,10 @@ if {[sta::worst_slack -max] < $setup_floor} {
     [sta::worst_slack -max] $setup_floor]
 }
 
-# fill cells
-# Only plain fill cells go in, since the decap cells break the Metal1 spacing rule next to some
-# neighbours. They go in before detailed routing so the router sees them.
+# decap and fill cells
+# Both go in before detailed routing, so the router sees their Metal1 and keeps its spacing to
+# them. Decaps take every run of four sites or more, and fill cells the rest.
+source flow/decap.tcl
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose

@@ -177,6 +177,15 @@ set supply_pins {
   IOVSS {^iovss$}
 }
 
+# decaps
+# Capacitance between VDD and VSS in fF, from an AC simulation of the kit's netlist with its
+# typical models at 1.2 V and 25 C (scripts/decap_capacitance.sh). The larger cell comes first.
+set decap_capacitance {sg13g2_decap_8 35.47 sg13g2_decap_4 17.92}
+
+# Two rows along each memory's pin edge, and 20 um beside the trunk column and its first buffers.
+set decap_edge_depth 7.56
+set decap_trunk_margin 20.0
+
 # routing layers
 set signal_layers {Metal2 Metal5}
 set clock_layers {Metal2 Metal5}
@@ -186,6 +195,10 @@ set place_density 0.62
 set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 set scan_enable_port scan_en
 set setup_margin 0.05
+
+# spare groups on a grid over the core, in um from its lower left corner
+set spare_offset 100.0
+set spare_pitch 200.0
 
 # The scan tail buffers are tied off until the chains are stitched, and repair removes a buffer
 # whose input is a constant, so they are kept from the repairs.

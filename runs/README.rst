@@ -294,3 +294,13 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 681,973
      - eco_1_1.rst
+   * - spare cells and decaps of revision 2, against the same netlist without them
+     - f7acdc2 and the spare and decap scripts
+     - GDS, Metal1 rules of the kit's DRC
+     - +1.160 (+1.390 without)
+     - 0
+     - +0.060 (+0.090 without)
+     - 1 edge (9 without)
+     - 0 router, 0 Metal1 markers
+     - 680,875
+     - decap_spares.rst

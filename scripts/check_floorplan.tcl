@@ -353,14 +353,32 @@ proc inversions_from_pad {net} {
   return $count
 }
 
-set scan_flops [instances_of [dict values $scan_twins]]
-foreach inst $scan_flops {
+# A spare flop stays out of the chains, with its scan enable on a tielo cell of its own group.
+set scan_flops {}
+set spare_flops 0
+foreach inst [instances_of [dict values $scan_twins]] {
   set net [[$inst findITerm SCE] getNet]
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq "sg13g2_tielo"} {
+          set tied 1
+        }
+      }
+    }
+    if {!$tied} {
+      lappend faults "[$inst getName] is a spare flop without a tied scan enable"
+    }
+    continue
+  }
+  lappend scan_flops $inst
   if {$net eq "NULL" || [inversions_from_pad $net] != 0} {
     lappend faults "[$inst getName] has its scan enable off the $scan_enable_port tree"
   }
 }
-result scan_swap $faults "[llength $scan_flops] scan flops on the $scan_enable_port tree"
+result scan_swap $faults "[llength $scan_flops] scan flops on the $scan_enable_port tree, $spare_flops spare flops tied off"
 
 puts "floorplan check of $def_file: $failures failed"
 exit [expr {$failures > 0}]

@@ -1,10 +1,13 @@
-# Core utilization at the floorplan
+# Core utilization at the floorplan, with the placed figures beside it
 
 source flow/settings.tcl
 
 set def_file [setting_from_env UTILIZATION_DEF $layout_dir/scan.def]
 set report_file [setting_from_env UTILIZATION_REPORT ""]
+set placed_file [setting_from_env UTILIZATION_PLACED_DEF $layout_dir/placed.def]
 set case_file [setting_from_env REPORT_CASE ""]
+
+# Decap and fill cells are spacers in the kit's LEF. They have no function and never count.
 set physical_types {CORE_SPACER CORE_ANTENNACELL CORE_WELLTAP}
 
 if {![file readable $def_file]} {
@@ -23,26 +26,39 @@ if {$case_file ne ""} {
   source $case_file
 }
 
-# areas
-set cell_area 0.0
-set cell_count 0
-set placed_count 0
-set macro_area 0.0
-set macro_count 0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {[$master getWidth] * [$master getHeight] / $square_um}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-    incr macro_count
-  } elseif {[string match CORE* [$master getType]] && [$master getType] ni $physical_types} {
-    set cell_area [expr {$cell_area + $area}]
-    incr cell_count
-    if {[$inst isPlaced]} {
-      incr placed_count
+# Sums the cell and macro areas of the open layout into the array named by result. Spares
+# (spare_*) are summed apart from the function's cells.
+proc sum_areas {result} {
+  upvar $result sums
+  array set sums {cell_area 0.0 cell_count 0 placed_count 0 macro_area 0.0 macro_count 0 spare_area 0.0 spare_count 0}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / $::square_um}]
+    if {[$master isBlock]} {
+      set sums(macro_area) [expr {$sums(macro_area) + $area}]
+      incr sums(macro_count)
+    } elseif {[string match CORE* [$master getType]] && [$master getType] ni $::physical_types} {
+      if {[string match spare_* [$inst getName]]} {
+        set sums(spare_area) [expr {$sums(spare_area) + $area}]
+        incr sums(spare_count)
+        continue
+      }
+      set sums(cell_area) [expr {$sums(cell_area) + $area}]
+      incr sums(cell_count)
+      if {[$inst isPlaced]} {
+        incr sums(placed_count)
+      }
     }
   }
 }
+
+# areas at the floorplan
+sum_areas floorplan
+set cell_area $floorplan(cell_area)
+set cell_count $floorplan(cell_count)
+set placed_count $floorplan(placed_count)
+set macro_area $floorplan(macro_area)
+set macro_count $floorplan(macro_count)
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $square_um}]
 if {$cell_count == 0 || $core_area <= 0} {
@@ -56,15 +72,35 @@ if {$placed_count > 0} {
   exit 1
 }
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
+set passed [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}]
+
+# The placed layout is shown with and without the spares. Only the floorplan's figure is judged.
+if {![file readable $placed_file]} {
+  puts "FAIL cannot read $placed_file"
+  exit 1
+}
+odb::dbChip_destroy [[ord::get_db] getChip]
+read_def $placed_file
+sum_areas placed
+set placed_function [expr {($placed(cell_area) + $placed(macro_area)) / $core_area}]
+set placed_spares [expr {($placed(cell_area) + $placed(spare_area) + $placed(macro_area)) / $core_area}]
 
 # report
-set passed [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}]
 set lines [list \
   "Utilization of $def_file" \
   "" \
   [format "core             %10.0f um2  %.2f x %.2f um" $core_area [expr {[$core dx] / sqrt($square_um)}] [expr {[$core dy] / sqrt($square_um)}]] \
   [format "standard cells   %10.0f um2  %d cells" $cell_area $cell_count] \
   [format "macros           %10.0f um2  %d macros" $macro_area $macro_count] \
+  "" \
+  [format "Placed layout %s" $placed_file] \
+  "" \
+  [format "standard cells   %10.0f um2  %d cells" $placed(cell_area) $placed(cell_count)] \
+  [format "spares           %10.0f um2  %d cells" $placed(spare_area) $placed(spare_count)] \
+  [format "utilization      %10.2f %%    without spares" [expr {100 * $placed_function}]] \
+  [format "utilization      %10.2f %%    with spares" [expr {100 * $placed_spares}]] \
+  "" \
+  "Decap, fill, antenna and tap cells are left out of every figure." \
   "" \
   [format "%s utilization %.2f %% at the floorplan, target %.1f %% +- %.1f" \
     [expr {$passed ? "PASS" : "FAIL"}] [expr {100 * $utilization}] \
