@@ -442,9 +442,11 @@ revision 1 run on the patched copy (run record Testbench of revision 1).
      - high
      - No write, or writes of INTERVAL 1 with NOW clear, keep the revision 0
        schedule and timing. Only ID and RESTART read differently.
-     - ``+test=workload`` and ``make eco-bench-compare``: 1,583 frame words
-       in the same core cycles as release 1.0, with no write and with
-       writes of INTERVAL 1 and NOW clear in mid traffic.
+     - ``+test=workload``, and at release 1.1 (commit 0c6e195) the frame
+       compare of its ECO bench: 1,583 frame words in the same core cycles
+       as release 1.0, with no write and with writes of INTERVAL 1 and NOW
+       clear in mid traffic. Revision 2 keeps the function and the sources
+       of revision 1, and that compare left the tree with the ECO patches.
 
 Review of revision 2
 --------------------

@@ -730,21 +730,21 @@ captures.
      - Scan out
      - Flops
      - Latency
-   * - 0, 1, 3 and 4
-     - ``lnk0_data[0]``, ``[1]``, ``[3]`` and ``[4]``
-     - ``out_data[0]``, ``[1]``, ``[3]`` and ``[4]``
-     - 993 each
-     - 992
-   * - 2
-     - ``lnk0_data[2]``
-     - ``out_data[2]``
-     - 992
-     - 991
+   * - 0 and 3
+     - ``lnk0_data[0]`` and ``[3]``
+     - ``out_data[0]`` and ``[3]``
+     - 994 each
+     - 993
+   * - 1, 2 and 4
+     - ``lnk0_data[1]``, ``[2]`` and ``[4]``
+     - ``out_data[1]``, ``[2]`` and ``[4]``
+     - 995 each
+     - 994
    * - 5
      - ``lnk1_data[0]``
      - ``out_data[5]``
-     - 993
-     - 992
+     - 995
+     - 994
 
 Shift runs at up to 25 MHz. Scan inputs change 5 to 15 ns after the rising
 edge of ``core_clk`` at the pins, and scan outputs are sampled 10 ns before the
@@ -754,17 +754,17 @@ Each chain starts on a flop that takes its scan input on the falling edge of
 ``core_clk``, and the output register of its scan output takes the chain's
 last bit on a falling edge too, half a cycle after the last flop. A bit
 applied in shift cycle ``k`` therefore appears at the scan output in cycle
-``k`` plus the flop count less one, which is cycle ``k + 992`` on a chain of
-993 flops. One load takes 993 shift cycles. The chains are stitched by
-location, so their lengths are those of the layout of commit 6adb454, and
-the scan chain list of the build (``scan_chains.txt``) gives them for each
-layout.
+``k`` plus the flop count less one, which is cycle ``k + 994`` on a chain of
+995 flops. One load takes 995 shift cycles. The chains are stitched by
+location, so their lengths are those of the revision 2 layout of the release
+build, and the scan chain list of the build (``scan_chains.txt``) gives them
+for each layout.
 
-Revision 1 keeps these chains as they are, since its layout is an ECO on
-the routed layout of release 1.0. The eleven registers that the ECO adds are
-plain flops outside every chain: INTERVAL and the NOW request pulse of RESTART,
-bits 6 to 9 of the dispatcher's restart position, its request flag, the
-restart bit kept with an event and the restart command, and the engine's
-pending flag. A pattern can neither load nor observe them, so the stuck-at
-faults on them, and on logic seen only through them, are not covered by
-scan.
+Every function register is in a chain except the six output registers and
+the forwarded clock flop (``u_divider.fwd_phase``), which drives the ``out_clk``
+pad through its mux. In test mode that pad shows ``core_clk``, so a pattern
+can neither load nor observe the forwarded clock flop, and its stuck-at
+faults are covered only by the functional output link. The spare flops are
+not part of the function and stay out of the chains too. Release 1.1 had
+chains of 992 or 993 flops and left its eleven restart registers outside
+them.

@@ -1390,15 +1390,12 @@ where ``D`` is the delay from the launching edge to the ``out_data`` pins (the
 divider flop's clock, the ``out_div_clk`` network, the output register and its
 pad) and ``C`` the delay from the forwarding edge to the ``out_clk`` pin (the
 forwarded clock flop's clock, its clock-to-Q, ``u_fwd_clkmux`` and the pad).
-Both start from the same core clock leaf, since the clock tree stage puts the
-divider flop and the forwarded clock flop on one leaf net (see Clock tree),
-so common-path credit covers the tree above it. ``D`` is the longer path by
-the ``out_div_clk`` network, which the data path has and the clock path has
-not. The table takes ``D`` and ``C`` from the arrivals of the 1.0 layout (see
-below), with the late derate on the late path and the early derate on the
-early one. It is an estimate until the revision 2 layout is signed off.
+Both start from one branch of the core clock tree (see Clock tree), so
+common-path credit covers the tree above the branch. The plan took ``D`` and
+``C`` from the arrivals of the 1.0 layout (see below), with the late derate
+on the late path and the early derate on the early one:
 
-.. list-table:: Output link budget, revision 2 (estimate, ns)
+.. list-table:: Output link budget from the 1.0 arrivals (estimate, ns)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -1427,12 +1424,29 @@ early one. It is an estimate until the revision 2 layout is signed off.
      - 2.6
      - 2.3
 
-The aim is at least 1.0 ns of setup and of hold at every corner in flat
-sign-off timing, and the timing models of the hand-off must meet the link
-too. They carry no common-path credit, which costs up to 0.6 ns at the slow
-corner. The smallest margins are setup at the slow corner and hold at the
-fast one. The second comes from the data path being the longer one, so it
-shortens most at the fast corner.
+The first sign-off of revision 2 gave the reverse: +3.85 ns of setup and
++1.27 ns of hold at the slow corner, +4.54 and +1.26 ns at the fast one (run
+record Output link of revision 2). Two things had moved. With the divider
+beside the pad, the ``out_div_clk`` network is short, about 0.9 ns from the
+divider flop's clock to the output registers' clocks against 2.56 ns in 1.0,
+so ``D`` lost about 1.6 ns. And the clock pad passes the falling edge of
+``core_clk`` about 0.7 ns later than the rising one at the slow corner, which
+``C`` takes and ``D`` does not.
+
+The clock tree stage therefore evens the two margins out. After the tree it
+reads the receiver's setup and hold at the slow corner and puts delay cells
+(``sg13g2_dlygate4sd3_1``, about 0.6 ns each there) between the kept buffer of
+``out_div_clk`` and the functional input of ``u_out_clkmux``, one at a time,
+while the smaller margin grows. The cells are on the functional input only,
+so the scan shift paths through the mux's test input keep their timing. The
+forwarded clock flop also sits higher in the tree than the divider (see
+Clock tree), which takes about 0.6 ns off ``C``. The aim is at least 1.0 ns
+of setup and of hold at every corner in flat sign-off timing, and the timing
+models of the hand-off must meet the link too. They carry no common-path
+credit, which costs up to 0.6 ns at the slow corner. Hold is the smaller
+margin at the fast corner, because delays shrink there and the two margins
+are evened out at the slow one. The figures as built are in the integration
+notes, section Output link of revision 2.
 
 The forwarded clock flop takes ``div_phase`` half a core cycle after the
 divider launches it, a half-cycle path of 3.75 ns in functional mode and 20 ns
@@ -1444,8 +1458,8 @@ in shift::
 The divider network from the divider flop to the kept buffer had 1.73 ns at
 the slow corner in 1.0 (7 tree buffers), so the forwarded clock flop stands
 beside the divider flop and must take its input ahead of that network's
-longest branch. The flow places both, the kept buffer, both clock muxes and
-the repeaters of the forwarded clock beside the ``out_clk`` pad, which stands
+longest branch. The flow places both, the kept buffer, both clock muxes, the
+delay cells and the repeaters of the forwarded clock beside the ``out_clk`` pad, which stands
 among the ``out_data`` pads, and each output register beside its own pad.
 Hold on the half-cycle path has a whole half cycle of margin. No
 quarter-cycle path exists, since every ``out_div_clk`` and ``out_clk`` edge falls
@@ -1787,8 +1801,8 @@ integration notes give those values with the totals as built.
 
 The decaps are placed after the last timing repair and before detailed
 routing, so that the router sees their Metal1 and IHP's Metal1 spacing rule
-(M1.b) stays clean. The flow checks that rule on the GDS with the kit's deck. They go in this order, each step into the gaps that the earlier
-ones left:
+(M1.b) stays clean. Sign-off's DRC checks that rule on the GDS. They go in
+this order, each step into the gaps that the earlier ones left:
 
 1. the two rows along each SRAM's pin edge, just outside its halo, where the
    macro's own supply pins and the register rows of its logic band draw
@@ -1800,10 +1814,18 @@ ones left:
    highest cell density and activity of the core,
 4. every remaining gap of four sites or more, across the whole core.
 
-Gaps under four sites take plain fill cells, also before detailed routing. Decap and fill cells are
-physical cells with no function. They are left out of the utilization figure,
-and the integration notes say so wherever that figure is given. The flow
-reports the decap count and capacitance of each step and the total per rail.
+Gaps under four sites take plain fill cells, also before detailed routing.
+Decap and fill cells are physical cells with no function. They are left out
+of the utilization figure, and the integration notes say so wherever that
+figure is given. The flow reports the decap count and capacitance of each
+step and the total per rail.
+
+The core has less room than the aim asks. Every gap of four sites or more
+takes a decap, and the release layout holds 38,445 of them with 936 pF
+between VDD and VSS, 6% under 1 nF. A whole cycle's charge drawn from that
+alone would drop the rail by 0.12 V. More would need a larger core, which the
+outline fixed at RTL freeze does not allow, so the shortfall is accepted and
+listed as open in the README.
 
 Spare cells
 -----------

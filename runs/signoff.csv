@@ -2,19 +2,19 @@ name,figure,value
 kumara,bench_sustained_clusters_per_engine,8
 kumara,bench_traffic_from_ns,3.00906e+06
 kumara,bench_traffic_to_ns,3.4002e+06
-kumara,cell_area_um2,676314
+kumara,cell_area_um2,677717
 kumara,core_area_um2,2.25387e+06
 kumara,die_area_um2,5.08052e+06
 kumara,excepted_endpoints,1202
 kumara,exceptions,14
-kumara,hold_slack_ns,0.062665
+kumara,hold_slack_ns,0.03945
 kumara,max_delays_ns,7.5
 kumara,period_ns,7.5
-kumara,power_mw,28.9229
-kumara,setup_slack_ns,0.069461
-kumara,synth_cells,30043
-kumara,timed_endpoints,34503
-kumara,wire_length_um,2.28105e+06
+kumara,power_mw,29.4123
+kumara,setup_slack_ns,1.09137
+kumara,synth_cells,29885
+kumara,timed_endpoints,34577
+kumara,wire_length_um,2.24991e+06
 kumara_eco,bench_sustained_clusters_per_engine,8
 kumara_eco,bench_traffic_from_ns,3.00906e+06
 kumara_eco,bench_traffic_to_ns,3.4002e+06
