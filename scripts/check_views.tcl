@@ -223,7 +223,15 @@ if {$check eq "supplies"} {
   exit 0
 }
 
+# An output with no net at all (the spare cells' outputs) has nothing to annotate either.
 set lone_drivers 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" && [$iterm isOutputSignal]} {
+      incr lone_drivers
+    }
+  }
+}
 foreach net [$block getNets] {
   set iterms [$net getITerms]
   set bterms [$net getBTerms]
@@ -251,5 +259,5 @@ if {$spef ne ""} {
     report_parasitic_annotation -report_unannotated
     fail "$spef: $missing connected nets without parasitics and $partial in part"
   }
-  puts "PASS parasitics $spef: every connected net annotated ($lone_drivers drivers of nets with one pin have none)"
+  puts "PASS parasitics $spef: every connected net annotated ($lone_drivers drivers of nets with one pin or of no net have none)"
 }
