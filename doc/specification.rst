@@ -2097,8 +2097,12 @@ Status
 This document describes revision 2 of the chip (ID revision field 2), a new
 base layout with the function of revision 1, the forwarded clock flop, every
 function register in scan, the clock tree stage changes, decoupling and spare
-cells. Its sign-off status is given in the README. Releases 1.0 and 1.1 were
-signed off as described below.
+cells. It is signed off: ``make signoff`` from a clean checkout of commit
+f3ef65a ended with SIGNOFF PASS for the level ``kumara`` and every project
+script passed, with ``out_data`` setup of +2.667 ns and hold of +1.748 ns or
+more at the receiver, the worst register path at +1.091 ns, insertion delay
+2.226 ns and skew 0.264 ns at the slow corner (run record Release 2.0).
+Releases 1.0 and 1.1 were signed off as described below.
 
 Release 1.0 is signed off. The whole sign-off run of commit 6adb454, made from
 a clean checkout by ``make signoff-record``, ended with SIGNOFF PASS for the

@@ -304,3 +304,53 @@ propagated. Hold before the tree is listed for information only.
      - 0 router, 0 Metal1 markers
      - 680,875
      - decap_spares.rst
+   * - first sign-off of the revision 2 RTL with the 1.0 clock tree stage
+     - 810fd18
+     - GDS, sign-off: all passed but ``record`` (figures of 1.0)
+     - +1.127 (``out_data`` +3.849, its hold +1.271)
+     - 0
+     - +0.079
+     - 9 edges
+     - 0 markers
+     - 671,167
+     - output_link_2_0.rst
+   * - clock tree stage of revision 2, divider and forwarded clock flop on one leaf
+     - 7c9552b and the clock tree scripts
+     - final, ``make clock-report`` failed on skew (0.881 ns)
+     - n/a
+     - 0
+     - n/a
+     - 2 edges
+     - 0 router
+     - n/a
+     - clock_tree_2_0.rst
+   * - revision 2 from a clean checkout, sign-off record
+     - 9cc0d4d
+     - SIGNOFF PASS kumara (28 passed) and every project script
+     - +1.091
+     - 0
+     - +0.039
+     - 3 edges
+     - 0 markers
+     - 677,717
+     - release_2_0.rst
+   * - release candidate of revision 2, release run
+     - 9cc0d4d
+     - ``signoff --release`` SIGNOFF PASS (29 passed), ``make antenna-strict`` no marker, ``make handoff`` failed in the view check (spare outputs)
+     - +1.091
+     - 0
+     - +0.039
+     - 3 edges
+     - 0 markers
+     - 677,717
+     - release_2_0.rst
+   * - release 2.0 from a clean checkout
+     - f3ef65a
+     - ``make signoff`` SIGNOFF PASS (30 passed) and every project script, ``signoff --release`` SIGNOFF PASS (30), ``make handoff`` and ``make antenna-strict`` passed, ``make handoff-docs`` failed (flat timing 32.7 ps from sign-off)
+     - +1.091
+     - 0
+     - +0.039
+     - 3 edges
+     - 0 markers
+     - 677,717
+     - release_2_0.rst
