@@ -477,8 +477,10 @@ Registers
    * - 0x0800
      - LANE_ENABLE
      - RW
-     - 0xF
-     - [3:0] enable of lane ``l`` in bit ``l``
+     - 0x0
+     - [3:0] enable of lane ``l`` in bit ``l``. Every lane is disabled after
+       reset, so the host loads the calibration tables before it enables a
+       lane (section Power-up). The reset value was 0xF up to release 2.0.
    * - 0x0801
      - CM_WINDOW
      - RW
@@ -523,11 +525,11 @@ Registers
    * - 0x0808
      - ID
      - RO
-     - 0x4B5302NN
+     - 0x4B5303NN
      - [31:16] ``0x4B53``, [15:8] revision, [7:0] ``NUM_ENGINES``. The
-       revision is 2 for this chip. It was 1 in release 1.1 and 0 in release
-       1.0, whose ID read ``NUM_ENGINES`` in [15:0]. Host software written for
-       release 1.0 must mask [15:8].
+       revision is 3 for this chip (section Revisions). Release 1.0 read
+       ``NUM_ENGINES`` in [15:0], so host software written for it must mask
+       [15:8].
    * - 0x0809
      - RESTART
      - RW
@@ -569,7 +571,10 @@ link sends IDLE and stops ``out_clk`` while the chip is in reset.
        stops low. Event numbers, the engine index and each engine's count
        of coded frames restart at 0, and a restart request that has not
        been taken is lost. An SPI transfer in progress is lost.
-       Calibration words are kept.
+       Calibration words are kept. Every lane comes out of ``rst_n``
+       disabled and held in reset (LANE_ENABLE reads 0x0 and STATUS [11:8]
+       reads 0xF), so link inputs are ignored until the host enables a
+       lane.
      - 60 ns
      - The core runs from the second rising edge of ``core_clk`` after
        ``rst_n`` rises, and ``out_clk`` first rises half a core clock cycle after
@@ -588,7 +593,7 @@ link sends IDLE and stops ``out_clk`` while the chip is in reset.
        affected.
      - 200 ns
      - The next transfer works from its first bit.
-   * - LANE_ENABLE bit ``l`` at 0
+   * - LANE_ENABLE bit ``l`` at 0 (and after ``rst_n``)
      - Lane ``l`` leaves the effective enable mask at the next event opening
        (at once if no event is in flight) and joins no later event (status
        1). Once the records of every event it joined have been taken, its
@@ -609,6 +614,45 @@ the recovery time of a clock edge. Otherwise the count starts one edge later.
 A lane enabled again while other lanes run is released at an event opening,
 so its own frame bit for that event has usually already passed, and it joins
 from the next event.
+
+After ``rst_n`` every lane reset is asserted from the start and stays so until
+the host sets the lane's enable bit. The release then follows the
+LANE_ENABLE row above, with the event table empty, so the lane reset is
+released in the second core cycle after the write reaches the core, and at
+the earliest 16 core cycles after the core leaves reset. No lane leaves
+reset for even one cycle between ``rst_n`` and the first enable.
+
+
+Power-up
+--------
+
+The calibration tables are undefined after power-up, and a lane must not
+process events before its table is written (section Shared resources and
+ordering, calibration word). The host brings the chip up in this order:
+
+1. Hold ``rst_n`` low for at least 60 ns with ``spi_cs_n`` high, then release
+   it. Every lane is now disabled and held in reset.
+2. Start SPI transfers at once if needed, with the first rising ``spi_sclk``
+   edge at least 50 ns after ``rst_n`` rises. Read ID and check that [15:8]
+   is 3.
+3. Write the 512 calibration words (0x0000 to 0x01FF). Set CM_WINDOW and
+   RESTART if the defaults do not suit.
+4. Write LANE_ENABLE with the lanes to be used. Front-end events that
+   arrived before this write were ignored at the link pins. The first event
+   whose frame bit comes more than 200 ns after the end of the write is
+   joined, and its frame is the first one sent.
+
+Frames, event numbers and the counters start with the first event opened
+after the enable. EVENT_COUNT reads 0 until then. Calibration can be
+rewritten later only for a disabled lane, as before. A write to
+LANE_ENABLE in a transfer that overlaps ``rst_n`` low is lost with the rest
+of that transfer, so the host reads LANE_ENABLE back after writing it.
+
+Up to release 2.0, LANE_ENABLE reset to 0xF, so each lane processed events
+with whatever the calibration SRAM held until the host disabled it. Host
+software written for those releases still works on revision 3 if it writes
+LANE_ENABLE after loading the tables. Software that relied on the lanes
+running without any SPI write must now enable them.
 
 
 Shared resources and ordering
@@ -768,3 +812,37 @@ faults are covered only by the functional output link. The spare flops are
 not part of the function and stay out of the chains too. Release 1.1 had
 chains of 992 or 993 flops and left its eleven restart registers outside
 them.
+
+
+Revisions
+=========
+
+The revision is read in ID [15:8]. Each release keeps the ports, the pads
+and the frame format of the one before.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Revision
+     - Release
+     - Changes seen at the pins and registers
+   * - 0
+     - 1.0
+     - First release. ID reads ``NUM_ENGINES`` in [15:0].
+   * - 1
+     - 1.1
+     - RESTART register (0x0809) and the restart marks in the frame header.
+       ID revision field.
+   * - 2
+     - 2.0
+     - ``out_clk`` forwarded from a falling-edge flop, so ``out_data``
+       changes 11.25 ns before the sampling edge. More registers in the
+       scan chains.
+   * - 3
+     - 2.1
+     - LANE_ENABLE resets to 0x0, so every lane stays disabled and in reset
+       until the host enables it (section Power-up). Made by a metal-only
+       change of the revision 2 layout, so timing at the pins and the scan
+       chains are those of revision 2.
+

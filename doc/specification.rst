@@ -331,6 +331,15 @@ taken, so disabling a lane never destroys an event that it is still
 processing. The lane reset stays asserted for at least 16 cycles and is
 released once the effective enable is 1 again.
 
+From revision 3 on, LANE_ENABLE resets to 0 and every lane reset resets
+asserted, so no lane runs between ``rst_n`` and the host's first enable,
+not even for the few cycles that the dispatcher would need to assert the
+resets itself. Their counters start at 0 with ``rst_n``, so the first
+release comes 16 cycles after the core leaves reset at the earliest. The
+effective mask still resets to 0xF. It takes LANE_ENABLE (0) in the first
+cycle after reset, because the event table is empty, and no start can reach
+the dispatcher before then, because every lane is in reset.
+
 Gathering and engine choice
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1893,6 +1902,85 @@ outside the macros and halos. That gives 252 spare gates and flops (about 1%
 of the function's cells) and 108 tie cells, 6,205 um2 in all. The utilization
 report and the integration notes count the spares apart from the function's
 cells and give the placed utilization with and without them.
+
+Metal-only change of revision 3
+-------------------------------
+
+Revision 3 changes the reset value of LANE_ENABLE from 0xF to 0 and the ID
+revision from 2 to 3 (interface specification, sections Registers and
+Power-up). It goes onto the routed revision 2 layout as a metal-only ECO, so
+the base layers and every cell stay where they are. The sources of revision
+2 stay in ``rtl/``, and the change is a patch in ``eco/`` that the build
+applies to a copy.
+
+The RTL patch changes three things. LANE_ENABLE (``u_regs.lane_enable``)
+resets to 0, the dispatcher's four lane resets (``u_dispatch.lane_reset``)
+reset to 1, and the revision constant becomes 3. Without the second change
+the lanes would leave reset when ``rst_n`` rises and be put back two cycles
+later, once the 0 in LANE_ENABLE had reached the effective mask.
+
+Every flop of the kit has an asynchronous clear and none has a set. The
+revision 2 netlist therefore keeps each register that resets to 1 in a
+scan flop with a clear (``sg13g2_sdfrbpq_1``) that holds its complement,
+behind inverters. Changing a register's reset value means changing which
+polarity its flop holds. We do that with two spare inverters for each flop,
+one between the old D logic and the D pin and one between the Q pin and the
+old Q net, so that the flop holds the other polarity and every load still
+sees the same value. The scan data pin of the next flop in the chain moves
+to the new Q net, so the chain shifts the flop's own value as before and no
+chain is inverted. The ID revision bit that changes (bit 8 of the read data
+register ``u_regs.rdata``) takes a spare AND-OR gate: the old D logic goes
+to its OR input, and its AND inputs take the register read strobe and the
+ID address decode, which the revision 2 netlist already has for bit 9.
+
+.. list-table:: Cells of the revision 3 change
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Register
+     - Flops
+     - Spares
+   * - LANE_ENABLE [3:0]
+     - 4, complement to true
+     - 8 inverting
+   * - lane resets [3:0]
+     - 4, true to complement
+     - 8 inverting
+   * - read data bit 8
+     - none
+     - 1 AND-OR (``a21o``)
+
+A spare inverter is an ``inv`` of a group, or a gate of the group wired as
+one: the ``nor2`` with its B input left on its tie-low, the ``nand2`` with B
+moved to the group's tie-high, or the ``mux2`` with the input on S, A1 left
+low and A0 moved to the tie-high. The stage takes, for each cell it needs,
+the free spare of that kind nearest to the pins it will join, so the four
+lane enables, three of the lane resets and the read data bit share the
+groups at columns 4 and 5 around the register bank, and lane reset 1 takes
+the group at column 3, row 1. The nearest groups lie 100 to 140 um from the
+register bank, and the farthest that the change needs about 300 um. The
+used spares lose their dont_touch and their tie connections, and unused
+spares keep both. No cell is added, removed, moved or resized, and the
+filler and decap cells stay as they are.
+
+The changed nets route on Metal1 to Metal3 only. Every other net is held as
+it is, so Via3 and every layer above stay as in revision 2, and so do the
+base layers. Some of the changed nets already use Metal4 in revision 2 (the
+Q nets of LANE_ENABLE bits 0 and 3 reach a far inverter through it). For
+those, only the piece of wire that led to the pin that left the net is
+removed, the rest of the net's wire is kept, and the new pin is routed to
+it on Metal1 to Metal3.
+
+The extra inverter in each D path adds delay, which helps hold and costs
+setup, and the one in each Q path delays every load of the register. These
+paths start and end at the register bank's decode and the dispatcher's lane
+logic, not at the range loop or an SRAM, and the run record of the change
+gives their slack at both corners before and after. The ECO netlist must be proved equal to
+the synthesized patched RTL, with the lane enables, the lane resets and the
+read data as the changed registers, and the rest of the chip unchanged.
+A per-layer comparison of the revision 2 and revision 3 GDS lists the layers
+that differ for the mask order. Metal1 to Metal3 and Via1 and Via2, with
+their fill, are expected to differ, and nothing else.
 
 
 Clock tree
