@@ -6,8 +6,6 @@ ECO_DIR         := $(BUILD)/eco
 ECO_SRC         := $(ECO_DIR)/src
 ECO_SYN_DIR     := $(ECO_DIR)/syn
 ECO_SYN_NETLIST := $(ECO_SYN_DIR)/$(TOP).v
-ECO_DIFF_DIR    := $(ECO_DIR)/diff
-ECO_EDITS       := $(ECO_DIFF_DIR)/edits.tsv
 ECO_PNR_DIR     := $(ECO_DIR)/pnr
 ECO_GDS         := $(ECO_PNR_DIR)/$(TOP).gds
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
@@ -15,17 +13,13 @@ ECO_SOURCES     := $(sort $(wildcard rtl/* tb/* model/*))
 ECO_RTL         = $(sort $(wildcard $(ECO_SRC)/rtl/*.sv))
 ECO_CONFIG      ?= signoff/kumara_eco.toml
 
-include tools/eco.mk
-
-.PHONY: eco eco-sources eco-synth eco-edits eco-layout
+.PHONY: eco eco-sources eco-synth eco-layout eco-lec
 
 eco: $(ECO_GDS)
 
 eco-sources: $(ECO_SRC)/applied
 
 eco-synth: $(ECO_SYN_NETLIST)
-
-eco-edits: $(ECO_EDITS)
 
 eco-layout: $(ECO_PNR_DIR)/final.def
 
@@ -52,43 +46,69 @@ $(ECO_SYN_NETLIST): $(ECO_SYN_DIR)/inputs.sha256
 	$(SYNTH_RUN) > $(ECO_SYN_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO_SYN_DIR)/synth.log; exit 1; }
 	@cat $(ECO_SYN_DIR)/cells.rpt
 
-# changed endpoints and the cones to copy
-ECO_LEFS := $(addprefix $(LAYOUT_PLATFORM)/lef/,sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef) \
-	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-
-$(ECO_DIFF_DIR)/inputs.sha256: $(SYN_NETLIST) $(ECO_SYN_NETLIST) FORCE
-	$(call stamp,$(SYN_NETLIST) $(ECO_SYN_NETLIST) eco/cones.py tools/lec_points.py $(ECO_LEFS) $(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SLOW_MACRO_LIBS),$(shell $(LEC) --version 2>/dev/null | head -n 1))
-
-$(ECO_EDITS): $(ECO_DIFF_DIR)/inputs.sha256
-	$(call eco_points_run,$(ECO_DIFF_DIR)/points,$(SYN_NETLIST),$(ECO_SYN_NETLIST))
-	python3 eco/cones.py --old $(SYN_NETLIST) --new $(ECO_SYN_NETLIST) --points $(ECO_DIFF_DIR)/points/points.txt \
-	  --lef $(ECO_LEFS) --out $@.new > $(ECO_DIFF_DIR)/cones.log 2>&1 || { cat $(ECO_DIFF_DIR)/cones.log; exit 1; }
-	@cat $(ECO_DIFF_DIR)/cones.log
-	mv $@.new $@
-
-# layout
-ECO_LAYOUT_ENV := LAYOUT_NETLIST=$(ECO_SYN_NETLIST) LAYOUT_SDC=$(FUNC_SDC) LAYOUT_DIR=$(ECO_PNR_DIR) \
-	LAYOUT_HOOKS=$(LAYOUT_HOOKS) LAYOUT_SHIFT_SDC=$(SHIFT_SDC) ECO_HOOKS=$(ECO_HOOKS) \
-	ECO_START=$(PNR_DIR)/final.odb ECO_EDITS=$(ECO_EDITS)
+# metal-only edits on the spare cells
+ECO_EDITS_SCRIPT ?= eco/revision3.tcl
+ECO_LAYOUT_ENV := LAYOUT_SDC=$(FUNC_SDC) LAYOUT_DIR=$(ECO_PNR_DIR) LAYOUT_HOOKS=$(LAYOUT_HOOKS) \
+	LAYOUT_SHIFT_SDC=$(SHIFT_SDC) ECO_START=$(PNR_DIR)/final.odb ECO_EDITS=$(ECO_EDITS_SCRIPT)
+ECO_REPORTS := $(ECO_PNR_DIR)/reports
 
 define eco_stage
-	@mkdir -p $(ECO_PNR_DIR)/logs
-	env $(ECO_LAYOUT_ENV) $(PNR_RUN) $(1) > $(ECO_PNR_DIR)/logs/$(2).log 2>&1 || { tail -n 30 $(ECO_PNR_DIR)/logs/$(2).log; exit 1; }
+	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_REPORTS)
+	env $(ECO_LAYOUT_ENV) $(2) $(PNR_RUN) $(1) > $(ECO_PNR_DIR)/logs/$(3).log 2>&1 || { tail -n 30 $(ECO_PNR_DIR)/logs/$(3).log; exit 1; }
 endef
 
-$(ECO_PNR_DIR)/routed.sha256: $(ECO_EDITS) $(PNR_DIR)/final.def FORCE
-	$(call stamp,$(ECO_EDITS) $(PNR_DIR)/final.odb $(FUNC_SDC) $(SHIFT_SDC) eco/layout.tcl $(ECO_HOOKS) $(BACKEND_COMMON) $(BACKEND_KIT),$(PNR_VERSION) PNR_THREADS=$(PNR_THREADS))
+$(ECO_PNR_DIR)/edited.sha256: $(PNR_DIR)/final.def FORCE
+	$(call stamp,$(PNR_DIR)/final.odb $(ECO_EDITS_SCRIPT) eco/spares.tcl $(LAYOUT_COMMON),$(PNR_VERSION))
 
-$(ECO_PNR_DIR)/routed.odb: $(ECO_PNR_DIR)/routed.sha256
-	$(call eco_stage,eco/layout.tcl,eco)
-	@cat $(ECO_PNR_DIR)/reports/repair_timing.txt $(ECO_PNR_DIR)/reports/eco.txt
+$(ECO_PNR_DIR)/edited.def: $(ECO_PNR_DIR)/edited.sha256
+	$(call eco_stage,eco/spares.tcl,,spares)
+	@grep -E '^(or|flip|skipped)' $(ECO_REPORTS)/eco_edits.txt
+
+# Routing in passes: first every net that is routed anew, then each net that keeps its old wire on
+# the held layers, joined to it from its open pins. Every other wire is held throughout.
+ECO_WIRES := python3 eco/wires.py
+ECO_PLAN := $(ECO_REPORTS)/eco_plan.tsv
+ECO_SPLICE := $(ECO_PNR_DIR)/splice
+
+$(ECO_PNR_DIR)/wired.sha256: $(ECO_PNR_DIR)/edited.def FORCE
+	$(call stamp,$(ECO_PNR_DIR)/edited.def eco/wires.py eco/route.tcl $(LAYOUT_COMMON),$(PNR_VERSION) PNR_THREADS=$(PNR_THREADS))
+
+$(ECO_PNR_DIR)/routed_spliced.def: $(ECO_PNR_DIR)/wired.sha256
+	rm -rf $(ECO_SPLICE) && mkdir -p $(ECO_SPLICE)
+	$(ECO_WIRES) plan --edited $(ECO_PNR_DIR)/edited.def --nets $(ECO_REPORTS)/eco_nets.txt \
+	  --pins $(ECO_REPORTS)/eco_pins.txt --scratch $(ECO_SPLICE)/scratch.def --kept $(ECO_REPORTS)/eco_kept.tsv \
+	  --anchored $(ECO_REPORTS)/eco_anchored.tsv --plan $(ECO_PLAN)
+	$(call eco_stage,eco/route.tcl,ECO_ROUTE_DEF=$(ECO_SPLICE)/scratch.def ECO_ROUTE_OUT=$(ECO_SPLICE)/rerouted.def ECO_ROUTE_PASS=rerouted,route_rerouted)
+	$(ECO_WIRES) splice --base $(ECO_PNR_DIR)/edited.def --routed $(ECO_SPLICE)/rerouted.def \
+	  --out $(ECO_SPLICE)/current.def $$(awk -F'\t' '$$2 == "rerouted" {print $$1}' $(ECO_PLAN))
+	@for net in $$(awk -F'\t' '$$2 == "trimmed" || $$2 == "joined" {print $$1}' $(ECO_PLAN)); do \
+	  $(ECO_WIRES) swap --base $(ECO_SPLICE)/current.def --elements $(ECO_REPORTS)/eco_kept.tsv --net "$$net" \
+	    --out $(ECO_SPLICE)/next.def && mv $(ECO_SPLICE)/next.def $(ECO_SPLICE)/current.def || exit 1; \
+	done
+	@pass=0; for net in $$(awk -F'\t' '$$2 == "joined" {print $$1}' $(ECO_PLAN)); do \
+	  pass=$$((pass + 1)); echo "joining $$net"; \
+	  $(ECO_WIRES) swap --base $(ECO_SPLICE)/current.def --elements $(ECO_REPORTS)/eco_anchored.tsv --net "$$net" \
+	    --out $(ECO_SPLICE)/scratch_$$pass.def || exit 1; \
+	  env $(ECO_LAYOUT_ENV) ECO_ROUTE_DEF=$(ECO_SPLICE)/scratch_$$pass.def ECO_ROUTE_OUT=$(ECO_SPLICE)/joined_$$pass.def \
+	    ECO_ROUTE_PASS="$$net" $(PNR_RUN) eco/route.tcl > $(ECO_PNR_DIR)/logs/route_joined_$$pass.log 2>&1 \
+	    || { tail -n 30 $(ECO_PNR_DIR)/logs/route_joined_$$pass.log; exit 1; }; \
+	  $(ECO_WIRES) splice --base $(ECO_SPLICE)/current.def --routed $(ECO_SPLICE)/joined_$$pass.def \
+	    --kept $(ECO_REPORTS)/eco_kept.tsv --out $(ECO_SPLICE)/next.def "$$net" \
+	    && mv $(ECO_SPLICE)/next.def $(ECO_SPLICE)/current.def || exit 1; \
+	done
+	@grep -h 'eco routing' $(ECO_PNR_DIR)/logs/route_*.log
+	mv $(ECO_SPLICE)/current.def $@
+
+$(ECO_PNR_DIR)/routed.odb: $(ECO_PNR_DIR)/routed_spliced.def
+	$(call eco_stage,eco/assemble.tcl,,assemble)
+	@grep -E 'nets without wire|antenna violations' $(ECO_PNR_DIR)/logs/assemble.log
 
 # final views and timing, with the released stage script
 $(ECO_PNR_DIR)/final.sha256: $(ECO_PNR_DIR)/routed.odb FORCE
 	$(call stamp,$(ECO_PNR_DIR)/routed.odb $(FUNC_SDC) flow/finish.tcl $(BACKEND_COMMON) $(BACKEND_KIT),$(PNR_VERSION))
 
 $(ECO_PNR_DIR)/final.def: $(ECO_PNR_DIR)/final.sha256
-	$(call eco_stage,flow/finish.tcl,finish)
+	$(call eco_stage,flow/finish.tcl,,finish)
 	@cat $(ECO_PNR_DIR)/reports/final_timing.txt
 	@tail -n 1 $(ECO_PNR_DIR)/reports/final_clock.txt
 
@@ -107,37 +127,15 @@ $(ECO_GDS): $(ECO_PNR_DIR)/gds.sha256
 		> $(ECO_PNR_DIR)/logs/fill.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/logs/fill.log; exit 1; }
 	@grep -E '^(top|Activ|metal|wrote)' $(ECO_PNR_DIR)/logs/gds.log
 
-# removed cells of the sign-off configuration
-# The [frozen] except list names exactly the cells that the stage swept. eco-except writes it,
-# and eco-except-check fails when the committed list differs from the stage's log, or when it
-# passes a copy with one name taken out.
-ECO_SWEPT := $(ECO_PNR_DIR)/reports/eco_edits.txt
-ECO_EXCEPT = python3 eco/frozen_except.py --log $(ECO_SWEPT)
-
-.PHONY: eco-except eco-except-check eco-checks eco-new-clocks
-
-$(ECO_SWEPT): $(ECO_PNR_DIR)/routed.odb ;
-
-eco-except: $(ECO_SWEPT)
-	$(ECO_EXCEPT) --config $(ECO_CONFIG)
-
-eco-except-check: $(ECO_SWEPT)
-	@$(ECO_EXCEPT) --config $(ECO_CONFIG) --check
-	@mkdir -p $(ECO_DIR)/cases
-	@awk '/^    "_/ && !done { done = 1; next } { print }' $(ECO_CONFIG) > $(ECO_DIR)/cases/except_short.toml
-	@if $(ECO_EXCEPT) --config $(ECO_DIR)/cases/except_short.toml --check > $(ECO_DIR)/cases/except_short.log 2>&1; then \
-	  echo "the except list check passed a list with one swept gate left out"; exit 1; fi
-	@echo "list with one gate left out: $$(cat $(ECO_DIR)/cases/except_short.log)"
-
 # The project's own measurements on the ECO layout. The clock, hold and pad checks read its final
-# layout, and the scan flush and four-state runs its final netlist with the released chains,
-# which the ECO leaves as they are. The floorplan is the released one (the frozen outline and
-# placement hold it), so utilization reads the released floorplan, and the ECO's added area is
-# in the run record.
+# layout, and the scan flush and four-state runs its final netlist. The ECO moves no cell, so
+# utilization reads the released floorplan, which the frozen outline and base layers hold.
 ECO_CHECK_VARS := REPORT_DEF=$(ECO_PNR_DIR)/final.def REPORT_DIR=$(ECO_PNR_DIR)/reports \
 	REPORT_ENV="LAYOUT_DIR=$(ECO_PNR_DIR) LAYOUT_SDC=$(FUNC_SDC)" \
 	GATE_DIR=$(ECO_DIR)/gate PLACED_NETLIST=$(ECO_PNR_DIR)/final.v \
 	PADS_DEF=$(ECO_PNR_DIR)/final.def PADS_DIR=$(ECO_DIR)/pads
+
+.PHONY: eco-checks
 
 eco-checks: $(ECO_GDS)
 	@status=0; \
@@ -145,16 +143,12 @@ eco-checks: $(ECO_GDS)
 	  echo "ECO layout: $$check"; \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
 	done; \
-	$(MAKE) --no-print-directory eco-except-check || status=1; \
-	$(MAKE) --no-print-directory eco-new-clocks || status=1; \
+	$(MAKE) --no-print-directory eco-lec || status=1; \
+	$(MAKE) --no-print-directory eco-gds-compare || status=1; \
 	exit $$status
 
-# clock arrivals of the new registers at both corners
-eco-new-clocks: $(ECO_PNR_DIR)/final.def
-	@status=0; \
-	$(foreach corner,slow fast, \
-	  env LAYOUT_DIR=$(ECO_PNR_DIR) LAYOUT_SDC=$(FUNC_SDC) CLOCK_CORNER=$(corner) \
-	    CLOCK_REPORT=$(ECO_PNR_DIR)/reports/new_clocks_$(corner).txt $(REPORT_RUN) eco/new_clocks.tcl \
-	    > $(ECO_PNR_DIR)/logs/new_clocks_$(corner).log 2>&1 || status=1; \
-	  cat $(ECO_PNR_DIR)/reports/new_clocks_$(corner).txt || status=1;) \
-	exit $$status
+# The ECO's final netlist against the synthesized patched RTL, with the released equivalence
+# jobs, and that netlist against the patched RTL.
+eco-lec: $(ECO_SYN_NETLIST) $(ECO_PNR_DIR)/final.def
+	$(MAKE) --no-print-directory lec LEC_DIR=$(ECO_DIR)/lec LEC_SYN_NETLIST=$(ECO_SYN_NETLIST) \
+	  LEC_NETLIST=$(ECO_PNR_DIR)/final.v LEC_RTL="$(ECO_RTL)"

@@ -6,6 +6,32 @@ synth = "build/eco/syn/kumara_chip.v"
 def = "build/eco/pnr/final.def"
 gds = "build/eco/pnr/kumara_chip.gds"
 
+# The metal-only change of revision 3 starts from the routed revision 2 layout. Cells, fill and
+# decaps stay where they are, and the wires from Via3 upward stay as they were, so only the masks
+# of Metal1 to Metal3 and their vias change.
+[frozen]
+start = "build/pnr/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "Revision 3 is a metal-only ECO on the spare cells of revision 2: the base layers and every layer from Via3 upward keep their masks."
+
+# no cell added, removed, moved or resized
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 # The pad ring needs the kit's pad and bond pad views beside the cells.
 [platform]
 lef = [
