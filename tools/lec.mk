@@ -2,6 +2,8 @@
 
 LEC_DIR     := $(BUILD)/lec
 LEC_NETLIST ?= $(PNR_DIR)/placed.v
+LEC_SYN_NETLIST ?= $(SYN_NETLIST)
+LEC_RTL ?= $(RTL)
 LEC_THREADS := 4
 LEC_WALL_S  := 120
 LEC_FAULT   := tests/cases/lec_swap_gate.awk
@@ -11,12 +13,12 @@ LEC_FAULT   := tests/cases/lec_swap_gate.awk
 # stages no longer fit, and the proof ran out of its budget.
 LEC_STAGE_RUN = env TOP=$(TOP) NUM_ENGINES=$(NUM_ENGINES) SYN_DIR=$(LEC_DIR)/syn SYN_SDC=$(FUNC_SDC) \
 	SYN_LIBS="$(SLOW_LIBS)" SYN_MACRO_LIBS="$(SLOW_MACRO_LIBS)" SYN_LEFS="$(KIT_LEFS)" \
-	RTL_FILES="$(RTL)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SCRIPT=$(SYNTH_SCRIPT) \
+	RTL_FILES="$(LEC_RTL)" SYNTH_THREADS=$(SYNTH_THREADS) SYNTH_SCRIPT=$(SYNTH_SCRIPT) \
 	$(SYNTH) tools/lec_stages.tcl
 
 LEC_REF = $(SYNTH) ref --top $(TOP) -G NUM_ENGINES=$(NUM_ENGINES) --threads $(LEC_THREADS) \
 	$(addprefix --lib ,$(STD_LIB_SLOW) $(IO_LIB_SLOW) $(SLOW_MACRO_LIBS)) \
-	--findings $(LEC_DIR)/in/findings.txt -o $(LEC_DIR)/in/ref.v $(RTL)
+	--findings $(LEC_DIR)/in/findings.txt -o $(LEC_DIR)/in/ref.v $(LEC_RTL)
 
 # eqcheck takes a cell marked as a pad for a black box, so a constant on the scan_en port would
 # stop at its pad and leave the scan flops free. The copy of the pad Liberty drops that mark.
@@ -47,16 +49,16 @@ endef
 
 # Only exit 0 passes. The faulty copy must end in exit 1, a difference, so that a check which
 # cannot see a swapped gate fails too.
-lec: $(SYN_NETLIST) $(LEC_NETLIST)
+lec: $(LEC_SYN_NETLIST) $(LEC_NETLIST)
 	rm -rf $(LEC_DIR)
 	mkdir -p $(LEC_DIR)/in
 
 	$(LEC_STAGE_RUN) > $(LEC_DIR)/stages.log 2>&1 || { tail -n 30 $(LEC_DIR)/stages.log; exit 1; }
-	@cmp -s $(LEC_DIR)/syn/$(TOP).v $(SYN_NETLIST) || { echo "the stage run did not rebuild $(SYN_NETLIST)"; exit 1; }
+	@cmp -s $(LEC_DIR)/syn/$(TOP).v $(LEC_SYN_NETLIST) || { echo "the stage run did not rebuild $(LEC_SYN_NETLIST)"; exit 1; }
 	$(LEC_REF) > $(LEC_DIR)/ref.log 2>&1 || { tail -n 30 $(LEC_DIR)/ref.log; exit 1; }
 	@grep -E '^(x|z|undriven|latch) ' $(LEC_DIR)/in/findings.txt | sed 's/^/RTL finding: /' || true
 	sed '/^[[:space:]]*pad_cell[[:space:]]*:[[:space:]]*true[[:space:]]*;/d' $(IO_LIB_SLOW) > $(LEC_DIR)/in/pads.lib
-	cp $(SYN_NETLIST) $(LEC_DIR)/in/synthesized.v
+	cp $(LEC_SYN_NETLIST) $(LEC_DIR)/in/synthesized.v
 	awk -f $(LEC_LOCKUPS) $(LEC_NETLIST) $(LEC_NETLIST) > $(LEC_DIR)/in/layout.v
 	awk -f $(LEC_FAULT) $(LEC_DIR)/in/layout.v > $(LEC_DIR)/in/faulty.v
 
