@@ -77,7 +77,7 @@ $(ECO_PNR_DIR)/routed_spliced.def: $(ECO_PNR_DIR)/wired.sha256
 	rm -rf $(ECO_SPLICE) && mkdir -p $(ECO_SPLICE)
 	$(ECO_WIRES) plan --edited $(ECO_PNR_DIR)/edited.def --nets $(ECO_REPORTS)/eco_nets.txt \
 	  --pins $(ECO_REPORTS)/eco_pins.txt --scratch $(ECO_SPLICE)/scratch.def --kept $(ECO_REPORTS)/eco_kept.tsv \
-	  --anchored $(ECO_REPORTS)/eco_anchored.tsv --plan $(ECO_PLAN)
+	  --anchored $(ECO_REPORTS)/eco_anchored.tsv --plan $(ECO_PLAN) --tech-lef $(LAYOUT_PLATFORM)/lef/sg13g2_tech.lef
 	$(call eco_stage,eco/route.tcl,ECO_ROUTE_DEF=$(ECO_SPLICE)/scratch.def ECO_ROUTE_OUT=$(ECO_SPLICE)/rerouted.def ECO_ROUTE_PASS=rerouted,route_rerouted)
 	$(ECO_WIRES) splice --base $(ECO_PNR_DIR)/edited.def --routed $(ECO_SPLICE)/rerouted.def \
 	  --out $(ECO_SPLICE)/current.def $$(awk -F'\t' '$$2 == "rerouted" {print $$1}' $(ECO_PLAN))

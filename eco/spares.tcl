@@ -118,58 +118,16 @@ set inverting_spares {
 }
 set used_spares {}
 
-# Wire of a net on the layers that a metal-only change must leave as they are
-set held_layers {Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
-
-proc reaches_held_layers {net} {
-  set wire [$net getWire]
-  if {$wire eq "NULL"} {
-    return 0
-  }
-  set shapes [odb::dbWireShapeItr]
-  set shape [odb::dbShape]
-  $shapes begin $wire
-  while {[$shapes next $shape]} {
-    set layer [expr {[$shape isVia] ? [[$shape getTechVia] getName] : [[$shape getTechLayer] getName]}]
-    foreach held $::held_layers {
-      if {[string match ${held}* $layer]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
-# A group whose tie wire climbs to Metal4 could free a pin only by changing that layer, so its
-# spares are left alone.
 proc spare_candidates {suffix} {
   set found {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![string match spare_*_$suffix $name] || [lsearch -exact $::used_spares $name] >= 0} {
-      continue
-    }
-    set group [join [lrange [split $name _] 0 2] _]
-    if {![dict exists $::group_held $group]} {
-      set held 0
-      foreach tie {tielo0 tielo1 tiehi} {
-        set net [$::block findNet ${group}_${tie}_net]
-        if {$net ne "NULL" && [reaches_held_layers $net]} {
-          set held 1
-        }
-      }
-      dict set ::group_held $group $held
-      if {$held} {
-        note skipped $group "tie wire on held layers"
-      }
-    }
-    if {![dict get $::group_held $group]} {
+    if {[string match spare_*_$suffix $name] && [lsearch -exact $::used_spares $name] < 0} {
       lappend found $inst
     }
   }
   return $found
 }
-set group_held {}
 
 proc distance_to {inst points} {
   set box [$inst getBBox]
@@ -229,6 +187,25 @@ proc output_of {inst} {
   error "[$inst getName] has no output"
 }
 
+# Scan data pins that a net reaches directly or through buffers. Repair often buffers the hop to the
+# next flop of a chain, and that pin must follow the flop's new Q too.
+proc scan_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SCD"} {
+      lappend found $iterm
+    } elseif {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set found [concat $found [scan_loads [[output_of $inst] getNet]]]
+    }
+  }
+  return $found
+}
+
 # A register whose reset value flips keeps its flop, which then holds the other polarity. One
 # spare inverter goes between the old D logic and the D pin, one between the Q pin and the old
 # Q net, and the next flop of the scan chain takes the new Q net, so no chain is inverted.
@@ -239,24 +216,24 @@ proc flip_register {flop_name} {
   set d_net [$d_pin getNet]
   set q_net [$q_pin getNet]
 
+  # The Q side drives the register's loads, so it takes the nearer spare.
+  lassign [take_spare $::inverting_spares [net_points $q_net]] q_inverter q_input
+  set q_new [new_net [eco_name $flop_name q]]
+  move_pin $q_pin $q_new
+  foreach iterm [scan_loads $q_net] {
+    move_pin $iterm $q_new
+    note scan [[$iterm getInst] getName] [$q_new getName]
+  }
+  [find_iterm $q_inverter $q_input] connect $q_new
+  [output_of $q_inverter] connect $q_net
+  mark_changed $q_net
+
   lassign [take_spare $::inverting_spares [concat [net_points $d_net]]] d_inverter d_input
   set d_new [new_net [eco_name $flop_name d]]
   move_pin $d_pin $d_new
   [find_iterm $d_inverter $d_input] connect $d_net
   [output_of $d_inverter] connect $d_new
 
-  lassign [take_spare $::inverting_spares [net_points $q_net]] q_inverter q_input
-  set q_new [new_net [eco_name $flop_name q]]
-  move_pin $q_pin $q_new
-  foreach iterm [$q_net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      move_pin $iterm $q_new
-      note scan [[$iterm getInst] getName] [$q_new getName]
-    }
-  }
-  [find_iterm $q_inverter $q_input] connect $q_new
-  [output_of $q_inverter] connect $q_net
-  mark_changed $q_net
   note flip $flop_name [$d_inverter getName] [$q_inverter getName]
 }
 

@@ -147,6 +147,11 @@ def trim(elements, kept_boxes):
             edges.append((index, a, b))
     pinned = {node for node in nodes if any(in_box(node, box) for _, box in kept_boxes)}
 
+    # Wire on a held layer stays, even where it no longer leads to a pin, since its mask must not
+    # change.
+    held = {e for e, (index, a, b) in enumerate(edges) if element_layers(elements[index]) & set(HELD_LAYERS)}
+    # The piece just below held wire stays with it, since a via's landing alone is below the
+    # minimum area of its metal.
     alive = set(range(len(edges)))
     changed = True
     while changed:
@@ -156,19 +161,54 @@ def trim(elements, kept_boxes):
             _, a, b = edges[e]
             degree[a] = degree.get(a, 0) + 1
             degree[b] = degree.get(b, 0) + 1
-        for e in sorted(alive):
+        for e in sorted(alive - held):
             _, a, b = edges[e]
             if (degree[a] == 1 and a not in pinned) or (degree[b] == 1 and b not in pinned):
                 alive.discard(e)
                 changed = True
                 break
 
+    # A branch that climbs to held wire keeps the wire on the layer just below it, as a dead end
+    # that the held via still lands on, and loses the vias and wire below. The dead end is
+    # lengthened where it falls under its layer's minimum area.
+    cut = set(range(len(edges))) - alive
+    held_nodes = {node for e in held for node in edges[e][1:]}
+    branches = []
+    for e in sorted(cut):
+        touching = [branch for branch in branches if any(node in branch["nodes"] for node in edges[e][1:])]
+        merged = {"edges": {e}, "nodes": set(edges[e][1:])}
+        for branch in touching:
+            merged["edges"] |= branch["edges"]
+            merged["nodes"] |= branch["nodes"]
+            branches.remove(branch)
+        branches.append(merged)
+    stubs = []
+    for branch in branches:
+        contact = branch["nodes"] & held_nodes
+        if not contact:
+            continue
+        stub = set()
+        reach = set(contact)
+        grown = True
+        while grown:
+            grown = False
+            for e in branch["edges"] - stub:
+                _, a, b = edges[e]
+                if a[0] == b[0] and (a in reach or b in reach) and a[0] in {node[0] for node in contact}:
+                    stub.add(e)
+                    reach |= {a, b}
+                    grown = True
+        alive |= stub
+        if stub:
+            stubs.append(stub)
+
     kept_elements = {edges[e][0] for e in alive}
     live_nodes = {node for e in alive for node in edges[e][1:]}
-    cut_nodes = {node for e in set(range(len(edges))) - alive for node in edges[e][1:]}
+    cut_nodes = {node for e in set(range(len(edges))) - alive for node in edges[e][1:]
+                 if edges[e][1][0] == edges[e][2][0]}
 
     # A patch fills a notch or an area beside the wire that met at its point, so it goes where any
-    # of that wire went.
+    # wire on its layer went from that point.
     kept = []
     for index, element in enumerate(elements):
         layer, points, via = parse_element(element)
@@ -176,8 +216,57 @@ def trim(elements, kept_boxes):
             kept.append(element)
         elif not element_pieces(element) and (layer, *points[0]) in live_nodes - cut_nodes:
             kept.append(element)
+    for stub in stubs:
+        kept = lengthen(kept, [elements[edges[e][0]] for e in stub], held_nodes)
     reached = {pin for pin, box in kept_boxes if any(in_box(node, box) for node in live_nodes)}
     return kept, reached
+
+
+RULES = {}
+
+
+def read_rules(path):
+    """Default width and minimum area of each routing layer, from the technology LEF."""
+    layer = None
+    for line in open(path):
+        words = line.replace(";", " ").split()
+        if not words:
+            continue
+        if words[0] == "LAYER":
+            layer = words[1]
+        elif words[0] == "END" and len(words) > 1 and words[1] == layer:
+            layer = None
+        elif layer and words[0] == "WIDTH" and len(words) == 2:
+            RULES.setdefault(layer, {})["width"] = float(words[1])
+        elif layer and words[0] == "AREA" and len(words) == 2:
+            RULES.setdefault(layer, {})["area"] = float(words[1])
+
+
+def lengthen(kept, stub_elements, held_nodes):
+    """A dead-end piece under its layer's minimum area grows at its free end."""
+    segments = [element for element in stub_elements if len(parse_element(element)[1]) == 2]
+    if len(segments) != 1:
+        return kept
+    element = segments[0]
+    layer, (first, second), via = parse_element(element)
+    rule = RULES.get(layer)
+    if not rule or "area" not in rule or via:
+        return kept
+    width = rule["width"]
+    length = (abs(first[0] - second[0]) + abs(first[1] - second[1])) / 1000.0
+    needed = rule["area"] / width - width
+    if length >= needed:
+        return kept
+    extra = int(round((needed - length) * 1000 / 10.0 + 0.5)) * 10
+    # the free end is the one away from the held via
+    if (layer, *second) in held_nodes:
+        first, second = second, first
+    if (layer, *first) not in held_nodes:
+        return kept
+    dx = (second[0] > first[0]) - (second[0] < first[0])
+    dy = (second[1] > first[1]) - (second[1] < first[1])
+    longer = f"{layer} ( {first[0]} {first[1]} ) ( {second[0] + dx * extra} {second[1] + dy * extra} )"
+    return [longer if other == element else other for other in kept]
 
 
 def crosses(element, box):
@@ -215,6 +304,7 @@ def format_entry(header, elements):
 
 
 def plan(args):
+    read_rules(args.tech_lef)
     changed = {line.strip() for line in open(args.nets) if line.strip()}
     pins = read_pins(args.pins)
     head, entries, tail = read_nets(args.edited)
@@ -273,8 +363,11 @@ def plan(args):
         # and both land on the same pin.
         if action == "joined":
             others = [(pin, box) for pin, box in kept_boxes if "/".join(pin) != anchor and pin in reached]
+            # The pins that the old wire reaches are off the net while it is joined, so their
+            # contacts are left out of that copy too.
             for element in trim(kept, others)[0]:
-                anchor_out.write(f"{name}\t{element}\n")
+                if not any(crosses(element, box) for _, box in kept_boxes):
+                    anchor_out.write(f"{name}\t{element}\n")
         scratch_entries.append(format_entry(header, kept))
     kept_out.close()
     anchor_out.close()
@@ -362,6 +455,7 @@ def main():
     first.add_argument("--kept", required=True)
     first.add_argument("--anchored", required=True)
     first.add_argument("--plan", required=True)
+    first.add_argument("--tech-lef", required=True)
     second = commands.add_parser("splice")
     second.add_argument("--base", required=True)
     second.add_argument("--routed", required=True)
