@@ -77,7 +77,7 @@ signoff-design:
 
 # The sign-off command judges the final layout; the project's own scripts measure the targets
 # that it does not. Every one runs, and make fails if any of them fails.
-OWN_CHECKS := clock-report hold-share utilization scan-flush xprop check-pads
+OWN_CHECKS := clock-report hold-share utilization scan-flush scan-polarity xprop check-pads
 
 signoff: synth layout backend
 	@status=0; \

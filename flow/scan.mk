@@ -18,7 +18,7 @@ SCAN_TB  := tests/scan/scan_tb.sv
 SCAN_CUT := tests/scan/break_chain.awk
 XPROP_TB := tests/xprop/xprop_tb.sv
 
-.PHONY: scan-flush xprop
+.PHONY: scan-flush scan-polarity xprop
 
 scan-flush: $(GATE_DIR)/scan_flush.log
 
@@ -47,6 +47,20 @@ $(GATE_DIR)/scan_flush.log: $(GATE_DIR)/scan_flush.sha256
 	@grep -E '^(chain|SCAN)' $@.run
 	@echo "cut chain $(BROKEN_CHAIN): $$(grep -E '^chain $(BROKEN_CHAIN) ' $(GATE_DIR)/scan_broken.log | sed 's/.*errors/errors/')"
 	@mv $@.run $@
+
+# A flush cannot see inversions that come in pairs, so each hop of every chain is also traced in
+# the netlist. The check must fail on a copy with one chain buffer turned into an inverter.
+SCAN_POLARITY := python3 scripts/chain_polarity.py --chains $(SCAN_CHAINS)
+SCAN_POLARITY_CASE := tests/cases/chain_buffer_inverted.awk
+
+scan-polarity: $(PLACED_NETLIST) $(SCAN_CHAINS)
+	@mkdir -p $(GATE_DIR)
+	$(SCAN_POLARITY) --netlist $(PLACED_NETLIST)
+	@awk -f $(SCAN_POLARITY_CASE) $(PLACED_NETLIST) $(PLACED_NETLIST) > $(GATE_DIR)/chain_inverted.v
+	@if $(SCAN_POLARITY) --netlist $(GATE_DIR)/chain_inverted.v > $(GATE_DIR)/chain_inverted.log 2>&1; then \
+	  echo "the polarity check passed a chain with an inverter in it"; exit 1; \
+	fi
+	@echo "chain buffer made an inverter: $$(tail -n 1 $(GATE_DIR)/chain_inverted.log)"
 
 # four-state run from X
 $(GATE_DIR)/xprop.sha256: $(XPROP_NETLIST) FORCE
