@@ -24,6 +24,9 @@ LEC_REF = $(SYNTH) ref --top $(TOP) -G NUM_ENGINES=$(NUM_ENGINES) --threads $(LE
 # stop at its pad and leave the scan flops free. The copy of the pad Liberty drops that mark.
 LEC_LIBERTY := $(STD_LIB_SLOW) in/pads.lib $(SLOW_MACRO_LIBS)
 
+# A final netlist also holds the bond pads, layout cells with one pin and no logic, which the
+# copy that is proved leaves out.
+#
 # The scan lockup latches have no partner in the synthesized netlist, and flop by flop none may
 # stay unpaired. They feed scan data pins alone, which scan_en held low never selects, so the
 # copy that is proved goes without them and those pins are tied low.
@@ -59,7 +62,7 @@ lec: $(LEC_SYN_NETLIST) $(LEC_NETLIST)
 	@grep -E '^(x|z|undriven|latch) ' $(LEC_DIR)/in/findings.txt | sed 's/^/RTL finding: /' || true
 	sed '/^[[:space:]]*pad_cell[[:space:]]*:[[:space:]]*true[[:space:]]*;/d' $(IO_LIB_SLOW) > $(LEC_DIR)/in/pads.lib
 	cp $(LEC_SYN_NETLIST) $(LEC_DIR)/in/synthesized.v
-	awk -f $(LEC_LOCKUPS) $(LEC_NETLIST) $(LEC_NETLIST) > $(LEC_DIR)/in/layout.v
+	awk -f $(LEC_LOCKUPS) $(LEC_NETLIST) $(LEC_NETLIST) | sed '/^ *bondpad_70x70 /d' > $(LEC_DIR)/in/layout.v
 	awk -f $(LEC_FAULT) $(LEC_DIR)/in/layout.v > $(LEC_DIR)/in/faulty.v
 
 	$(call lec_job,tools/lec_rtl.yaml,rtl)
