@@ -148,7 +148,13 @@ eco-checks: $(ECO_GDS)
 	exit $$status
 
 # The ECO's final netlist against the synthesized patched RTL, with the released equivalence
-# jobs, and that netlist against the patched RTL.
+# jobs, and that netlist against the patched RTL. The proved copy of the final netlist takes the
+# patched synthesis's names of the flipped registers, since registers pair by name.
+ECO_LEC_NETLIST := $(ECO_DIR)/lec_final.v
+
 eco-lec: $(ECO_SYN_NETLIST) $(ECO_PNR_DIR)/final.def
+	python3 eco/register_names.py --golden $(ECO_SYN_NETLIST) --netlist $(ECO_PNR_DIR)/final.v \
+	  --out $(ECO_LEC_NETLIST) > $(ECO_DIR)/lec_names.txt || { cat $(ECO_DIR)/lec_names.txt; exit 1; }
+	@echo "registers renamed for the proof: $$(wc -l < $(ECO_DIR)/lec_names.txt)"
 	$(MAKE) --no-print-directory lec LEC_DIR=$(ECO_DIR)/lec LEC_SYN_NETLIST=$(ECO_SYN_NETLIST) \
-	  LEC_NETLIST=$(ECO_PNR_DIR)/final.v LEC_RTL="$(ECO_RTL)"
+	  LEC_NETLIST=$(ECO_LEC_NETLIST) LEC_RTL="$(ECO_RTL)"
