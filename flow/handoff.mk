@@ -27,11 +27,16 @@ VIEW_ENV := LAYOUT_DIR=$(HANDOFF_LAYOUT) VIEW_DIR=$(HANDOFF_WORK)
 ABSTRACT_CASES := $(wildcard tests/cases/abstract_*.sed)
 MODEL_CASES := $(wildcard tests/cases/model_*.sed)
 
-.PHONY: handoff handoff-views
+.PHONY: handoff handoff-views handoff-eco
 
-handoff: handoff-views
+handoff: handoff-views handoff-eco
 
 handoff-views: $(HANDOFF_DIR)/views.log
+
+# The ECO layout of the release is read as it stands, and a missing file of it fails the target.
+handoff-eco:
+	$(MAKE) --no-print-directory handoff-views HANDOFF_LAYOUT=$(ECO_PNR_DIR) HANDOFF_CONFIG=$(ECO_CONFIG) \
+	  HANDOFF_DIR=$(BUILD)/handoff_eco
 
 # extraction of the final stage
 $(PNR_DIR)/final.spef: $(PNR_DIR)/final.def ;
@@ -176,28 +181,30 @@ $(HANDOFF_DIR)/views.log: $(HANDOFF_VIEWS) $(HANDOFF_FLATS) scripts/check_views.
 # Hand-off documents
 # They are made from a finished layout and sign-off run, which this target never rebuilds. Each
 # input is read as it stands, and a missing one fails the target. RUN_COMMIT names the commit that
-# the run was built from, and must be given when BUILD comes from another checkout.
-SIGNOFF_OUT ?= $(BUILD)/signoff/kumara
+# the run was built from, and must be given when BUILD comes from another checkout. The released
+# layout is the ECO's, so that is the default, and DOC_LAYOUT with SIGNOFF_OUT name another.
+DOC_LAYOUT ?= $(ECO_PNR_DIR)
+SIGNOFF_OUT ?= $(BUILD)/signoff/kumara_eco
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
-DOCS_DIR ?= $(HANDOFF_DIR)/docs
+DOCS_DIR ?= $(BUILD)/handoff_docs
 TIMING_DIR := $(DOCS_DIR)/timing
 TIMING_MODES := func shift
 timing_sdc_func := $(FUNC_SDC)
 timing_sdc_shift := $(SHIFT_SDC)
 TIMING_REPORTS := $(foreach mode,$(TIMING_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(TIMING_DIR)/$(mode)_$(corner).txt))
-CLOCK_REPORTS := $(foreach corner,$(CLOCK_CORNERS),$(REPORT_DIR)/clock_$(corner).txt)
+CLOCK_REPORTS = $(foreach corner,$(CLOCK_CORNERS),$(DOC_LAYOUT)/reports/clock_$(corner).txt)
 DOC_PADS_DIR := $(DOCS_DIR)/pads
 timing_mode = $(word 1,$(subst _, ,$*))
 timing_corner = $(word 2,$(subst _, ,$*))
 
-.PHONY: handoff-docs flat-timing
+.PHONY: handoff-docs flat-timing timing-doc
 
 flat-timing: $(TIMING_REPORTS)
 
 # one session for each mode and corner, on the final database with sign-off's extraction
 $(TIMING_DIR)/%.txt: FORCE
 	@mkdir -p $(@D)
-	env LAYOUT_DIR=$(PNR_DIR) TIMING_MODE=$(timing_mode) TIMING_CORNER=$(timing_corner) TIMING_SDC=$(timing_sdc_$(timing_mode)) \
+	env LAYOUT_DIR=$(DOC_LAYOUT) TIMING_MODE=$(timing_mode) TIMING_CORNER=$(timing_corner) TIMING_SDC=$(timing_sdc_$(timing_mode)) \
 	  TIMING_SPEF=$(SIGNOFF_OUT)/parasitics/$(extraction_corner_$(timing_corner)).spef TIMING_REPORT=$@ \
 	  $(PNR_RUN) scripts/flat_timing.tcl > $(TIMING_DIR)/$*.log 2>&1 \
 	  || { rm -f $@; tail -n 20 $(TIMING_DIR)/$*.log; exit 1; }
@@ -211,12 +218,38 @@ PAD_TABLES_IN_DOC = $(VIEW_PYTHON) -c 'import sys; doc = open(sys.argv[2]).read(
 	missing = [block for block in open(sys.argv[1]).read().split("\n\n") if block.strip() not in doc]; \
 	print(*missing[:1]); sys.exit(bool(missing))'
 
-handoff-docs: flat-timing
-	$(VIEW_PYTHON) scripts/timing_doc.py --reports $(TIMING_DIR) --signoff $(SIGNOFF_OUT)/report.json \
-	  --commit $(RUN_COMMIT) --out doc/timing.rst
+# The flat figures must agree with sign-off's before the timing document is written. The check
+# must fail on every faulty case of tests/cases, each a change to the one flat report that it
+# names, and without the reports.
+TIMING_DOC = $(VIEW_PYTHON) scripts/timing_doc.py --signoff $(SIGNOFF_OUT)/report.json --commit $(RUN_COMMIT)
+TIMING_CASES := $(wildcard tests/cases/agreement_*.sed)
+TIMING_CASE_DIR := $(TIMING_DIR)/cases
+
+timing-doc: flat-timing
+	@mkdir -p $(TIMING_CASE_DIR)
+	@for case in $(TIMING_CASES); do \
+	  report=$$(sed -n 's/^# Report: //p' $$case); \
+	  if [ -z "$$report" ] || [ ! -f $(TIMING_DIR)/$$report.txt ]; then echo "$$case names no report of $(TIMING_DIR)"; exit 1; fi; \
+	  cp $(TIMING_REPORTS) $(TIMING_CASE_DIR)/; \
+	  sed -f $$case $(TIMING_DIR)/$$report.txt > $(TIMING_CASE_DIR)/$$report.txt; \
+	  if $(TIMING_DOC) --reports $(TIMING_CASE_DIR) --out $(TIMING_CASE_DIR)/timing.rst > $(TIMING_CASE_DIR)/case.log 2>&1; then \
+	    echo "the agreement check passed the faulty case $$case"; exit 1; \
+	  fi; \
+	  expected=$$(sed -n 's/^# Expected: //p' $$case); \
+	  if [ -z "$$expected" ] || ! grep -q -F -- "$$expected" $(TIMING_CASE_DIR)/case.log; then \
+	    echo "$$case failed, but not with '$$expected':"; grep '^FAIL' $(TIMING_CASE_DIR)/case.log; exit 1; \
+	  fi; \
+	  echo "$$case: $$(grep -m 1 -F -- "$$expected" $(TIMING_CASE_DIR)/case.log)"; \
+	done
+	@if $(TIMING_DOC) --reports $(TIMING_CASE_DIR)/missing --out $(TIMING_CASE_DIR)/timing.rst > $(TIMING_CASE_DIR)/case.log 2>&1; then \
+	  echo "the agreement check passed without flat reports"; exit 1; \
+	fi; echo "missing flat reports: $$(grep -m 1 '^FAIL' $(TIMING_CASE_DIR)/case.log)"
+	$(TIMING_DOC) --reports $(TIMING_DIR) --out doc/timing.rst
+
+handoff-docs: timing-doc
 	$(VIEW_PYTHON) scripts/clock_doc.py --reports $(CLOCK_REPORTS) --commit $(RUN_COMMIT) --out doc/clock_report.rst
-	$(MAKE) --no-print-directory check-pads bonding-diagram PADS_DEF=$(PNR_DIR)/final.def PADS_DIR=$(DOC_PADS_DIR) \
-	  -o $(PNR_DIR)/final.def
+	$(MAKE) --no-print-directory check-pads bonding-diagram PADS_DEF=$(DOC_LAYOUT)/final.def PADS_DIR=$(DOC_PADS_DIR) \
+	  -o $(DOC_LAYOUT)/final.def
 	@$(PAD_TABLES_IN_DOC) $(DOC_PADS_DIR)/pad_tables.rst $(PAD_TABLES_DOC) > $(DOC_PADS_DIR)/tables.log \
-	  || { echo "$(PAD_TABLES_DOC) lacks this table of $(PNR_DIR)/final.def:"; cat $(DOC_PADS_DIR)/tables.log; exit 1; }
-	@echo "pad tables of $(PNR_DIR)/final.def: each one as in $(PAD_TABLES_DOC)"
+	  || { echo "$(PAD_TABLES_DOC) lacks this table of $(DOC_LAYOUT)/final.def:"; cat $(DOC_PADS_DIR)/tables.log; exit 1; }
+	@echo "pad tables of $(DOC_LAYOUT)/final.def: each one as in $(PAD_TABLES_DOC)"

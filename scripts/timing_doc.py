@@ -42,6 +42,18 @@ PORT_NAMES = {
 }
 HEADER = re.compile(r"^(Startpoint|Endpoint|Path Group|\s+\(.*clocked by)")
 CAPTURE = re.compile(r"clock reconvergence|library (setup|hold|recovery|removal) time|external delay")
+CREDIT = re.compile(r"^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism")
+END_PIN = re.compile(r"[\^v] (\S+)( \(|$)")
+
+# Where the launch and capture edges pass the shared clock path with opposite transitions, the
+# router's timer credits only what the derates make of the early arrival there. Sign-off's timer
+# credits the whole spread between the late and early arrival of the launch edge, which at the
+# core clock also holds the clock pad's range of input capacitance. No setting of either timer
+# changes this, so each such path that can be a worst figure is named here with its check, and is
+# compared with sign-off's credit, read from sign-off's own report of the path.
+OPPOSITE_EDGE_PATHS = {
+    ("setup", "u_core.u_core_rst.synced$_DFF_PN0_/Q", "u_core.u_divider.fwd_phase$_DFF_NN0_/RESET_B"),
+}
 
 
 class InputError(Exception):
@@ -101,6 +113,35 @@ def read_report(path, mode, corner):
     return report
 
 
+def credit_of(lines, where):
+    """The common clock path credit of one path report, as it enters the required time."""
+    for line in lines:
+        match = CREDIT.match(line)
+        if match:
+            return float(match.group(1))
+    raise InputError(f"{where} gives no clock reconvergence pessimism")
+
+
+def signoff_credit_of(folder, mode, corner, check, start, end):
+    """The common clock path credit of one path in sign-off's report of a mode, corner and check."""
+    path = Path(folder) / "timing" / mode / CORNERS[corner] / ("setup.rpt" if check == "setup" else "hold.rpt")
+    try:
+        text = path.read_text()
+    except OSError as error:
+        raise InputError(f"cannot read {path}: {error.strerror}")
+    start_name = start.rsplit("/", 1)[0] if "/" in start else start
+    for block in text.split("Startpoint: ")[1:]:
+        lines = block.splitlines()
+        arrival = next((index for index, line in enumerate(lines) if "data arrival time" in line), None)
+        if not lines or lines[0].split()[0] != start_name or arrival is None:
+            continue
+        match = END_PIN.search(lines[arrival - 1])
+        if match is None or match.group(1) != end:
+            continue
+        return credit_of(lines, f"{path} for {start} -> {end}")
+    raise InputError(f"{path} has no path {start} -> {end}")
+
+
 def read_signoff(path):
     try:
         summary = json.loads(Path(path).read_text())
@@ -155,7 +196,49 @@ def paragraph(text):
     return textwrap.wrap(" ".join(text.split()), width=92, break_on_hyphens=False, break_long_words=False) + [""]
 
 
-def write(reports, signoff, commit):
+def agreement(reports, figures, folder):
+    """Table rows, largest difference (ps) and the credited paths, or an error on a larger one."""
+    rows = []
+    largest = 0.0
+    credited = []
+    for mode in MODES:
+        for corner, name in CORNERS.items():
+            row = [mode, corner]
+            for check in CHECKS:
+                key = f"{check}_slack_{mode}_{name}_ns"
+                if key not in figures:
+                    raise InputError(f"the sign-off report has no figure {key}")
+                report = reports[(mode, corner)]
+                flat = report["worst"][check]
+                compared = flat
+                note = ""
+                worst = report["paths"][check][0]
+                if (check, worst["from"], worst["to"]) in OPPOSITE_EDGE_PATHS:
+                    flat_credit = credit_of(report["texts"][f"worst {check}"], f"the worst {check} of {mode} at {corner}")
+                    signoff_credit = signoff_credit_of(folder, mode, corner, check, worst["from"], worst["to"])
+                    sign = 1.0 if check == "setup" else -1.0
+                    compared = flat + sign * (signoff_credit - flat_credit)
+                    # With sign-off's credit, the next flat path can be the worst.
+                    compared = min([compared] + [path["slack"] for path in report["paths"][check][1:]])
+                    note = (f", given sign-off's credit of {abs(signoff_credit):.4f} ns for the common clock path of "
+                            f"{worst['from']} -> {worst['to']} (here {abs(flat_credit):.3f} ns, so {compared:.4f} ns),")
+                    print(f"{mode} {corner} {check}: {worst['from']} -> {worst['to']} has a common clock credit of "
+                          f"{abs(flat_credit):.3f} ns here and {abs(signoff_credit):.4f} ns in sign-off, "
+                          f"so {flat:.4f} ns compares as {compared:.4f} ns with sign-off's {figures[key]:.4f} ns")
+                    credited.append({"mode": mode, "corner": corner, "check": check, "from": worst["from"],
+                                     "to": worst["to"], "flat": flat, "flat_credit": abs(flat_credit),
+                                     "signoff_credit": abs(signoff_credit), "compared": compared, "signoff": figures[key]})
+                difference = abs(compared - figures[key]) * 1000.0
+                if difference > AGREEMENT_PS:
+                    raise InputError(f"the flat {check} slack of {mode} at {corner}{note} differs from sign-off's by "
+                                     f"{difference:.1f} ps, more than {AGREEMENT_PS:.0f} ps")
+                largest = max(largest, difference)
+                row += [f"{flat:.4f}", f"{figures[key]:.4f}"]
+            rows.append(row)
+    return rows, largest, credited
+
+
+def write(reports, signoff, commit, folder):
     figures = signoff["figures"]
     lines = ["======================", "Kumara-SCC flat timing", "======================", ""]
     lines += paragraph(f"""
@@ -179,30 +262,28 @@ def write(reports, signoff, commit):
         group, so it is 0 where every endpoint meets its check.""")
     lines += ["", "Agreement with sign-off", "=======================", ""]
 
-    rows = []
-    largest = 0.0
-    for mode in MODES:
-        for corner, name in CORNERS.items():
-            row = [mode, corner]
-            for check in CHECKS:
-                key = f"{check}_slack_{mode}_{name}_ns"
-                if key not in figures:
-                    raise InputError(f"the sign-off report has no figure {key}")
-                flat = reports[(mode, corner)]["worst"][check]
-                largest = max(largest, abs(flat - figures[key]) * 1000.0)
-                row += [f"{flat:.4f}", f"{figures[key]:.4f}"]
-            rows.append(row)
-    if largest > AGREEMENT_PS:
-        raise InputError(f"the flat timing differs from sign-off's by {largest:.1f} ps, more than {AGREEMENT_PS:.0f} ps")
+    rows, largest, credited = agreement(reports, figures, folder)
     slack_check = signoff["checks"].get("slack")
     if slack_check is None:
         raise InputError("the sign-off report has no slack check")
     passed = sum(1 for item in slack_check["items"] if item["status"] == "pass")
     lines += paragraph(f"""
         The worst slack of every mode, corner and check agrees with sign-off's own figure to
-        within {largest:.1f} ps. The differences come from the two timers' delay calculation on
-        a few nets. Sign-off's slack check gave {slack_check['status'].upper()} in that run, with
+        within {largest:.1f} ps{", once the path named below gets sign-off's credit for its common clock path" if credited else ""}.
+        The differences come from the two timers' delay calculation on a few nets. Sign-off's slack check gave {slack_check['status'].upper()} in that run, with
         {passed} of its {len(slack_check['items'])} items passed.""")
+    for path in credited:
+        lines += paragraph(f"""
+            The {path['check']} figure of mode {path['mode']} at the {path['corner']} corner is compared
+            with sign-off's credit for the common clock path. Its path ({literal(path['from'])} to
+            {literal(path['to'])}) is launched and captured on opposite edges of the core clock. Where
+            the two edges pass the shared clock path with opposite transitions, the router's timer
+            credits only the share of the derates, here {path['flat_credit']:.3f} ns, while sign-off
+            credits the whole spread between late and early arrival of the launch edge, here
+            {path['signoff_credit']:.4f} ns, which also holds the clock pad's range of input
+            capacitance. With sign-off's credit the flat slack of {path['flat']:.4f} ns becomes
+            {path['compared']:.4f} ns, against sign-off's {path['signoff']:.4f} ns. No setting of
+            either timer removes the difference, and the table gives the flat figure as read.""")
     lines += list_table("Worst slack, flat and in sign-off",
                         ["Mode", "Corner", "Setup, flat", "Setup, sign-off", "Hold, flat", "Hold, sign-off"], rows)
 
@@ -271,7 +352,7 @@ def main():
     try:
         reports = {(mode, corner): read_report(Path(arguments.reports) / f"{mode}_{corner}.txt", mode, corner)
                    for mode in MODES for corner in CORNERS}
-        text = write(reports, read_signoff(arguments.signoff), arguments.commit)
+        text = write(reports, read_signoff(arguments.signoff), arguments.commit, Path(arguments.signoff).parent)
     except InputError as error:
         print(f"FAIL {error}")
         return 1
