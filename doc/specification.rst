@@ -1924,11 +1924,12 @@ revision 2 netlist therefore keeps each register that resets to 1 in a
 scan flop with a clear (``sg13g2_sdfrbpq_1``) that holds its complement,
 behind inverters. Changing a register's reset value means changing which
 polarity its flop holds. We do that with two spare inverters for each flop,
-one between the old D logic and the D pin and one between the Q pin and the
-old Q net, so that the flop holds the other polarity and every load still
+one between the Q pin and the old Q net and one between the old D logic and
+the D pin, so that the flop holds the other polarity and every load still
 sees the same value. The scan data pin of the next flop in the chain moves
-to the new Q net, so the chain shifts the flop's own value as before and no
-chain is inverted. The ID revision bit that changes (bit 8 of the read data
+to the new Q net, also where repair had put buffers on that hop (lane resets
+0 and 2), so the chain shifts the flop's own value as before and no chain
+holds an inversion. The ID revision bit that changes (bit 8 of the read data
 register ``u_regs.rdata``) takes a spare AND-OR gate: the old D logic goes
 to its OR input, and its AND inputs take the register read strobe and the
 ID address decode, which the revision 2 netlist already has for bit 9.
@@ -1940,11 +1941,11 @@ ID address decode, which the revision 2 netlist already has for bit 9.
    * - Register
      - Flops
      - Spares
-   * - LANE_ENABLE [3:0]
-     - 4, complement to true
-     - 8 inverting
    * - lane resets [3:0]
      - 4, true to complement
+     - 8 inverting
+   * - LANE_ENABLE [3:0]
+     - 4, complement to true
      - 8 inverting
    * - read data bit 8
      - none
@@ -1954,33 +1955,51 @@ A spare inverter is an ``inv`` of a group, or a gate of the group wired as
 one: the ``nor2`` with its B input left on its tie-low, the ``nand2`` with B
 moved to the group's tie-high, or the ``mux2`` with the input on S, A1 left
 low and A0 moved to the tie-high. The stage takes, for each cell it needs,
-the free spare of that kind nearest to the pins it will join, so the four
-lane enables, three of the lane resets and the read data bit share the
-groups at columns 4 and 5 around the register bank, and lane reset 1 takes
-the group at column 3, row 1. The nearest groups lie 100 to 140 um from the
-register bank, and the farthest that the change needs about 300 um. The
-used spares lose their dont_touch and their tie connections, and unused
-spares keep both. No cell is added, removed, moved or resized, and the
-filler and decap cells stay as they are.
+the free spare of that kind nearest to the pins it will join. The lane
+resets go first, because each drives a reset tree of several hundred flops
+and the Q inverter delays it, and each takes its Q inverter before its D
+inverter. Lane resets 0, 2 and 3 then use groups (4,3) and (4,4) beside the
+register bank, lane reset 1 the group (3,1) beside it, and the lane enables
+and the read data bit the rest of (4,3) and (4,4), then (4,5) and (5,3).
+The mean distance from a spare to the pins it joins runs from 44 to 137 um
+for the lane resets and up to 346 um for LANE_ENABLE bit 3. The used spares
+lose their dont_touch and their tie connections, and unused spares keep
+both. No cell is added, removed, moved or resized, and the filler and decap
+cells stay as they are.
 
-The changed nets route on Metal1 to Metal3 only. Every other net is held as
-it is, so Via3 and every layer above stay as in revision 2, and so do the
-base layers. Some of the changed nets already use Metal4 in revision 2 (the
-Q nets of LANE_ENABLE bits 0 and 3 reach a far inverter through it). For
-those, only the piece of wire that led to the pin that left the net is
-removed, the rest of the net's wire is kept, and the new pin is routed to
-it on Metal1 to Metal3.
+The changed nets route on Metal1 to Metal3 only, and every other net is
+held as it is, so that Via3 and every layer above stay as in revision 2, and
+so do the base layers. The held wires become fixed special wires in a
+scratch copy of the layout, the router routes the changed nets around them,
+and the new wires are spliced back into the released DEF. Some changed nets
+already have wire on Metal4 or above in revision 2. A net whose pins only
+leave (the tie net of group (5,3), and the buffered hop of lane reset 2 to
+its next scan flop) loses the wire to those pins back to its junction, and
+where that wire climbs to a held layer, only the vias and wire below the
+last held via go, the metal just under it stays as a dead end and is
+lengthened to its minimum area where needed. A net that also gains a pin
+(the Q nets of LANE_ENABLE bits 0 and 3, which reach a far inverter through
+Metal4) keeps its old wire, and the new pin is routed in a pass of its own
+to the nearest pin on that wire.
 
 The extra inverter in each D path adds delay, which helps hold and costs
-setup, and the one in each Q path delays every load of the register. These
-paths start and end at the register bank's decode and the dispatcher's lane
-logic, not at the range loop or an SRAM, and the run record of the change
-gives their slack at both corners before and after. The ECO netlist must be proved equal to
-the synthesized patched RTL, with the lane enables, the lane resets and the
-read data as the changed registers, and the rest of the chip unchanged.
-A per-layer comparison of the revision 2 and revision 3 GDS lists the layers
-that differ for the mask order. Metal1 to Metal3 and Via1 and Via2, with
-their fill, are expected to differ, and nothing else.
+setup, and the one in each Q path delays every load of the register. For
+the lane resets those loads are the reset trees of the lane logic and the
+link reset synchronizers, so the recovery and removal checks of those trees
+are the paths to watch, next to the register bank's decode. None of these
+paths touches the range loop or an SRAM, and the run record of the change
+gives their slack at both corners before and after.
+
+The synthesis of the patched RTL names a flipped register after its new
+reset value (``lane_enable[0]$_DFFE_PN0P_``), while the ECO keeps the
+released instance and its name. The ECO netlist must be proved equal to
+that synthesis register by register, so the copy that is proved takes the
+patched names of those eight registers, and nothing else of it changes.
+``make scan-polarity`` traces every hop of every chain in the netlist to the
+previous flop and fails on any inversion, which a flush misses when
+inversions pair up. A per-layer comparison of the revision 2 and revision 3
+GDS lists the layers that differ for the mask order. Metal1 to Metal3 and
+Via1 and Via2, with their fill, are expected to differ, and nothing else.
 
 
 Clock tree
