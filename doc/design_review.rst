@@ -586,3 +586,102 @@ the decaps against the Metal1 spacing rule. Its findings are R2-1 to R2-9.
      - Wording corrected, with the first rise after reset given in core
        clock edges.
      - the bench's receiver check of ``out_clk`` after reset
+
+Review of revision 3
+--------------------
+
+Revision 3 makes LANE_ENABLE reset to 0 and the ID revision 3, as a
+metal-only change of the routed revision 2 layout on its spare cells. The
+plan (specification sections Lane enable and Metal-only change of revision
+3, interface specification sections Registers, Resets, Power-up and
+Revisions) and the RTL patch were read against the requirements and the
+revision 2 netlist, DEF and chain list before the ECO was signed off. The
+reading traced the cells that hold the reset-to-1 registers, the spares
+within reach and the lengths of the new wires, the scan data of the changed
+flops, the start states of the equivalence proof, the layers to be held,
+and the host's order at the limits. It ran small scripts on the netlist,
+DEF and chain list and no timing, simulation or routing. Its findings are
+R3-1 to R3-6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - The next flop in the chain after lane resets 0 and 2 takes its scan
+       data through repair buffers (``net3534`` to ``effective[0]``,
+       ``net13840`` to ``entry_joined[14]``). The stage moved only scan
+       data pins on the Q net itself, so after the flip positions 732 to 739
+       of chain 2 shift the complement. Two inversions cancel at the scan
+       output, so the flush still passes, and equivalence with ``scan_en``
+       low cannot see it.
+     - medium
+     - The stage follows each scan data pin through buffers and moves it to
+       the flop's new Q net. The branch of ``net13840`` that led to that pin
+       climbs to Metal5, so it stays as a dead end above the cut.
+     - ``make scan-polarity`` on the ECO netlist (every hop traced, seen to
+       fail on a chain buffer made an inverter), ``make scan-flush``
+   * - R3-2
+     - Group (5,3) was left out because its tie net runs on Metal4, although
+       the stubs to be freed lie on Metal1 and Metal2, so lane reset 3 took
+       both inverters from group (5,5), about 470 um away, adding about
+       0.95 mm of wire to a net that drives a reset tree.
+     - medium
+     - Groups are no longer left out. A tie net keeps its held wire and
+       loses only what lies below it, the lane resets take the nearest
+       spares first, and the farthest spare now serves LANE_ENABLE bit 3 at
+       346 um on average to its pins.
+     - the stage's edit log and the run record of the ECO
+   * - R3-3
+     - Each lane reset drives about 350 reset pins through the lane's reset
+       tree and the link reset synchronizer. Their recovery slack in
+       revision 2 is +1.66 to +2.09 ns, and the Q inverter delays it. The
+       plan's timing scope named only the register bank's paths, and the
+       clock group's worst slack hides these endpoints.
+     - low
+     - The run record gives the recovery and removal slack of the four lane
+       reset trees before and after, at both corners.
+     - ECO sign-off slack, and the per-lane table of the run record
+   * - R3-4
+     - The patch changed no bench or model file. The model still reads
+       revision 2, so every bench run fails on ID, the bring-up never
+       writes LANE_ENABLE, and the scoreboard expects STATUS [11:8] at 0
+       after reset.
+     - high
+     - Model and bench patches in ``eco/`` follow the power-up order of the
+       interface specification, with new cases for the reset values, the
+       first transfer after reset, traffic before the first enable and the
+       enables into an empty and a busy event table.
+     - the bench of ``signoff/kumara_eco.toml``, with its cases listed in
+       the run record of the revision 3 bench
+   * - R3-5
+     - ``make eco`` still ran the functional ECO of release 1.1, whose
+       repair adds and resizes cells, and the spare-cell scripts were not
+       in the tree.
+     - low
+     - The ECO rules run the spare-cell stage, the routing passes and the
+       splice, and the functional ECO scripts left the tree.
+     - ``make eco`` from a clean checkout, sign-off frozen and the goals of
+       no cell added, removed, moved or resized
+   * - R3-6
+     - No diode can be added in a metal-only change. A scan or D pin can
+       take about 250 um of gate-side Metal2 under the stricter antenna
+       count, and the longest new wire (lane enable 3) has a vertical leg
+       near that.
+     - low
+     - The changed nets are judged by the stricter antenna count on the
+       ECO's GDS, and a marker there would send the net back to the router
+       with a lower layer limit.
+     - ``make antenna-strict`` on the ECO GDS, sign-off antenna
+
+The reading found no fault in the flip logic (every load sees its old
+value, and each flop resets to the new value), in the ID term (the read
+strobe excludes writes and unit answers, the decode is a full 15-bit
+compare of 0x0808, and only bit 8 changes), or in the host sequences: an
+SPI transfer takes at least 5.6 us, so no enable can reach the core before
+the 16-cycle count of the lane resets has run out after ``rst_n``.
