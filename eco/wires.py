@@ -362,10 +362,10 @@ def plan(args):
         # routed with its old wire short of the branch to that pin. The final wire keeps the branch,
         # and both land on the same pin.
         if action == "joined":
-            others = [(pin, box) for pin, box in kept_boxes if "/".join(pin) != anchor and pin in reached]
             # The pins that the old wire reaches are off the net while it is joined, so their
-            # contacts are left out of that copy too.
-            for element in trim(kept, others)[0]:
+            # contacts (Via1 and Metal1) are left out of that copy, and the router sees the rest
+            # of the old wire, the branch to the anchor pin included.
+            for element in kept:
                 if not any(crosses(element, box) for _, box in kept_boxes):
                     anchor_out.write(f"{name}\t{element}\n")
         scratch_entries.append(format_entry(header, kept))
