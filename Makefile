@@ -39,6 +39,7 @@ include flow/handoff.mk
 include flow/antenna.mk
 include tools/lec.mk
 include eco/eco.mk
+include eco/compare.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:

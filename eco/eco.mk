@@ -114,14 +114,15 @@ $(ECO_PNR_DIR)/final.def: $(ECO_PNR_DIR)/final.sha256
 
 $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.v $(ECO_PNR_DIR)/final_power.v: $(ECO_PNR_DIR)/final.def ;
 
-# GDS with seal ring and fill, as the released layout's
-$(ECO_PNR_DIR)/gds.sha256: $(ECO_PNR_DIR)/final.def FORCE
-	$(call stamp,$(ECO_PNR_DIR)/final.def scripts/gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_MAP) $(FILLER),$(KLAYOUT_VERSION))
+# GDS with seal ring and fill, as the released layout's. The Activ and GatPoly fill is the released
+# GDS's own, because fill made anew also keeps out of the routing vias, which the change moves.
+$(ECO_PNR_DIR)/gds.sha256: $(ECO_PNR_DIR)/final.def $(CHIP_GDS) FORCE
+	$(call stamp,$(ECO_PNR_DIR)/final.def $(CHIP_GDS) scripts/gds.py $(GDS_LEFS) $(GDS_CELLS) $(GDS_MAP) $(FILLER),$(KLAYOUT_VERSION))
 
 $(ECO_GDS): $(ECO_PNR_DIR)/gds.sha256
 	@mkdir -p $(ECO_PNR_DIR)/logs
 	$(KLAYOUT_RUN) -r scripts/gds.py -rd design=$(ECO_PNR_DIR)/final.def -rd out=$(ECO_PNR_DIR)/merged.gds \
-		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd layer_map=$(GDS_MAP) \
+		-rd lefs="$(GDS_LEFS)" -rd cells="$(GDS_CELLS)" -rd layer_map=$(GDS_MAP) -rd front_end_fill=$(CHIP_GDS) \
 		> $(ECO_PNR_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/logs/gds.log; exit 1; }
 	$(KLAYOUT_RUN) -r $(FILLER) -rd output_file=$@ -rd no_activ $(ECO_PNR_DIR)/merged.gds \
 		> $(ECO_PNR_DIR)/logs/fill.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/logs/fill.log; exit 1; }
@@ -145,6 +146,7 @@ eco-checks: $(ECO_GDS)
 	done; \
 	$(MAKE) --no-print-directory eco-lec || status=1; \
 	$(MAKE) --no-print-directory eco-gds-compare || status=1; \
+	$(MAKE) --no-print-directory eco-gds-compare-case || status=1; \
 	exit $$status
 
 # The ECO's final netlist against the synthesized patched RTL, with the released equivalence

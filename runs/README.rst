@@ -354,3 +354,13 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 677,717
      - release_2_0.rst
+   * - GDS comparison for a metal-only ECO, on the release 2.0 GDS
+     - working tree on c9912ed (release 2.0 GDS)
+     - ``make eco-gds-compare`` of the GDS against itself, ``make eco-gds-compare-case``
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no layer differs
+     - n/a
+     - gds_compare.rst

@@ -1,7 +1,8 @@
 """GDS of kumara_chip from the final DEF, with the kit's cell layouts, a seal ring and fill.
 
 klayout -n sg13g2 -zz -r scripts/gds.py -rd design=final.def -rd out=chip.gds \
-    -rd lefs="tech.lef cells.lef" -rd cells="cells.gds sram.gds" -rd layer_map=sg13g2.map
+    -rd lefs="tech.lef cells.lef" -rd cells="cells.gds sram.gds" -rd layer_map=sg13g2.map \
+    [-rd front_end_fill=released.gds]
 """
 import re
 import sys
@@ -116,6 +117,36 @@ def add_front_end_fill(layout, top, inside, placed):
     return square_micrometers(layout, region)
 
 
+def copy_front_end_fill(layout, top, released):
+    """Activ and GatPoly fill taken as it stands from a released GDS of the same cells.
+
+    A metal-only change keeps every cell, so the released fill still fits, and the base masks
+    stay as they were. Fill made anew would also keep out of the routing vias that changed.
+    """
+    source = pya.Layout()
+    source.read(released)
+    source_top = source.top_cell()
+    copied = 0
+    for name, layer in (("kumara_activ_fill", (1, 22)), ("kumara_gatpoly_fill", (5, 22))):
+        source_cell = source.cell(name)
+        if source_cell is None:
+            print(f"{released} has no cell {name}")
+            sys.exit(1)
+        cell = layout.create_cell(name)
+        for shape in source_cell.shapes(source.layer(*layer)).each():
+            cell.shapes(layout.layer(*layer)).insert(shape)
+        for instance in source_top.each_inst():
+            if instance.cell_index == source_cell.cell_index():
+                array = instance.cell_inst.dup()
+                array.cell_index = cell.cell_index()
+                top.insert(array)
+                copied += 1
+    if copied == 0:
+        print(f"{released} holds no front-end fill")
+        sys.exit(1)
+    return copied
+
+
 def add_metal_fill(layout, top, inside, pad_ring, memories):
     """Metal2 to Metal5 fill of 1 um squares, 0.42 um from wires and from each other.
 
@@ -165,8 +196,13 @@ def main():
     seal = pya.Region(top.begin_shapes_rec(layout.layer(*SEAL_RING_LAYER)))
     seal.merge()
     inside = seal.holes().sized(-round(1.5 / layout.dbu))
-    area = add_front_end_fill(layout, top, inside, placed)
-    print(f"Activ and GatPoly fill over {area:.3f} mm2")
+    released = globals().get("front_end_fill")
+    if released:
+        arrays = copy_front_end_fill(layout, top, released)
+        print(f"Activ and GatPoly fill: {arrays} arrays taken from {released}")
+    else:
+        area = add_front_end_fill(layout, top, inside, placed)
+        print(f"Activ and GatPoly fill over {area:.3f} mm2")
     for name, area in add_metal_fill(layout, top, inside, pad_ring, memories).items():
         print(f"{name} fill over {area:.3f} mm2")
 
