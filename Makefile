@@ -80,23 +80,29 @@ signoff-design:
 # that it does not. Every one runs, and make fails if any of them fails.
 OWN_CHECKS := clock-report hold-share utilization scan-flush scan-polarity xprop check-pads
 
-signoff: synth layout backend
+signoff: synth layout backend eco
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
 	exit $$status
 
 # the same, writing the main figures into runs/signoff.csv
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
-# continuous integration: the function checks on the RTL (testbench, coverage, mutants), the tests of the
-# released survivors and the proof of the dispatcher survivor, the layout flow through placement with its
-# checks, equivalence of the placed netlist with the RTL, and the early sign-off of the placement
+# continuous integration: the function checks on the RTL (testbench, coverage, mutants) and the bench
+# of the ECO's patched copy, the tests of the released survivors and the proof of the dispatcher
+# survivor, the layout flow through placement with its checks, equivalence of the placed netlist
+# with the RTL, and the early sign-off of the placement
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+ECO_FUNCTION_CHECKS ?= lock,design,bench
 
 ci:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
+	$(MAKE) eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/eco_function
 	$(MAKE) mutant-tests mutant-proof
 	$(MAKE) layout check-floorplan check-layout-cases check-pads
 	$(MAKE) lec
