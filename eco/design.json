@@ -91,7 +91,8 @@
       "+test=restart_intervals +seed=8",
       "+test=restart_requests +seed=9",
       "+test=restart_register +seed=10",
-      "+test=restart_passes +seed=11"
+      "+test=restart_passes +seed=11",
+      "+test=power_up +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
