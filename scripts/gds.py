@@ -125,7 +125,10 @@ def copy_front_end_fill(layout, top, released):
     """
     source = pya.Layout()
     source.read(released)
-    source_top = source.top_cell()
+    source_top = source.cell(top.name)
+    if source_top is None:
+        print(f"{released} has no cell {top.name}")
+        sys.exit(1)
     copied = 0
     for name, layer in (("kumara_activ_fill", (1, 22)), ("kumara_gatpoly_fill", (5, 22))):
         source_cell = source.cell(name)
