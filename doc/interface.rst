@@ -802,7 +802,10 @@ applied in shift cycle ``k`` therefore appears at the scan output in cycle
 995 flops. One load takes 995 shift cycles. The chains are stitched by
 location, so their lengths are those of the revision 2 layout of the release
 build, and the scan chain list of the build (``scan_chains.txt``) gives them
-for each layout.
+for each layout. Revision 3 keeps the chains of revision 2 flop for flop. Its
+eight changed registers hold the other polarity in their flops, and the next
+flop of each chain takes that flop's own output, so a pattern loads and
+unloads exactly as in revision 2.
 
 Every function register is in a chain except the six output registers and
 the forwarded clock flop (``u_divider.fwd_phase``), which drives the ``out_clk``
