@@ -160,3 +160,32 @@ eco-lec: $(ECO_SYN_NETLIST) $(ECO_PNR_DIR)/final.def
 	@echo "registers renamed for the proof: $$(wc -l < $(ECO_DIR)/lec_names.txt)"
 	$(MAKE) --no-print-directory lec LEC_DIR=$(ECO_DIR)/lec LEC_SYN_NETLIST=$(ECO_SYN_NETLIST) \
 	  LEC_NETLIST=$(ECO_LEC_NETLIST) LEC_RTL="$(ECO_RTL)"
+
+# Worst paths from and to the changed registers on both layouts, at the slow and fast corners,
+# each with its own sign-off extraction: the before-and-after table of the run record.
+ECO_REGISTERS ?= u_core.u_dispatch.lane_reset* u_core.u_regs.lane_enable* u_core.u_regs.rdata[8]*
+ECO_PATHS_DIR := $(ECO_DIR)/paths
+BASE_SIGNOFF_OUT ?= $(BUILD)/signoff/kumara
+ECO_SIGNOFF_OUT ?= $(BUILD)/signoff/kumara_eco
+
+.PHONY: eco-paths
+
+eco-paths:
+	@mkdir -p $(ECO_PATHS_DIR)
+	@status=0; \
+	for corner in slow fast; do \
+	  case $$corner in slow) spef=slow_1p08V_125C;; fast) spef=fast_1p32V_m40C;; esac; \
+	  for layout in base eco; do \
+	    if [ $$layout = base ]; then dir=$(PNR_DIR); out=$(BASE_SIGNOFF_OUT); else dir=$(ECO_PNR_DIR); out=$(ECO_SIGNOFF_OUT); fi; \
+	    env LAYOUT_DIR=$$dir TIMING_CORNER=$$corner TIMING_SPEF=$$out/parasitics/$$spef.spef \
+	      TIMING_REPORT=$(ECO_PATHS_DIR)/$${layout}_$$corner.txt TIMING_REGISTERS='$(ECO_REGISTERS)' \
+	      $(REPORT_RUN) scripts/register_paths.tcl > $(ECO_PATHS_DIR)/$${layout}_$$corner.log 2>&1 \
+	      || { tail -n 5 $(ECO_PATHS_DIR)/$${layout}_$$corner.log; status=1; }; \
+	  done; \
+	done; \
+	exit $$status
+	@for corner in slow fast; do \
+	  awk -v corner=$$corner 'NR == FNR { before[FNR] = $$4; next } FNR == 1 { print "corner", $$1, $$2, $$3, "2.0", "2.1"; next } \
+	    { print corner, $$1, $$2, $$3, before[FNR], $$4 }' $(ECO_PATHS_DIR)/base_$$corner.txt $(ECO_PATHS_DIR)/eco_$$corner.txt; \
+	done > $(ECO_PATHS_DIR)/table.txt
+	@column -t $(ECO_PATHS_DIR)/table.txt
