@@ -14,22 +14,22 @@ ports is in the interface specification. These notes cover what the chip
 needs from the package and the board, its timing at the pins, reset and test,
 and the views that we hand over.
 
-These notes go with release 2.0, revision 2 of the chip, commit
-that the README names in its section Release 2.0. Revision 2 is a new base layout with the function of revision 1
-(the RESTART register), the forwarded clock moved half a core cycle so that
-``out_data`` is centred in the receiver's window, every function register in
-scan, decap cells and spare cells, and the clock tree stage's fixes. Section
-Revision 2 lists what changed for the integrating team. The figures of the
-sections on timing at the pins, test mode and the output link come from
-``make signoff`` of the release build, which ended with SIGNOFF PASS with
-every project script passing (run record Release 2.0). Kumara-SCC clock
-report was generated from that build. Kumara-SCC flat timing was not: the
-flat timing of the layout tool differs from sign-off's by 32.7 ps on one
-path at the typical corner, so ``make handoff-docs`` stops, and that document
-still gives release 1.0. Section Timing at the pins takes sign-off's own
-figures instead. Sections that name the run of commit 6adb454 or a6a832d give figures
-of release 1.0 that revision 2 did not change in kind, such as the pad ring,
-the supplies and the bonding.
+These notes go with release 2.1, revision 3 of the chip, at the commit that
+the README names in its section Release 2.1. Revision 3 is a metal-only
+change of the routed revision 2 layout: LANE_ENABLE resets to 0, so the host
+loads the calibration tables before it enables a lane, and ID reads revision
+3. Every cell, the pad ring, the pins, the clock tree and every mask from
+Via3 upward are those of release 2.0, so the package, the board and the
+timing at the pins do not change. Section Revision 3 lists what changed for
+the integrating team, and section Revision 2 what release 2.0 changed
+before it. The figures of the sections on timing at the pins, test mode and
+the output link come from the sign-off runs of release 2.0 and name them.
+They hold for 2.1 too, because its ECO moved no cell and changed no wire of
+those paths, and the sign-off run of 2.1 gives the same worst figures
+(section Revision 3). Kumara-SCC flat timing and Kumara-SCC clock report
+were generated from the release build of 2.1. Sections that name the run of
+commit 6adb454 or a6a832d give figures of release 1.0 that later revisions
+did not change in kind, such as the pad ring, the supplies and the bonding.
 
 Release 1.1 (revision 1, commit 0c6e195) changed the chip only by the RESTART
 register and the revision field of ID, made as an ECO on the routed layout
@@ -62,7 +62,7 @@ lead has no wire and can be left open or tied to ground on the board.
 
 The pad list and the bonding tables of each side are at the end of these
 notes. ``make handoff-docs`` also draws the bonding diagram
-(``build/handoff/docs/pads/bonding.png``) from the final DEF and
+(``build/handoff_docs/pads/bonding.png``) from the final DEF and
 ``doc/bonding.csv`` with ``scripts/bonding_diagram.py``. It shows the die,
 the pads and the bond pads to scale, and the lead frame as a schematic,
 because the package outline is not chosen yet.
@@ -787,8 +787,9 @@ Documents from the run
 
 ``make handoff-docs`` makes the documents of the hand-off from a finished
 layout and sign-off run, which it reads as they stand and never rebuilds
-(``BUILD`` and ``SIGNOFF_OUT`` name them, and ``RUN_COMMIT`` the commit that
-built them). It fails if any report that it reads is missing.
+(``DOC_LAYOUT`` and ``SIGNOFF_OUT`` name them, by default the ECO layout of
+the release and its sign-off run, and ``RUN_COMMIT`` the commit that built
+them). It fails if any report that it reads is missing.
 
 .. list-table:: Hand-off documents
    :header-rows: 1
@@ -805,6 +806,14 @@ built them). It fails if any report that it reads is missing.
        ``scripts/timing_doc.py``
      - The generator stops on a missing report, path group or port group,
        and when a worst slack differs from sign-off's by more than 5 ps.
+       The one exception is the recovery path from the core reset
+       synchronizer into the forwarded clock flop, which launches on the
+       rising and is checked on the falling ``core_clk`` edge. There the
+       layout tool credits only the derate share of the common clock path
+       and sign-off the whole spread, so the flat figure is compared with
+       sign-off's credit put in, and both credits are printed (run record
+       Flat timing agreement of release 2.0). The check fails on three faulty
+       cases in ``tests/cases`` and without reports.
    * - Clock report with each macro's arrival
      - ``doc/clock_report.rst``
      - ``scripts/clock_doc.py`` from ``make clock-report`` of the run
@@ -816,7 +825,7 @@ built them). It fails if any report that it reads is missing.
      - Every item of the pad check, and every table it writes must stand in
        this document as written.
    * - Bonding diagram
-     - ``build/handoff/docs/pads/bonding.png``
+     - ``build/handoff_docs/pads/bonding.png``
      - ``scripts/bonding_diagram.py`` from the final DEF and
        ``doc/bonding.csv``
      - Drawn only from a pad ring and table that pass the pad check.

@@ -16,18 +16,18 @@ kumara,synth_cells,29885
 kumara,timed_endpoints,34577
 kumara,wire_length_um,2.24991e+06
 kumara_eco,bench_sustained_clusters_per_engine,8
-kumara_eco,bench_traffic_from_ns,3.00906e+06
-kumara_eco,bench_traffic_to_ns,3.4002e+06
-kumara_eco,cell_area_um2,681973
+kumara_eco,bench_traffic_from_ns,3.0207e+06
+kumara_eco,bench_traffic_to_ns,3.41184e+06
+kumara_eco,cell_area_um2,677717
 kumara_eco,core_area_um2,2.25387e+06
 kumara_eco,die_area_um2,5.08052e+06
 kumara_eco,excepted_endpoints,1202
 kumara_eco,exceptions,14
-kumara_eco,hold_slack_ns,0.067738
+kumara_eco,hold_slack_ns,0.039436
 kumara_eco,max_delays_ns,7.5
 kumara_eco,period_ns,7.5
-kumara_eco,power_mw,29.0012
-kumara_eco,setup_slack_ns,0.068255
-kumara_eco,synth_cells,29784
-kumara_eco,timed_endpoints,34536
-kumara_eco,wire_length_um,2.38199e+06
+kumara_eco,power_mw,29.3684
+kumara_eco,setup_slack_ns,1.09137
+kumara_eco,synth_cells,30204
+kumara_eco,timed_endpoints,34577
+kumara_eco,wire_length_um,2.256e+06
