@@ -15,7 +15,7 @@ ECO_CONFIG      ?= signoff/kumara_eco.toml
 
 .PHONY: eco eco-sources eco-synth eco-layout eco-lec
 
-eco: $(ECO_GDS)
+eco: $(ECO_GDS) $(ECO_PNR_DIR)/final.png
 
 eco-sources: $(ECO_SRC)/applied
 
@@ -127,6 +127,14 @@ $(ECO_GDS): $(ECO_PNR_DIR)/gds.sha256
 	$(KLAYOUT_RUN) -r $(FILLER) -rd output_file=$@ -rd no_activ $(ECO_PNR_DIR)/merged.gds \
 		> $(ECO_PNR_DIR)/logs/fill.log 2>&1 || { tail -n 20 $(ECO_PNR_DIR)/logs/fill.log; exit 1; }
 	@grep -E '^(top|Activ|metal|wrote)' $(ECO_PNR_DIR)/logs/gds.log
+
+# picture of the ECO layout
+$(ECO_PNR_DIR)/final_image.sha256: $(ECO_PNR_DIR)/final.def FORCE
+	$(call stamp,$(ECO_PNR_DIR)/final.def flow/image.tcl flow/settings.tcl,)
+
+$(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final_image.sha256
+	env IMAGE_DEF=$(ECO_PNR_DIR)/final.def IMAGE_PNG=$@ $(IMAGE_RUN) flow/image.tcl > $(ECO_PNR_DIR)/logs/final_image.log 2>&1 \
+	  || { tail -n 20 $(ECO_PNR_DIR)/logs/final_image.log; exit 1; }
 
 # The project's own measurements on the ECO layout. The clock, hold and pad checks read its final
 # layout, and the scan flush and four-state runs its final netlist. The ECO moves no cell, so
