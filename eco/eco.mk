@@ -138,7 +138,8 @@ $(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final_image.sha256
 
 # The project's own measurements on the ECO layout. The clock, hold and pad checks read its final
 # layout, and the scan flush and four-state runs its final netlist. The ECO moves no cell, so
-# utilization reads the released floorplan, which the frozen outline and base layers hold.
+# utilization reads the released floorplan and placement, which the frozen outline and base
+# layers hold.
 ECO_CHECK_VARS := REPORT_DEF=$(ECO_PNR_DIR)/final.def REPORT_DIR=$(ECO_PNR_DIR)/reports \
 	REPORT_ENV="LAYOUT_DIR=$(ECO_PNR_DIR) LAYOUT_SDC=$(FUNC_SDC)" \
 	GATE_DIR=$(ECO_DIR)/gate PLACED_NETLIST=$(ECO_PNR_DIR)/final.v \
@@ -148,10 +149,12 @@ ECO_CHECK_VARS := REPORT_DEF=$(ECO_PNR_DIR)/final.def REPORT_DIR=$(ECO_PNR_DIR)/
 
 eco-checks: $(ECO_GDS)
 	@status=0; \
-	for check in $(OWN_CHECKS); do \
+	for check in $(filter-out utilization,$(OWN_CHECKS)); do \
 	  echo "ECO layout: $$check"; \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
 	done; \
+	echo "ECO layout: utilization of the released floorplan and placement"; \
+	$(MAKE) --no-print-directory utilization REPORT_DIR=$(ECO_PNR_DIR)/reports || status=1; \
 	$(MAKE) --no-print-directory eco-lec || status=1; \
 	$(MAKE) --no-print-directory eco-gds-compare || status=1; \
 	$(MAKE) --no-print-directory eco-gds-compare-case || status=1; \
