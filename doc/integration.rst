@@ -171,6 +171,10 @@ metal-only change (specification, section Spare cells). They are 252 gates
 and flops and 108 tie cells, 6,205 um2 in all, found by ``spare_*``. They
 add 0.27 points to the placed utilization: 58.67% without them and 58.94%
 with them, against 56.34% at the floorplan, where the target is judged.
+Revision 3 used 17 of them, in the groups at columns 3 to 5 and rows 1 and 3
+to 5 around the register bank and dispatcher (run record ``runs/eco_2_1.rst``).
+The other 235 gates and flops are free for a later change, with their ties
+and dont_touch.
 
 
 Board
@@ -209,9 +213,10 @@ Timing at the pins
 
 The constraints describe each interface at the chip's pins, with the board
 driver and load above. The flat timing of the routed chip with sign-off's
-extraction (Kumara-SCC flat timing, still of release 1.0) gives the slack of
-every port at the slow, typical and fast corners. The table takes sign-off's worst slack over the
-three corners in ``make signoff`` of the release build, with
+extraction (Kumara-SCC flat timing, of release 2.1) gives the slack of
+every port at the slow, typical and fast corners. The table takes sign-off's
+worst slack over the three corners in ``make signoff`` of the release 2.0
+build, which the ECO of 2.1 left as it was (section Revision 3), with
 the corner where it occurs, and turns it into the window that the chip needs,
 or gives, at its pins. For an input, the chip needs the data stable from the
 budget's setup less the setup slack before the capturing edge to the budget's
@@ -329,16 +334,18 @@ derives the minimum lengths.
      - 60 ns
      - The core runs from the second rising edge of ``core_clk`` after
        ``rst_n`` rises, and ``out_clk`` first rises half a core clock cycle
-       after the next rising edge. Each link side leaves reset on the second rising edge of its own clock. Each
-       engine then initializes its contexts for 256 core cycles (1.92 us).
+       after the next rising edge. Each engine then initializes its
+       contexts for 256 core cycles (1.92 us). From revision 3 on, every
+       lane stays in reset until the host enables it.
    * - ``spi_cs_n`` high
      - 200 ns
      - The next transfer works from its first bit.
-   * - LANE_ENABLE bit ``l`` at 0
+   * - LANE_ENABLE bit ``l`` at 0, and from ``rst_n`` on
      - 16 core cycles, held by the chip
-     - The lane reset is released when the bit is 1 again and has entered
-       the effective mask. The lane joins the first event whose window its
-       start falls in.
+     - The lane reset is released when the bit is 1 and has entered the
+       effective mask, and the link side then leaves reset on the second
+       rising edge of its own clock. The lane joins the first event whose
+       window its start falls in.
 
 .. list-table:: Board requirements for reset and clocks
    :header-rows: 1
@@ -363,26 +370,28 @@ derives the minimum lengths.
    * - ``test_mode``, ``scan_en``
      - 0
 
-A link whose clock is stopped while ``rst_n`` rises stays in reset until its
-clock runs and misses the first events, so the front-end chips must be
-clocked before ``rst_n`` rises. A frame bit more than 200 ns after ``rst_n``
-rises is seen. A link clock that stops during an event makes the lane drop
+A link whose clock is stopped when its lane is enabled stays in reset until
+its clock runs and misses the first events, so the front-end chips must be
+clocked before the host enables their lanes. A frame bit more than 200 ns
+after the end of the enabling write is seen. A link clock that stops during an event makes the lane drop
 that event after 400 core cycles, with status 2 in its frame.
 
 With ``spi_cs_n`` low while ``rst_n`` rises, ``rst_n`` would release the SPI
 shift logic untimed, which is why ``spi_cs_n`` must be high then.
 
-The calibration SRAMs hold undefined words after power-up, while every lane
-is enabled from reset (LANE_ENABLE is 0xF). Frames sent before the tables are
-loaded therefore carry clusters found with undefined pedestals and
-thresholds. A host brings the chip up like this:
+The calibration SRAMs hold undefined words after power-up. From revision 3
+on every lane is disabled after reset (LANE_ENABLE reads 0x0), so no event
+is processed before the tables are loaded. A host brings the chip up like
+this:
 
 #. Hold ``rst_n`` low for at least 60 ns with ``core_clk`` and the link
    clocks running and ``spi_cs_n`` high, then release it.
-#. Write LANE_ENABLE (0x0800) to 0.
 #. Load the 512 calibration words (0x0000 to 0x01FF).
-#. Write LANE_ENABLE to 0xF. Each lane joins the events that its front-end
-   starts from 200 ns after the write on.
+#. Write LANE_ENABLE to the lanes in use. Each lane joins the events that its
+   front-end starts from 200 ns after the write on.
+
+Up to release 2.0, LANE_ENABLE reset to 0xF, and the host had to write it to
+0 before loading the tables. That write does no harm on revision 3.
 
 The engines refuse context accesses for the first 1.92 us after every reset,
 which matters only to a host that reads or writes the contexts.
@@ -829,6 +838,57 @@ them). It fails if any report that it reads is missing.
      - ``scripts/bonding_diagram.py`` from the final DEF and
        ``doc/bonding.csv``
      - Drawn only from a pad ring and table that pass the pad check.
+
+
+Revision 3
+==========
+
+Revision 3 (release 2.1) is a metal-only change of the routed revision 2
+layout. The die, pads, bonding, pin shapes, every placed cell, the clock
+tree and every mask from Via3 upward, with the base layers, are those of
+release 2.0, so the package, the board and the timing at the pins need no
+change. Sign-off's frozen check found no change of ports, pins, pin order,
+outline, base layers, clock tree or held layers, with no cell added,
+removed, moved or resized, and the per-layer GDS comparison lists Metal2,
+Metal3, Via1 and Via2 with their fill as the only layers that differ. The
+mask order therefore covers those layers only.
+
+Host software
+-------------
+
+- LANE_ENABLE (0x0800) resets to 0x0. Every lane is held in reset from
+  ``rst_n`` until the host enables it, and STATUS [11:8] reads 0xF until
+  then. Front-end events that arrive before the enable are ignored at the
+  link pins, and no frame is sent.
+- The host loads the calibration tables after ``rst_n``, then writes
+  LANE_ENABLE (interface specification, section Power-up). Software of
+  earlier releases that did this in that order works unchanged. Software
+  that relied on the lanes running without any SPI write must enable them.
+- ID reads 0x4B530301, with revision 3 in [15:8].
+
+Timing and test
+---------------
+
+The ECO moved no cell and changed no wire of the clock tree, the ports or
+the output link, and the sign-off run of release 2.1 gave the worst
+figures of 2.0: setup +1.091 ns at the slow corner and hold +0.039 ns at
+the fast one, insertion delay 2.226 ns and skew 0.264 ns (slow). The
+sections on timing at the pins and on the output link of revision 2 hold
+for 2.1. The paths through the eight changed registers keep at least
++1.440 ns of setup and +0.211 ns of hold (run record ``runs/eco_2_1.rst``).
+
+The scan chains are those of revision 2, flop for flop. The changed
+registers hold the other polarity in their flops, and the next flop of each
+chain takes the flop's own output, so ``make scan-polarity`` finds no
+inverted hop and the scan flush passes on the ECO's final netlist.
+
+Views
+-----
+
+``make handoff`` builds the views of both layouts, those of the ECO layout
+in ``build/handoff_eco/`` with the same names and checks as in
+``build/handoff/``. The views handed over for 2.1 are those of
+``build/handoff_eco/``.
 
 
 Revision 2

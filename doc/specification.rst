@@ -2201,10 +2201,16 @@ which run covers each finding.
 Status
 ======
 
-This document describes revision 2 of the chip (ID revision field 2), a new
-base layout with the function of revision 1, the forwarded clock flop, every
-function register in scan, the clock tree stage changes, decoupling and spare
-cells. It is signed off: ``make signoff`` from a clean checkout of commit
+This document describes revision 3 of the chip (ID revision field 3,
+release 2.1), which is revision 2 with LANE_ENABLE reset to 0, made as a
+metal-only ECO on the revision 2 layout (section Metal-only change of
+revision 3). ``make signoff`` from a clean checkout builds both layouts and
+judges each by its own sign-off configuration, and the README and the run
+record Release 2.1 give the verdicts and figures of the release run.
+
+Revision 2 is a new base layout with the function of revision 1, the
+forwarded clock flop, every function register in scan, the clock tree stage
+changes, decoupling and spare cells. It is signed off: ``make signoff`` from a clean checkout of commit
 f3ef65a ended with SIGNOFF PASS for the level ``kumara`` and every project
 script passed, with ``out_data`` setup of +2.667 ns and hold of +1.748 ns or
 more at the receiver, the worst register path at +1.091 ns, insertion delay
