@@ -364,3 +364,43 @@ propagated. Hold before the tree is listed for information only.
      - no layer differs
      - n/a
      - gds_compare.rst
+   * - flat timing agreement on the release 2.0 build
+     - working tree on c9912ed (release 2.0 build)
+     - ``make timing-doc``: agreement within 2 ps but the named recovery path, three faulty cases failing
+     - +1.091
+     - 0
+     - +0.039
+     - n/a
+     - n/a
+     - 677,717
+     - flat_timing_agreement.rst, hold_2_0.rst
+   * - revision 3 bench on the patched copy
+     - working tree on 780c201 (RTL patch)
+     - sign-off bench (12 runs), coverage and mutants pass; the new case fails on the revision 2 RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_2_1.rst
+   * - revision 3 ECO, first sign-off trial without the function checks
+     - 9aa2e2c
+     - ECO layout and GDS; frozen, equiv, rtl, slack, lvs passed; routing (Metal2 spacing) and DRC (M2.b) failed on one notch of a joined net
+     - +1.091
+     - 0
+     - +0.039
+     - 0 (ECO routing passes)
+     - 2 markers (M2.b)
+     - 677,717
+     - eco_2_1.rst
+   * - revision 3 ECO, record run
+     - 119f294 (layout of 788547c)
+     - ``signoff run signoff/kumara_eco.toml --record`` SIGNOFF PASS (30 passed), ``make eco-checks`` passed but utilization (read the ECO folder), fixed in ef06797
+     - +1.091
+     - 0
+     - +0.039
+     - 0 (ECO routing passes)
+     - 0 markers
+     - 677,717
+     - eco_2_1.rst, signoff.csv
