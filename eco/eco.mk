@@ -15,7 +15,10 @@ ECO_CONFIG      ?= signoff/kumara_eco.toml
 
 .PHONY: eco eco-sources eco-synth eco-layout eco-lec
 
-eco: $(ECO_GDS) $(ECO_PNR_DIR)/final.png
+# The layout stage needs neither the patched sources nor their synthesis, but its sign-off
+# configuration and the equivalence check read both, so the ECO builds them too.
+
+eco: $(ECO_SYN_NETLIST) $(ECO_GDS) $(ECO_PNR_DIR)/final.png
 
 eco-sources: $(ECO_SRC)/applied
 
