@@ -404,3 +404,13 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 677,717
      - eco_2_1.rst, signoff.csv
+   * - release 2.1 from a clean checkout
+     - 2f3cbeb
+     - ``make signoff`` SIGNOFF PASS for ``kumara`` (30 passed) and ``kumara_eco`` (31 passed) with every project script on both layouts, ``signoff --release`` SIGNOFF PASS (31), ``make antenna-strict`` no marker on the ECO GDS
+     - +1.091
+     - 0
+     - +0.039
+     - 0 (ECO routing passes)
+     - 0 markers
+     - 677,717
+     - release_2_1.rst, eco_2_1.rst
