@@ -16,6 +16,9 @@ SHA-256 as that of the release 2.0 build. The ECO layout is that of the
 record run (run record Release 2.1: the revision 3 change as a metal-only
 ECO on the 2.0 layout), with the same final DEF.
 
+The run took 7,034 s, of which ``make signoff`` and the release run beside
+it took 6,091 s.
+
 Two earlier release runs were stopped. The one on commit e0d6c3b was
 stopped during the 2.0 layout, once the ECO's project scripts had been seen
 to fail on the utilization check, which read the ECO folder for a placement
@@ -39,6 +42,14 @@ Runs
             signoff --release       SIGNOFF PASS kumara_eco: 31 passed; not applicable: rebuilt, levels, faults
                                     (lock compared, record 18 of 18)
             make antenna-strict     PASS no antenna marker, limit 220 (ECO GDS, 1,090 s)
+            make handoff            exit 0, every view check of both layouts passed, the timing
+                                    models meet the output link (arcs within 13 ps of flat timing)
+            make eco-paths          exit 0, the table of run record eco_2_1 to the picosecond
+            make handoff-docs       exit 0, flat timing within 2.0 ps of sign-off, the named
+                                    recovery path 2.1444 ns flat, 2.1788 ns with sign-off's credit
+                                    against sign-off's 2.1772 ns,
+                                    every agreement case failing as it must
+            make readme-image       exit 0
 
 Both sign-off runs of ``make signoff`` and the release run gave the ECO
 layout the worst figures of 2.0: setup +1.091 ns, hold +0.039 ns, power
