@@ -9,7 +9,8 @@ ECO on it, then ``make signoff`` (which found every stage up to date, ran the
 sign-off command on both configurations and every project script on both
 layouts) beside ``signoff run signoff/kumara_eco.toml --release``, then
 ``make handoff``, ``make eco-paths``, ``make handoff-docs`` and ``make
-readme-image``, with ``make antenna-strict`` on the ECO GDS beside them.
+readme-image``. ``make antenna-strict`` on the ECO GDS was started by hand
+once that GDS was built, beside the two sign-off runs.
 
 The 2.0 layout of the run is the released one: its final DEF has the same
 SHA-256 as that of the release 2.0 build. The ECO layout is that of the
