@@ -40,6 +40,7 @@ include flow/antenna.mk
 include tools/lec.mk
 include eco/eco.mk
 include eco/compare.mk
+include two_engines/two_engines.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:

@@ -5,7 +5,7 @@ PNR_THREADS ?= 4
 IMAGE_RUN   ?= QT_QPA_PLATFORM=offscreen openroad -exit
 
 LAYOUT_ENV := LAYOUT_NETLIST=$(SYN_NETLIST) LAYOUT_SDC=$(FUNC_SDC) LAYOUT_DIR=$(PNR_DIR)
-LAYOUT_COMMON := flow/settings.tcl flow/stage.tcl
+LAYOUT_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_SETTINGS_FILES)
 
 # kit views that the stages read, as named in flow/settings.tcl
 LAYOUT_PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2

@@ -229,3 +229,9 @@ set timing_groups {
   crossings {{path delay}}
   recovery asynchronous
 }
+
+# A derivative of the chip reads its own settings over these.
+set variant_settings [setting_from_env LAYOUT_SETTINGS ""]
+if {$variant_settings ne ""} {
+  source $variant_settings
+}
