@@ -81,12 +81,14 @@ signoff-design:
 # that it does not. Every one runs, and make fails if any of them fails.
 OWN_CHECKS := clock-report hold-share utilization scan-flush scan-polarity xprop check-pads
 
-signoff: synth layout backend eco
+signoff: synth layout backend eco two-engines
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(SIGNOFF) run $(TWO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory two-engines-checks || status=1; \
 	exit $$status
 
 # the same, writing the main figures into runs/signoff.csv
@@ -96,7 +98,7 @@ signoff-record:
 # continuous integration: the function checks on the RTL (testbench, coverage, mutants) and the bench
 # of the ECO's patched copy, the tests of the released survivors and the proof of the dispatcher
 # survivor, the layout flow through placement with its checks, equivalence of the placed netlist
-# with the RTL, and the early sign-off of the placement
+# with the RTL, and the early sign-off of the placement; then the same for the two-engine derivative
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ECO_FUNCTION_CHECKS ?= lock,design,bench
 
@@ -108,6 +110,7 @@ ci:
 	$(MAKE) layout check-floorplan check-layout-cases check-pads
 	$(MAKE) lec
 	$(MAKE) signoff-early
+	$(MAKE) two-engines-ci
 
 # The README's small layout picture is generated from the released layout's picture, the ECO's.
 readme-image: $(ECO_PNR_DIR)/final.png $(PNR_DIR)/place.png

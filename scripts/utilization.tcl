@@ -74,6 +74,29 @@ if {$placed_count > 0} {
 set utilization [expr {($cell_area + $macro_area) / $core_area}]
 set passed [expr {abs($utilization - $core_utilization) <= $utilization_tolerance}]
 
+# Until the outline stands among the sign-off limits, this check holds the die and the core to
+# the outline fixed at RTL freeze.
+set die [$block getDieArea]
+set die_box [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / sqrt($square_um)}}]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {expr {$value / sqrt($square_um)}}]
+set outline_faults {}
+if {![info exists frozen_die_side] || $frozen_die_side eq ""} {
+  lappend outline_faults "no outline is fixed in the settings"
+} else {
+  foreach value $die_box expected [list 0 0 $frozen_die_side $frozen_die_side] {
+    if {abs($value - $expected) > 0.001} {
+      lappend outline_faults [format "die %s differs from the fixed 0 0 %.2f %.2f" $die_box $frozen_die_side $frozen_die_side]
+      break
+    }
+  }
+  foreach value $core_box expected $frozen_core_box {
+    if {abs($value - $expected) > 0.001} {
+      lappend outline_faults [format "core %s differs from the fixed %s" $core_box $frozen_core_box]
+      break
+    }
+  }
+}
+
 # The placed layout is shown with and without the spares. Only the floorplan's figure is judged.
 if {![file readable $placed_file]} {
   puts "FAIL cannot read $placed_file"
@@ -102,9 +125,20 @@ set lines [list \
   "" \
   "Decap, fill, antenna and tap cells are left out of every figure." \
   "" \
+  [format "die              %10.0f um2  %.2f x %.2f um" \
+    [expr {([lindex $die_box 2] - [lindex $die_box 0]) * ([lindex $die_box 3] - [lindex $die_box 1])}] \
+    [expr {[lindex $die_box 2] - [lindex $die_box 0]}] [expr {[lindex $die_box 3] - [lindex $die_box 1]}]] \
+  "" \
   [format "%s utilization %.2f %% at the floorplan, target %.1f %% +- %.1f" \
     [expr {$passed ? "PASS" : "FAIL"}] [expr {100 * $utilization}] \
     [expr {100 * $core_utilization}] [expr {100 * $utilization_tolerance}]]]
+foreach fault $outline_faults {
+  lappend lines "FAIL outline: $fault"
+}
+if {[llength $outline_faults] == 0} {
+  lappend lines [format "PASS outline: die %.2f um square, core %s as fixed" $frozen_die_side $frozen_core_box]
+}
+set passed [expr {$passed && [llength $outline_faults] == 0}]
 puts [join $lines \n]
 if {$report_file ne ""} {
   set channel [open $report_file w]

@@ -43,7 +43,9 @@ two-engines-backend: two-engines-layout
 # the project's own measurements on the derivative's layout
 two-engines-checks: two-engines-sources
 	@status=0; \
-	for check in $(OWN_CHECKS) flat-timing; do $(TWO_MAKE) $$check || status=1; done; \
+	for check in $(OWN_CHECKS); do $(TWO_MAKE) $$check || status=1; done; \
+	$(TWO_MAKE) flat-timing DOC_LAYOUT=$(TWO_DIR)/pnr SIGNOFF_OUT=$(BUILD)/signoff/kumara_two_engines \
+	  DOCS_DIR=$(TWO_DIR)/docs || status=1; \
 	exit $$status
 
 two-engines-lec: two-engines-layout
