@@ -226,6 +226,44 @@ foreach edge {west south east} {
 }
 result bands $faults "$band_depth um along the signal pads of the west, south and east edges"
 
+# A signal pad faces a macro when the core-side pin of the pad, carried straight across to the
+# core edge, meets the body of a macro that stands less than band_depth from that edge. Halos
+# are left out, because four packed north pads cannot keep out of the two corner memories' halos
+# in the derivative's core, and core_clk is held to the trunk column below.
+set faults {}
+set checked 0
+foreach inst $pads {
+  if {[[$inst getMaster] getName] in [dict values $supply_pad_masters]} {
+    continue
+  }
+  set edge [edge_of [box_of $inst]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    incr checked
+    lassign [box_of $iterm] pin_x0 pin_y0 pin_x1 pin_y1
+    set pin_span [expr {$edge in {north south} ? [list $pin_x0 $pin_x1] : [list $pin_y0 $pin_y1]}]
+    foreach macro $macros {
+      lassign [box_of $macro] x0 y0 x1 y1
+      switch $edge {
+        west {set depth [expr {$x0 - $core_left}]}
+        east {set depth [expr {$core_right - $x1}]}
+        south {set depth [expr {$y0 - $core_bottom}]}
+        north {set depth [expr {$core_top - $y1}]}
+      }
+      lassign [expr {$edge in {north south} ? [list $x0 $x1] : [list $y0 $y1]}] low high
+      if {$depth < $band_depth && [lindex $pin_span 0] < $high && $low < [lindex $pin_span 1]} {
+        lappend faults [format "%s (%s) pin at %.2f to %.2f on the %s edge faces %s (%.2f to %.2f, %.2f um in)" \
+          [$inst getName] [$net getName] {*}$pin_span $edge [$macro getName] $low $high $depth]
+      }
+    }
+  }
+}
+result pad_pins $faults [format "%d signal pad pins face no macro body within %.0f um of their core edge" \
+  $checked $band_depth]
+
 # macros
 set faults {}
 foreach inst $macros {

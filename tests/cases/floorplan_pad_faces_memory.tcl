@@ -1,0 +1,20 @@
+# Floorplan check case: test_mode and the north IOVDD pad trade places, each with its bond pad,
+# which puts the pin of test_mode in front of the engine memory in the north-west corner.
+# The check must fail on the pad pins.
+
+set iovdd_name [lsearch -inline -regexp [lmap inst [instances_of [dict get $supply_pad_masters iovdd]] {$inst getName}] {iovdd_n$}]
+set traded [list [signal_pad test_mode] [$block findInst $iovdd_name]]
+set bondpads [instances_of $bondpad_master]
+set moves {}
+foreach pad $traded other [lreverse $traded] {
+  set bond [lindex [lmap inst $bondpads {expr {[overlap [grow [box_of $pad] 0.5] [box_of $inst]] ? $inst : [continue]}}] 0]
+  set shift [expr {[lindex [$other getLocation] 0] - [lindex [$pad getLocation] 0]}]
+  lappend moves $pad $shift $bond $shift
+}
+foreach {inst shift} $moves {
+  set status [$inst getPlacementStatus]
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  $inst setLocation [expr {$x + $shift}] $y
+  $inst setPlacementStatus $status
+}
