@@ -41,6 +41,7 @@ include tools/lec.mk
 include eco/eco.mk
 include eco/compare.mk
 include two_engines/two_engines.mk
+include flow/lane_reset.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -89,6 +90,7 @@ signoff: synth layout backend eco two-engines
 	$(MAKE) --no-print-directory eco-checks || status=1; \
 	$(SIGNOFF) run $(TWO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory two-engines-checks || status=1; \
+	$(MAKE) --no-print-directory lane-reset-check || status=1; \
 	exit $$status
 
 # the same, writing the main figures into runs/signoff.csv
@@ -96,7 +98,7 @@ signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record
 
 # continuous integration: the function checks on the RTL (testbench, coverage, mutants) and the bench
-# of the ECO's patched copy, the tests of the released survivors and the proof of the dispatcher
+# of the ECO's patched copy, the lane reset check of both patched copies, the tests of the released survivors and the proof of the dispatcher
 # survivor, the layout flow through placement with its checks, equivalence of the placed netlist
 # with the RTL, and the early sign-off of the placement; then the same for the two-engine derivative
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
@@ -106,6 +108,7 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/eco_function
+	$(MAKE) lane-reset-check
 	$(MAKE) mutant-tests mutant-proof
 	$(MAKE) layout check-floorplan check-layout-cases check-pads
 	$(MAKE) lec

@@ -79,7 +79,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 50,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",

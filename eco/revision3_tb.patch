@@ -1,7 +1,7 @@
 diff -ru a/tb/kumara_tb_pkg.sv b/tb/kumara_tb_pkg.sv
 --- a/tb/kumara_tb_pkg.sv
 +++ b/tb/kumara_tb_pkg.sv
-@@ -313,6 +313,7 @@
+@@ -323,6 +323,7 @@
      logic [3:0]   lane_enable;
      logic [3:0]   lane_enable_before;
      real          lane_enable_at;
@@ -9,7 +9,7 @@ diff -ru a/tb/kumara_tb_pkg.sv b/tb/kumara_tb_pkg.sv
  
      // Models. The engines mirror the chip's contexts, SPI writes included. The receiver decodes as the
      // interface specification tells a receiver to, and the stale contexts are those it held when it lost a
-@@ -473,9 +474,10 @@
+@@ -484,9 +485,10 @@
        waiting.delete();
        opened = 0;
        cm_window = 10'(CM_WINDOW_RESET);
@@ -22,7 +22,7 @@ diff -ru a/tb/kumara_tb_pkg.sv b/tb/kumara_tb_pkg.sv
        dropped = 0;
        refused = 0;
        refused_extra = 0;
-@@ -490,7 +492,8 @@
+@@ -501,7 +503,8 @@
  
      function void reset_released(input real now);
        for (int lane = 0; lane < NUM_LANES; lane++)
@@ -32,7 +32,7 @@ diff -ru a/tb/kumara_tb_pkg.sv b/tb/kumara_tb_pkg.sv
      endfunction
  
      function void release_lane(input int lane, input real now, input real unsure_until);
-@@ -629,6 +632,8 @@
+@@ -640,6 +643,8 @@
        lane_enable_before = lane_enable;
        lane_enable = value;
        lane_enable_at = now;
@@ -40,8 +40,8 @@ diff -ru a/tb/kumara_tb_pkg.sv b/tb/kumara_tb_pkg.sv
 +        lanes_held = 0;
        // A lane turned on while an event is gathered leaves reset when the next event opens. Between the
        // end of gathering and the frame the bench cannot tell which, so both stay possible.
-       if (open_event != null && now < open_event.opened_at + GATHER_MIN_NS)
-@@ -1080,6 +1085,8 @@
+       if (open_event != null)
+@@ -1107,6 +1112,8 @@
                fail($sformatf("%s: the link FIFO of lane %0d overflowed", what, lane));
            expected = {20'd0, settled ? ~lane_enable : value[11:8], 4'((1 << num_engines) - 1),
                        4'((1 << num_engines) - 1)};
@@ -179,7 +179,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        end
        background_running = 0;
      endtask
-@@ -672,6 +670,7 @@
+@@ -789,6 +787,7 @@
        #(real'(side.range(0, 2500)));
        reset_chip(60.0);
        first_transfers();
@@ -187,7 +187,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        check_register(ADDR_ID, 0);
        check_register(ADDR_RESTART, 0);
        wait_triggers(2);
-@@ -684,6 +683,7 @@
+@@ -801,6 +800,7 @@
        #(links.started_at[3] + 50.0 * links.period[3] - $realtime);
        reset_chip(60.0, 1);
        first_transfers();
@@ -195,7 +195,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        wait_triggers(2);
  
        // Lane 0 disabled and enabled again in mid traffic
-@@ -727,6 +727,7 @@
+@@ -844,6 +844,7 @@
          #(2700.0 + 450.0 * k);
          reset_chip(60.0);
          first_transfers();
@@ -203,7 +203,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
          check_register(ADDR_STATUS, 1);
          for (int engine = 0; engine < num_engines; engine++)
            check_register(ADDR_CONTEXT + 15'(256 * engine + side.range(0, 31)), 1);
-@@ -764,6 +765,7 @@
+@@ -881,6 +882,7 @@
        reset_chip(60.0);
        monitor.paused = 0;
        first_transfers();
@@ -211,7 +211,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        next_trigger = $realtime;
      endtask
  
-@@ -831,6 +833,7 @@
+@@ -948,6 +950,7 @@
          links.noisy[lane] = 0;
        background_start(4'hF);
        first_transfers();
@@ -219,7 +219,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        wait_triggers(3);
        background_stop();
      endtask
-@@ -857,6 +860,7 @@
+@@ -974,6 +977,7 @@
          #(edge_at + 5.0 * k - 3.0 - $realtime);
          reset_chip(60.0);
          first_transfers();
@@ -227,7 +227,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        end
  
        // Calibration write crossing from SPI, with lane 3 idle so its table may change under the reset
-@@ -879,6 +883,7 @@
+@@ -996,6 +1000,7 @@
          board.calibration_uncertain(strip, old);
          check_register(15'(strip), 0);
          first_transfers();
@@ -235,7 +235,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        end
        background_stop();
        background_start(4'hF);
-@@ -895,6 +900,7 @@
+@@ -1012,6 +1017,7 @@
            end
          join
          first_transfers();
@@ -243,7 +243,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        end
  
        // Output registers on the divided clock, in the middle of a frame
-@@ -905,6 +911,7 @@
+@@ -1022,6 +1028,7 @@
          #(core_period * k / 2.0);
          reset_chip(60.0);
          first_transfers();
@@ -251,7 +251,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        end
  
        background_stop();
-@@ -987,6 +994,7 @@
+@@ -1104,6 +1111,7 @@
        #(real'(side.range(0, 2500)));
        reset_chip(60.0);
        first_transfers();
@@ -259,7 +259,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        wait_triggers(2);
        background_stop();
        settle();
-@@ -1157,6 +1165,7 @@
+@@ -1288,6 +1296,7 @@
          if (pass == 0) begin
            reset_chip(60.0);
            first_transfers();
@@ -267,7 +267,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
            next_trigger = $realtime;
          end
        end
-@@ -1184,7 +1193,7 @@
+@@ -1328,7 +1337,7 @@
        settle();
      endtask
  
@@ -276,7 +276,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
      task restart_bring_up();
        calibration_t table_words = make_calibration(rng, 0, 4'h0);
  
-@@ -1197,11 +1206,12 @@
+@@ -1341,11 +1350,12 @@
        pins.rst_n = 1'b1;
        board.reset_released($realtime);
        identify();
@@ -290,7 +290,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        check_register(15'(side.range(0, LANE_STRIPS - 1)), 1);
        check_register(ADDR_STATUS, 1);
        next_trigger = $realtime;
-@@ -1391,6 +1401,7 @@
+@@ -1538,6 +1548,7 @@
          end
        join
        check_register(ADDR_RESTART, 1);
@@ -298,7 +298,7 @@ diff -ru a/tb/kumara_tests_pkg.sv b/tb/kumara_tests_pkg.sv
        restart_traffic(3);
        check_register(ADDR_RESTART, 1);
        expect_marks('{0});
-@@ -1606,6 +1617,174 @@
+@@ -1756,6 +1767,174 @@
        end
      endtask
  

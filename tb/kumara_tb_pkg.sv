@@ -32,6 +32,16 @@ package kumara_tb_pkg;
   localparam real GATHER_MIN_NS = 4000.0;
 
   typedef logic [9:0] lane_set_t [NUM_LANES][LANE_STRIPS];
+  typedef int int_queue_t [$];
+
+  // Counts from probes that another bench may bind into the design: cycles in which an engine's packer
+  // holds a word for its full output FIFO, cycles in which its coder waits for the packer while coding,
+  // cycles in which the framer finds the output queue full, and the most words that the queue held. They stay 0 in this bench.
+  bit probes_bound = 0;
+  int engine_output_stalls [3] = '{0, 0, 0};
+  int engine_coder_waits [3] = '{0, 0, 0};
+  int queue_full_cycles = 0;
+  int queue_most = 0;
 
   // A RESTART write and the first event that it reaches. A request written with either set may be taken
   // with that event or one of the next two, and the frames tell which.
@@ -385,6 +395,7 @@ package kumara_tb_pkg;
     int clusters_clean;
     int statuses_seen [NUM_LANES][4];
     logic [1:0] last_status [NUM_LANES];
+    int frame_engines [$];
 
     function new(input real period);
       core_period = period;
@@ -631,8 +642,8 @@ package kumara_tb_pkg;
       lane_enable_at = now;
       // A lane turned on while an event is gathered leaves reset when the next event opens. Between the
       // end of gathering and the frame the bench cannot tell which, so both stay possible.
-      if (open_event != null && now < open_event.opened_at + GATHER_MIN_NS)
-        gathering = 1;
+      if (open_event != null)
+        gathering = now < open_event.opened_at + GATHER_MIN_NS;
       for (int lane = 0; lane < NUM_LANES; lane++) begin
         if (!turned_on[lane])
           continue;
@@ -706,6 +717,20 @@ package kumara_tb_pkg;
       lane_event[lane] = target;
     endfunction
 
+    // Null checks stand apart from the member access, because the coverage build of the simulator
+    // evaluates both sides of || and &&
+    function bit waits_for(input chip_event target, input int lane);
+      if (target == null)
+        return 0;
+      return target.pending[lane];
+    endfunction
+
+    function bit after_holdoff(input real now);
+      if (open_event == null)
+        return 1;
+      return now > open_event.opened_at + holdoff_ns();
+    endfunction
+
     function void lane_start(input int lane, input real now);
       bit unseen = now < wake_until[lane];
       bit near;
@@ -717,11 +742,12 @@ package kumara_tb_pkg;
       lane_window[lane] = cm_window;
 
       // Opening a new event
-      if (open_event == null || now > open_event.opened_at + holdoff_ns()) begin
+      if (after_holdoff(now)) begin
         if (!lane_enable[lane])
           return;
-        if (open_event != null && now < open_event.opened_at + holdoff_ns() + margin_ns() && matching)
-          fail($sformatf("bench: lane %0d starts at %0.1f ns, at the end of the holdoff", lane, now));
+        if (open_event != null)
+          if (now < open_event.opened_at + holdoff_ns() + margin_ns() && matching)
+            fail($sformatf("bench: lane %0d starts at %0.1f ns, at the end of the holdoff", lane, now));
         open_new_event(lane, now, unseen);
         return;
       end
@@ -760,7 +786,7 @@ package kumara_tb_pkg;
     function void lane_abort(input int lane);
       chip_event target = lane_event[lane];
 
-      if (target != null && target.pending[lane]) begin
+      if (waits_for(target, lane)) begin
         target.pending[lane] = 0;
         target.allowed[lane] = 4'(1 << LANE_ERROR) | target.doubt(lane);
         if (!target.unsure[lane])
@@ -785,7 +811,7 @@ package kumara_tb_pkg;
       receiving[lane] = 0;
       target = lane_event[lane];
       lane_event[lane] = null;
-      if (target == null || !target.pending[lane])
+      if (!waits_for(target, lane))
         return;
       target.pending[lane] = 0;
       elapsed = now - target.started_at[lane];
@@ -804,7 +830,7 @@ package kumara_tb_pkg;
     function void expire(input int lane, input real now);
       chip_event target = lane_event[lane];
 
-      if (target == null || !target.pending[lane])
+      if (!waits_for(target, lane))
         return;
       if (now < target.started_at[lane] + timeout_ns() + margin_ns())
         return;
@@ -860,6 +886,7 @@ package kumara_tb_pkg;
         return;
       end
       last_frame = frame;
+      frame_engines.push_back(int'(frame.engine));
       if (words.size() > longest_frame)
         longest_frame = words.size();
       if (frame.reset_mark)

@@ -536,6 +536,123 @@ package kumara_tests_pkg;
       check_counters();
       check_contexts(3);
       longest_frames();
+      worst_case_workload(4, 6, 64);
+      worst_case_workload(1, 16, 8);
+      check_counters();
+      check_contexts(2);
+    endtask
+
+    // 8 x NUM_ENGINES clusters of width 5 (eleven width bins) spread evenly over the chip, so that every
+    // position delta is as long as that many clusters allow
+    task worst_case_set(output lane_set_t set, output cluster_t planned[$]);
+      int per_lane = 2 * num_engines;
+      int pitch = LANE_STRIPS / per_lane;
+      int firsts [NUM_LANES][$];
+      int widths [NUM_LANES][$];
+      lane_result_t result;
+      cluster_t placed;
+
+      planned = {};
+      for (int lane = 0; lane < NUM_LANES; lane++) begin
+        for (int i = 0; i < per_lane; i++) begin
+          firsts[lane].push_back(pitch * i + pitch / 2);
+          widths[lane].push_back(5);
+        end
+        set[lane] = make_placed(rng, lane, board.calibration, firsts[lane], widths[lane]);
+        result = lane_clusters(lane, set[lane], board.calibration, board.cm_window);
+        foreach (result.clusters[i]) begin
+          placed = result.clusters[i];
+          placed.first += 9'(lane * LANE_STRIPS);
+          planned.push_back(placed);
+        end
+      end
+    endtask
+
+    // Each context of every engine is written to `against`, or 256 less it, whichever the bins of the
+    // set take less often
+    task contexts_against(input cluster_t planned[$], input int against);
+      bin_t decisions [$];
+      int ones [28];
+      int zeros [28];
+
+      binarize(planned, decisions);
+      foreach (ones[i]) begin
+        ones[i] = 0;
+        zeros[i] = 0;
+      end
+      foreach (decisions[i])
+        if (decisions[i].value)
+          ones[decisions[i].address]++;
+        else
+          zeros[decisions[i].address]++;
+      for (int engine = 0; engine < num_engines; engine++)
+        for (int address = 0; address < 28; address++)
+          if (ones[address] + zeros[address] > 0)
+            spi_write(ADDR_CONTEXT + 15'(256 * engine + address),
+                      32'((ones[address] > zeros[address]) ? against : 256 - against));
+    endtask
+
+    // Bursts of events at the worst-case binarization, back to back at the trigger interval, each burst
+    // from contexts written against the data at `against`. The bench fails on a refused trigger, since
+    // traffic at the rated interval must never fill the output queue. The update moves a probability by at
+    // most 32 per event, so the first events of each engine in a burst code above one bit per bin.
+    task worst_case_workload(input int bursts, input int events, input int against);
+      lane_set_t set;
+      cluster_t planned [$];
+      bin_t decisions [$];
+      int stalls [3];
+      int waits [3];
+      int frames_before;
+      int words = 0;
+      int clusters_before;
+      int events_before;
+      int full_before;
+      real started;
+
+      settle();
+      restart_write(32'h3);
+      worst_case_set(set, planned);
+      binarize(planned, decisions);
+      if (planned.size() != 8 * num_engines)
+        board.fail($sformatf("bench: %0d clusters at the worst-case binarization, expected %0d", planned.size(),
+                             8 * num_engines));
+      foreach (stalls[e]) begin
+        stalls[e] = engine_output_stalls[e];
+        waits[e] = engine_coder_waits[e];
+      end
+      full_before = queue_full_cycles;
+      queue_most = 0;
+      frames_before = board.frames;
+      clusters_before = board.clusters_clean;
+      events_before = board.events_measured;
+      started = $realtime;
+      board.longest_frame = 0;
+      for (int burst = 0; burst < bursts; burst++) begin
+        contexts_against(planned, against);
+        next_trigger = $realtime;
+        for (int k = 0; k < events; k++) begin
+          at_trigger();
+          links.send(set, 4'hF);
+        end
+        settle();
+      end
+      $display("worst case: %0d clusters and %0d bins per event, contexts at %0d against the data, %0d events, longest frame %0d words, %0d triggers refused",
+               planned.size(), decisions.size(), against, bursts * events, board.longest_frame, board.refusals);
+      $display("worst case: %0.2f clusters per engine and event",
+               real'(board.clusters_clean - clusters_before) / real'(board.events_measured - events_before)
+               / real'(num_engines));
+      if (probes_bound) begin
+        for (int e = 0; e < num_engines; e++)
+          $display("worst case, engine %0d: %0d cycles stalled on a full output FIFO, %0d cycles of the coder waiting for the packer",
+                   e, engine_output_stalls[e] - stalls[e], engine_coder_waits[e] - waits[e]);
+        $display("worst case: output queue at most %0d words, full for %0d cycles", queue_most,
+                 queue_full_cycles - full_before);
+      end else begin
+        $display("worst case: engine stalls not observed, no probe is bound in this bench");
+      end
+      if (board.events_measured - events_before != bursts * events)
+        board.fail($sformatf("worst case: %0d of %0d events framed", board.events_measured - events_before,
+                             bursts * events));
     endtask
 
     // Eight clusters of width 5, 59 strips apart, give 184 bins, and each context starts at the probability
@@ -595,8 +712,8 @@ package kumara_tests_pkg;
         end
         begin
           #(2.0 * trigger_ns);
-          for (int k = 0; k < 3; k++)
-            check_register(ADDR_CONTEXT + 15'(side.range(0, 27)), 0);
+          for (int k = 0; k < 3 * num_engines; k++)
+            check_register(ADDR_CONTEXT + 15'(256 * (k % num_engines) + side.range(0, 27)), 0);
         end
       join
       board.overload = 0;
@@ -1054,6 +1171,8 @@ package kumara_tests_pkg;
       logic [127:0] frames;
       int counts [NUM_LANES];
       real saved;
+      int window_errors;
+      int first_frame;
 
       bring_up(2, 4'b1000);
 
@@ -1066,7 +1185,12 @@ package kumara_tests_pkg;
       end
       settle();
 
-      // Lane 3 starts at least 72 cycles after the others, with events 341 cycles apart
+      // Lane 3 starts at least 72 cycles after the others, with events 341 cycles apart. Each late start is
+      // a window error and opens no event, so the engines keep alternating.
+      settle();
+      check_register(ADDR_WINDOW_ERRORS, 1);
+      window_errors = board.window_errors_min[3];
+      first_frame = board.frame_engines.size();
       saved = trigger_ns;
       trigger_ns = EVENT_CYCLES * core_period;
       for (int k = 0; k < 10; k++) begin
@@ -1083,6 +1207,13 @@ package kumara_tests_pkg;
       trigger_ns = saved;
       settle();
       check_counters();
+      if (board.window_errors_min[3] - window_errors != 10 || board.frame_engines.size() - first_frame != 10)
+        board.fail($sformatf("late lane 3: %0d window errors and %0d frames, expected 10 and 10",
+                             board.window_errors_min[3] - window_errors, board.frame_engines.size() - first_frame));
+      for (int i = first_frame + 1; i < board.frame_engines.size(); i++)
+        if (board.frame_engines[i] != (board.frame_engines[i - 1] + 1) % num_engines)
+          board.fail($sformatf("late lane 3: frame %0d on engine %0d after engine %0d", i - first_frame,
+                               board.frame_engines[i], board.frame_engines[i - 1]));
 
       // One false frame bit on a lane that searches after a misplaced one
       for (int k = 0; k < 4; k++) begin
@@ -1172,7 +1303,20 @@ package kumara_tests_pkg;
       return text;
     endfunction
 
-    task expect_marks(input int expected[$]);
+    // Marks of one engine's schedule, on the events of every engine. The restart cases send num_engines
+    // times as many events as with one engine, so each engine sees the one-engine sequence on its own.
+    function automatic int_queue_t every_engine(input int marks[$]);
+      int_queue_t serials;
+
+      foreach (marks[i])
+        for (int e = 0; e < num_engines; e++)
+          serials.push_back(marks[i] * num_engines + e);
+      return serials;
+    endfunction
+
+    task expect_marks(input int one_engine[$]);
+      int expected [$] = every_engine(one_engine);
+
       if (board.mark_serials != expected)
         board.fail($sformatf("restart marks on events %s, expected %s", serial_list(board.mark_serials),
                              serial_list(expected)));
@@ -1180,7 +1324,7 @@ package kumara_tests_pkg;
 
     // Lane 0 alone carries the restart cases' events, which keeps their runs short
     task restart_traffic(input int count);
-      traffic(count, 4'h1, 2, 3);
+      traffic(count * num_engines, 4'h1, 2, 3);
       settle();
     endtask
 
@@ -1217,10 +1361,6 @@ package kumara_tests_pkg;
     // position counting.
     task run_restart_intervals();
       restart_bring_up();
-      if (num_engines != 1) begin
-        board.fail($sformatf("the restart interval case is written for one engine, the chip has %0d", num_engines));
-        return;
-      end
       restart_write(32'h1);
       restart_traffic(20);
       restart_write(32'h0);
@@ -1256,41 +1396,48 @@ package kumara_tests_pkg;
       int dropped;
 
       restart_bring_up();
-      if (num_engines != 1) begin
-        board.fail($sformatf("the restart request case is written for one engine, the chip has %0d", num_engines));
-        return;
-      end
       restart_traffic(5);
       restart_write(RESTART_NOW | 32'h2);
       restart_write(RESTART_NOW);
       restart_traffic(3);
       restart_write(RESTART_NOW);
+
+      // One event without clusters for each engine, which then runs its restart pass on its own
       set = maker.build(empty, 1, 1);
-      at_trigger();
-      links.send(set, 4'h1);
+      for (int e = 0; e < num_engines; e++) begin
+        at_trigger();
+        links.send(set, 4'h1);
+      end
       settle();
       restart_traffic(2);
       expect_marks('{0, 5, 9});
 
-      // The end marker with the scheduled restart bit, the take of the flag, and the update pass
+      // The end marker with the scheduled restart bit, the take of the flag, and the update pass. The
+      // sweep times were taken with one engine, where every event goes to engine 0.
       restart_write(32'h0);
-      request_sweep(15, SWEEP_END_MARKER_NS - 4.0 * core_period, core_period, 9, 1, 0);
-      request_sweep(7, SWEEP_TAKE_NS - 4.0 * core_period, core_period, 9, 0, 1);
-      request_sweep(7, SWEEP_UPDATE_NS, 4.0 * core_period, 6, 1, 0);
+      if (num_engines == 1) begin
+        request_sweep(15, SWEEP_END_MARKER_NS - 4.0 * core_period, core_period, 9, 1, 0);
+        request_sweep(7, SWEEP_TAKE_NS - 4.0 * core_period, core_period, 9, 0, 1);
+        request_sweep(7, SWEEP_UPDATE_NS, 4.0 * core_period, 6, 1, 0);
+      end else begin
+        $display("request sweeps left out with %0d engines", num_engines);
+      end
       check_counters();
 
-      // Contexts written, frames coded with them, then the request
+      // Contexts of every engine written, frames coded with them, then the request
       restart_write(32'h3);
       decoded = board.receiver.decoded;
       dropped = board.receiver.dropped;
-      for (int address = 0; address < 32; address += 5)
-        spi_write(ADDR_CONTEXT + 15'(address), 32'(side.range(8, 248)));
+      for (int engine = 0; engine < num_engines; engine++)
+        for (int address = 0; address < 32; address += 5)
+          spi_write(ADDR_CONTEXT + 15'(256 * engine + address), 32'(side.range(8, 248)));
       restart_traffic(3);
       restart_write(RESTART_NOW);
       restart_traffic(4);
-      if (board.receiver.dropped - dropped != 3 || board.receiver.decoded - decoded != 4)
-        board.fail($sformatf("receiver: %0d frames dropped after the context writes and %0d decoded from the mark, expected 3 and 4",
-                             board.receiver.dropped - dropped, board.receiver.decoded - decoded));
+      if (board.receiver.dropped - dropped != 3 * num_engines || board.receiver.decoded - decoded != 4 * num_engines)
+        board.fail($sformatf("receiver: %0d frames dropped after the context writes and %0d decoded from the mark, expected %0d and %0d",
+                             board.receiver.dropped - dropped, board.receiver.decoded - decoded, 3 * num_engines,
+                             4 * num_engines));
       check_counters();
       check_contexts(2);
       $display("restart marks on events %s", serial_list(board.mark_serials));
@@ -1404,11 +1551,14 @@ package kumara_tests_pkg;
       int busy_span [2];
 
       restart_bring_up();
+      restart_traffic(3);
       if (num_engines != 1) begin
-        board.fail($sformatf("the restart pass case is written for one engine, the chip has %0d", num_engines));
+        $display("restart pass sweeps left out with %0d engines", num_engines);
+        restart_traffic(2);
+        check_counters();
+        check_contexts(2);
         return;
       end
-      restart_traffic(3);
       interval_marker_sweep();
       empty_pass_sweep(ADDR_CONTEXT + 15'(PASS_CONTEXT), refused_span);
       empty_pass_sweep(ADDR_STATUS, busy_span);

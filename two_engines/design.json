@@ -79,7 +79,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 60,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
