@@ -193,6 +193,7 @@ their ``make`` target.
      - Common mode equal to the first mean when pass A accepts no strip, 0
        when every strip is masked, the divider bypassed in both cases
      - ``+test=review2 +seed=7``: the case above and a fully masked lane
+
 One point was left to the specification rather than fixed in the plan. The
 context pipeline switches from coding to the update and back. The engine
 drains its pipeline at each switch (see the specification, section Coder
@@ -685,3 +686,135 @@ strobe excludes writes and unit answers, the decode is a full 15-bit
 compare of 0x0808, and only bit 8 changes), or in the host sequences: an
 SPI transfer takes at least 5.6 us, so no enable can reach the core before
 the 16-cycle count of the lane resets has run out after ``rst_n``.
+
+Review of the derivative with two engines
+-----------------------------------------
+
+The derivative builds the chip of revision 3 at ``NUM_ENGINES`` = 2 in an
+outline of its own (specification, chapter Derivative with two engines). Its
+plan was read against the requirements before any of its work began, which
+gave D1 to D4. Once the specification chapter, the interface section, the
+floorplan settings and script and the record of the trial placement were
+written, they were read again by a reviewer who had written none of them,
+against the requirements and the interface, for about ten minutes, with
+arithmetic as the only tool. That reading gave D5 to D7. D8 and D9 came up
+while the chapter and the floorplan were written, and were checked in the
+same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - On a die of about 2,412 um with the eight north pads spread evenly,
+       ``test_mode`` and ``scan_en`` sit in front of ENG0 and ENG1, which are
+       flush with the north edge, and ``core_clk`` lands 24 um west of the
+       trunk column, inside ENG0's halo. ``scan_en`` fans out to about 7,800
+       flops.
+     - medium
+     - The north row keeps the smallest pitch with ``core_clk`` over the
+       trunk column, and the four signal pads face the gap between the
+       engine memories' bodies. Their halos leave 213.5 um, less than the
+       255 um between the outer pads' pins, and clearing them too would take
+       a 1,741 um core (51%), so the pins are held against the bodies.
+       ``test_mode`` stands 25.6 um and ``scan_en`` 15.8 um inside a halo,
+       where no cell may stand but the pad's wire can pass.
+     - ``make check-floorplan`` (rule ``pad_pins``, fails on
+       ``tests/cases/floorplan_pad_faces_memory.tcl``), on both chips; trunk
+       buffers in the clock report
+   * - D2
+     - The framer builds one frame at a time, so engine 1's words of event
+       ``n+1`` wait in its output FIFO while frame ``n`` is open (131 bins at
+       28 bins per cluster). Contexts that code above one bit per bin fill
+       the 8 words and engine 1 stalls.
+     - medium
+     - Measured at the worst case that reaches the pins (16 clusters, 336
+       bins, contexts written against the data): with 8 words both engines
+       stalled 44 cycles on a full FIFO, with 16 none did. The derivative's
+       patch takes 16 words (``8 x NUM_ENGINES``), and the specification
+       derives the depth in section Output FIFO depth.
+     - ``+test=overload`` with the stall probes of the extra bench (coverage
+       run of ``signoff/kumara_two_engines.toml``), and
+       ``bench_sustained_clusters_per_engine`` 8.00 in ``+test=workload``
+   * - D3
+     - One lane starts 70 cycles after the others on every event. If it
+       opened an event of its own, dispatch by parity would send every
+       three-lane part to engine 0 and leave engine 1 idle.
+     - none
+     - Not a fault. The 277-cycle holdoff makes the late start a window
+       error, counted, with the lane absent, and no event opens, so the
+       engines keep alternating.
+     - ``+test=review2``: lane 3 late by 70 cycles on 10 events, 10 window
+       errors against the model and ``WINDOW_ERRORS``, engines alternating
+   * - D4
+     - 80,000 cells at about 19 um2 each would need more room than the
+       core leaves, so the cell ceiling cannot trip on a design that places.
+     - low
+     - Kept at twice the estimate, which catches a gross synthesis fault (a
+       memory built from flops is about 73,000 flops), while the outline and
+       the 56% utilization check hold the real size.
+     - sign-off ``size`` check (43,115 cells); ``make utilization``
+   * - D5
+     - The outline fixed at the derivative's RTL freeze stands only in its
+       layout settings. The limits of ``kumara_two_engines`` have no
+       ``die_area_um2`` goal yet, so a later run on a 2,470 um die would pass
+       sign-off.
+     - medium
+     - The outline joins the limits after this stage, as it did for the chip
+       with one engine. Until then the project's utilization check holds the
+       floorplan's die and core to the fixed outline and fails otherwise.
+     - ``make utilization`` on the derivative (fails on
+       ``tests/cases/utilization_die_grown.tcl``)
+   * - D6
+     - A host disables the lanes, reads STATUS [5:4] = 3 and writes engine
+       1's contexts. An event opened under the old enables just before the
+       write to LANE_ENABLE is loaded about 1,000 cycles later, after the
+       read, and with a dense event engine 1 is still coding when the first
+       context write arrives about 1,550 cycles after it. The write is
+       refused and only SPI_REFUSED shows it.
+     - low
+     - The procedures of the interface specification (section Derivative
+       with two engines) and of the specification (section Restart, for both
+       chips) wait until STATUS [11:8] shows each disabled lane in reset,
+       then for every engine idle, and compare SPI_REFUSED before and after
+       the writes.
+     - Not covered by a test. The bench writes contexts only in runs that
+       check the refusal count.
+   * - D7
+     - The recovery bound of at most ``2N`` frames after a lost frame holds
+       only if every event has clusters, because each engine counts only its
+       frames with clusters. With half the events empty it is 256 frames at
+       ``N`` = 64.
+     - low
+     - The bound is stated as ``N`` frames with clusters of each engine, and
+       ``2N`` frames only when every event has clusters.
+     - ``+test=restart_intervals`` and ``+test=restart_requests`` at two
+       engines, with marks checked per engine
+   * - D8
+     - The plan's worst case of 28 bins per cluster cannot reach the chip
+       for 16 clusters, since their position deltas share 512 strips (at
+       most 358 bins an event), and contexts trained by the chip's own
+       updates move by at most 32 steps an event, so they cannot stay far
+       against the data.
+     - low
+     - The bench's worst case is the densest event that reaches the pins
+       (336 bins) right after the host has written every context against the
+       data, and the specification derives the FIFO depth from that case and
+       from the RTL's cycle count.
+     - the D2 run
+   * - D9
+     - The plan's sketch keeps L0, L1 and OUTQ in a west column as on the
+       chip with one engine. On the derivative's core that column reaches
+       x = 1,239 um with its halo, across the trunk column under the
+       ``core_clk`` pad, which D1 ties to the gap between the engine memories.
+     - medium
+     - Every two-port memory below the engines stands in one east column, and
+       the calibration memories take the west side of their bands
+       (``two_engines/macros.tcl``).
+     - ``make check-floorplan`` trunk rule (fails on
+       ``tests/cases/floorplan_trunk_blocked.tcl``); clock report of the trunk

@@ -527,7 +527,8 @@ Registers
      - RO
      - 0x4B5303NN
      - [31:16] ``0x4B53``, [15:8] revision, [7:0] ``NUM_ENGINES``. The
-       revision is 3 for this chip (section Revisions). Release 1.0 read
+       revision is 3 for this chip (section Revisions). ``NUM_ENGINES`` is 1,
+       and 2 on the derivative with two engines. Release 1.0 read
        ``NUM_ENGINES`` in [15:0], so host software written for it must mask
        [15:8].
    * - 0x0809
@@ -765,7 +766,7 @@ at 1, every internal clock is replaced by ``core_clk`` (``out_clk`` then shows
 pins. ``scan_en`` at 1 shifts the chains, and at 0 the next ``core_clk`` edge
 captures.
 
-.. list-table:: Scan chains
+.. list-table:: Scan chains of the chip with one engine
    :header-rows: 1
    :widths: 14 30 30 13 13
 
@@ -817,6 +818,121 @@ chains of 992 or 993 flops and left its eleven restart registers outside
 them.
 
 
+Derivative with two engines
+===========================
+
+The derivative (release 3.0) is the chip of revision 3 with two coder
+engines. Its ports, pads, pin timing targets, SPI protocol, frame format,
+register map and resets are those given above. A host or a receiver sees these
+differences:
+
+.. list-table:: Differences seen at the pins and registers
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - Item
+     - One engine (2.1)
+     - Two engines (3.0)
+   * - ID
+     - ``0x4B530301``
+     - ``0x4B530302``
+   * - STATUS
+     - [0] initialization done, [4] idle
+     - [1:0] initialization done, [5:4] idle, engine ``e`` in bits ``e`` and
+       ``4+e``
+   * - RESTART, PENDING
+     - [16]
+     - [17:16]
+   * - context words
+     - 0x0400 to 0x04FF
+     - 0x0400 to 0x04FF for engine 0, 0x0500 to 0x05FF for engine 1
+   * - engine index in W1
+     - always 0
+     - 0 and 1 in turn
+   * - cluster count in W2
+     - at most 8
+     - at most 16
+   * - charge words
+     - at most 3
+     - at most 6
+   * - largest frame
+     - 45 words
+     - 85 words
+   * - scan chains
+     - 994 or 995 flops
+     - about 1,318 flops, from the derivative's build
+
+Engines and frames
+------------------
+
+The chip still sends one frame per opened event. The engines take the events
+in turn, so the engine index in W1 is 0 in the first frame after reset, 1 in
+the second, and alternates from there, also through frames without clusters.
+A refused trigger gets no frame, so it does not move the alternation. For
+example, if events 0 to 5 are framed, event 6 is refused and event 7 is
+framed, then event 7 carries engine index 0 and one skipped event. The
+receiver keeps one set of context words for each engine index and decodes
+every frame with clusters with the set of its index.
+
+An event codes up to 16 clusters, taken in lane order as in section Frame
+format. An event with 4, 4, 0 and 3 clusters on lanes 0 to 3 is coded whole:
+W2 has cluster count 11, engine drop count 0 and no cut flag. An event with
+16, 4, 0 and 0 clusters codes the 16 clusters of lane 0, and W2 has engine
+drop count 4 and the cut flag of lane 1 set.
+
+A frame with 16 clusters has 4 fixed words, 6 charge words and
+``length - 10`` payload words. The payload takes at most 75 words, so the
+longest frame has 85 words. At 28 bins per cluster and neutral probabilities
+a 16-cluster frame has about 26 words. The output link carries 34.1 words per
+event period (2.56 us), so it keeps up with 16 clusters per event while the
+payload stays within 24 words, 723 bits, on average.
+
+Restarts and recovery
+---------------------
+
+Each engine counts its own frames with clusters. The first frame with
+clusters of each engine after reset carries the restart mark, and so does
+every ``N``-th frame with clusters of that engine after it. If every event has
+clusters, the marks fall on frames 0 and 1, ``2N`` and ``2N + 1``, and so on.
+A write of 1 to NOW requests a restart of both engines, and each marks the
+first of its frames with clusters whose loading starts after the request.
+
+A receiver that loses a frame drops the frames with clusters of both engines
+until each engine's next marked frame. That takes at most ``N`` frames with
+clusters of each engine. If every event has clusters, that is ``2N`` frames,
+128 frames or about 328 us at the reset interval of 64. Events without
+clusters stretch it in proportion (with half of them empty, 256 frames).
+
+Context access and power-up
+---------------------------
+
+SPI reaches the contexts of engine 1 at 0x0500 to 0x05FF, with the rules of
+section Shared resources and ordering, each engine on its own. Under traffic
+each engine is busy for up to 491 of every 682 core cycles, so context
+accesses are refused more often than with one engine. A host that writes
+contexts disables the lanes, waits until STATUS [11:8] shows each disabled
+lane in reset, then until STATUS [5:4] reads 3, and compares SPI_REFUSED
+before and after its writes. An engine reads idle between two events, so
+STATUS [5:4] alone can read 3 while an event opened under the old enables is
+still waiting to be loaded, and a context write of that engine is then
+refused.
+
+At power-up the host checks that ID [15:8] reads 3 and [7:0] reads 2. STATUS
+[1:0] reads 3 once both engines have initialized their contexts, 256 core
+cycles after the core leaves reset.
+
+Timing and test
+---------------
+
+The targets at the pins are those of this document. The derivative is a
+layout of its own, so its figures as built come from its own sign-off. The
+six scan chains keep their pins and rules (section Test mode). They are
+stitched by location in the derivative's layout and hold about 1,318 flops
+each, so one load takes about 1,319 shift cycles. The scan chain list of the
+derivative's build gives the exact lengths, and the latency of a chain is its
+flop count less one as above.
+
+
 Revisions
 =========
 
@@ -848,4 +964,11 @@ and the frame format of the one before.
        until the host enables it (section Power-up). Made by a metal-only
        change of the revision 2 layout, so timing at the pins and the scan
        chains are those of revision 2.
+   * - 3
+     - 3.0
+     - Derivative with two engines, a new base layout (section Derivative
+       with two engines). ID [7:0] reads 2, the engine index alternates,
+       frames carry up to 16 clusters in up to 85 words, and the contexts
+       of engine 1 are at 0x0500 to 0x05FF. Pin timing and scan chains are
+       those of its own layout.
 

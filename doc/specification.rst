@@ -37,6 +37,7 @@ margins.
      - ``func`` and ``shift``
    * - Size parameter
      - ``NUM_ENGINES``, 1 to 3, set to 1, on ``kumara_chip`` and ``kumara_core``
+       (2 in the derivative with two engines)
    * - Clocks in ``func``
      - ``core_clk`` (7.5 ns), ``lnk0_clk`` to ``lnk3_clk`` (20 ns), ``spi_sclk``
        (100 ns), ``out_div_clk`` (core clock divided by 2, internal) and
@@ -51,7 +52,8 @@ three engines. One engine comes nearest the planned 31,000 cells, so
 ``NUM_ENGINES`` is 1 (the run record First synthesis and the engine count), and
 the chip has eight SRAM macros with fourteen clock pins. The RTL still accepts
 2 and 3, and wherever a rule depends on the engine count this document gives
-it for any value.
+it for any value. The derivative with two engines, release 3.0, is described
+in section Derivative with two engines.
 
 
 Data flow
@@ -718,8 +720,12 @@ after the request carries the restart mark, and the receiver is in step
 again from that frame instead of after up to ``N`` frames. Frames coded with
 the written words before it carry no mark and decode wrongly, and the
 receiver cannot tell them apart. A host that wants no such frame disables
-the lanes, waits until STATUS shows every engine idle, writes the contexts
-and NOW, and enables the lanes again.
+the lanes, waits until STATUS shows each disabled lane in reset and then
+every engine idle, writes the contexts and NOW, and enables the lanes again.
+The lane resets come first because an engine also reads idle between two
+events, while an event opened under the old enables can still wait for its
+records. SPI_REFUSED, read before and after, shows any write that was refused
+all the same.
 
 The switch from coding to the update, and back to coding of the next event,
 is a hazard in both directions, because the first read after the switch can
@@ -1108,7 +1114,7 @@ engine, so a request never costs an event.
      - 341 (22% left)
    * - 2
      - 448
-     - 491 (estimate)
+     - 491 (RTL, section Engine cycle budget at two engines)
      - 682 (28% left)
    * - 3
      - 672
@@ -1152,6 +1158,9 @@ left for payload.
      - 24
      - 12
      - 22 words, 27 bits per cluster
+
+Section Frames at 16 clusters checks the row for two engines against the
+lanes' largest event.
 
 At neutral probabilities a bin costs one bit, so 8 clusters at the worst-case
 binarization take ``8 x 28 + 10 = 234`` bits, 8 words, and the frame fills 15
@@ -1212,7 +1221,8 @@ Buffer depths
        only into an empty FIFO
    * - engine output FIFO
      - ``4N``, 4
-     - coded words waiting for the framer
+     - coded words waiting for the framer (the derivative takes ``8N``, 16
+       words, section Output FIFO depth)
    * - framer descriptor FIFO
      - ``N + 1``, 2
      - up to ``N`` events being coded and one frame being written. A full
@@ -1588,6 +1598,9 @@ Floorplan
 
 Die and core
 ------------
+
+This section gives the outline of the chip with one engine. The derivative's
+is derived in section Floorplan at two engines.
 
 The core was sized so that standard cells and macros fill 56% of it at the
 floorplan, counting every flop at the size of its scan equivalent, because
@@ -2007,15 +2020,16 @@ Clock tree
 
 ``core_clk`` enters at the north pad and runs straight south down the trunk
 column (see Macro placement) to the middle of the core, where the tree fans
-out to each region. The tree must reach every register and the fourteen SRAM clock pins
-with an insertion delay of at most 3.5 ns and a skew of at most 0.6 ns at the
-slow corner. Insertion delay is measured from the outside pin of the
-``core_clk`` pad (``u_pad_core_clk/pad``). Clock gates sit at the root of each
-lane processor, each engine and the register bank, and the tree balances
-their gated branches against the ungated sinks. The divider flop is clocked
-from a leaf net of the core clock, the forwarded clock flop from a net higher
-up the same branch, and the ``out_div_clk`` network below the divider has
-trees of its own (see Output link).
+out to each region. The tree must reach every register and the fourteen SRAM
+clock pins of the chip with one engine (sixteen in the derivative, section
+Clock tree at two engines) with an insertion delay of at most 3.5 ns and a
+skew of at most 0.6 ns at the slow corner. Insertion delay is measured from
+the outside pin of the ``core_clk`` pad (``u_pad_core_clk/pad``). Clock gates
+sit at the root of each lane processor, each engine and the register bank, and
+the tree balances their gated branches against the ungated sinks. The divider
+flop is clocked from a leaf net of the core clock, the forwarded clock flop
+from a net higher up the same branch, and the ``out_div_clk`` network below
+the divider has trees of its own (see Output link).
 
 Revision 2 changes the clock tree stage in three ways:
 
@@ -2198,6 +2212,613 @@ the clock crossings and the two sets of review cases. The design review lists
 which run covers each finding.
 
 
+Derivative with two engines
+===========================
+
+The derivative is the chip of revision 3 built with ``NUM_ENGINES`` = 2, the
+configuration that the requirements planned. Pads, ports, package, modes,
+clocks, constraints and every target are those of the chip with one engine,
+and so is the function of revision 3, in which LANE_ENABLE resets to 0 and
+every lane reset stays asserted from ``rst_n`` until the first enable. Its
+sources are the revision 3 sources with the parameter set to 2 and one patch
+of its own, which deepens each engine's output FIFO to 16 words (section
+Output FIFO depth). ``make two-engines-sources`` applies the revision 3
+patches and then those of ``two_engines/`` to a copy in
+``build/two_engines/src``, and the one-engine sources stay as released. It is
+a new base layout in an outline of its own and is released as 3.0.
+
+.. list-table:: What differs from the chip with one engine
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - One engine (2.1)
+     - Two engines (3.0)
+   * - Sign-off level
+     - ``kumara``
+     - ``kumara_two_engines``
+   * - ID register
+     - ``0x4B530301``
+     - ``0x4B530302``
+   * - Clusters coded per event
+     - 8
+     - 16
+   * - Events per engine
+     - every event
+     - every other event, 682 cycles each
+   * - SRAM macros
+     - 8 (six two-port, two single-port)
+     - 9 (seven two-port, two single-port), 772,843 um2
+   * - SRAM clock pins
+     - 14
+     - 16
+   * - Clock gates
+     - 6
+     - 7
+   * - Cells in synthesis of the revision 3 sources
+     - 30,228 (5,975 flops)
+     - 43,115 (8,418 flops)
+   * - Engine input FIFO, output FIFO, descriptor FIFO
+     - 9, 4 and 2 entries
+     - 17, 16 and 3 entries
+   * - Largest frame
+     - 45 words
+     - 85 words
+
+Both cell counts come from synthesis of the revision 3 sources, at
+``NUM_ENGINES`` = 1 by ``make eco-synth`` and at 2 by ``make
+two-engines-synth``, so they compare like with like. The second engine costs
+10,727 cells, 1,941 flops and 172,563 um2 of cells before scan, and the
+larger output FIFOs another 2,160 cells and 502 flops.
+
+Engine alternation
+------------------
+
+The dispatcher's rotating counter alternates between the engines, so engine 0
+takes the first event that opens after reset and every other one after it, and
+engine 1 takes the rest. The counter advances once per opened event, when the
+event's descriptor goes to the framer, also for an event without clusters.
+The engine index in W1 is therefore the parity of the frame's position among
+the frames sent since reset, not the parity of its event number.
+
+The dispatcher does not look for a free engine. It gathers events in order and
+waits, before loading event ``n``, until the engine whose turn it is has an
+empty input FIFO and has finished its initialization. A slow engine thus holds
+back the next event even when the other engine is idle. An engine empties its
+input FIFO when it takes the end marker, 449 cycles into a 16-cluster event
+(see below), and is needed again 682 cycles after it took its last event, so
+at the event rate neither engine makes the dispatcher wait.
+
+A refused event (four events in flight) takes an event number but no table
+entry and no descriptor, so it does not move the counter. For example, if
+events 0 to 5 open and event 6 is refused because four events are in flight,
+then event 7 is the seventh frame and goes to engine 0 with one skipped event,
+and event 8 goes to engine 1. A window error never opens an event either. A
+lane that starts 70 cycles after the others on every event is counted as a
+window error each time (section Window and holdoff), and the other lanes keep
+opening one event every 341 cycles, so the engines keep alternating with the
+late lane absent.
+
+Each engine keeps its own place in the restart schedule. The dispatcher counts
+the events with clusters loaded into each engine, and each engine restarts its
+contexts after its own ``N``-th coded event. If every event has clusters, the
+restart marks fall on frames 0 and 1, then ``2N`` and ``2N + 1``, and so on.
+A write of NOW sets the request flag of both engines (PENDING [17:16]), and
+each engine takes its flag with the next event loaded into it. A receiver that
+loses a frame waits for the next mark of each engine, which takes at most
+``N`` frames with clusters of each engine, or ``2N`` frames (128 frames,
+328 us at the reset interval of 64) when every event has clusters.
+
+Frames at 16 clusters
+---------------------
+
+The dispatcher passes up to ``8 x NUM_ENGINES`` = 16 clusters of an event to
+its engine and cuts the rest in lane order, as with one engine. A frame has
+the three header words (W0, W1, W2), the payload, ``ceil(count/3)`` charge
+words and the CRC word. At 16 clusters that is 4 fixed words and 6 charge
+words.
+
+.. list-table:: Frame words at 16 clusters
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Case
+     - payload bits
+     - payload words
+     - frame words
+   * - largest event at 28 bins per cluster, 5 bits per bin
+     - 2,250
+     - 75
+     - 85
+   * - 28 bins per cluster at neutral probabilities (1 bit per bin)
+     - 458
+     - 16
+     - 26
+   * - largest event that lanes can deliver (358 bins), 1 bit per bin
+     - 368
+     - 13
+     - 23
+   * - output link capacity per event period
+     - 723
+     - 24.1
+     - 34.1
+
+The 28 bins per cluster of section Binarization are a bound on a single
+cluster. Within one event the position deltas of all clusters add up to at
+most 512 strips, so only one cluster can have a delta of 256 or more. A
+search over every placement of 16 clusters in four lanes of 128 strips (width
+5, the cheapest width with 11 bins, and the deltas that buy the most bins
+per strip) gives at most 358 bins per event, 22.4 per cluster, and 196 bins
+for 8 clusters. The budgets below still use the bound.
+
+The output queue holds 256 words, and the framer stops at 253. The largest
+frame and one more take 170 words, so the queue holds them with 83 to spare,
+as the rule of section Buffer depths asks. The frame length field (8 bits)
+holds 85.
+
+The output link sends one frame per event period, as with one engine, since
+the engines take turns on the events rather than adding events. It carries
+34.1 words in 341 cycles, which leaves 24.1 words, 723 bits, for the payload
+of a 16-cluster frame. That is 45 bits per cluster, or 1.6 bits per bin at 28
+bins per cluster and 2.0 bits per bin at 358 bins per event. At neutral
+probabilities a frame takes 26 of the 34 word slots. Events that code above
+those rates for long fill the output queue, and the overload handling of
+section Output link capacity takes over.
+
+Engine cycle budget at two engines
+----------------------------------
+
+Each engine takes one event in two, so it has ``2 x 341`` = 682 cycles for an
+event of up to 16 clusters. The count below follows the engine's RTL
+(``coder_engine``, ``binarizer``, ``arith_coder``, ``engine_update`` and
+``bit_packer``) from the cycle in which the binarizer takes the event's first
+cluster from the input FIFO, at 28 bins per cluster. It assumes that the
+output FIFO never fills (see the next section).
+
+.. list-table:: Engine cycles per event
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Step
+     - 16 clusters
+     - 8 clusters
+     - RTL
+   * - the binarizer loads the first cluster in the idle state
+     - 1
+     - 1
+     - ``binarizer``, ``load``
+   * - one bin per clock, each cluster loaded with the last bin of the one
+       before
+     - 448
+     - 224
+     - ``binarizer``, ``fifo_pop``
+   * - END operation, taken from the end marker
+     - 1
+     - 1
+     - state ``CODE``
+   * - drain until no bin is in S0 to S2
+     - 3
+     - 3
+     - state ``DRAIN``
+   * - update of contexts 0 to 31
+     - 32
+     - 32
+     - state ``UPDATE``
+   * - settle until the update's last write has been issued (S0 to S2 and
+       the two stages of ``engine_update``)
+     - 6
+     - 6
+     - state ``SETTLE``
+   * - total, until the next event's first cluster can be loaded
+     - 491 of 682
+     - 267 of 341
+     -
+
+The 43 cycles beside the bins are the same for any cluster count, so the
+plan's estimate of 491 cycles is exactly what the RTL takes, and 191 cycles
+(28%) are left. The coder's flush and the charge words leave during the drain
+and update. The engine's last word of the event (its last charge word) leaves
+16 cycles after the END operation, in cycle 465. A restart command adds one
+pass of 39 cycles (update and settle from the idle state), 530 of 682, so a
+restart request never costs an event with two engines either.
+
+The packer writes up to 30 bits per clock, so coding above one bit per bin
+costs no cycles until a run of outstanding bits is longer than a window can
+take. A real event of at most 358 bins takes 401 cycles.
+
+Output FIFO depth
+-----------------
+
+The framer writes one frame at a time in event order, so engine 1's words of
+event ``n+1`` wait in its output FIFO while frame ``n`` is open. The chip
+with one engine sizes that FIFO at ``4 x NUM_ENGINES`` words. The derivative
+takes ``8 x NUM_ENGINES`` = 16 words, by a patch of its own
+(``two_engines/output_fifo_depth.patch``), because the worst-case workload
+stalled both engines with 8.
+
+In steady state engine 1 takes its first cluster 341 cycles after engine 0
+took the first cluster of event ``n``. Engine 0's last word leaves in cycle
+465 of its event at 28 bins per cluster. The framer then spends 8 cycles
+before it takes the first word of engine 1 (the CRC wait, the CRC word, the
+W0 rewrite, the commit, the idle state and W1 and W2 of frame ``n+1``), in
+cycle 473. Engine 1 therefore codes for 132 cycles, 131 bins, while frame
+``n`` is open.
+
+Engine 1 can hold its coded bits in the output FIFO (30 bits a word), the
+packer's window (up to 29 bits) and the symbol FIFO, which the engine never
+lets take more than 8 records in flight. With 8 words that is about 260 bits
+and with 16 about 500. Once they are full, the engine issues no more bins
+until the framer takes its words.
+
+.. list-table:: Engine 1's output while frame n is open (131 bins)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Coding rate
+     - bits (words)
+     - stalls with 8 words
+     - stalls with 16 words
+   * - 1 bit per bin (neutral contexts)
+     - 131 (4.4)
+     - no
+     - no
+   * - 1.6 bits per bin (output link limit at 28 bins per cluster)
+     - 210 (7.0)
+     - no
+     - no
+   * - 2 bits per bin
+     - 262 (8.7)
+     - just
+     - no
+   * - 5 bits per bin (every context against its bins)
+     - 655 (21.8)
+     - after about 52 bins
+     - after about 100 bins
+
+16 clusters on 512 strips cannot all take 28 bins, since their position
+deltas share the strips. The most that an event can take is 358 bins, and
+then engine 0's last word leaves in cycle 375 and the overlap is 42 cycles.
+A context also moves by at most 32 steps an event, so contexts that the
+chip's own updates trained cannot stay far against the data. The worst case
+that reaches the pins is therefore a burst of dense events right after the
+host has written every context against the data.
+
+The testbench measures that case (``+test=overload``, with the stall probes
+of the extra bench of ``signoff/kumara_two_engines.toml``): events of 16
+clusters of width 5 spread over the strips, 336 bins each, at the trigger
+interval, from contexts written against the data. It counts for each engine
+the cycles in which the packer holds a word that the full output FIFO cannot
+take.
+
+.. list-table:: Worst-case workload, stall cycles per engine
+   :header-rows: 1
+   :widths: 28 12 12 16 16 16
+
+   * - Contexts against the data
+     - Events
+     - Longest frame
+     - 8 words (commit 3af6d27)
+     - 16 words (commit c99db62)
+     - Clusters per engine
+   * - 64 (about 2 bits per bin)
+     - 24
+     - 33 words
+     - 0 and 0
+     - 0 and 0
+     - 8.00
+   * - 8 (about 5 bits per bin)
+     - 16
+     - 66 words
+     - 44 and 44
+     - 0 and 0
+     - 8.00
+
+Even with 8 words a stall costs an engine at most the 132 cycles of the
+overlap (491 + 132 = 623 of 682 cycles), so the throughput held and no
+trigger was refused. The plan sizes the FIFO so that no engine stalls in
+that case, so the derivative takes 16 words. That costs 502 flops and
+47,352 um2 of cells at scan size (843,950 against 796,598 um2), which the
+outline includes. With 16 words the coder still waited 11 cycles for the
+packer's window in the densest run, which the FIFO depth does not change.
+
+Sizes and budgets at two engines
+--------------------------------
+
+Every statement of sections Sizes and budgets, Buffer depths and Output link
+capacity that depends on the engine count was checked at ``NUM_ENGINES`` = 2.
+
+.. list-table:: Statements checked at two engines
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Statement
+     - At two engines
+   * - engine cycles, 491 estimated of 682
+     - 491 in the RTL, see Engine cycle budget at two engines
+   * - a restart request never costs an event
+     - holds, 530 of 682 cycles
+   * - payload room of 24 words, 45 bits per cluster
+     - holds (24.1 words, 723 bits)
+   * - 458 bits and 26 word slots at neutral probabilities
+     - holds
+   * - initialization never delays the first event
+     - holds, both engines initialize at once in 256 cycles
+   * - event table of 4: records ready about 697 cycles after opening
+     - holds, since neither engine makes the dispatcher wait
+   * - engine input FIFO ``8N + 1``
+     - 17, one event of 16 clusters and its end marker
+   * - engine output FIFO ``4N``
+     - 16 by the derivative's patch, ``8N`` (Output FIFO depth)
+   * - descriptor FIFO ``N + 1``
+     - 3. When engine 0 takes event ``n+2``, frame ``n`` has been closed
+       for about 200 cycles, so at most frames ``n+1`` and ``n+2`` wait
+   * - output queue holds two largest frames
+     - holds, 170 of 253 words
+   * - frame length field holds the largest frame
+     - holds, 85 of 255
+
+No statement fails. The one figure that changes in substance is the cycle
+count, which was an estimate and is now the RTL's.
+
+Floorplan at two engines
+------------------------
+
+Die and core
+~~~~~~~~~~~~
+
+The outline follows the rule of the chip with one engine: standard cells,
+with every flop at the size of its scan equivalent, and macros fill 56% of the
+core, and the die adds 376 um on each side for the power ring and its
+clearance (56 um), the pad row (180 um), the bond pad (70 um) and the
+seal-ring margin (70 um).
+
+::
+
+   core = sqrt((cells at scan size + macro area) / 0.56)
+   die  = core + 2 x 376 um
+
+.. list-table:: Macro area with two engines
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 7
+     - 673,866
+   * - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 2
+     - 98,977
+   * - total
+     -
+     - 9
+     - 772,843
+
+The derivative's netlist at its RTL freeze (the first synthesis with the
+output FIFO patch) has 721,411 um2 of standard cells, and 843,950 um2 with
+its 8,418 flops counted at the size of their scan equivalents. The floorplan
+stage sizes the core from it on the site grid (0.48 x 3.78 um), and the die
+follows.
+
+::
+
+   core = sqrt((843,950 + 772,843) / 0.56) = 1,699.20 x 1,701.00 um
+   die  = 1,701.00 + 752 = 2,453 um, 6,017,209 um2
+
+The pads need 2,175 um as before, so the die stays core-limited. The outline
+was fixed at the RTL freeze in the derivative's layout settings
+(``two_engines/settings.tcl``): a die of 2,453.0 um and the core box 376.80
+374.22 2,076.00 2,075.22 um. The placement with the fixed outline is
+byte-identical to the one sized from the netlist, and ``make utilization``
+holds the floorplan to that outline and to 56% (55.94% at the freeze). The
+plan's 1,660 and 2,412 um rested on 770,000 um2 of cells, and the first
+synthesis without the patch asked for a 2,427 um die (runs record of the
+floorplan and trial placement).
+
+Macro rows
+~~~~~~~~~~
+
+The two engine memories sit flush with the north edge, ENG0
+(``gen_engine[0].u_ctxram``) in the north-west corner and ENG1
+(``gen_engine[1].u_ctxram``) in the north-east corner, both R0 with their
+pins down, where they face only the supply pads at the north end of the west
+and east edges. The engine band below them holds engine 0's logic under
+ENG0, engine 1's under ENG1 and the dispatcher and framer between. The bands
+in front of the signal pads, the lane pairs with their calibration memories
+and the back-to-back channel follow the chip with one engine, and the bands
+share the core height in proportion to the cell area of their units
+(engine 254.6 um, output 100.6 um, lanes 0 and 1 162.0 um, lanes 2 and 3
+162.0 um).
+
+Unlike the chip with one engine, L0, L1 and OUTQ do not stand in a west
+column. The trunk must run free of macros and halos from the ``core_clk`` pad
+down to the middle of the core, and that pad must stand between the engine
+memories (next section). A west column 120 um in from the core's edge reaches
+x = 1,239 um with its halo, across the trunk, so every two-port memory below
+the engines stands in one east column, 120 um in from the east edge, and the
+calibration memories take the west side of their bands.
+
+.. list-table:: Macro positions (lower left, die coordinates, um)
+   :header-rows: 1
+   :widths: 34 16 16 16
+
+   * - Macro
+     - Orientation
+     - x
+     - y
+   * - ENG0
+     - R0
+     - 376.80
+     - 1,938.25
+   * - ENG1
+     - R0
+     - 1,373.17
+     - 1,938.25
+   * - OUTQ
+     - R0
+     - 1,253.17
+     - 1,546.725
+   * - L0
+     - R0
+     - 1,253.17
+     - 1,309.12
+   * - CAL0
+     - R0
+     - 662.99
+     - 1,309.12
+   * - L1
+     - MX
+     - 1,253.17
+     - 1,010.155
+   * - L3
+     - R0
+     - 1,253.17
+     - 793.185
+   * - CAL1
+     - R0
+     - 756.53
+     - 793.185
+   * - L2
+     - MX
+     - 1,253.17
+     - 494.22
+
+::
+
+                 north: iovdd vdd test_mode core_clk rst_n scan_en vss iovss
+        +------------------------------------------------------------------+
+        |[ENG0 R0, pins down       ]   trunk    [ENG1 R0, pins down       ]|
+        |   engine 0 logic        dispatcher, framer       engine 1 logic   |
+        |                                 :   [OUTQ R0, pins down       ]   |
+        |          serializer, SPI, registers                               |
+        |   [CAL0 R0, pins down]          :   [L0 R0, pins down         ]   |
+    west|   lanes 0 and 1 logic                                             |east
+        |                                     [L1 MX, pins up           ]   |
+        |                    back-to-back channel                           |
+        |       [CAL1 R0, pins down]          [L3 R0, pins down         ]   |
+        |   lanes 2 and 3 logic                                             |
+        |                                     [L2 MX, pins up           ]   |
+        |   band: link 2 and 3 capture                                      |
+        +------------------------------------------------------------------+
+                             south: links 2 and 3
+
+North pads and trunk column
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The west, south and east pad rows of the larger die are spread evenly in the
+order of section Pads. The north row keeps the smallest pitch (85 um) with
+``core_clk`` over the trunk column, so that the four north signal pads face
+the gap between the engine memories and only supply pads face a memory. The
+gap between the memory bodies is ``core - 2 x 702.83`` = 293.5 um wide
+(x = 1,079.63 to 1,373.17 um), and 213.5 um between their halos.
+
+The pins of ``test_mode`` and ``scan_en`` stand 255 um apart, so all four
+fit between the bodies but not between the halos, which would take a core of
+about 1,741 um (51% utilization). The floorplan check therefore holds every
+signal pad's pin clear of the macro bodies within the band depth of its edge.
+A halo only keeps cells out, and the pad's wire still enters the core over
+it. The trunk column runs from x = 1,119.63 to 1,213.17 um, free of macros
+and halos down to the middle of the core, and the ``core_clk`` pad may stand
+from 1,164.63 to 1,193.17 um. The floorplan puts its centre at 1,179 um.
+
+.. list-table:: North pads as placed (centres, um)
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - Pad
+     - x
+     - Faces
+   * - iovdd
+     - 924
+     - ENG0
+   * - vdd
+     - 1,009
+     - ENG0
+   * - test_mode
+     - 1,094
+     - the gap, 14.4 um clear of ENG0's body, 25.6 um inside its halo
+   * - core_clk
+     - 1,179
+     - the trunk column
+   * - rst_n
+     - 1,264
+     - the gap
+   * - scan_en
+     - 1,349
+     - the gap, 24.2 um clear of ENG1's body, 15.8 um inside its halo
+   * - vss
+     - 1,434
+     - ENG1
+   * - iovss
+     - 1,519
+     - ENG1
+
+Clock tree at two engines
+-------------------------
+
+The tree reaches sixteen SRAM clock pins, A and B of the seven two-port
+memories and the clock of the two single-port ones, with the same targets:
+an insertion delay of at most 3.5 ns from the ``core_clk`` pad and a skew of
+at most 0.6 ns, each SRAM clock pin counted at its arrival plus its internal
+delay (section Skew rule). The second engine memory adds two pins and one
+clock gate, at the root of engine 1.
+
+The trunk runs from the north edge to the middle of the core, about 831 um
+at the estimated core against 741 um with one engine. With trunk buffers at
+most 400 um apart that takes four ``sg13g2_buf_16`` instead of three, about
+277 um apart. One more trunk stage (0.13 to 0.14 ns in the table of section
+Trunk) and branches about 11% longer should move the insertion delay from
+2.226 ns to about 2.5 ns at the slow corner (estimate).
+
+ENG0 and ENG1 stand at the top of the trunk. Their clock pins are on their
+lower edge, 137 um below the core's north edge, 336.7 um (B) and 366.1 um (A)
+east of each memory's west side, so about 420 to 460 um west and 510 to 550 um
+east of the trunk. They are tapped from the trunk's first buffers. There the
+clock arrives more than 1.5 ns ahead of the registers' mean (estimate), while
+each pin should arrive only its internal delay ahead (0.80 ns for B, 0.84 ns
+for A), so their branches take the trim buffers that the flow adds one pin at
+a time after the register tree. The clock report lists all sixteen pins with
+their arrival, internal delay and sum.
+
+Scan at two engines
+-------------------
+
+The six chains keep their pins (section Test mode of the interface
+specification) and rules: falling-edge flops first or behind a lockup latch,
+a lockup latch at every change of clock domain, no chain ending on a
+synchronizer's first stage, the six output registers and the forwarded clock
+flop outside the chains, and stitching by location after global placement.
+Of the 7,916 flops of the first synthesis, 7,909 go into the chains, five
+chains of 1,318 flops and one of 1,319 if stitching balances them exactly. A
+load then takes 1,319 shift cycles, about 53 us at 25 MHz.
+
+Power and spares at two engines
+-------------------------------
+
+The grid, ring and feeds are those of the chip with one engine over the
+larger core: Metal1 rails, Metal5 straps across the SRAMs' supply pins,
+TopMetal1 straps and the ring on TopMetal1 and TopMetal2, fed by the four
+core supply pads. Static IR drop must stay within 3% on each rail. The chip
+with one engine showed 0.22% on VDD. About a third more current over a grid
+about 11% longer puts the derivative near 0.35% (estimate), which the
+sign-off check measures.
+
+The decaps follow the same order and aim at 1 nF between VDD and VSS. The
+core with one engine held 936 pF, 6% short. The derivative's core is 24%
+larger at the same utilization, so the same fill of gaps should give about
+1,160 pF (estimate) and meet the aim. The second engine also raises the
+switched capacitance, in proportion to cell area by about a third to about
+126 pF per cycle, so 1 nF is then about eight times it rather than ten.
+
+Spare groups stand on the same 200 um grid from 100 um inside the core's
+lower left corner. A core of 1,674 um holds the same 8 x 8 points, and the
+number of groups outside the macros and halos comes from the floorplan run.
+
+
 Status
 ======
 
@@ -2233,8 +2854,9 @@ core box from (375.84, 374.22) to (1877.76, 1874.88) um. It was changed after
 the freeze, within that outline, for the review of the one-engine design.
 
 Still estimates: the fast-corner SRAM windows (the kit ships its fast SRAM
-view at -55 C only), and the figures for two and three engines in Sizes and
-budgets.
+view at -55 C only), and the figures for three engines in Sizes and budgets.
+The derivative with two engines has not been laid out yet, so its floorplan,
+clock and power figures are estimates from its first synthesis.
 
 Release 1.0 is commit a6a832d, whose release run of the sign-off command
 passed with the same figures (run record Release 1.0).
