@@ -189,7 +189,7 @@ proc mean_register_arrival {} {
 
 # divider
 # Both flops join the last trunk buffer's net, then move together to a leaf net whose driver is
-# less than 0.6 ns ahead of the registers' mean arrival. Sharing one leaf keeps the output link's
+# less than divider_leaf_lead ahead of the registers' mean arrival. Sharing one leaf keeps the output link's
 # data and forwarded clock on a common clock path. The leaf must keep a fanout of 8 or less with
 # both on it, because the fanout limit binds clock nets too.
 set trunk_net [[[$block findInst [lindex $trunk_buffers end]] findITerm X] getNet]
@@ -218,7 +218,11 @@ proc falling_clock_arrival {register} {
   error "no falling clock edge reaches $name"
 }
 
-set leaf_arrival [expr {[mean_register_arrival] - 0.6}]
+# The derivative's settings may hold the leaf closer to the mean, since its tree spreads more.
+if {![info exists divider_leaf_lead]} {
+  set divider_leaf_lead 0.6
+}
+set leaf_arrival [expr {[mean_register_arrival] - $divider_leaf_lead}]
 lassign [[$divider_clock getInst] getLocation] divider_x divider_y
 set best ""
 foreach candidate [free_tree_nets] {
