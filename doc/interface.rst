@@ -860,7 +860,7 @@ differences:
      - 85 words
    * - scan chains
      - 994 or 995 flops
-     - about 1,318 flops, from the derivative's build
+     - 1,401 or 1,402 flops
 
 Engines and frames
 ------------------
@@ -927,10 +927,10 @@ Timing and test
 The targets at the pins are those of this document. The derivative is a
 layout of its own, so its figures as built come from its own sign-off. The
 six scan chains keep their pins and rules (section Test mode). They are
-stitched by location in the derivative's layout and hold about 1,318 flops
-each, so one load takes about 1,319 shift cycles. The scan chain list of the
-derivative's build gives the exact lengths, and the latency of a chain is its
-flop count less one as above.
+stitched by location in the derivative's layout, five of 1,402 flops and one
+of 1,401, so one load takes 1,402 shift cycles. The scan chain list of the
+derivative's build gives each chain's flops in order, and the latency of a
+chain is its flop count less one as above.
 
 
 Revisions

@@ -2767,22 +2767,41 @@ at most 0.6 ns, each SRAM clock pin counted at its arrival plus its internal
 delay (section Skew rule). The second engine memory adds two pins and one
 clock gate, at the root of engine 1.
 
-The trunk runs from the north edge to the middle of the core, about 831 um
-at the estimated core against 741 um with one engine. With trunk buffers at
-most 400 um apart that takes four ``sg13g2_buf_16`` instead of three, about
-277 um apart. One more trunk stage (0.13 to 0.14 ns in the table of section
-Trunk) and branches about 11% longer should move the insertion delay from
-2.226 ns to about 2.5 ns at the slow corner (estimate).
+The trunk runs from the north edge down to the middle of the core at
+x = 1,179 um, through four ``sg13g2_buf_16`` about 280 um apart (three with
+one engine). ENG0 and ENG1 stand at the top of the trunk, with their clock
+pins on their lower edge, and take the trim buffers that the flow adds one
+pin at a time after the register tree, as every other memory does.
 
-ENG0 and ENG1 stand at the top of the trunk. Their clock pins are on their
-lower edge, 137 um below the core's north edge, 336.7 um (B) and 366.1 um (A)
-east of each memory's west side, so about 420 to 460 um west and 510 to 550 um
-east of the trunk. They are tapped from the trunk's first buffers. There the
-clock arrives more than 1.5 ns ahead of the registers' mean (estimate), while
-each pin should arrive only its internal delay ahead (0.80 ns for B, 0.84 ns
-for A), so their branches take the trim buffers that the flow adds one pin at
-a time after the register tree. The clock report lists all sixteen pins with
-their arrival, internal delay and sum.
+The divider and the forwarded clock flop share a leaf of the tree (section
+Trunk). With one engine that leaf may lead the registers' mean arrival by up
+to 0.6 ns. On the derivative that bound picked a net that led the mean by
+0.47 ns once routed, and the divider alone set the skew at 0.625 ns, so the
+derivative's settings hold the leaf within 0.3 ns of the mean.
+
+.. list-table:: Core clock at the slow corner after routing (layout's own
+   extraction, ``make two-engines-backend``)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Two engines
+     - One engine (2.0)
+   * - insertion delay from the pad
+     - 2.381 ns
+     - 2.226 ns
+   * - skew over registers and memory pins
+     - 0.474 ns
+     - 0.264 ns
+   * - registers: earliest, mean, latest
+     - 2.204, 2.521, 2.676 ns
+     - 2.259, 2.390, 2.523 ns
+   * - memory pins, arrival plus internal delay
+     - 2.444 to 2.678 ns (16 pins)
+     - 14 pins
+
+Sign-off's parasitics give the figures of record, in the clock report of the
+derivative's run.
 
 Scan at two engines
 -------------------
@@ -2792,9 +2811,9 @@ specification) and rules: falling-edge flops first or behind a lockup latch,
 a lockup latch at every change of clock domain, no chain ending on a
 synchronizer's first stage, the six output registers and the forwarded clock
 flop outside the chains, and stitching by location after global placement.
-Of the 7,916 flops of the first synthesis, 7,909 go into the chains, five
-chains of 1,318 flops and one of 1,319 if stitching balances them exactly. A
-load then takes 1,319 shift cycles, about 53 us at 25 MHz.
+Of the 8,418 flops, 8,411 go into five chains of 1,402 flops and one of
+1,401, with 15 lockup latches. A load takes 1,402 shift cycles, about 56 us
+at 25 MHz.
 
 Power and spares at two engines
 -------------------------------
@@ -2802,21 +2821,19 @@ Power and spares at two engines
 The grid, ring and feeds are those of the chip with one engine over the
 larger core: Metal1 rails, Metal5 straps across the SRAMs' supply pins,
 TopMetal1 straps and the ring on TopMetal1 and TopMetal2, fed by the four
-core supply pads. Static IR drop must stay within 3% on each rail. The chip
-with one engine showed 0.22% on VDD. About a third more current over a grid
-about 11% longer puts the derivative near 0.35% (estimate), which the
-sign-off check measures.
+core supply pads. Static IR drop must stay within 3% on each rail, and the
+sign-off check measures it. The chip with one engine showed 0.22% on VDD.
 
 The decaps follow the same order and aim at 1 nF between VDD and VSS. The
-core with one engine held 936 pF, 6% short. The derivative's core is 24%
-larger at the same utilization, so the same fill of gaps should give about
-1,160 pF (estimate) and meet the aim. The second engine also raises the
-switched capacitance, in proportion to cell area by about a third to about
-126 pF per cycle, so 1 nF is then about eight times it rather than ten.
+core with one engine held 936 pF, 6% short. The derivative's core is 28%
+larger at the same utilization, and its decaps add up to 1,486 pF, which
+meets the aim. The second engine also raises the switched capacitance by
+about a third, so 1 nF is about eight times the charge switched each cycle
+rather than ten.
 
 Spare groups stand on the same 200 um grid from 100 um inside the core's
-lower left corner. A core of 1,674 um holds the same 8 x 8 points, and the
-number of groups outside the macros and halos comes from the floorplan run.
+lower left corner. The larger core holds 36 groups outside the macros and
+halos, 360 cells and 6,205 um2.
 
 
 Status

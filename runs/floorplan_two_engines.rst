@@ -85,9 +85,9 @@ The floorplan sizes a square core from the netlist at 56%: 796,598 um2 of
 standard cells (7,916 flops counted at their scan size) and 772,843 um2 of
 macros ask for 1,674.24 x 1,674.54 um on the site grid. The pads and seal
 ring add 376 um on each side, and the die is 2,427.0 um square
-(5,890,329 um2), core-limited (the pads alone need 2,175 um). That outline is
-fixed at the derivative's RTL freeze in its settings. A second run with the
-fixed outline gave a byte-identical placed DEF.
+(5,890,329 um2), core-limited (the pads alone need 2,175 um). That outline was
+fixed in the settings at commit d681458, and a second run with it gave a
+byte-identical placed DEF. The output FIFO patch then replaced it (below).
 
 .. code-block:: text
 
@@ -128,3 +128,53 @@ groups (280 cells, 4,826 um2) were placed on the released grid.
 
 Not checked here: the clock tree, routing and sign-off of this placement,
 which the full pass covers.
+
+After the output FIFO patch
+---------------------------
+
+The worst-case workload stalled both engines on a full 8-word output FIFO
+(specification, section Output FIFO depth), so the derivative's patch deepens
+it to 16 words before the RTL freeze. ``make two-engines-layout`` at commit
+c99db62, first with no outline in the settings and then with the outline that
+run asked for, gave byte-identical placed DEFs. That outline is the one fixed
+at the RTL freeze.
+
+.. code-block:: text
+
+   die_um 2453.00 x 2453.00 (core-limited)
+   core_um 1699.20 x 1701.00 at 376.80 374.22
+   cell_area_um2 843950 (8418 flops at scan size)
+   macro_area_um2 772843
+   utilization 0.5594
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 8-word FIFO (d681458)
+     - 16-word FIFO (c99db62)
+   * - cells (sign-off count)
+     - 40,955
+     - 43,115
+   * - cells at scan size (um2)
+     - 796,598
+     - 843,950
+   * - die (um)
+     - 2,427.0
+     - 2,453.0
+   * - core (um)
+     - 1,674.24 x 1,674.54
+     - 1,699.20 x 1,701.00
+   * - placed setup WNS, core clock (ns)
+     - +0.860
+     - +0.516
+   * - placed setup WNS, output link (ns)
+     - -0.295
+     - -0.294
+
+The wider core moves the trunk column to x 1,119.63 to 1,213.17 um and the
+``core_clk`` pad to 1,179 um, and the memory gap to 293.5 um between bodies.
+The core clock keeps +0.516 ns at placement (worst endpoint
+``u_store2.b_rdata[10]``), and the output link's -0.294 ns is 3.9% of the
+period, as before. No path asks for a change of the RTL, so the RTL is frozen
+here.
