@@ -2521,6 +2521,24 @@ that case, so the derivative takes 16 words. That costs 502 flops and
 outline includes. With 16 words the coder still waited 11 cycles for the
 packer's window in the densest run, which the FIFO depth does not change.
 
+Overload at two engines
+-----------------------
+
+A trigger is refused once the output queue has filled and the engines,
+the dispatcher and then the event table have backed up behind it (section
+Output link capacity). With two engines the pins cannot fill the queue.
+The output link drains 34.1 words per event period and the queue holds 253
+words. A frame longer than that needs contexts far against the data, and
+each context moves by at most 32 steps an event, so the chip's own updates
+bring a context back toward the data within a few events of its engine.
+Steady traffic codes near one bit per bin, about 23 words an event. The
+densest burst that the bench could make (``+test=overload``: 16 clusters and
+336 bins an event right after the host wrote every context at 8 against the
+data) gave frames of up to 66 words and filled the queue to 112 words, with
+no trigger refused. The refusal itself is the chip's logic of one engine,
+which ``make overload`` exercises with the serializer held inside the design
+on the released sources. It is not run on the derivative's sources.
+
 Sizes and budgets at two engines
 --------------------------------
 
