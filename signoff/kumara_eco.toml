@@ -1,4 +1,7 @@
 include = "signoff/kumara.limits.toml"
+# Gate-level runs of the restart cases take up to 20 minutes when several sign-off runs share
+# the machine, so every tool gets twice its usual time.
+patience = 2
 design = "eco/design.json"
 
 [files]

@@ -1,4 +1,7 @@
 include = "signoff/kumara_two_engines.limits.toml"
+# The derivative's restart cases send twice the traffic of the chip with one engine over a
+# larger netlist, so every tool gets three times its usual time.
+patience = 3
 design = "two_engines/design.json"
 
 [files]
