@@ -414,3 +414,53 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 677,717
      - release_2_1.rst, eco_2_1.rst
+   * - two-engine derivative, first synthesis
+     - 753ea06
+     - synthesis (40,955 cells)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 681,376
+     - first_synthesis_two_engines.rst
+   * - derivative floorplan and trial placement, 8-word output FIFO
+     - d681458
+     - detailed placement, die 2,427 um
+     - -0.295 (forwarded)
+     - -1.719
+     - -0.550
+     - 0.0985
+     - n/a
+     - 796,598 (scan size)
+     - floorplan_two_engines.rst
+   * - derivative with 16-word output FIFO, outline fixed at RTL freeze
+     - c99db62
+     - detailed placement, die 2,453 um
+     - -0.294 (forwarded)
+     - -1.712
+     - -0.553
+     - n/a
+     - n/a
+     - 843,950 (scan size)
+     - floorplan_two_engines.rst
+   * - derivative, first backend pass (layout's own timing)
+     - c99db62
+     - GDS; skew 0.625 ns over the 0.6 ns target, divider on an early branch
+     - +0.520
+     - 0
+     - -0.040
+     - 0
+     - n/a
+     - n/a
+     - full_pass_two_engines.rst
+   * - derivative, first full pass
+     - fa02fcc (layout of 1b363de)
+     - ``signoff run`` SIGNOFF FAIL (28 passed; gatesim time-outs on the final netlist, no record row), every project script passed
+     - +0.587
+     - 0
+     - +0.046
+     - 0
+     - 0 markers
+     - 957,610
+     - full_pass_two_engines.rst
