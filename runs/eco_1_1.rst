@@ -1,5 +1,5 @@
 Release 1.1: the restart change as an ECO on the 1.0 layout
-=========================================================
+===========================================================
 
 Revision 1 (RESTART register, ID revision field) was built as a functional
 ECO on the routed database of release 1.0. ``make eco`` applies the patches

@@ -1,5 +1,5 @@
 Release 2.1: the revision 3 change as a metal-only ECO on the 2.0 layout
-======================================================================
+========================================================================
 
 Revision 3 resets LANE_ENABLE to 0, holds every lane reset asserted from
 ``rst_n`` until the first enable, and reads revision 3 in ID. The sources of
