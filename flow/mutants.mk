@@ -92,13 +92,14 @@ mutant-tests: $(MUTANT_CELLS)
 # differ, or the proof says nothing.
 PROOF_DIR    := $(BUILD)/mutant_proof
 PROOF_MODULE := dispatcher
+PROOF_SOURCES ?= rtl
 
 include tools/mutant_proof.mk
 
 # $(call proof_mutant,NAME,PATCH) patches a copy of the module and lowers it to gates.
 define proof_mutant
 mkdir -p $(PROOF_DIR)/$(1)/rtl
-cp rtl/$(PROOF_MODULE).sv $(PROOF_DIR)/$(1)/rtl/
+cp $(PROOF_SOURCES)/$(PROOF_MODULE).sv $(PROOF_DIR)/$(1)/rtl/
 patch -s -d $(PROOF_DIR)/$(1) -p1 < $(2)
 $(call proof_lower,$(PROOF_DIR)/$(1)/rtl/$(PROOF_MODULE).sv,$(PROOF_DIR)/in/$(1).v) || { tail -n 20 $(PROOF_DIR)/in/$(1).v.log; exit 1; }
 $(call proof_job,$(1))
@@ -109,7 +110,7 @@ endef
 mutant-proof:
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)/in
-	$(call proof_ref,rtl/$(PROOF_MODULE).sv,$(PROOF_DIR)/in/original.v) > $(PROOF_DIR)/ref.log 2>&1 || { tail -n 20 $(PROOF_DIR)/ref.log; exit 1; }
+	$(call proof_ref,$(PROOF_SOURCES)/$(PROOF_MODULE).sv,$(PROOF_DIR)/in/original.v) > $(PROOF_DIR)/ref.log 2>&1 || { tail -n 20 $(PROOF_DIR)/ref.log; exit 1; }
 	$(call proof_mutant,mutant_97,tests/mutants/mutant_97.patch)
 	$(call proof_mutant,stuck_at_0,tests/cases/mutant_proof_stuck_at_0.patch)
 

@@ -233,3 +233,43 @@ compared only side by side. Run one after the other with four runs at a
 time, the previous testbench on 70b9f0b took 44.8 and 46.4 s, and this one
 on 3bef36d 38.1 and 39.8 s. Under such load the total comes close to the
 40 s that the testbench must stay under.
+
+Mutation run on the two-engine derivative
+-----------------------------------------
+
+The first full pass of the derivative (``signoff run
+signoff/kumara_two_engines.toml`` at commit fa02fcc) drew its mutants from
+the derivative's sources. 26 of 30 were killed overall and 18 of 20 in the
+control logic, within the bars, so ``mutants`` passed. Six survived.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - No.
+     - mutant
+     - verdict
+   * - 5, 14, 23, 24
+     - the serializer's ``remaining - 1`` with bit 1 inverted, a clock gate's
+       ``scan_en`` at 0, ``u_lfifo3``'s write pointer synchronizer without
+       reset, a clock mux input at 0
+     - the survivors of the chip with one engine in the same modules, which
+       the derivative does not change. ``make mutant-tests`` kills each on
+       the released sources, and has not been run on the derivative's copy.
+   * - 99
+     - engine 1's input FIFO writes its storage in every cycle
+       (``push && !full`` at 1)
+     - not proved. The write lands on the slot after the last entry and is
+       overwritten by the next push, so it matters only when the FIFO is
+       full, which needs 16 clusters and the end marker loaded before the
+       engine takes the first. No test was written for it.
+   * - 109
+     - the dispatcher takes an engine as ready with its output still valid
+       (``!out_valid`` at 1 in ``engine_ready``)
+     - proved equivalent. It is the same term as control survivor 97 of the
+       chip with one engine, read only while gathering waits for an engine,
+       when ``out_valid`` is low. ``make two-engines-mutant-proof`` proves the
+       derivative's dispatcher with the term tied high equal to its own at
+       ``NUM_ENGINES`` = 2 (exit 0, 353 registers), and finds the term tied
+       low different (exit 1). The sign-off command does not count the
+       proof.
