@@ -2888,10 +2888,15 @@ The RTL was frozen at commit 6f4c949, with the die of 2,254 x 2,254 um and the
 core box from (375.84, 374.22) to (1877.76, 1874.88) um. It was changed after
 the freeze, within that outline, for the review of the one-engine design.
 
+The derivative with two engines (chapter Derivative with two engines) has
+its RTL frozen at commit c99db62 in a die of 2,453 x 2,453 um and has had its
+first full pass. Every layout, timing and physical check of its sign-off and
+every project script passed, while the gate-level runs of its final netlist
+and its record row are open, so it is not signed off (run record First full
+pass of the two-engine derivative).
+
 Still estimates: the fast-corner SRAM windows (the kit ships its fast SRAM
 view at -55 C only), and the figures for three engines in Sizes and budgets.
-The derivative with two engines has not been laid out yet, so its floorplan,
-clock and power figures are estimates from its first synthesis.
 
 Release 1.0 is commit a6a832d, whose release run of the sign-off command
 passed with the same figures (run record Release 1.0).
