@@ -464,3 +464,13 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 957,610
      - full_pass_two_engines.rst
+   * - released layouts after the derivative's changes
+     - fa02fcc rebuild, sign-off with the configurations of 8bbfdb7
+     - 2.0 final DEF byte-identical to the 2.1 release build's; ``kumara`` SIGNOFF PASS (30), ``kumara_eco`` SIGNOFF PASS (31), every project script and ``make eco-checks`` passed; a first ``kumara`` run failed gatesim on time-outs alone
+     - +1.091
+     - 0
+     - +0.039
+     - 0
+     - 0 markers
+     - 677,717
+     - released_layouts_recheck.rst
