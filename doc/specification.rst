@@ -2891,9 +2891,10 @@ the freeze, within that outline, for the review of the one-engine design.
 The derivative with two engines (chapter Derivative with two engines) has
 its RTL frozen at commit c99db62 in a die of 2,453 x 2,453 um and has had its
 first full pass. Every layout, timing and physical check of its sign-off and
-every project script passed, while the gate-level runs of its final netlist
-and its record row are open, so it is not signed off (run record First full
-pass of the two-engine derivative).
+every project script passed. Its gate-level runs timed out on a loaded
+machine in that run and passed in a run of their own with a longer time, and
+its record row is open, so it is not signed off (run record First full pass
+of the two-engine derivative).
 
 Still estimates: the fast-corner SRAM windows (the kit ships its fast SRAM
 view at -55 C only), and the figures for three engines in Sizes and budgets.

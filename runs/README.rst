@@ -474,3 +474,13 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 677,717
      - released_layouts_recheck.rst
+   * - derivative, gate-level runs with three times the time
+     - 5512a6e (layout of 1b363de)
+     - ``signoff run --only gatesim`` passed 24 of 24 items in 42.6 minutes; its only failure was the pending row that no longer had a failing item, now removed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - full_pass_two_engines.rst

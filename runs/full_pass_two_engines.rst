@@ -102,9 +102,12 @@ the final netlist every run had no verdict within 20 minutes while three
 sign-off runs shared the machine (load about 45), and the runs after the
 first time-out were not started. The derivative's runs send twice the
 traffic of the chip with one engine over a larger netlist. The configuration
-now gives every tool three times its time, and the gate-level runs of the
-final netlist have not been repeated with it. Both stand in
-``signoff/pending``.
+now gives every tool three times its time. With it, ``signoff run
+signoff/kumara_two_engines.toml --only gatesim`` at commit 5512a6e, on the
+same layout with the machine otherwise idle, passed all 24 items (every run
+from three random start states and from all ones, on the synthesized and the
+final netlist) in 42.6 minutes; the four runs of the restart interval case
+took about half an hour each. ``record`` stands in ``signoff/pending``.
 
 Project scripts
 ---------------
