@@ -95,3 +95,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_sustained_clusters_per_engine"
 min = 8
+
+# outline fixed at the derivative's RTL freeze: a square die of 2,453 um from the 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6017209
