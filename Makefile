@@ -82,20 +82,44 @@ signoff-design:
 # that it does not. Every one runs, and make fails if any of them fails.
 OWN_CHECKS := clock-report hold-share utilization scan-flush scan-polarity xprop check-pads
 
-signoff: synth layout backend eco two-engines
+# The levels run in two lanes side by side, the released chip and its ECO in one and the derivative
+# in the other, so that no more than two sign-off runs share the machine. Each lane writes its log
+# under $(SIGNOFF_LOGS) and prints it when it ends.
+SIGNOFF_LOGS := $(BUILD)/signoff/lanes
+SIGNOFF_LANES ?= 2
+
+.PHONY: signoff-released signoff-derivative
+
+signoff:
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
-	$(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks || status=1; \
-	$(SIGNOFF) run $(TWO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory two-engines-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_LANES) signoff-released signoff-derivative || status=1; \
 	$(MAKE) --no-print-directory lane-reset-check || status=1; \
 	exit $$status
 
-# the same, writing the main figures into runs/signoff.csv
+signoff-released:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	{ $(MAKE) --no-print-directory -j1 synth layout backend eco || status=1; \
+	  $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -j1 $$check || status=1; done; \
+	  $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -j1 eco-checks || status=1; \
+	  echo "released lane: exit $$status"; } > $(SIGNOFF_LOGS)/released.log 2>&1; \
+	cat $(SIGNOFF_LOGS)/released.log; exit $$status
+
+signoff-derivative:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	{ $(MAKE) --no-print-directory -j1 two-engines || status=1; \
+	  $(SIGNOFF) run $(TWO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	  $(MAKE) --no-print-directory -j1 two-engines-checks || status=1; \
+	  echo "derivative lane: exit $$status"; } > $(SIGNOFF_LOGS)/derivative.log 2>&1; \
+	cat $(SIGNOFF_LOGS)/derivative.log; exit $$status
+
+# the same, writing the main figures into runs/signoff.csv, one lane after the other so that
+# no two runs write the file at once
 signoff-record:
-	$(MAKE) signoff SIGNOFF_FLAGS=--record
+	$(MAKE) signoff SIGNOFF_FLAGS=--record SIGNOFF_LANES=1
 
 # continuous integration: the function checks on the RTL (testbench, coverage, mutants) and the bench
 # of the ECO's patched copy, the lane reset check of both patched copies, the tests of the released survivors and the proof of the dispatcher
