@@ -27,9 +27,13 @@ the output link come from the sign-off runs of release 2.0 and name them.
 They hold for 2.1 too, because its ECO moved no cell and changed no wire of
 those paths, and the sign-off run of 2.1 gives the same worst figures
 (section Revision 3). Kumara-SCC flat timing and Kumara-SCC clock report
-were generated from the release build of 2.1. Sections that name the run of
-commit 6adb454 or a6a832d give figures of release 1.0 that later revisions
-did not change in kind, such as the pad ring, the supplies and the bonding.
+were generated from the release build of 2.1. The die, pad ring, supplies
+and bonding have not changed since release 1.0.
+
+Section Derivative with two engines covers release 3.0, the chip with two
+coder engines in a larger die of its own, which is not signed off yet. Its
+package, pad order, bonding table and supplies are those of the chip with
+one engine.
 
 Release 1.1 (revision 1, commit 0c6e195) changed the chip only by the RESTART
 register and the revision field of ID, made as an ECO on the routed layout
@@ -111,9 +115,10 @@ ground of the chip and must be soldered to the board's ground.
 
 All eight supply leads must be connected: VDD on leads 2, 25, 45 and 58, and
 IOVDD on leads 1, 17, 46 and 59. The four VDD pads feed the core ring, and
-the static IR drop of the specification was computed with all four as the
-only sources (0.22% on VDD and 0.20% on VSS in this run). The four IOVDD
-pads feed the pad ring from every edge.
+sign-off computes the static IR drop with all four as the only sources. In
+``make signoff`` of the release 2.1 build (commit 2f3cbeb) it was 0.26%
+(3.15 mV) on VDD and 0.21% (2.54 mV) on VSS. The four IOVDD pads feed the
+pad ring from every edge.
 
 Signals swing between IOVSS and IOVDD. The input pads (``sg13g2_IOPadIn``)
 contain only clamp diodes and a level shifter, with no pull resistor.
@@ -494,8 +499,9 @@ read the macros itself.
 
 ``make scan-flush`` simulates shifting through every chain on the placed
 netlist and must fail in exactly one chain on a copy in which that chain is
-cut. In the run of commit 6adb454 it passed on all six chains over 5,000
-shift cycles, and the cut copy failed in chain 2 alone. The shift mode
+cut. In ``make signoff`` of the release 2.0 build (commit f3ef65a) it
+passed on all six chains over 5,010 shift cycles, and the cut copy failed in
+chain 2 alone (run record Release 2.0). The shift mode
 (``constraints/kumara_shift.sdc``) times shift and capture paths between
 all domains at 25 MHz, and sign-off and the flat timing pass it at every
 corner. No test patterns have been generated, and no capture cycle has been
@@ -505,22 +511,26 @@ simulated.
 Views
 =====
 
-``make handoff`` builds the hand-off views of the routed chip into
-``build/handoff/``. The target depends on the layout targets, so a clean
-checkout first runs synthesis and the whole layout flow. Every view is made
-from the final routed database (``build/pnr/final.odb`` and the DEF written
-with it), and ``tools/README.rst`` names the tool that makes each one. The
-views are build output and are not committed.
+``make handoff`` builds the hand-off views of both released layouts: those of
+release 2.0 in ``build/handoff/`` from ``build/pnr``, and those of release 2.1
+in ``build/handoff_eco/`` from the ECO layout in ``build/eco/pnr``. The views
+handed over for 2.1 are those of ``build/handoff_eco/``. The target depends on
+the layout targets, so a clean checkout first runs synthesis, the whole
+layout flow and the ECO. Every view is made from a final routed database
+(``final.odb`` and the DEF written with it), and ``tools/README.rst`` names
+the tool that makes each one. The views are build output and are not
+committed.
 
-An ECO layout gets the same views from ``make handoff-views`` with
-``HANDOFF_LAYOUT``, ``HANDOFF_CONFIG`` and ``HANDOFF_DIR`` of its own. It reads
-the layout folder as it stands, with the same file names as ``build/pnr``
+Both sets come from one rule, ``make handoff-views``, which takes
+``HANDOFF_LAYOUT``, ``HANDOFF_CONFIG`` and ``HANDOFF_DIR``. It reads the
+layout folder as it stands, with the file names of ``build/pnr``
 (``final.odb``, ``final.def``, ``final.v``, ``final_power.v``,
 ``kumara_chip.gds`` and ``final.spef``). A missing file fails the target, and
-so does a configuration whose ``def`` names another layout. Release 1.1 used
-it as ``make handoff-eco``, which left the tree with the ECO configuration.
+so does a configuration whose ``def`` names another layout. The derivative
+with two engines gets the same views and checks from ``make
+two-engines-handoff`` (section Derivative with two engines).
 
-.. list-table:: Hand-off views in ``build/handoff/``
+.. list-table:: Hand-off views of one layout
    :header-rows: 1
    :widths: 16 22 34 28
 
@@ -530,18 +540,18 @@ it as ``make handoff-eco``, which left the tree with the ECO configuration.
      - Check
    * - GDS with seal ring and fill
      - ``kumara_chip.gds``
-     - A copy of ``build/pnr/kumara_chip.gds`` from ``make gds``, the file
-       that sign-off judges.
-     - Sign-off's DRC and LVS in the run of commit 6adb454. The copy was
-       compared with that file by ``cmp``. The stricter antenna check
-       (``make antenna-strict`` at commit c80d3bb) found no marker on the
-       release build's GDS.
+     - A copy of the layout folder's ``kumara_chip.gds``, the file that
+       sign-off judges.
+     - Sign-off's DRC and LVS on both layouts in ``make signoff`` of the
+       release 2.1 build (commit 2f3cbeb). ``make antenna-strict`` found no
+       marker on the 2.0 GDS in the release run of 2.0 and on the 2.1 GDS in
+       that of 2.1.
    * - LEF abstract
      - ``kumara_chip.lef``
-     - The 2,254 um die is blocked on every layer that the layout uses, and
-       each port's shape is cut out of the blockage on its own layer. The 43
-       signal ports stand on Metal5 of their bond pads, and the four supplies
-       on TopMetal2 of theirs, with 16 shapes in all.
+     - The die (2,254 um square) is blocked on every layer that the layout
+       uses, and each port's shape is cut out of the blockage on its own
+       layer. The 43 signal ports stand on Metal5 of their bond pads, and the
+       four supplies on TopMetal2 of theirs, with 16 shapes.
      - ``scripts/check_abstract.py`` against the ports of the final DEF:
        outline, names, shapes with their layer, direction and use, and no
        blockage over a pin. It must fail on the three faulty cases in
@@ -550,19 +560,20 @@ it as ``make handoff-eco``, which left the tree with the ECO configuration.
      - ``kumara_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
      - The functional mode, written in one layout session for each corner
        from the routed database with that corner's SPEF. The constraints
-       are ``constraints/kumara_func.sdc`` with its ``set_driving_cell``
-       line taken out at build time (``build/handoff/work/timing_model.sdc``),
-       and the session moves the divided clock onto the output registers
-       (section Timing models of the output link).
+       are ``constraints/kumara_func.sdc`` without its ``set_driving_cell``
+       line (``work/timing_model.sdc``), and the session moves the divided
+       clock onto the output registers (section Timing models of the output
+       link).
      - Read back by OpenSTA. Each model has the 43 signal pins of the
-       abstract, and its arrivals at ``out_data[5:0]`` and ``out_clk`` are
-       within 0.03 ns of the flat ones. That check must fail on the two
-       faulty models in ``tests/cases`` and without the flat arrivals.
+       abstract, its arrivals at ``out_data[5:0]`` and ``out_clk`` are within
+       0.03 ns of the flat ones, and the receiver timed at its pins meets
+       setup and hold. The check must fail on the three faulty models in
+       ``tests/cases`` and without the flat arrivals.
    * - Netlists
      - ``kumara_chip.v``, ``kumara_chip_power.v``
      - Written from the final database with and without supply pins. Cells
-       without a signal pin (core fill, pad fillers and corners) are left
-       out of both.
+       without a signal pin (core fill, decaps, pad fillers and corners) are
+       left out of both.
      - Read and linked by OpenROAD. In the netlist with supply pins every
        supply pin is connected.
    * - SPEF at the slow, typical and fast corners
@@ -604,191 +615,70 @@ plate has about 0.09 pF over the substrate at the kit's area capacitance
 (18.2 aF/um2 over 4,900 um2). Neither extraction counts that, which is
 small beside the 10 pF board load of the constraints.
 
+The read-back counts the drivers that carry no parasitics. They are unused
+SRAM data outputs, clock leaf buffers that drive nothing and, from revision
+2 on, the open outputs of the spare cells. None of them has a wire or a
+second pin.
+
 
 Timing models of the output link
 --------------------------------
 
-The output registers run on the falling edge of ``out_div_clk``, which
-falls at a rising edge of ``core_clk``, so ``out_data`` leaves after a
-rising ``core_clk`` edge. ``out_clk`` is the divided clock itself and also
-changes after rising edges only. The models give both as arcs from the
-rising edge of ``core_clk``.
-
-The model writer ignores a generated clock's edges. It takes a register's
-edge from the inversions between the clock's definition pin and the
-register, and it writes no arc to a port that carries a clock. With the
-functional constraints as they stand, the 1.0 models therefore had the
-``out_data`` arcs on the falling edge and no arc to ``out_clk``. Each model
-session now deletes the two forwarded clocks and defines ``out_div_clk``
-again, with the same source and division, on the clock pins of the
-registers that it reached (the six ``out_data`` registers). The path from
-the divider through the clock mux to ``out_clk`` is then timed as data. In
-flat timing the arrivals at the seven pins, counted from the edge that
-launches them, are the same with either definition.
+The output registers change after a rising ``core_clk`` edge, where
+``out_div_clk`` falls, and from revision 2 on ``out_clk`` comes from the
+forwarded clock flop on the falling edge. The model writer ignores a
+generated clock's edges. It takes a register's edge from the inversions
+between the clock's definition pin and the register, and it writes no arc
+to a port that carries a clock. Each model session therefore deletes the
+two forwarded clocks and defines ``out_div_clk`` again, with the same
+source and division, on the clock pins of the registers that it reaches
+(the six ``out_data`` registers). The path from the forwarded clock flop
+through the clock mux to ``out_clk`` is then timed as data. The models give
+the ``out_data`` arcs from the rising ``core_clk`` edge and the ``out_clk``
+arc from the falling edge. In flat timing the arrivals at the seven pins,
+counted from the edge that launches them, are the same with either
+definition.
 
 Each session also writes the flat arrivals at these pins after the rising
-``core_clk`` edge, without the derates, into
-``build/handoff/work/timing_model_CORNER.flat``. The read-back places the
-model in a top of its own, with 10 pF on each pin and propagated clocks,
-and compares the open timer's arrivals with those. On the 1.0 layout:
+``core_clk`` edge, without the derates, into ``work/timing_model_CORNER.flat``.
+The read-back places the model in a top of its own, with 10 pF on each pin
+and propagated clocks, and compares the open timer's arrivals with those
+(``out_clk`` includes the half period). It then times the receiver at the
+model's pins with the constraints and the multicycle pair of section Output
+link of revision 2, Timing models, and fails on negative slack. In the
+release run of 2.0 (commit f3ef65a, run record Release 2.0) ``make
+handoff`` printed::
 
-.. list-table:: Arrivals after the rising ``core_clk`` edge into 10 pF, without derates (ns)
-   :header-rows: 1
+   PASS arcs kumara_chip_slow: 7 output link pins within 0.030 ns of flat timing, worst +0.013 ns
+   PASS receiver kumara_chip_slow: out_data against out_clk from the falling core_clk edge, setup +2.476 ns, hold +2.472 ns
+   PASS receiver kumara_chip_typ: out_data against out_clk from the falling core_clk edge, setup +3.458 ns, hold +1.965 ns
+   PASS receiver kumara_chip_fast: out_data against out_clk from the falling core_clk edge, setup +3.959 ns, hold +1.758 ns
 
-   * - Corner
-     - ``out_data[3]`` rise, flat
-     - ``out_data[3]`` rise, model
-     - ``out_clk`` rise, flat
-     - ``out_clk`` rise, model
-     - Largest difference over the 7 pins
-   * - slow
-     - 9.974
-     - 9.987
-     - 9.208
-     - 9.222
-     - +0.013
-   * - typical
-     - 6.259
-     - 6.262
-     - 5.766
-     - 5.771
-     - +0.005
-   * - fast
-     - 4.328
-     - 4.328
-     - 4.004
-     - 4.005
-     - +0.002
+In the release run of 2.1 (commit 2f3cbeb) the arcs of both layouts' models
+came within 13 ps of flat timing (run record Release 2.1).
 
 An integrator who times the receiver from the models should note three
 points:
 
 - The clocks must be propagated. With an ideal ``core_clk`` the open timer
-  takes the model's clock tree path (5.4 ns at the slow corner) off the
-  clock arcs, and ``out_data`` then arrives 4.6 ns after the edge.
-- A model cannot say that ``out_data`` changes only at every second edge,
-  the one where ``out_clk`` falls. Against ``out_clk`` defined as
-  ``core_clk`` divided by two on the model's pin, the hold check then
-  pairs a launch and a capture on the same edge and fails by about 2.5 ns.
-  ``set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to
-  [get_clocks out_clk]`` restores the real pairing, because the data for a
-  rising ``out_clk`` edge leaves one core period before it.
-- The model has no common clock path to credit. Timed from the models
-  with the 5% derates, the slow corner shows -0.444 ns of setup at the
-  receiver. Flat timing credits the clock path that launch and capture
-  share (0.58 ns at the slow corner in Kumara-SCC flat timing) and gives
-  +0.068 ns. The output link's figures in section Timing at the pins are
-  the flat ones, and those stand.
-
-The receiver checks below come from one OpenROAD session on the views of
-commit f3232ef, with the model in a top of its own, a sharp edge at
-``core_clk``, 10 pF on every output and these constraints:
-
-::
-
-   create_clock -name core_clk -period 7.5 [get_ports core_clk]
-   create_generated_clock -name out_clk -source [get_ports core_clk] -divide_by 2 [get_pins u_chip/out_clk]
-   set_propagated_clock [all_clocks]
-   set_clock_uncertainty -setup 0.2 [all_clocks]
-   set_clock_uncertainty -hold 0.05 [all_clocks]
-   set_timing_derate -early 0.95
-   set_timing_derate -late 1.05
-   set_output_delay -clock out_clk -max 6.0 [get_ports out_data*]
-   set_output_delay -clock out_clk -min -2.0 [get_ports out_data*]
-   set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks out_clk]
-
-``make handoff`` does not run them.
-
-.. list-table:: Receiver checks of ``out_data`` from the models and flat (ns)
-   :header-rows: 1
-
-   * - Corner
-     - Setup, model
-     - Setup, flat
-     - Hold, model
-     - Hold, flat
-   * - slow
-     - -0.444
-     - +0.068
-     - +5.031
-     - +5.543
-   * - typical
-     - +0.198
-     - +0.518
-     - +5.003
-     - +5.325
-   * - fast
-     - +0.554
-     - +0.769
-     - +5.006
-     - +5.220
+  takes the model's clock tree path off the clock arcs.
+- A model cannot say that ``out_data`` changes only at every second rising
+  edge, so the receiver needs the multicycle pair of section Output link of
+  revision 2, Timing models.
+- A model has no common clock path to credit, so its setup at the receiver
+  reads about 0.2 ns below the flat figure (+2.476 against +2.667 ns at the
+  slow corner of release 2.0). The flat figures of section Timing at the
+  pins stand.
 
 The model writer also leaves out the exceptions that have ``-to``. In the
 functional constraints these are the bounds of the clock-domain crossings,
 which lie inside the chip and on no port's path.
 
-
-Run
----
-
-The views of the final layout were made by ``make handoff`` at commit
-67754ce, whose flow and design are those of commit 6adb454, in a scratch
-checkout whose build folder held the final database, DEF, GDS and port nets
-of the sign-off run of commit 6adb454. The target then made every view from
-them and ran every check, without rebuilding the layout. It took 1 min 29 s
-with 4 layout threads, of which the sign-off extraction took 42 s. The GDS
-copy has the SHA-256 that sign-off's report gives for the file it judged,
-and the SDC copies are identical to the constraints. The read-back printed:
-
-::
-
-   PASS abstract: kumara_chip, 2254.0 x 2254.0 um, 43 signal and 4 supply pins
-   PASS model kumara_chip_slow: 43 pins, as in the abstract
-   PASS model kumara_chip_typ: 43 pins, as in the abstract
-   PASS model kumara_chip_fast: 43 pins, as in the abstract
-   PASS netlist build/handoff/kumara_chip_power.v: 39897 instances, 40311 nets
-   PASS supply pins: every one connected
-   PASS parasitics build/handoff/kumara_chip_slow.spef: every connected net annotated (166 drivers of nets with one pin have none)
-   without the port nets: FAIL build/handoff/work/extraction/parasitics/slow_1p08V_125C.spef: 43 connected nets without parasitics and 0 in part
-
-The drivers without parasitics are unused SRAM data outputs and clock leaf
-buffers that drive nothing. Their nets have no other pin and no wire. The
-abstract check failed on each of its three faulty cases and without a LEF,
-as it must.
-
-Runs on commit 45bff3f, on an earlier layout, showed that a clean checkout
-builds the views in about 7 minutes with synthesis and layout, and that a
-second run with nothing changed rebuilds nothing.
-
-The present timing models and the ECO set were run at commit f3232ef, in a
-build folder that held the synthesis and layout of the release build of
-commit a6a832d. ``make handoff`` rebuilt no layout stage and took 1 min
-47 s, of which the extraction took 55 s. The GDS, LEF, netlists and SDC
-copies were identical to the release build's, and the SPEF files differed
-only in their date line. In the models only ``core_clk`` (its clock tree
-paths), ``out_clk`` and ``out_data[5:0]`` changed. The new checks printed:
-
-::
-
-   tests/cases/model_out_clk_no_arc.sed: FAIL arc out_clk: the model gives no arrival_max_rise after core_clk
-   tests/cases/model_out_data_falling.sed: FAIL arc out_data[0] arrival_max_rise: model 13.732 ns, flat 9.968 ns
-   missing flat arrivals: FAIL cannot read build/handoff/work/missing.flat
-   PASS arcs kumara_chip_slow: 7 output link pins within 0.030 ns of flat timing, worst +0.013 ns
-   PASS arcs kumara_chip_typ: 7 output link pins within 0.030 ns of flat timing, worst +0.005 ns
-   PASS arcs kumara_chip_fast: 7 output link pins within 0.030 ns of flat timing, worst +0.002 ns
-
-The release build's own models fail the same check (``out_data[0]`` at
-13.732 ns, and no arrival at ``out_clk``).
-
-Before the ECO layout existed, ``make handoff-eco`` was run on a copy of
-the six layout files of ``build/pnr`` in another folder, with a copy of
-``signoff/kumara.toml`` whose ``def`` and ``gds`` name that folder. It took
-1 min 53 s, passed every check, and wrote the same views as ``make
-handoff``, the SPEF date lines aside. It stopped as intended with
-``signoff/kumara.toml`` itself, whose DEF is ``build/pnr/final.def``, and
-with a layout folder that did not exist. On the ECO layout of commit
-c16d46e, ``make handoff`` built and checked the views of both layouts, and
-the ECO models' output link arcs came within 14 ps of flat timing.
+Release 1.0 and 1.1 forwarded ``out_clk`` from the divider itself. Their
+models gave ``out_data`` arcs on the falling edge and no ``out_clk`` arc, and
+a receiver timed from the corrected 1.0 models missed setup by 0.444 ns at
+the slow corner for want of the common clock path (run record Timing models
+of the output link).
 
 
 Documents from the run
@@ -798,7 +688,9 @@ Documents from the run
 layout and sign-off run, which it reads as they stand and never rebuilds
 (``DOC_LAYOUT`` and ``SIGNOFF_OUT`` name them, by default the ECO layout of
 the release and its sign-off run, and ``RUN_COMMIT`` the commit that built
-them). It fails if any report that it reads is missing.
+them). It fails if any report that it reads is missing. ``TIMING_DOC_OUT``
+and ``CLOCK_DOC_OUT`` send the two generated documents elsewhere, as
+``make two-engines-handoff-docs`` does for the derivative.
 
 .. list-table:: Hand-off documents
    :header-rows: 1
@@ -838,6 +730,514 @@ them). It fails if any report that it reads is missing.
      - ``scripts/bonding_diagram.py`` from the final DEF and
        ``doc/bonding.csv``
      - Drawn only from a pad ring and table that pass the pad check.
+
+
+Derivative with two engines
+===========================
+
+The derivative (release 3.0) is the chip of revision 3 with two coder
+engines, a new base layout of its own (specification, chapter Derivative
+with two engines). It keeps the ports, the pad cells and their order, the
+package, the bonding table, the supplies, the modes and the constraints of
+the chip with one engine, and every target. It is not signed off. The first
+full pass gave SIGNOFF FAIL with every layout, timing and physical check
+passed and only ``gatesim`` and ``record`` failed, and the gate-level runs
+passed later in a run of their own (run record First full pass of the
+two-engine derivative). The views and documents below are those of that
+layout (commit 1b363de), built by ``make two-engines-handoff`` and ``make
+two-engines-handoff-docs`` (run record Hand-off of the two-engine
+derivative).
+
+Outline
+-------
+
+The die is 2,453.0 um square (6,017,209 um2), 199 um wider than that of
+release 2.1. The core box runs from (376.80, 374.22) to (2,076.00,
+2,075.22) um, 1,699.20 x 1,701.00 um, as fixed at the derivative's RTL
+freeze (commit c99db62). The core holds nine SRAMs: the two engine memories
+in the north corners, and the output queue and the four lane stores in one
+column at the east side. The abstract's check found the outline of the DEF
+in the LEF::
+
+   PASS outline: 2453 x 2453 um, the DEF's die 2453 x 2453 um
+   PASS abstract: kumara_chip, 2453.0 x 2453.0 um, 43 signal and 4 supply pins
+
+Pads and bonding
+----------------
+
+The pad ring has the 59 pads of the chip with one engine in the same order
+on the same edges, so the pad list of section Pad list and
+``doc/bonding.csv`` hold unchanged, and every lead carries the same signal.
+Only the positions differ. The west, south and east rows are spread evenly
+along the larger edges, at about 101 um on the west and south edges and
+121 um on the east one. The north row keeps the 85 um pitch with
+``core_clk`` at x = 1,179 um over the clock trunk, so that its four signal
+pads face the gap between the engine memories. Every bond pad centre is
+105 um inside the die edge.
+
+``make two-engines-handoff-docs`` ran the pad check on the final DEF and
+drew the bonding diagram (``build/two_engines/handoff_docs/pads/bonding.png``)::
+
+   PASS leads_per_side: west 16, south 16, east 13, north 6 of 16
+   PASS down_bonds: 8 pads on the paddle, every VSS and IOVSS pad
+   PASS wire_order: lead numbers follow the bond pads along every side
+   PASS signal_bonds: 43 signal ports, each from its bond pad to a lead
+   pad check of build/two_engines/pnr/final.def with doc/bonding.csv: 0 failed
+   wrote build/two_engines/handoff_docs/pads/bonding.png: 51 wires to leads, 8 down-bonds
+
+All eleven items passed, and each faulty case failed on its own item. The
+bonding tables of the derivative, as the check writes them, follow. The
+die is 199 um wider than that of release 2.1, so the paddle must be at least
+that much wider to take the die and the down-bonds of the eight VSS and
+IOVSS pads. Nothing was checked against a lead frame or paddle.
+
+West side, leads 1 to 16:
+
+======  =====================  ================  ====================
+Lead    Pad                    Signal            Bond pad centre (um)
+======  =====================  ================  ====================
+1       ``u_pad_iovdd_w``      IOVDD             105.0, 2083.0
+paddle  ``u_pad_iovss_w``      IOVSS             105.0, 1982.0
+2       ``u_pad_vdd_w``        VDD               105.0, 1881.0
+paddle  ``u_pad_vss_w``        VSS               105.0, 1780.0
+3       ``u_pad_lnk0_data_4``  ``lnk0_data[4]``  105.0, 1680.0
+4       ``u_pad_lnk0_data_3``  ``lnk0_data[3]``  105.0, 1579.0
+5       ``u_pad_lnk0_frame``   ``lnk0_frame``    105.0, 1478.0
+6       ``u_pad_lnk0_clk``     ``lnk0_clk``      105.0, 1378.0
+7       ``u_pad_lnk0_data_2``  ``lnk0_data[2]``  105.0, 1277.0
+8       ``u_pad_lnk0_data_1``  ``lnk0_data[1]``  105.0, 1176.0
+9       ``u_pad_lnk0_data_0``  ``lnk0_data[0]``  105.0, 1075.0
+10      ``u_pad_lnk1_data_4``  ``lnk1_data[4]``  105.0, 975.0
+11      ``u_pad_lnk1_data_3``  ``lnk1_data[3]``  105.0, 874.0
+12      ``u_pad_lnk1_frame``   ``lnk1_frame``    105.0, 773.0
+13      ``u_pad_lnk1_clk``     ``lnk1_clk``      105.0, 673.0
+14      ``u_pad_lnk1_data_2``  ``lnk1_data[2]``  105.0, 572.0
+15      ``u_pad_lnk1_data_1``  ``lnk1_data[1]``  105.0, 471.0
+16      ``u_pad_lnk1_data_0``  ``lnk1_data[0]``  105.0, 370.0
+======  =====================  ================  ====================
+
+South side, leads 17 to 32:
+
+======  =====================  ================  ====================
+Lead    Pad                    Signal            Bond pad centre (um)
+======  =====================  ================  ====================
+17      ``u_pad_iovdd_s``      IOVDD             370.0, 105.0
+18      ``u_pad_lnk2_data_0``  ``lnk2_data[0]``  471.0, 105.0
+19      ``u_pad_lnk2_data_1``  ``lnk2_data[1]``  572.0, 105.0
+20      ``u_pad_lnk2_data_2``  ``lnk2_data[2]``  673.0, 105.0
+21      ``u_pad_lnk2_clk``     ``lnk2_clk``      773.0, 105.0
+22      ``u_pad_lnk2_frame``   ``lnk2_frame``    874.0, 105.0
+23      ``u_pad_lnk2_data_3``  ``lnk2_data[3]``  975.0, 105.0
+24      ``u_pad_lnk2_data_4``  ``lnk2_data[4]``  1075.0, 105.0
+25      ``u_pad_vdd_s``        VDD               1176.0, 105.0
+paddle  ``u_pad_vss_s``        VSS               1277.0, 105.0
+26      ``u_pad_lnk3_data_0``  ``lnk3_data[0]``  1378.0, 105.0
+27      ``u_pad_lnk3_data_1``  ``lnk3_data[1]``  1478.0, 105.0
+28      ``u_pad_lnk3_data_2``  ``lnk3_data[2]``  1579.0, 105.0
+29      ``u_pad_lnk3_clk``     ``lnk3_clk``      1680.0, 105.0
+30      ``u_pad_lnk3_frame``   ``lnk3_frame``    1780.0, 105.0
+31      ``u_pad_lnk3_data_3``  ``lnk3_data[3]``  1881.0, 105.0
+32      ``u_pad_lnk3_data_4``  ``lnk3_data[4]``  1982.0, 105.0
+paddle  ``u_pad_iovss_s``      IOVSS             2083.0, 105.0
+======  =====================  ================  ====================
+
+East side, leads 33 to 48:
+
+======  ====================  ===============  ====================
+Lead    Pad                   Signal           Bond pad centre (um)
+======  ====================  ===============  ====================
+33      not connected
+34      ``u_pad_spi_miso``    ``spi_miso``     2348.0, 380.0
+35      ``u_pad_spi_mosi``    ``spi_mosi``     2348.0, 501.0
+36      ``u_pad_spi_cs_n``    ``spi_cs_n``     2348.0, 622.0
+37      ``u_pad_spi_sclk``    ``spi_sclk``     2348.0, 743.0
+38      ``u_pad_out_data_0``  ``out_data[0]``  2348.0, 864.0
+39      ``u_pad_out_data_1``  ``out_data[1]``  2348.0, 985.0
+40      ``u_pad_out_data_2``  ``out_data[2]``  2348.0, 1106.0
+41      ``u_pad_out_clk``     ``out_clk``      2348.0, 1227.0
+42      ``u_pad_out_data_3``  ``out_data[3]``  2348.0, 1347.0
+43      ``u_pad_out_data_4``  ``out_data[4]``  2348.0, 1468.0
+44      ``u_pad_out_data_5``  ``out_data[5]``  2348.0, 1589.0
+paddle  ``u_pad_vss_e``       VSS              2348.0, 1710.0
+45      ``u_pad_vdd_e``       VDD              2348.0, 1831.0
+paddle  ``u_pad_iovss_e``     IOVSS            2348.0, 1952.0
+46      ``u_pad_iovdd_e``     IOVDD            2348.0, 2073.0
+47      not connected
+48      not connected
+======  ====================  ===============  ====================
+
+North side, leads 49 to 64:
+
+======  ===================  =============  ====================
+Lead    Pad                  Signal         Bond pad centre (um)
+======  ===================  =============  ====================
+49      not connected
+50      not connected
+51      not connected
+52      not connected
+53      not connected
+paddle  ``u_pad_iovss_n``    IOVSS          1519.0, 2348.0
+paddle  ``u_pad_vss_n``      VSS            1434.0, 2348.0
+54      ``u_pad_scan_en``    ``scan_en``    1349.0, 2348.0
+55      ``u_pad_rst_n``      ``rst_n``      1264.0, 2348.0
+56      ``u_pad_core_clk``   ``core_clk``   1179.0, 2348.0
+57      ``u_pad_test_mode``  ``test_mode``  1094.0, 2348.0
+58      ``u_pad_vdd_n``      VDD            1009.0, 2348.0
+59      ``u_pad_iovdd_n``    IOVDD          924.0, 2348.0
+60      not connected
+61      not connected
+62      not connected
+63      not connected
+64      not connected
+======  ===================  =============  ====================
+
+Power
+-----
+
+The supplies and their leads are those of section Supplies, and the core
+grid is fed at the same four VDD pads. The first full pass's sign-off run
+gave these figures (run record First full pass of the two-engine
+derivative):
+
+.. list-table:: Power of the derivative against release 2.1
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Two engines (3.0)
+     - One engine (2.1)
+   * - power, workload at the typical corner
+     - 36.65 mW
+     - 29.37 mW
+   * - static IR drop on VDD
+     - 0.30% (3.63 mV)
+     - 0.26% (3.15 mV)
+   * - static IR drop on VSS
+     - 0.24% (2.87 mV)
+     - 0.21% (2.54 mV)
+   * - decap cells between VDD and VSS
+     - 1,486 pF
+     - 936 pF
+
+The board should plan for about a quarter more core current than with one
+engine. The decaps meet the 1 nF that the specification aims for.
+
+Clock
+-----
+
+The core clock reaches 7,739 flip-flops and sixteen SRAM clock pins. The
+clock report of ``make two-engines-handoff-docs`` (layout's own extraction,
+5% derate, from the ``core_clk`` port) gave these verdicts::
+
+   PASS insertion delay 2.378 ns from the pad at the slow corner, target at most 3.5 ns
+   PASS skew 0.474 ns at the slow corner with internal delays, target at most 0.6 ns
+   PASS insertion delay 1.007 ns from the pad at the fast corner, target at most 3.5 ns
+   PASS skew 0.163 ns at the fast corner with internal delays, target at most 0.6 ns
+   PASS internal delays read inside the Liberty tables at 16 of 16 SRAM clock pins
+   PASS 16 SRAM clock pins in the clock report of each corner
+
+Each SRAM clock pin counts in the skew at its arrival plus the macro's
+internal delay, the middle of the window in which it samples address and
+data. The kit's fast SRAM view is characterized at -55 C, so the fast
+internal delays are estimates.
+
+.. list-table:: SRAM clock pins of the derivative (ns)
+   :header-rows: 1
+   :widths: 30 8 10 10 10 10 11 11
+
+   * - Macro
+     - Pin
+     - Arrival, slow
+     - Internal, slow
+     - Sum, slow
+     - Arrival, fast
+     - Internal, fast
+     - Sum, fast
+   * - ``gen_engine[0].u_ctxram``
+     - ``A_CLK``
+     - 1.787
+     - 0.734
+     - 2.521
+     - 0.759
+     - 0.258
+     - 1.017
+   * - ``gen_engine[0].u_ctxram``
+     - ``B_CLK``
+     - 1.892
+     - 0.637
+     - 2.529
+     - 0.804
+     - 0.226
+     - 1.030
+   * - ``gen_engine[1].u_ctxram``
+     - ``A_CLK``
+     - 1.725
+     - 0.741
+     - 2.466
+     - 0.741
+     - 0.260
+     - 1.001
+   * - ``gen_engine[1].u_ctxram``
+     - ``B_CLK``
+     - 1.890
+     - 0.638
+     - 2.529
+     - 0.824
+     - 0.230
+     - 1.054
+   * - ``u_calram0``
+     - ``A_CLK``
+     - 1.920
+     - 0.685
+     - 2.605
+     - 0.814
+     - 0.243
+     - 1.057
+   * - ``u_calram1``
+     - ``A_CLK``
+     - 1.817
+     - 0.677
+     - 2.494
+     - 0.767
+     - 0.241
+     - 1.008
+   * - ``u_outq``
+     - ``A_CLK``
+     - 1.809
+     - 0.719
+     - 2.528
+     - 0.786
+     - 0.253
+     - 1.040
+   * - ``u_outq``
+     - ``B_CLK``
+     - 1.982
+     - 0.603
+     - 2.585
+     - 0.851
+     - 0.216
+     - 1.067
+   * - ``u_store0``
+     - ``A_CLK``
+     - 1.724
+     - 0.778
+     - 2.502
+     - 0.754
+     - 0.275
+     - 1.029
+   * - ``u_store0``
+     - ``B_CLK``
+     - 1.915
+     - 0.731
+     - 2.646
+     - 0.827
+     - 0.272
+     - 1.100
+   * - ``u_store1``
+     - ``A_CLK``
+     - 1.812
+     - 0.730
+     - 2.543
+     - 0.771
+     - 0.256
+     - 1.027
+   * - ``u_store1``
+     - ``B_CLK``
+     - 2.019
+     - 0.659
+     - 2.678
+     - 0.860
+     - 0.235
+     - 1.095
+   * - ``u_store2``
+     - ``A_CLK``
+     - 1.803
+     - 0.724
+     - 2.527
+     - 0.780
+     - 0.254
+     - 1.034
+   * - ``u_store2``
+     - ``B_CLK``
+     - 1.907
+     - 0.654
+     - 2.562
+     - 0.826
+     - 0.232
+     - 1.058
+   * - ``u_store3``
+     - ``A_CLK``
+     - 1.648
+     - 0.795
+     - 2.444
+     - 0.717
+     - 0.290
+     - 1.007
+   * - ``u_store3``
+     - ``B_CLK``
+     - 1.910
+     - 0.627
+     - 2.537
+     - 0.828
+     - 0.224
+     - 1.052
+
+At the slow corner the skew runs from the divider flop
+(``u_core.u_divider.div_phase$_DFF_PN0_``, 2.204 ns) to the B clock of
+``u_store1`` (2.678 ns with its internal delay). The registers arrive from
+2.204 to 2.676 ns. The two engine memories, at the top of the trunk, come
+to 2.466 to 2.529 ns with their internal delays, inside that range.
+
+ID register and host software
+-----------------------------
+
+ID reads ``0x4B530302``: revision 3 in [15:8] and two engines in [7:0]. The
+four-state run of ``make two-engines-checks`` in the first full pass read
+it with no unknown output (``ID 0x4b530302, STATUS 0x00000f33``). The
+interface specification (section Derivative with two engines) gives every
+difference that a host or receiver sees. In short:
+
+.. list-table:: What differs for the host
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - One engine (2.1)
+     - Two engines (3.0)
+   * - ID
+     - ``0x4B530301``
+     - ``0x4B530302``
+   * - STATUS, initialization done and idle
+     - [0] and [4]
+     - [1:0] and [5:4]
+   * - RESTART, PENDING
+     - [16]
+     - [17:16]
+   * - context words
+     - 0x0400 to 0x04FF
+     - 0x0400 to 0x04FF (engine 0), 0x0500 to 0x05FF (engine 1)
+   * - engine index in W1
+     - always 0
+     - 0 and 1 in turn
+   * - clusters per frame, largest frame
+     - 8, 45 words
+     - 16, 85 words
+   * - scan load
+     - 995 shift cycles
+     - 1,402 shift cycles
+
+A host brings the derivative up as in section Reset and clocks, and also
+checks ID [7:0] and waits for STATUS [1:0] to read 3 before it touches the
+contexts. A receiver keeps one set of contexts per engine index. A host
+that writes contexts under traffic must follow the procedure of the
+interface specification, because each engine is busy for up to 491 of every
+682 core cycles and refuses more accesses than one engine does.
+
+Timing at the pins
+------------------
+
+The budgets at the pins are those of section Timing at the pins. The table
+takes the worst slack over the three corners from the flat timing of ``make
+two-engines-handoff-docs``, whose worst figures agree with sign-off's within
+3.2 ps (below). The port figures themselves are not compared with
+sign-off's. For ``out_data`` the table gives sign-off's own figures, because
+the flat timing credits only the derate share of the clock path common to
+the two edges and reads 57 ps lower at the slow corner (+2.324 ns flat).
+
+.. list-table:: Port timing of the derivative at the pins, worst over the corners (ns)
+   :header-rows: 1
+   :widths: 22 13 13 52
+
+   * - Ports
+     - Setup slack
+     - Hold slack
+     - At the pins
+   * - link 0
+     - 3.377 (fast)
+     - 2.005 (slow)
+     - stable from 0.12 before to 1.50 after each edge
+   * - link 1
+     - 3.414 (fast)
+     - 1.987 (slow)
+     - stable from 0.09 before to 1.51 after each edge
+   * - link 2
+     - 3.365 (typ)
+     - 2.086 (slow)
+     - stable from 0.14 before to 1.41 after each edge
+   * - link 3
+     - 3.156 (slow)
+     - 2.335 (slow)
+     - stable from 0.34 before to 1.17 after each edge
+   * - ``out_data[5:0]``
+     - 2.381 (slow)
+     - 1.875 (fast)
+     - valid from 8.38 before to 3.87 after each rising ``out_clk`` edge
+   * - ``spi_mosi``
+     - 8.985 (slow)
+     - 49.385 (slow)
+     - stable from 1.02 before to 0.62 after each rising edge
+   * - ``spi_cs_n``
+     - 6.567 (slow)
+     - 0.415 (fast)
+     - falls at least 3.43 before the first rising edge
+   * - ``spi_miso``
+     - 7.685 (slow)
+     - 52.414 (fast)
+     - valid from 42.69 before to 52.41 after each rising edge
+   * - scan inputs, shift
+     - 5.306 (fast)
+     - 2.408 (slow)
+     - may change from 2.59 to 20.31 after the edge
+   * - ``scan_en``, shift
+     - 3.699 (slow)
+     - 3.043 (slow)
+     - may change from 1.96 to 18.70 after the edge
+   * - scan outputs, shift
+     - 1.840 (slow)
+     - 22.694 (fast)
+     - valid from 11.84 before to 22.69 after the next rising edge
+
+Against release 2.1 the output link gives up 0.29 ns of setup and gains
+0.13 ns of hold, and lane 1's data may change 1.51 ns after its edge
+rather than 1.26 ns. The links keep more than 3.1 ns of setup and 1.9 ns of
+hold at every corner.
+
+Views and documents
+-------------------
+
+``make two-engines-handoff`` runs the rules of section Views on the
+derivative's layout (``build/two_engines/pnr``) with its own sign-off
+configuration (``signoff/kumara_two_engines.toml``) and writes the views
+into ``build/two_engines/handoff/``, with the same names and checks. Its
+extraction runs into ``build/two_engines/handoff/work/extraction``. ``make
+two-engines-handoff-docs`` takes the flat timing, the clock report, the pad
+check and the bonding diagram of the same layout into
+``build/two_engines/handoff_docs/`` (``timing.rst``, ``clock_report.rst``
+and ``pads/``). It holds the flat timing to the sign-off run that
+``TWO_SIGNOFF_OUT`` names, by default ``build/signoff/kumara_two_engines``.
+Its pad tables must stand in this section as written.
+
+The read-back of the derivative's views printed::
+
+   PASS abstract: kumara_chip, 2453.0 x 2453.0 um, 43 signal and 4 supply pins
+   PASS arcs kumara_chip_slow: 7 output link pins within 0.030 ns of flat timing, worst +0.013 ns
+   PASS receiver kumara_chip_slow: out_data against out_clk from the falling core_clk edge, setup +2.167 ns, hold +2.681 ns
+   PASS receiver kumara_chip_typ: out_data against out_clk from the falling core_clk edge, setup +3.248 ns, hold +2.108 ns
+   PASS receiver kumara_chip_fast: out_data against out_clk from the falling core_clk edge, setup +3.795 ns, hold +1.873 ns
+   PASS netlist build/two_engines/handoff/kumara_chip_power.v: 56525 instances, 56747 nets
+   PASS supply pins: every one connected
+   PASS parasitics build/two_engines/handoff/kumara_chip_slow.spef: every connected net annotated (451 drivers of nets with one pin or of no net have none)
+
+The flat timing agreed with sign-off's ``--only slack`` run of the same
+layout within 3.2 ps on every worst figure. The worst setup figure of the
+functional mode is the recovery path of the core reset into the forwarded
+clock flop at every corner, and it was compared with sign-off's credit for
+the common clock path::
+
+   func slow setup: u_core.u_core_rst.synced$_DFF_PN0_/Q -> u_core.u_divider.fwd_phase$_DFF_NN0_/RESET_B has a common clock credit of 0.089 ns here and 0.1460 ns in sign-off, so 0.5311 ns compares as 0.5881 ns with sign-off's 0.5870 ns
+
+Release 3.0 is handed over once the derivative is signed off, and the
+views and documents must then be made again from its release run.
 
 
 Revision 3
@@ -981,11 +1381,10 @@ These points were not checked, and the integrating team should know them:
   grounds is part of the board and package design and has not been looked
   at.
 - Timed from the Liberty models, the output link needs propagated clocks
-  and a hold multicycle, and misses setup by 0.444 ns at the slow corner
-  for want of the common clock path (section Timing models of the output
-  link). Its flat figures stand. Those receiver checks ran once, outside
-  ``make handoff``. The models' link and SPI arcs were not compared with
-  flat timing.
+  and the multicycle pair, and its setup reads about 0.2 ns below the flat
+  figure for want of the common clock path (section Timing models of the
+  output link). Its flat figures stand. The models' link and SPI arcs were
+  not compared with flat timing.
 - The package, bond wires and board traces are in no timing figure, and no
   crosstalk was computed. The output pads' slew into 10 pF is not judged,
   because the load lies beyond their Liberty limits.
@@ -1007,8 +1406,12 @@ These points were not checked, and the integrating team should know them:
   (IOVDD, IOVSS) feed no core logic and were not analysed, nor was the
   pads' own current.
 - The release run of the sign-off command leaves out the kit's extra DRC
-  rules for a design of this size. They ran, with no marker, in the sign-off
-  run of commit 6adb454 on the same layout.
+  rules for a design of this size. They ran, with no marker, in ``make
+  signoff`` of the same build for releases 2.0 and 2.1.
+- The derivative with two engines is not signed off. Its flat timing was
+  held to a sign-off run of the slack check alone on the layout of its first
+  full pass, its release run has not been made, and its fit in the package
+  was not checked beyond the lead count and order.
 
 
 Pad list
@@ -1021,8 +1424,10 @@ The lead numbering is explained under Package and bonding.
 The pad list and the bonding tables are written by ``scripts/check_pads.py
 --tables``. ``make handoff-docs`` runs the pad check on the final DEF and
 fails unless every one of its tables stands here as it writes them. The
-copies here are those of the final layout of commit 6adb454, on which every
-item of the check passed.
+copies here are those of the final layout of release 2.1, on which every
+item of the check passed in the release run of commit 2f3cbeb. The pad list
+holds for the derivative too, and its bonding tables, with the bond pads of
+the larger die, are in section Derivative with two engines.
 
 =====================  =====  =====  =======================  ======
 Pad                    Edge   Order  Cell                     Lead
@@ -1243,10 +1648,10 @@ that it cannot read.
 The target then runs the check on each faulty case in ``tests/cases`` and
 fails if a case passes, or fails without the item named on its Expected
 line. It also fails if the check passes without a layout. On the final DEF
-of commit 6adb454 every item passed, the tables came out as they stand here,
-and the cases failed as intended:
-
-::
+of release 1.0 (commit 6adb454) every item passed, the tables came out as
+they stand here, and the cases failed as intended. The pad ring has not
+changed since, and the release run of 2.1 passed the check on the ECO's
+final DEF with the same tables. On release 1.0 the check printed::
 
    PASS pad_count: 59 pad cells, 43 signal and 16 supply expected
    PASS pad_cells: cells as the interface specification and the settings give them
@@ -1272,9 +1677,9 @@ Revision 2 forwards ``out_clk`` from a flop of its own
 ``core_clk`` edge and drives the ``out_clk`` pad through ``u_fwd_clkmux``. The
 output registers still launch on the rising ``core_clk`` edge where
 ``out_div_clk`` falls, so ``out_data`` changes 11.25 ns before the rising
-``out_clk`` edge that samples it and 3.75 ns after the one before. For
-revision 2 this section takes the place of the output link figures and the
-timing models of the output link given above for release 1.0.
+``out_clk`` edge that samples it and 3.75 ns after the one before. Section
+Timing models of the output link tells how the models are written, and this
+section gives the layout, the margins and the receiver check of revision 2.
 
 Layout
 ------

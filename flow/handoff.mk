@@ -56,7 +56,7 @@ $(HANDOFF_DIR)/%.sdc: constraints/%.sdc
 
 # The abstract and both netlists come from one session on the final database.
 $(HANDOFF_WORK)/views.sha256: $(HANDOFF_LAYOUT)/final.def FORCE
-	$(call stamp,$(HANDOFF_LAYOUT)/final.odb flow/chip_views.tcl flow/settings.tcl,$(PNR_VERSION))
+	$(call stamp,$(HANDOFF_LAYOUT)/final.odb flow/chip_views.tcl flow/settings.tcl $(LAYOUT_SETTINGS_FILES),$(PNR_VERSION))
 
 $(HANDOFF_WORK)/abstract.lef: $(HANDOFF_WORK)/views.sha256
 	env $(VIEW_ENV) $(PNR_RUN) flow/chip_views.tcl > $(HANDOFF_WORK)/chip_views.log 2>&1 \
@@ -125,7 +125,7 @@ $(MODEL_SDC): $(FUNC_SDC)
 	awk '/^[[:space:]]*set_driving_cell/ { dropping = 1 } dropping { dropping = /\\$$/; next } { print }' $< > $@
 	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
 
-$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(MODEL_SDC) flow/timing_model.tcl flow/settings.tcl
+$(HANDOFF_DIR)/$(TOP)_%.lib: $(HANDOFF_DIR)/$(TOP)_%.spef $(MODEL_SDC) flow/timing_model.tcl flow/settings.tcl $(LAYOUT_SETTINGS_FILES)
 	env $(VIEW_ENV) VIEW_CORNER=$* VIEW_SDC=$(MODEL_SDC) VIEW_SPEF=$< VIEW_LIB=$@ \
 	  VIEW_FLAT=$(HANDOFF_WORK)/timing_model_$*.flat \
 	  $(PNR_RUN) flow/timing_model.tcl > $(HANDOFF_WORK)/timing_model_$*.log 2>&1 \
@@ -183,10 +183,15 @@ $(HANDOFF_DIR)/views.log: $(HANDOFF_VIEWS) $(HANDOFF_FLATS) scripts/check_views.
 # input is read as it stands, and a missing one fails the target. RUN_COMMIT names the commit that
 # the run was built from, and must be given when BUILD comes from another checkout. The released
 # layout is the ECO's, so that is the default, and DOC_LAYOUT with SIGNOFF_OUT name another.
+# TIMING_DOC_OUT and CLOCK_DOC_OUT send the two generated documents elsewhere.
 DOC_LAYOUT ?= $(ECO_PNR_DIR)
 SIGNOFF_OUT ?= $(BUILD)/signoff/kumara_eco
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 DOCS_DIR ?= $(BUILD)/handoff_docs
+TIMING_DOC_OUT ?= doc/timing.rst
+CLOCK_DOC_OUT ?= doc/clock_report.rst
+DOC_TARGET ?= make handoff-docs
+DOC_CHIP ?= Kumara-SCC
 TIMING_DIR := $(DOCS_DIR)/timing
 TIMING_MODES := func shift
 timing_sdc_func := $(FUNC_SDC)
@@ -221,7 +226,8 @@ PAD_TABLES_IN_DOC = $(VIEW_PYTHON) -c 'import sys; doc = open(sys.argv[2]).read(
 # The flat figures must agree with sign-off's before the timing document is written. The check
 # must fail on every faulty case of tests/cases, each a change to the one flat report that it
 # names, and without the reports.
-TIMING_DOC = $(VIEW_PYTHON) scripts/timing_doc.py --signoff $(SIGNOFF_OUT)/report.json --commit $(RUN_COMMIT)
+TIMING_DOC = $(VIEW_PYTHON) scripts/timing_doc.py --signoff $(SIGNOFF_OUT)/report.json --commit $(RUN_COMMIT) \
+	--target "$(DOC_TARGET)" --title "$(DOC_CHIP) flat timing"
 TIMING_CASES := $(wildcard tests/cases/agreement_*.sed)
 TIMING_CASE_DIR := $(TIMING_DIR)/cases
 
@@ -244,10 +250,11 @@ timing-doc: flat-timing
 	@if $(TIMING_DOC) --reports $(TIMING_CASE_DIR)/missing --out $(TIMING_CASE_DIR)/timing.rst > $(TIMING_CASE_DIR)/case.log 2>&1; then \
 	  echo "the agreement check passed without flat reports"; exit 1; \
 	fi; echo "missing flat reports: $$(grep -m 1 '^FAIL' $(TIMING_CASE_DIR)/case.log)"
-	$(TIMING_DOC) --reports $(TIMING_DIR) --out doc/timing.rst
+	$(TIMING_DOC) --reports $(TIMING_DIR) --out $(TIMING_DOC_OUT)
 
 handoff-docs: timing-doc
-	$(VIEW_PYTHON) scripts/clock_doc.py --reports $(CLOCK_REPORTS) --commit $(RUN_COMMIT) --out doc/clock_report.rst
+	$(VIEW_PYTHON) scripts/clock_doc.py --reports $(CLOCK_REPORTS) --commit $(RUN_COMMIT) --out $(CLOCK_DOC_OUT) \
+	  --target "$(DOC_TARGET)" --title "$(DOC_CHIP) clock report"
 	$(MAKE) --no-print-directory check-pads bonding-diagram PADS_DEF=$(DOC_LAYOUT)/final.def PADS_DIR=$(DOC_PADS_DIR) \
 	  -o $(DOC_LAYOUT)/final.def
 	@$(PAD_TABLES_IN_DOC) $(DOC_PADS_DIR)/pad_tables.rst $(PAD_TABLES_DOC) > $(DOC_PADS_DIR)/tables.log \

@@ -14,7 +14,8 @@ TWO_MAKE = env LAYOUT_SETTINGS=$(TWO_SETTINGS) $(MAKE) --no-print-directory BUIL
 	RTL="$$(ls $(TWO_SRC)/rtl/*.sv | LC_ALL=C sort | tr "\n" " ")" CONFIG=$(TWO_CONFIG) LAYOUT_SETTINGS_FILES="$(TWO_LAYOUT_FILES)"
 
 .PHONY: two-engines-sources two-engines-synth two-engines-layout two-engines-backend two-engines-checks \
-	two-engines-lec two-engines-early two-engines-ci two-engines two-engines-image two-engines-mutant-proof
+	two-engines-lec two-engines-early two-engines-ci two-engines two-engines-image two-engines-mutant-proof \
+	two-engines-handoff two-engines-handoff-docs
 
 two-engines-sources: $(TWO_SRC)/applied
 
@@ -76,3 +77,27 @@ two-engines-image: two-engines-backend
 # proof of the dispatcher survivor on the derivative's copy, at two engines
 two-engines-mutant-proof: two-engines-sources
 	$(TWO_MAKE) mutant-proof PROOF_SOURCES=$(TWO_SRC)/rtl
+
+# hand-off views of the derivative, from its final layout with its own sign-off configuration
+two-engines-handoff: two-engines-sources
+	$(TWO_MAKE) handoff-views
+
+# Hand-off documents of the derivative: its flat timing and clock report in doc/, beside those of the
+# released chip, and its pad tables in the integration notes. The flat timing is held to TWO_SIGNOFF_OUT, which names
+# a sign-off run of the derivative's final layout with its slack check and extraction. The clock
+# report is measured on the final layout as it stands, which this target never rebuilds, and must
+# time every SRAM clock pin of the nine macros.
+TWO_SIGNOFF_OUT ?= $(BUILD)/signoff/kumara_two_engines
+TWO_DOCS_DIR := $(TWO_DIR)/handoff_docs
+TWO_SRAM_PINS := 16
+
+two-engines-handoff-docs: two-engines-sources
+	$(TWO_MAKE) clock-report -o $(TWO_DIR)/pnr/final.def
+	@for corner in $(CLOCK_CORNERS); do \
+	  report=$(TWO_DIR)/pnr/reports/clock_$$corner.txt; \
+	  grep -q -E "^sinks +[0-9]+ flip-flops and $(TWO_SRAM_PINS) SRAM clock pins" $$report \
+	    || { echo "FAIL $$report does not time $(TWO_SRAM_PINS) SRAM clock pins: $$(grep '^sinks' $$report)"; exit 1; }; \
+	done; echo "PASS $(TWO_SRAM_PINS) SRAM clock pins in the clock report of each corner"
+	$(TWO_MAKE) handoff-docs DOC_LAYOUT=$(TWO_DIR)/pnr SIGNOFF_OUT=$(TWO_SIGNOFF_OUT) DOCS_DIR=$(TWO_DOCS_DIR) \
+	  TIMING_DOC_OUT=doc/timing_two_engines.rst CLOCK_DOC_OUT=doc/clock_report_two_engines.rst \
+	  DOC_TARGET="make two-engines-handoff-docs" DOC_CHIP="Kumara-SCC with two engines"
