@@ -7,6 +7,9 @@ package kumara_monitor_pkg;
 
   localparam real EDGE_TOLERANCE_NS = 0.01;
 
+  typedef class frame_receiver;
+  frame_receiver running_receiver = null;
+
   class frame_receiver;
     virtual kumara_outputs pins;
     real         core_period;
@@ -28,6 +31,7 @@ package kumara_monitor_pkg;
     real         released_at;
     int          release_edges;
     real         third_edge_at;
+    bit          reset_checked;
 
     function new(input virtual kumara_outputs chip_outputs, input real period);
       pins = chip_outputs;
@@ -49,63 +53,70 @@ package kumara_monitor_pkg;
       released_at = 0.0;
       release_edges = 0;
       third_edge_at = 0.0;
+      reset_checked = 0;
     endfunction
 
-    task start();
-      fork
-        watch_data();
-        watch_clock();
-        watch_reset();
-        count_core_edges();
-      join_none
-    endtask
+    // The chip outputs are watched from static processes in the bench module, which call the functions
+    // below. A wait on a virtual interface inside a class is checked again in every evaluation pass of the
+    // simulator, and the four such waits took a large part of the run time.
+    function void start();
+      reset_checked = 0;
+      running_receiver = this;
+    endfunction
 
     // The data change half a core cycle after each rising out_clk edge, so they hold for 0.5 and set up
     // for 1.5 core cycles
-    task watch_data();
-      forever begin
-        @(pins.out_data);
-        if (pins.rst_n === 1'b1 && !paused && settle == 4 && $realtime - rose_at < 0.5 * core_period - EDGE_TOLERANCE_NS)
-          board.fail($sformatf("out_data changed %0.3f ns after the out_clk edge at %0.3f ns", $realtime - rose_at,
-                               rose_at));
-        data_changed_at = $realtime;
-      end
-    endtask
+    function void data_changed();
+      if (pins.rst_n === 1'b1 && !paused && settle == 4 && $realtime - rose_at < 0.5 * core_period - EDGE_TOLERANCE_NS)
+        board.fail($sformatf("out_data changed %0.3f ns after the out_clk edge at %0.3f ns", $realtime - rose_at,
+                             rose_at));
+      data_changed_at = $realtime;
+    endfunction
 
-    // out_clk stops low in reset
-    task watch_reset();
-      forever begin
-        @(pins.rst_n);
-        if (pins.rst_n !== 1'b0)
-          continue;
+    // out_clk stops low in reset. It is checked from EDGE_TOLERANCE_NS after rst_n falls until rst_n rises.
+    function void reset_changed();
+      if (pins.rst_n === 1'b0) begin
         was_low = 1;
         first_rise_due = 0;
-        #(EDGE_TOLERANCE_NS);
-        while (pins.rst_n === 1'b0) begin
-          if (pins.out_clk !== 1'b0)
-            board.fail($sformatf("out_clk is %b in reset at %0.3f ns", pins.out_clk, $realtime));
-          @(pins.out_clk or pins.rst_n);
-        end
-        if (pins.rst_n === 1'b1) begin
-          first_rise_due = 1;
-          released_at = $realtime;
-          release_edges = 0;
-        end
+        reset_checked = 0;
+        return;
       end
-    endtask
+      if (reset_checked)
+        reset_ended();
+    endfunction
+
+    function void reset_settled();
+      if (pins.rst_n !== 1'b0) begin
+        reset_ended();
+        return;
+      end
+      reset_checked = 1;
+      out_clk_changed();
+    endfunction
+
+    function void reset_ended();
+      reset_checked = 0;
+      if (pins.rst_n === 1'b1) begin
+        first_rise_due = 1;
+        released_at = $realtime;
+        release_edges = 0;
+      end
+    endfunction
+
+    function void out_clk_changed();
+      if (reset_checked && pins.rst_n === 1'b0 && pins.out_clk !== 1'b0)
+        board.fail($sformatf("out_clk is %b in reset at %0.3f ns", pins.out_clk, $realtime));
+    endfunction
 
     // A core_clk edge in the same time step as the release comes too early for the reset synchronizer, so
     // only later edges count
-    task count_core_edges();
-      forever begin
-        @(posedge pins.core_clk);
-        if (first_rise_due && $realtime > released_at) begin
-          release_edges++;
-          if (release_edges == 3)
-            third_edge_at = $realtime;
-        end
+    function void core_edge();
+      if (first_rise_due && $realtime > released_at) begin
+        release_edges++;
+        if (release_edges == 3)
+          third_edge_at = $realtime;
       end
-    endtask
+    endfunction
 
     // The core leaves reset on the second rising core_clk edge after the release, and out_clk first rises
     // on the falling edge after the third
@@ -119,26 +130,23 @@ package kumara_monitor_pkg;
                              $realtime, release_edges, released_at, 0.5 * core_period));
     endfunction
 
-    task watch_clock();
-      forever begin
-        @(posedge pins.out_clk or negedge pins.rst_n);
-        if (pins.rst_n !== 1'b1) begin
-          reset();
-          reset_seen = 1;
-        end else if (first_rise_due) begin
-          first_rise();
-          rose_at = $realtime;
-        end else if (paused) begin
-          reset();
-        end else if (reset_seen) begin
-          if (settle < 4)
-            settle++;
-          else
-            receive();
-          rose_at = $realtime;
-        end
+    function void clock_edge();
+      if (pins.rst_n !== 1'b1) begin
+        reset();
+        reset_seen = 1;
+      end else if (first_rise_due) begin
+        first_rise();
+        rose_at = $realtime;
+      end else if (paused) begin
+        reset();
+      end else if (reset_seen) begin
+        if (settle < 4)
+          settle++;
+        else
+          receive();
+        rose_at = $realtime;
       end
-    endtask
+    endfunction
 
     // A frame cut by a reset is dropped
     function void reset();

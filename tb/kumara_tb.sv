@@ -3,6 +3,7 @@
 
 module kumara_tb;
   import kumara_tb_pkg::*;
+  import kumara_monitor_pkg::*;
   import kumara_tests_pkg::*;
 
   real           core_period;
@@ -69,6 +70,32 @@ module kumara_tb;
     .test_mode (test_mode),
     .scan_en   (scan_en)
   );
+
+  // Output monitor
+  always @(outputs.out_data)
+    if (running_receiver != null)
+      running_receiver.data_changed();
+
+  always @(outputs.rst_n)
+    if (running_receiver != null) begin
+      running_receiver.reset_changed();
+      if (outputs.rst_n === 1'b0) begin
+        #(EDGE_TOLERANCE_NS);
+        running_receiver.reset_settled();
+      end
+    end
+
+  always @(outputs.out_clk)
+    if (running_receiver != null)
+      running_receiver.out_clk_changed();
+
+  always @(posedge outputs.out_clk or negedge outputs.rst_n)
+    if (running_receiver != null)
+      running_receiver.clock_edge();
+
+  always @(posedge outputs.core_clk)
+    if (running_receiver != null)
+      running_receiver.core_edge();
 
   initial begin
     if (!$value$plusargs("period_ns=%f", core_period))
