@@ -484,3 +484,13 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - n/a
      - full_pass_two_engines.rst
+   * - derivative, bench run time
+     - a093292
+     - sign-off bench of all three benches and derivative coverage pass with the output monitor in static processes; the derivative's runs take 58 s of CPU instead of 80, the same lines at the same simulated times
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_time_two_engines.rst
