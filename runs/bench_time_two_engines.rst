@@ -191,7 +191,7 @@ What the bench still spends
 ---------------------------
 
 After the change the design takes about 82% of the RTL run, so the rest has
-to come from the test sequences. Two parts stand out.
+to come from the test sequences and the link timing. Three parts stand out.
 
 - Every bring-up loads all 512 calibration words over SPI, 5.8 us each, so
   traffic starts 3.02 ms into the run. Seven runs do this (21 of the
@@ -199,11 +199,16 @@ to come from the test sequences. Two parts stand out.
   and in the random run 2.53 of 5.77 s.
 - The restart interval run sends 1,352 events per engine. The last 1,024
   per engine run at INTERVAL 1,024 to reach its restart mark at event 1,349,
-  which is 5.3 of its 7.8 ms and about 6.5 of its 9.6 s of
-  CPU. At the final netlist's gate-level speed that part alone is about
-  14 minutes of each of its four runs.
+  which is 5.3 of its 7.8 ms and about 6.5 of its 9.6 s of CPU. At the
+  final netlist's gate-level speed that part alone is about 14 minutes of
+  each of its four runs.
+- A link whose clock the test stops checks every 100 ns whether it may run
+  again, and its clock resumes on that grid. These wake-ups are time steps
+  of their own, and a scratch copy that checked every 1 us ran the first
+  3 ms of the workload run in 2.15 s of CPU instead of 2.76 s. The grid sets
+  when the link clock starts again, so it stays.
 
-Neither was changed here, since both are test sequences.
+The first two are test sequences and were not changed here.
 
 Gate-level runs of the final netlist
 ------------------------------------
