@@ -1,7 +1,8 @@
 include = "signoff/kumara.limits.toml"
-# Gate-level runs of the restart cases take up to 20 minutes when several sign-off runs share
-# the machine, so every tool gets twice its usual time.
-patience = 2
+# The final netlist's gate-level runs go some fifty times slower than the synthesized one's,
+# because of the scan multiplexer in every flop, and take over 20 minutes when three sign-off runs
+# share the machine, so every tool gets three times its usual time.
+patience = 3
 design = "eco/design.json"
 
 [files]
