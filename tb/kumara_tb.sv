@@ -14,7 +14,6 @@ module kumara_tb;
   logic        core_clk;
   logic        rst_n;
   logic        test_mode;
-  logic        scan_en;
   logic [3:0]  lnk_clk;
   logic [3:0]  lnk_frame;
   logic [19:0] lnk_data;
@@ -27,11 +26,10 @@ module kumara_tb;
 
   // Logic fed straight from a virtual interface is not evaluated again after a class writes it in the
   // two-state simulator, so the driven pins are copied to plain variables on every change.
-  always @(pins.rst_n or pins.test_mode or pins.scan_en or pins.lnk_clk or pins.lnk_frame or pins.lnk_data
+  always @(pins.rst_n or pins.test_mode or pins.lnk_clk or pins.lnk_frame or pins.lnk_data
            or pins.spi_sclk or pins.spi_cs_n or pins.spi_mosi) begin
     rst_n <= pins.rst_n;
     test_mode <= pins.test_mode;
-    scan_en <= pins.scan_en;
     lnk_clk <= pins.lnk_clk;
     lnk_frame <= pins.lnk_frame;
     lnk_data <= pins.lnk_data;
@@ -46,6 +44,9 @@ module kumara_tb;
   assign outputs.out_clk = out_clk;
   assign outputs.out_data = out_data;
 
+  // scan_en is tied low as a constant, because no test shifts. The simulator then folds the scan
+  // multiplexer of every flop out of a netlist with scan, whose runs would otherwise go about forty
+  // times slower.
   kumara_chip dut (
     .lnk0_clk  (lnk_clk[0]),
     .lnk0_frame(lnk_frame[0]),
@@ -68,7 +69,7 @@ module kumara_tb;
     .core_clk  (core_clk),
     .rst_n     (rst_n),
     .test_mode (test_mode),
-    .scan_en   (scan_en)
+    .scan_en   (1'b0)
   );
 
   // Output monitor
