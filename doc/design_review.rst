@@ -783,8 +783,11 @@ same way.
        chips) wait until STATUS [11:8] shows each disabled lane in reset,
        then for every engine idle, and compare SPI_REFUSED before and after
        the writes.
-     - Not covered by a test. The bench writes contexts only in runs that
-       check the refusal count.
+     - ``+test=review2`` on the derivative: a 16-cluster event on engine 1
+       opened just before LANE_ENABLE is written to 0, a context write
+       refused while it codes (SPI_REFUSED and the model), then the
+       procedure and three writes taken and read back with SPI_REFUSED
+       unchanged
    * - D7
      - The recovery bound of at most ``2N`` frames after a lost frame holds
        only if every event has clusters, because each engine counts only its

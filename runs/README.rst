@@ -485,7 +485,7 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - full_pass_two_engines.rst
    * - derivative, bench run time
-     - a093292
+     - a382bbd
      - sign-off bench of all three benches and derivative coverage pass with the output monitor in static processes; the derivative's runs take 58 s of CPU instead of 80, the same lines at the same simulated times
      - n/a
      - n/a
@@ -494,3 +494,13 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - n/a
      - bench_time_two_engines.rst
+   * - derivative's bench, D6 case and restart sweeps at two engines
+     - 3acac1e
+     - sign-off bench (12 runs), coverage and mutants pass; mutant 99 still survives
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench_two_engines.rst

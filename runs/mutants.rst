@@ -259,10 +259,24 @@ control logic, within the bars, so ``mutants`` passed. Six survived.
    * - 99
      - engine 1's input FIFO writes its storage in every cycle
        (``push && !full`` at 1)
-     - not proved. The write lands on the slot after the last entry and is
-       overwritten by the next push, so it matters only when the FIFO is
-       full, which needs 16 clusters and the end marker loaded before the
-       engine takes the first. No test was written for it.
+     - not proved, and not reached from the pins. The write lands on the
+       slot after the last entry and is overwritten by the next push, so it
+       matters only when the FIFO holds all 17 entries (16 clusters and the
+       end marker) before the engine takes the first cluster. The engine
+       takes it in the cycle after it arrives, unless it is still in the
+       update pass of its previous event, its packer still holds that
+       event's words, or a restart pass runs. Engine 1 gets every other
+       event, at least 554 cycles apart, and the lanes deliver an event's
+       records about 697 cycles after it opens, so the dispatcher is always
+       waiting for records, never for the engine. A restart request is
+       taken when loading starts, about 600 cycles before the records.
+       Only a full output queue could hold the engines back for longer,
+       and the pins cannot fill it at two engines (specification, section
+       Overload at two engines). A probe in a scratch copy of the bench
+       saw at most 14 entries in engine 1's FIFO over the 12 runs
+       (``+test=random``), and a copy of the RTL with the mutation on
+       engine 1 passed all 12 runs. A bound check in the extra bench, or a
+       proof, is still needed.
    * - 109
      - the dispatcher takes an engine as ready with its output still valid
        (``!out_valid`` at 1 in ``engine_ready``)
