@@ -155,4 +155,14 @@ The runs add 2.3 ms of simulated time, about six minutes more for each
 netlist in the gate-level runs at 150 s per simulated millisecond. Most of
 it is the request sweeps, whose steps are twice as many events apart with
 two engines. ``--only coverage`` passed with 98.2% of lines and 95.5% of
-branches. The mutant run was started after these and is not reported here.
+branches, and ``--only mutants`` passed in 876 s with 26 of 30 caught and 18
+of 20 in the control logic, the same survivors as before (5, 14, 23 and 24
+of the chip with one engine, 99, and 109, which is proved equivalent
+outside the command)::
+
+   note: survivor 99 (control): ../build/two_engines/src/rtl/sync_fifo.sv:45: 'push && !full' stuck at 1, in the logic of u_core.gen_engine[1].u_engine.u_in_fifo.storage
+
+With the released sources the same patch leaves the one-engine runs as they
+were. ``+test=restart_requests``, ``+test=restart_passes`` and
+``+test=review2`` passed on a copy at ``NUM_ENGINES`` = 1, with the request
+sweeps taken at the same events as before.
