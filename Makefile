@@ -42,6 +42,7 @@ include eco/eco.mk
 include eco/compare.mk
 include two_engines/two_engines.mk
 include flow/lane_reset.mk
+include flow/fifo_check.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -94,6 +95,7 @@ signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_LANES) signoff-released signoff-derivative || status=1; \
 	$(MAKE) --no-print-directory lane-reset-check || status=1; \
+	$(MAKE) --no-print-directory fifo-storage-check || status=1; \
 	exit $$status
 
 signoff-released:
@@ -132,7 +134,7 @@ ci:
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/eco_function
-	$(MAKE) lane-reset-check
+	$(MAKE) lane-reset-check fifo-storage-check
 	$(MAKE) mutant-tests mutant-proof
 	$(MAKE) layout check-floorplan check-layout-cases check-pads
 	$(MAKE) lec

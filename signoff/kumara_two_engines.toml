@@ -129,9 +129,11 @@ reason = "Lockup latches of the scan chains, one at each change of clock domain 
 
 # The same bench with read-only checks bound into the design: every lane reset stays asserted from
 # rst_n until the first LANE_ENABLE write that enables the lane, and the engines' output stalls and
-# the output queue's fill are counted for the worst-case workload. The bench proper may not reach
-# into the design, so these run here, in the coverage and mutant runs. make lane-reset-check
-# shows the reset check failing on a copy that releases the lanes early.
+# the output queue's fill are counted for the worst-case workload, and a storage word of a
+# single-clock FIFO may only change through an accepted push. The bench proper may not reach
+# into the design, so these run here, in the coverage and mutant runs. make lane-reset-check and
+# make fifo-storage-check show the two checks failing on copies that release the lanes early and
+# that write FIFO storage in every cycle.
 [[extra_bench]]
 top = "kumara_tb"
 files = [
@@ -145,5 +147,6 @@ files = [
     "build/two_engines/src/tb/kumara_tb.sv",
     "build/two_engines/src/tb/kumara_lane_reset_check.sv",
     "build/two_engines/src/tb/kumara_engine_probes.sv",
+    "build/two_engines/src/tb/kumara_fifo_check.sv",
 ]
 plusargs = ["+test=power_up +seed=12", "+test=overload +seed=3", "+test=resets +seed=4", "+test=reset_sweep +seed=5"]
