@@ -3,7 +3,7 @@
 # Each case is TEST:MUTANT. The test runs in the simulator and in Verilator on the RTL, where it
 # must pass, and on a copy of rtl/ with tests/mutants/mutant_MUTANT.patch applied, where both
 # runs must fail with an error of the bench.
-MUTANT_CASES := serializer:5 clock_gates:14 link_fifo:23 clock_gates:113 link_clocks:24
+MUTANT_CASES := serializer:5 clock_gates:14 link_fifo:23 clock_gates:113 link_clocks:24 sync_fifo:99
 
 MUTANT_DIR     := $(BUILD)/mutants
 MUTANT_CELLS   := $(MUTANT_DIR)/cells/stdcell_models.v
@@ -15,6 +15,7 @@ KIT_CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT)/sg13g2_stdc
 # sources of each test, from the folder of the RTL
 serializer_rtl  := output_serializer.sv
 link_fifo_rtl   := sync_2ff.sv link_fifo.sv
+sync_fifo_rtl   := sync_fifo.sv
 clock_gates_rtl := $(notdir $(filter-out rtl/kumara_chip.sv,$(DESIGN_FILES)))
 link_clocks_rtl := $(clock_gates_rtl)
 

@@ -261,6 +261,38 @@ above does not move the gate-level figure (restart pass run 90.4 s before
 and 90.8 s after, the first 150 us of the restart interval run 14.4 and
 14.5 s), because the active region dominates there.
 
+The bench's own ``scan_en``
+---------------------------
+
+No test shifts, so the bench module now ties the chip's ``scan_en`` input
+to a constant 0 (commit 0e85d33) in place of the variable that the tests set
+to 0. The simulator then folds the multiplexer of every scan flop at build
+time, through the ``scan_en`` buffer tree, and the active region of the
+final netlist's model shrinks as in the scratch copy that held ``scan_en``
+inside the flops. The same gate-level bench of the final netlist of the
+first full pass, built once with each testbench, gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - ``+test=restart_passes +seed=11``, final netlist
+     - bench with ``scan_en`` driven
+     - bench with ``scan_en`` tied
+   * - wall time (876 us simulated)
+     - 95.4 s (9.2 us/s)
+     - 2.45 s (358 us/s)
+   * - printed lines
+     - BENCH PASS
+     - the same lines, BENCH PASS
+
+The lines differ only in the simulator's closing report and the path of
+the bench file. The RTL benches of the released chip and of revision 3
+passed with the tied input, with their workload figures unchanged
+(``traffic_from_ns`` 3.0091e+06 and 3.0207e+06). The gate-level figures of
+the whole sign-off runs with the tied input are in the run record Closure
+and release 3.0 of the derivative.
+
 Not checked
 -----------
 

@@ -275,8 +275,15 @@ control logic, within the bars, so ``mutants`` passed. Six survived.
        Overload at two engines). A probe in a scratch copy of the bench
        saw at most 14 entries in engine 1's FIFO over the 12 runs
        (``+test=random``), and a copy of the RTL with the mutation on
-       engine 1 passed all 12 runs. A bound check in the extra bench, or a
-       proof, is still needed.
+       engine 1 passed all 12 runs. ``make mutant-tests`` kills it at unit
+       level (case ``sync_fifo:99``): the FIFO with the engine's width and
+       depth is filled, held full for 20 cycles while the producer's word
+       keeps changing, and emptied, and the mutant returns a changed first
+       word in both simulators. The check bound into every FIFO of the extra
+       bench (``make fifo-storage-check``) cannot kill it in the sign-off
+       draw, because the mutant runs build the bench on a flattened
+       netlist, where a bind finds no module, so the sign-off command still
+       counts it as a survivor.
    * - 109
      - the dispatcher takes an engine as ready with its output still valid
        (``!out_valid`` at 1 in ``engine_ready``)

@@ -156,8 +156,10 @@ reason = "Lockup latches of the scan chains, one at each change of clock domain 
 
 # The same bench with a read-only check bound into the dispatcher: every lane reset stays asserted
 # from rst_n until the first LANE_ENABLE write that enables the lane. The bench proper may not
-# reach into the design, so the check runs here, in the coverage and mutant runs. make lane-reset-check
-# shows it failing on a copy that releases the lanes early.
+# reach into the design, so the check runs here. It binds in the coverage runs, which keep the
+# design's modules. The mutant runs build this bench on a flattened netlist, where the bind finds no
+# dispatcher, so it checks nothing there. make lane-reset-check shows it failing on a copy that
+# releases the lanes early.
 [[extra_bench]]
 top = "kumara_tb"
 files = [

@@ -131,9 +131,11 @@ reason = "Lockup latches of the scan chains, one at each change of clock domain 
 # rst_n until the first LANE_ENABLE write that enables the lane, and the engines' output stalls and
 # the output queue's fill are counted for the worst-case workload, and a storage word of a
 # single-clock FIFO may only change through an accepted push. The bench proper may not reach
-# into the design, so these run here, in the coverage and mutant runs. make lane-reset-check and
-# make fifo-storage-check show the two checks failing on copies that release the lanes early and
-# that write FIFO storage in every cycle.
+# into the design, so these run here. They bind in the coverage runs, which keep the design's
+# modules. The mutant runs build this bench on a flattened netlist, where the binds find none of
+# their modules, so they check nothing there. make lane-reset-check and make fifo-storage-check
+# show the two checks failing on copies that release the lanes early and that write FIFO storage
+# in every cycle.
 [[extra_bench]]
 top = "kumara_tb"
 files = [
