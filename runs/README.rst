@@ -504,3 +504,33 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - n/a
      - bench_two_engines.rst
+   * - derivative, whole run with the record
+     - d63f13e (layout of 1b363de)
+     - ``signoff run --record`` SIGNOFF FAIL (29 passed, gatesim in 4,094 s among them); record failed only on its own pending row, and the row of 16 figures was committed in 7472e60
+     - +0.587
+     - 0
+     - +0.046
+     - 0
+     - 0 markers
+     - 957,613
+     - closure_two_engines.rst
+   * - derivative, stricter antenna count
+     - d63f13e (layout of 1b363de)
+     - ``make antenna-strict`` PASS, no marker (1,979 s)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure_two_engines.rst
+   * - derivative, mutant run with the FIFO storage check bound in
+     - 67585e4
+     - ``signoff run --only mutants`` passed (26 of 30, 18 of 20 in control); mutant 99 still survives, since binds find no module in the flattened mutant netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - closure_two_engines.rst
