@@ -31,9 +31,8 @@ were generated from the release build of 2.1. The die, pad ring, supplies
 and bonding have not changed since release 1.0.
 
 Section Derivative with two engines covers release 3.0, the chip with two
-coder engines in a larger die of its own, which is not signed off yet. Its
-package, pad order, bonding table and supplies are those of the chip with
-one engine.
+coder engines in a larger die of its own. Its package, pad order, bonding
+table and supplies are those of the chip with one engine.
 
 Release 1.1 (revision 1, commit 0c6e195) changed the chip only by the RESTART
 register and the revision field of ID, made as an ECO on the routed layout
@@ -739,14 +738,13 @@ The derivative (release 3.0) is the chip of revision 3 with two coder
 engines, a new base layout of its own (specification, chapter Derivative
 with two engines). It keeps the ports, the pad cells and their order, the
 package, the bonding table, the supplies, the modes and the constraints of
-the chip with one engine, and every target. It is not signed off. The first
-full pass gave SIGNOFF FAIL with every layout, timing and physical check
-passed and only ``gatesim`` and ``record`` failed, and the gate-level runs
-passed later in a run of their own (run record First full pass of the
-two-engine derivative). The views and documents below are those of that
-layout (commit 1b363de), built by ``make two-engines-handoff`` and ``make
+the chip with one engine, and every target. Its layout is that of commit
+1b363de, and the README's section Release 3.0 and the run record Release
+3.0 give the sign-off of the release run. The views and documents below
+come from that layout, built by ``make two-engines-handoff`` and ``make
 two-engines-handoff-docs`` (run record Hand-off of the two-engine
-derivative).
+derivative). Its flat timing and clock report are the documents Kumara-SCC
+with two engines flat timing and Kumara-SCC with two engines clock report.
 
 Outline
 -------
@@ -1210,10 +1208,10 @@ derivative's layout (``build/two_engines/pnr``) with its own sign-off
 configuration (``signoff/kumara_two_engines.toml``) and writes the views
 into ``build/two_engines/handoff/``, with the same names and checks. Its
 extraction runs into ``build/two_engines/handoff/work/extraction``. ``make
-two-engines-handoff-docs`` takes the flat timing, the clock report, the pad
-check and the bonding diagram of the same layout into
-``build/two_engines/handoff_docs/`` (``timing.rst``, ``clock_report.rst``
-and ``pads/``). It holds the flat timing to the sign-off run that
+two-engines-handoff-docs`` writes the flat timing and the clock report of
+the same layout into ``doc/timing_two_engines.rst`` and
+``doc/clock_report_two_engines.rst``, and the pad check and the bonding
+diagram into ``build/two_engines/handoff_docs/pads/``. It holds the flat timing to the sign-off run that
 ``TWO_SIGNOFF_OUT`` names, by default ``build/signoff/kumara_two_engines``.
 Its pad tables must stand in this section as written.
 
@@ -1408,10 +1406,8 @@ These points were not checked, and the integrating team should know them:
 - The release run of the sign-off command leaves out the kit's extra DRC
   rules for a design of this size. They ran, with no marker, in ``make
   signoff`` of the same build for releases 2.0 and 2.1.
-- The derivative with two engines is not signed off. Its flat timing was
-  held to a sign-off run of the slack check alone on the layout of its first
-  full pass, its release run has not been made, and its fit in the package
-  was not checked beyond the lead count and order.
+- The derivative's fit in the package was not checked beyond the lead count
+  and order, and its larger die needs a paddle at least 199 um wider.
 
 
 Pad list

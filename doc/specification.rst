@@ -2888,13 +2888,16 @@ The RTL was frozen at commit 6f4c949, with the die of 2,254 x 2,254 um and the
 core box from (375.84, 374.22) to (1877.76, 1874.88) um. It was changed after
 the freeze, within that outline, for the review of the one-engine design.
 
-The derivative with two engines (chapter Derivative with two engines) has
-its RTL frozen at commit c99db62 in a die of 2,453 x 2,453 um and has had its
-first full pass. Every layout, timing and physical check of its sign-off and
-every project script passed. Its gate-level runs timed out on a loaded
-machine in that run and passed in a run of their own with a longer time, and
-its record row is open, so it is not signed off (run record First full pass
-of the two-engine derivative).
+The derivative with two engines (chapter Derivative with two engines, release
+3.0) has its RTL frozen at commit c99db62 in a die of 2,453 x 2,453 um and
+its layout from commit 1b363de. It is signed off: the release run of
+``make signoff`` gave SIGNOFF PASS for the level ``kumara_two_engines``
+beside ``kumara`` and ``kumara_eco``, and every project script passed on its
+layout, with the worst setup at +0.587 ns (recovery into the forwarded clock
+flop), hold at +0.046 ns at the fast corner, insertion delay 2.378 ns and
+skew 0.474 ns at the slow corner over the registers and the sixteen SRAM
+clock pins (run records Closure of the two-engine derivative and Release
+3.0).
 
 Still estimates: the fast-corner SRAM windows (the kit ships its fast SRAM
 view at -55 C only), and the figures for three engines in Sizes and budgets.

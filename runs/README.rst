@@ -534,3 +534,23 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - n/a
      - closure_two_engines.rst
+   * - first release run of 3.0
+     - 67585e4
+     - ``make signoff``: kumara SIGNOFF PASS (30), kumara_eco SIGNOFF PASS (31), every project script on both; the derivative's sign-off and ``--release`` runs killed by the kernel for want of memory with three sign-off runs on the machine; ``make signoff-derivative`` in the same build SIGNOFF PASS (30)
+     - +0.587
+     - 0
+     - +0.046
+     - 0
+     - 0 markers
+     - 957,613
+     - release_3_0.rst
+   * - release 3.0
+     - b320aaf
+     - ``make signoff`` exit 0 in 5,951 s: kumara SIGNOFF PASS (30), kumara_eco SIGNOFF PASS (31), kumara_two_engines SIGNOFF PASS (30), every project script on all three layouts; ``--release`` of the derivative SIGNOFF PASS (30, lock and record 18 of 18); hand-off build exit 0
+     - +0.587
+     - 0
+     - +0.046
+     - 0
+     - 0 markers
+     - 957,613
+     - release_3_0.rst

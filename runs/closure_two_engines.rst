@@ -102,16 +102,18 @@ simulator folds the multiplexers away:
    * - ``+test=restart_passes``, 0.88 ms simulated
      - 95.4 s
      - 2.45 s
-   * - ``+test=restart_intervals``, 7.8 ms simulated
+   * - ``+test=restart_intervals``, 7.8 ms simulated, one start
      - 1,258 s (first full pass)
-     - see the release run
-   * - sign-off ``gatesim``, 96 runs of the final netlist and 96 of the
-       synthesized one
+     - 46 to 55 s (release run, four starts)
+   * - sign-off ``gatesim``, every run of both netlists from four starts
      - 4,094 s (whole run with the record)
-     - see the release run
+     - 725 s (release run, beside a second sign-off run)
 
-No case, check or traffic pattern was dropped. The RTL runs still take more
-than the 40 s that the command asks for (58 s before the new cases), and
+The first two columns were read on a scratch build of the final netlist's
+bench and in the sign-off runs named; the third in the release run (run
+record Release 3.0). No case, check or traffic pattern was dropped. The RTL
+runs still take more than the 40 s that the command asks for (58 s before
+the new cases, 50 s with them in the release run on a shared machine), and
 two test sequences hold most of the simulated time: the 512 calibration
 words loaded over SPI in seven runs (21 of 41.5 ms) and the 1,024 events
 per engine at INTERVAL 1,024 in the restart interval run (5.3 of 7.8 ms).

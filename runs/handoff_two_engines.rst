@@ -8,10 +8,13 @@ runs ``make handoff-views`` through the derivative's make (``BUILD`` of
 netlists, SPEF per corner and SDC come from the rules and checks of the chip
 with one engine. ``make two-engines-handoff-docs`` runs the clock report,
 checks that both corners time 16 SRAM clock pins, and then runs ``make
-handoff-docs`` on the derivative's layout with the documents written into
-``build/two_engines/handoff_docs/``. Two variables of the hand-off rules,
-``TIMING_DOC_OUT`` and ``CLOCK_DOC_OUT``, let the two generated documents go
-there. The one-engine targets keep their defaults, and ``make -n handoff``,
+handoff-docs`` on the derivative's layout. Two variables of the hand-off
+rules, ``TIMING_DOC_OUT`` and ``CLOCK_DOC_OUT``, send the two generated
+documents to ``doc/timing_two_engines.rst`` and
+``doc/clock_report_two_engines.rst``, and two more, ``DOC_TARGET`` and
+``DOC_CHIP``, give their title and the target named in them. The runs below
+wrote them into ``build/two_engines/handoff_docs/`` first. The committed
+copies come from the release run (run record Release 3.0). The one-engine targets keep their defaults, and ``make -n handoff``,
 ``handoff-docs``, ``timing-doc`` and ``handoff-views`` print the same commands
 as before the change, apart from one blank in the view stamp's file list.
 
@@ -187,3 +190,15 @@ Not run, and open
   hand-off run of that commit.
 - The package was checked for lead count and wire order only. No lead
   frame or paddle has been chosen for the 2,453 um die.
+
+Release build
+-------------
+
+In the release run of commit b320aaf (run record Release 3.0), ``make
+two-engines-handoff two-engines-handoff-docs two-engines-image`` ran in the
+clean build once the derivative's lane of ``make signoff`` had ended, and
+ended with exit 0 in 336 s. Every view check and faulty case gave the lines
+above, the flat timing agreed with that run's sign-off as above (3.2 ps at
+most, with sign-off's credit on the named path), and the two documents
+``doc/timing_two_engines.rst`` and ``doc/clock_report_two_engines.rst`` were
+written from that run and committed as they came out.
