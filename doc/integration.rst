@@ -14,8 +14,8 @@ ports is in the interface specification. These notes cover what the chip
 needs from the package and the board, its timing at the pins, reset and test,
 and the views that we hand over.
 
-These notes go with release 2.1, revision 3 of the chip, at the commit that
-the README names in its section Release 2.1. Revision 3 is a metal-only
+These notes go with release 2.1, revision 3 of the chip (commit 2f3cbeb,
+Kumara-SCC release notes, section Release 2.1). Revision 3 is a metal-only
 change of the routed revision 2 layout: LANE_ENABLE resets to 0, so the host
 loads the calibration tables before it enables a lane, and ID reads revision
 3. Every cell, the pad ring, the pins, the clock tree and every mask from
@@ -34,9 +34,9 @@ Section Derivative with two engines covers release 3.0, the chip with two
 coder engines in a larger die of its own. Its package, pad order, bonding
 table and supplies are those of the chip with one engine.
 
-Release 1.1 (revision 1, commit 0c6e195) changed the chip only by the RESTART
-register and the revision field of ID, made as an ECO on the routed layout
-of release 1.0 (commit a6a832d). Section Revision 1 lists what it changed.
+The release notes give the commit, changes and release run of every release
+from 1.0 on. Section Revision 1 lists what release 1.1 changed for the
+integrating team.
 
 Package and bonding
 ===================
@@ -731,6 +731,103 @@ and ``CLOCK_DOC_OUT`` send the two generated documents elsewhere, as
      - Drawn only from a pad ring and table that pass the pad check.
 
 
+Make targets
+============
+
+CI runs ``make ci`` on a clean checkout, through ``.ci/run``. It runs the
+sign-off command's design, testbench, coverage and mutant checks on the RTL,
+the testbench of the ECO's patched copy, the lane reset check of the ECO's
+and the derivative's copies, the tests of the mutant survivors and the proof
+of the dispatcher survivor. It then runs the layout flow through placement
+with its checks (unconstrained endpoints, unmatched constraints, illegal
+macros, unconnected supplies, the floorplan and scan rules, and the cases
+that each check must fail), the equivalence check of the placed netlist
+against the RTL, and the early sign-off of the placement. The derivative
+gets the same: its design, testbench, coverage and mutant checks, its flow
+through placement with the floorplan and pad checks, the equivalence of its
+placed netlist, its early sign-off and the proof of its dispatcher survivor.
+The FIFO storage check and the unit test of mutant 99 run with the other
+checks.
+
+``make signoff`` builds the 2.0 layout, the ECO on it and the derivative's
+layout, runs the sign-off command on each (``signoff/kumara.toml``,
+``signoff/kumara_eco.toml`` and ``signoff/kumara_two_engines.toml``) and
+every project script on each layout, and fails if any of them fails. It
+runs two lanes side by side, the released chip and its ECO one after the
+other in one and the derivative in the other, each writing its log to
+``build/signoff/lanes/``, and ends with the lane reset and FIFO storage
+checks. Build output goes to ``build/``.
+
+.. list-table:: Other make targets
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Target
+     - What it does
+   * - ``synth``, ``place``
+     - synthesis, and the layout through placement
+   * - ``scan-flush``, ``scan-polarity``
+     - the scan shift simulation through every chain, and the check that no
+       chain hop is inverted
+   * - ``xprop``
+     - the four-state run after reset
+   * - ``clock-report``, ``hold-share``
+     - insertion delay and skew with each macro's arrival, and the share of
+       hold buffers
+   * - ``utilization``
+     - the floorplan's figure, which is judged, and the placed layout's with
+       and without spare cells
+   * - ``check-pads``
+     - the pad check (section Pad check)
+   * - ``decap-capacitance``
+     - the simulation behind the decap values in ``flow/settings.tcl``
+   * - ``overload``
+     - the refused trigger under a full output queue, with the serializer
+       held inside the design
+   * - ``handoff``, ``handoff-docs``
+     - the views of both layouts, and the timing and clock documents of the
+       released layout (section Views)
+   * - ``antenna-strict``, ``antenna-strict-case``
+     - the stricter antenna count (``ANTENNA_GDS`` names the GDS, and the
+       report goes to a folder of ``build/antenna/`` named after it), and
+       its planted cases
+   * - ``mutant-tests``, ``mutant-proof``
+     - the unit and core benches that kill the mutant survivors, and the
+       proof of the control survivor
+   * - ``report-cases``
+     - the faulty cases that the clock report must fail on
+   * - ``eco``
+     - the ECO: patched sources, synthesis, spare cell edits, routing and GDS
+   * - ``eco-lec``, ``eco-paths``, ``eco-checks``
+     - the ECO's equivalence check, the worst paths through its changed
+       registers on both layouts, and the project scripts on its layout
+   * - ``eco-gds-compare``, ``eco-gds-compare-case``
+     - the per-layer comparison of the ECO's GDS with the released one, and
+       its planted cases
+   * - ``two-engines-sources``
+     - the revision 3 patches and those of ``two_engines/`` on a copy of the
+       sources
+   * - ``two-engines-synth``, ``two-engines-layout``, ``two-engines-backend``
+     - the derivative's synthesis, layout through placement, and the rest
+       of the flow to GDS
+   * - ``two-engines-checks``
+     - every project script and the flat timing of both modes on the
+       derivative's layout
+   * - ``two-engines-lec``, ``two-engines-early``,
+       ``two-engines-mutant-proof``
+     - the derivative's equivalence check, early sign-off and proof of its
+       dispatcher survivor
+   * - ``two-engines-image``, ``two-engines-handoff``,
+       ``two-engines-handoff-docs``
+     - the derivative's layout picture, views and documents (section
+       Derivative with two engines)
+   * - ``lane-reset-check``
+     - the bench with the lane reset check bound into the dispatcher, on the
+       ECO's and the derivative's copies and on a faulty copy that must fail
+   * - ``fifo-storage-check``
+     - the same with the FIFO storage check on the derivative's copy
+
+
 Derivative with two engines
 ===========================
 
@@ -739,8 +836,8 @@ engines, a new base layout of its own (specification, chapter Derivative
 with two engines). It keeps the ports, the pad cells and their order, the
 package, the bonding table, the supplies, the modes and the constraints of
 the chip with one engine, and every target. Its layout is that of commit
-1b363de, and the README's section Release 3.0 and the run record Release
-3.0 give the sign-off of the release run. The views and documents below
+1b363de, and the release notes (section Release 3.0) and the run record
+Release 3.0 give the sign-off of the release run. The views and documents below
 come from that layout, built by ``make two-engines-handoff`` and ``make
 two-engines-handoff-docs`` (run record Hand-off of the two-engine
 derivative). Its flat timing and clock report are the documents Kumara-SCC
@@ -1363,8 +1460,8 @@ Views
 
 ``make handoff`` builds the views of both layouts, those of the ECO layout
 in ``build/handoff_eco/`` with the same names and checks as in
-``build/handoff/``. Every check passed on both in the run of section
-Release 1.1 of the README.
+``build/handoff/``. Every check passed on both in the release run of 1.1
+(release notes, section Release 1.1).
 
 Not checked
 ===========

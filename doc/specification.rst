@@ -2857,50 +2857,19 @@ halos, 360 cells and 6,205 um2.
 Status
 ======
 
-This document describes revision 3 of the chip (ID revision field 3,
-release 2.1), which is revision 2 with LANE_ENABLE reset to 0, made as a
-metal-only ECO on the revision 2 layout (section Metal-only change of
-revision 3). ``make signoff`` from a clean checkout builds both layouts and
-judges each by its own sign-off configuration, and the README and the run
-record Release 2.1 give the verdicts and figures of the release run.
+This document describes revision 3 of the chip (ID revision field 3). It is
+built as release 2.1 with one engine, a metal-only ECO on the revision 2
+layout (section Metal-only change of revision 3), and as release 3.0 with
+two engines (chapter Derivative with two engines). Both are signed off, and
+so are releases 1.0, 1.1 and 2.0. Kumara-SCC release notes give each
+release with its commit, its changes, its release run and its main figures,
+and their section RTL freeze gives the outline of each chip. The README
+holds the targets against the figures of the current releases.
 
-Revision 2 is a new base layout with the function of revision 1, the
-forwarded clock flop, every function register in scan, the clock tree stage
-changes, decoupling and spare cells. It is signed off: ``make signoff`` from a clean checkout of commit
-f3ef65a ended with SIGNOFF PASS for the level ``kumara`` and every project
-script passed, with ``out_data`` setup of +2.667 ns and hold of +1.748 ns or
-more at the receiver, the worst register path at +1.091 ns, insertion delay
-2.226 ns and skew 0.264 ns at the slow corner (run record Release 2.0).
-Releases 1.0 and 1.1 were signed off as described below.
-
-Release 1.0 is signed off. The whole sign-off run of commit 6adb454, made from
-a clean checkout by ``make signoff-record``, ended with SIGNOFF PASS for the
-level ``kumara`` (29 checks passed, among them ``rtl``, which pairs every
-register by name since the register arrays are packed), and every project
-script passed: insertion delay 3.072 ns and skew 0.278 ns at the slow corner,
-hold buffers 0.79% of the cell area, utilization 56.33% on the frozen core,
-the scan flush, the four-state run and the pad list check. The worst setup
-slack is +0.069 ns on ``out_data`` and the worst register path +1.087 ns, at
-the slow corner. The run record Closing sign-off from a clean checkout has
-the figures.
-
-The RTL was frozen at commit 6f4c949, with the die of 2,254 x 2,254 um and the
-core box from (375.84, 374.22) to (1877.76, 1874.88) um. It was changed after
-the freeze, within that outline, for the review of the one-engine design.
-
-The derivative with two engines (chapter Derivative with two engines, release
-3.0) has its RTL frozen at commit c99db62 in a die of 2,453 x 2,453 um and
-its layout from commit 1b363de. It is signed off: the release run of
-``make signoff`` gave SIGNOFF PASS for the level ``kumara_two_engines``
-beside ``kumara`` and ``kumara_eco``, and every project script passed on its
-layout, with the worst setup at +0.587 ns (recovery into the forwarded clock
-flop), hold at +0.046 ns at the fast corner, insertion delay 2.378 ns and
-skew 0.474 ns at the slow corner over the registers and the sixteen SRAM
-clock pins (run records Closure of the two-engine derivative and Release
-3.0).
+The RTL of the chip with one engine was frozen at commit 6f4c949 and
+changed after the freeze, within the outline fixed then, for the review of
+the one-engine design. The RTL of the derivative was frozen at commit
+c99db62.
 
 Still estimates: the fast-corner SRAM windows (the kit ships its fast SRAM
 view at -55 C only), and the figures for three engines in Sizes and budgets.
-
-Release 1.0 is commit a6a832d, whose release run of the sign-off command
-passed with the same figures (run record Release 1.0).

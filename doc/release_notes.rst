@@ -1,0 +1,439 @@
+========================
+Kumara-SCC release notes
+========================
+
+Kumara-SCC was released first as the chip with one coder engine, in the
+2,254 um die fixed at RTL freeze (releases 1.0 to 2.1), and then as the
+derivative with two coder engines in a 2,453 um die of its own (release
+3.0). Releases 2.0, 2.1 and 3.0 are current. Each release is a commit from
+which ``make signoff``, on a clean checkout with an empty build folder,
+rebuilds every layout of that release and judges each by its own sign-off
+configuration. The newest release comes first below.
+
+.. list-table:: Releases
+   :header-rows: 1
+   :widths: 9 9 26 30 26
+
+   * - Release
+     - Commit
+     - Chip
+     - ``make signoff`` at that commit builds
+     - Run record
+   * - 3.0
+     - b320aaf
+     - revision 3, two engines, new base layout (that of commit 1b363de)
+     - the 2.0 layout, its ECO and the derivative
+     - Release 3.0
+   * - 2.1
+     - 2f3cbeb
+     - revision 3, metal-only ECO on the 2.0 layout
+     - the 2.0 layout and its ECO
+     - Release 2.1
+   * - 2.0
+     - f3ef65a
+     - revision 2, new base layout in the outline of RTL freeze
+     - the 2.0 layout
+     - Release 2.0
+   * - 1.1
+     - 0c6e195
+     - revision 1, functional ECO on the 1.0 layout
+     - the 1.0 layout and its ECO
+     - Release 1.1: the restart change as an ECO on the 1.0 layout,
+       section Release run
+   * - 1.0
+     - a6a832d
+     - first release
+     - the 1.0 layout
+     - Release 1.0
+
+The README holds the targets against the measured figures of the current
+releases. The integration notes give what each revision changed for the
+integrating team (sections Revision 1 to Revision 3 and Derivative with two
+engines).
+
+
+Release 3.0
+===========
+
+Release 3.0 is the derivative with two coder engines. It is the chip of
+revision 3 at ``NUM_ENGINES`` = 2, with nine SRAMs, sixteen SRAM clock pins
+and 16 clusters per event over two engines, in a die of its own. Its pads,
+ports, package, modes, clocks, constraints and targets are those of the chip
+with one engine, and ID reads 0x4B530302.
+
+Its sources are the revision 3 sources with the parameter and one RTL patch
+of its own (``two_engines/output_fifo_depth.patch``), which gives the engine
+output FIFOs 16 words, because the worst-case workload stalled both engines
+on 8. Its bench adds its own cases (``two_engines/bench.patch``). Its
+settings, macro placement and build folder are its own (``two_engines/``,
+``build/two_engines``). The larger core holds 1,486 pF of decaps between
+VDD and VSS, which meets the 1 nF that the specification aims for.
+
+Layout and closure
+------------------
+
+The layout is that of commit 1b363de. The first full pass failed only
+``gatesim`` (time-outs on a loaded machine) and ``record`` (run record First
+full pass of the two-engine derivative). A whole run with ``--record`` of the
+same layout then passed every check but its own pending row, and wrote the
+derivative's row of ``runs/signoff.csv`` (run record Closure of the
+two-engine derivative).
+
+The bench ties ``scan_en`` low, which made the gate-level runs of a netlist
+with scan about forty times faster. Its output monitor runs from static
+processes, which took the RTL runs from 79 to 58 s (run record Bench run time
+of the derivative).
+
+Before the release the bench gained a case for review finding D6 (context
+writes after the lanes are disabled) and the restart request and pass sweeps
+at two engines (run record Derivative's bench: context writes after a
+disable and restart sweeps), and mutant 99 got a unit test in ``make
+mutant-tests``.
+
+``make two-engines-handoff`` builds and checks the derivative's views in
+``build/two_engines/handoff``. ``make two-engines-handoff-docs`` writes its
+clock report and flat timing (Kumara-SCC with two engines clock report,
+Kumara-SCC with two engines flat timing), the pad tables and the bonding
+diagram (run record Hand-off of the two-engine derivative). The integration
+notes have a section on the derivative.
+
+Release run
+-----------
+
+The release run is ``make signoff`` from a clean checkout of commit b320aaf
+with an empty build folder. It builds the 2.0 layout, the ECO on it and the
+derivative's layout, judges each by its own configuration, and took 5,951 s
+in its two lanes. It ended::
+
+   SIGNOFF PASS kumara: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kumara_eco: 31 passed; not applicable: rebuilt, levels, faults
+   SIGNOFF PASS kumara_two_engines: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every project script passed on all three layouts. Once the derivative's lane
+had ended, ``signoff run signoff/kumara_two_engines.toml --release`` ran
+beside ``make two-engines-handoff two-engines-handoff-docs
+two-engines-image`` in the same build. It ended with SIGNOFF PASS for
+``kumara_two_engines`` (30 passed, ``lock`` and ``record`` among them,
+record 18 of 18), so all three layouts are signed off at the targets. The
+release run leaves out the kit's extra DRC rules for a design of this size,
+and they passed in ``make signoff`` of the same build. The hand-off build
+checked every view and wrote the derivative's documents from that run.
+
+On the derivative's layout the worst setup slack is +0.587 ns (recovery of
+the core reset into the forwarded clock flop) and the worst hold slack
++0.046 ns at the fast corner. The insertion delay is 2.378 ns and the skew
+0.474 ns at the slow corner, over the registers and the sixteen SRAM clock
+pins (run records Closure of the two-engine derivative and Release 3.0).
+
+The 2.0 and 2.1 layouts are those of their releases (the 2.0 final DEF is
+byte-identical to that of release 2.0). The README takes their figures from
+the release run of 2.1 (commit 2f3cbeb), which this run repeats, and the
+derivative's figures from this run and, where the project's scripts give
+them, from its scripts on the same layout.
+
+``make antenna-strict`` found no marker on the derivative's GDS in a first
+release run of the same layout (commit 67585e4). The derivative's lane of
+that run was killed by the kernel when a third sign-off run ran the machine
+out of memory, and the lane passed when run again in the same build (run
+record Release 3.0).
+
+CI of commit b320aaf took 17 minutes (1,001 s) from a clean checkout with an
+empty HOME, beside the first half hour of the release run.
+
+
+Release 2.1
+===========
+
+Release 2.1 is commit 2f3cbeb, revision 3 of the chip. LANE_ENABLE (0x0800)
+now resets to 0x0, every lane is held in reset from ``rst_n`` until the host
+enables it (STATUS [11:8] reads 0xF), and ID reads 0x4B530301. The reason is
+the calibration tables, which are undefined after power-up. With 0xF, every
+event that arrived before the host's first SPI write was processed with
+undefined pedestals, thresholds and masks.
+
+Host software must change its power-up order to: release ``rst_n``, load
+the 512 calibration words (and CM_WINDOW and RESTART if needed), then write
+LANE_ENABLE. No frame is sent and no event is counted before that write.
+Software that relied on the lanes running without any SPI write must now
+enable them. The interface specification gives the order (section
+Power-up) and the revisions (section Revisions).
+
+.. image:: kumara_layout.png
+   :width: 360
+   :alt: Routed layout of kumara_chip, release 2.1, from the release run of commit 2f3cbeb
+
+The change is a metal-only ECO on the routed database of 2.0, made by
+``make eco`` from the patches in ``eco/`` on a copy of the sources, so
+``rtl/``, ``tb/`` and ``model/`` are those of 2.0 and ``make`` rebuilds the
+2.0 layout. Eight registers hold the other polarity in their flops, with two
+spare inverters each, and one spare AND-OR gate adds the ID bit. The changed
+nets route on Metal1 to Metal3 with every other wire held, and the ECO
+netlist is proved equal to the synthesized patched RTL (``make eco-lec``).
+The design review (section Review of revision 3) and the run records
+Release 2.1: the revision 3 change as a metal-only ECO on the 2.0 layout,
+Testbench of revision 3 and Release 2.1 give the details.
+
+The ECO keeps every cell of 2.0 and every mask from Via3 upward, with the
+base layers. Sign-off's frozen check passed against the routed 2.0 layout,
+and the per-layer comparison of the two GDS (``make eco-gds-compare``) lists
+Metal2, Metal3, Via1 and Via2 with their fill as the only layers that differ.
+Of the 36 groups of spare cells that release 2.0 added, the ECO used 17
+cells in five groups.
+
+Release run
+-----------
+
+From a clean checkout of 2f3cbeb, ``make signoff`` built the 2.0 layout and
+the ECO on it and ended with SIGNOFF PASS for ``kumara`` (30 passed) and
+``kumara_eco`` (31 passed), with every project script passing on both
+layouts. ``signoff run signoff/kumara_eco.toml --release`` ended with SIGNOFF
+PASS for ``kumara_eco`` (31 passed, ``lock`` compared, record 18 of 18). In
+the same run ``make handoff`` built and checked the views of both layouts
+(those of 2.1 in ``build/handoff_eco/``), with the timing models meeting the
+output link, ``make antenna-strict`` found no marker on the 2.1 GDS, and
+``make handoff-docs`` wrote Kumara-SCC flat timing and Kumara-SCC clock
+report from the 2.1 layout, with the flat timing within 2 ps of sign-off
+(run record Release 2.1).
+
+
+Release 2.0
+===========
+
+Release 2.0 is commit f3ef65a (later commits change only records and
+documents), revision 2 of the chip, a new base layout in the outline fixed
+at RTL freeze. It carries the function of revision 1 (the RESTART register)
+as ordinary sources, and ID reads revision 2. Its changes come from the
+findings on release 1.1 (design review, section Review of revision 2):
+
+- ``out_clk`` is forwarded from a flop on the falling core clock edge after
+  ``out_div_clk``, so ``out_data`` changes 11.25 ns before the rising edge
+  that samples it. The clock tree stage evens out the receiver's margins
+  with delay cells ahead of the divided clock's functional mux (run record
+  Output link of revision 2).
+- Every function register is in the scan chains but the six output
+  registers and the forwarded clock flop.
+- The clock tree stage holds the divider off the core clock while the tree
+  is built, puts the forwarded clock flop where its falling-edge arrival
+  meets the registers' mean, and deletes the clock buffers that the port
+  register balance leaves without a load. The clock report fails on any
+  such buffer (run record Clock tree of revision 2).
+- Decap cells go in before detailed routing, and spare cell groups after
+  global placement (run record Spare cells and decaps in revision 2). The
+  core holds 936 pF of decoupling between VDD and VSS (38,445 decap cells,
+  6% under the 1 nF that the specification aims for) and 36 groups of spare
+  cells.
+- The bench covers the restart cases that release 1.1 left open (run record
+  Testbench of revision 2).
+
+Release run
+-----------
+
+From a clean checkout of f3ef65a with an empty build folder, ``make
+signoff`` ended with SIGNOFF PASS for ``kumara`` (30 checks passed, among
+them ``lock`` and ``record``, whose 18 figures equal those recorded) and
+every project script passed. ``signoff run signoff/kumara.toml --release``
+ended with SIGNOFF PASS for ``kumara`` (30 checks passed). ``make handoff``
+built and checked every view, with the timing models meeting the output link
+at every corner, and ``make antenna-strict`` found no marker on the GDS (run
+record Release 2.0). The release gave ``out_data`` +2.667 ns of setup and
++1.748 ns of hold or more at the receiver, +1.091 ns on the worst register
+path, and an insertion delay of 2.226 ns with 0.264 ns of skew at the slow
+corner.
+
+``make handoff-docs`` stopped there on a 32.7 ps difference between the
+layout tool's flat timing and sign-off's on one recovery path. The cause is
+the two timers' common-path credit on a path that launches on the rising
+and is checked on the falling clock edge, and the agreement check now names
+that path with both credits (run record Flat timing agreement of release
+2.0). The worst hold path of 2.0 (+0.039 ns into an SRAM's write data at
+the fast corner) has +0.089 ns without the hold uncertainty and +0.104 ns
+without the derates (run record Worst hold path of release 2.0).
+
+
+Release 1.1
+===========
+
+Release 1.1 is commit 0c6e195, revision 1 of the chip. It adds the RESTART
+register at 0x0809 and a revision field in ID, which reads 0x4B530101.
+RESTART sets a restart interval of 16, 64, 256 or 1,024 coded frames (64
+after reset) and has a NOW bit that makes every engine restart with its next
+frame, so that a receiver follows again at once after a context write.
+Without a RESTART write every frame leaves ``out_data`` in the same cycle as
+in 1.0. The specification (sections Dispatcher and Coder engine) and the
+interface specification (registers, section Decoding) describe it.
+
+The chip was changed as a functional ECO on the routed database of 1.0. At
+commit 0c6e195, ``rtl/``, ``tb/``, ``model/``, ``constraints/`` and the
+flow's scripts are those of 1.0, ``make`` rebuilds the 1.0 layout exactly,
+and the change is a set of patches in ``eco/`` that ``make eco`` applies to
+a copy and carries into the layout with ``eco/layout.tcl``. No cell of 1.0
+moved. ``signoff/kumara_eco.toml`` of that commit judges the ECO layout with
+the same limits and a ``[frozen]`` table against the routed 1.0 DEF (run
+records Release 1.1: the restart change as an ECO on the 1.0 layout and
+Testbench of revision 1: context restart). Release 2.0 took the patches into
+the sources, and the patches and the ECO configuration left the tree.
+Release 2.1 replaced that functional ECO flow by a metal-only one, and the
+scripts of 1.1 are in the tree of commit 0c6e195.
+
+Release run
+-----------
+
+From a clean checkout of 0c6e195 with an empty build folder, ``make
+signoff`` built both layouts and ended with SIGNOFF PASS for ``kumara`` (30
+checks) and for ``kumara_eco`` (31 checks, ``frozen`` and the ECO goals
+among them). Every project script passed on both layouts, and ``make
+handoff`` built and checked the views of both. ``signoff run
+signoff/kumara_eco.toml --release`` ended with SIGNOFF PASS for
+``kumara_eco`` (31 checks). The release run leaves out the kit's extra DRC
+rules, which passed in ``make signoff`` of the same run (run record Release
+1.1: the restart change as an ECO on the 1.0 layout, section Release run).
+``make antenna-strict`` found no marker on the ECO GDS. Release 1.0 stays as
+it was, and its configuration still passes from the same checkout with every
+figure unchanged.
+
+
+Release 1.0
+===========
+
+Release 1.0 is commit a6a832d. Its design, constraints and flow are those of
+commit 6adb454, whose closing run from a clean checkout, made by ``make
+signoff-record``, ended with SIGNOFF PASS for the level ``kumara`` (29
+checks passed, among them ``rtl``, which pairs every register by name since
+the register arrays are packed). Every project script passed: insertion
+delay 3.072 ns and skew 0.278 ns at the slow corner, hold buffers 0.79% of
+the cell area, utilization 56.33% on the frozen core, the scan flush, the
+four-state run and the pad list check. The worst setup slack is +0.069 ns on
+``out_data`` and the worst register path +1.087 ns, at the slow corner (run
+record Closing sign-off from a clean checkout).
+
+Release run
+-----------
+
+From a clean checkout of a6a832d, ``make signoff`` and ``signoff run
+signoff/kumara.toml --release`` both ended with SIGNOFF PASS for ``kumara``
+(30 checks passed), every project script passed with the closing run's
+figures, and ``make handoff`` built every view (run record Release 1.0). The
+release run leaves out the kit's extra DRC rules, which passed in the
+closing run of the same layout. The hand-off documents of 1.0 are the
+integration notes, Kumara-SCC flat timing, Kumara-SCC clock report and the
+bonding table (``doc/bonding.csv``).
+
+The kit's antenna deck takes a net as protected once any diode joins it, on
+whatever layer. ``make antenna-strict`` runs a stricter copy of that deck,
+which counts each layer's metal until a diode joins the gate on that layer,
+and fails on a ratio above 220 (the deck's limit is 200). On the GDS of the
+release build it found no marker in 1,033 s, with the check at commit
+c80d3bb. The highest ratio by this count is 199.7, and ``make
+antenna-strict-case`` sees the check fail on planted long wires (run record
+Stricter antenna check on the release layout).
+
+
+RTL freeze
+==========
+
+Chip with one engine
+--------------------
+
+The RTL was frozen at commit 6f4c949 with a die of 2,254 x 2,254 um
+(die_area_um2 5,080,516) and the core box from (375.84, 374.22) to
+(1877.76, 1874.88) um, 1,501.92 x 1,500.66 um (core_area_um2 2,253,871).
+The floorplan takes that outline from its settings.
+
+The RTL was changed after the freeze, with the outline kept, for the
+findings A1, A2 and A5 of the review of the one-engine design and for the
+failing sign-off check ``rtl`` (packed register arrays). The design review
+lists the findings (section Review of the one-engine design). Revision 1
+(the RESTART register) and revision 2 (the forwarded clock flop) changed the
+RTL again within the same outline, each after its own review (sections
+Review of the restart change and Review of revision 2). Revision 3
+(LANE_ENABLE reset) is a patch on the revision 2 RTL, carried into the 2.0
+layout as a metal-only ECO after its review (section Review of revision 3).
+
+Derivative with two engines
+---------------------------
+
+The derivative's RTL was frozen at commit c99db62 with a die of 2,453 x
+2,453 um (6,017,209 um2, now a goal of its limits) and the core box from
+(376.80, 374.22) to (2076.00, 2075.22) um, 1,699.20 x 1,701.00 um. The core
+was sized from that netlist at 56%, with 843,950 um2 of cells at scan size
+and 772,843 um2 of macros. The design review lists the derivative's findings
+(section Review of the derivative with two engines).
+
+
+Open items
+==========
+
+The README lists each of these in one line. None of them is a sign-off
+miss, and ``signoff/pending`` is empty.
+
+- That no lane leaves reset for even one cycle between ``rst_n`` and its
+  first enable cannot be seen at the pins. A check bound into the dispatcher
+  now covers it in the extra bench of the ECO's and the derivative's
+  sign-off, and ``make lane-reset-check`` shows it failing on a copy that
+  releases the lanes 16 cycles after ``rst_n``. The check binds in the
+  coverage runs only. The mutant runs build the extra bench on a flattened
+  netlist, where it finds no dispatcher, and the sign-off command's own
+  testbench check does not run it, since a bench there may not reach into
+  the design. The FIFO storage check of the derivative's extra bench is held
+  the same way (``make fifo-storage-check``). Run records Testbench of
+  revision 3 and Closure of the two-engine derivative.
+- The bench runs take 41 s of CPU for release 2.0, 43 s for the ECO's copy
+  and 58 s for the derivative (before its new cases) on a loaded machine,
+  against the 40 s that the bench aims for. In the derivative's runs the
+  design takes about 82% of it, and the calibration load of each bring-up
+  and the long restart interval run take most of the simulated time. The
+  gate-level runs of the final netlists went about 50 times slower than
+  those of the synthesized netlists until the bench tied ``scan_en`` low
+  (run record Bench run time of the derivative).
+- The ECO's GDS takes the Activ and GatPoly fill of the released GDS, since
+  the fill script keeps that fill out of every top-level instance, routing
+  vias included, and fill made anew would change the base masks (run record
+  Release 2.1: the revision 3 change as a metal-only ECO on the 2.0 layout).
+- The core holds 936 pF of decoupling, 6% under the 1 nF that the
+  specification aims for, because every gap of four sites or more already
+  holds a decap. More needs a larger core than the outline fixed at RTL
+  freeze (run record Spare cells and decaps in revision 2).
+- The forwarded clock flop and the six output registers stay out of the scan
+  chains, so the stuck-at faults of the forwarded clock flop are covered only
+  by the functional output link (interface specification, section Test
+  mode).
+- Other paths that launch on the rising and are checked on the falling
+  ``core_clk`` edge also read about 34 ps lower in the layout tool's flat
+  timing than in sign-off. The agreement check compares only the worst
+  figure of each mode, corner and check (run record Flat timing agreement of
+  release 2.0).
+- The worst hold slack, +0.039 ns at the fast corner into ``u_store2``'s
+  write data, rests on the kit's SRAM view at -55 C, the only fast view it
+  has, so it is an estimate (run record Worst hold path of release 2.0).
+- The refusal of a trigger under a full output queue cannot be reached from
+  the pins with one engine. ``make overload`` covers it by holding the
+  serializer inside the design, and CI does not run it (run record Link FIFO
+  occupancy and output overload).
+- Mutants 5, 14, 23 and 24 survive the sign-off draw, and so does the
+  derivative's mutant 99, which the pins cannot reach. Each is killed by a
+  unit or core bench of ``make mutant-tests``, which the sign-off command
+  does not count. Control survivor 97 is proved equivalent by ``make
+  mutant-proof`` at module level, which the command does not count either
+  (run record Mutation run on the one-engine design).
+- Nothing is checked against a real package body, lead frame or paddle
+  (integration notes, section Not checked).
+- Review finding D1 holds ``test_mode`` and ``scan_en`` against the engine
+  memories' bodies, not their halos. On the derivative the two pins stand
+  25.6 and 15.8 um inside an engine memory's halo, and the floorplan check
+  holds the pins against the memory bodies only (design review, section
+  Review of the derivative with two engines, and run record Closure of the
+  two-engine derivative).
+- With two engines the restart request sweeps and the context read and
+  STATUS sweeps over a restart pass run, but the interval marker sweep and
+  the update command sweep still run with one engine only. The D6 case
+  turns off the bench's check of context writes during events for its one
+  refused write (run record Derivative's bench: context writes after a
+  disable and restart sweeps).
+- The bench's RTL runs take more than the 40 s that the sign-off command
+  aims for (run record Bench run time of the derivative).
+- Mutant 99 is killed only by its unit test, since the sign-off draw cannot
+  reach it from the pins and builds its bench on a flattened netlist, where
+  bound checks find no module (run record Closure of the two-engine
+  derivative).
+- The released survivors 5, 14, 23 and 24 have their unit tests on the
+  released sources only (run record Mutation run on the one-engine design).
