@@ -723,7 +723,9 @@ same way.
        255 um between the outer pads' pins, and clearing them too would take
        a 1,741 um core (51%), so the pins are held against the bodies.
        ``test_mode`` stands 25.6 um and ``scan_en`` 15.8 um inside a halo,
-       where no cell may stand but the pad's wire can pass.
+       where no cell may stand but the pad's wire can pass. Closed in release
+       3.1, where both engine memories stand a band and a halo below the north
+       edge and the check holds the pins clear of halos too (G7).
      - ``make check-floorplan`` (rule ``pad_pins``, fails on
        ``tests/cases/floorplan_pad_faces_memory.tcl``), on both chips; trunk
        buffers in the clock report
@@ -821,3 +823,133 @@ same way.
        (``two_engines/macros.tcl``).
      - ``make check-floorplan`` trunk rule (fails on
        ``tests/cases/floorplan_trunk_blocked.tcl``); clock report of the trunk
+
+Review of clock gating at two engines
+-------------------------------------
+
+Release 3.1 gates the derivative's registers by their own enables, with gates
+that synthesis infers, and fixes its outline again from the smaller netlist
+(specification, section Clock gating at two engines). The plan was written
+before the gating reached the derivative's build, and a reviewer who had
+written none of it read it against the requirements, with the kit's cell data
+and arithmetic as the only tools. The reading worked the cases of an enable
+that changes as its gate opens, scan shift and capture, the chip and lane
+resets, the SRAM boundaries, the range loop with its bypass, and the sums of
+power, area and outline. It gave G1 to G8, and the plan was corrected before
+the layout was signed off. The cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The kit's typical SRAM Liberty charges 26.0 pJ a read and 33.4 pJ a
+       write. Lane writes and reads at one event every 2.56 us alone would
+       take several mW, against the 0.36 mW that the plan quotes for the nine
+       SRAMs, so the core figure and the 15 mW goal rest on a power that
+       leaves out most SRAM energy.
+     - high
+     - The 0.36 mW is sign-off's figure, whose timer weighs each
+       conditional access energy by the product of the pins' separate
+       probabilities. Counted from each port's enable duty in the workload's
+       activity run (4% to 8% of cycles for the lane and calibration
+       memories) and the energy of its access, the SRAMs take about 3.2 mW,
+       and the core about 13.4 mW on 3.1. The workload is the locked bench's,
+       which does not run at one event every 2.56 us throughout. The plan and
+       the run record give the estimate beside the sign-off figure, and both
+       releases are measured by the same rule.
+     - power record of 3.1 (estimate from the activity file), sign-off
+       power and goal
+   * - G2
+     - The plan says the SRAM read path had 5 ns of margin at the slow corner
+       in 3.0. With the slow SRAM model the best case is 1.96 ns, and 5 ns
+       matches the fast model, so either the figure is wrong or the slow run
+       read the wrong model.
+     - high
+     - The figure was a misquote of the address path's margin and is gone
+       from the plan. Sign-off times each corner with that corner's SRAM
+       Liberty, named per corner in the configuration.
+     - sign-off slack and corners checks of the 3.1 layout
+   * - G3
+     - The plan says a later clock at a register that captures SRAM read
+       data helps hold and costs setup, which is backwards, and keeping the
+       SRAM taps of 3.0 would use most of the 0.6 ns skew budget once every
+       register sits a gate stage later.
+     - medium
+     - The section is rewritten: the builder balances gated and free
+       registers, and the SRAM taps are placed after the tree at the
+       registers' mean arrival less each pin's internal delay, so they
+       follow the 3.1 latency.
+     - clock report of the 3.1 layout (16 SRAM pins), sign-off slack at both
+       corners
+   * - G4
+     - A gate's edge leads its registers by 0.36 to 0.55 ns at the slow
+       corner, not about 0.3 ns, and synthesis judges late enables with
+       ideal clocks, so an enable with 0.2 ns of slack there can miss the
+       gating check after the tree. Whether the gates' latches count in the
+       skew rule is not said.
+     - medium
+     - The plan gives 0.36 to 0.55 ns, and states that the latches are
+       clock cells outside the skew rule. No margin was added in synthesis,
+       because sign-off times every gating check at both corners and in both
+       modes, and a miss there would be fixed then.
+     - sign-off slack (gating checks) of the 3.1 layout
+   * - G5
+     - With the 4x root buffer that the plan named, a gate and its root cost
+       45.4 um2, less than the multiplexers of three bits (48.9 um2), so the
+       plan's own rule gives three bits, not four.
+     - low
+     - The tree builder's root is 8x on the derivative (finding of the first
+       gated layouts), which makes a gate and its root 54.4 um2, as much as
+       3.3 bits, so four bits stays the smallest group.
+     - the synthesis report (1,297 gates, 203 bits in smaller groups)
+   * - G6
+     - The range loop's one-cycle input from the probability register, which
+       takes the context SRAM's read data behind its own enable, crosses from
+       one gated branch to another, and the bypass for back-to-back counts
+       lies on the count path, not on the range path, as the plan said.
+     - medium
+     - The section names the probability-to-range path and the count,
+       bypass and SRAM data paths, and holds them to the skew target and to
+       sign-off's timing at both corners.
+     - sign-off slack of the 3.1 layout; the layout's range loop report
+   * - G7
+     - The outline text can be read with ENG1 flush with the east edge inside
+       the east band, facing east signal pads, or 120 um in from it, and the
+       trunk window matches only the second.
+     - low
+     - The plan gives both engine memories' positions (ENG1 against the east
+       edge, where only supply pads face it) and says that the trunk window
+       is bounded by ENG0's halo and the east column's, 120 um in from the
+       east edge. The floorplan check now holds every signal pad's pin clear
+       of macro bodies and halos within the band, which also closes D1.
+     - ``make two-engines-checks`` floorplan check (rules ``pad_pins``,
+       ``clock_trunk``; fails on ``tests/cases/floorplan_pad_faces_memory.tcl``)
+   * - G8
+     - The plan says every clear starts at ``rst_n``. A lane's clears come
+       from a register of the core clock, and some of a lane's gates take
+       enables from outside the lane.
+     - low
+     - The plan describes the lane clears, which carry no exception, and
+       says that gates with outside enables may open during a lane reset
+       without effect, since the clear holds the registers.
+     - lane reset check and ``+test=resets`` and ``+test=reset_sweep`` in the
+       gate-level runs of sign-off
+
+The cases that held: an enable that rises or falls in the cycle before its
+gate opens loads the register on exactly the RTL's edges, since the latch
+takes the enable in the low phase and holds it while the clock is high; a
+glitch on the enable while the clock is high does not pass the closed latch;
+the gate's hold check gains the lead of its clock at the fast corner; in
+shift ``scan_en`` opens every gate, so every gated branch shifts, and in
+capture each gate follows its functional enable; equivalence holds
+``scan_en`` low, as synthesis tied the test enables; during the chip reset
+and a lane reset the clear dominates whatever a gate does, and the first
+load after either release uses the enable latched in the low phase before
+it; back-to-back counts to one context behave as in 3.0; and the sums of
+cells, macros, core, die and the power per flop and per gate agree.

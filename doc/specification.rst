@@ -2833,6 +2833,232 @@ Of the 8,418 flops, 8,411 go into five chains of 1,402 flops and one of
 1,401, with 15 lockup latches. A load takes 1,402 shift cycles, about 56 us
 at 25 MHz.
 
+Clock gating at two engines
+---------------------------
+
+Release 3.0 spends most of its core power in the clock. Its power report
+(runs record of the 3.0 power baseline) puts 16.0 of the 25.4 mW that the core
+takes on the workload into the flops' clock pins and 8.0 mW into the clock
+tree, while 7,820 of the 8,454 flops hold their value through an enable, built
+as a multiplexer in front of each flop. Only seven gates exist (four lanes,
+two engines, the register bank), and each is open whenever its unit runs.
+Release 3.1 gates the clock of the registers by their own enables, with the
+function, the RTL and the bench of 3.0 unchanged.
+
+What is gated
+~~~~~~~~~~~~~
+
+Synthesis turns the enable of each register into a clock gate when at least
+four register bits share that enable term. The bits behind one gate form a
+group, and the enable term becomes the gate's ``GATE`` input. A group of fewer
+bits keeps its multiplexer. Registers that synthesis leaves ungated are those
+without an enable (counters and pipeline stages that load every cycle, the
+synchronizers), those behind a clock mux (the link, SPI and divided clock
+domains, where the mux sits between the clock and the registers), and those
+whose enable is late for the gate's setup. The inferred gates in a lane, an
+engine or the register bank stand behind that unit's own gate, so such a
+branch passes two gates in series.
+
+The first synthesis with gating gives 1,297 gates over 6,766 register bits;
+203 bits stay in groups of fewer than four and 204 keep their multiplexer
+because the enable is late. The netlist has 29,899 cells and 640,143 um2 of
+standard cells, against 43,115 and 721,411 um2 without gating.
+
+The gate is the kit's ``sg13g2_slgcp_1``: a latch that is open while ``CLK``
+is low and holds ``GATE`` or ``SCE`` while it is high, and an AND of the latch
+with ``CLK``. Each RTL register keeps its name and function. The gate is
+inferred, so the RTL, the model, the bench and the function sign-off of 3.0
+stay as they are, and sign-off proves each gate as the enable it replaces.
+
+Synthesis takes no enable behind an asynchronous clear whose path carries a
+timing exception. The clears of the core start at ``rst_n`` through its reset
+synchronizer and the test-mode bypass, and the constraints time ``rst_n`` by a
+maximum delay of 7.5 ns that ignores clock latency, so with the constraints as
+they are no enable is taken at all. The synthesis script therefore times
+``rst_n`` and ``test_mode`` as inputs of ``core_clk`` with no exception, which
+gives the same 7.5 ns to the recovery paths. A lane's clears come from
+``lane_reset``, a register of the core clock, through plain logic, and carry
+no exception. The layout and sign-off read the constraints as before.
+
+Smallest group
+~~~~~~~~~~~~~~
+
+A gate pays when it saves more clock-pin energy than it spends, and when its
+area does not exceed the multiplexers that it replaces. A flop whose clock
+runs takes 1.84 uW on the workload (16.04 mW over 8,715 flops and latches in
+the 3.0 report), and a gate takes 0.84 uW whatever its enable does (1.10 mW
+over 1,304 gates in the first gated layout). The workload opens most gates
+rarely: over the 1,297 inferred gates the share of cycles with an open gate
+has a median of 0.02% and a mean of 1.6%, nine gates are open more than half
+the time and 1,039 less than 1% (sign-off's activity run of the first gated
+layout). So even a gate of one bit would save power. In area, a gate
+(30.8 um2) and the root buffer that the tree builder puts behind it
+(23.6 um2 for ``sg13g2_buf_8``, section Clock tree below) cost 54.4 um2, as
+much as the multiplexers of 3.3 bits (an ``a22oi`` and an inverter, 16.3 um2
+a bit). The smallest group is therefore four bits.
+
+Test enable
+~~~~~~~~~~~
+
+Synthesis ties ``SCE`` of every inferred gate low. The scan swap stage joins
+each of those pins to ``scan_en``, the net that drives ``SE`` of every scan
+flop, and removes the tie cell. The ``scan_en`` tree that the stitching stage
+builds then reaches the gates with the flops. While ``scan_en`` is high every
+gate is open, so every chain shifts with every gated branch running. In
+capture (``test_mode`` = 1, ``scan_en`` = 0) each gate follows its functional
+enable, as the unit gates do. Functional operation holds ``scan_en`` low, and
+sign-off's equivalence holds it low too, so the netlists still compare with
+the tied pins of synthesis.
+
+Reset
+~~~~~
+
+A register's asynchronous clear acts without a clock, so a closed gate cannot
+keep a register from clearing. The gates' latches have no reset. Every enable
+is a function of registers that the reset clears, or of ports, so it is known
+while the reset is asserted, and a latch takes a known value in the first low
+phase of ``core_clk`` during the reset. The rule that the chip reset lasts at
+least 16 ``core_clk`` cycles (section Resets) covers that. A lane reset clears
+a lane's registers in the same way. Some of the lane's gates take enables from
+outside the lane (the calibration arbiter, the register bank) and may open
+during the lane reset, which clocks only registers that the clear holds. At
+the release the first load uses the enable that the latch took in the low
+phase before it, as the RTL's enable does.
+
+Enable timing
+~~~~~~~~~~~~~
+
+The latch closes at the rising edge of ``CLK``, so the enable has a setup
+check to that edge at the gate (the clock gating check), one cycle from the
+register that launches it, and a hold check at the same edge. The gate takes
+its clock from the tree one stage ahead of its registers, so its rising edge
+comes earlier than theirs by the delay of the gate and its root buffer, 0.36
+to 0.55 ns at the slow corner by the kit's tables, and the enable loses that
+share of the cycle. Behind a unit gate the inferred gate's edge also leads the
+unit's registers by that much, since the builder balances at the registers.
+Synthesis judges the enables with ideal clocks and keeps the multiplexer of
+204 bits whose enable is late. The placer puts each gate beside its
+registers, since it drives them alone. Sign-off times the gating checks in
+both modes at the slow and the fast corner with the rest of the slack. The
+gates' latches are clock cells, not registers of the skew rule, which counts
+the flops and the SRAM clock pins.
+
+An enable that changes in the cycle in which its gate opens is taken by the
+latch while ``CLK`` is low, before the rising edge that it enables, so the
+register loads on exactly the edges on which the RTL's enable was high. A
+glitch on the enable while ``CLK`` is high is held off by the closed latch.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder takes each gate's clock pin as a sink of the core clock tree
+and builds a tree of its own behind the gate. The root buffer of every tree
+that the builder starts is ``sg13g2_buf_8`` on the derivative, since a gate
+drives few registers, where a 16x root would take rows that the decaps need
+(928 of them, 42,100 um2). A 4x root left the decaps at 1,051 pF but put the
+registers' mean arrival 0.45 ns later than with the 16x root.
+The builder balances the gated branches with the free ones, and the clock
+report checks the result against the skew target of 0.6 ns over the
+registers and the sixteen SRAM clock pins with their internal delays
+(section Skew rule). The SRAM clock pins come off the core clock during the
+build and are tapped higher up the tree afterwards, as in 3.0, so no memory
+pin sits behind an inferred gate.
+
+Boundaries with the SRAMs
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers that take an SRAM's read data load it in the cycle after the
+read (section SRAM timing), and most of them hold it through an enable, so
+they sit behind inferred gates. The builder balances the registers behind
+gates with the free ones, so such a register's clock arrives with the others,
+within the skew, and the gate itself stands a stage earlier in the tree. The
+SRAM clock pins are tapped after the register tree is built, at the
+registers' mean arrival less each pin's internal delay, so the taps follow
+the latency of 3.1 and not that of 3.0. Were a capture register's clock
+later, hold from the SRAM would lose what setup gains. Sign-off's slack check
+covers every register-to-SRAM and SRAM-to-register path at the slow and the
+fast corner, each with its own SRAM Liberty.
+
+Range loop
+~~~~~~~~~~
+
+The range and low registers of each coder update on every coded decision, and
+their enable is the decision's valid bit, so they sit behind an inferred gate.
+The loop from those registers through the coder's logic back to their inputs
+stays in that gated branch. The loop's other input, the probability register
+that takes the context SRAM's read data, has an enable of its own and may sit
+behind another gate, so the path from it to the range register crosses two
+branches and sees their skew. So do the paths of the counts: the count read
+register, the bypass that forwards a count still in flight to a back-to-back
+decision on the same context (section Counts and bypass), and the bypass
+register into the SRAM's data input. These paths keep to the skew target of
+0.6 ns, and sign-off times each at both corners. The layout's report of the
+range loop lists the loop's paths after placement.
+
+Expected power
+~~~~~~~~~~~~~~
+
+The first gated layout, in the outline of 3.0, takes 21.80 mW on the workload
+at the typical corner, of which 11.24 mW in the pads, so the core takes
+10.56 mW against 25.40 mW in 3.0: flops 3.30 mW, clock buffers 5.46 mW,
+gates 1.10 mW, logic 0.34 mW and SRAMs 0.36 mW (sign-off's power run of that
+layout). The target of 15 mW for the core stands as a goal of the derivative's
+sign-off configuration.
+
+The SRAM figure is sign-off's, whose timer weighs each conditional access
+energy of the SRAM Liberty (26.0 pJ a read and 33.4 pJ a write at the typical
+corner) by the product of the pins' separate probabilities, as if the enable
+and the write enable were independent. Counted from the duty of each port's
+enable in the same activity run and the energy of its kind of access, the
+nine SRAMs take about 3.2 mW, so the core would take about 13.4 mW. Both
+releases are measured by the same rule, so the comparison holds. This is an
+estimate, and it is kept beside the sign-off figure in the run record.
+
+Outline of 3.1
+~~~~~~~~~~~~~~
+
+The gated netlist is smaller, so the outline is fixed again from it at the
+starting utilization of 56%, by the rule of section Die and core. It has
+762,480 um2 of standard cells with the 8,418 flops at the size of their scan
+equivalents, and the macros keep their 772,843 um2.
+
+::
+
+   core = sqrt((762,480 + 772,843) / 0.56) = 1,656.00 x 1,655.64 um
+   die  = 1,656.00 + 752 = 2,408 um, 5,798,464 um2
+
+The die shrinks by 45 um a side and 3.6% in area. The pads need 2,175 um, so
+the die stays core-limited.
+
+In the smaller core the north edge no longer holds the four north signal pads
+between two engine memories that stand against it. The bodies of ENG0 in the
+north-west corner and ENG1 in the north-east corner leave a gap of
+1,656.00 - 2 x 702.83 = 250.3 um, and the pins of ``test_mode`` and
+``scan_en`` stand three pad pitches, 255 um, apart. The engine memories
+therefore move down by the band of the other edges (80 um) and a halo, 120 um
+in all, so that the north signal pads, like those of the other edges, face no
+memory and no halo within the band. ENG0 stays against the west edge
+(x = 375.84 um) and ENG1 against the east edge (x = 1,329.01 um), both at
+y = 1,772.89 um, where only the supply pads at the north ends of those edges
+face them and their halos. The north pads keep their order and their package
+leads. The trunk column must clear ENG0's halo on the west and the halo of
+the east column, 120 um in from the east edge, which leaves 50 um for a column
+of 40 um. ``core_clk`` may stand from x = 1,138.67 to 1,149.01 um and stands at
+1,144 um.
+
+The east column now holds six memories with two keep-outs of 120 um, the band
+under the south pads and the one over ENG1. Every band between memories keeps
+two halos and 40 um of rows, where the clock taps and trims of its memories'
+clock pins stand, and the bands share the remaining 34 um by the cell area of
+their units. With the share by cell area alone, as in 3.0, the output band
+kept 11 um of rows, and the output queue's clock pins took their taps from
+330 um away, with slews that added 0.4 ns to its internal clock delay.
+
+This closes finding D1 of the derivative's review, in which ``test_mode`` and
+``scan_en`` stood inside an engine memory's halo. The floorplan check now
+holds every signal pad's pin clear of macro bodies and halos within the band
+depth of its edge, on every edge.
+
 Power and spares at two engines
 -------------------------------
 
