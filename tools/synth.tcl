@@ -36,6 +36,18 @@ set_dont_touch [concat \
     [get_cells -hierarchical *u_cg.u_icg] \
     [get_cells u_core.u_divider.u_out_div_buf]]
 
+# clock gating
+# Registers that hold through an enable get a latch-based gate with a test enable, when a cell is
+# named. Synthesis takes no enable behind a clear whose path carries an exception, and every clear
+# comes from rst_n, so the reset pad is timed here as an input of the core clock instead, which is
+# the same 7.5 ns budget as the maximum delay of the constraints. test_mode selects the reset
+# bypass and is timed alike. The test enable is tied low here and joins scan_en in the layout.
+if {$::env(CLOCK_GATE_CELL) ne ""} {
+    unset_path_exceptions -from [get_ports rst_n]
+    set_input_delay 0 -clock core_clk [get_ports {rst_n test_mode}]
+    set_clock_gating -cells $::env(CLOCK_GATE_CELL) -min_bits $::env(CLOCK_GATE_MIN_BITS)
+}
+
 synthesize
 
 # netlist

@@ -6,9 +6,14 @@ SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_THREADS := 4
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null | head -n 1)
 
+# Clock gates inferred from register enables, off unless a level names the kit's gate
+CLOCK_GATE_CELL     ?=
+CLOCK_GATE_MIN_BITS ?= 4
+
 SYNTH_RUN = env TOP=$(TOP) NUM_ENGINES=$(NUM_ENGINES) SYN_DIR=$(SYN_DIR) SYN_SDC=$(FUNC_SDC) \
 	SYN_LIBS="$(SLOW_LIBS)" SYN_MACRO_LIBS="$(SLOW_MACRO_LIBS)" SYN_LEFS="$(KIT_LEFS)" \
 	RTL_FILES="$(RTL)" SYNTH_THREADS=$(SYNTH_THREADS) \
+	CLOCK_GATE_CELL="$(CLOCK_GATE_CELL)" CLOCK_GATE_MIN_BITS=$(CLOCK_GATE_MIN_BITS) \
 	$(SYNTH) $(SYNTH_SCRIPT)
 
 # RTL lint
