@@ -60,7 +60,7 @@ endef
 synth: $(SYN_NETLIST)
 
 $(SYN_DIR)/inputs.sha256: FORCE
-	$(call stamp,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(SLOW_MACRO_LIBS) $(KIT_LEFS),$(SYNTH_VERSION) NUM_ENGINES=$(NUM_ENGINES))
+	$(call stamp,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(SLOW_MACRO_LIBS) $(KIT_LEFS),$(SYNTH_VERSION) NUM_ENGINES=$(NUM_ENGINES)$(if $(CLOCK_GATE_CELL), gates=$(CLOCK_GATE_CELL):$(CLOCK_GATE_MIN_BITS)))
 
 $(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
 	$(SYNTH_RUN) > $(SYN_DIR)/synth.log 2>&1 || { tail -n 30 $(SYN_DIR)/synth.log; exit 1; }

@@ -122,7 +122,7 @@ foreach iterm $held_clock_pins {
 
 # tree
 # The fanout limit of 8 binds the clock nets too, so clusters stay at 8 sinks.
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+clock_tree_synthesis -root_buf $tree_root_buffer -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_size 8 -sink_clustering_max_diameter 60 {*}$tree_options
 propagate_clocks
 estimate_parasitics -placement

@@ -36,6 +36,35 @@ foreach inst [$block getInsts] {
   [$twin findITerm SCD] connect [dict get $connections Q]
   incr swapped
 }
+# Clock gates that synthesis inferred come with their test enable tied low. Each joins scan_en,
+# so that every gated branch shifts, and a tie cell left without a load goes. The scan_en tree
+# built at stitching then reaches them with the flops.
+set gates_joined 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $clock_gate_master} {
+    continue
+  }
+  set test_enable [$inst findITerm SCE]
+  set net [$test_enable getNet]
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq "NULL" || ![string match sg13g2_tielo* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  $test_enable disconnect
+  $test_enable connect $scan_enable
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $net
+  }
+  incr gates_joined
+}
+puts "clock gates joined to scan_en: $gates_joined"
+
 check_supplies
 
 set unswapped [llength [instances_of [dict keys $scan_twins]]]
@@ -43,6 +72,7 @@ puts "scan swap: $swapped flops, $unswapped left"
 set report [open $report_dir/scan_swap.txt w]
 puts $report "swapped $swapped"
 puts $report "unswapped $unswapped"
+puts $report "clock_gates_joined $gates_joined"
 close $report
 
 save_stage scan

@@ -64,6 +64,9 @@ set scan_twins {
   sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
 }
 
+# clock gate with test enable, hand-placed or inferred by synthesis
+set clock_gate_master sg13g2_slgcp_1
+
 # tracks, pitch x and y
 set track_pitches {
   Metal1 {0.48 0.42}
@@ -160,6 +163,9 @@ set band_units {
 set trunk_buffer sg13g2_buf_16
 set trunk_step 400.0
 set trunk_width 40.0
+
+# root buffer of every net that the tree builder starts, the trunk's last net and each clock gate's
+set tree_root_buffer sg13g2_buf_16
 
 # power grid
 set rail_width 0.44

@@ -227,9 +227,7 @@ foreach edge {west south east} {
 result bands $faults "$band_depth um along the signal pads of the west, south and east edges"
 
 # A signal pad faces a macro when the core-side pin of the pad, carried straight across to the
-# core edge, meets the body of a macro that stands less than band_depth from that edge. Halos
-# are left out, because four packed north pads cannot keep out of the two corner memories' halos
-# in the derivative's core, and core_clk is held to the trunk column below.
+# core edge, meets the body or halo of a macro that stands less than band_depth from that edge.
 set faults {}
 set checked 0
 foreach inst $pads {
@@ -246,7 +244,7 @@ foreach inst $pads {
     lassign [box_of $iterm] pin_x0 pin_y0 pin_x1 pin_y1
     set pin_span [expr {$edge in {north south} ? [list $pin_x0 $pin_x1] : [list $pin_y0 $pin_y1]}]
     foreach macro $macros {
-      lassign [box_of $macro] x0 y0 x1 y1
+      lassign [grow [box_of $macro] $macro_halo] x0 y0 x1 y1
       switch $edge {
         west {set depth [expr {$x0 - $core_left}]}
         east {set depth [expr {$core_right - $x1}]}
@@ -261,7 +259,7 @@ foreach inst $pads {
     }
   }
 }
-result pad_pins $faults [format "%d signal pad pins face no macro body within %.0f um of their core edge" \
+result pad_pins $faults [format "%d signal pad pins face no macro or halo within %.0f um of their core edge" \
   $checked $band_depth]
 
 # macros
