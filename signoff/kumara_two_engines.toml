@@ -9,6 +9,13 @@ synth = "build/two_engines/syn/kumara_chip.v"
 def = "build/two_engines/pnr/final.def"
 gds = "build/two_engines/pnr/kumara_chip.gds"
 
+# Core power on the workload at the typical corner, everything but the pads: the clock gating of
+# release 3.1 is to bring it from 25.40 mW in 3.0 to 15 mW at most.
+[[goal]]
+figure = "core_power_mw"
+value = "power_mw - pad_power_mw"
+max = 15
+
 # The pad ring needs the kit's pad and bond pad views beside the cells.
 [platform]
 lef = [

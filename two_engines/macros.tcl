@@ -54,24 +54,25 @@ set keep_out [expr {$band_depth + $macro_halo}]
 lassign [macro_size lane0] store_width store_height
 lassign [macro_size cal0] cal_width cal_height
 
-# The engine memories stand in the north corners, and every other store in one column that
-# keeps to the east band. The north edge needs no band, and the west and east edges face only
-# supply pads beside the engine memories.
+# The engine memories stand in the north corners, a band below the north edge, and every other
+# store in one column that keeps to the east band, with engine 1's memory at its head. The west
+# and east edges face only supply pads beside the engine memories, and the north signal pads face
+# no memory or halo.
 set engine0_right [expr {$core_left + $store_width}]
 set engine1_left [expr {$core_right - $store_width}]
+set engine_y [expr {$core_top - $keep_out - $store_height}]
 set store_x [expr {$core_right - $keep_out - $store_width}]
 
 # trunk column
 # The north signal pads are packed at the pad pitch around core_clk, and each pin, at its pad's
-# centre, must face the gap between the two engine bodies. The gap is narrower than the four
-# pads with the halos counted, so only the bodies bound the pins. The trunk below core_clk keeps
-# a halo from the engine memories and from the store column.
+# centre, must lie inside the core. The trunk below core_clk keeps a halo from the engine
+# memories and from the store column.
 set north_pads [dict get $pad_edges north]
 set north_signals [lsearch -all -not -regexp $north_pads "^([join [dict keys $supply_pad_masters] |])$"]
 set pad_pitch [expr {$pad_width + $pad_min_gap}]
 set anchor [lsearch -exact $north_pads $north_anchor]
-set pins_low [expr {$engine0_right + ($anchor - [lindex $north_signals 0]) * $pad_pitch}]
-set pins_high [expr {$engine1_left - ([lindex $north_signals end] - $anchor) * $pad_pitch}]
+set pins_low [expr {$core_left + ($anchor - [lindex $north_signals 0]) * $pad_pitch}]
+set pins_high [expr {$core_right - ([lindex $north_signals end] - $anchor) * $pad_pitch}]
 set half_trunk [expr {$trunk_width / 2.0}]
 set trunk_low [expr {max($pins_low, $engine0_right + $macro_halo + $half_trunk)}]
 set trunk_high [expr {min($pins_high, $engine1_left - $macro_halo - $half_trunk, $store_x - $macro_halo - $half_trunk)}]
@@ -87,9 +88,11 @@ puts [format "trunk column x %.2f to %.2f, centre %.2f, core_clk allowed from %.
   $trunk_left $trunk_right $trunk_x $trunk_low $trunk_high]
 
 # Memory rows, bottom to top: L2, L3 with CAL1, a back-to-back channel, L1, L0 with CAL0, OUTQ,
-# and the engine memories against the north edge. The channel and every band are at least two
-# halos high, and the bands share the rest.
-set least_height [expr {$keep_out + 6 * $store_height + 2 * $macro_halo * (1 + [dict size $band_units])}]
+# and the engine memories a band below the north edge. The channel is two halos high, every band
+# two halos and band_rows of cells for its memories' clock taps and trims, and the bands share the
+# rest.
+set least_height [expr {2 * $keep_out + 6 * $store_height + 2 * $macro_halo * (1 + [dict size $band_units]) \
+  + $band_rows * [dict size $band_units]}]
 set spare_height [expr {($core_top - $core_bottom) - $least_height}]
 if {$spare_height < 0} {
   error [format "core is %.1f um short of the macro stack" [expr {-$spare_height}]]
@@ -117,7 +120,7 @@ foreach inst [$block getInsts] {
 set total_area [tcl::mathop::+ {*}[dict values $band_area]]
 dict for {band area} $band_area {
   set share [expr {$total_area > 0 ? $area / $total_area : 0.25}]
-  set band_height($band) [expr {2 * $macro_halo + $spare_height * $share}]
+  set band_height($band) [expr {2 * $macro_halo + $band_rows + $spare_height * $share}]
   puts [format "band %-8s %.1f um (%.0f um2 of cells)" $band $band_height($band) $area]
 }
 
@@ -142,5 +145,5 @@ put_macro cal0 [expr {$engine0_right - $cal_width}] $y
 set y [expr {$y + $store_height + $band_height(output)}]
 put_macro outq $store_x $y
 
-put_macro engine0 $core_left [expr {$core_top - $store_height}]
-put_macro engine1 $engine1_left [expr {$core_top - $store_height}]
+put_macro engine0 $core_left $engine_y
+put_macro engine1 $engine1_left $engine_y

@@ -10,7 +10,11 @@ TWO_CONFIG   ?= signoff/kumara_two_engines.toml
 TWO_SETTINGS := two_engines/settings.tcl
 TWO_LAYOUT_FILES := $(sort $(wildcard two_engines/*.tcl))
 
+# The derivative's registers that hold through an enable are clock gated by synthesis.
+TWO_CLOCK_GATE := sg13g2_slgcp_1
+
 TWO_MAKE = env LAYOUT_SETTINGS=$(TWO_SETTINGS) $(MAKE) --no-print-directory BUILD=$(TWO_DIR) NUM_ENGINES=2 \
+	CLOCK_GATE_CELL=$(TWO_CLOCK_GATE) \
 	RTL="$$(ls $(TWO_SRC)/rtl/*.sv | LC_ALL=C sort | tr "\n" " ")" CONFIG=$(TWO_CONFIG) LAYOUT_SETTINGS_FILES="$(TWO_LAYOUT_FILES)"
 
 .PHONY: two-engines-sources two-engines-synth two-engines-layout two-engines-backend two-engines-checks \
