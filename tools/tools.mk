@@ -47,6 +47,12 @@ PNR := laypnr
 PNR_VERSION := $(shell $(PNR) -version 2>/dev/null | head -n 1)
 PNR_RUN = $(PNR) -threads $(PNR_THREADS) -exit
 REPORT_RUN = $(PNR_RUN)
+
+# The power report runs in OpenROAD, whose timer is the one that sign-off prices power with.
+# laypnr's timer gives the registers' clock pins about half of sign-off's figure (Tools, section
+# Notes on the layout tool).
+POWER_RUN = openroad -no_init -threads $(PNR_THREADS) -exit
+
 SIM := poppy
 LEC := eqcheck
 
