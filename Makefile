@@ -36,6 +36,7 @@ include flow/backend.mk
 include flow/reports.mk
 include flow/pads.mk
 include flow/handoff.mk
+include flow/power.mk
 include flow/antenna.mk
 include tools/lec.mk
 include eco/eco.mk

@@ -15,7 +15,7 @@ TWO_MAKE = env LAYOUT_SETTINGS=$(TWO_SETTINGS) $(MAKE) --no-print-directory BUIL
 
 .PHONY: two-engines-sources two-engines-synth two-engines-layout two-engines-backend two-engines-checks \
 	two-engines-lec two-engines-early two-engines-ci two-engines two-engines-image two-engines-mutant-proof \
-	two-engines-handoff two-engines-handoff-docs
+	two-engines-handoff two-engines-handoff-docs two-engines-power-report
 
 two-engines-sources: $(TWO_SRC)/applied
 
@@ -101,3 +101,10 @@ two-engines-handoff-docs: two-engines-sources
 	$(TWO_MAKE) handoff-docs DOC_LAYOUT=$(TWO_DIR)/pnr SIGNOFF_OUT=$(TWO_SIGNOFF_OUT) DOCS_DIR=$(TWO_DOCS_DIR) \
 	  TIMING_DOC_OUT=doc/timing_two_engines.rst CLOCK_DOC_OUT=doc/clock_report_two_engines.rst \
 	  DOC_TARGET="make two-engines-handoff-docs" DOC_CHIP="Kumara-SCC with two engines"
+
+# Power report of the derivative, from its final layout and the sign-off run of it that
+# TWO_SIGNOFF_OUT names. Neither is rebuilt.
+TWO_POWER_LAYOUT ?= $(TWO_DIR)/pnr
+
+two-engines-power-report: two-engines-sources
+	$(TWO_MAKE) power-report POWER_LAYOUT=$(TWO_POWER_LAYOUT) POWER_SIGNOFF_OUT=$(TWO_SIGNOFF_OUT)
