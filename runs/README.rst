@@ -554,3 +554,13 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 957,613
      - release_3_0.rst
+   * - power report of release 3.0, both levels
+     - f6770ae (release build of b320aaf)
+     - ``make power-report`` and ``make two-engines-power-report`` passed: 36.647 mW for the derivative and 29.412 mW for the chip with one engine, each equal to its sign-off run's figure, register clock pins 15.697 and 11.036 mW; ``make power-report-case`` failed both cases as it must
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power_3_0.rst
