@@ -796,6 +796,10 @@ checks. Build output goes to ``build/``.
        proof of the control survivor
    * - ``report-cases``
      - the faulty cases that the clock report must fail on
+   * - ``power-report``, ``two-engines-power-report``, ``power-report-case``
+     - the power of a final layout by kind and by unit, from the activity and
+       typical extraction of its sign-off run (``POWER_SIGNOFF_OUT``) and held
+       to that run's total, and the planted case that it must fail on
    * - ``eco``
      - the ECO: patched sources, synthesis, spare cell edits, routing and GDS
    * - ``eco-lec``, ``eco-paths``, ``eco-checks``
