@@ -81,7 +81,7 @@ signoff-design:
 
 # The sign-off command judges the final layout; the project's own scripts measure the targets
 # that it does not. Every one runs, and make fails if any of them fails.
-OWN_CHECKS := clock-report hold-share utilization scan-flush scan-polarity xprop check-pads
+OWN_CHECKS := clock-report hold-share utilization $(PLACED_GATE_CHECKS) $(FINAL_GATE_CHECKS) check-pads
 
 # The levels run in two lanes side by side, the released chip and its ECO in one and the derivative
 # in the other, so that no more than two sign-off runs share the machine. Each lane writes its log
@@ -125,8 +125,9 @@ signoff-record:
 
 # continuous integration: the function checks on the RTL (testbench, coverage, mutants) and the bench
 # of the ECO's patched copy, the lane reset check of both patched copies, the tests of the released survivors and the proof of the dispatcher
-# survivor, the layout flow through placement with its checks, equivalence of the placed netlist
-# with the RTL, and the early sign-off of the placement; then the same for the two-engine derivative
+# survivor, the layout flow through placement with its checks and the scan and four-state runs of
+# the placed netlist, equivalence of the placed netlist with the RTL, and the early sign-off of the
+# placement; then the same for the two-engine derivative
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 ECO_FUNCTION_CHECKS ?= lock,design,bench
 
@@ -136,7 +137,7 @@ ci:
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/eco_function
 	$(MAKE) lane-reset-check fifo-storage-check
 	$(MAKE) mutant-tests mutant-proof
-	$(MAKE) layout check-floorplan check-layout-cases check-pads
+	$(MAKE) layout check-floorplan check-layout-cases check-pads $(PLACED_GATE_CHECKS)
 	$(MAKE) lec
 	$(MAKE) signoff-early
 	$(MAKE) two-engines-ci

@@ -140,19 +140,20 @@ $(ECO_PNR_DIR)/final.png: $(ECO_PNR_DIR)/final_image.sha256
 	  || { tail -n 20 $(ECO_PNR_DIR)/logs/final_image.log; exit 1; }
 
 # The project's own measurements on the ECO layout. The clock, hold and pad checks read its final
-# layout, and the scan flush and four-state runs its final netlist. The ECO moves no cell, so
-# utilization reads the released floorplan and placement, which the frozen outline and base
-# layers hold.
+# layout, and the scan flush, polarity and four-state runs its final netlist, whose chains are
+# held to the released chain list. The ECO moves no cell, so utilization reads the released
+# floorplan and placement, which the frozen outline and base layers hold, and its placed netlist
+# is the released one, whose runs belong to the released layout.
 ECO_CHECK_VARS := REPORT_DEF=$(ECO_PNR_DIR)/final.def REPORT_DIR=$(ECO_PNR_DIR)/reports \
 	REPORT_ENV="LAYOUT_DIR=$(ECO_PNR_DIR) LAYOUT_SDC=$(FUNC_SDC)" \
-	GATE_DIR=$(ECO_DIR)/gate PLACED_NETLIST=$(ECO_PNR_DIR)/final.v \
+	GATE_DIR=$(ECO_DIR)/gate FINAL_NETLIST=$(ECO_PNR_DIR)/final.v \
 	PADS_DEF=$(ECO_PNR_DIR)/final.def PADS_DIR=$(ECO_DIR)/pads
 
 .PHONY: eco-checks
 
 eco-checks: $(ECO_GDS)
 	@status=0; \
-	for check in $(filter-out utilization,$(OWN_CHECKS)); do \
+	for check in $(filter-out utilization $(PLACED_GATE_CHECKS),$(OWN_CHECKS)); do \
 	  echo "ECO layout: $$check"; \
 	  $(MAKE) --no-print-directory $$check $(ECO_CHECK_VARS) || status=1; \
 	done; \

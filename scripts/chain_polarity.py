@@ -16,7 +16,7 @@ INVERTING_CELLS = ("sg13g2_inv_",)
 OUTPUTS = {"X", "Y", "Q"}
 
 
-def read_netlist(path):
+def read_netlist(path, outputs=OUTPUTS):
     text = open(path).read()
     cells = {}
     drivers = {}
@@ -27,7 +27,7 @@ def read_netlist(path):
         name = name.lstrip("\\")
         cells[name] = (cell, pins)
         for pin, net in pins.items():
-            if pin in OUTPUTS:
+            if pin in outputs:
                 drivers[net] = (name, pin)
     return cells, drivers
 

@@ -58,13 +58,13 @@ two-engines-early: two-engines-layout
 two-engines: two-engines-backend
 
 # continuous integration of the derivative: function checks, the flow through placement with its
-# checks, equivalence of the placed netlist, the early sign-off and the proof of the dispatcher
-# survivor
+# checks and the scan and four-state runs of the placed netlist, equivalence of the placed
+# netlist, the early sign-off and the proof of the dispatcher survivor
 TWO_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 two-engines-ci: two-engines-sources
 	$(SIGNOFF) run $(TWO_CONFIG) --only $(TWO_FUNCTION_CHECKS) --out $(BUILD)/signoff/two_engines_function
-	$(TWO_MAKE) layout check-floorplan check-pads
+	$(TWO_MAKE) layout check-floorplan check-pads $(PLACED_GATE_CHECKS)
 	$(TWO_MAKE) lec
 	$(TWO_MAKE) signoff-early
 	$(TWO_MAKE) mutant-proof PROOF_SOURCES=$(TWO_SRC)/rtl

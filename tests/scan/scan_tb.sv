@@ -192,6 +192,7 @@ module scan_tb;
     spi_cs_n  = 1'b1;
     lfsr      = 32'h1d87_2b41;
     cycle     = 0;
+    clock_gate_watch_pkg::must_be_open = 1'b1;
 
     // spi_cs_n high, then low
     shift_phase(0, longest + 8);
@@ -200,6 +201,7 @@ module scan_tb;
     shift_phase(1, longest + 8);
     shift_phase(3, longest + 8);
     shift_phase(2, longest + 8);
+    clock_gate_watch_pkg::must_be_open = 1'b0;
 
     // results
     failures = 0;
@@ -211,8 +213,12 @@ module scan_tb;
         failures++;
       end
     end
+    $display("clock gates %0d, shut in a shift cycle %0d times", clock_gate_watch_pkg::gates,
+             clock_gate_watch_pkg::shut);
     if (failures != 0) begin
       $error("SCAN FAIL: %0d of %0d chains", failures, CHAINS);
+    end else if (clock_gate_watch_pkg::shut != 0) begin
+      $error("SCAN FAIL: a clock gate shut while scan_en was high");
     end else begin
       $display("SCAN PASS: %0d chains, %0d shift cycles", CHAINS, cycle);
     end

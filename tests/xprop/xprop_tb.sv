@@ -122,6 +122,7 @@ module xprop_tb;
     rst_n = 1'b0;
     #(1.0);
     watching = 1'b1;
+    clock_gate_watch_pkg::must_be_known = 1'b1;
     #(RESET_LENGTH - 1.0);
     rst_n = 1'b1;
 
@@ -132,12 +133,17 @@ module xprop_tb;
     spi_read(15'h0802, status);
     #(100 * CORE_PERIOD);
     watching = 1'b0;
+    clock_gate_watch_pkg::must_be_known = 1'b0;
 
     $display("ID 0x%h, STATUS 0x%h, %0d output samples, %0d unknown", id, status, samples, unknown);
+    $display("clock gates %0d, unknown at a rising clock %0d times", clock_gate_watch_pkg::gates,
+             clock_gate_watch_pkg::unknown);
     if (!started_unknown) begin
       $error("XPROP FAIL: out_data was known before the reset, so the run did not start from X");
     end else if (unknown != 0) begin
       $error("XPROP FAIL: a control output was unknown after reset");
+    end else if (clock_gate_watch_pkg::unknown != 0) begin
+      $error("XPROP FAIL: a clock gate was unknown after reset");
     end else if (id[31:16] !== 16'h4B53) begin
       $error("XPROP FAIL: the ID register read 0x%h", id);
     end else begin
