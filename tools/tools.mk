@@ -32,6 +32,12 @@ SIM_THREADS      := 4
 GATE_SIM_VERSION = $(shell $(SIM) --version 2>/dev/null | head -n 1)
 GATE_SIM_RUN = $(SIM) sim -nospecify --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) --seed 1 $(2) $(3)
 
+# the same with the kit's delays from an SDF file (min or max of each triplet) under SCOPE, and
+# the timing checks written to a file without acting on the flops
+# $(call GATE_SIM_TIMED_RUN,TOP,FILES,PLUSARGS,SDF,DELAYS,SCOPE,CHECKS)
+GATE_SIM_TIMED_RUN = $(SIM) sim --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) --seed 1 \
+	-sdf $(5):$(6)=$(4) -tchk_report $(7) $(2) $(3)
+
 # unit and core benches of the mutant tests: four states, kit cell models without timing
 # $(call UNIT_SIM_RUN,TOP,FILES)
 UNIT_SIM_RUN = $(SIM) sim -nospecify --timescale 1ns/1ps --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
