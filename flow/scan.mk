@@ -170,3 +170,43 @@ $(FINAL_GATE_DIR)/xprop.sha256: $(FINAL_NETLIST) FORCE
 
 $(FINAL_GATE_DIR)/xprop.log: $(FINAL_GATE_DIR)/xprop.sha256
 	$(call xprop_run,$(FINAL_NETLIST),$(FINAL_GATE_DIR))
+
+# timed flush
+# The simulator settles every clock net before a flop takes its new value, so the zero-delay runs
+# above do not race through the clock tree. This run takes the kit's delays at one corner from an
+# SDF file written with the sign-off extraction, for a layout whose clock tree or hold repair is
+# in doubt. It is not one of the sign-off checks. The fast corner takes the short delays, where a
+# shift path would race its clock.
+TIMED_CORNER ?= fast
+TIMED_DB     ?= $(PNR_DIR)/final.odb
+TIMED_SPEF   ?= $(BUILD)/signoff/kumara/parasitics/$(extraction_corner_$(TIMED_CORNER)).spef
+TIMED_DIR    := $(FINAL_GATE_DIR)/timed_$(TIMED_CORNER)
+TIMED_SDF    := $(TIMED_DIR)/final.sdf
+timed_delays_slow := max
+timed_delays_fast := min
+
+# $(call timed_flush,NETLIST,LOG)
+timed_flush = $(call GATE_SIM_TIMED_RUN,scan_tb,$(GATE_MODELS) $(1) $(SCAN_TB),+chains=$(FINAL_CHAINS),$(TIMED_SDF),$(timed_delays_$(TIMED_CORNER)),scan_tb.dut,$(basename $(2))_checks.txt) > $(2) 2>&1
+
+.PHONY: scan-flush-timed
+
+# Timing checks that fire before the first shift edge at 20 ns come from the clock tree leaving X
+# at time 0, so only later ones count.
+scan-flush-timed: $(FINAL_CHAINS)
+	@mkdir -p $(TIMED_DIR)
+	env LAYOUT_DIR=$(PNR_DIR) SDF_CORNER=$(TIMED_CORNER) SDF_DB=$(TIMED_DB) SDF_SPEF=$(TIMED_SPEF) SDF_OUT=$(TIMED_SDF) \
+	  $(REPORT_RUN) scripts/write_sdf.tcl > $(TIMED_DIR)/sdf.log 2>&1 || { tail -n 20 $(TIMED_DIR)/sdf.log; exit 1; }
+	$(call timed_flush,$(FINAL_NETLIST),$(TIMED_DIR)/scan_flush.log) || { tail -n 20 $(TIMED_DIR)/scan_flush.log; exit 1; }
+	awk -v chain=$(BROKEN_CHAIN) -f $(SCAN_CUT) $(FINAL_CHAINS) $(FINAL_NETLIST) > $(TIMED_DIR)/broken.v
+	@if $(call timed_flush,$(TIMED_DIR)/broken.v,$(TIMED_DIR)/scan_broken.log); then \
+	  echo "the timed flush passed a netlist with chain $(BROKEN_CHAIN) cut"; exit 1; \
+	fi
+	@grep -q 'SCAN FAIL: 1 of' $(TIMED_DIR)/scan_broken.log || \
+	  { echo "the cut in chain $(BROKEN_CHAIN) was not found alone"; tail -n 12 $(TIMED_DIR)/scan_broken.log; exit 1; }
+	@grep -E '^\[sdf\]' $(TIMED_DIR)/scan_flush.log | cut -c 1-160
+	@grep -E '^(chain|clock gates|SCAN)' $(TIMED_DIR)/scan_flush.log
+	@echo "cut chain $(BROKEN_CHAIN): $$(grep -E '^chain $(BROKEN_CHAIN) ' $(TIMED_DIR)/scan_broken.log | sed 's/.*errors/errors/')"
+	@awk -F '\t' 'NR > 1 { print ($$1 < 20000 ? "before the first shift edge: " : "in shift: ") $$0 }' \
+	  $(TIMED_DIR)/scan_flush_checks.txt
+	@late=$$(awk -F '\t' 'NR > 1 && $$1 >= 20000' $(TIMED_DIR)/scan_flush_checks.txt | wc -l); \
+	  if [ $$late -ne 0 ]; then echo "FAIL $$late timing checks fired in shift"; exit 1; fi
