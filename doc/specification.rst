@@ -2190,10 +2190,14 @@ the RTL and the netlists. The project's own scripts measure what it does not.
      - ``make check-floorplan``
    * - pad list and bonding diagram against the package's leads (in CI)
      - ``make check-pads``
-   * - scan shift simulation through every chain
-     - ``make scan-flush``
-   * - four-state simulation, no control output unknown after reset
-     - ``make xprop``
+   * - scan shift simulation through every chain, with every clock gate held
+       open by ``scan_en``, and each chain hop traced for inversions, on the
+       placed and on the final netlist
+     - ``make scan-flush``, ``make scan-polarity`` and their ``-final``
+       runs
+   * - four-state simulation, no control output and no clock gate unknown
+       after reset, on the placed and on the final netlist
+     - ``make xprop``, ``make xprop-final``
    * - equivalence of the RTL and the placed netlist
      - ``make lec``
    * - unit and core benches for the mutants that the testbench leaves

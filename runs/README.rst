@@ -554,3 +554,13 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 957,613
      - release_3_0.rst
+   * - scan flush, chain polarity and four-state runs on the final netlists
+     - 343cb5c (layouts of b320aaf)
+     - ``make scan-flush-final``, ``scan-polarity-final`` and ``xprop-final`` PASS on 2.0, 2.1 and 3.0 with their planted cases failing; chains read from each final netlist equal the stitched lists; ``make scan-flush-timed`` PASS at the fast and slow corners
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - scan_final_netlist.rst
