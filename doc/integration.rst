@@ -741,11 +741,13 @@ and the derivative's copies, the tests of the mutant survivors and the proof
 of the dispatcher survivor. It then runs the layout flow through placement
 with its checks (unconstrained endpoints, unmatched constraints, illegal
 macros, unconnected supplies, the floorplan and scan rules, and the cases
-that each check must fail), the equivalence check of the placed netlist
+that each check must fail), the scan flush, chain polarity and four-state
+runs of the placed netlist, the equivalence check of the placed netlist
 against the RTL, and the early sign-off of the placement. The derivative
 gets the same: its design, testbench, coverage and mutant checks, its flow
-through placement with the floorplan and pad checks, the equivalence of its
-placed netlist, its early sign-off and the proof of its dispatcher survivor.
+through placement with the floorplan and pad checks and the same scan and
+four-state runs, the equivalence of its placed netlist, its early sign-off
+and the proof of its dispatcher survivor.
 The FIFO storage check and the unit test of mutant 99 run with the other
 checks.
 
@@ -771,6 +773,11 @@ checks. Build output goes to ``build/``.
        chain hop is inverted
    * - ``xprop``
      - the four-state run after reset
+   * - ``scan-flush-final``, ``scan-polarity-final``, ``xprop-final``
+     - the same three on the final netlist, with its chains read from it and
+       held to the stitched list
+   * - ``scan-flush-timed``
+     - the flush of the final netlist with SDF delays at ``TIMED_CORNER``
    * - ``clock-report``, ``hold-share``
      - insertion delay and skew with each macro's arrival, and the share of
        hold buffers
