@@ -2229,7 +2229,10 @@ of its own, which deepens each engine's output FIFO to 16 words (section
 Output FIFO depth). ``make two-engines-sources`` applies the revision 3
 patches and then those of ``two_engines/`` to a copy in
 ``build/two_engines/src``, and the one-engine sources stay as released. It is
-a new base layout in an outline of its own and is released as 3.0.
+a new base layout in an outline of its own and was released as 3.0. Release
+3.1 keeps its sources and gates its registers' clocks by their own enables,
+in an outline fixed again from the smaller netlist (section Clock gating at
+two engines).
 
 .. list-table:: What differs from the chip with one engine
    :header-rows: 1
@@ -2258,7 +2261,7 @@ a new base layout in an outline of its own and is released as 3.0.
      - 16
    * - Clock gates
      - 6
-     - 7
+     - 7, and 1,297 more inferred by synthesis in 3.1
    * - Cells in synthesis of the revision 3 sources
      - 30,228 (5,975 flops)
      - 43,115 (8,418 flops)
@@ -2641,10 +2644,14 @@ plan's 1,660 and 2,412 um rested on 770,000 um2 of cells, and the first
 synthesis without the patch asked for a 2,427 um die (runs record of the
 floorplan and trial placement).
 
+Release 3.1 fixes the outline again from the clock-gated netlist, by the same
+rule (section Outline of 3.1): a die of 2,408.0 um and the core box 375.84
+374.22 2,031.84 2,029.86 um, 56.00% at the floorplan.
+
 Macro rows
 ~~~~~~~~~~
 
-The two engine memories sit flush with the north edge, ENG0
+In release 3.0 the two engine memories sit flush with the north edge, ENG0
 (``gen_engine[0].u_ctxram``) in the north-west corner and ENG1
 (``gen_engine[1].u_ctxram``) in the north-east corner, both R0 with their
 pins down, where they face only the supply pads at the north end of the west
@@ -2728,6 +2735,55 @@ calibration memories take the west side of their bands.
         +------------------------------------------------------------------+
                              south: links 2 and 3
 
+.. list-table:: Macro positions of release 3.1 (lower left, die coordinates, um)
+   :header-rows: 1
+   :widths: 34 16 16 16
+
+   * - Macro
+     - Orientation
+     - x
+     - y
+   * - ENG0
+     - R0
+     - 375.84
+     - 1,772.89
+   * - ENG1
+     - R0
+     - 1,329.01
+     - 1,772.89
+   * - OUTQ
+     - R0
+     - 1,209.01
+     - 1,499.485
+   * - L0
+     - R0
+     - 1,209.01
+     - 1,240.57
+   * - CAL0
+     - R0
+     - 662.03
+     - 1,240.57
+   * - L1
+     - MX
+     - 1,209.01
+     - 975.88
+   * - L3
+     - R0
+     - 1,209.01
+     - 758.91
+   * - CAL1
+     - R0
+     - 712.37
+     - 758.91
+   * - L2
+     - MX
+     - 1,209.01
+     - 494.22
+
+In 3.1 the bands between memories are 136.4 um (engine), 121.9 um (output)
+and 127.7 um (each lane pair), each with its two halos and at least 40 um of
+rows.
+
 North pads and trunk column
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -2779,6 +2835,11 @@ from 1,164.63 to 1,193.17 um. The floorplan puts its centre at 1,179 um.
      - 1,519
      - ENG1
 
+In 3.1 the north pads stand at 889, 974, 1,059, 1,144, 1,229, 1,314, 1,399 and
+1,484 um in the same order, with ``core_clk`` over the trunk column at
+1,144 um. Both engine memories stand 120 um below the north edge, so no north
+pad faces a memory or its halo within the band (section Outline of 3.1).
+
 Clock tree at two engines
 -------------------------
 
@@ -2821,6 +2882,12 @@ derivative's settings hold the leaf within 0.3 ns of the mean.
    * - memory pins, arrival plus internal delay
      - 2.444 to 2.678 ns (16 pins)
      - 14 pins
+
+In 3.1 the trunk stands at x = 1,144 um with four ``sg13g2_buf_16``, and the
+layout's own extraction gives an insertion delay of 2.659 ns, a skew of
+0.411 ns over the registers and the sixteen SRAM clock pins, registers from
+2.546 to 2.956 ns (mean 2.727 ns) and memory pins from 2.738 to 2.886 ns
+(``make two-engines-backend`` at commit a3383c5).
 
 Sign-off's parasitics give the figures of record, in the clock report of the
 derivative's run.
@@ -3082,6 +3149,10 @@ rather than ten.
 Spare groups stand on the same 200 um grid from 100 um inside the core's
 lower left corner. The larger core holds 36 groups outside the macros and
 halos, 360 cells and 6,205 um2.
+
+In the smaller core of 3.1 the decaps add up to 1,044 pF (42,766 cells),
+and 27 spare groups (270 cells, 4,654 um2) stand outside the macros and
+halos.
 
 
 Status
