@@ -34,16 +34,17 @@ kumara_eco,wire_length_um,2.256e+06
 kumara_two_engines,bench_sustained_clusters_per_engine,8
 kumara_two_engines,bench_traffic_from_ns,3.0207e+06
 kumara_two_engines,bench_traffic_to_ns,3.41284e+06
-kumara_two_engines,cell_area_um2,957613
-kumara_two_engines,core_area_um2,2.89034e+06
-kumara_two_engines,die_area_um2,6.01721e+06
-kumara_two_engines,excepted_endpoints,1202
+kumara_two_engines,cell_area_um2,917027
+kumara_two_engines,core_area_um2,2.74174e+06
+kumara_two_engines,core_power_mw,10.6516
+kumara_two_engines,die_area_um2,5.79846e+06
+kumara_two_engines,excepted_endpoints,1206
 kumara_two_engines,exceptions,14
-kumara_two_engines,hold_slack_ns,0.045628
+kumara_two_engines,hold_slack_ns,0.06712
 kumara_two_engines,max_delays_ns,7.5
 kumara_two_engines,period_ns,7.5
-kumara_two_engines,power_mw,36.647
-kumara_two_engines,setup_slack_ns,0.587001
-kumara_two_engines,synth_cells,43090
-kumara_two_engines,timed_endpoints,47708
+kumara_two_engines,power_mw,21.8935
+kumara_two_engines,setup_slack_ns,0.833523
+kumara_two_engines,synth_cells,29874
+kumara_two_engines,timed_endpoints,51585
 kumara_two_engines,wire_length_um,2.81285e+06
