@@ -82,6 +82,15 @@ def read_report(path, corner):
     if len(report["sram"]) != report["sram_pins"]:
         raise InputError(f"{path} lists {len(report['sram'])} SRAM clock pins, not the {report['sram_pins']} it counts")
 
+    report["gates"] = {}
+    for row in section(lines, "Clock gates in ns:", "gate", path):
+        if len(row) != 7:
+            raise InputError(f"{path}: unreadable clock gate row {' '.join(row)}")
+        gate, unit, at_gate, count, nested, first, last = row
+        report["gates"][gate] = {
+            "unit": unit, "at_gate": float(at_gate), "registers": int(count), "nested": int(nested),
+            "first": None if first == "-" else float(first), "last": None if last == "-" else float(last)}
+
     report["verdicts"] = re.findall(r"^(PASS|FAIL) (.+)$", text, re.M)
     for item in ("insertion delay", "skew", "internal delays"):
         if not any(line.startswith(item) for _, line in report["verdicts"]):
@@ -182,6 +191,46 @@ def write(reports, commit, paths, target, title):
     lines += list_table("SRAM clock pins", ["Macro", "Pin", "Arrival, slow", "Internal, slow", "Sum, slow",
                                             "Arrival, fast", "Internal, fast", "Sum, fast"], rows,
                         widths=[34, 8, 10, 10, 10, 10, 9, 9])
+    lines += ["", "Clock gates", "===========", ""]
+    if slow["gates"].keys() != fast["gates"].keys():
+        raise InputError("the two corners list different clock gates")
+    units = [gate for gate in slow["gates"] if gate.endswith("u_icg")]
+    inferred = [gate for gate in slow["gates"] if not gate.endswith("u_icg")]
+    inferred_text = (f"synthesis infers {len(inferred):,} more from the registers' own enables" if inferred
+                     else "synthesis infers none")
+    tables_text = ("The first table gives the unit gates, the second the inferred gates of each unit"
+                   if inferred else "The table gives the unit gates")
+    lines += paragraph(f"""
+        The design has {len(units)} clock gates of its own, one for each unit that stops as a
+        whole, and {inferred_text}. Each gate's branch runs from its output through buffers to
+        its registers, and a gate behind another counts in its own branch. {tables_text}, with
+        the arrival at the gates' clock pins and at the registers behind them, in ns. The clock
+        report of each corner lists every gate on its own.""")
+    rows = []
+    for gate in sorted(units):
+        entry, fast_entry = slow["gates"][gate], fast["gates"][gate]
+        span = "-" if entry["first"] is None else f"{entry['first']:.3f} to {entry['last']:.3f}"
+        rows.append([f"``{gate.replace(chr(92), '')}``", f"{entry['at_gate']:.3f}", f"{fast_entry['at_gate']:.3f}",
+                     str(entry["registers"]), str(entry["nested"]), span])
+    lines += list_table("Unit clock gates", ["Gate", "At gate, slow", "At gate, fast", "Registers", "Gates behind",
+                                             "Registers, slow"], rows, widths=[34, 12, 12, 10, 10, 22])
+    if inferred:
+        groups = {}
+        for gate in inferred:
+            groups.setdefault(slow["gates"][gate]["unit"], []).append(gate)
+        rows = []
+        for unit in sorted(groups):
+            gates = groups[unit]
+            at_slow = [slow["gates"][gate]["at_gate"] for gate in gates]
+            at_fast = [fast["gates"][gate]["at_gate"] for gate in gates]
+            firsts = [slow["gates"][gate]["first"] for gate in gates if slow["gates"][gate]["first"] is not None]
+            lasts = [slow["gates"][gate]["last"] for gate in gates if slow["gates"][gate]["last"] is not None]
+            span = f"{min(firsts):.3f} to {max(lasts):.3f}" if firsts else "-"
+            rows.append([f"``{unit}``", str(len(gates)), str(sum(slow["gates"][gate]["registers"] for gate in gates)),
+                         f"{min(at_slow):.3f} to {max(at_slow):.3f}", f"{min(at_fast):.3f} to {max(at_fast):.3f}", span])
+        lines += list_table("Inferred clock gates by unit", ["Unit", "Gates", "Registers", "At gates, slow",
+                                                             "At gates, fast", "Registers, slow"], rows,
+                            widths=[26, 8, 10, 18, 18, 20])
     return "\n".join(lines)
 
 

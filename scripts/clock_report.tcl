@@ -355,6 +355,51 @@ while {[llength $pending] > 0} {
   }
 }
 
+# clock gates and their branches
+# Each gate's branch runs from its output through buffers and inverters to the registers that it
+# clocks. A gate behind another gate counts in its own branch, not in the outer one's.
+set gate_rows {}
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL" || [$gated getNet] eq "NULL"} {
+    continue
+  }
+  set gate_name [$inst getName]
+  set at_gate [get_property [get_pins $gate_name/CLK] arrival_max_rise]
+  set behind {}
+  set nested 0
+  set branch [list [$gated getNet]]
+  while {[llength $branch] > 0} {
+    set branch [lassign $branch net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[$load findITerm GCLK] ne "NULL"} {
+        incr nested
+      } elseif {[regexp {^sg13g2_(buf|inv)_} [[$load getMaster] getName]]} {
+        lappend branch [[$load getFirstOutput] getNet]
+      } else {
+        set pin_name [get_full_name [get_pins [$load getName]/[[$iterm getMTerm] getName]]]
+        if {[dict exists $arrivals $pin_name]} {
+          lappend behind [list $pin_name [dict get $arrivals $pin_name]]
+        }
+      }
+    }
+  }
+  set unit -
+  set first -
+  set last -
+  if {[llength $behind] > 0} {
+    set behind [lsort -real -index 1 $behind]
+    set first [format %.3f [lindex $behind 0 1]]
+    set last [format %.3f [lindex $behind end 1]]
+    set unit [join [lrange [split [lindex $behind 0 0] .] 0 1] .]
+  }
+  lappend gate_rows [list $gate_name $unit $at_gate [llength $behind] $nested $first $last]
+}
+
 # sinks by arrival and by arrival plus internal delay
 set sinks {}
 dict for {name arrival} $arrivals {
@@ -416,6 +461,14 @@ foreach row [lsort -index 0 $memory_rows] {
   if {$range ne "inside"} {
     incr outside
   }
+}
+say ""
+say "Clock gates in ns: the arrival at each gate's clock pin, and the registers of its branch with the"
+say "earliest and latest of their arrivals. Gates behind a gate count in their own branch."
+say [format "%-36s %-26s %8s %9s %6s %8s %8s" gate unit "at gate" registers gates earliest latest]
+foreach row [lsort -index 0 $gate_rows] {
+  lassign $row gate_name unit at_gate count nested first last
+  say [format "%-36s %-26s %8.3f %9d %6d %8s %8s" $gate_name $unit $at_gate $count $nested $first $last]
 }
 say ""
 
