@@ -574,3 +574,53 @@ propagated. Hold before the tree is listed for information only.
      - n/a
      - n/a
      - scan_final_netlist.rst
+   * - derivative, synthesis with clock gating
+     - fea73ac
+     - synthesis: no gate until the reset's maximum-delay exception was taken out of its constraints; then 1,297 inferred gates over 6,766 bits, 29,899 cells (43,115 without)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 640,143 (synthesis)
+     - clock_gating_3_1.rst
+   * - derivative, gated netlist in the 3.0 outline
+     - fea73ac, outline of 3.0 (53.1%, never a candidate)
+     - final; sign-off power, slack, clocks, electrical passed; 21.80 mW (36.65 in 3.0)
+     - +1.078
+     - 0
+     - +0.032
+     - 6 edges
+     - n/a
+     - n/a
+     - clock_gating_3_1.rst
+   * - derivative, 3.1 outline with 16x roots behind the gates
+     - a3383c5 with the 3.0 root and band settings
+     - final (layout's extraction); skew 0.549 ns; decaps 991.4 pF, under 1 nF
+     - +0.54
+     - 0
+     - +0.05
+     - 4 edges
+     - 0 router
+     - n/a
+     - clock_gating_3_1.rst
+   * - derivative, 3.1 outline with 8x roots, bands by cell area
+     - a3383c5 without the band rows
+     - final (layout's extraction); skew 0.909 ns from the output queue's slow clock pins
+     - +0.57
+     - 0
+     - +0.05
+     - n/a
+     - 0 router
+     - n/a
+     - clock_gating_3_1.rst
+   * - derivative 3.1 candidate, whole sign-off run
+     - a3383c5
+     - SIGNOFF FAIL on record only (29 passed, its row held 3.0's figures), then ``--only ... --record`` wrote the new row (a7171fe); every project script passed; core power 10.652 mW
+     - +0.834
+     - 0
+     - +0.067
+     - 2 edges
+     - 0 markers
+     - 917,027
+     - clock_gating_3_1.rst

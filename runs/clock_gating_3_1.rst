@@ -166,3 +166,92 @@ took their taps 326 and 355 um away and their trims were legalized out of
 the halo, so the pins saw slow edges, and the SRAM's internal clock delay,
 which follows the input slew, grew from about 0.65 to 1.12 ns. Every band now
 keeps 40 um of rows for the memories' taps and trims.
+
+Sign-off of the candidate
+-------------------------
+
+A whole sign-off run of the candidate layout (commit a3383c5, working build)
+passed every check but ``record``, whose row still held the figures of 3.0::
+
+   FAIL  record       9 of 18 items passed, 0 s
+           fail power_mw: 21.894, recorded as 36.647 (within 0.733)
+           fail setup_slack_ns: 0.83352, recorded as 0.587 (within 0.15)
+   SIGNOFF FAIL kumara_two_engines (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Runs with ``--only`` and ``--record`` of the checks that make those figures
+(size, placement, slack, constrained, power, goals, exceptions) wrote the
+derivative's new row of ``runs/signoff.csv`` (commit a7171fe). The goal on
+the core's power read 10.652 mW against its maximum of 15. The project's own
+checks (``make two-engines-checks``) all passed: skew 0.411 ns and insertion
+2.659 ns at the slow corner, 0.158 and 1.140 ns at the fast one, hold buffers
+0.89% of the cell area, utilization 56.00% at the floorplan, the scan flush
+through all six chains of the placed and the final netlist with every one of
+the 1,304 gates open in every shift cycle, no unknown control output or gate
+latch after reset, and the pad check. The worst setup is the recovery of the
+core reset into the forwarded clock flop (+0.834 ns, +0.587 ns in 3.0), the
+worst register setup +0.956 ns, the worst clock gating check +1.004 ns
+(engine 0's packer into an inferred gate), and hold +0.067 ns at the fast
+corner. The equivalence check of the gated netlists (``make
+two-engines-lec``) proved the RTL equal to the synthesized netlist and that
+to the placed one.
+
+Power before and after
+----------------------
+
+``make two-engines-power-report`` on the candidate, against the baseline of
+3.0 (run record Power report of release 3.0), in mW at the typical corner on
+the locked workload. Both totals equal sign-off's.
+
+=====================  ======  ======
+kind                   3.0     3.1
+=====================  ======  ======
+register clock pins    15.697  2.858
+registers, other       0.331   0.400
+clock tree cells       8.617   5.625
+clock gates            0.017   1.082
+logic                  0.349   0.303
+decaps and diodes      0.033   0.023
+SRAMs                  0.360   0.360
+pads                   11.242  11.242
+total                  36.647  21.894
+core (total - pads)    25.405  10.652
+=====================  ======  ======
+
+========================  ======  ======
+unit                      3.0     3.1
+========================  ======  ======
+clock tree                8.608   6.684
+u_core.gen_engine[*]      6.515   0.459
+u_core.u_lane*            2.071   0.737
+u_core.u_dispatch         1.961   0.414
+u_core.u_framer           1.497   0.206
+u_core.u_store*           0.946   0.303
+u_core.u_cal*             0.583   0.190
+u_core.u_regs             0.556   0.305
+u_core.u_lfifo*           0.538   0.542
+u_core.u_spi              0.501   0.084
+u_core.u_serializer       0.492   0.155
+u_core.u_calram*          0.464   0.127
+u_core.u_outq             0.265   0.099
+========================  ======  ======
+
+The register clock pins fell from 15.7 to 2.9 mW, and the clock tree by
+3.0 mW, since the buffers behind closed gates are still, while the 1,304
+gates themselves take 1.1 mW. The core power is 42% of that of 3.0. The
+link FIFOs, whose registers sit behind the link clock muxes and get no gate,
+are the one unit that did not fall.
+
+The SRAM figure is sign-off's, whose timer weighs the SRAM Liberty's
+conditional access energies by the product of the pins' separate
+probabilities (review finding G1). Counted instead from the duty of each
+port's enable in the same activity run (4.1% to 8.3% of cycles for the lane
+and calibration memories, 4.4% for the engine memories, 0.5% for the output
+queue) and the energy of one access (26.0 pJ read, 33.4 pJ write), the nine
+SRAMs take about 3.2 mW, so the core would take about 13.4 mW. This is an
+estimate, not a sign-off figure, and it meets the 15 mW target as well.
+
+Not run here
+------------
+
+The release run from a clean checkout is recorded on its own. The stricter
+antenna count was not run on the candidate.
