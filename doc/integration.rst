@@ -842,31 +842,34 @@ checks. Build output goes to ``build/``.
 Derivative with two engines
 ===========================
 
-The derivative (release 3.0) is the chip of revision 3 with two coder
-engines, a new base layout of its own (specification, chapter Derivative
-with two engines). It keeps the ports, the pad cells and their order, the
+The derivative (release 3.1) is the chip of revision 3 with two coder
+engines, a base layout of its own (specification, chapter Derivative with
+two engines). It keeps the ports, the pad cells and their order, the
 package, the bonding table, the supplies, the modes and the constraints of
-the chip with one engine, and every target. Its layout is that of commit
-1b363de, and the release notes (section Release 3.0) and the run record
-Release 3.0 give the sign-off of the release run. The views and documents below
-come from that layout, built by ``make two-engines-handoff`` and ``make
-two-engines-handoff-docs`` (run record Hand-off of the two-engine
-derivative). Its flat timing and clock report are the documents Kumara-SCC
-with two engines flat timing and Kumara-SCC with two engines clock report.
+the chip with one engine, and every target. Release 3.1 gates its registers'
+clocks by their own enables, which changes nothing that the board or the
+host sees but the die size and the supply current, and closes it in a
+smaller die. Its layout is that of the release run of commit a7171fe, and the
+release notes (section Release 3.1) and the run record Release 3.1 give the
+sign-off of that run. The views and documents below come from that layout,
+built by ``make two-engines-handoff`` and ``make two-engines-handoff-docs``.
+Its flat timing and clock report are the documents Kumara-SCC with two
+engines flat timing and Kumara-SCC with two engines clock report. Release
+3.0 (commit b320aaf) had the same ports and leads in a 2,453 um die.
 
 Outline
 -------
 
-The die is 2,453.0 um square (6,017,209 um2), 199 um wider than that of
-release 2.1. The core box runs from (376.80, 374.22) to (2,076.00,
-2,075.22) um, 1,699.20 x 1,701.00 um, as fixed at the derivative's RTL
-freeze (commit c99db62). The core holds nine SRAMs: the two engine memories
-in the north corners, and the output queue and the four lane stores in one
-column at the east side. The abstract's check found the outline of the DEF
-in the LEF::
+The die is 2,408.0 um square (5,798,464 um2), 154 um wider than that of
+release 2.1 and 45 um narrower than that of release 3.0. The core box runs
+from (375.84, 374.22) to (2,031.84, 2,029.86) um, 1,656.00 x 1,655.64 um, as
+fixed for release 3.1 from its clock-gated netlist. The core holds nine SRAMs:
+the two engine memories in the north corners, 120 um below the north edge,
+and the output queue and the four lane stores in one column at the east side.
+The abstract's check found the outline of the DEF in the LEF::
 
-   PASS outline: 2453 x 2453 um, the DEF's die 2453 x 2453 um
-   PASS abstract: kumara_chip, 2453.0 x 2453.0 um, 43 signal and 4 supply pins
+   PASS outline: 2408 x 2408 um, the DEF's die 2408 x 2408 um
+   PASS abstract: kumara_chip, 2408.0 x 2408.0 um, 43 signal and 4 supply pins
 
 Pads and bonding
 ----------------
@@ -875,11 +878,11 @@ The pad ring has the 59 pads of the chip with one engine in the same order
 on the same edges, so the pad list of section Pad list and
 ``doc/bonding.csv`` hold unchanged, and every lead carries the same signal.
 Only the positions differ. The west, south and east rows are spread evenly
-along the larger edges, at about 101 um on the west and south edges and
-121 um on the east one. The north row keeps the 85 um pitch with
-``core_clk`` at x = 1,179 um over the clock trunk, so that its four signal
-pads face the gap between the engine memories. Every bond pad centre is
-105 um inside the die edge.
+along the edges, at about 98 um on the west and south edges and 118 um on
+the east one. The north row keeps the 85 um pitch with ``core_clk`` at
+x = 1,144 um over the clock trunk, and the engine memories stand a band
+below the north edge, so that no signal pad faces a memory or its halo.
+Every bond pad centre is 105 um inside the die edge.
 
 ``make two-engines-handoff-docs`` ran the pad check on the final DEF and
 drew the bonding diagram (``build/two_engines/handoff_docs/pads/bonding.png``)::
@@ -893,7 +896,7 @@ drew the bonding diagram (``build/two_engines/handoff_docs/pads/bonding.png``)::
 
 All eleven items passed, and each faulty case failed on its own item. The
 bonding tables of the derivative, as the check writes them, follow. The
-die is 199 um wider than that of release 2.1, so the paddle must be at least
+die is 154 um wider than that of release 2.1, so the paddle must be at least
 that much wider to take the die and the down-bonds of the eight VSS and
 IOVSS pads. Nothing was checked against a lead frame or paddle.
 
@@ -902,24 +905,24 @@ West side, leads 1 to 16:
 ======  =====================  ================  ====================
 Lead    Pad                    Signal            Bond pad centre (um)
 ======  =====================  ================  ====================
-1       ``u_pad_iovdd_w``      IOVDD             105.0, 2083.0
-paddle  ``u_pad_iovss_w``      IOVSS             105.0, 1982.0
-2       ``u_pad_vdd_w``        VDD               105.0, 1881.0
-paddle  ``u_pad_vss_w``        VSS               105.0, 1780.0
-3       ``u_pad_lnk0_data_4``  ``lnk0_data[4]``  105.0, 1680.0
-4       ``u_pad_lnk0_data_3``  ``lnk0_data[3]``  105.0, 1579.0
-5       ``u_pad_lnk0_frame``   ``lnk0_frame``    105.0, 1478.0
-6       ``u_pad_lnk0_clk``     ``lnk0_clk``      105.0, 1378.0
-7       ``u_pad_lnk0_data_2``  ``lnk0_data[2]``  105.0, 1277.0
-8       ``u_pad_lnk0_data_1``  ``lnk0_data[1]``  105.0, 1176.0
-9       ``u_pad_lnk0_data_0``  ``lnk0_data[0]``  105.0, 1075.0
-10      ``u_pad_lnk1_data_4``  ``lnk1_data[4]``  105.0, 975.0
-11      ``u_pad_lnk1_data_3``  ``lnk1_data[3]``  105.0, 874.0
-12      ``u_pad_lnk1_frame``   ``lnk1_frame``    105.0, 773.0
-13      ``u_pad_lnk1_clk``     ``lnk1_clk``      105.0, 673.0
-14      ``u_pad_lnk1_data_2``  ``lnk1_data[2]``  105.0, 572.0
-15      ``u_pad_lnk1_data_1``  ``lnk1_data[1]``  105.0, 471.0
-16      ``u_pad_lnk1_data_0``  ``lnk1_data[0]``  105.0, 370.0
+1       ``u_pad_iovdd_w``      IOVDD             105.0, 2039.0
+paddle  ``u_pad_iovss_w``      IOVSS             105.0, 1941.0
+2       ``u_pad_vdd_w``        VDD               105.0, 1842.0
+paddle  ``u_pad_vss_w``        VSS               105.0, 1744.0
+3       ``u_pad_lnk0_data_4``  ``lnk0_data[4]``  105.0, 1646.0
+4       ``u_pad_lnk0_data_3``  ``lnk0_data[3]``  105.0, 1548.0
+5       ``u_pad_lnk0_frame``   ``lnk0_frame``    105.0, 1450.0
+6       ``u_pad_lnk0_clk``     ``lnk0_clk``      105.0, 1351.0
+7       ``u_pad_lnk0_data_2``  ``lnk0_data[2]``  105.0, 1253.0
+8       ``u_pad_lnk0_data_1``  ``lnk0_data[1]``  105.0, 1155.0
+9       ``u_pad_lnk0_data_0``  ``lnk0_data[0]``  105.0, 1057.0
+10      ``u_pad_lnk1_data_4``  ``lnk1_data[4]``  105.0, 958.0
+11      ``u_pad_lnk1_data_3``  ``lnk1_data[3]``  105.0, 860.0
+12      ``u_pad_lnk1_frame``   ``lnk1_frame``    105.0, 762.0
+13      ``u_pad_lnk1_clk``     ``lnk1_clk``      105.0, 664.0
+14      ``u_pad_lnk1_data_2``  ``lnk1_data[2]``  105.0, 566.0
+15      ``u_pad_lnk1_data_1``  ``lnk1_data[1]``  105.0, 467.0
+16      ``u_pad_lnk1_data_0``  ``lnk1_data[0]``  105.0, 369.0
 ======  =====================  ================  ====================
 
 South side, leads 17 to 32:
@@ -927,24 +930,24 @@ South side, leads 17 to 32:
 ======  =====================  ================  ====================
 Lead    Pad                    Signal            Bond pad centre (um)
 ======  =====================  ================  ====================
-17      ``u_pad_iovdd_s``      IOVDD             370.0, 105.0
-18      ``u_pad_lnk2_data_0``  ``lnk2_data[0]``  471.0, 105.0
-19      ``u_pad_lnk2_data_1``  ``lnk2_data[1]``  572.0, 105.0
-20      ``u_pad_lnk2_data_2``  ``lnk2_data[2]``  673.0, 105.0
-21      ``u_pad_lnk2_clk``     ``lnk2_clk``      773.0, 105.0
-22      ``u_pad_lnk2_frame``   ``lnk2_frame``    874.0, 105.0
-23      ``u_pad_lnk2_data_3``  ``lnk2_data[3]``  975.0, 105.0
-24      ``u_pad_lnk2_data_4``  ``lnk2_data[4]``  1075.0, 105.0
-25      ``u_pad_vdd_s``        VDD               1176.0, 105.0
-paddle  ``u_pad_vss_s``        VSS               1277.0, 105.0
-26      ``u_pad_lnk3_data_0``  ``lnk3_data[0]``  1378.0, 105.0
-27      ``u_pad_lnk3_data_1``  ``lnk3_data[1]``  1478.0, 105.0
-28      ``u_pad_lnk3_data_2``  ``lnk3_data[2]``  1579.0, 105.0
-29      ``u_pad_lnk3_clk``     ``lnk3_clk``      1680.0, 105.0
-30      ``u_pad_lnk3_frame``   ``lnk3_frame``    1780.0, 105.0
-31      ``u_pad_lnk3_data_3``  ``lnk3_data[3]``  1881.0, 105.0
-32      ``u_pad_lnk3_data_4``  ``lnk3_data[4]``  1982.0, 105.0
-paddle  ``u_pad_iovss_s``      IOVSS             2083.0, 105.0
+17      ``u_pad_iovdd_s``      IOVDD             369.0, 105.0
+18      ``u_pad_lnk2_data_0``  ``lnk2_data[0]``  467.0, 105.0
+19      ``u_pad_lnk2_data_1``  ``lnk2_data[1]``  566.0, 105.0
+20      ``u_pad_lnk2_data_2``  ``lnk2_data[2]``  664.0, 105.0
+21      ``u_pad_lnk2_clk``     ``lnk2_clk``      762.0, 105.0
+22      ``u_pad_lnk2_frame``   ``lnk2_frame``    860.0, 105.0
+23      ``u_pad_lnk2_data_3``  ``lnk2_data[3]``  958.0, 105.0
+24      ``u_pad_lnk2_data_4``  ``lnk2_data[4]``  1057.0, 105.0
+25      ``u_pad_vdd_s``        VDD               1155.0, 105.0
+paddle  ``u_pad_vss_s``        VSS               1253.0, 105.0
+26      ``u_pad_lnk3_data_0``  ``lnk3_data[0]``  1351.0, 105.0
+27      ``u_pad_lnk3_data_1``  ``lnk3_data[1]``  1450.0, 105.0
+28      ``u_pad_lnk3_data_2``  ``lnk3_data[2]``  1548.0, 105.0
+29      ``u_pad_lnk3_clk``     ``lnk3_clk``      1646.0, 105.0
+30      ``u_pad_lnk3_frame``   ``lnk3_frame``    1744.0, 105.0
+31      ``u_pad_lnk3_data_3``  ``lnk3_data[3]``  1842.0, 105.0
+32      ``u_pad_lnk3_data_4``  ``lnk3_data[4]``  1941.0, 105.0
+paddle  ``u_pad_iovss_s``      IOVSS             2039.0, 105.0
 ======  =====================  ================  ====================
 
 East side, leads 33 to 48:
@@ -953,21 +956,21 @@ East side, leads 33 to 48:
 Lead    Pad                   Signal           Bond pad centre (um)
 ======  ====================  ===============  ====================
 33      not connected
-34      ``u_pad_spi_miso``    ``spi_miso``     2348.0, 380.0
-35      ``u_pad_spi_mosi``    ``spi_mosi``     2348.0, 501.0
-36      ``u_pad_spi_cs_n``    ``spi_cs_n``     2348.0, 622.0
-37      ``u_pad_spi_sclk``    ``spi_sclk``     2348.0, 743.0
-38      ``u_pad_out_data_0``  ``out_data[0]``  2348.0, 864.0
-39      ``u_pad_out_data_1``  ``out_data[1]``  2348.0, 985.0
-40      ``u_pad_out_data_2``  ``out_data[2]``  2348.0, 1106.0
-41      ``u_pad_out_clk``     ``out_clk``      2348.0, 1227.0
-42      ``u_pad_out_data_3``  ``out_data[3]``  2348.0, 1347.0
-43      ``u_pad_out_data_4``  ``out_data[4]``  2348.0, 1468.0
-44      ``u_pad_out_data_5``  ``out_data[5]``  2348.0, 1589.0
-paddle  ``u_pad_vss_e``       VSS              2348.0, 1710.0
-45      ``u_pad_vdd_e``       VDD              2348.0, 1831.0
-paddle  ``u_pad_iovss_e``     IOVSS            2348.0, 1952.0
-46      ``u_pad_iovdd_e``     IOVDD            2348.0, 2073.0
+34      ``u_pad_spi_miso``    ``spi_miso``     2303.0, 379.0
+35      ``u_pad_spi_mosi``    ``spi_mosi``     2303.0, 497.0
+36      ``u_pad_spi_cs_n``    ``spi_cs_n``     2303.0, 615.0
+37      ``u_pad_spi_sclk``    ``spi_sclk``     2303.0, 733.0
+38      ``u_pad_out_data_0``  ``out_data[0]``  2303.0, 850.0
+39      ``u_pad_out_data_1``  ``out_data[1]``  2303.0, 968.0
+40      ``u_pad_out_data_2``  ``out_data[2]``  2303.0, 1086.0
+41      ``u_pad_out_clk``     ``out_clk``      2303.0, 1204.0
+42      ``u_pad_out_data_3``  ``out_data[3]``  2303.0, 1322.0
+43      ``u_pad_out_data_4``  ``out_data[4]``  2303.0, 1440.0
+44      ``u_pad_out_data_5``  ``out_data[5]``  2303.0, 1558.0
+paddle  ``u_pad_vss_e``       VSS              2303.0, 1675.0
+45      ``u_pad_vdd_e``       VDD              2303.0, 1793.0
+paddle  ``u_pad_iovss_e``     IOVSS            2303.0, 1911.0
+46      ``u_pad_iovdd_e``     IOVDD            2303.0, 2029.0
 47      not connected
 48      not connected
 ======  ====================  ===============  ====================
@@ -982,14 +985,14 @@ Lead    Pad                  Signal         Bond pad centre (um)
 51      not connected
 52      not connected
 53      not connected
-paddle  ``u_pad_iovss_n``    IOVSS          1519.0, 2348.0
-paddle  ``u_pad_vss_n``      VSS            1434.0, 2348.0
-54      ``u_pad_scan_en``    ``scan_en``    1349.0, 2348.0
-55      ``u_pad_rst_n``      ``rst_n``      1264.0, 2348.0
-56      ``u_pad_core_clk``   ``core_clk``   1179.0, 2348.0
-57      ``u_pad_test_mode``  ``test_mode``  1094.0, 2348.0
-58      ``u_pad_vdd_n``      VDD            1009.0, 2348.0
-59      ``u_pad_iovdd_n``    IOVDD          924.0, 2348.0
+paddle  ``u_pad_iovss_n``    IOVSS          1484.0, 2303.0
+paddle  ``u_pad_vss_n``      VSS            1399.0, 2303.0
+54      ``u_pad_scan_en``    ``scan_en``    1314.0, 2303.0
+55      ``u_pad_rst_n``      ``rst_n``      1229.0, 2303.0
+56      ``u_pad_core_clk``   ``core_clk``   1144.0, 2303.0
+57      ``u_pad_test_mode``  ``test_mode``  1059.0, 2303.0
+58      ``u_pad_vdd_n``      VDD            974.0, 2303.0
+59      ``u_pad_iovdd_n``    IOVDD          889.0, 2303.0
 60      not connected
 61      not connected
 62      not connected
@@ -1001,46 +1004,64 @@ Power
 -----
 
 The supplies and their leads are those of section Supplies, and the core
-grid is fed at the same four VDD pads. The first full pass's sign-off run
-gave these figures (run record First full pass of the two-engine
-derivative):
+grid is fed at the same four VDD pads. The release runs gave these figures
+(run records Release 3.1 and Release 3.0, and the power report of each):
 
 .. list-table:: Power of the derivative against release 2.1
    :header-rows: 1
-   :widths: 46 27 27
+   :widths: 40 20 20 20
 
    * - Figure
+     - Two engines (3.1)
      - Two engines (3.0)
      - One engine (2.1)
    * - power, workload at the typical corner
+     - 21.89 mW
      - 36.65 mW
      - 29.37 mW
+   * - of it in the core, without the pads
+     - 10.65 mW
+     - 25.41 mW
+     - 18.41 mW
    * - static IR drop on VDD
+     - 0.14% (1.63 mV)
      - 0.30% (3.63 mV)
      - 0.26% (3.15 mV)
    * - static IR drop on VSS
+     - 0.12% (1.49 mV)
      - 0.24% (2.87 mV)
      - 0.21% (2.54 mV)
    * - decap cells between VDD and VSS
+     - 1,044 pF
      - 1,486 pF
      - 936 pF
 
-The board should plan for about a quarter more core current than with one
-engine. The decaps meet the 1 nF that the specification aims for.
+The core of 3.1 draws less than half the current of 3.0's on the workload,
+because every group of registers that holds its value stops its clock. The
+board should still plan the supplies for 3.0's figures, since the workload
+of a real tracker may open the gates more often than the bench's. The
+sign-off figure of the SRAMs counts their access energy low, and counted
+from their enable duties they add about 2.8 mW to the core of 3.1 (release
+notes, section Open items). The decaps meet the 1 nF that the specification
+aims for.
 
 Clock
 -----
 
-The core clock reaches 7,739 flip-flops and sixteen SRAM clock pins. The
-clock report of ``make two-engines-handoff-docs`` (layout's own extraction,
-5% derate, from the ``core_clk`` port) gave these verdicts::
+The core clock reaches 7,730 flip-flops, 1,304 clock gates and sixteen SRAM
+clock pins. The clock report of ``make two-engines-handoff-docs`` (layout's
+own extraction, 5% derate, from the ``core_clk`` port) gave these verdicts::
 
-   PASS insertion delay 2.378 ns from the pad at the slow corner, target at most 3.5 ns
-   PASS skew 0.474 ns at the slow corner with internal delays, target at most 0.6 ns
-   PASS insertion delay 1.007 ns from the pad at the fast corner, target at most 3.5 ns
-   PASS skew 0.163 ns at the fast corner with internal delays, target at most 0.6 ns
+   PASS insertion delay 2.659 ns from the pad at the slow corner, target at most 3.5 ns
+   PASS skew 0.411 ns at the slow corner with internal delays, target at most 0.6 ns
+   PASS insertion delay 1.140 ns from the pad at the fast corner, target at most 3.5 ns
+   PASS skew 0.158 ns at the fast corner with internal delays, target at most 0.6 ns
    PASS internal delays read inside the Liberty tables at 16 of 16 SRAM clock pins
    PASS 16 SRAM clock pins in the clock report of each corner
+
+The clock report also lists every clock gate with its branch, and the
+document Kumara-SCC with two engines clock report gives the seven unit gates
+and the inferred gates by unit.
 
 Each SRAM clock pin counts in the skew at its arrival plus the macro's
 internal delay, the middle of the window in which it samples address and
@@ -1061,138 +1082,138 @@ internal delays are estimates.
      - Sum, fast
    * - ``gen_engine[0].u_ctxram``
      - ``A_CLK``
-     - 1.787
-     - 0.734
-     - 2.521
-     - 0.759
+     - 2.042
+     - 0.739
+     - 2.781
+     - 0.878
      - 0.258
-     - 1.017
+     - 1.136
    * - ``gen_engine[0].u_ctxram``
      - ``B_CLK``
-     - 1.892
-     - 0.637
-     - 2.529
-     - 0.804
-     - 0.226
-     - 1.030
+     - 2.136
+     - 0.654
+     - 2.790
+     - 0.913
+     - 0.235
+     - 1.148
    * - ``gen_engine[1].u_ctxram``
      - ``A_CLK``
-     - 1.725
-     - 0.741
-     - 2.466
-     - 0.741
-     - 0.260
-     - 1.001
+     - 1.952
+     - 0.786
+     - 2.738
+     - 0.842
+     - 0.283
+     - 1.125
    * - ``gen_engine[1].u_ctxram``
      - ``B_CLK``
-     - 1.890
-     - 0.638
-     - 2.529
-     - 0.824
-     - 0.230
-     - 1.054
+     - 2.089
+     - 0.739
+     - 2.828
+     - 0.901
+     - 0.278
+     - 1.179
    * - ``u_calram0``
      - ``A_CLK``
-     - 1.920
-     - 0.685
-     - 2.605
-     - 0.814
-     - 0.243
-     - 1.057
+     - 2.159
+     - 0.689
+     - 2.847
+     - 0.932
+     - 0.244
+     - 1.176
    * - ``u_calram1``
      - ``A_CLK``
-     - 1.817
-     - 0.677
-     - 2.494
-     - 0.767
-     - 0.241
-     - 1.008
+     - 2.056
+     - 0.696
+     - 2.752
+     - 0.886
+     - 0.247
+     - 1.133
    * - ``u_outq``
      - ``A_CLK``
-     - 1.809
-     - 0.719
-     - 2.528
-     - 0.786
-     - 0.253
-     - 1.040
+     - 2.147
+     - 0.740
+     - 2.886
+     - 0.920
+     - 0.259
+     - 1.179
    * - ``u_outq``
      - ``B_CLK``
-     - 1.982
-     - 0.603
-     - 2.585
-     - 0.851
-     - 0.216
-     - 1.067
+     - 2.252
+     - 0.621
+     - 2.872
+     - 0.965
+     - 0.221
+     - 1.185
    * - ``u_store0``
      - ``A_CLK``
-     - 1.724
-     - 0.778
-     - 2.502
-     - 0.754
-     - 0.275
-     - 1.029
+     - 2.081
+     - 0.783
+     - 2.864
+     - 0.897
+     - 0.279
+     - 1.176
    * - ``u_store0``
      - ``B_CLK``
-     - 1.915
-     - 0.731
-     - 2.646
-     - 0.827
-     - 0.272
-     - 1.100
+     - 2.093
+     - 0.752
+     - 2.846
+     - 0.903
+     - 0.284
+     - 1.187
    * - ``u_store1``
      - ``A_CLK``
-     - 1.812
-     - 0.730
-     - 2.543
-     - 0.771
-     - 0.256
-     - 1.027
-   * - ``u_store1``
-     - ``B_CLK``
-     - 2.019
-     - 0.659
-     - 2.678
-     - 0.860
-     - 0.235
-     - 1.095
-   * - ``u_store2``
-     - ``A_CLK``
-     - 1.803
-     - 0.724
-     - 2.527
-     - 0.780
+     - 2.028
+     - 0.725
+     - 2.753
+     - 0.873
      - 0.254
-     - 1.034
+     - 1.127
+   * - ``u_store1``
+     - ``B_CLK``
+     - 2.105
+     - 0.676
+     - 2.782
+     - 0.906
+     - 0.241
+     - 1.148
+   * - ``u_store2``
+     - ``A_CLK``
+     - 2.045
+     - 0.747
+     - 2.792
+     - 0.891
+     - 0.261
+     - 1.152
    * - ``u_store2``
      - ``B_CLK``
-     - 1.907
-     - 0.654
-     - 2.562
-     - 0.826
-     - 0.232
-     - 1.058
+     - 2.164
+     - 0.658
+     - 2.822
+     - 0.943
+     - 0.235
+     - 1.178
    * - ``u_store3``
      - ``A_CLK``
-     - 1.648
-     - 0.795
-     - 2.444
-     - 0.717
-     - 0.290
-     - 1.007
+     - 2.047
+     - 0.744
+     - 2.791
+     - 0.892
+     - 0.260
+     - 1.152
    * - ``u_store3``
      - ``B_CLK``
-     - 1.910
-     - 0.627
-     - 2.537
-     - 0.828
-     - 0.224
-     - 1.052
+     - 2.168
+     - 0.665
+     - 2.833
+     - 0.945
+     - 0.238
+     - 1.182
 
-At the slow corner the skew runs from the divider flop
-(``u_core.u_divider.div_phase$_DFF_PN0_``, 2.204 ns) to the B clock of
-``u_store1`` (2.678 ns with its internal delay). The registers arrive from
-2.204 to 2.676 ns. The two engine memories, at the top of the trunk, come
-to 2.466 to 2.529 ns with their internal delays, inside that range.
+At the slow corner the skew runs from a register of lane 0
+(``u_core.u_lane0.sum[34]$_DFFE_PP0P_``, 2.546 ns) to one of the framer
+(``u_core.u_framer.q_wdata[2]$_DFFE_PN0P_``, 2.956 ns). The SRAM clock pins
+come to 2.738 to 2.886 ns with their internal delays, inside that range, and
+the two engine memories to 2.738 to 2.828 ns.
 
 ID register and host software
 -----------------------------
@@ -1209,7 +1230,7 @@ difference that a host or receiver sees. In short:
 
    * - Item
      - One engine (2.1)
-     - Two engines (3.0)
+     - Two engines (3.0 and 3.1)
    * - ID
      - ``0x4B530301``
      - ``0x4B530302``
