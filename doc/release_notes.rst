@@ -5,7 +5,8 @@ Kumara-SCC release notes
 Kumara-SCC was released first as the chip with one coder engine, in the
 2,254 um die fixed at RTL freeze (releases 1.0 to 2.1), and then as the
 derivative with two coder engines in a 2,453 um die of its own (release
-3.0). Releases 2.0, 2.1 and 3.0 are current. Each release is a commit from
+3.0), whose registers release 3.1 clock gates in a 2,408 um die. Releases
+2.0, 2.1 and 3.1 are current, and 3.0 stays buildable from its commit. Each release is a commit from
 which ``make signoff``, on a clean checkout with an empty build folder,
 rebuilds every layout of that release and judges each by its own sign-off
 configuration. The newest release comes first below.
@@ -19,6 +20,12 @@ configuration. The newest release comes first below.
      - Chip
      - ``make signoff`` at that commit builds
      - Run record
+   * - 3.1
+     - a7171fe
+     - revision 3, two engines, registers clock gated by synthesis, outline
+       fixed again
+     - the 2.0 layout, its ECO and the derivative
+     - Release 3.1
    * - 3.0
      - b320aaf
      - revision 3, two engines, new base layout (that of commit 1b363de)
@@ -51,6 +58,51 @@ releases. The integration notes give what each revision changed for the
 integrating team (sections Revision 1 to Revision 3 and Derivative with two
 engines).
 
+
+Release 3.1
+===========
+
+Release 3.1 is the derivative with two coder engines with its registers'
+clocks gated by their own enables. Its RTL, model, bench, workload and
+function sign-off are those of 3.0. Synthesis infers 1,297 gates on the
+kit's ``sg13g2_slgcp_1`` over 6,766 register bits, in groups of four bits
+or more that share an enable, and the layout joins each gate's test enable
+to ``scan_en`` (specification, section Clock gating at two engines). The
+netlist shrinks from 43,090 to 29,874 cells, so the outline was fixed again
+at the starting utilization of 56%: a 2,408 um die (5,798,464 um2) against
+2,453 um. Both engine memories now stand a band and a halo below the north
+edge, which closes review finding D1, and the bands between memories keep
+rows for their clock taps. On the locked workload the core takes 10.65 mW
+at the typical corner against 25.41 mW, and the chip 21.89 mW against
+36.65 mW, within the derivative's new sign-off goal of 15 mW for the core.
+The plan was read by a reviewer who had written none of it, which gave
+findings G1 to G8 (design review, section Review of clock gating at two
+engines).
+
+The layout is that of the release commit. Its closure is in the run record
+Clock gating and outline of release 3.1, and its release run in the run
+record Release 3.1. The scan flush, the chain polarity trace and the
+four-state run also run on the final netlist of every layout from this
+release on (run record Scan and four-state runs on the final
+netlists), and ``make two-engines-power-report`` breaks the power down by
+kind and by unit (run records Power report of release 3.0 and Clock gating
+and outline of release 3.1).
+
+Release run
+-----------
+
+One ``make signoff`` from a clean checkout of commit a7171fe signed off all
+three current releases in 6,169 s (kumara SIGNOFF PASS, 30 passed;
+kumara_eco SIGNOFF PASS, 31 passed; kumara_two_engines SIGNOFF PASS, 30
+passed), with every project script passing on each layout, and the
+derivative's ``--release`` run of the same build passed as well (run record
+Release 3.1). The 2.0 final DEF stayed byte-identical to that of release
+2.0. The derivative's figures of record: setup +0.834 ns (recovery of the
+core reset into the forwarded clock flop), register setup +0.956 ns, clock
+gating checks +1.004 ns, hold +0.067 ns at the fast corner, skew 0.411 ns
+and insertion delay 2.659 ns at the slow corner, hold buffers 0.89% of the
+cell area, IR drop 0.14% on VDD, decaps 1,044 pF, no DRC marker, LVS clean,
+no antenna violation and no marker in the stricter count.
 
 Release 3.0
 ===========
@@ -417,12 +469,23 @@ miss, and ``signoff/pending`` is empty.
   (run record Mutation run on the one-engine design).
 - Nothing is checked against a real package body, lead frame or paddle
   (integration notes, section Not checked).
-- Review finding D1 holds ``test_mode`` and ``scan_en`` against the engine
-  memories' bodies, not their halos. On the derivative the two pins stand
-  25.6 and 15.8 um inside an engine memory's halo, and the floorplan check
-  holds the pins against the memory bodies only (design review, section
-  Review of the derivative with two engines, and run record Closure of the
-  two-engine derivative).
+- Review finding D1 held ``test_mode`` and ``scan_en`` of release 3.0 against
+  the engine memories' bodies, not their halos, 25.6 and 15.8 um inside an
+  engine memory's halo. Release 3.1 closes it, and the floorplan check now
+  holds every signal pad's pin clear of halos too (design review, sections
+  Review of the derivative with two engines and Review of clock gating at
+  two engines).
+- Sign-off's SRAM power (0.36 mW) weighs the SRAM Liberty's conditional
+  access energies by the pins' separate probabilities. Counted from each
+  port's enable duty and its access energy, the SRAMs take about 3.2 mW on
+  the workload, and the derivative's core about 13.4 mW rather than
+  10.65 mW. It is an estimate, and both releases are measured by sign-off's
+  rule (review finding G1, run record Clock gating and outline of release
+  3.1).
+- No run simulates scan capture (``test_mode`` at 1, ``scan_en`` at 0) on a
+  netlist, and the check that every clock gate is open in shift reads a net
+  inside the kit's gate model, which a new kit version may rename (run
+  record Scan and four-state runs on the final netlists).
 - With two engines the restart request sweeps and the context read and
   STATUS sweeps over a restart pass run, but the interval marker sweep and
   the update command sweep still run with one engine only. The D6 case

@@ -3160,9 +3160,9 @@ Status
 
 This document describes revision 3 of the chip (ID revision field 3). It is
 built as release 2.1 with one engine, a metal-only ECO on the revision 2
-layout (section Metal-only change of revision 3), and as release 3.0 with
-two engines (chapter Derivative with two engines). Both are signed off, and
-so are releases 1.0, 1.1 and 2.0. Kumara-SCC release notes give each
+layout (section Metal-only change of revision 3), and as release 3.1 with
+two engines and its registers clock gated (chapter Derivative with two
+engines). Both are signed off, and so are releases 1.0, 1.1, 2.0 and 3.0. Kumara-SCC release notes give each
 release with its commit, its changes, its release run and its main figures,
 and their section RTL freeze gives the outline of each chip. The README
 holds the targets against the figures of the current releases.
@@ -3170,7 +3170,8 @@ holds the targets against the figures of the current releases.
 The RTL of the chip with one engine was frozen at commit 6f4c949 and
 changed after the freeze, within the outline fixed then, for the review of
 the one-engine design. The RTL of the derivative was frozen at commit
-c99db62.
+c99db62, and release 3.1 fixed its outline again from the clock-gated
+netlist without changing its RTL (section Outline of 3.1).
 
 Still estimates: the fast-corner SRAM windows (the kit ships its fast SRAM
 view at -55 C only), and the figures for three engines in Sizes and budgets.

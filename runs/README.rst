@@ -624,3 +624,13 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 917,027
      - clock_gating_3_1.rst
+   * - release 3.1
+     - a7171fe
+     - ``make signoff`` exit 0 in 6,169 s: kumara SIGNOFF PASS (30), kumara_eco SIGNOFF PASS (31), kumara_two_engines SIGNOFF PASS (30), every project script on all three layouts; ``--release`` of the derivative SIGNOFF PASS (30, lock and record 19 of 19); hand-off views built, documents after the pad tables were updated (2a2c6d6); stricter antenna count of the release GDS: no marker
+     - +0.834
+     - 0
+     - +0.067
+     - 2 edges
+     - 0 markers
+     - 917,027
+     - release_3_1.rst
