@@ -121,6 +121,62 @@ settings, macro placement and build folder are its own (``two_engines/``,
 ``build/two_engines``). The larger core holds 1,486 pF of decaps between
 VDD and VSS, which meets the 1 nF that the specification aims for.
 
+Figures
+-------
+
+The README's column of release 3.0 until release 3.1 took its place:
+
+.. list-table:: Targets against the figures of release 3.0 (release run of b320aaf, layout of 1b363de)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Target (measured by)
+     - Release 3.0
+   * - commit, run of the figures
+     - b320aaf (layout of 1b363de), release run of 3.0
+   * - core clock 133.3 MHz, setup uncertainty 0.2 ns (sign-off slack)
+     - met in func and shift at every corner, worst setup +0.587 ns
+       (recovery of the core reset into the forwarded clock flop),
+       register setup +0.704 ns, ``out_data`` +2.381 ns
+   * - hold uncertainty 0.05 ns, hold at slow and fast (sign-off slack)
+     - +0.046 ns fast, +0.133 ns slow, both modes
+   * - insertion delay from the pad at most 3.5 ns (``make clock-report``)
+     - 2.378 ns slow, 1.007 ns fast
+   * - skew at most 0.6 ns, registers and SRAM pins (``make clock-report``)
+     - 0.474 ns slow, 0.163 ns fast, with 16 SRAM clock pins
+   * - hold buffers under 8% of standard-cell area (``make hold-share``)
+     - 0.65%
+   * - link inputs valid 3.5 ns around each edge (sign-off slack and clocks)
+     - met at every corner
+   * - output 6.0 ns setup and 2.0 ns hold at the receiver (sign-off slack)
+     - ``out_data`` setup +2.381, +3.395 and +3.911 ns, hold +2.750,
+       +2.144 and +1.875 ns (slow, typical, fast)
+   * - SPI 40 ns in, 35 ns out on 100 ns (sign-off slack)
+     - met at every corner
+   * - starting utilization 56% (``make utilization``)
+     - 55.94% at the floorplan, in the core fixed at RTL freeze
+   * - outline fixed at RTL freeze, die area at most 5,080,516 um2
+       (sign-off goals and frozen)
+     - 2,453 x 2,453 um (6,017,209 um2), the derivative's own goal
+   * - static IR drop at most 3% per rail (sign-off ir)
+     - 0.30% (3.63 mV) on VDD, 0.24% (2.87 mV) on VSS
+   * - eight clusters per event per engine at one event every 2.56 us
+       (testbench workload run, sign-off goals)
+     - 8.00, with 16 clusters per event over two engines
+   * - about 31,000 cells (sign-off size)
+     - 43,090 after synthesis, against about 40,000 and a ceiling of
+       80,000
+   * - DRC, LVS, antennas (sign-off drc, lvs, antenna), stricter antenna
+       count at ratio 220 (``make antenna-strict``)
+     - the same
+   * - scan shift through every chain, ``spi_cs_n`` at 1 and 0 (``make
+       scan-flush``, ``make scan-polarity``)
+     - pass, 6 chains of 1,401 or 1,402 flops, no hop inverted
+   * - no unknown control output after reset, four-state (``make xprop``)
+     - pass, ID reads 0x4B530302
+   * - pad list and bonding against 16 leads a side (``make check-pads``)
+     - pass (16, 16, 13, 6 leads) on the larger die
+
 Layout and closure
 ------------------
 
