@@ -64,22 +64,23 @@ diff -ru a/rtl/cal_arbiter.sv b/rtl/cal_arbiter.sv
 diff -ru a/rtl/kumara_core.sv b/rtl/kumara_core.sv
 --- a/rtl/kumara_core.sv
 +++ b/rtl/kumara_core.sv
-@@ -36,6 +36,22 @@
+@@ -36,6 +36,23 @@
      .rst_out_n(core_rst_n)
    );
  
 +  // SPI access and calibration write reset
 +  // Everything that decides a calibration SRAM write, from the SPI core side to the arbiters'
-+  // request registers, is cleared by this reset, which asserts two core_clk edges after rst_n
-+  // falls. A clear therefore never reaches an SRAM pin inside its setup and hold window, and an
-+  // access already granted completes, so rst_n cannot write any word but the one addressed.
++  // request registers, is cleared by this reset, which follows the core reset two core_clk edges
++  // later on both edges. A clear therefore never reaches an SRAM pin inside its setup and hold
++  // window, and an access already granted completes, so rst_n cannot write any word but the one
++  // addressed.
 +  logic cal_rst_n;
 +
 +  reset_sync #(
 +    .SYNC_ASSERT(1'b1)
 +  ) u_cal_rst (
 +    .clk      (core_clk),
-+    .rst_in_n (rst_n),
++    .rst_in_n (core_rst_n),
 +    .test_mode(test_mode),
 +    .rst_out_n(cal_rst_n)
 +  );
@@ -87,7 +88,7 @@ diff -ru a/rtl/kumara_core.sv b/rtl/kumara_core.sv
    // lane clocks and resets
    // Lane resets reach the asynchronous clears only outside test mode, so scan sees rst_n alone.
    logic [3:0] lane_reset;
-@@ -433,7 +449,7 @@
+@@ -433,7 +450,7 @@
  
    cal_arbiter u_cal0 (
      .clk      (core_clk),
@@ -96,7 +97,7 @@ diff -ru a/rtl/kumara_core.sv b/rtl/kumara_core.sv
      .a_req    (cal_req[0]),
      .a_strip  (cal_strip[0]),
      .a_gnt    (cal_gnt[0]),
-@@ -459,7 +475,7 @@
+@@ -459,7 +476,7 @@
  
    cal_arbiter u_cal1 (
      .clk      (core_clk),
@@ -105,7 +106,7 @@ diff -ru a/rtl/kumara_core.sv b/rtl/kumara_core.sv
      .a_req    (cal_req[2]),
      .a_strip  (cal_strip[2]),
      .a_gnt    (cal_gnt[2]),
-@@ -786,7 +802,7 @@
+@@ -786,7 +803,7 @@
      .rst_n     (rst_n),
      .test_mode (test_mode),
      .clk       (core_clk),
@@ -114,7 +115,7 @@ diff -ru a/rtl/kumara_core.sv b/rtl/kumara_core.sv
      .core_req  (reg_req),
      .core_we   (reg_we),
      .core_addr (reg_addr),
-@@ -809,6 +825,7 @@
+@@ -809,6 +826,7 @@
    ) u_regs (
      .clk          (core_clk),
      .rst_n        (core_rst_n),
