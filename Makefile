@@ -19,8 +19,9 @@ KIT_LEFS := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 	$(KIT)/sg13g2_io/lef/sg13g2_io.lef \
 	$(foreach macro,$(MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
 
-# design
-RTL       := $(sort $(wildcard rtl/*.sv))
+# design, from the revised sources
+include flow/sources.mk
+RTL       := $(sort $(addprefix $(SRC_DIR)/,$(DESIGN_FILES)))
 FUNC_SDC  := constraints/kumara_func.sdc
 SHIFT_SDC := constraints/kumara_shift.sdc
 
@@ -39,11 +40,11 @@ include flow/handoff.mk
 include flow/power.mk
 include flow/antenna.mk
 include tools/lec.mk
-include eco/eco.mk
-include eco/compare.mk
 include two_engines/two_engines.mk
 include flow/lane_reset.mk
 include flow/fifo_check.mk
+include flow/cal_reset.mk
+include flow/calibration_tests.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -60,7 +61,7 @@ endef
 # synthesis
 synth: $(SYN_NETLIST)
 
-$(SYN_DIR)/inputs.sha256: FORCE
+$(SYN_DIR)/inputs.sha256: $(SRC_DIR)/applied FORCE
 	$(call stamp,$(RTL) $(FUNC_SDC) $(SYNTH_SCRIPT) $(SLOW_LIBS) $(SLOW_MACRO_LIBS) $(KIT_LEFS),$(SYNTH_VERSION) NUM_ENGINES=$(NUM_ENGINES)$(if $(CLOCK_GATE_CELL), gates=$(CLOCK_GATE_CELL):$(CLOCK_GATE_MIN_BITS)))
 
 $(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
@@ -68,7 +69,7 @@ $(SYN_NETLIST): $(SYN_DIR)/inputs.sha256
 	cp $(SYN_DIR)/cells.rpt $(SYN_DIR)/cells_engines$(NUM_ENGINES).rpt
 	@cat $(SYN_DIR)/cells.rpt
 
-rtl-lint:
+rtl-lint: sources
 	@mkdir -p $(LINT_DIR)
 	$(LINT_PADS)
 	$(RTL_LINT)
@@ -77,15 +78,15 @@ rtl-lint:
 validate:
 	$(SIGNOFF) validate $(CONFIG)
 
-signoff-design:
+signoff-design: sources
 	$(SIGNOFF) run $(CONFIG) --only lock,design
 
 # The sign-off command judges the final layout; the project's own scripts measure the targets
 # that it does not. Every one runs, and make fails if any of them fails.
 OWN_CHECKS := clock-report hold-share utilization $(PLACED_GATE_CHECKS) $(FINAL_GATE_CHECKS) check-pads
 
-# The levels run in two lanes side by side, the released chip and its ECO in one and the derivative
-# in the other, so that no more than two sign-off runs share the machine. Each lane writes its log
+# The levels run in two lanes side by side, the chip with one engine in one and the derivative in
+# the other, so that no more than two sign-off runs share the machine. Each lane writes its log
 # under $(SIGNOFF_LOGS) and prints it when it ends.
 SIGNOFF_LOGS := $(BUILD)/signoff/lanes
 SIGNOFF_LANES ?= 2
@@ -102,11 +103,9 @@ signoff:
 signoff-released:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	{ $(MAKE) --no-print-directory -j1 synth layout backend eco || status=1; \
+	{ $(MAKE) --no-print-directory -j1 synth layout backend || status=1; \
 	  $(SIGNOFF) run $(CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	  for check in $(OWN_CHECKS); do $(MAKE) --no-print-directory -j1 $$check || status=1; done; \
-	  $(SIGNOFF) run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	  $(MAKE) --no-print-directory -j1 eco-checks || status=1; \
 	  echo "released lane: exit $$status"; } > $(SIGNOFF_LOGS)/released.log 2>&1; \
 	cat $(SIGNOFF_LOGS)/released.log; exit $$status
 
@@ -124,30 +123,26 @@ signoff-derivative:
 signoff-record:
 	$(MAKE) signoff SIGNOFF_FLAGS=--record SIGNOFF_LANES=1
 
-# continuous integration: the function checks on the RTL (testbench, coverage, mutants) and the bench
-# of the ECO's patched copy, the lane reset check of both patched copies, the tests of the released survivors and the proof of the dispatcher
-# survivor, the layout flow through placement with its checks and the scan and four-state runs of
-# the placed netlist, equivalence of the placed netlist with the RTL, and the early sign-off of the
-# placement; then the same for the two-engine derivative
+# continuous integration: the function checks on the revised sources (testbench, coverage, mutants),
+# the lane reset and FIFO storage checks, the calibration tests of the derivative's copy, the tests of
+# the released survivors and the proof of the dispatcher survivor, the layout flow through placement
+# with its checks and the scan, four-state and calibration reset runs of the placed netlist,
+# equivalence of the placed netlist with the RTL, and the early sign-off of the placement; then the
+# same for the two-engine derivative
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-ECO_FUNCTION_CHECKS ?= lock,design,bench
 
-ci:
+ci: sources
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
-	$(MAKE) eco-sources
-	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_FUNCTION_CHECKS) --out $(BUILD)/signoff/eco_function
-	$(MAKE) lane-reset-check fifo-storage-check
+	$(MAKE) lane-reset-check fifo-storage-check calibration-tests
 	$(MAKE) mutant-tests mutant-proof
 	$(MAKE) layout check-floorplan check-layout-cases check-pads $(PLACED_GATE_CHECKS)
 	$(MAKE) lec
 	$(MAKE) signoff-early
 	$(MAKE) two-engines-ci
 
-# The picture of release 2.1 in the release notes is generated from the ECO's final layout, and the
-# placement picture of runs/ from the 2.0 layout. The README shows the derivative's picture of
-# make two-engines-image.
-readme-image: $(ECO_PNR_DIR)/final.png $(PNR_DIR)/place.png
-	convert $(ECO_PNR_DIR)/final.png -resize 480x480 -set comment "generated by make readme-image from $(ECO_PNR_DIR)/final.png" doc/kumara_layout.png
+# pictures of the final layout for the README and of the placement for runs/
+readme-image: $(PNR_DIR)/final.png $(PNR_DIR)/place.png
+	convert $(PNR_DIR)/final.png -resize 480x480 -set comment "generated by make readme-image from $(PNR_DIR)/final.png" doc/kumara_layout.png
 	convert $(PNR_DIR)/place.png -resize 800x800 -set comment "generated by make readme-image from $(PNR_DIR)/place.png" runs/placement.png
 
 clean:

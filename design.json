@@ -1,31 +1,31 @@
 {
   "top": "kumara_chip",
   "files": [
-    "rtl/sync_2ff.sv",
-    "rtl/reset_sync.sv",
-    "rtl/clock_mux.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sync_fifo.sv",
-    "rtl/sram_dp256x32.sv",
-    "rtl/sram_sp256x32.sv",
-    "rtl/arith_coder.sv",
-    "rtl/binarizer.sv",
-    "rtl/bit_packer.sv",
-    "rtl/cal_arbiter.sv",
-    "rtl/clock_divider.sv",
-    "rtl/coder_engine.sv",
-    "rtl/dispatcher.sv",
-    "rtl/engine_update.sv",
-    "rtl/framer.sv",
-    "rtl/lane_processor.sv",
-    "rtl/link_fifo.sv",
-    "rtl/link_receiver.sv",
-    "rtl/output_serializer.sv",
-    "rtl/reg_bank.sv",
-    "rtl/serial_divider.sv",
-    "rtl/spi_slave.sv",
-    "rtl/kumara_core.sv",
-    "rtl/kumara_chip.sv"
+    "build/src/rtl/sync_2ff.sv",
+    "build/src/rtl/reset_sync.sv",
+    "build/src/rtl/clock_mux.sv",
+    "build/src/rtl/clock_gate.sv",
+    "build/src/rtl/sync_fifo.sv",
+    "build/src/rtl/sram_dp256x32.sv",
+    "build/src/rtl/sram_sp256x32.sv",
+    "build/src/rtl/arith_coder.sv",
+    "build/src/rtl/binarizer.sv",
+    "build/src/rtl/bit_packer.sv",
+    "build/src/rtl/cal_arbiter.sv",
+    "build/src/rtl/clock_divider.sv",
+    "build/src/rtl/coder_engine.sv",
+    "build/src/rtl/dispatcher.sv",
+    "build/src/rtl/engine_update.sv",
+    "build/src/rtl/framer.sv",
+    "build/src/rtl/lane_processor.sv",
+    "build/src/rtl/link_fifo.sv",
+    "build/src/rtl/link_receiver.sv",
+    "build/src/rtl/output_serializer.sv",
+    "build/src/rtl/reg_bank.sv",
+    "build/src/rtl/serial_divider.sv",
+    "build/src/rtl/spi_slave.sv",
+    "build/src/rtl/kumara_core.sv",
+    "build/src/rtl/kumara_chip.sv"
   ],
   "inc": [],
   "clocks": [
@@ -68,18 +68,18 @@
   "bench": {
     "top": "kumara_tb",
     "files": [
-      "model/kumara_model_pkg.sv",
-      "tb/kumara_tb_pkg.sv",
-      "tb/kumara_pins.sv",
-      "tb/kumara_link_pkg.sv",
-      "tb/kumara_spi_pkg.sv",
-      "tb/kumara_monitor_pkg.sv",
-      "tb/kumara_tests_pkg.sv",
-      "tb/kumara_tb.sv"
+      "build/src/model/kumara_model_pkg.sv",
+      "build/src/tb/kumara_tb_pkg.sv",
+      "build/src/tb/kumara_pins.sv",
+      "build/src/tb/kumara_link_pkg.sv",
+      "build/src/tb/kumara_spi_pkg.sv",
+      "build/src/tb/kumara_monitor_pkg.sv",
+      "build/src/tb/kumara_tests_pkg.sv",
+      "build/src/tb/kumara_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 50,
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
@@ -91,11 +91,14 @@
       "+test=restart_intervals +seed=8",
       "+test=restart_requests +seed=9",
       "+test=restart_register +seed=10",
-      "+test=restart_passes +seed=11"
+      "+test=restart_passes +seed=11",
+      "+test=power_up +seed=12",
+      "+test=cal_sharing +seed=13",
+      "+test=overrun_count +seed=14"
     ]
   },
   "spec": "doc/specification.rst",
-  "model": "model/kumara_model_pkg.sv",
+  "model": "build/src/model/kumara_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"

@@ -2,7 +2,7 @@
 
 # layout and views
 # Each set of views comes from one layout folder, with the sign-off configuration that judges
-# it. The defaults are the base layout. An ECO layout gets its views by running handoff-views
+# it. The defaults are the chip's layout. Another layout gets its views by running handoff-views
 # with HANDOFF_LAYOUT, HANDOFF_CONFIG and HANDOFF_DIR of its own.
 HANDOFF_LAYOUT ?= $(PNR_DIR)
 HANDOFF_CONFIG ?= $(CONFIG)
@@ -27,16 +27,11 @@ VIEW_ENV := LAYOUT_DIR=$(HANDOFF_LAYOUT) VIEW_DIR=$(HANDOFF_WORK)
 ABSTRACT_CASES := $(wildcard tests/cases/abstract_*.sed)
 MODEL_CASES := $(wildcard tests/cases/model_*.sed)
 
-.PHONY: handoff handoff-views handoff-eco
+.PHONY: handoff handoff-views
 
-handoff: handoff-views handoff-eco
+handoff: handoff-views
 
 handoff-views: $(HANDOFF_DIR)/views.log
-
-# The ECO layout of the release is read as it stands, and a missing file of it fails the target.
-handoff-eco:
-	$(MAKE) --no-print-directory handoff-views HANDOFF_LAYOUT=$(ECO_PNR_DIR) HANDOFF_CONFIG=$(ECO_CONFIG) \
-	  HANDOFF_DIR=$(BUILD)/handoff_eco
 
 # extraction of the final stage
 $(PNR_DIR)/final.spef: $(PNR_DIR)/final.def ;
@@ -181,11 +176,11 @@ $(HANDOFF_DIR)/views.log: $(HANDOFF_VIEWS) $(HANDOFF_FLATS) scripts/check_views.
 # Hand-off documents
 # They are made from a finished layout and sign-off run, which this target never rebuilds. Each
 # input is read as it stands, and a missing one fails the target. RUN_COMMIT names the commit that
-# the run was built from, and must be given when BUILD comes from another checkout. The released
-# layout is the ECO's, so that is the default, and DOC_LAYOUT with SIGNOFF_OUT name another.
+# the run was built from, and must be given when BUILD comes from another checkout. DOC_LAYOUT
+# with SIGNOFF_OUT name another layout than the chip's.
 # TIMING_DOC_OUT and CLOCK_DOC_OUT send the two generated documents elsewhere.
-DOC_LAYOUT ?= $(ECO_PNR_DIR)
-SIGNOFF_OUT ?= $(BUILD)/signoff/kumara_eco
+DOC_LAYOUT ?= $(PNR_DIR)
+SIGNOFF_OUT ?= $(BUILD)/signoff/kumara
 RUN_COMMIT ?= $(shell git rev-parse --short HEAD)
 DOCS_DIR ?= $(BUILD)/handoff_docs
 TIMING_DOC_OUT ?= doc/timing.rst

@@ -1,7 +1,7 @@
 # Tests of the mutants that survived the sign-off draws of releases 1.0 and 2.0
 
 # Each case is TEST:MUTANT. The test runs in the simulator and in Verilator on the RTL, where it
-# must pass, and on a copy of rtl/ with tests/mutants/mutant_MUTANT.patch applied, where both
+# must pass, and on a copy of the revised rtl/ with tests/mutants/mutant_MUTANT.patch applied, where both
 # runs must fail with an error of the bench.
 MUTANT_CASES := serializer:5 clock_gates:14 link_fifo:23 clock_gates:113 link_clocks:24 sync_fifo:99
 
@@ -48,7 +48,7 @@ killed = ! grep -q '^TEST PASS' $(1) && grep -Eq '^TEST FAIL|Assertion failed in
 
 # $(call original_case,TEST)
 define original_case
-$(call mutant_bench,$(1),rtl,$(MUTANT_DIR)/$(1)_rtl); \
+$(call mutant_bench,$(1),$(SRC_DIR)/rtl,$(MUTANT_DIR)/$(1)_rtl); \
 for sim in sim verilator; do \
   log=$(MUTANT_DIR)/$(1)_rtl.$$sim.log; \
   if $(call passed,$$log); then echo "pass    $(1) on the RTL ($$sim)"; \
@@ -58,7 +58,7 @@ endef
 
 # $(call mutant_case,TEST,MUTANT)
 define mutant_case
-rm -rf $(MUTANT_DIR)/mutant_$(2) && mkdir -p $(MUTANT_DIR)/mutant_$(2) && cp -r rtl $(MUTANT_DIR)/mutant_$(2)/; \
+rm -rf $(MUTANT_DIR)/mutant_$(2) && mkdir -p $(MUTANT_DIR)/mutant_$(2) && cp -r $(SRC_DIR)/rtl $(MUTANT_DIR)/mutant_$(2)/; \
 if patch -s -d $(MUTANT_DIR)/mutant_$(2) -p1 < tests/mutants/mutant_$(2).patch; then \
   $(call mutant_bench,$(1),$(MUTANT_DIR)/mutant_$(2)/rtl,$(MUTANT_DIR)/mutant_$(2)/$(1)); \
 else echo "patch failed" > $(MUTANT_DIR)/mutant_$(2)/$(1).sim.log; fi; \
@@ -78,7 +78,7 @@ $(MUTANT_CELLS):
 	@mkdir -p $(@D)
 	$(call CELL_MODELS_RUN,$@) > $(@D)/models.log 2>&1 || { tail -n 5 $(@D)/models.log; exit 1; }
 
-mutant-tests: $(MUTANT_CELLS)
+mutant-tests: sources $(MUTANT_CELLS)
 	@mkdir -p $(MUTANT_DIR)
 	@status=0; \
 	$(foreach test,$(MUTANT_TESTS),$(call original_case,$(test))) \
@@ -93,7 +93,7 @@ mutant-tests: $(MUTANT_CELLS)
 # differ, or the proof says nothing.
 PROOF_DIR    := $(BUILD)/mutant_proof
 PROOF_MODULE := dispatcher
-PROOF_SOURCES ?= rtl
+PROOF_SOURCES ?= $(SRC_DIR)/rtl
 
 include tools/mutant_proof.mk
 
@@ -108,7 +108,7 @@ endef
 
 .PHONY: mutant-proof
 
-mutant-proof:
+mutant-proof: sources
 	rm -rf $(PROOF_DIR)
 	mkdir -p $(PROOF_DIR)/in
 	$(call proof_ref,$(PROOF_SOURCES)/$(PROOF_MODULE).sv,$(PROOF_DIR)/in/original.v) > $(PROOF_DIR)/ref.log 2>&1 || { tail -n 20 $(PROOF_DIR)/ref.log; exit 1; }

@@ -3,18 +3,16 @@
 
 OVERLOAD_DIR   := $(BUILD)/overload
 OVERLOAD_TB    := $(OVERLOAD_DIR)/tb
-BENCH_DIR      := tb
-BENCH_NAMES    := kumara_tb_pkg kumara_pins kumara_link_pkg kumara_spi_pkg kumara_monitor_pkg kumara_tests_pkg kumara_tb
-DESIGN_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+BENCH_DIR      := $(SRC_DIR)/tb
 BENCH_RUNS     := $(shell python3 -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
 STALL_EVENTS   := 30 100
-OVERLOAD_FILES = $(GATE_MODELS) $(DESIGN_FILES) model/kumara_model_pkg.sv \
+OVERLOAD_FILES = $(GATE_MODELS) $(addprefix $(SRC_DIR)/,$(DESIGN_FILES)) $(SRC_DIR)/model/kumara_model_pkg.sv \
 	$(foreach name,$(BENCH_NAMES),$(OVERLOAD_TB)/$(name).sv) tests/overload/fifo_watch.sv
 
 .PHONY: overload
 
 # Each run must end in BENCH PASS, and no link FIFO may overflow.
-overload:
+overload: sources
 	@rm -rf $(OVERLOAD_DIR) && mkdir -p $(OVERLOAD_DIR)
 	python3 tests/overload/make_stall_bench.py $(BENCH_DIR) $(OVERLOAD_TB)
 	@status=0; \

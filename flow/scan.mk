@@ -27,8 +27,8 @@ FINAL_NETLIST  ?= $(PNR_DIR)/final.v
 FINAL_GATE_DIR := $(GATE_DIR)/final
 FINAL_CHAINS   := $(FINAL_GATE_DIR)/scan_chains.txt
 
-PLACED_GATE_CHECKS := scan-flush scan-polarity xprop
-FINAL_GATE_CHECKS  := scan-flush-final scan-polarity-final xprop-final
+PLACED_GATE_CHECKS := scan-flush scan-polarity xprop cal-reset
+FINAL_GATE_CHECKS  := scan-flush-final scan-polarity-final xprop-final cal-reset-final
 
 .PHONY: $(PLACED_GATE_CHECKS) $(FINAL_GATE_CHECKS)
 
