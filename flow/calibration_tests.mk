@@ -1,10 +1,10 @@
 # Calibration sharing and overrun count tests of revision 4, on the revised sources of the chip and
 # of the derivative, whose sign-off bench list is fixed. Each test must pass there and fail on a
-# copy of the same sources without the revision 4 RTL patch.
+# copy of the same sources without the revision 4 RTL and model patches, whose chip reads revision 3.
 
 CAL_TESTS_DIR  := $(BUILD)/calibration_tests
 CAL_TESTS      := +test=cal_sharing,+seed=13 +test=overrun_count,+seed=14
-CAL_TESTS_MEND := eco/revision4_rtl.patch
+CAL_TESTS_MEND := eco/revision4_rtl.patch eco/revision4_model.patch
 
 cal_tests_files = $(GATE_MODELS) $(addprefix $(1)/,$(DESIGN_FILES)) $(1)/model/kumara_model_pkg.sv \
 	$(foreach name,$(BENCH_NAMES),$(1)/tb/$(name).sv)
@@ -34,8 +34,10 @@ calibration-tests: sources two-engines-sources
 	    log=$$unmended.$$run.log; \
 	    if $(call GATE_SIM_RUN,kumara_tb,$(call cal_tests_files,$$unmended),$$(echo $$run | tr , ' ') +period_ns=7.5) > $$log 2>&1 \
 	      && grep -q '^BENCH PASS' $$log; then \
-	      echo "FAIL $$name $$run passed the sources without the revision 4 RTL patch"; status=1; \
-	    else echo "$$name $$run without the mend: $$(grep -m 1 -E 'Error|FAIL' $$log | cut -c1-160)"; fi; \
+	      echo "FAIL $$name $$run passed the sources without the revision 4 patches"; status=1; \
+	    elif grep -q '^ERROR: .*ID register' $$log; then \
+	      echo "FAIL $$name $$run without the revision 4 patches failed on the ID register, see $$log"; status=1; \
+	    else echo "$$name $$run without the mend: $$(grep -m 1 '^ERROR: ' $$log | sed 's/^ERROR: [^ ]*: //' | cut -c1-160)"; fi; \
 	  done; \
 	done; \
 	exit $$status
