@@ -98,6 +98,7 @@ signoff:
 	$(MAKE) --no-print-directory -k -j$(SIGNOFF_LANES) signoff-released signoff-derivative || status=1; \
 	$(MAKE) --no-print-directory lane-reset-check || status=1; \
 	$(MAKE) --no-print-directory fifo-storage-check || status=1; \
+	$(MAKE) --no-print-directory calibration-tests || status=1; \
 	exit $$status
 
 signoff-released:

@@ -62,9 +62,6 @@ to = [
     "u_core.u_spi.shift_in*",
     "u_core.u_spi.is_read*",
     "u_core.u_spi.req_toggle*",
-    "u_core.u_spi.held_we*",
-    "u_core.u_spi.held_addr*",
-    "u_core.u_spi.held_wdata*",
     "u_core.u_spi.u_ack_sync.*",
     "u_core.u_spi.miso*",
     "u_core.u_spi.shift_out*",
