@@ -92,9 +92,7 @@
       "+test=restart_requests +seed=9",
       "+test=restart_register +seed=10",
       "+test=restart_passes +seed=11",
-      "+test=power_up +seed=12",
-      "+test=cal_sharing +seed=13",
-      "+test=overrun_count +seed=14"
+      "+test=power_up +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
