@@ -337,8 +337,8 @@ derives the minimum lengths.
    * - ``rst_n`` low
      - 60 ns
      - The core runs from the second rising edge of ``core_clk`` after
-       ``rst_n`` rises, and ``out_clk`` first rises half a core clock cycle
-       after the next rising edge. Each engine then initializes its
+       ``rst_n`` rises, and ``out_clk`` first rises as the interface
+       specification gives it (section Resets, ``rst_n`` row). Each engine then initializes its
        contexts for 256 core cycles (1.92 us). From revision 3 on, every
        lane stays in reset until the host enables it.
    * - ``spi_cs_n`` high
@@ -1432,7 +1432,7 @@ change. What changes for the integrating team:
   setup at the slow corner and +1.748 ns of hold at the fast one (section
   Output link of revision 2). Frames and their core clock cycles are those
   of revision 1. After reset, ``out_clk`` first rises half a core cycle after
-  the first rising ``core_clk`` edge at which the core runs.
+  the third rising edge of ``core_clk`` after ``rst_n`` rises.
 - The scan chains hold 994 or 995 flops (section Test mode and scan), with
   every function register but the six output registers and the forwarded
   clock flop.

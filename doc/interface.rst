@@ -132,10 +132,9 @@ The receiver frames by count. A frame bit at a rising edge marks strip 0 of
 an event, and the next 127 samples are strips 1 to 127 in order. After strip
 127 the receiver waits for the next frame bit, which may come with the very
 next sample. Events can thus follow back to back every 128 link cycles, but a
-link must not send them faster than one per 2.56 us. The lane stops reading
-its FIFO for up to 9 core cycles at each event boundary, so even a slightly
-faster link overflows it. For example, a 19.88 ns link clock sending back to
-back overflows the FIFO after about five events.
+link must not send them faster than one per 2.56 us. A link that sends
+faster is outside this specification. It can overflow the FIFO or overrun the
+lane, which then drops events with status 2.
 
 .. list-table:: Link cases
    :header-rows: 1
@@ -158,6 +157,17 @@ back overflows the FIFO after about five events.
      - The event is dropped, counted in FRAME_ERRORS and marked with status 2.
    * - samples arriving while the lane is in reset
      - ignored, nothing is written
+
+The receiver writes each entry into its FIFO two rising link edges after the
+edge that carried it, so a stopped clock holds the last two entries in the
+receiver. A front-end gives at least two rising edges of its link clock after
+a frame bit and after strip 127 before it stops the clock. A clock that stops
+sooner can leave that start in the receiver, where it begins an event when
+the clock runs again. The lane is then absent (status 3) from the event whose
+start was held, nothing is counted, and the held start opens or joins a later
+event with the samples that follow it, so the event numbers after it are
+shifted. A clock that stops within two rising edges after strip 127 makes that
+whole event time out.
 
 
 Output link
@@ -244,10 +254,11 @@ significant bit first.
    * - reset mark
      - 1 in the first frame after ``rst_n``, else 0
    * - restart mark
-     - 1 when the frame has clusters and was coded from the initial context
-       words, which is the first coded frame of its engine after reset,
-       every ``N``-th after it and the first after a restart request (see
-       Decoding), else 0
+     - 1 when the frame has clusters and is the first coded frame of its
+       engine after reset, every ``N``-th after it or the first after a
+       restart request, and 0 otherwise. Such a frame is coded from the
+       initial context words, except after an SPI context write (see
+       Decoding).
    * - cluster count
      - clusters coded in this frame, at most ``8 x NUM_ENGINES``
    * - lane drop count
@@ -312,9 +323,12 @@ clusters, which the INTERVAL field of the RESTART register sets to 16, 64,
 256 or 1,024 (64 after reset), and once more after each write of 1 to NOW.
 The first frame with clusters after reset and the first after each restart
 (after a request, the first whose loading starts after the request has
-reached the core) are coded from the initial words (``P`` = 128, no counts) and carry the
-restart mark. Before decoding a frame with the restart mark, the receiver
-sets the frame's context set to the initial words. The receiver needs the
+reached the core) carry the restart mark. A frame with the restart mark is
+coded from the initial words (``P`` = 128, no counts), unless a context word of
+its engine was written over SPI after that restart. It is then coded with the
+written word and decodes wrongly, as do that engine's frames up to its next
+restart. Before decoding a frame with the restart mark, the receiver sets the
+frame's context set to the initial words. The receiver needs the
 mark only, never the interval, since a change of interval or a request
 moves the marks and nothing else.
 
@@ -332,7 +346,9 @@ write NOW afterwards, which discards the written words at the next restart
 pass and puts the restart mark on the next frame with clusters of every
 engine whose loading starts after the request. The receiver follows again
 from that frame. Frames coded with the written words before it carry no mark
-and decode wrongly (specification, section Coder engine, Restart).
+and decode wrongly (specification, section Coder engine, Restart). A request
+written before the context writes does not cover them, because its pass can
+run before they arrive.
 
 Examples
 --------
@@ -525,9 +541,9 @@ Registers
    * - 0x0808
      - ID
      - RO
-     - 0x4B5303NN
+     - 0x4B5304NN
      - [31:16] ``0x4B53``, [15:8] revision, [7:0] ``NUM_ENGINES``. The
-       revision is 3 for this chip (section Revisions). ``NUM_ENGINES`` is 1,
+       revision is 4 for this chip (section Revisions). ``NUM_ENGINES`` is 1,
        and 2 on the derivative with two engines. Release 1.0 read
        ``NUM_ENGINES`` in [15:0], so host software written for it must mask
        [15:8].
@@ -572,15 +588,20 @@ link sends IDLE and stops ``out_clk`` while the chip is in reset.
        stops low. Event numbers, the engine index and each engine's count
        of coded frames restart at 0, and a restart request that has not
        been taken is lost. An SPI transfer in progress is lost.
-       Calibration words are kept. Every lane comes out of ``rst_n``
+       Calibration words are kept. A calibration write whose transfer has
+       ended completes or is lost, and no other word changes. ``rst_n``
+       must not fall within 10 ns of the last rising ``spi_sclk`` edge of a
+       write, where that write can be taken with a torn address. Every lane comes out of ``rst_n``
        disabled and held in reset (LANE_ENABLE reads 0x0 and STATUS [11:8]
        reads 0xF), so link inputs are ignored until the host enables a
        lane.
      - 60 ns
      - The core runs from the second rising edge of ``core_clk`` after
-       ``rst_n`` rises, and ``out_clk`` first rises half a core clock cycle after
-       the next rising edge of ``core_clk``. Each link
-       side leaves reset on the second rising edge of its own clock. A frame
+       ``rst_n`` rises. ``out_clk`` first rises half a core cycle after the
+       third rising edge of ``core_clk`` after ``rst_n`` rises. Each link
+       side leaves reset on the second rising edge of its own clock and
+       takes a frame bit from the third rising edge on. A frame bit on the
+       second edge may be seen or missed. A frame
        bit within 200 ns after ``rst_n`` rises may be seen or missed, and a
        later one is seen. An SPI transfer may start at once, with its first
        rising ``spi_sclk`` edge at least 50 ns after ``rst_n`` rises. Each
@@ -605,7 +626,10 @@ link sends IDLE and stops ``out_clk`` while the chip is in reset.
      - The lane reset is released when the bit is 1 again and has entered the
        effective mask, and not before 16 cycles. When no event is in flight,
        a frame bit within 200 ns after the end of the write that enables the
-       lane may be seen or missed, and a later one is seen. The lane joins
+       lane may be seen or missed, and a later one is seen. While events are
+       in flight, the lane's own frame bit is seen if it comes more than
+       250 ns after the first frame bit of the event whose opening releases
+       the lane, and may be seen or missed before. The lane joins
        the first event whose window its start falls in.
 
 The edge counts after a release assume that the release does not fall within
@@ -614,7 +638,8 @@ the recovery time of a clock edge. Otherwise the count starts one edge later.
 
 A lane enabled again while other lanes run is released at an event opening,
 so its own frame bit for that event has usually already passed, and it joins
-from the next event.
+from the next event. The 200 ns of the LANE_ENABLE row hold only with no
+event in flight, and the 250 ns given there hold otherwise.
 
 After ``rst_n`` every lane reset is asserted from the start and stays so until
 the host sets the lane's enable bit. The release then follows the
@@ -635,7 +660,7 @@ ordering, calibration word). The host brings the chip up in this order:
    it. Every lane is now disabled and held in reset.
 2. Start SPI transfers at once if needed, with the first rising ``spi_sclk``
    edge at least 50 ns after ``rst_n`` rises. Read ID and check that [15:8]
-   is 3.
+   is 4.
 3. Write the 512 calibration words (0x0000 to 0x01FF). Set CM_WINDOW and
    RESTART if the defaults do not suit.
 4. Write LANE_ENABLE with the lanes to be used. Front-end events that
@@ -651,7 +676,7 @@ of that transfer, so the host reads LANE_ENABLE back after writing it.
 
 Up to release 2.0, LANE_ENABLE reset to 0xF, so each lane processed events
 with whatever the calibration SRAM held until the host disabled it. Host
-software written for those releases still works on revision 3 if it writes
+software written for those releases still works on revision 3 and later if it writes
 LANE_ENABLE after loading the tables. Software that relied on the lanes
 running without any SPI write must now enable them.
 
@@ -671,9 +696,8 @@ defined below, or the order is free and either outcome is correct.
      - Outcome
    * - calibration SRAM ``k``
      - lanes ``2k`` and ``2k+1`` and SPI
-     - Every request is served. The lanes alternate when both ask, and SPI
-       takes a free cycle, or the third cycle after it began waiting. The
-       order between requests is free.
+     - Every request is served. SPI goes first, and the lanes alternate
+       when both ask. The order between requests is free.
    * - calibration word
      - SPI write and a lane read of the same strip
      - Order free. The lane reads the old or the new word. To give an event
@@ -694,7 +718,8 @@ defined below, or the order is free and either outcome is correct.
      - SPI and the running engine
      - SPI reaches the contexts only while the engine is idle (not
        initializing, coding, draining, updating, restarting or flushing,
-       with its input FIFO empty and no restart pending). Otherwise the access is refused. A refused write is dropped, a refused
+       with its input FIFO empty and no restart command waiting in the engine). A
+       request still shown in PENDING does not refuse the access. Otherwise the access is refused. A refused write is dropped, a refused
        read returns 0, and SPI_REFUSED counts it. An accepted access
        completes before the engine reads a context for its next event.
    * - context SRAM of engine ``e``
@@ -702,7 +727,9 @@ defined below, or the order is free and either outcome is correct.
      - The engine counts as busy from the restart command until the pass's
        last write has retired, so an access in that time is refused as
        above. An access accepted before the command completes first, and
-       the pass then overwrites contexts 0 to 31.
+       the pass then overwrites contexts 0 to 31. An access after the
+       pass's last write, before the event is coded, is accepted and used
+       by that event.
    * - RESTART
      - SPI write and the dispatcher taking a request or sending an end
        marker
@@ -740,10 +767,11 @@ reaches it. Cycle 0 is the cycle in which event ``n`` opens or is refused.
    * - cycles 65 to 276 (the holdoff)
      - Window error, counted in WINDOW_ERRORS. The lane's samples are
        discarded, and the lane is absent (status 3) from event ``n``.
-   * - a second start of a lane inside the window
-     - Window error, samples discarded. The lane stays in event ``n`` with the
-       record of its first start. Only an aborted event lets a lane start
-       again so soon, so that record has status 2.
+   * - a second start of a lane that joined event ``n``, up to cycle 276
+     - Window error, counted in WINDOW_ERRORS, samples discarded. The lane
+       stays in event ``n`` with the record of its first start. Only an
+       aborted event lets a lane start again so soon, so that record has
+       status 2.
    * - cycle 277 or later
      - opens event ``n+1``
    * - first start of an enabled lane, at least 277 cycles after the previous
@@ -821,8 +849,8 @@ them.
 Derivative with two engines
 ===========================
 
-The derivative (release 3.0) is the chip of revision 3 with two coder
-engines. Its ports, pads, pin timing targets, SPI protocol, frame format,
+The derivative (releases 3.0 to 3.2) is the chip with two coder engines, of
+revision 4 from release 3.2 on. Its ports, pads, pin timing targets, SPI protocol, frame format,
 register map and resets are those given above. A host or a receiver sees these
 differences:
 
@@ -831,11 +859,11 @@ differences:
    :widths: 28 30 42
 
    * - Item
-     - One engine (2.1)
-     - Two engines (3.0)
+     - One engine (2.2)
+     - Two engines (3.2)
    * - ID
-     - ``0x4B530301``
-     - ``0x4B530302``
+     - ``0x4B530401``
+     - ``0x4B530402``
    * - STATUS
      - [0] initialization done, [4] idle
      - [1:0] initialization done, [5:4] idle, engine ``e`` in bits ``e`` and
@@ -971,4 +999,12 @@ and the frame format of the one before.
        frames carry up to 16 clusters in up to 85 words, and the contexts
        of engine 1 are at 0x0500 to 0x05FF. Pin timing and scan chains are
        those of its own layout.
+   * - 4
+     - 2.2, 3.2
+     - The lanes of one calibration SRAM alternate when both ask, so two
+       lanes at different legal link rates no longer overflow a link FIFO.
+       An overrun adds 1 to FRAME_ERRORS (2 before). ``rst_n`` during a
+       calibration write changes no other word (section Resets). Both chips
+       are new layouts in the outlines of releases 2.0 and 3.1, with pin
+       timing and scan chains of their own.
 

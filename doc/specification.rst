@@ -271,12 +271,19 @@ Calibration arbiter
 -------------------
 
 Each calibration SRAM has one arbiter with three clients: two lanes and SPI.
-A lane holds its request until it is granted. The lanes share the SRAM
-round-robin, and SPI takes any cycle they leave free. A lane asks at most
-every other cycle, but two lanes can still fill every cycle between them, so a
-SPI request that has waited two cycles takes the third. SPI is therefore
-served within four cycles. Read data returns a fixed three cycles after the
-grant.
+A lane holds its request until it is granted, and it takes its next sample
+in the cycle of the grant, so it can ask in every cycle. SPI goes first and
+is granted in the cycle after its request reaches the arbiter. It asks once
+per transfer, about once every 5.6 us at 10 MHz. The lanes alternate when
+both ask: only a cycle in which both ask moves the preference, so the lane
+that lost the last such cycle wins the next one. A lane therefore gets at
+least every other cycle while its partner asks too. Read data returns a fixed
+three cycles after the grant.
+
+SPI's grant must not depend on the lanes' requests, because the core reset
+clears those at any time (section Resets). With the lanes ahead of SPI, a
+lane request cleared just before a clock edge could turn a waiting SPI write
+into a grant inside that edge's setup window.
 
 
 Dispatcher
@@ -296,7 +303,10 @@ After an event opens, no new event can open for 277 cycles (the holdoff,
 341 - 64). A start that comes after the window but inside the holdoff is a
 window error. It is counted, the lane's samples are discarded
 (``join_accept`` = 0), and the lane is absent (status 3) from event ``n``. A
-second start of the same lane inside the window is treated the same way.
+second start of a lane that joined event ``n``, in the window or the holdoff,
+is a window error too and its samples are discarded, but the lane keeps the
+record of its first start. That record has status 2, since only an aborted
+event lets a lane start again so soon.
 After the holdoff, the next start opens event ``n+1``.
 
 The holdoff keeps a late lane from opening a false event. For example, let
@@ -522,7 +532,8 @@ The initial word is ``0x00000080`` (``P`` = 128, no counts).
    * - Word
      - [7:0] ``P``, the probability that the bin is 1, in units of 1/256.
        [17:8] ``n0`` and [27:18] ``n1``, 10 bits each, saturating at 1023.
-       [31:28] 0
+       [31:28] 0, except in a word written over SPI, which keeps them as
+       written until the update or a restart rewrites the word.
    * - ``W_PREFIX[k]``
      - ``k``, for ``k`` 0 to 3
    * - ``W_SUFFIX[j]``
@@ -689,6 +700,14 @@ dispatcher marks in its descriptor, and the framer sets the restart mark of
 its frame. With the dispatcher's schedule this happens for the first coded
 event after reset (coded from the words that initialization wrote) and
 every ``N``-th coded event after it, with ``N`` from the RESTART register.
+A context word written over SPI after the restart and before that event is
+coded is used by the event, which still carries the restart mark. This holds
+after the initialization, after an update pass that restarted the contexts,
+and after the restart pass of a NOW request, because the dispatcher takes the
+request when it starts loading an event, the engine runs the pass at once and
+then idles until the lanes' records arrive, and an access in that time is
+accepted. Such a frame and the engine's later frames up to its next restart
+decode wrongly.
 
 A restart command from the dispatcher (a request taken with the next event,
 see Dispatcher) sets a pending flag in the engine. The flag is held on the
@@ -717,7 +736,8 @@ section Decoding). A restart discards such words, since it rewrites every
 context that coding uses. After writing contexts, the host writes NOW, so
 that the first frame with clusters of every engine whose loading starts
 after the request carries the restart mark, and the receiver is in step
-again from that frame instead of after up to ``N`` frames. Frames coded with
+again from that frame instead of after up to ``N`` frames. A request written
+before the context writes does not cover them. Frames coded with
 the written words before it carry no mark and decode wrongly, and the
 receiver cannot tell them apart. A host that wants no such frame disables
 the lanes, waits until STATUS shows each disabled lane in reset and then
@@ -943,7 +963,13 @@ Resets
 
 ``rst_n`` is asynchronous at its pad. The core and each link domain have their
 own reset synchronizer (``reset_sync``), which asserts at once and releases on
-the second rising edge of its clock.
+the second rising edge of its clock. A third synchronizer (``u_cal_rst``)
+follows the core reset two core clock edges later on both edges and clears
+the SPI access path and the calibration write path. Its clears change only
+just after a clock edge, so none reaches a calibration SRAM pin inside the
+pin's setup and hold window. A calibration write whose SPI transfer has
+ended either completes, with the word and address that the host sent, or
+never starts, and no other word can change.
 
 .. list-table:: Reset structure
    :header-rows: 1
@@ -953,22 +979,31 @@ the second rising edge of its clock.
      - Cleared by
    * - core (``u_core_rst``)
      - ``rst_n``, released by the core clock
+   * - SPI core side, calibration requests of the register bank, both
+       calibration arbiters (``u_cal_rst``)
+     - the core reset, asserted and released by the core clock
    * - link domain ``l`` (``u_lnk_rst0`` to ``u_lnk_rst3``)
      - ``rst_n`` or ``lane_reset[l]``, released by ``lnk<l>_clk``
    * - lane processor ``l``
      - the core reset or ``lane_reset[l]``
    * - SPI shift logic
      - ``rst_n`` low or ``spi_cs_n`` high, released by ``spi_cs_n`` falling
-   * - SPI toggles and held words
+   * - SPI toggles
      - ``rst_n`` alone
+   * - SPI held words
+     - nothing, loaded at the end of each transfer
 
 ``lane_reset[l]`` comes from a dispatcher flop, so its release is synchronous
 to the core clock. The release of the SPI shift logic by ``spi_cs_n`` is timed as
 a recovery check against the first rising edge of ``spi_sclk``. ``spi_cs_n`` must
 be high while ``rst_n`` is released.
 
-No flop in the chip needs a clock edge to clear, since every clear is
-asynchronous and the FIFO storage is never read before it is written. The
+Only the calibration path needs clock edges to clear. Its reset asserts on
+the second core clock edge after ``rst_n`` falls, well inside the 60 ns
+minimum (eight core cycles). Every other clear is asynchronous, and the FIFO
+storage is never read before it is written. The SPI held words have no clear,
+because ``rst_n`` falling while the core copies them could hand it a torn
+calibration address. The core copies them only behind a new toggle. The
 minimum lengths given in the interface specification, section Resets,
 follow from what each reset must cover:
 
@@ -1193,9 +1228,11 @@ Buffer depths
        core cycles, 15 ns) and the read pointer's crossing back (3 link cycles,
        60 ns). That is 97.5 ns, or 5 entries at one entry per 20 ns, and 3
        entries are left for the clock gate's wake-up and arbitration delays.
-       The lane drains at most one entry per 2 core cycles (15 ns) against
-       one per 20 ns written, and stops for up to 9 core cycles (67.5 ns)
-       at each event boundary, so about 4 entries build up there. The most
+       The lane drains at least one entry per 2 core cycles (15 ns) while
+       the other lane of its calibration SRAM asks too, and one cycle less
+       for each SPI access to that SRAM, against one per 20 ns written. It
+       stops for up to 9 core cycles (67.5 ns) at each event boundary, so
+       about 4 entries build up there. The most
        that the testbench's runs reached at commit 3bef36d was 7 entries
        as the write side counts them and 6 as the read side does (run
        record Link FIFO occupancy and output overload).
@@ -2015,6 +2052,54 @@ GDS lists the layers that differ for the mask order. Metal1 to Metal3 and
 Via1 and Via2, with their fill, are expected to differ, and nothing else.
 
 
+Revision 4
+----------
+
+Revision 4 mends three faults of revisions 0 to 3 and reads 4 in the ID
+revision field. Ports, pads, registers and frames stay as they were.
+
+- The lanes of one calibration SRAM alternate only when both ask, and a lane
+  takes its next sample in the cycle its request is granted (section
+  Calibration arbiter). Before, the preference moved on every grant, and a
+  lane asked at most every other cycle. A lane that lost one collision then
+  lost every later one while its partner asked every third cycle, which a
+  partner link at 22 ns does, and it read one word per 22.5 ns against a
+  20 ns link, so its link FIFO overflowed in every event. At equal rates the
+  same pattern came and went with the two links' phase and lost about one
+  event in 500.
+- An overrun raises the lane's overrun pulse alone, and the register bank
+  counts one error per lane and cycle, so FRAME_ERRORS rises by 1 for an
+  overrun, as for every other error. It rose by 2.
+- The SPI access path and the calibration write path are cleared by their
+  own synchronous reset, SPI goes first at the calibration arbiters, and the
+  SPI held words have no clear (section Resets). The arbiters' SRAM request
+  registers were cleared by the core reset, which asserts at any time, and
+  drove the SRAM pins directly, so a clear could reach A_WEN, A_MEN and A_ADDR
+  inside their setup and hold window and write a word at a partly cleared
+  address.
+
+The change is a patch in ``eco/`` beside those of revision 3, and the build
+applies every patch in order to a copy in ``build/src``. Both chips are laid
+out again from it, the chip with one engine in the outline of release 2.0 as
+release 2.2, and the derivative in the outline of release 3.1 as release 3.2.
+The metal-only ECO of revision 3 is therefore no longer built. Its scripts
+stay in ``eco/`` and run at commit aa5a61a.
+
+The new checks are ``make calibration-tests``, which runs the calibration
+sharing and overrun count tests on both chips' sources and requires each to
+fail on the same sources without the revision 4 patches, and ``make
+cal-reset`` (placed netlist) and ``make cal-reset-final`` (final netlist).
+The latter read the netlist and require that every register driving a
+calibration SRAM pin, and the two register stages behind A_WEN and A_DIN
+that decide a write and give its data, be cleared only by the calibration
+reset or not at all. They fail on a copy whose write enable register is
+cleared by the core reset. Three stages back the path reaches the register
+bank's done flag, which the SPI core side reads only to free itself for the
+next transfer, and the SPI shift logic, which loads the held words on the
+last rising ``spi_sclk`` edge of a write. A clear by ``rst_n`` at that edge
+could load torn held words, so the interface specification (section Resets)
+keeps ``rst_n`` from falling within 10 ns of it.
+
 Clock tree
 ==========
 
@@ -2219,20 +2304,18 @@ which run covers each finding.
 Derivative with two engines
 ===========================
 
-The derivative is the chip of revision 3 built with ``NUM_ENGINES`` = 2, the
+The derivative is the chip of revision 4 built with ``NUM_ENGINES`` = 2, the
 configuration that the requirements planned. Pads, ports, package, modes,
 clocks, constraints and every target are those of the chip with one engine,
-and so is the function of revision 3, in which LANE_ENABLE resets to 0 and
-every lane reset stays asserted from ``rst_n`` until the first enable. Its
-sources are the revision 3 sources with the parameter set to 2 and one patch
-of its own, which deepens each engine's output FIFO to 16 words (section
-Output FIFO depth). ``make two-engines-sources`` applies the revision 3
-patches and then those of ``two_engines/`` to a copy in
-``build/two_engines/src``, and the one-engine sources stay as released. It is
-a new base layout in an outline of its own and was released as 3.0. Release
-3.1 keeps its sources and gates its registers' clocks by their own enables,
-in an outline fixed again from the smaller netlist (section Clock gating at
-two engines).
+and so is its function. Its sources are the revised sources with the
+parameter set to 2 and one patch of its own, which deepens each engine's
+output FIFO to 16 words (section Output FIFO depth). ``make
+two-engines-sources`` applies the patches of ``eco/`` and then those of
+``two_engines/`` to a copy in ``build/two_engines/src``. It is a new base
+layout in an outline of its own and was released as 3.0 at revision 3.
+Release 3.1 gates its registers' clocks by their own enables, in an outline
+fixed again from the smaller netlist (section Clock gating at two engines),
+and release 3.2 lays out revision 4 in that outline (section Revision 4).
 
 .. list-table:: What differs from the chip with one engine
    :header-rows: 1
@@ -3158,11 +3241,11 @@ halos.
 Status
 ======
 
-This document describes revision 3 of the chip (ID revision field 3). It is
-built as release 2.1 with one engine, a metal-only ECO on the revision 2
-layout (section Metal-only change of revision 3), and as release 3.1 with
-two engines and its registers clock gated (chapter Derivative with two
-engines). Both are signed off, and so are releases 1.0, 1.1, 2.0 and 3.0. Kumara-SCC release notes give each
+This document describes revision 4 of the chip (ID revision field 4). It is
+built as release 2.2 with one engine, laid out again in the outline of
+release 2.0, and as release 3.2 with two engines and its registers clock
+gated, in the outline of release 3.1 (section Revision 4). Releases 1.0, 1.1,
+2.0, 2.1, 3.0 and 3.1 were signed off before them. Kumara-SCC release notes give each
 release with its commit, its changes, its release run and its main figures,
 and their section RTL freeze gives the outline of each chip. The README
 holds the targets against the figures of the current releases.
