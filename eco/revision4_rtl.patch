@@ -9,12 +9,12 @@ diff -ru a/rtl/cal_arbiter.sv b/rtl/cal_arbiter.sv
 +// SPI goes first, and the lanes alternate when both ask: only a cycle in which both ask moves the
 +// preference, so the lane that lost the last such cycle wins the next. A lane may ask again in the
 +// cycle it is granted. Read data and the done pulse come back three cycles after the grant.
-+// The write decision and its address and data come only from registers of the calibration reset,
-+// so a request register that drives the SRAM never changes but just after a clock edge.
++// Every register here, and every one that decides a write or gives its address and data, is reset
++// synchronously by the calibration reset, so the SRAM pins only change on timed paths.
  module cal_arbiter (
    input  logic        clk,
    input  logic        rst_n,
-@@ -33,36 +35,27 @@
+@@ -33,41 +35,32 @@
  );
  
    logic       spi_gnt;
@@ -39,7 +39,8 @@ diff -ru a/rtl/cal_arbiter.sv b/rtl/cal_arbiter.sv
 +  assign a_gnt    = ~spi_gnt & a_req & (~b_req | prefer_a);
 +  assign b_gnt    = ~spi_gnt & b_req & (~a_req | ~prefer_a);
  
-   always_ff @(posedge clk or negedge rst_n) begin
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge clk) begin
      if (!rst_n) begin
 -      spi_wait <= '0;
        prefer_a <= 1'b1;
@@ -61,6 +62,21 @@ diff -ru a/rtl/cal_arbiter.sv b/rtl/cal_arbiter.sv
      end
    end
  
+   // SRAM request registers
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       ram_en    <= 1'b0;
+       ram_we    <= 1'b0;
+@@ -90,7 +83,7 @@
+   end
+ 
+   // return pipes
+-  always_ff @(posedge clk or negedge rst_n) begin
++  always_ff @(posedge clk) begin
+     if (!rst_n) begin
+       a_pipe   <= '0;
+       b_pipe   <= '0;
 diff -ru a/rtl/kumara_core.sv b/rtl/kumara_core.sv
 --- a/rtl/kumara_core.sv
 +++ b/rtl/kumara_core.sv
@@ -70,10 +86,10 @@ diff -ru a/rtl/kumara_core.sv b/rtl/kumara_core.sv
  
 +  // SPI access and calibration write reset
 +  // Everything that decides a calibration SRAM write, from the SPI core side to the arbiters'
-+  // request registers, is cleared by this reset, which follows the core reset two core_clk edges
-+  // later on both edges. A clear therefore never reaches an SRAM pin inside its setup and hold
-+  // window, and an access already granted completes, so rst_n cannot write any word but the one
-+  // addressed.
++  // request registers, is reset synchronously by this reset, which asserts and releases two
++  // rising core_clk edges after the core reset. The SRAM pins therefore change only on timed
++  // paths, and an access already granted completes, so rst_n cannot write any word but the one
++  // addressed. In test mode rst_n passes straight through, as in the other synchronizers.
 +  logic cal_rst_n;
 +
 +  reset_sync #(
@@ -186,9 +202,9 @@ diff -ru a/rtl/reg_bank.sv b/rtl/reg_bank.sv
    assign ctx_req  = ctx_pending & ~ctx_done;
  
    // access sequence
-+  // Calibration requests are cleared by the calibration reset, on the free clock, so that rst_n
-+  // can neither start nor tear a calibration write.
-+  always_ff @(posedge clk or negedge cal_rst_n) begin
++  // Calibration requests are reset synchronously by the calibration reset, on the free clock, so
++  // that rst_n can neither start nor tear a calibration write.
++  always_ff @(posedge clk) begin
 +    if (!cal_rst_n) begin
 +      cal_pending <= '0;
 +    end else begin
@@ -320,3 +336,13 @@ diff -ru a/rtl/spi_slave.sv b/rtl/spi_slave.sv
    end
  
    // transmit side
+@@ -117,7 +118,8 @@
+     .q    (req_synced)
+   );
+ 
+-  always_ff @(posedge clk or negedge core_rst_n) begin
++  // The core side is reset synchronously, since it decides calibration writes.
++  always_ff @(posedge clk) begin
+     if (!core_rst_n) begin
+       req_seen   <= 1'b0;
+       busy       <= 1'b0;

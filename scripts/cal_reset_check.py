@@ -7,7 +7,8 @@ import sys
 
 MACRO = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 MACRO_PINS = ("A_MEN", "A_WEN", "A_REN", "A_ADDR", "A_DIN")
-WRITE_PINS = ("A_WEN", "A_DIN")
+# The lanes only read. Their request registers reach the address and enable pins, but no write.
+READ_ONLY = re.compile(r"^u_core\.u_lane[0-3]\.")
 CAL_RESET = "u_core.u_cal_rst.u_bypass"
 OUTPUTS = {"X", "Y", "Q", "Q_N", "GCLK", "L_HI", "L_LO"}
 CLEARS = ("RESET_B", "SET_B")
@@ -56,7 +57,7 @@ class Cone:
                 continue
             seen.add(net)
             name = self.drivers.get(net)
-            if name is None:
+            if name is None or name == CAL_RESET:
                 continue
             cell, pins = self.cells[name]
             if "CLK" in pins and cell.startswith("sg13g2_") and not cell.startswith(("sg13g2_slgcp", "sg13g2_lgcp")):
@@ -91,7 +92,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--depth", type=int, default=2,
-                        help="register stages behind the write pins' registers that are checked")
+                        help="register stages behind the pins' registers that are checked")
     args = parser.parse_args()
 
     cells, drivers = read_netlist(args.netlist)
@@ -109,26 +110,22 @@ def main():
     for macro in macros:
         _cell, pins = cells[macro]
         drivers_of_pins = set()
-        write_registers = set()
         for pin, net in pins.items():
-            if pin.startswith(MACRO_PINS) and not pin.startswith("A_DLY"):
-                flops = cone.flops_behind(net)
-                drivers_of_pins |= flops
-                if pin.startswith(WRITE_PINS):
-                    write_registers |= flops
-        if not write_registers:
-            faults.append(f"{macro}: no register drives A_WEN or A_DIN")
+            if pin.startswith(MACRO_PINS):
+                drivers_of_pins |= cone.flops_behind(net)
+        if not drivers_of_pins:
+            faults.append(f"{macro}: no register drives its pins")
 
-        # the pins' registers, then the write decision's stages behind A_WEN and A_DIN
+        # the pins' registers, then the stages behind them, past the lanes' read requests
         stages = [drivers_of_pins]
         reached = set(drivers_of_pins)
-        frontier = write_registers
+        frontier = drivers_of_pins
         for _ in range(args.depth):
             behind = set()
             for flop in frontier:
                 _flop_cell, flop_pins = cells[flop]
                 behind |= cone.flops_behind(flop_pins.get("D", ""))
-            frontier = behind - reached
+            frontier = {flop for flop in behind - reached if not READ_ONLY.match(flop)}
             reached |= frontier
             stages.append(frontier)
 

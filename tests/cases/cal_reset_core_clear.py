@@ -1,10 +1,10 @@
 #!/usr/bin/env python3
-"""Copy of a netlist whose calibration write enable register of u_cal0 is cleared by the core reset."""
+"""Copy of a netlist in which one calibration write register is cleared by the core reset."""
 
 import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
+source, target, register = sys.argv[1], sys.argv[2], sys.argv[3]
 text = open(source).read()
 
 
@@ -15,8 +15,8 @@ def clear_net(name):
     return match, re.search(r"\.RESET_B\(\s*(.*?)\s*\)", match.group(1)).group(1)
 
 
-core_match, core_net = clear_net("u_core.u_regs.done")
-write_match, write_net = clear_net("u_core.u_cal0.ram_we")
-body = write_match.group(1).replace(f".RESET_B({write_net}", f".RESET_B({core_net}", 1)
-open(target, "w").write(text[:write_match.start(1)] + body + text[write_match.end(1):])
-print(f"u_core.u_cal0.ram_we cleared from {core_net} in place of {write_net}")
+_core_match, core_net = clear_net("u_core.u_regs.done")
+match, net = clear_net(register)
+body = match.group(1).replace(f".RESET_B({net}", f".RESET_B({core_net}", 1)
+open(target, "w").write(text[:match.start(1)] + body + text[match.end(1):])
+print(f"{register} cleared from {core_net} in place of {net}")
