@@ -122,8 +122,12 @@ module xprop_tb;
     rst_n = 1'b0;
     #(1.0);
     watching = 1'b1;
+
+    // The calibration reset acts up to four rising edges after rst_n falls, and the register
+    // bank's clock gate opens on its requests, so the gates are watched from five core cycles on.
+    #(5 * CORE_PERIOD - 1.0);
     clock_gate_watch_pkg::must_be_known = 1'b1;
-    #(RESET_LENGTH - 1.0);
+    #(RESET_LENGTH - 5 * CORE_PERIOD);
     rst_n = 1'b1;
 
     // context initialization and idle output
