@@ -588,10 +588,8 @@ link sends IDLE and stops ``out_clk`` while the chip is in reset.
        stops low. Event numbers, the engine index and each engine's count
        of coded frames restart at 0, and a restart request that has not
        been taken is lost. An SPI transfer in progress is lost.
-       Calibration words are kept. A calibration write whose transfer has
-       ended completes or is lost, and no other word changes. ``rst_n``
-       must not fall within 10 ns of the last rising ``spi_sclk`` edge of a
-       write, where that write can be taken with a torn address. Every lane comes out of ``rst_n``
+       Calibration words are kept. A calibration write that ``rst_n`` meets
+       completes or is lost, and no other word changes. Every lane comes out of ``rst_n``
        disabled and held in reset (LANE_ENABLE reads 0x0 and STATUS [11:8]
        reads 0xF), so link inputs are ignored until the host enables a
        lane.

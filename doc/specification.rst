@@ -275,10 +275,11 @@ A lane holds its request until it is granted, and it takes its next sample
 in the cycle of the grant, so it can ask in every cycle. SPI goes first and
 is granted in the cycle after its request reaches the arbiter. It asks once
 per transfer, about once every 5.6 us at 10 MHz. The lanes alternate when
-both ask: only a cycle in which both ask moves the preference, so the lane
-that lost the last such cycle wins the next one. A lane therefore gets at
-least every other cycle while its partner asks too. Read data returns a fixed
-three cycles after the grant.
+both ask: only a cycle in which both ask and one of them is granted moves the
+preference, so the lane that lost the last such cycle wins the next one, and
+a cycle that SPI takes leaves the preference as it is. A lane therefore gets
+at least every other cycle of those that SPI leaves while its partner asks
+too. Read data returns a fixed three cycles after the grant.
 
 SPI's grant must not depend on the lanes' requests, because the core reset
 clears those at any time (section Resets). With the lanes ahead of SPI, a
@@ -845,9 +846,9 @@ A read request is passed to the core after the address, and a write after
 the last data bit, each by toggling a request over held words (address,
 data, direction). The core answers with an acknowledge toggle and a held read
 word. Both toggles cross through two-flop synchronizers, and the held words
-are stable while they are read. The toggles and held words are reset by
-``rst_n`` alone, because the core may still be reading them after ``spi_cs_n``
-rises.
+are stable while they are read. The toggles are reset by ``rst_n`` alone,
+because the core may still be reading them after ``spi_cs_n`` rises. The held
+words have no reset (section Resets).
 
 The register bank decodes the access into registers, calibration words (via
 the calibration arbiters) and context words (via the engines). Its access
@@ -964,12 +965,26 @@ Resets
 ``rst_n`` is asynchronous at its pad. The core and each link domain have their
 own reset synchronizer (``reset_sync``), which asserts at once and releases on
 the second rising edge of its clock. A third synchronizer (``u_cal_rst``)
-follows the core reset two core clock edges later on both edges and clears
-the SPI access path and the calibration write path. Its clears change only
-just after a clock edge, so none reaches a calibration SRAM pin inside the
-pin's setup and hold window. A calibration write whose SPI transfer has
-ended either completes, with the word and address that the host sent, or
-never starts, and no other word can change.
+samples the core reset with two flops that have no clear, so it asserts and
+releases on rising core clock edges, the second to fourth after ``rst_n``
+falls (``rst_n`` may take up to 7.5 ns to reach the first flop, which may then
+resolve late). It resets the SPI core side, the register bank's calibration
+requests and both calibration arbiters synchronously, through their D
+logic. The registers that drive the calibration SRAM pins, and those that
+decide a write and give its address and data, therefore change only on
+paths that the timer times, and none has an asynchronous clear. In test
+mode ``rst_n`` passes straight through, as in the other synchronizers, so the
+two flops can shift in the scan chains without resetting anything.
+
+A calibration write whose SPI transfer has ended either completes, with the
+word and address that the host sent, or never starts, and no other word can
+change. If ``rst_n`` falls at the last rising ``spi_sclk`` edge of a write, the
+held words can be loaded torn, and the request toggle can look new to the
+core. The core takes a new toggle through two synchronizer flops and copies
+the held words on the third rising edge, the register bank takes the request
+on the fourth and the arbiter's SRAM request registers on the fifth at the
+earliest, by which time ``u_cal_rst`` holds all three stages in reset. The
+torn write is lost.
 
 .. list-table:: Reset structure
    :header-rows: 1
@@ -998,9 +1013,9 @@ to the core clock. The release of the SPI shift logic by ``spi_cs_n`` is timed a
 a recovery check against the first rising edge of ``spi_sclk``. ``spi_cs_n`` must
 be high while ``rst_n`` is released.
 
-Only the calibration path needs clock edges to clear. Its reset asserts on
-the second core clock edge after ``rst_n`` falls, well inside the 60 ns
-minimum (eight core cycles). Every other clear is asynchronous, and the FIFO
+Only the calibration path needs clock edges to clear. Its reset asserts by
+the fourth core clock edge after ``rst_n`` falls and acts on the fifth, well
+inside the 60 ns minimum (eight core cycles). Every other clear is asynchronous, and the FIFO
 storage is never read before it is written. The SPI held words have no clear,
 because ``rst_n`` falling while the core copies them could hand it a torn
 calibration address. The core copies them only behind a new toggle. The
@@ -1228,11 +1243,17 @@ Buffer depths
        core cycles, 15 ns) and the read pointer's crossing back (3 link cycles,
        60 ns). That is 97.5 ns, or 5 entries at one entry per 20 ns, and 3
        entries are left for the clock gate's wake-up and arbitration delays.
-       The lane drains at least one entry per 2 core cycles (15 ns) while
-       the other lane of its calibration SRAM asks too, and one cycle less
-       for each SPI access to that SRAM, against one per 20 ns written. It
-       stops for up to 9 core cycles (67.5 ns) at each event boundary, so
-       about 4 entries build up there. The most
+       Those 3 entries are the margin for the event boundary, where the lane
+       stops for up to 9 core cycles (67.5 ns, the clock gate's wake-up and
+       the arbitration of strip 0 included) and about 3.4 entries build up.
+       The lane then drains at least one entry per 2 core cycles (15 ns)
+       while the other lane of its calibration SRAM asks too, less the
+       cycle of an SPI access, against one per 20 ns written, so the
+       backlog clears within about 240 ns. Entry ``j`` after the start is
+       freed about 150 + 15 ``j`` ns after the start is written, so with
+       both lanes at 20.0 ns the write side sees at most 7 entries, or 8
+       when an SPI access falls in the drain. The margin is about two core
+       cycles of further delay at the boundary. The most
        that the testbench's runs reached at commit 3bef36d was 7 entries
        as the write side counts them and 6 as the read side does (run
        record Link FIFO occupancy and output overload).
@@ -2070,8 +2091,8 @@ revision field. Ports, pads, registers and frames stay as they were.
 - An overrun raises the lane's overrun pulse alone, and the register bank
   counts one error per lane and cycle, so FRAME_ERRORS rises by 1 for an
   overrun, as for every other error. It rose by 2.
-- The SPI access path and the calibration write path are cleared by their
-  own synchronous reset, SPI goes first at the calibration arbiters, and the
+- The SPI access path and the calibration write path are reset synchronously
+  by a reset of their own, SPI goes first at the calibration arbiters, and the
   SPI held words have no clear (section Resets). The arbiters' SRAM request
   registers were cleared by the core reset, which asserts at any time, and
   drove the SRAM pins directly, so a clear could reach A_WEN, A_MEN and A_ADDR
@@ -2090,15 +2111,17 @@ sharing and overrun count tests on both chips' sources and requires each to
 fail on the same sources without the revision 4 patches, and ``make
 cal-reset`` (placed netlist) and ``make cal-reset-final`` (final netlist).
 The latter read the netlist and require that every register driving a
-calibration SRAM pin, and the two register stages behind A_WEN and A_DIN
-that decide a write and give its data, be cleared only by the calibration
-reset or not at all. They fail on a copy whose write enable register is
+calibration SRAM pin, and the two register stages behind those registers
+that decide a write and give its address and data, be cleared only by the
+calibration reset or not at all. The lanes' read requests, which reach the
+address and enable pins but never a write, are left out. The checks fail on a
+copy whose write enable register, and on one whose SPI address copy, is
 cleared by the core reset. Three stages back the path reaches the register
 bank's done flag, which the SPI core side reads only to free itself for the
 next transfer, and the SPI shift logic, which loads the held words on the
 last rising ``spi_sclk`` edge of a write. A clear by ``rst_n`` at that edge
-could load torn held words, so the interface specification (section Resets)
-keeps ``rst_n`` from falling within 10 ns of it.
+could load torn held words, but such a write reaches the SRAM request
+registers only after ``u_cal_rst`` has acted (section Resets).
 
 Clock tree
 ==========
@@ -3071,8 +3094,11 @@ A register's asynchronous clear acts without a clock, so a closed gate cannot
 keep a register from clearing. The gates' latches have no reset. Every enable
 is a function of registers that the reset clears, or of ports, so it is known
 while the reset is asserted, and a latch takes a known value in the first low
-phase of ``core_clk`` during the reset. The rule that the chip reset lasts at
-least 16 ``core_clk`` cycles (section Resets) covers that. A lane reset clears
+phase of ``core_clk`` during the reset. The chip reset's minimum of 60 ns
+(eight ``core_clk`` cycles, section Resets) covers that. The enables that come
+from registers of the calibration reset (the register bank's calibration
+requests, the arbiters' grants) are known only once that reset has acted, up
+to five cycles after ``rst_n`` falls, which the minimum also covers. A lane reset clears
 a lane's registers in the same way. Some of the lane's gates take enables from
 outside the lane (the calibration arbiter, the register bank) and may open
 during the lane reset, which clocks only registers that the clear holds. At
