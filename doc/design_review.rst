@@ -953,3 +953,118 @@ and a lane reset the clear dominates whatever a gate does, and the first
 load after either release uses the enable latched in the low phase before
 it; back-to-back counts to one context behave as in 3.0; and the sums of
 cells, macros, core, die and the power per flop and per gate agree.
+
+Review of revision 4
+--------------------
+
+Revision 4 mends the sharing of the calibration SRAMs, the count of an
+overrun and the effect of ``rst_n`` on a calibration write (specification,
+section Revision 4). A reviewer who had written none of it read the plan
+against the requirements alone and worked the two lanes at the legal link
+rates with and without SPI, the link FIFO against the new drain rate, ``rst_n``
+falling at every point of a calibration write, the release of the new reset,
+test mode, and lane resets with reads in flight. The first plan cleared the
+calibration path asynchronously from the new reset. It gave R4-1 to R4-10,
+and the plan and RTL were corrected before the layouts were signed off. The
+cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R4-1
+     - The clear check looked only behind A_WEN and A_DIN. A register bank
+       address register on the core reset, cleared while an SPI write waits
+       at the arbiter, writes the host's data into word 0, and the check
+       still passes.
+     - medium
+     - The check walks the two stages behind every pin register, the
+       address and enable pins included, past the lanes' read requests, and
+       must fail on a copy whose SPI address copy is cleared by the core
+       reset as well as on one whose write enable is.
+     - ``make cal-reset``, ``make cal-reset-final`` on both chips
+   * - R4-2
+     - The arbiters' request registers were cleared asynchronously by the
+       new reset. The timer leaves clear-to-output arcs out, so only
+       recovery was checked, and a late clear of A_WEN could land in the
+       SRAM's control window (about E + 6.34 to 7.19 ns).
+     - medium
+     - The arbiters, the register bank's calibration requests and the SPI
+       core side take the reset synchronously in their D logic, so the SRAM
+       pins change only on timed paths.
+     - sign-off slack of both layouts, ``make cal-reset``
+   * - R4-3
+     - The interface kept ``rst_n`` from falling within 10 ns of a write's
+       last ``spi_sclk`` edge, against an asynchronous reset pad, although a
+       torn write reaches the SRAM request registers on the fifth edge at
+       the earliest, after the new reset has acted (fourth edge at worst).
+     - medium
+     - The rule is gone, and the specification gives the stage count.
+     - specification, section Resets
+   * - R4-4
+     - The section SPI and registers still reset the held words by
+       ``rst_n``, against the reset table. Built that way, a late reset lets a
+       torn address through.
+     - medium
+     - The section says the held words have no reset. The clear check
+       requires them to have none (they are in its second stage).
+     - ``make cal-reset``
+   * - R4-5
+     - The arbiter rule did not say what a cycle that SPI takes does to the
+       preference. Read literally, a lane could lose three cycles in a row.
+     - low
+     - A cycle that SPI takes leaves the preference as it is, as the RTL
+       does, and the guarantee counts the cycles that SPI leaves.
+     - ``make calibration-tests``
+   * - R4-6
+     - The link FIFO row added 5 entries of round trip, 3 of margin and 4
+       at the boundary, 9 of 8.
+     - low
+     - The row counts the boundary within the margin, entry by entry: at
+       most 7 entries, 8 with an SPI access in the drain, about two cycles
+       to spare.
+     - ``make calibration-tests`` (both lanes at 20.0 ns, shifted phases),
+       STATUS [15:12] in every run of the bench
+   * - R4-7
+     - The interface's example of a 19.88 ns link that overflows the FIFO
+       after about five events is false at revision 4.
+     - low
+     - The example is gone. A faster link is outside the specification and
+       can overflow the FIFO or overrun the lane.
+     - interface specification, section Framing
+   * - R4-8
+     - The scan chain lengths of the documents are those of older layouts.
+     - low
+     - The integration notes give the chains of the 2.2 and 3.2 layouts
+       from the release build, and the chain list of the build is the
+       tester's source.
+     - ``make scan-polarity-final`` on both layouts
+   * - R4-9
+     - The test-mode bypass of the new reset was not stated. Without it,
+       shifting its two flops would reset the calibration path in the
+       middle of a shift.
+     - low
+     - Stated in the specification, section Resets. The synchronizer has
+       the bypass of the others.
+     - ``make scan-flush`` and ``make scan-flush-final``
+   * - R4-10
+     - The reset timing was given as the second edge, and the clock gating
+       section cited a 16-cycle chip reset.
+     - low
+     - The second to fourth rising edge, and the 60 ns minimum, with the
+       later point at which the new reset's enables are known.
+     - ``make xprop``, which watches the gates from five cycles after
+       ``rst_n`` falls
+
+These cases held: the arbiter without SPI at 20/20, 20/22 and 20/22.7 ns (no
+lane loses two cycles in a row); the overrun count (no two errors of one lane
+fall in one cycle); ``rst_n`` during the transfer, while the request waits, at
+the grant and at the SRAM write edge; ``rst_n`` released while the new reset is
+still asserted (released at most 37.5 ns after ``rst_n``, against 50 ns to the
+first ``spi_sclk`` edge); lane resets with reads in flight; and the 60 ns
+minimum against the reset's assertion.
