@@ -1028,8 +1028,8 @@ cases that held are listed after the table.
      - The row counts the boundary within the margin, entry by entry: at
        most 7 entries, 8 with an SPI access in the drain, about two cycles
        to spare.
-     - ``make calibration-tests`` (both lanes at 20.0 ns, shifted phases),
-       STATUS [15:12] in every run of the bench
+     - ``make calibration-tests`` (both lanes at 20.0 ns with shifted
+       phases, STATUS read for the overflow flags)
    * - R4-7
      - The interface's example of a 19.88 ns link that overflows the FIFO
        after about five events is false at revision 4.
