@@ -1,3 +1,5 @@
+# Release 2.1 only. The build no longer includes this file, since release 2.2 lays revision 4 out
+# anew, and it runs in the tree of commit aa5a61a.
 # Layer-by-layer comparison of the released GDS and the ECO GDS
 
 GDS_BASE            ?= $(CHIP_GDS)

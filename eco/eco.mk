@@ -1,3 +1,5 @@
+# Release 2.1 only. The build no longer includes this file, since release 2.2 lays revision 4 out
+# anew, and it runs in the tree of commit aa5a61a.
 # ECO on the released layout: patched sources, their synthesis, the edits, layout and GDS
 # A change goes in as patches eco/*.patch against rtl/, tb/ and model/, with its own sign-off
 # configuration (ECO_CONFIG). Release 2.0 carries none.

@@ -1,4 +1,5 @@
 include = "signoff/kumara.limits.toml"
+# Release 2.1 only: the ECO that this configuration judges is built at commit aa5a61a.
 # The final netlist's gate-level runs go some fifty times slower than the synthesized one's,
 # because of the scan multiplexer in every flop, and take over 20 minutes when three sign-off runs
 # share the machine, so every tool gets three times its usual time.
