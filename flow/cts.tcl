@@ -446,6 +446,16 @@ proc worst_offset {members registers slow_aim fast_aim half_period} {
   return $worst
 }
 
+proc input_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  return $loads
+}
+
 # A buffer that the move leaves without a load is deleted with its net, and so is each buffer
 # above it that then drives nothing, up to the first that still has a load. The trunk and other
 # kept buffers stay.
@@ -504,7 +514,9 @@ foreach clock [get_clocks *] {
     dict lappend inverters [$driver getName] $register
   }
 
-  # Each net from the inverter's input up to the first driver that is not a buffer is tried.
+  # Each net from the inverter's input up to the first driver that is not a buffer is tried, as
+  # long as it keeps within the kit's fanout limit of 8 once the inverter hangs on it. The tree
+  # builder can split one inverter into several, which would otherwise all land on the root net.
   dict for {inverter members} $inverters {
     set input [[$block findInst $inverter] findITerm A]
     set start_net [$input getNet]
@@ -517,6 +529,9 @@ foreach clock [get_clocks *] {
         break
       }
       set net [[$driver findITerm A] getNet]
+      if {[input_loads $net] >= 8} {
+        continue
+      }
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
