@@ -266,7 +266,7 @@ Software that relied on the lanes running without any SPI write must now
 enable them. The interface specification gives the order (section
 Power-up) and the revisions (section Revisions).
 
-.. image:: kumara_layout.png
+.. image:: kumara_layout_2_1.png
    :width: 360
    :alt: Routed layout of kumara_chip, release 2.1, from the release run of commit 2f3cbeb
 
