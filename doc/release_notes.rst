@@ -3,10 +3,11 @@ Kumara-SCC release notes
 ========================
 
 Kumara-SCC was released first as the chip with one coder engine, in the
-2,254 um die fixed at RTL freeze (releases 1.0 to 2.1), and then as the
+2,254 um die fixed at RTL freeze (releases 1.0 to 2.2), and then as the
 derivative with two coder engines in a 2,453 um die of its own (release
-3.0), whose registers release 3.1 clock gates in a 2,408 um die. Releases
-2.0, 2.1 and 3.1 are current, and 3.0 stays buildable from its commit. Each release is a commit from
+3.0), whose registers release 3.1 clock gates in a 2,408 um die (releases
+3.1 and 3.2). Releases 2.2 and 3.2, both of revision 4, are current, and the
+earlier ones stay buildable from their commits. Each release is a commit from
 which ``make signoff``, on a clean checkout with an empty build folder,
 rebuilds every layout of that release and judges each by its own sign-off
 configuration. The newest release comes first below.
@@ -20,6 +21,13 @@ configuration. The newest release comes first below.
      - Chip
      - ``make signoff`` at that commit builds
      - Run record
+   * - 2.2 and 3.2
+     - COMMIT
+     - revision 4, both chips laid out anew, 2.2 in the outline of 2.0 and
+       3.2 in that of 3.1
+     - the layouts of 2.2 and 3.2
+     - Revision 4: calibration sharing, overrun count and rst_n during a
+       calibration write
    * - 3.1
      - a7171fe
      - revision 3, two engines, registers clock gated by synthesis, outline
@@ -55,8 +63,45 @@ configuration. The newest release comes first below.
 
 The README holds the targets against the measured figures of the current
 releases. The integration notes give what each revision changed for the
-integrating team (sections Revision 1 to Revision 3 and Derivative with two
+integrating team (sections Revision 1 to Revision 4 and Derivative with two
 engines).
+
+
+Releases 2.2 and 3.2
+====================
+
+Releases 2.2 and 3.2 are revision 4 of the chip, with one and two coder
+engines, and ID reads 0x4B530401 and 0x4B530402. Revision 4 mends three
+faults that every earlier release carries:
+
+- Two lanes that share a calibration SRAM alternate only when both ask, and
+  a lane may ask in every cycle. Before, a lane could lose every collision
+  with a partner at another legal link rate, read one calibration word per
+  22.5 ns against a 20 ns link and overflow its link FIFO in every event. At
+  equal rates the loss came and went with the links' phase (8 of 99 events
+  of lane 0 in the bench's sweep of the phase).
+- An overrun adds 1 to FRAME_ERRORS, as every other error does. It added 2.
+- ``rst_n`` falling during a calibration write changes no word but the one
+  addressed, which keeps its old value or takes the new one. The arbiters'
+  SRAM request registers were cleared by the core reset and could write a
+  word at a partly cleared address. The SPI access path and the calibration
+  write path now have a synchronous reset of their own, and SPI goes first
+  at the calibration arbiters.
+
+Host software reads revision 4 in ID and needs no other change. Both chips
+were laid out anew from the revised sources, 2.2 in the outline, die, pads
+and bonding of 2.0 and 3.2 in those of 3.1, so their pin timing and scan
+chains are their own. The metal-only ECO of 2.1 is no longer built, and its
+scripts run at commit aa5a61a. The plan was read by a reviewer who had
+written none of it, which gave R4-1 to R4-10 (design review, section Review
+of revision 4). ``make calibration-tests``, ``make cal-reset`` and ``make
+cal-reset-final`` cover the three mends (run record Revision 4: calibration
+sharing, overrun count and rst_n during a calibration write).
+
+Release run
+-----------
+
+RELEASE_RUN
 
 
 Release 3.1

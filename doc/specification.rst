@@ -2086,8 +2086,7 @@ revision field. Ports, pads, registers and frames stay as they were.
   lost every later one while its partner asked every third cycle, which a
   partner link at 22 ns does, and it read one word per 22.5 ns against a
   20 ns link, so its link FIFO overflowed in every event. At equal rates the
-  same pattern came and went with the two links' phase and lost about one
-  event in 500.
+  same pattern came and went with the two links' phase.
 - An overrun raises the lane's overrun pulse alone, and the register bank
   counts one error per lane and cycle, so FRAME_ERRORS rises by 1 for an
   overrun, as for every other error. It rose by 2.

@@ -124,3 +124,26 @@ reason = "Scan flops, the six chains with their lockup latches and the scan_en b
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "Lockup latches of the scan chains, one at each change of clock domain between two flops of one edge. Each is clocked from the launching flop's clock pin, open while it is low, and holds its bit for half a shift cycle, so skew between the link, SPI and core branches of core_clk in test mode cannot lose a bit. A falling-edge flop followed by a rising one has no latch, since the change of edge leaves half a cycle for setup and hold."
+
+# The same bench with a read-only check bound into the dispatcher: every lane reset stays asserted
+# from rst_n until the first LANE_ENABLE write that enables the lane. The bench proper may not
+# reach into the design, so the check runs here, and so do the calibration sharing and overrun
+# count tests of revision 4, for which the bench's own list of 12 runs has no room. The check binds
+# in the coverage runs, which keep the design's modules. The mutant runs build this bench on a
+# flattened netlist, where the bind finds no dispatcher, so it checks nothing there. make
+# lane-reset-check and make calibration-tests show each failing on a faulty copy.
+[[extra_bench]]
+top = "kumara_tb"
+files = [
+    "build/src/model/kumara_model_pkg.sv",
+    "build/src/tb/kumara_tb_pkg.sv",
+    "build/src/tb/kumara_pins.sv",
+    "build/src/tb/kumara_link_pkg.sv",
+    "build/src/tb/kumara_spi_pkg.sv",
+    "build/src/tb/kumara_monitor_pkg.sv",
+    "build/src/tb/kumara_tests_pkg.sv",
+    "build/src/tb/kumara_tb.sv",
+    "build/src/tb/kumara_lane_reset_check.sv",
+]
+plusargs = ["+test=power_up +seed=12", "+test=resets +seed=4", "+test=reset_sweep +seed=5",
+    "+test=cal_sharing +seed=13", "+test=overrun_count +seed=14"]

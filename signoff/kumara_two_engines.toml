@@ -139,7 +139,9 @@ reason = "Lockup latches of the scan chains, one at each change of clock domain 
 # modules. The mutant runs build this bench on a flattened netlist, where the binds find none of
 # their modules, so they check nothing there. make lane-reset-check and make fifo-storage-check
 # show the two checks failing on copies that release the lanes early and that write FIFO storage
-# in every cycle.
+# in every cycle. The calibration sharing and overrun count tests of revision 4 run here as well,
+# since the bench's own list is fixed, and make calibration-tests shows each failing without the
+# revision 4 patches.
 [[extra_bench]]
 top = "kumara_tb"
 files = [
@@ -155,4 +157,5 @@ files = [
     "build/two_engines/src/tb/kumara_engine_probes.sv",
     "build/two_engines/src/tb/kumara_fifo_check.sv",
 ]
-plusargs = ["+test=power_up +seed=12", "+test=overload +seed=3", "+test=resets +seed=4", "+test=reset_sweep +seed=5"]
+plusargs = ["+test=power_up +seed=12", "+test=overload +seed=3", "+test=resets +seed=4", "+test=reset_sweep +seed=5",
+    "+test=cal_sharing +seed=13", "+test=overrun_count +seed=14"]
