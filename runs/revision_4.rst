@@ -1,0 +1,158 @@
+Revision 4: calibration sharing, overrun count and rst_n during a calibration write
+==================================================================================
+
+Three faults of the RTL were reported against both laid-out chips (releases
+2.1 and 3.1): a lane that shares its calibration SRAM lost events at legal
+link rates, an overrun added 2 to FRAME_ERRORS, and ``rst_n`` falling while a
+calibration write reached its SRAM could write another word. Revision 4 mends
+all three in one patch set (``eco/revision4_rtl.patch``,
+``eco/revision4_model.patch`` for the ID, ``eco/revision4_tb.patch`` for the
+tests), and both chips were laid out again from it: 2.2 with one engine in
+the outline of 2.0, 3.2 with two in the outline of 3.1. The metal-only ECO of
+2.1 therefore left the build. Its scripts stay in ``eco/`` and run at commit
+aa5a61a.
+
+Causes
+------
+
+Calibration sharing. The arbiter moved its preference on every grant,
+collisions or not, and a lane took its next sample only while its request was
+low, so it asked at most every other cycle and every third once it lost a
+cycle. With lane 0 at 20.0 ns and lane 1 at 22.0 ns, lane 1 asks every third
+cycle, both ask in the same cycle every third cycle, and lane 0 was always the
+lane granted last before the collision. It read one calibration word per
+22.5 ns against one sample per 20 ns, and its eight-entry link FIFO overflowed
+in every event. At equal rates the same pattern came and went with the two
+links' phase.
+
+Overrun count. The lane raised its error and overrun pulses together for an
+overrun, and the register bank added 2 when both were high.
+
+``rst_n`` during a calibration write. The arbiters' SRAM request registers were
+cleared asynchronously by the core reset and drove A_MEN, A_WEN, A_ADDR and
+A_DIN directly. A clear that meets the SRAM's clock edge inside the pins'
+setup and hold window can write nothing, the new word, or the word at a
+partly cleared address.
+
+Mends
+-----
+
+- The preference moves only in a cycle in which both lanes ask and one is
+  granted, and a lane takes its next sample in the cycle its request is
+  granted, so it can ask in every cycle.
+- An overrun raises the overrun pulse alone, and the register bank counts
+  one error per lane and cycle.
+- The SPI core side, the register bank's calibration requests and both
+  arbiters are reset synchronously by ``u_cal_rst``, which samples the core
+  reset with two flops without a clear. SPI goes first at the arbiter, so its
+  grant never depends on the lanes' requests, which the core reset clears at
+  any time. The SPI held words have no reset.
+
+We looked for the same patterns elsewhere. No other arbiter moves a
+preference: the context SRAMs refuse an SPI access while their engine is
+busy, and the dispatcher's engine index steps with every frame. Of the
+other status counters, WINDOW_ERRORS has one source per lane, DROPPED adds
+one count per drop, and SPI_REFUSED counts one refusal per access, since an
+access goes to one engine. The calibration SRAMs are the only memories whose
+words must survive ``rst_n``: the contexts are written anew after every
+reset, and the lane stores and the output queue are read only behind
+pointers that the reset clears.
+
+The first form of the third mend cleared the calibration path asynchronously
+from ``u_cal_rst`` and took ``rst_n`` at the synchronizer's D pin. The
+floorplan's constraint check stopped on that D pin as an unconstrained
+endpoint::
+
+   Error: floorplan.tcl, 14 constraint check: 1 faults, the first -unconstrained_endpoints u_core.u_cal_rst.meta$_DFF_P_/D
+
+so the synchronizer samples the core reset instead, a timed core clock path.
+The review of the change (design review, section Review of revision 4) then
+showed that the timer leaves clear-to-output arcs out of its graph, so an
+asynchronous clear from ``u_cal_rst`` could still reach A_WEN late (R4-2), and
+that the clear check did not cover the address path (R4-1). The path is now
+reset in the D logic, and the check walks the address and enable cones too.
+
+Tests and checks
+----------------
+
+The bench tests were written from the specification by an engineer who did
+not write the mend. ``make calibration-tests`` runs each on the revised
+sources of both chips and on a copy without the revision 4 RTL and model
+patches, where it must fail. On commit fe91054 (simulator, both copies)::
+
+   pass one_engine +test=cal_sharing,+seed=13
+   one_engine +test=cal_sharing,+seed=13 without the mend: frame at 3026872.5 ns, event 0 opened at 3020705.7 ns: lane 0 status 2, expected one of 0001 (codes 3..0)
+   pass one_engine +test=overrun_count,+seed=14
+   one_engine +test=overrun_count,+seed=14 without the mend: FRAME_ERRORS of lane 1 reads 16 after 8 overruns, expected 8
+   pass two_engines +test=cal_sharing,+seed=13
+   two_engines +test=cal_sharing,+seed=13 without the mend: frame at 3026872.5 ns, event 0 opened at 3020705.7 ns: lane 0 status 2, expected one of 0001 (codes 3..0)
+   pass two_engines +test=overrun_count,+seed=14
+   two_engines +test=overrun_count,+seed=14 without the mend: FRAME_ERRORS of lane 1 reads 16 after 8 overruns, expected 8
+
+``cal_sharing`` runs two cases. In the first, lanes 0 to 3 run at 20.0, 22.0,
+20.0 and 22.0 ns with eight single events. Without the mend lanes 0 and 2
+carried status 2 in all 8 frames, STATUS read 0x5011 (0x5033 with two
+engines) and FRAME_ERRORS counted 8 for each. In the second, lanes 0 and 1
+both run at 20.0 ns with 99 events back to back, and idle link cycles move
+lane 1 from 16 link cycles ahead of lane 0 to 16 behind, three events at each
+offset. Without the mend lane 0 lost 8 of the 99 events (7 with two
+engines), at offsets from three cycles ahead to four behind. ``overrun_count``
+runs lane 1 alone at 17 ns, faster than allowed, with 24 events back to back:
+8 overruns, and FRAME_ERRORS 16 without the mend and 8 with it. Both tests
+take about 6 s each in the simulator and build and pass in Verilator as well.
+They run in their own target because sign-off's design check takes at most
+12 bench runs, and the list of the one-engine chip holds 12 (the first
+sign-off run of the new layout failed ``design`` on 14 runs).
+
+The ``rst_n`` fault needs a timed run or a structural check, and we chose the
+check. ``make cal-reset`` (placed netlist) and ``make cal-reset-final`` (final
+netlist) read the netlist, find the registers that drive the two
+calibration SRAMs' pins and the two register stages behind them, and require
+each to have no clear but the calibration reset's, or none, leaving out the
+lanes' read requests. On the synthesized netlist of fe91054::
+
+   u_core.u_calram0.u_macro: 42 pin registers, stage 1 46, stage 2 52
+   u_core.u_calram1.u_macro: 42 pin registers, stage 1 46, stage 2 52
+   PASS 280 registers behind the calibration SRAMs cleared only by u_core.u_cal_rst.u_bypass or tied
+   u_core.u_cal0.ram_we on the core reset: FAIL u_core.u_calram0.u_macro: stage 0 register u_core.u_cal0.ram_we$_SDFF_PP0_ RESET_B from u_core.u_core_rst.u_bypass
+   u_core.u_spi.core_addr[3] on the core reset: FAIL u_core.u_calram0.u_macro: stage 1 register u_core.u_spi.core_addr[3]$_SDFFE_PP0P_ RESET_B from u_core.u_core_rst.u_bypass
+
+On a synthesis of the revision 3 sources (same script, commit fe91054) it
+fails at once::
+
+   FAIL no calibration reset u_core.u_cal_rst.u_bypass in build/syn/kumara_chip.v
+
+At a third stage the walk reaches the SPI shift logic, cleared by ``rst_n`` and
+``spi_cs_n`` in the SPI domain, and the register bank's done flag, which only
+frees the SPI core side. The specification (section Resets) counts why a
+write torn there is lost. Not run: a timed gate-level run with ``rst_n``
+falling around the SRAM's write edge.
+
+The first CI run of revision 4 failed the four-state run: the register
+bank's clock gate, which opens on calibration requests, was unknown twice
+(26.2 and 33.8 ns) before the calibration reset had acted in a run from X.
+The run now watches the gates from five core cycles after ``rst_n`` falls,
+still finds a gate whose enable is tied to X (at 63.8 ns), and passed.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Case
+     - Before (revision 3 sources)
+     - After (revision 4)
+   * - lanes at 20 and 22 ns, 8 events
+     - lanes 0 and 2 status 2 in 8 of 8 frames, STATUS 0x5011
+     - every lane joined in 8 of 8, STATUS without overflow
+   * - lanes 0 and 1 at 20 ns, 99 events, shifted phase
+     - lane 0 lost 8 events (7 with two engines)
+     - 99 of 99 on both lanes
+   * - lane 1 at 17 ns, 24 events
+     - FRAME_ERRORS 16 after 8 overruns
+     - 8 after 8 overruns
+   * - registers behind the calibration SRAM pins
+     - request registers cleared by the core reset
+     - 280 registers, none cleared but by the calibration reset
