@@ -1,20 +1,20 @@
 name,figure,value
 kumara,bench_sustained_clusters_per_engine,8
-kumara,bench_traffic_from_ns,3.00906e+06
-kumara,bench_traffic_to_ns,3.4002e+06
-kumara,cell_area_um2,677717
+kumara,bench_traffic_from_ns,3.0207e+06
+kumara,bench_traffic_to_ns,3.41184e+06
+kumara,cell_area_um2,681026
 kumara,core_area_um2,2.25387e+06
 kumara,die_area_um2,5.08052e+06
-kumara,excepted_endpoints,1202
+kumara,excepted_endpoints,1104
 kumara,exceptions,14
-kumara,hold_slack_ns,0.03945
+kumara,hold_slack_ns,0.040687
 kumara,max_delays_ns,7.5
 kumara,period_ns,7.5
-kumara,power_mw,29.4123
-kumara,setup_slack_ns,1.09137
-kumara,synth_cells,29885
-kumara,timed_endpoints,34577
-kumara,wire_length_um,2.24991e+06
+kumara,power_mw,29.142
+kumara,setup_slack_ns,1.06561
+kumara,synth_cells,29832
+kumara,timed_endpoints,34321
+kumara,wire_length_um,2.22352e+06
 kumara_eco,bench_sustained_clusters_per_engine,8
 kumara_eco,bench_traffic_from_ns,3.0207e+06
 kumara_eco,bench_traffic_to_ns,3.41184e+06
@@ -34,17 +34,17 @@ kumara_eco,wire_length_um,2.256e+06
 kumara_two_engines,bench_sustained_clusters_per_engine,8
 kumara_two_engines,bench_traffic_from_ns,3.0207e+06
 kumara_two_engines,bench_traffic_to_ns,3.41284e+06
-kumara_two_engines,cell_area_um2,917027
+kumara_two_engines,cell_area_um2,922466
 kumara_two_engines,core_area_um2,2.74174e+06
-kumara_two_engines,core_power_mw,10.6516
+kumara_two_engines,core_power_mw,10.9829
 kumara_two_engines,die_area_um2,5.79846e+06
-kumara_two_engines,excepted_endpoints,1206
+kumara_two_engines,excepted_endpoints,1108
 kumara_two_engines,exceptions,14
-kumara_two_engines,hold_slack_ns,0.06712
+kumara_two_engines,hold_slack_ns,0.067661
 kumara_two_engines,max_delays_ns,7.5
 kumara_two_engines,period_ns,7.5
-kumara_two_engines,power_mw,21.8935
-kumara_two_engines,setup_slack_ns,0.833523
-kumara_two_engines,synth_cells,29874
-kumara_two_engines,timed_endpoints,51585
-kumara_two_engines,wire_length_um,2.81285e+06
+kumara_two_engines,power_mw,22.2246
+kumara_two_engines,setup_slack_ns,0.858363
+kumara_two_engines,synth_cells,29813
+kumara_two_engines,timed_endpoints,51306
+kumara_two_engines,wire_length_um,2.8781e+06
