@@ -804,18 +804,18 @@ captures.
    * - 0 and 3
      - ``lnk0_data[0]`` and ``[3]``
      - ``out_data[0]`` and ``[3]``
-     - 994 each
-     - 993
+     - 995 each
+     - 994
    * - 1, 2 and 4
      - ``lnk0_data[1]``, ``[2]`` and ``[4]``
      - ``out_data[1]``, ``[2]`` and ``[4]``
-     - 995 each
-     - 994
+     - 994 each
+     - 993
    * - 5
      - ``lnk1_data[0]``
      - ``out_data[5]``
-     - 995
      - 994
+     - 993
 
 Shift runs at up to 25 MHz. Scan inputs change 5 to 15 ns after the rising
 edge of ``core_clk`` at the pins, and scan outputs are sampled 10 ns before the
@@ -827,12 +827,10 @@ last bit on a falling edge too, half a cycle after the last flop. A bit
 applied in shift cycle ``k`` therefore appears at the scan output in cycle
 ``k`` plus the flop count less one, which is cycle ``k + 994`` on a chain of
 995 flops. One load takes 995 shift cycles. The chains are stitched by
-location, so their lengths are those of the revision 2 layout of the release
-build, and the scan chain list of the build (``scan_chains.txt``) gives them
-for each layout. Revision 3 keeps the chains of revision 2 flop for flop. Its
-eight changed registers hold the other polarity in their flops, and the next
-flop of each chain takes that flop's own output, so a pattern loads and
-unloads exactly as in revision 2.
+location, so the table gives the lengths of the layout of release 2.2, and
+the scan chain list of the build (``scan_chains.txt``) gives them for each
+layout and is the tester's source. Release 2.1 kept the chains of release
+2.0 flop for flop, and earlier layouts had lengths of their own.
 
 Every function register is in a chain except the six output registers and
 the forwarded clock flop (``u_divider.fwd_phase``), which drives the ``out_clk``
@@ -953,8 +951,8 @@ Timing and test
 The targets at the pins are those of this document. The derivative is a
 layout of its own, so its figures as built come from its own sign-off. The
 six scan chains keep their pins and rules (section Test mode). They are
-stitched by location in the derivative's layout, five of 1,402 flops and one
-of 1,401, so one load takes 1,402 shift cycles. The scan chain list of the
+stitched by location in the derivative's layout, three of 1,402 flops and
+three of 1,401 in release 3.2, so one load takes 1,402 shift cycles. The scan chain list of the
 derivative's build gives each chain's flops in order, and the latency of a
 chain is its flop count less one as above.
 

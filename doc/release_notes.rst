@@ -22,7 +22,7 @@ configuration. The newest release comes first below.
      - ``make signoff`` at that commit builds
      - Run record
    * - 2.2 and 3.2
-     - COMMIT
+     - 6e3453f
      - revision 4, both chips laid out anew, 2.2 in the outline of 2.0 and
        3.2 in that of 3.1
      - the layouts of 2.2 and 3.2
@@ -101,7 +101,29 @@ sharing, overrun count and rst_n during a calibration write).
 Release run
 -----------
 
-RELEASE_RUN
+One ``make signoff`` with ``--record`` from a clean checkout of commit
+6e3453f, with an empty build folder and an empty HOME, built both layouts and
+ended with exit 0 after 4,431 s: kumara SIGNOFF PASS (29 passed) and
+kumara_two_engines SIGNOFF PASS (29 passed), ``record`` not applicable as
+the run wrote the rows of ``runs/signoff.csv``, with every project script
+passing on both layouts and the lane reset, FIFO storage and calibration
+tests passing on both copies. ``signoff run CONFIG --release`` on the same build passed for both, kumara
+SIGNOFF PASS (30 passed, ``lock`` compared, ``record`` 18 of 18) and
+kumara_two_engines SIGNOFF PASS (30 passed, ``record`` 19 of 19, the core
+power goal among its goals). The rows of ``runs/signoff.csv`` that the run
+wrote are committed at c3824ea, which differs from 6e3453f in documents and
+records only. The stricter antenna count found
+no marker on either GDS, and the hand-off views and documents of both chips
+were built from the same build (run record Revision 4).
+
+Figures of 2.2: setup +1.066 ns, hold +0.041 ns at the fast corner, skew
+0.361 ns and insertion delay 2.265 ns at the slow corner, hold buffers 0.62%,
+IR drop 0.27% on VDD, decaps 922.5 pF, 29,832 cells after synthesis, core
+power 18.14 mW on the workload. Figures of 3.2: setup +0.858 ns (recovery),
+hold +0.068 ns, skew 0.401 ns, insertion delay 2.813 ns, hold buffers 1.09%,
+IR drop 0.14%, decaps 1,031 pF, 29,813 cells with 1,295 clock gates, core
+power 10.98 mW against the goal of 15 mW. No DRC marker, LVS clean and no
+antenna violation on either.
 
 
 Release 3.1
@@ -148,6 +170,135 @@ gating checks +1.004 ns, hold +0.067 ns at the fast corner, skew 0.411 ns
 and insertion delay 2.659 ns at the slow corner, hold buffers 0.89% of the
 cell area, IR drop 0.14% on VDD, decaps 1,044 pF, no DRC marker, LVS clean,
 no antenna violation and no marker in the stricter count.
+
+Figures
+-------
+
+The README gave these figures for the three releases that were current from
+3.1 on, until 2.2 and 3.2 replaced them. Each column gives the commit and the
+run that made its figures. The 2.0 layout of the runs of 2.1 and 3.1 is that
+of release 2.0 (its final DEF is byte-identical), and the figures of 3.0 that
+3.1 changed stand in brackets.
+
+.. list-table::
+   :header-rows: 2
+   :widths: 28 24 24 24
+
+   * - Target (measured by)
+     - Release 2.0
+     - Release 2.1 (ECO on 2.0)
+     - Release 3.1 (two engines, clock gated)
+   * - commit, run of the figures
+     - f3ef65a, release run of 2.1 (2f3cbeb) on the 2.0 layout
+     - 2f3cbeb, release run of 2.1
+     - a7171fe, release run of 3.1
+   * - core clock 133.3 MHz, setup uncertainty 0.2 ns (sign-off slack)
+     - met in func and shift at every corner, worst setup +1.091 ns (a
+       register path of the coder engine), ``out_data`` +2.667 ns
+     - the same worst figures, and +1.440 ns or more on the changed
+       registers' paths (``make eco-paths``)
+     - met in func and shift at every corner, worst setup +0.834 ns
+       (recovery of the core reset into the forwarded clock flop),
+       register setup +0.956 ns, clock gating checks +1.004 ns,
+       ``out_data`` +2.666 ns
+   * - hold uncertainty 0.05 ns, hold at slow and fast (sign-off slack)
+     - +0.039 ns fast, +0.081 ns slow, both modes
+     - +0.039 ns fast, as 2.0, and +0.211 ns or more on the changed
+       registers at the fast corner (``make eco-paths``)
+     - +0.067 ns fast, +0.164 ns slow, both modes
+   * - insertion delay from the pad at most 3.5 ns (``make clock-report``)
+     - 2.226 ns slow, 0.958 ns fast
+     - 2.226 ns slow, 0.958 ns fast (tree unchanged)
+     - 2.659 ns slow, 1.140 ns fast
+   * - skew at most 0.6 ns, registers and SRAM pins (``make clock-report``)
+     - 0.264 ns slow, 0.139 ns fast, no clock buffer without a load
+     - 0.264 ns slow, 0.139 ns fast
+     - 0.411 ns slow, 0.158 ns fast, with 16 SRAM clock pins
+   * - hold buffers under 8% of standard-cell area (``make hold-share``)
+     - 0.74%
+     - 0.74%
+     - 0.89%
+   * - link inputs valid 3.5 ns around each edge (sign-off slack and clocks)
+     - met at every corner, setup +3.119 ns and hold +2.238 ns or more
+     - met at every corner
+     - met at every corner
+   * - output 6.0 ns setup and 2.0 ns hold at the receiver (sign-off slack)
+     - ``out_data`` setup +2.667, +3.589 and +4.063 ns, hold +2.518,
+       +1.985 and +1.748 ns (slow, typical, fast)
+     - met at every corner, with the output link's paths and wires of 2.0
+     - ``out_data`` setup +2.666, +3.584 and +4.042 ns, hold +2.519,
+       +1.990 and +1.767 ns (slow, typical, fast)
+   * - SPI 40 ns in, 35 ns out on 100 ns (sign-off slack)
+     - ``spi_mosi`` setup +8.881 ns, ``spi_miso`` +7.808 ns (slow),
+       ``spi_cs_n`` removal +0.445 ns (fast)
+     - met at every corner
+     - met at every corner
+   * - starting utilization 56% (``make utilization``)
+     - 56.34% at the floorplan, in the core fixed at RTL freeze. Placed,
+       58.76% without the spare cells and 59.03% with them
+     - the floorplan and placement of 2.0, no cell moved
+     - 56.00% at the floorplan, in the core fixed again at 3.1
+   * - outline fixed at RTL freeze, die area at most 5,080,516 um2
+       (sign-off goals and frozen)
+     - 2,254 x 2,254 um (5,080,516 um2), the same core box and pad ring
+     - the same, with ports, pins, pin order and outline frozen
+     - 2,408 x 2,408 um (5,798,464 um2), 3.6% under the 2,453 um die of
+       3.0 (6,017,209 um2), the derivative's goal
+   * - static IR drop at most 3% per rail (sign-off ir)
+     - 0.26% (3.15 mV) on VDD, 0.21% (2.55 mV) on VSS, fed at the four
+       core supply pads
+     - 0.26% (3.15 mV) on VDD, 0.21% (2.54 mV) on VSS
+     - 0.14% (1.63 mV) on VDD, 0.12% (1.49 mV) on VSS (3.0: 0.30% and
+       0.24%)
+   * - eight clusters per event per engine at one event every 2.56 us
+       (testbench workload run, sign-off goals)
+     - 8.00
+     - 8.00
+     - 8.00, with 16 clusters per event over two engines
+   * - about 31,000 cells (sign-off size)
+     - 29,885 after synthesis (sign-off's count), 27,934 without buffers
+     - 30,204 after synthesis of the patched RTL, and the layout keeps
+       every cell of 2.0
+     - 29,874 after synthesis, 1,297 of them inferred clock gates (3.0:
+       43,090)
+   * - DRC, LVS, antennas (sign-off drc, lvs, antenna), stricter antenna
+       count at ratio 220 (``make antenna-strict``)
+     - 0 markers (IHP main and extra rules, density), LVS clean, 0
+       antenna violations, no marker in the stricter count
+     - the same
+     - 0 markers, LVS clean, 0 antenna violations; stricter count:
+       no marker on the release GDS
+   * - scan shift through every chain, ``spi_cs_n`` at 1 and 0 (``make
+       scan-flush``, ``make scan-polarity``)
+     - pass, 6 chains of 994 or 995 flops with every function register
+       but the six output registers and the forwarded clock flop
+     - pass, the chains of 2.0, and no hop inverted
+     - pass, 6 chains of 1,401 or 1,402 flops, no hop inverted, every one
+       of the 1,304 clock gates open in every shift cycle, on the placed
+       and the final netlist
+   * - no unknown control output after reset, four-state (``make xprop``)
+     - pass, ID reads 0x4B530201
+     - pass, ID reads 0x4B530301, STATUS 0x00000F11
+     - pass, ID reads 0x4B530302, no clock gate's latch unknown, placed
+       and final netlist
+   * - pad list and bonding against 16 leads a side (``make check-pads``)
+     - pass (16, 16, 13, 6 leads)
+     - pass (16, 16, 13, 6 leads)
+     - pass (16, 16, 13, 6 leads) on the 2,408 um die, leads as in 3.0
+   * - decaps at least 1 nF between VDD and VSS (layout's decap report)
+     - 936 pF, 6% short (open item)
+     - 936 pF, as 2.0
+     - 1,044 pF (3.0: 1,486 pF in the larger core)
+   * - core power at most 15 mW on the workload at the typical corner,
+       the derivative's own goal (sign-off power and goals,
+       ``make two-engines-power-report``)
+     - not a target of this chip (18.41 mW, 29.41 mW with the pads, in
+       the power report of 3.0's release build)
+     - not a target of this chip
+     - 10.65 mW, 21.89 mW with the pads (3.0: 25.41 and 36.65 mW);
+       about 13.4 mW with the SRAMs counted from their enable duties, an
+       estimate (review finding G1)
+
 
 Release 3.0
 ===========
@@ -530,21 +681,28 @@ miss, and ``signoff/pending`` is empty.
   the design. The FIFO storage check of the derivative's extra bench is held
   the same way (``make fifo-storage-check``). Run records Testbench of
   revision 3 and Closure of the two-engine derivative.
-- The bench runs take 41 s of CPU for release 2.0, 43 s for the ECO's copy
-  and 58 s for the derivative (before its new cases) on a loaded machine,
-  against the 40 s that the bench aims for. In the derivative's runs the
+- The bench runs take 51 s for release 2.2 and 55 s for 3.2 in the release
+  run (41 s for 2.0, 43 s for the ECO's copy and 58 s for the derivative
+  before its new cases, on a loaded machine), against the 40 s that the
+  bench aims for. In the derivative's runs the
   design takes about 82% of it, and the calibration load of each bring-up
   and the long restart interval run take most of the simulated time. The
   gate-level runs of the final netlists went about 50 times slower than
   those of the synthesized netlists until the bench tied ``scan_en`` low
   (run record Bench run time of the derivative).
-- The ECO's GDS takes the Activ and GatPoly fill of the released GDS, since
-  the fill script keeps that fill out of every top-level instance, routing
-  vias included, and fill made anew would change the base masks (run record
-  Release 2.1: the revision 3 change as a metal-only ECO on the 2.0 layout).
-- The core holds 936 pF of decoupling, 6% under the 1 nF that the
-  specification aims for, because every gap of four sites or more already
-  holds a decap. More needs a larger core than the outline fixed at RTL
+- The ``rst_n`` guarantee of revision 4 rests on the clear check of the
+  placed and final netlists (``make cal-reset``, ``make cal-reset-final``)
+  and on the specification's count of the stages between the SPI held
+  words and the SRAM request registers. No timed gate-level run drops
+  ``rst_n`` around an SRAM write edge (run record Revision 4).
+- The calibration sharing and overrun count tests run in the extra benches
+  of both sign-off configurations and in ``make calibration-tests``, not in
+  the bench lists of sign-off's own bench check, which take 12 runs at most
+  (the one-engine list is full, and the derivative's is fixed) (run record
+  Revision 4).
+- The core of the chip with one engine holds 922.5 pF of decoupling in
+  release 2.2 (936 pF in 2.0), 8% under the 1 nF that the specification aims
+  for, because every gap of four sites or more already holds a decap. More needs a larger core than the outline fixed at RTL
   freeze (run record Spare cells and decaps in revision 2).
 - The forwarded clock flop and the six output registers stay out of the scan
   chains, so the stuck-at faults of the forwarded clock flop are covered only
@@ -555,9 +713,10 @@ miss, and ``signoff/pending`` is empty.
   timing than in sign-off. The agreement check compares only the worst
   figure of each mode, corner and check (run record Flat timing agreement of
   release 2.0).
-- The worst hold slack, +0.039 ns at the fast corner into ``u_store2``'s
-  write data, rests on the kit's SRAM view at -55 C, the only fast view it
-  has, so it is an estimate (run record Worst hold path of release 2.0).
+- Hold slacks into the SRAMs at the fast corner rest on the kit's SRAM view
+  at -55 C, the only fast view it has, so they are estimates (run record
+  Worst hold path of release 2.0). In 2.2 the worst fast hold path ends at a
+  scan data pin (+0.041 ns), so every SRAM pin has at least that.
 - The refusal of a trigger under a full output queue cannot be reached from
   the pins with one engine. ``make overload`` covers it by holding the
   serializer inside the design, and CI does not run it (run record Link FIFO

@@ -3269,8 +3269,9 @@ Status
 This document describes revision 4 of the chip (ID revision field 4). It is
 built as release 2.2 with one engine, laid out again in the outline of
 release 2.0, and as release 3.2 with two engines and its registers clock
-gated, in the outline of release 3.1 (section Revision 4). Releases 1.0, 1.1,
-2.0, 2.1, 3.0 and 3.1 were signed off before them. Kumara-SCC release notes give each
+gated, in the outline of release 3.1 (section Revision 4). Both are signed
+off from one clean checkout of commit 6e3453f (run record Revision 4), and
+releases 1.0, 1.1, 2.0, 2.1, 3.0 and 3.1 were signed off before them. Kumara-SCC release notes give each
 release with its commit, its changes, its release run and its main figures,
 and their section RTL freeze gives the outline of each chip. The README
 holds the targets against the figures of the current releases.

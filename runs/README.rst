@@ -634,3 +634,53 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 917,027
      - release_3_1.rst
+   * - revision 4, first layouts of both chips (asynchronous calibration clears)
+     - 3f57181
+     - final (layout's extraction), one engine and derivative
+     - +1.37 / +1.01 (core clock)
+     - 0
+     - +0.08 / +0.05
+     - n/a
+     - 0 router
+     - n/a
+     - revision_4.rst
+   * - revision 4, first sign-off of those layouts
+     - 3f57181
+     - stopped after the quick checks: design (14 bench runs, at most 12) and crossings (an rst_n entry for the held words, which no longer have a reset) failed, the rest passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - revision_4.rst
+   * - CI of revision 4
+     - a03fd83
+     - FAIL four-state run: the register bank's clock gate unknown twice before the calibration reset acted; fixed by watching from five cycles on (fe91054)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - revision_4.rst
+   * - release candidate of revision 4, synchronous calibration clears
+     - fe91054
+     - stopped: the derivative's sign-off failed electrical (a clock buffer of the SPI clock driving 10 loads, at most 8); the one-engine run had passed every check but drc when stopped
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - revision_4.rst
+   * - releases 2.2 and 3.2
+     - 6e3453f
+     - ``make signoff --record`` exit 0 in 4,431 s: kumara SIGNOFF PASS (29), kumara_two_engines SIGNOFF PASS (29), every project script on both layouts; ``--release`` on the same build: kumara SIGNOFF PASS (30, record 18 of 18), kumara_two_engines SIGNOFF PASS (30, record 19 of 19); stricter antenna count clean on both GDS; hand-off views and documents of both
+     - +1.066 / +0.858
+     - 0
+     - +0.041 / +0.068
+     - n/a
+     - 0 markers
+     - 681,026 / 922,466
+     - revision_4.rst

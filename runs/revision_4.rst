@@ -1,5 +1,5 @@
 Revision 4: calibration sharing, overrun count and rst_n during a calibration write
-==================================================================================
+===================================================================================
 
 Three faults of the RTL were reported against both laid-out chips (releases
 2.1 and 3.1): a lane that shares its calibration SRAM lost events at legal
@@ -156,3 +156,151 @@ Before and after
    * - registers behind the calibration SRAM pins
      - request registers cleared by the core reset
      - 280 registers, none cleared but by the calibration reset
+
+Layouts
+-------
+
+The first layouts of revision 4 (commit 3f57181, before the review) met
+timing at once in both outlines: +1.37 ns setup and +0.08 ns hold on the core
+clock with one engine, +1.01 and +0.05 ns with two, by the layout's own
+extraction. Their first sign-off failed ``design`` on 14 bench runs, at most
+12, and ``crossings`` on an ``rst_n`` entry for the SPI held words, which no
+longer have a reset. Both configurations were corrected (the calibration
+tests moved to the extra benches, the held words left the list).
+
+The release candidate at fe91054, with the synchronous calibration clears,
+failed the derivative's ``electrical`` check in every mode and corner::
+
+   fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0__00590_/X 10 (at most 8)
+
+The tree builder had split the SPI clock's falling-edge inverter into nine,
+and the clock stage that moves each port register's inverter to the net
+that best aligns its edge put all nine on the root net of the SPI clock.
+The move now skips a net with 8 loads, so seven inverters take the root net
+and two the clock mux output, with offsets of 0.09 and 0.16 ns against
+0.01 to 0.09 ns before (``flow/cts.tcl``, commit 197222c). The one-engine
+layout moves no inverter onto a full net, and its final DEF was
+byte-identical with and without the rule (SHA-256 cac1da8f...). A sign-off
+run of the fixed derivative layout with ``--only electrical,slack`` passed.
+
+Release run
+-----------
+
+The release run was made from a clean clone of commit 6e3453f with an empty
+build folder and an empty HOME: ``make signoff SIGNOFF_FLAGS=--record``,
+which ended with exit 0 after 4,431 s (20:23 to 21:37 UTC)::
+
+   SIGNOFF PASS kumara: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   released lane: exit 0
+   SIGNOFF PASS kumara_two_engines: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   derivative lane: exit 0
+
+``record`` is not applicable in a run that writes the record, and the rows
+it wrote are those of ``runs/signoff.csv`` (committed at c3824ea). The
+project's scripts printed on the layout of 2.2::
+
+   PASS insertion delay 2.265 ns from the pad at the slow corner, target at most 3.5 ns
+   PASS skew 0.361 ns at the slow corner with internal delays, target at most 0.6 ns
+   PASS insertion delay 0.969 ns from the pad at the fast corner, target at most 3.5 ns
+   PASS skew 0.152 ns at the fast corner with internal delays, target at most 0.6 ns
+   PASS hold buffer share 0.62 % of the standard cell area, target under 8 %
+   PASS utilization 56.32 % at the floorplan, target 56.0 % +- 0.5
+   PASS outline: die 2254.00 um square, core 375.84 374.22 1877.76 1874.88 as fixed
+   SCAN PASS: 6 chains, 5010 shift cycles
+   chain polarity: 5960 hops in 6 chains, each from the previous flop, none inverted
+   ID 0x4b530401, STATUS 0x00000f11, 6207 output samples, 0 unknown
+   XPROP PASS
+   PASS 280 registers behind the calibration SRAMs cleared only by u_core.u_cal_rst.u_bypass or tied
+   pad check of build/pnr/placed.def with doc/bonding.csv: 0 failed
+
+and on the layout of 3.2::
+
+   PASS insertion delay 2.813 ns from the pad at the slow corner, target at most 3.5 ns
+   PASS skew 0.401 ns at the slow corner with internal delays, target at most 0.6 ns
+   PASS insertion delay 1.216 ns from the pad at the fast corner, target at most 3.5 ns
+   PASS skew 0.184 ns at the fast corner with internal delays, target at most 0.6 ns
+   PASS hold buffer share 1.09 % of the standard cell area, target under 8 %
+   PASS utilization 55.98 % at the floorplan, target 56.0 % +- 0.5
+   PASS outline: die 2408.00 um square, core 375.84 374.22 2031.84 2029.86 as fixed
+   clock gates 1295, shut in a shift cycle 0 times
+   SCAN PASS: 6 chains, 7045 shift cycles
+   chain polarity: 8403 hops in 6 chains, each from the previous flop, none inverted
+   ID 0x4b530402, STATUS 0x00000f33, 6208 output samples, 0 unknown
+   XPROP PASS
+   PASS 280 registers behind the calibration SRAMs cleared only by u_core.u_cal_rst.u_bypass or tied
+   pad check of build/two_engines/pnr/placed.def with doc/bonding.csv: 0 failed
+
+The scan flush, polarity trace, four-state run and clear check passed on the
+placed and on the final netlist of both layouts, each with its faulty copy
+failing. The lane reset, FIFO storage and calibration tests ended the run
+with every pass and every faulty copy failing. The derivative's goals
+passed: core power 10.983 mW (at most 15), die area 5,798,464 um2, 8
+clusters per engine.
+
+In the same build, after the run: ``make handoff handoff-docs readme-image``
+built and checked the views of 2.2 (receiver setup +2.139, +3.251 and
++3.821 ns, hold +2.740, +2.132 and +1.871 ns at slow, typical and fast) and
+wrote its flat timing, within 1.2 ps of sign-off; ``make two-engines-handoff
+two-engines-handoff-docs two-engines-image`` did the same for 3.2 (receiver
+setup +2.413, +3.408 and +3.904 ns, hold +2.424, +1.938 and +1.755 ns), with
+both chips' pad tables as in the integration notes; ``make antenna-strict``
+found no marker on the GDS of 2.2 (1,368 s). It found none on the GDS of 3.2 either (1,376 s).
+
+Then ``signoff run CONFIG --release --out build/signoff/NAME_release`` ran
+on the same build for both configurations, side by side, with the rows that
+the run had written::
+
+   SIGNOFF PASS kumara: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   SIGNOFF PASS kumara_two_engines: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+in 1,635 s and 3,574 s, with ``lock`` compared, ``goals`` passed and ``record``
+18 of 18 and 19 of 19. Neither ran the kit's extra DRC rules, which the
+command leaves out of a release of over 10,000 cells, and the extra rules
+had run with no marker in ``make signoff``. The derivative's drc check notes
+720 markers inside black boxes, where a bond pad meets its I/O cell, which it
+does not count. CI of commit c3824ea passed in 1,618 s.
+
+.. list-table:: Before and after, release run figures
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - 2.1 (2f3cbeb)
+     - 2.2
+     - 3.1 (a7171fe)
+     - 3.2
+   * - setup slack (ns)
+     - +1.091
+     - +1.066
+     - +0.834
+     - +0.858
+   * - hold slack, fast (ns)
+     - +0.039
+     - +0.041
+     - +0.067
+     - +0.068
+   * - skew, slow (ns)
+     - 0.264
+     - 0.361
+     - 0.411
+     - 0.401
+   * - insertion delay, slow (ns)
+     - 2.226
+     - 2.265
+     - 2.659
+     - 2.813
+   * - cells after synthesis
+     - 30,204
+     - 29,832
+     - 29,874
+     - 29,813
+   * - power, whole chip (mW)
+     - 29.41 (2.0)
+     - 29.14
+     - 21.89
+     - 22.22
+   * - decaps (pF)
+     - 936
+     - 922.5
+     - 1,044
+     - 1,031
