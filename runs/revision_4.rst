@@ -258,7 +258,8 @@ in 1,635 s and 3,574 s, with ``lock`` compared, ``goals`` passed and ``record``
 command leaves out of a release of over 10,000 cells, and the extra rules
 had run with no marker in ``make signoff``. The derivative's drc check notes
 720 markers inside black boxes, where a bond pad meets its I/O cell, which it
-does not count. CI of commit c3824ea passed in 1,618 s.
+does not count. CI of commit c3824ea passed in 1,618 s, and of bdf89b7, with
+the documents of the release, in 940 s.
 
 .. list-table:: Before and after, release run figures
    :header-rows: 1
