@@ -45,6 +45,7 @@ include flow/lane_reset.mk
 include flow/fifo_check.mk
 include flow/cal_reset.mk
 include flow/calibration_tests.mk
+include flow/topmetal2_rule.mk
 
 .DEFAULT_GOAL := synth
 .DELETE_ON_ERROR:
@@ -127,16 +128,16 @@ signoff-record:
 # continuous integration: the function checks on the revised sources (testbench, coverage, mutants),
 # the lane reset and FIFO storage checks, the calibration tests of the derivative's copy, the tests of
 # the released survivors and the proof of the dispatcher survivor, the layout flow through placement
-# with its checks and the scan, four-state and calibration reset runs of the placed netlist,
-# equivalence of the placed netlist with the RTL, and the early sign-off of the placement; then the
-# same for the two-engine derivative
+# with its checks, the planted pairs of the TopMetal2 rule, the scan, four-state and calibration
+# reset runs of the placed netlist, equivalence of the placed netlist with the RTL, and the early
+# sign-off of the placement; then the same for the two-engine derivative
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci: sources
 	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/function
 	$(MAKE) lane-reset-check fifo-storage-check calibration-tests
 	$(MAKE) mutant-tests mutant-proof
-	$(MAKE) layout check-floorplan check-layout-cases check-pads $(PLACED_GATE_CHECKS)
+	$(MAKE) layout check-floorplan check-layout-cases check-pads topmetal2-rule-case $(PLACED_GATE_CHECKS)
 	$(MAKE) lec
 	$(MAKE) signoff-early
 	$(MAKE) two-engines-ci

@@ -25,6 +25,11 @@ lef = [
     "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
 ]
 
+# The kit's deck passes two wide TopMetal2 lines closer than its 5 um, so the project's own rule
+# checks that space beside every wide line as well.
+[decks]
+own = ["rules/topmetal2.drc"]
+
 # modes
 [[mode]]
 name = "func"
