@@ -169,7 +169,11 @@ set tree_root_buffer sg13g2_buf_16
 
 # power grid
 set rail_width 0.44
-set core_ring {width 10.0 spacing 4.0 offset 8.0}
+# The ring's TopMetal2 rails are 10 um wide and run along whole core edges, so they stand 5 um
+# apart, the kit's space beside a wide line over a long run (TM2.bR). The outer rails stay 32 um
+# outside the core, where the grid generator draws the feeds of the pads next to the south corners
+# 5.04 um apart; with the outer rails 1 um further out, one pair of feeds came 4.95 um apart.
+set core_ring {width 10.0 spacing 5.0 offset 7.0}
 # Metal5 runs parallel to the Metal1 rails. Its straps sit midway between two rails, at a whole
 # number of rows, and are kept to 1 um: a strap over a rail, or a wider one beside it, blocks the
 # rail's via stack to TopMetal1, and the grid generator cannot repair the rows around it.
