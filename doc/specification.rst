@@ -1852,6 +1852,18 @@ and TopMetal2 is fed by the four core supply pads. Signals route on Metal1 to
 Metal5. Static IR drop must stay within 3% on each rail with the pads as the
 only sources.
 
+The ring has two rails on each side, VSS inside and VDD outside, each 10 um
+wide. The inner rails stand 7 um from the core and the outer rails 5 um
+beyond them. The kit asks for 5 um beside a TopMetal2 line wider than 5 um
+over a run of more than 50 um (TM2.bR), which the rails meet and so do the
+feeds, 3.33 to 20 um wide, that the grid generator draws from the ring out
+over the pads. The generator knows only the 2 um space of the technology
+LEF, so only the check holds its feeds to the rule. At this ring place the
+VDD and VSS feeds of the first west pad stand 5.04 um apart, and those of
+the first east pad of the chip with one engine as well. The kit's deck does
+not mark two wide lines that break the rule, so sign-off runs a rule of the
+project's own for it (``rules/topmetal2.drc``).
+
 Decoupling
 ----------
 
@@ -2102,7 +2114,8 @@ The change is a patch in ``eco/`` beside those of revision 3, and the build
 applies every patch in order to a copy in ``build/src``. Both chips are laid
 out again from it, the chip with one engine in the outline of release 2.0 as
 release 2.2, and the derivative in the outline of release 3.1 as release 3.2.
-The metal-only ECO of revision 3 is therefore no longer built. Its scripts
+Releases 2.3 and 3.3 lay both out once more, with the ring of section Power
+grid. The metal-only ECO of revision 3 is therefore no longer built. Its scripts
 stay in ``eco/`` and run at commit aa5a61a.
 
 The new checks are ``make calibration-tests``, which runs the calibration
@@ -2337,7 +2350,7 @@ two-engines-sources`` applies the patches of ``eco/`` and then those of
 layout in an outline of its own and was released as 3.0 at revision 3.
 Release 3.1 gates its registers' clocks by their own enables, in an outline
 fixed again from the smaller netlist (section Clock gating at two engines),
-and release 3.2 lays out revision 4 in that outline (section Revision 4).
+and releases 3.2 and 3.3 lay out revision 4 in that outline (section Revision 4).
 
 .. list-table:: What differs from the chip with one engine
    :header-rows: 1
@@ -3267,11 +3280,12 @@ Status
 ======
 
 This document describes revision 4 of the chip (ID revision field 4). It is
-built as release 2.2 with one engine, laid out again in the outline of
-release 2.0, and as release 3.2 with two engines and its registers clock
-gated, in the outline of release 3.1 (section Revision 4). Both are signed
-off from one clean checkout of commit 6e3453f (run record Revision 4), and
-releases 1.0, 1.1, 2.0, 2.1, 3.0 and 3.1 were signed off before them. Kumara-SCC release notes give each
+built as release 2.3 with one engine, laid out again in the outline of
+release 2.0, and as release 3.3 with two engines and its registers clock
+gated, in the outline of release 3.1 (sections Revision 4 and Power grid).
+Both are signed off from one clean checkout of commit 15013d2 (run record
+TopMetal2 space beside wide lines), and releases 1.0, 1.1, 2.0, 2.1, 2.2,
+3.0, 3.1 and 3.2 were signed off before them. Kumara-SCC release notes give each
 release with its commit, its changes, its release run and its main figures,
 and their section RTL freeze gives the outline of each chip. The README
 holds the targets against the figures of the current releases.
