@@ -6,7 +6,7 @@ Kumara-SCC was released first as the chip with one coder engine, in the
 2,254 um die fixed at RTL freeze (releases 1.0 to 2.2), and then as the
 derivative with two coder engines in a 2,453 um die of its own (release
 3.0), whose registers release 3.1 clock gates in a 2,408 um die (releases
-3.1 and 3.2). Releases 2.2 and 3.2, both of revision 4, are current, and the
+3.1 to 3.3). Releases 2.3 and 3.3, both of revision 4, are current, and the
 earlier ones stay buildable from their commits. Each release is a commit from
 which ``make signoff``, on a clean checkout with an empty build folder,
 rebuilds every layout of that release and judges each by its own sign-off
@@ -21,6 +21,12 @@ configuration. The newest release comes first below.
      - Chip
      - ``make signoff`` at that commit builds
      - Run record
+   * - 2.3 and 3.3
+     - 15013d2
+     - revision 4, both chips laid out anew with the core ring's TopMetal2
+       rails 5 um apart
+     - the layouts of 2.3 and 3.3
+     - TopMetal2 space beside wide lines
    * - 2.2 and 3.2
      - 6e3453f
      - revision 4, both chips laid out anew, 2.2 in the outline of 2.0 and
@@ -65,6 +71,54 @@ The README holds the targets against the measured figures of the current
 releases. The integration notes give what each revision changed for the
 integrating team (sections Revision 1 to Revision 4 and Derivative with two
 engines).
+
+
+Releases 2.3 and 3.3
+====================
+
+Releases 2.3 and 3.3 are revision 4 as 2.2 and 3.2 are, from the same
+sources, with the same ID values, outlines, pads and bonding. The core
+ring's TopMetal2 rails on each side stand 5 um apart, as the kit's rule
+TM2.bR asks beside lines wider than 5 um over a run of more than 50 um. The
+inner rails stand 7 um from the core, and the outer rails and the pad feeds
+stay where 2.2 and 3.2 had them (specification, section Power grid). Both
+chips were laid out anew, so their pin timing, clock figures and scan
+chains are their own, and host software needs no change.
+
+Sign-off's drc check also runs a rule of the project's own for TM2.bR
+(``rules/topmetal2.drc``), because the kit's deck does not mark two wide
+lines that break it. Every earlier release, 1.0 to 3.2, has its ring rails
+4 um apart over the south and north core edges and breaks TM2.bR twice
+(``kumara:drc:rule/TM2.bR``), which its release run did not check (run
+record TopMetal2 space beside wide lines).
+
+Release run
+-----------
+
+One ``make signoff`` with ``--record`` from a clean checkout of commit
+15013d2, with an empty build folder and an empty HOME, built both layouts and
+ended with exit 0 after 3,469 s: kumara SIGNOFF PASS (29 passed) and
+kumara_two_engines SIGNOFF PASS (29 passed), ``record`` not applicable as
+the run wrote the rows of ``runs/signoff.csv``, with every project script
+passing on both layouts and the lane reset, FIFO storage and calibration
+tests passing on both copies. ``signoff run CONFIG --release`` on the same
+build passed for both, kumara SIGNOFF PASS (30 passed, ``lock`` compared,
+``record`` 18 of 18) and kumara_two_engines SIGNOFF PASS (30 passed,
+``record`` 19 of 19, the core power goal among its goals). The rows of
+``runs/signoff.csv`` that the run wrote are committed at fbe5af9, which
+differs from 15013d2 in documents and records only. The stricter antenna
+count found no marker on either GDS, and the hand-off views and documents of
+both chips were built from the same build (run record TopMetal2 space beside
+wide lines).
+
+Figures of 2.3: setup +1.073 ns, hold +0.044 ns at the fast corner, skew
+0.352 ns and insertion delay 2.257 ns at the slow corner, hold buffers 0.62%,
+IR drop 0.27% on VDD, decaps 922.4 pF, 29,832 cells after synthesis, core
+power 18.14 mW on the workload. Figures of 3.3: setup +0.872 ns (recovery),
+hold +0.072 ns, skew 0.407 ns, insertion delay 2.822 ns, hold buffers 1.09%,
+IR drop 0.14%, decaps 1,030 pF, 29,813 cells with 1,295 clock gates, core
+power 10.98 mW against the goal of 15 mW. No DRC marker, LVS clean and no
+antenna violation on either.
 
 
 Releases 2.2 and 3.2
@@ -670,6 +724,13 @@ Open items
 The README lists each of these in one line. None of them is a sign-off
 miss, and ``signoff/pending`` is empty.
 
+- The grid generator draws the pad feeds on TopMetal2 with the 2 um space
+  of the technology LEF alone, and it moves the feeds of the pads next to
+  the south corners when the ring moves. Only sign-off's own TopMetal2 rule
+  holds them to the kit's 5 um beside wide lines. In 2.3 and 3.3 the
+  closest feeds stand 5.04 um apart (run record TopMetal2 space beside wide
+  lines).
+
 - That no lane leaves reset for even one cycle between ``rst_n`` and its
   first enable cannot be seen at the pins. A check bound into the dispatcher
   now covers it in the extra bench of the ECO's and the derivative's
@@ -681,15 +742,17 @@ miss, and ``signoff/pending`` is empty.
   the design. The FIFO storage check of the derivative's extra bench is held
   the same way (``make fifo-storage-check``). Run records Testbench of
   revision 3 and Closure of the two-engine derivative.
-- The bench runs take 51 s for release 2.2 and 55 s for 3.2 in the release
-  run (41 s for 2.0, 43 s for the ECO's copy and 58 s for the derivative
-  before its new cases, on a loaded machine), against the 40 s that the
-  bench aims for. In the derivative's runs the
-  design takes about 82% of it, and the calibration load of each bring-up
-  and the long restart interval run take most of the simulated time. The
-  gate-level runs of the final netlists went about 50 times slower than
-  those of the synthesized netlists until the bench tied ``scan_en`` low
-  (run record Bench run time of the derivative).
+- The bench aims for 40 s for its twelve runs together, and their time
+  follows the machine's load. They took 24 s for release 2.3 and 34 s for
+  3.3 in their release run (28 s and 32 s in its ``--release`` runs), but
+  51 s for 2.2 and 55 s for 3.2 in theirs, and 41 s for 2.0, 43 s for the
+  ECO's copy and 58 s for the derivative before its new cases on a loaded
+  machine. In the derivative's runs the design takes about 82% of it, and
+  the calibration load of each bring-up and the long restart interval run
+  take most of the simulated time. The gate-level runs of the final
+  netlists went about 50 times slower than those of the synthesized
+  netlists until the bench tied ``scan_en`` low (run record Bench run time
+  of the derivative).
 - The ``rst_n`` guarantee of revision 4 rests on the clear check of the
   placed and final netlists (``make cal-reset``, ``make cal-reset-final``)
   and on the specification's count of the stages between the SPI held
@@ -700,8 +763,8 @@ miss, and ``signoff/pending`` is empty.
   the bench lists of sign-off's own bench check, which take 12 runs at most
   (the one-engine list is full, and the derivative's is fixed) (run record
   Revision 4).
-- The core of the chip with one engine holds 922.5 pF of decoupling in
-  release 2.2 (936 pF in 2.0), 8% under the 1 nF that the specification aims
+- The core of the chip with one engine holds 922.4 pF of decoupling in
+  release 2.3 (922.5 pF in 2.2, 936 pF in 2.0), 8% under the 1 nF that the specification aims
   for, because every gap of four sites or more already holds a decap. More needs a larger core than the outline fixed at RTL
   freeze (run record Spare cells and decaps in revision 2).
 - The forwarded clock flop and the six output registers stay out of the scan
@@ -715,8 +778,8 @@ miss, and ``signoff/pending`` is empty.
   release 2.0).
 - Hold slacks into the SRAMs at the fast corner rest on the kit's SRAM view
   at -55 C, the only fast view it has, so they are estimates (run record
-  Worst hold path of release 2.0). In 2.2 the worst fast hold path ends at a
-  scan data pin (+0.041 ns), so every SRAM pin has at least that.
+  Worst hold path of release 2.0). In 2.3 the worst fast hold path ends at a
+  scan data pin (+0.044 ns), so every SRAM pin has at least that.
 - The refusal of a trigger under a full output queue cannot be reached from
   the pins with one engine. ``make overload`` covers it by holding the
   serializer inside the design, and CI does not run it (run record Link FIFO

@@ -684,3 +684,33 @@ propagated. Hold before the tree is listed for information only.
      - 0 markers
      - 681,026 / 922,466
      - revision_4.rst
+   * - release 2.2 layout with the project's TopMetal2 rule in sign-off's drc
+     - 0814d9a
+     - FAIL drc: own/topmetal2/TM2.bR, 2 markers where the ring's TopMetal2 rails stand 4 um apart (south and north edges); the kit's rules passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2 markers
+     - n/a
+     - topmetal2_spacing.rst
+   * - ring rails 5 um apart, core offset 8 um
+     - 0814d9a with the ring setting changed
+     - GDS of both chips; the project's TopMetal2 rule: 1 marker on the chip with one engine (the feeds of ``spi_miso`` 4.95 um apart over 53.2 um), none on the derivative
+     - +1.090 / +1.070 (flow)
+     - 0
+     - +0.050 / +0.060 (flow)
+     - 0
+     - 1 marker / 0
+     - n/a
+     - topmetal2_spacing.rst
+   * - releases 2.3 and 3.3
+     - 15013d2
+     - ``make signoff --record`` exit 0 in 3,469 s: kumara SIGNOFF PASS (29), kumara_two_engines SIGNOFF PASS (29), every project script on both layouts, no TM2.bR marker; ``--release`` on the same build: kumara SIGNOFF PASS (30, record 18 of 18), kumara_two_engines SIGNOFF PASS (30, record 19 of 19); stricter antenna count clean on both GDS; hand-off views and documents of both
+     - +1.073 / +0.872
+     - 0
+     - +0.044 / +0.072
+     - n/a
+     - 0 markers
+     - 681,086 / 922,956
+     - topmetal2_spacing.rst
